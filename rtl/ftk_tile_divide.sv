@@ -1,0 +1,198 @@
+// Pass end of every context: truncating divides and the next window center.
+module ftk_tile_divide
+  import ftk_pkg::*;
+#(
+  parameter int CONTEXTS = 6,
+  localparam int CTX_W = $clog2(CONTEXTS)
+) (
+  input  logic clk,
+  input  logic reset_n,
+
+  // PASS END READ
+  input  logic [CONTEXTS-1:0]  ended,
+  output logic                 divide_claim,
+  output logic [CTX_W-1:0]     divide_ctx,
+  input  logic [1:0]           divide_pass,
+  input  logic [6:0]           divide_c0x,
+  input  logic [6:0]           divide_c0y,
+  input  logic [6:0]           divide_cx,
+  input  logic [6:0]           divide_cy,
+  input  logic [5:0]           divide_best_rc,
+  input  logic [WSUM_W-1:0]    divide_w,
+  input  logic [XSUM_W-1:0]    divide_x,
+  input  logic [XSUM_W-1:0]    divide_y,
+
+  // CONFIDENCE
+  input  logic [CONF_W-1:0]    final_conf,
+  input  logic                 final_lost,
+
+  // W3
+  output logic                 end_valid,
+  output logic                 end_last,
+  output logic [6:0]           end_cx,
+  output logic [6:0]           end_cy,
+  output logic [F_XY_W-1:0]    end_px,
+  output logic [F_XY_W-1:0]    end_py,
+  output logic [CONF_W-1:0]    end_conf,
+  output logic                 end_lost
+);
+
+  localparam int QUOTIENT_W = 8;
+  localparam int REMAINDER_W = XSUM_W + POS_FRAC;
+
+  // STEPS
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] READ = 3'd1;
+  localparam logic [2:0] DIVIDE = 3'd2;
+  localparam logic [2:0] POSITION = 3'd3;
+  localparam logic [2:0] ROUND = 3'd4;
+  localparam logic [2:0] FINISH = 3'd5;
+
+  logic [2:0] step;
+  logic [2:0] count;
+  logic [CTX_W-1:0] job_ctx;
+  logic [CTX_W-1:0] pick;
+
+  // PICK LOWEST ENDED
+  always_comb begin
+    pick = '0;
+    for (int i = CONTEXTS - 1; i >= 0; i--) begin
+      if (ended[i]) pick = CTX_W'(i);
+    end
+  end
+
+  assign divide_claim = step == IDLE && ended != '0;
+  assign divide_ctx = step == IDLE ? pick : job_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      step <= IDLE;
+    end else begin
+      case (step)
+        IDLE:
+          if (divide_claim) step <= READ;
+        READ:
+          step <= divide_pass == 2'd0 ? FINISH : DIVIDE;
+        DIVIDE:
+          if (count == 3'd0) step <= POSITION;
+        POSITION:
+          step <= ROUND;
+        ROUND:
+          step <= FINISH;
+        default:
+          step <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_claim) job_ctx <= pick;
+  end
+
+  // DIVIDERS
+  // Both quotients are at most 192 in magnitude because |X| and |Y| never exceed 3W, so eight
+  // restoring steps from bit 7 down give the whole truncated quotient.
+  logic [REMAINDER_W-1:0] divisor;
+  logic [REMAINDER_W-1:0] remainder_x;
+  logic [REMAINDER_W-1:0] remainder_y;
+  logic [QUOTIENT_W-1:0] quotient_x;
+  logic [QUOTIENT_W-1:0] quotient_y;
+  logic negative_x;
+  logic negative_y;
+  logic [REMAINDER_W:0] trial_x;
+  logic [REMAINDER_W:0] trial_y;
+  logic [XSUM_W-1:0] magnitude_x;
+  logic [XSUM_W-1:0] magnitude_y;
+
+  assign magnitude_x = divide_x[XSUM_W-1] ? XSUM_W'(0) - divide_x : divide_x;
+  assign magnitude_y = divide_y[XSUM_W-1] ? XSUM_W'(0) - divide_y : divide_y;
+  assign trial_x = {1'b0, remainder_x} - {1'b0, divisor};
+  assign trial_y = {1'b0, remainder_y} - {1'b0, divisor};
+
+  always_ff @(posedge clk) begin
+    case (step)
+      READ: begin
+        divisor <= REMAINDER_W'(divide_w) << (QUOTIENT_W - 1);
+        remainder_x <= {magnitude_x, POS_FRAC'(0)};
+        remainder_y <= {magnitude_y, POS_FRAC'(0)};
+        negative_x <= divide_x[XSUM_W-1];
+        negative_y <= divide_y[XSUM_W-1];
+        count <= 3'(QUOTIENT_W - 1);
+      end
+      DIVIDE: begin
+        if (!trial_x[REMAINDER_W]) remainder_x <= trial_x[REMAINDER_W-1:0];
+        if (!trial_y[REMAINDER_W]) remainder_y <= trial_y[REMAINDER_W-1:0];
+        quotient_x <= {quotient_x[QUOTIENT_W-2:0], !trial_x[REMAINDER_W]};
+        quotient_y <= {quotient_y[QUOTIENT_W-2:0], !trial_y[REMAINDER_W]};
+        divisor <= divisor >> 1;
+        count <= count - 3'd1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // POSITION
+  logic [F_XY_W-1:0] position_x;
+  logic [F_XY_W-1:0] position_y;
+  logic [F_XY_W-1:0] signed_x;
+  logic [F_XY_W-1:0] signed_y;
+
+  assign signed_x = negative_x ? F_XY_W'(0) - F_XY_W'(quotient_x) : F_XY_W'(quotient_x);
+  assign signed_y = negative_y ? F_XY_W'(0) - F_XY_W'(quotient_y) : F_XY_W'(quotient_y);
+
+  always_ff @(posedge clk) begin
+    if (step == POSITION) begin
+      position_x <= {divide_cx, POS_FRAC'(0)} + signed_x;
+      position_y <= {divide_cy, POS_FRAC'(0)} + signed_y;
+    end
+  end
+
+  // NEXT CENTER
+  // The coarse pass moves to its best window position, a fine pass to its rounded position.
+  logic [7:0] candidate_x;
+  logic [7:0] candidate_y;
+  logic [7:0] rounded_x;
+  logic [7:0] rounded_y;
+
+  assign rounded_x = 8'((position_x + F_XY_W'(32)) >> POS_FRAC);
+  assign rounded_y = 8'((position_y + F_XY_W'(32)) >> POS_FRAC);
+
+  always_ff @(posedge clk) begin
+    if (step == READ) begin
+      candidate_x <= {1'b0, divide_c0x} + 8'(divide_best_rc[2:0]) - 8'd3;
+      candidate_y <= {1'b0, divide_c0y} + 8'(divide_best_rc[5:3]) - 8'd3;
+    end else if (step == ROUND) begin
+      candidate_x <= rounded_x;
+      candidate_y <= rounded_y;
+    end
+  end
+
+  function automatic logic [6:0] clamp_center(input logic [7:0] candidate, input logic [6:0] start,
+                                                input logic [6:0] high);
+    logic [7:0] low_bound;
+    logic [7:0] high_bound;
+    low_bound = {1'b0, start} < 8'(INTERIOR_LO + 3) ? 8'(INTERIOR_LO) : {1'b0, start} - 8'd3;
+    high_bound = {1'b0, start} + 8'd3 > {1'b0, high} ? {1'b0, high} : {1'b0, start} + 8'd3;
+    if (candidate < low_bound) clamp_center = low_bound[6:0];
+    else if (candidate > high_bound) clamp_center = high_bound[6:0];
+    else clamp_center = candidate[6:0];
+  endfunction
+
+  // W3
+  assign end_valid = step == FINISH;
+  assign end_last = divide_pass == 2'd3;
+  assign end_cx = clamp_center(candidate_x, divide_c0x, 7'(INTERIOR_X_HI));
+  assign end_cy = clamp_center(candidate_y, divide_c0y, 7'(INTERIOR_Y_HI));
+  assign end_px = position_x;
+  assign end_py = position_y;
+  assign end_conf = final_conf;
+  assign end_lost = final_lost;
+
+  // PASS END CHECKS
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(step == READ && divide_pass != 2'd0) || divide_w != '0);
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(step == DIVIDE && count == 3'(QUOTIENT_W - 1)) || remainder_x < (divisor << 1) && remainder_y < (divisor << 1));
+
+endmodule

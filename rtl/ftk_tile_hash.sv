@@ -1,0 +1,102 @@
+// Descriptor hash, Hamming distance and coarse argmin of the tile.
+module ftk_tile_hash
+  import ftk_pkg::*;
+#(
+  parameter int CONTEXTS = 6,
+  localparam int CTX_W = $clog2(CONTEXTS)
+) (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic [HASH_T_W-1:0]  param_hash_t,
+
+  // TEMPLATE BEAT HASH
+  input  logic [63:0]          load_data,
+  output logic [15:0]          load_hash,
+
+  // INPUT REGISTER
+  input  logic                 tag_valid,
+  input  logic [CTX_W-1:0]     tag_ctx,
+  input  logic [2:0]           tag_row,
+  input  logic [2:0]           tag_col,
+  input  logic [1:0]           tag_pass,
+  input  logic [DESC_W-1:0]    input_desc,
+  input  logic [HASH_W-1:0]    r2_hash,
+
+  // R3 COARSE ARGMIN
+  output logic [CTX_W-1:0]     best_ctx,
+  input  logic [11:0]          best_key,
+  output logic                 best_write,
+  output logic [11:0]          best_value
+);
+
+  // Bit 2i is the sign of lane i, bit 2i+1 is set when its magnitude reaches the threshold.
+  function automatic logic [1:0] lane_hash(input logic [7:0] value, input logic [HASH_T_W-1:0] threshold);
+    logic [7:0] magnitude;
+    magnitude = value[7] ? 8'd0 - value : value;
+    lane_hash = {magnitude >= {1'b0, threshold}, value[7]};
+  endfunction
+
+  // TEMPLATE BEAT HASH
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      load_hash[2*i +: 2] = lane_hash(load_data[8*i +: 8], param_hash_t);
+    end
+  end
+
+  // HASH DIFFERENCE
+  logic [HASH_W-1:0] desc_hash;
+  logic difference_valid;
+  logic [HASH_W-1:0] difference;
+  logic [CTX_W-1:0] difference_ctx;
+  logic [5:0] difference_rc;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      desc_hash[2*i +: 2] = lane_hash(input_desc[8*i +: 8], param_hash_t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) difference_valid <= 1'b0;
+    else difference_valid <= tag_valid && tag_pass == 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    difference <= desc_hash ^ r2_hash;
+    difference_ctx <= tag_ctx;
+    difference_rc <= {tag_row, tag_col};
+  end
+
+  // HAMMING DISTANCE
+  logic [5:0] distance_next;
+  logic distance_valid;
+  logic [5:0] distance;
+  logic [CTX_W-1:0] distance_ctx;
+  logic [5:0] distance_rc;
+
+  always_comb begin
+    distance_next = '0;
+    for (int i = 0; i < HASH_W; i++) begin
+      distance_next = distance_next + 6'(difference[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) distance_valid <= 1'b0;
+    else distance_valid <= difference_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    distance <= distance_next;
+    distance_ctx <= difference_ctx;
+    distance_rc <= difference_rc;
+  end
+
+  // COARSE ARGMIN
+  // Distance above window position makes one key, so ties go to the lowest window index
+  // whatever the arrival order.
+  assign best_ctx = distance_ctx;
+  assign best_value = {distance, distance_rc};
+  assign best_write = distance_valid && best_value < best_key;
+
+endmodule

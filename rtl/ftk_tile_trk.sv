@@ -1,0 +1,154 @@
+// Three-beat track load into a free context and unload of finished contexts.
+module ftk_tile_trk
+  import ftk_pkg::*;
+#(
+  parameter int CONTEXTS = 6,
+  localparam int CTX_W = $clog2(CONTEXTS)
+) (
+  input  logic clk,
+  input  logic reset_n,
+
+  // TRACK PORTS
+  input  logic                 trk_in_valid,
+  output logic                 trk_in_ready,
+  input  logic [63:0]          trk_in_data,
+  input  logic                 trk_in_last,
+  output logic                 trk_out_valid,
+  input  logic                 trk_out_ready,
+  output logic [63:0]          trk_out_data,
+  output logic                 trk_out_last,
+
+  // CONTEXT FLAGS
+  input  logic [CONTEXTS-1:0]  free,
+  input  logic [CONTEXTS-1:0]  done,
+
+  // LOAD
+  output logic                 load_valid,
+  output logic [CTX_W-1:0]     load_ctx,
+  output logic [1:0]           load_beat,
+  output logic [63:0]          load_data,
+  output logic [6:0]           load_c0x,
+  output logic [6:0]           load_c0y,
+
+  // UNLOAD
+  output logic                 unload_claim,
+  output logic                 unload_free,
+  output logic [CTX_W-1:0]     unload_ctx,
+  output logic [1:0]           unload_beat,
+  input  logic [63:0]          beat_word
+);
+
+  // INPUT REGISTER
+  logic accept;
+  logic loading;
+  logic any_free;
+  logic [1:0] in_beat;
+  logic in_last;
+
+  assign trk_in_ready = loading || any_free;
+  assign accept = trk_in_valid && trk_in_ready;
+
+  // A context is claimed with beat 0, so the command in progress keeps ready high
+  // even when it took the last free context.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      load_valid <= 1'b0;
+      loading <= 1'b0;
+      any_free <= 1'b0;
+      in_beat <= '0;
+    end else begin
+      load_valid <= accept;
+      any_free <= free != '0;
+      if (accept) begin
+        loading <= !trk_in_last;
+        in_beat <= trk_in_last ? 2'd0 : in_beat + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      load_data <= trk_in_data;
+      load_beat <= in_beat;
+      in_last <= trk_in_last;
+    end
+  end
+
+  // CONTEXT CHOICE
+  logic [CTX_W-1:0] lowest_free;
+  logic [CTX_W-1:0] claimed_ctx;
+
+  always_comb begin
+    lowest_free = '0;
+    for (int i = CONTEXTS - 1; i >= 0; i--) begin
+      if (free[i]) lowest_free = CTX_W'(i);
+    end
+  end
+
+  assign load_ctx = load_beat == 2'd0 ? lowest_free : claimed_ctx;
+
+  always_ff @(posedge clk) begin
+    if (load_valid && load_beat == 2'd0) claimed_ctx <= lowest_free;
+  end
+
+  // START CENTER
+  function automatic logic [6:0] start_center(input logic [F_XY_W-1:0] position, input logic [6:0] high);
+    logic [7:0] rounded;
+    rounded = 8'((F_XY_W + 1)'(position) + (F_XY_W + 1)'(32) >> POS_FRAC);
+    if (rounded < 8'(INTERIOR_LO)) start_center = 7'(INTERIOR_LO);
+    else if (rounded > {1'b0, high}) start_center = high;
+    else start_center = rounded[6:0];
+  endfunction
+
+  assign load_c0x = start_center(load_data[F_X_LSB +: F_XY_W], 7'(INTERIOR_X_HI));
+  assign load_c0y = start_center(load_data[F_Y_LSB +: F_XY_W], 7'(INTERIOR_Y_HI));
+
+  // UNLOAD
+  logic unloading;
+  logic [CTX_W-1:0] lowest_done;
+  logic [CTX_W-1:0] claimed_unload;
+  logic out_load;
+
+  always_comb begin
+    lowest_done = '0;
+    for (int i = CONTEXTS - 1; i >= 0; i--) begin
+      if (done[i]) lowest_done = CTX_W'(i);
+    end
+  end
+
+  assign unload_claim = !unloading && done != '0;
+  assign out_load = unloading && (!trk_out_valid || trk_out_ready);
+  assign unload_free = out_load && unload_beat == 2'd2;
+  assign unload_ctx = unloading ? claimed_unload : lowest_done;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unloading <= 1'b0;
+      unload_beat <= '0;
+      trk_out_valid <= 1'b0;
+      trk_out_last <= 1'b0;
+    end else begin
+      if (unload_claim) unloading <= 1'b1;
+      else if (unload_free) unloading <= 1'b0;
+      if (out_load) unload_beat <= unload_beat == 2'd2 ? 2'd0 : unload_beat + 2'd1;
+      if (out_load) begin
+        trk_out_valid <= 1'b1;
+        trk_out_last <= unload_beat == 2'd2;
+      end else if (trk_out_ready) begin
+        trk_out_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unload_claim) claimed_unload <= lowest_done;
+    if (out_load) trk_out_data <= beat_word;
+  end
+
+  // TRACK PORT CHECKS
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !load_valid || in_last == (load_beat == 2'd2));
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(load_valid && load_beat == 2'd0) || free != '0);
+
+endmodule
