@@ -301,6 +301,7 @@ class Tracker:
         self.words = []
         self.frame_words = {}
         self.beats = []
+        self.walked = []
 
     # seed input
     def seed_beat(self, data, last):
@@ -387,19 +388,19 @@ class Tracker:
         frame_number = self.frame_number
         self.frame_words[frame_number] = []
         settings = Settings.from_word(self.pending_settings)
-        self.centers = {}
+        self.walked = []
 
-        walked = self.lists[camera]
+        listed = self.lists[camera]
         self.lists[camera] = []
-        for track_id in walked:
+        for track_id in listed:
             track = self.tracks[track_id]
             if track_id in self.drop_flag:
                 self.report(frame_number, track_id, DROPPED, track, track.x, track.y, track.conf)
                 self.free(track_id)
                 continue
             c0 = start_center((track.x, track.y))
-            self.centers[track_id] = c0
             detail = track_passes_detail(track.template, (track.x, track.y), frame, settings)
+            self.walked.append((track_id, detail))
             arguments = (frame_number, track_id, detail.status, detail.position, detail.conf, detail.template)
             if c0[1] + 2 * RADIUS < self.EARLY_ROW_LIMIT:
                 self.write_back(*arguments)
