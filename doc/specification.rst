@@ -1,0 +1,571 @@
+Jargeau-FTK specification
+=========================
+
+Jargeau-FTK is the keypoint flow tracker of an AR glasses SoC. It serves the four
+tracking cameras and follows up to 512 keypoints per frame. For each live track it
+searches a 7x7 window of the frame's dense descriptor map around the predicted
+position, refines the match to 1/64 of a position, blends the track's template
+toward what it found and reports the new position and a confidence.
+
+We build it in ASAP7 at 1.0 GHz as eight identical hardened tiles (``ftk_tile``)
+under one top level (``ftk_top``). The top holds all twelve SRAMs, the band buffer,
+the track table, the lists and dispatcher, the feeder crossbar, the result path and
+the register port. Each tile makes the four window passes of up to ``CONTEXTS``
+tracks at once (default 6, accepted 4 to 8). The ports, commands, registers and
+the outcome of every collision of requests are in the interface note
+(``doc/interface.rst``). The arithmetic is bit-exact against ``model/ftk_model.py``.
+
+Data flow
+---------
+
+A frame arrives as 12,288 descriptors in raster order on ``desc_*``, one per cycle.
+The band writer gathers eight consecutive positions (an octet, one per bank) and
+writes them to the band buffer in one SRAM cycle. The band buffer holds 16 rows:
+position (x, y) lives in bank ``x mod 8`` at word ``(y mod 16) * 16 + (x >> 3)``.
+Each band slot (row mod 16) records the frame and row it holds and the number of
+unfinished tracks that may read it.
+
+Every live track has a stored position ``p`` (Q10.6) from its last frame. Its
+start center ``c0`` is ``p`` rounded and clamped into the interior, and every later
+pass center stays within ``c0 +/- 3``, so a track of bucket ``y = c0.y`` reads only
+rows ``y - 6`` to ``y + 6``, all inside the map.
+
+- Tracks are kept in per-row linked lists per camera. Bucket heads are flops and
+  next pointers sit in the state SRAM. One list set is being walked and one list
+  set per camera collects the tracks for that camera's next frame.
+- The dispatcher walks the arriving frame's buckets in row order. Bucket ``y`` is
+  dispatched once rows ``y - 3`` to ``y + 3`` of the frame are complete, and once
+  every track of the older frame that can move into it (bucket ``y + 6`` or above
+  it) has been written back. A track is loaded into a free context of a tile in
+  three beats (``trk_in``).
+- The feeder gives each tile one bank per cycle. The tile fetches window positions
+  from that bank, and its issue stage holds any fetch of a row that is not yet
+  complete, so later passes may run ahead of the input.
+- A finished track is unloaded in three beats (``trk_out``). The top writes back
+  state and template, tests the DROP flag, frees LOST and dropped ids, pushes the
+  survivor onto the next-frame list of its camera and new row, releases its band
+  slot users and sends the result word.
+- Input row ``R`` may overwrite a slot only when no unfinished track may read the
+  row it holds, and every track that may read it has been dispatched. Otherwise the
+  input stalls (``desc_ready`` low). A track waiting for row ``W`` never needs row
+  ``W - 16`` and dispatch is in row order, so this cannot deadlock.
+
+Frames are numbered by accepted ``desc_sof`` modulo 64. Results of consecutive
+frames may interleave on ``res_data``, and a FRAME_END word closes each frame.
+
+Units
+-----
+
+==========================  ===========================================================
+top unit                    job
+==========================  ===========================================================
+``ftk_top_reset``           reset synchronizers and the first fan-out stage
+``ftk_top_band``            octet gathering, write cycles, frame start and early end
+``ftk_top_slots``           frame, row and user count of each band slot
+``ftk_top_feeder``          rotating grants, request register, address and data rotators
+``ftk_top_seed``            seed commands, free ids, generations, DROP flags
+``ftk_top_table``           state and template SRAMs, the sweep after reset
+``ftk_top_lists``           per-camera bucket lists
+``ftk_top_dispatch``        list walk, bucket readiness, loads into tiles
+``ftk_top_writeback``       unloads, write-back, list push, slot release
+``ftk_top_results``         result and FRAME_END words, ``res_*``
+``ftk_top_frame``           frame numbers, turnover, settings pending, captured, active
+``ftk_cfg``                 register file on ``cfg_clk`` and both crossings
+==========================  ===========================================================
+
+==========================  ===========================================================
+tile unit                   job
+==========================  ===========================================================
+``ftk_tile_ctx_file``       ``CONTEXTS`` entries of about 560 bits, three read and three
+                            write ports, write-through bypass on each loop
+``ftk_tile_issue``          per cycle: the oldest context with an unread position in the
+                            granted bank whose row is complete, and its band address
+``ftk_tile_hash``           descriptor hash, Hamming distance, coarse argmin
+``ftk_tile_corr``           16-wide INT8 dot product over three stages
+``ftk_tile_softargmax``     exponent table and shift, weighted sums, peaks
+``ftk_tile_divide``         two truncating dividers shared by all contexts
+``ftk_tile_update``         template blend, confidence, status
+``ftk_tile_trk``            three-beat load and unload
+==========================  ===========================================================
+
+A context entry holds the template, its hash, the final descriptor, the
+accumulators, the peaks, the window read mask, the centers and the track fields.
+Read port R1 feeds issue, R2 the correlation operand and R3 the soft-argmax state.
+Write ports W1 to W3 serve issue, accumulation and pass end, and load and unload
+share them.
+
+Numbers
+-------
+
+This section and ``model/ftk_model.py`` define the results. Where they could be
+read two ways, the model decides.
+
+Descriptors and positions:
+
+- A descriptor is 16 INT8 lanes in two's complement, lane i in bits [8i+7:8i].
+- A position is Q10.6 unsigned, 16 bits. ``round(p) = (p + 32) >> 6``, half up.
+- The interior is x in [3, 124] and y in [3, 92]. ``c0 = clamp(round(p))`` into the
+  interior, per axis.
+- Pass centers: coarse at ``c0``, fine 1 at ``s``, fine 2 at ``round(p1)``, fine 3 at
+  ``round(p2)``. Every center, ``s`` included, is clamped per axis to ``[c0 - 3,
+  c0 + 3]`` and then to the interior.
+- The window index is ``k = (dy + 3) * 7 + (dx + 3)`` for dx, dy in -3 to 3 (row-major,
+  0 to 48).
+
+Coarse pass:
+
+- The hash of a descriptor has 32 bits. For lane i, bit 2i is ``v < 0`` and bit 2i+1 is
+  ``|v| >= T``, where ``|v|`` is taken as 8-bit unsigned (``|-128| = 128``) and T is
+  HASH_T (0 to 127). The template hash uses the same function and the same T.
+- ``h = popcount(hash(descriptor) ^ hash(template))``, 0 to 32. The winner is the
+  lowest ``h`` over the 49 positions, ties to the lowest ``k``, and ``s`` is ``c0`` plus
+  its offset.
+- Dot products ``d = sum t_i * f_i`` (20-bit signed, exact) are also formed in the
+  coarse pass. The peak of a pass is the largest ``d`` over its 49 positions.
+
+Fine passes:
+
+- ``ref`` is the peak of the previous pass (the coarse pass for fine 1).
+- ``e = (d - ref) >>> SM`` (arithmetic shift, SM 0 to 31), ``z = clamp(e, -128, 128)``
+  in Q4.4, ``zi = z >>> 4`` (floor, -8 to 8), ``zf = z & 15``.
+- ``w = EXP[zf] << (zi + 8)``, unsigned, 128 to 2^23 (24 bits).
+- ``W = sum w`` (30 bits unsigned), ``X = sum w * dx`` and ``Y = sum w * dy`` (32 bits
+  signed). The sums do not depend on arrival order.
+- ``qx = trunc(X * 64 / W)`` toward zero, likewise ``qy``, with ``|q| <= 192``. The
+  numerator needs 38 bits. ``p_k = c_k * 64 + q`` in Q10.6, and ``p3`` is the new
+  position. Since ``c_k`` is interior, ``p3`` x lies in [0, 8128] and y in [0, 6080],
+  so it always fits the 13-bit fields of the result word.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+k      0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+EXP    128  134  140  146  152  159  166  173  181  189  197  206  215  225  235  245
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+``EXP[k]`` is ``128 * 2^(k/16)`` rounded half up. The model derives it in integers
+and checks it against this list.
+
+Update and status:
+
+- The final descriptor ``f`` has the highest ``d`` in fine pass 3, ties to the lowest
+  ``k``.
+- Per lane ``t' = sat8(t + ((f - t) >>> B))`` with ``f - t`` in 9 bits signed, B =
+  BLEND (0 to 7) and ``sat8`` clamping to [-128, 127].
+- ``conf = clamp(peak3 >>> 8, 0, 255)``.
+- ``conf < LOSS`` gives LOST and frees the id. LOSS 0 never loses.
+- Age is 8 bits, 0 at START, plus one for every frame that ends OK, saturating at
+  255. LOST leaves it unchanged.
+
+Decisions the model settles:
+
+- A track whose DROP flag is set at write-back reports DROPPED with its stored
+  state, whatever its passes gave, and is freed.
+- Free ids may be taken in any order. The model takes the lowest free id, and the
+  bench maps ids through the STARTED words (section Verification).
+- A START whose last beat transfers in the same cycle as a ``desc_sof`` joins the
+  following frame of its camera.
+- FRAME_END words leave in frame order.
+
+Status codes are 0 OK, 1 LOST, 2 DROPPED, 3 SKIPPED, 4 STARTED, 5 REJECTED, 6 FULL
+and 7 FRAME_END. The result word layout is in the interface note.
+
+Settings
+--------
+
+=========  =====  =======  ================================================
+setting    bits   reset    use
+=========  =====  =======  ================================================
+HASH_T     7      16       magnitude threshold of the hash
+SM         5      6        shift of the score difference before the exponent
+BLEND      3      3        template blend shift
+LOSS       8      8        confidence below which a track is lost
+=========  =====  =======  ================================================
+
+A SETTINGS word crosses to ``core_clk`` as held data (section Clocks). In the core
+it becomes *pending*. At each accepted ``desc_sof`` the pending value is *captured*
+for the new frame. The captured value becomes *active*, and drives ``param_*`` to
+every tile, only after the last track of the older frame has been written back and
+before the first track of the new frame is dispatched (R2-3). Every track of a
+frame therefore runs with one setting. Until the first word after a core reset
+arrives, the active value is the reset value. The tiles treat ``param_*`` as static
+while any track is loaded.
+
+Rate
+----
+
+The block must finish one track every 32 cycles on average at full load. Full load
+is 512 tracks per frame spread over the map, descriptors always valid, results
+always ready, and motion within 3 positions a frame. A frame then has 16,384
+cycles. The bench measures ``FIGURE cycles_per_track`` on its workload run as the
+cycles from the first accepted ``desc_sof`` to the last FRAME_END word, divided by
+the number of track results.
+
+The plan budgets a frame as follows.
+
+================================================================  ===========
+item                                                              cycles
+================================================================  ===========
+tile fetch slots, 512 tracks x 196 positions over 8 tiles         12,544
+band write cycles, 12,288 / 8                                     1,536
+frame turnover, rows 0 to 6 of the new frame                      400
+total                                                             14,480
+allowed, 512 x 32                                                 16,384
+================================================================  ===========
+
+The cycle-level schedule (``model/ftk_schedule.py``, report ``runs/schedule.txt``,
+record ``runs/schedule.rst``) runs the workload case with the model's own pass
+centers and does not reproduce this budget:
+
+=====================================================  ========  ===============
+rules                                                  CONTEXTS  cycles / track
+=====================================================  ========  ===============
+as specified here                                      4, 6, 8   43.8, 44.1, 43.4
+rotation held in write cycles                          4, 6, 8   34.2, 34.6, 34.6
+rotation held, dispatch once row ``y`` is complete     4, 6, 8   32.3, 31.8, 32.0
+=====================================================  ========  ===============
+
+With the rules as specified, the write cycles, which come every eight cycles at
+full input rate, lock to the eight-cycle bank rotation, so each tile loses the same
+bank in every write cycle. The remaining loss comes from the band, which lets only
+about 2.7 tracks per tile run at once. The rate is therefore an open risk (section
+Risks).
+
+Fetch pipeline
+--------------
+
+Cycles are counted from the tile's issue register (cycle 0). In SRAM cycle ``t``
+tile ``i`` owns bank ``(t + i) mod 8``, unless the band writer takes the cycle, in
+which case no tile is granted. The feeder decides each SRAM cycle five cycles ahead.
+
+=====  ==================================================================
+cycle  stage
+=====  ==================================================================
+-3     feeder grant register drives ``win_slot_valid`` and ``win_slot_bank``
+-2     tile grant register
+-1     registered eligibility per context
+0      tile issue register drives ``win_req_valid`` and ``win_req_addr``
+1      top request register beside the feeder
+2      address rotator, SRAM address and select registered by the macro
+3      SRAM read, data rotator, feeder data register
+4      feeder-to-tile wire, ``win_data`` at the tile pins, tile input register
+5      first descriptor at the correlation input
+=====  ==================================================================
+
+A tile issues in cycle ``n`` only if it was granted in cycle ``n - 3``, and the data
+for that request reach its pins in cycle ``n + 4``. Request to first descriptor is 5
+cycles against the limit of 7, which leaves two cycles for repeater stages. The
+longest request wire, from the upper-left tile, is about 390 um.
+
+The issue loop closes in one cycle: context read, bypass from the same cycle's
+update, and the base-address add. The context select is decoded from the
+registered eligibility, so only the add follows the read mux and the bypass.
+
+Memories
+--------
+
+====================================  ===================  =====  ================
+memory                                macro                count  place
+====================================  ===================  =====  ================
+band buffer, bank ``x mod 8``         ``fakeram_256x128``  8      top, south-west
+track template, by id bit 8           ``fakeram_256x128``  2      top, south-east
+track state, by id bit 8              ``fakeram_256x64``   2      top, south-east
+====================================  ===================  =====  ================
+
+The state word holds position, confidence, age, camera, generation and the next
+pointer. The 512 DROP flags are flops apart from it, so a DROP never writes the
+state SRAM and a write-back cannot erase a flag. Every macro sits behind
+``ftk_sram_256x128`` or ``ftk_sram_256x64``, whose simulation models write plainly
+because the kit model ORs writes. The macros have typical timing only, so their
+paths carry a 10% derate and every figure that rests on them is an estimate.
+
+Clocks
+------
+
+==============  =========  ========================================================
+clock           frequency  loads
+==============  =========  ========================================================
+``core_clk``    1.0 GHz    everything except the register file
+``cfg_clk``     200 MHz    the register file and the cfg sides of the crossings
+==============  =========  ========================================================
+
+The clocks are asynchronous. Scan shift runs both at 10 ns with ``scan_en`` high.
+The top builds a balanced trunk to the eight tile clock pins, matched to the
+tiles' insertion delay, with a skew target of 30 ps at boundary registers.
+
+Settings cross to ``core_clk`` and status crosses back, each as held data with a
+four-phase request and acknowledge, both synchronized by two flops. The source
+loads a new word only after it has seen the previous acknowledge fall, and the held
+word has no reset, so it never changes under a capture. The cfg side sends the
+whole SETTINGS word after its own reset, after every SETTINGS write, and whenever
+it sees that the core has no word. The core clears a flag in reset and sets it on
+each received word, and the cfg side watches that flag through a synchronizer, so a
+core reset of any length leads to one resend. Each crossing path is bounded by
+``set_max_delay`` of one ``core_clk`` period, since the data are held for several
+cycles of either clock.
+
+A written word reaches the core within 10 ``cfg_clk`` plus 16 ``core_clk`` cycles.
+The worst case is a write just after the previous word was taken: the previous
+handshake needs about 7 ``cfg_clk`` and 8 ``core_clk`` cycles to complete, and the
+new word then needs one ``cfg_clk`` and about 5 ``core_clk`` cycles to be pending.
+
+Resets
+------
+
+Each raw reset passes a two-flop synchronizer whose flops have no reset, so both
+edges take two clock edges. A fan-out pipeline follows: one stage at the top and,
+for ``core_clk``, one more inside each tile. All other flops reset synchronously.
+While a domain is in reset its ports accept nothing.
+
+==============  ==============================================================
+reset           what it does alone
+==============  ==============================================================
+``core_rst_n``  Empties the tracker. Tracks, lists, DROP flags, generations,
+                band slots and results in flight are cleared, frame numbers
+                restart at 0 and the active settings return to reset values. After
+                the release the track table is swept to empty in 256 cycles, both
+                halves in parallel, before ``seed_ready`` and ``desc_ready`` rise,
+                and input is discarded until the next ``desc_sof``. Register
+                accesses go on, and the cfg side resends SETTINGS.
+``cfg_rst_n``   Restores SETTINGS to its reset value and clears the cfg-side
+                status copy. The reset value is sent to the core after the
+                release and is captured by the next frame as any write would be.
+                Tracks and frames are not touched.
+==============  ==============================================================
+
+The minimum asserted length of each reset must let the assertion reach the last
+flop of its domain before the release enters the synchronizer, plus one cycle
+because the asynchronous edge may be missed by the first synchronizer edge.
+
+- ``core_rst_n``: synchronizer 2, top stage 1 and tile stage 1 give 4 edges, plus 1
+  for alignment, so **5 core_clk cycles** (5 ns, one ``cfg_clk`` cycle). The other
+  domain adds nothing: the settings resend is set off by the core-side flag, which
+  stays low until a word arrives, however short the reset was, and a handshake cut
+  by the reset completes with the word held on the cfg side. The table sweep of 256
+  cycles follows the release and is not part of the reset, but it delays the
+  readies, which rise 260 to 300 ``core_clk`` cycles after ``core_rst_n`` rises.
+- ``cfg_rst_n``: synchronizer 2 and the top stage 1 give 3 edges, plus 1, so
+  **4 cfg_clk cycles** (20 ns, 20 ``core_clk`` cycles). The core side adds nothing:
+  it drops its acknowledge when it sees the request fall, and the cfg side sends
+  its next word only after it has seen that.
+
+Both minimums also hold when the two resets overlap in any order.
+
+Verification
+------------
+
+The self-checking testbench ``tb/ftk_tb.sv`` drives ``ftk_top`` through its ports
+only and runs under Verilator. Its twelve runs are selected by ``+test=NAME``.
+
+================  =================================================================
+run               covers
+================  =================================================================
+``workload``      full load, 512 tracks, four frames, model compared, prints
+                  ``FIGURE cycles_per_track``; repeated on builds with
+                  ``CONTEXTS`` 4 and 8
+``edges``         tracks in rows 0 to 5 and 90 to 95 and columns 0 to 5 and 122 to
+                  127, centers driven to the window edge, first frame after reset
+                  with tracks in the top rows, model compared
+``drop``          DROP while the track is in a tile, DROP of a freed id, DROP with
+                  a stale generation after the id was reused, model compared
+``turnover``      STARTs offered throughout frame turnover, one in the cycle of
+                  ``desc_sof``, each track reported exactly once per frame
+``early_sof``     early ``desc_sof`` with tracks in flight, including a dispatched
+                  track that needs rows the ended frame never delivers (R2-1)
+``full_reject``   FULL and REJECTED starts with DROPs behind them, malformed
+                  commands, model compared
+``core_reset``    core reset alone in mid-traffic, register accesses during it, a
+                  stream beat and an access in the first cycle after it
+``cfg_reset``     cfg reset alone in mid-traffic, defaults restored and seen by the
+                  core, an access in the first cycle after it
+``both_resets``   both resets together and apart at their minimum lengths from a
+                  random state, and in each cycle of a settings transfer
+``settings``      register map, a SETTINGS write in mid-frame with back-to-back
+                  frames, one setting per frame (R2-3), model compared
+``cameras``       four cameras in turn with their own maps and tracks (R2-2),
+                  model compared
+``stalls``        gaps in ``res_ready`` and ``desc_valid``, results model compared
+================  =================================================================
+
+Checks that the ports cannot show (no bank sees two accesses in one SRAM cycle, no
+tile requests without a grant, the fetch latency) are assertions in the RTL that
+owns them. The tile has its own unit tests, which call the model's
+``track_passes(template, position, frame, settings)``.
+
+Case files
+~~~~~~~~~~
+
+``python3 model/make_cases.py`` (``make cases``) writes ``tests/cases/<run>/`` for
+the seven model-compared runs, byte for byte the same on every run, 7.1 MB in all.
+Every file starts with one ``//`` comment line, which ``$readmemh`` skips.
+
+=============  ======  ===================================================================
+file           width   lines
+=============  ======  ===================================================================
+frames.hex     128     descriptors, 12,288 per frame, frames in order
+seeds.hex      80      [79:72] before-frame index (0xFF after the last frame), [64]
+                       ``seed_last``, [63:0] ``seed_data``; beats of a command are
+                       consecutive
+meta.hex       32      frames, seed lines, expected words, SETTINGS before frame 0, then
+                       one camera per frame, then one SETTINGS value per frame
+expect.hex     64      every expected result word
+=============  ======  ===================================================================
+
+=============  ======  ==========  ========  ===========================================
+case           frames  seed lines  words     content
+=============  ======  ==========  ========  ===========================================
+workload       4       1,536       2,564     512 tracks, map moving 1 to 3 positions
+edges          2       207         209       69 edge tracks, map moving 5 positions
+drop           2       1,545       610       48 tracks on camera 0, 464 idle on camera 3
+full_reject    1       1,572       545       full table, 3 REJECTED, 4 FULL, malformed
+cameras        4       433         284       32 tracks per camera, late STARTs
+settings       2       288         275       96 tracks, SETTINGS changes after frame 0
+stalls         2       1,264       1,222     384 tracks, DROPs and STARTs between frames
+=============  ======  ==========  ========  ===========================================
+
+The bench follows these rules so that its results equal the model's:
+
+- Seed lines of index F are sent after the last descriptor of frame F-1 and before
+  the ``desc_sof`` of frame F, without delay. Lines of index 0xFF are sent after the
+  FRAME_END word of the last frame.
+- A DROP between frames reaches a track of the frame just ended either before or
+  after its write-back, and the cases only use the two safe kinds. A track that may
+  read only rows 0 to 69 (bucket 63 or above) has been written back before the last
+  descriptor is accepted, because row ``r + 16`` cannot be written while a track may
+  still read row ``r``, and rows up to 94 are written by then. A track whose coarse
+  rows include row 95 cannot even be dispatched before the last descriptor, so a
+  DROP sent right after it (within the first 8 seed lines) finds it in flight. The
+  model refuses any other case.
+- Ids and generations in seeds.hex and expect.hex are the model's. Every STARTED
+  command of a case has its own position, so the bench pairs each STARTED word with
+  the model's by the echoed x and y, and from then on maps that model id and
+  generation to the block's. A DROP is translated through the latest STARTED word
+  of its model id, with the same generation difference modulo 16, after that word
+  has come out.
+- When a frame's SETTINGS value differs from the one before, the bench writes it
+  during the previous frame, after that frame's ``desc_sof`` and at least 66 ns
+  before the next ``desc_sof``.
+- Words are compared per frame number as multisets, and STARTED, REJECTED and FULL
+  words as a multiset of their own.
+
+Floorplan
+---------
+
+Outlines are estimated by cell class, with scan flops at 0.365 um2 and other cells
+at 0.10 um2, and are fixed at RTL freeze from the first synthesis counts.
+
+Tile:
+
+- About 4,900 flops, of which 3,360 are the six context entries, and 23,000 other
+  cells give 1,790 + 2,300 = 4,090 um2 of cells, or 27,900 cells.
+- At 52% utilization the core is 7,860 um2. At 1.2:1 that is 97 x 81 um.
+- Signal pins sit on the south edge on M5, with the clock pin at its middle. Data
+  flows north from the pins through the input registers, hash and correlation to the
+  context file, with correlation on one side of it and soft-argmax on the other.
+- The context file sits in a fence of at most half the tile (3,930 um2). It must
+  hold 1,230 um2 of context flops plus their read multiplexers, and its placement
+  density is capped. The placement report gives the region's area and its longest
+  read-port net.
+- Routing uses M1 to M6.
+
+Top:
+
+=============================================  ===========
+item                                           area (um2)
+=============================================  ===========
+8 tiles of 97 x 81 um                          62,900
+10 ``fakeram_256x128`` of 16.72 x 84 um        14,050
+2 ``fakeram_256x64`` of 16.72 x 42 um          1,400
+15,000 cells, 1,200 of them flops              1,820
+sum                                            80,170
+at 53% utilization                             151,300
+=============================================  ===========
+
+At 1.6:1 the top is 492 x 307 um. The flop count of the top is the least certain
+line, since the bucket heads alone may take a few thousand flops. Every 1,000 flops
+more add about 0.5% to the outline, which the first synthesis count settles.
+
+- North: the tiles in 4 columns by 2 rows, all unflipped, with 12 um channels, about
+  424 x 174 um.
+- South-west: the band buffer as four mirrored pairs whose pins face a shared 20 um
+  channel (4 x (2 x 16.72 + 20) = 214 by 84 um), beside the band writer and the
+  ``desc_*`` pins on the west edge.
+- South-middle: feeder rotators and dispatcher on the axis of the tile array, so
+  that the eight buses have similar lengths, and the register file by the ``cfg_*``
+  pins on the south edge.
+- South-east: the track table macros as two mirrored pairs beside the ``seed_*`` and
+  ``res_*`` pins on the east edge.
+- Buses to the upper tile row run north on M7 over the lower row and drop into the
+  channel between the rows.
+- The SRAM inputs need about 50 ps of hold at every corner, so room is left beside
+  each pin channel for hold buffers. They are counted in the top's 15,000 cells.
+
+The top uses M1 to M7 for signals, and M8 and M9 carry only power.
+
+M6 over the tiles
+~~~~~~~~~~~~~~~~~
+
+The top keeps one M6 track in three over each tile for its buses. M6 is horizontal
+with a 64 nm pitch, so a tile of 81 um has about 1,265 tracks, and the top keeps
+about 420 of them (27 um). We reserve them as three horizontal bands of about 9 um,
+one in each third of the tile height, rather than every third track. Interleaved
+reservation would leave 0.160 um between reserved wires, so the tile's M6 straps
+could be only 0.032 um wide. With bands, the straps between the bands keep their
+full 0.288 um width.
+
+Power
+-----
+
+The top's mesh is on M8 and M9 and reaches each tile's M6 straps through M7 vias.
+It is fed at bump-pitch points on the M9 straps, not over every strap. The tile
+grid runs from the M1 rails through its M5 and M6 straps.
+
+Static IR drop must stay within 2.5% of the supply per rail, counting 4 mW per
+``fakeram_256x128`` and 2.5 mW per ``fakeram_256x64`` (45 mW for the twelve). Tile
+and top drops add, so we share the limit as 0.8% inside a tile and 1.7% at the top.
+Sign-off gives M9 its sheet resistance, so the top keeps the larger share. Logic
+power is taken from the activity of the workload run.
+
+Threshold voltages
+------------------
+
+Synthesis maps to regular-Vt cells. Timing repair may use LVT cells freely and
+SLVT cells up to 28% of the cells at each level, counted separately for the tile
+and for the top's own cells.
+
+Risks
+-----
+
+- **Rate.** The schedule reaches 43 to 44 cycles per track with the rules above,
+  against 32 (section Rate). Holding the bank rotation in write cycles brings this
+  to 34.2 to 34.6, and dispatching bucket ``y`` once row ``y`` is complete brings it to
+  31.8 to 32.3, still without margin. Both are changes to the feeder and dispatch
+  rules and are not yet applied. The bench's workload run measures the rate at
+  ``CONTEXTS`` 4, 6 and 8.
+- **Buses over the context file.** The read muxes and bypass drive the 128-bit
+  template into correlation and the state into soft-argmax, with a third of M6
+  taken by the top. The fence keeps the file compact, R2 and R3 leave on opposite
+  sides toward their consumers, and density inside the fence is capped. The
+  placement report gives the region's area and longest read-port net.
+- **One-cycle issue loop.** Covered by the registered eligibility (section Fetch
+  pipeline) and checked in tile timing.
+- **Fetch latency.** The table above, with first-placement wire delays checked at
+  the slow corner before other timing work.
+- **Typical-only SRAM timing.** A 10% derate on macro paths, and figures on them are
+  marked as estimates.
+
+Later cases
+-----------
+
+Three cases were found after the plan's review and are part of this specification.
+
+- **R2-1, a frame that ends early while a dispatched track needs rows it will not
+  get.** The band writer raises ``win_rows_final`` for the ended frame. A tile whose
+  track needs a row at or beyond ``win_rows_done`` of a final frame aborts it and
+  returns SKIPPED. The top keeps the stored state and template and lists the track
+  for the next frame of its camera.
+- **R2-2, camera identity.** ``desc_camera`` comes with ``desc_sof``. Lists are kept
+  per camera, a frame walks only its camera's lists, and a finished track goes to
+  the next-frame list of its own camera. Result words carry no camera, since the
+  frame number identifies the frame.
+- **R2-3, settings per frame.** A captured setting becomes active only after the
+  older frame's last write-back and before the new frame's first dispatch, so two
+  overlapping frames never share a tile under different settings.
