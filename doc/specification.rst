@@ -428,7 +428,7 @@ The bench follows these rules so that its results equal the model's:
   FRAME_END word of the last frame.
 - A DROP between frames reaches a track of the frame just ended either before or
   after its write-back, and the cases only use the two safe kinds. A track that may
-  read only rows 0 to 69 (bucket 63 or above) has been written back before the last
+  read only rows 0 to 69 (bucket 63 or less) has been written back before the last
   descriptor is accepted, because row ``r + 16`` cannot be written while a track may
   still read row ``r``, and rows up to 94 are written by then. A track whose coarse
   rows include row 95 cannot even be dispatched before the last descriptor, so a
