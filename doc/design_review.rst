@@ -11,7 +11,7 @@ as well. Runs are those of the testbench (``+test=NAME``).
    :header-rows: 1
    :widths: 4 46 8 26 16
 
-   * - #
+   * - row
      - failing case
      - severity
      - fix
