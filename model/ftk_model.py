@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Bit-exact functional model of the Jargeau-FTK keypoint flow tracker.
 
 from operator import mul
 

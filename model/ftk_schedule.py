@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Cycle-level schedule of the band buffer, feeder, dispatcher and tile contexts.
 
 import argparse
 import os

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes the model-checked testbench cases under tests/cases/.
 
 import os
 import random

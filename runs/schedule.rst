@@ -85,3 +85,8 @@ What the schedule leaves out
   report, and the eligibility registers, which are folded into the 5-cycle row
   visibility.
 - Other track layouts. Only the workload case was run.
+- Inefficiency of the tile RTL beyond the issue rule. With every row present and
+  no write cycles, this schedule's tiles use 91.3% of their slots at ``CONTEXTS`` 6
+  (64 tracks per tile). The tile unit test (``tests/unit/tile/run.sh``, its loaded
+  case of 64 tracks at ``CONTEXTS`` 6) measures 87.4% on the RTL, so the schedule is
+  optimistic by about 4% of tile throughput.
