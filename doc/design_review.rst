@@ -1,8 +1,9 @@
 Jargeau-FTK design review
 =========================
 
-The plan was reviewed before design work by readers who had only the requirements
-and the plan. They worked concrete cases through it and recomputed its budgets.
+The design plan, from which the specification grew, was reviewed before design
+work by readers who had only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets.
 Rows 1 to 10 are their findings, and every fix is in the specification. Rows R2-1
 to R2-3 were found later, reviewed the same way, and are fixed in the specification
 as well. Runs are those of the testbench (``+test=NAME``).
@@ -143,7 +144,8 @@ as well. Runs are those of the testbench (``+test=NAME``).
        frame and before the first dispatch of the new frame.
      - ``settings``
 
-The schedule that covers row 5 does not reproduce the plan's rate budget. It needs
+The schedule that covers row 5 does not reproduce the rate budget of the
+specification. It needs
 43 to 44 cycles per track with the specified rules, against 32, because the write
 cycles lock to the bank rotation. This finding is open. Its figures and the two
 changes that bring the schedule to 31.8 to 32.3 are in ``runs/schedule.rst`` and in

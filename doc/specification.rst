@@ -199,7 +199,7 @@ cycles. The bench measures ``FIGURE cycles_per_track`` on its workload run as th
 cycles from the first accepted ``desc_sof`` to the last FRAME_END word, divided by
 the number of track results.
 
-The plan budgets a frame as follows.
+We budget a frame as follows.
 
 ================================================================  ===========
 item                                                              cycles
@@ -555,7 +555,8 @@ Risks
 Later cases
 -----------
 
-Three cases were found after the plan's review and are part of this specification.
+Three cases were found after the review of the design plan and are part of this
+specification.
 
 - **R2-1, a frame that ends early while a dispatched track needs rows it will not
   get.** The band writer raises ``win_rows_final`` for the ended frame. A tile whose

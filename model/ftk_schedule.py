@@ -30,7 +30,7 @@ PASSES = 4
 # rotation_skips_writes: the bank rotation advances only in cycles that tiles may use.
 # dispatch_rows_ahead: bucket y is dispatched once rows up to y + this value are complete.
 RULES = {
-    "plan": {"rotation_skips_writes": False, "dispatch_rows_ahead": 3},
+    "specified": {"rotation_skips_writes": False, "dispatch_rows_ahead": 3},
     "rotation": {"rotation_skips_writes": True, "dispatch_rows_ahead": 3},
     "rotation_early": {"rotation_skips_writes": True, "dispatch_rows_ahead": 0},
 }

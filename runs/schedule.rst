@@ -7,17 +7,18 @@ case: four frames of 512 tracks, descriptors always valid and results always
 ready. Pass centers come from the reference model, so every track reads the rows
 and banks that it reads in the bench. The full report is ``runs/schedule.txt``.
 
-The plan's rate budget gives 14,480 cycles a frame (28.3 per track) against the
-limit of 16,384 (32 per track). The schedule does not reproduce it.
+The rate budget of the specification (section Rate) gives 14,480 cycles a frame
+(28.3 per track) against the limit of 16,384 (32 per track). The schedule does not
+reproduce it.
 
 Bank rotation locked to the write cycles
 ----------------------------------------
 
-With the plan's rules the schedule needs 43.4 to 44.1 cycles per track at every
+With the specified rules the schedule needs 43.4 to 44.1 cycles per track at every
 ``CONTEXTS`` value, and the input stalls for about 10,000 cycles a frame::
 
-  rules  CONTEXTS  run cyc  run /trk  frame  frame/trk  fetch  write  idle ctx  idle empty  in stall
-  plan          6    90385     44.13  22648      44.23  12359   1536      7345        1407     10360
+  rules           CONTEXTS  run cyc  run /trk    frame frame/trk    fetch    write  idle ctx idle empty in stall
+  specified              6    90385     44.13    22648     44.23    12359     1536      7345       1407    10360
 
 At full input rate the band writer takes one SRAM cycle in every eight, and the
 bank rotation also has a period of eight, so tile i loses the same bank
@@ -50,9 +51,9 @@ track.
 =====================  ========  =================  =================
 rules                  CONTEXTS  cycles per track   steady frame
 =====================  ========  =================  =================
-plan                   4         43.76              22,778
-plan                   6         44.13              22,648
-plan                   8         43.42              22,350
+specified              4         43.76              22,778
+specified              6         44.13              22,648
+specified              8         43.42              22,350
 rotation fixed         4         34.21              17,640
 rotation fixed         6         34.62              17,837
 rotation fixed         8         34.62              17,837
@@ -65,14 +66,14 @@ Cycles per track run from the first ``desc_sof`` to the last write-back of the
 fourth frame, which is close to the bench measure (it stops at the last frame-end word). The steady frame is the input start of
 frame 1 to that of frame 3, divided by two.
 
-The rate is therefore not met with the plan's rules, and it is met only at the
+The rate is therefore not met with the specified rules, and it is met only at the
 limit, without margin, with both changes (32.26 at ``CONTEXTS`` 4 is over it). Both
 changes alter rules that the RTL follows, the feeder rotation and the dispatch
 condition, so they are listed as an open risk in the specification and are not
 applied to it yet. The remaining loss is the band. Per tile and steady frame, with
 both changes and ``CONTEXTS`` 6, the 16,266 cycles split into 12,402 fetches, 1,536
 write cycles, 1,885 cycles with contexts but no eligible fetch and 442 cycles with
-no context, against the plan's 12,544, 1,536, an unlisted slot loss and 400.
+no context, against the budget's 12,544, 1,536, an unlisted slot loss and 400.
 
 What the schedule leaves out
 ----------------------------
