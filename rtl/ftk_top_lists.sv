@@ -1,0 +1,88 @@
+// Heads of the per-row track lists in every list set, and the set that each camera fills.
+module ftk_top_lists
+  import ftk_pkg::*;
+  import ftk_top_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // SET MAP
+  input  logic                              walk_start,
+  input  logic [CAMERA_W-1:0]               walk_camera,
+  output logic [(1<<CAMERA_W)-1:0][SET_W-1:0] camera_set,
+  output logic [SET_W-1:0]                  walk_set,
+
+  // HEAD ACCESS
+  input  logic [SET_W-1:0]                  head_set,
+  input  logic [ROW_W-1:0]                  head_bucket,
+  output logic [LINK_W-1:0]                 head,
+  input  logic                              head_write,
+  input  logic [LINK_W-1:0]                 head_value
+);
+
+  localparam int BUCKETS = BUCKET_HI - BUCKET_LO + 1;
+  localparam int CAMERAS = 1 << CAMERA_W;
+
+  // SET MAP
+  // The set that a camera's next frame will walk is handed over whole at walk start,
+  // and the emptied set that was walked last becomes the camera's new set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CAMERAS; c++)
+        camera_set[c] <= SET_W'(c);
+      walk_set <= SET_W'(CAMERAS);
+    end else if (walk_start) begin
+      camera_set[walk_camera] <= walk_set;
+      walk_set <= camera_set[walk_camera];
+    end
+  end
+
+  // HEADS
+  logic [ROW_W-1:0] bucket_index;
+  logic [LIST_SETS-1:0][BUCKETS-1:0][LINK_W-1:0] heads;
+  logic [LINK_W-1:0] head_input;
+
+  assign bucket_index = head_bucket - ROW_W'(BUCKET_LO);
+  assign head_input = rst_n ? head_value : '0;
+
+  for (genvar p = 0; p < LIST_SETS; p++) begin : g_set
+    for (genvar y = 0; y < BUCKETS; y++) begin : g_bucket
+      logic head_clk;
+
+      ftk_clock_gate u_gate (
+        .CLK(clk),
+        .ENA(!rst_n || (head_write && head_set == SET_W'(p) && bucket_index == ROW_W'(y))),
+        .SE(scan_en),
+        .GCLK(head_clk)
+      );
+
+      logic [LINK_W-1:0] head_reg;
+
+      always_ff @(posedge head_clk) begin
+        head_reg <= head_input;
+      end
+
+      assign heads[p][y] = head_reg;
+    end
+  end
+
+  // LOOKUP
+  logic [LIST_SETS-1:0][LINK_W-1:0] set_head;
+
+  always_comb begin
+    for (int p = 0; p < LIST_SETS; p++)
+      set_head[p] = heads[p][bucket_index];
+  end
+
+  always_comb begin
+    case (head_set)
+      3'd0: head = set_head[0];
+      3'd1: head = set_head[1];
+      3'd2: head = set_head[2];
+      3'd3: head = set_head[3];
+      default: head = set_head[4];
+    endcase
+  end
+
+endmodule

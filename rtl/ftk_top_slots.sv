@@ -1,0 +1,165 @@
+// Band slot table: the frame and row held in each slot and the tracks that still need it.
+module ftk_top_slots
+  import ftk_pkg::*;
+  import ftk_top_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // BAND WRITER
+  input  logic [3:0]           next_claim_slot,
+  output logic                 claim_ok,
+  input  logic                 claim,
+  input  logic [ROW_W-1:0]     claim_row,
+  input  logic [FRAME_W-1:0]   fill_frame,
+
+  // FRAMES
+  input  logic [FRAME_W-1:0]   walk_frame,
+  input  logic                 walking,         // buckets of walk_frame are still being walked
+  input  logic [ROW_W-1:0]     walk_bucket,     // every lower bucket has been dispatched
+  input  logic                 frame_waiting,   // fill_frame has not been walked yet
+  input  logic                 frame_end,       // every track of walk_frame has finished
+
+  // USERS
+  input  logic                 use_add,
+  input  logic [ROW_W-1:0]     use_add_row,
+  input  logic                 use_drop,
+  input  logic [ROW_W-1:0]     use_drop_row
+);
+
+  localparam int SLOTS = BAND_ROWS;
+
+  logic [SLOTS-1:0]              slot_valid;
+  logic [FRAME_W-1:0]            slot_frame [SLOTS];
+  logic [ROW_W-1:0]              slot_row [SLOTS];
+  logic [USERS_W-1:0]            slot_current [SLOTS];   // users of the row held
+  logic [USERS_W-1:0]            slot_coming [SLOTS];    // users of the next row to come
+
+  // ROWS NEEDED PER SLOT
+  // A track of bucket y needs rows y-6 to y+6, at most one per slot. The register keeps
+  // for each slot whether it is needed and the upper bits of the row, since a slot only
+  // ever holds rows congruent to its index.
+  function automatic logic [SLOTS-1:0][3:0] rows_needed(input logic [ROW_W-1:0] bucket);
+    logic signed [8:0] low;
+    logic signed [8:0] needed_row;
+    logic [3:0] offset;
+    for (int s = 0; s < SLOTS; s++) begin
+      low = 9'(signed'({2'b00, bucket})) - 9'sd6;
+      offset = 4'(s) - low[3:0];
+      needed_row = low + 9'(signed'({5'd0, offset}));
+      rows_needed[s][3] = offset <= 4'(2 * ROW_REACH) && needed_row >= 0 && needed_row < 9'(MAP_H);
+      rows_needed[s][2:0] = needed_row[6:4];
+    end
+  endfunction
+
+  logic                         add_event;
+  logic                         drop_event;
+  logic [SLOTS-1:0][3:0]        add_need;
+  logic [SLOTS-1:0][3:0]        drop_need;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_event <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      add_event <= use_add;
+      drop_event <= use_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_need <= rows_needed(use_add_row);
+    drop_need <= rows_needed(use_drop_row);
+  end
+
+  // COUNTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_current[s] <= '0;
+        slot_coming[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        logic holds_add;
+        logic holds_drop;
+        logic add_here;
+        logic drop_here;
+        logic claim_here;
+        logic [USERS_W-1:0] add_one;
+        logic [USERS_W-1:0] drop_one;
+
+        add_here = add_event && add_need[s][3];
+        drop_here = drop_event && drop_need[s][3];
+        claim_here = claim && claim_row[3:0] == 4'(s);
+        holds_add = slot_valid[s] && slot_frame[s] == walk_frame && slot_row[s][6:4] == add_need[s][2:0];
+        holds_drop = slot_valid[s] && slot_frame[s] == walk_frame && slot_row[s][6:4] == drop_need[s][2:0];
+        add_one = USERS_W'(add_here);
+        drop_one = USERS_W'(drop_here);
+
+        // Users counted against the coming row become users of the row when it is claimed.
+        if (claim_here) begin
+          slot_current[s] <= slot_coming[s] + add_one - drop_one;
+          slot_coming[s] <= '0;
+        end else begin
+          slot_current[s] <= slot_current[s] + (holds_add ? add_one : '0) - (holds_drop ? drop_one : '0);
+          slot_coming[s] <= slot_coming[s] + (holds_add ? '0 : add_one) - (holds_drop ? '0 : drop_one);
+        end
+
+        if (claim_here)
+          slot_valid[s] <= 1'b1;
+        else if (frame_end && slot_frame[s] == walk_frame)
+          slot_valid[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim) begin
+      slot_frame[claim_row[3:0]] <= fill_frame;
+      slot_row[claim_row[3:0]] <= claim_row;
+    end
+  end
+
+  // CLAIM CHECK
+  // A slot is free once nobody still reads its row and the walk has passed every bucket
+  // that could need it. Counts still in the event pipeline hold the answer back.
+  logic [3:0] next_slot;
+  logic       next_busy;
+  logic       next_unwalked;
+  logic       next_unstarted;
+
+  assign next_slot = next_claim_slot;
+  assign next_busy = slot_current[next_slot] != '0;
+  assign next_unwalked = slot_valid[next_slot] && walking && slot_frame[next_slot] == walk_frame
+                      && walk_bucket <= slot_row[next_slot] + ROW_W'(ROW_REACH);
+  assign next_unstarted = slot_valid[next_slot] && frame_waiting && slot_frame[next_slot] == fill_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      claim_ok <= 1'b0;
+    else
+      claim_ok <= !next_busy && !next_unwalked && !next_unstarted && !use_add && !add_event;
+  end
+
+  // ASSERTIONS
+  logic [3:0] claim_slot;
+
+  assign claim_slot = claim_row[3:0];
+
+  assert property (@(posedge clk) disable iff (!rst_n) claim |-> slot_current[claim_slot] == '0)
+    else $error("band slot %0d overwritten while its row is in use", claim_slot);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    claim |-> !(slot_valid[claim_slot] && walking && slot_frame[claim_slot] == walk_frame
+                && walk_bucket <= slot_row[claim_slot] + ROW_W'(ROW_REACH)))
+    else $error("band slot %0d overwritten before the walk passed its row", claim_slot);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_count_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(slot_current[s] == '0 && slot_coming[s] == '0 && drop_event && drop_need[s][3]))
+      else $error("band slot %0d user count below zero", s);
+  end
+
+endmodule
