@@ -284,8 +284,9 @@ class Tracker:
     # A track of the frame just ended counts as written back before the commands that
     # follow the frame's last descriptor when every row it may read lies above
     # EARLY_ROW_LIMIT (input row R + 16 cannot be written while a track needs row R).
-    # A track whose coarse rows reach the last map row cannot even be dispatched before
-    # the last descriptor, so it counts as still in flight. Rows in between are left to timing.
+    # A track whose coarse rows reach the last map row cannot finish its coarse pass before
+    # the last descriptor, and three fine passes follow, so it counts as still in flight.
+    # Rows in between are left to timing.
     EARLY_ROW_LIMIT = 70
     LATE_CENTER_ROW = INTERIOR_Y_HI
 

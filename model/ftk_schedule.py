@@ -27,13 +27,16 @@ NEAR_ROWS = 6           # a track of bucket y may read rows y-6 .. y+6
 PASSES = 4
 
 # RULE SETS
-# rotation_skips_writes: the bank rotation advances only in cycles that tiles may use.
+# rotation_skips_writes: the bank rotation advances only in read cycles.
 # dispatch_rows_ahead: bucket y is dispatched once rows up to y + this value are complete.
+# The two earlier sets are kept as the before figures of the rate record.
 RULES = {
-    "specified": {"rotation_skips_writes": False, "dispatch_rows_ahead": 3},
-    "rotation": {"rotation_skips_writes": True, "dispatch_rows_ahead": 3},
-    "rotation_early": {"rotation_skips_writes": True, "dispatch_rows_ahead": 0},
+    "current": {"rotation_skips_writes": True, "dispatch_rows_ahead": 0},
+    "earlier": {"rotation_skips_writes": False, "dispatch_rows_ahead": 3},
+    "earlier_rotation_held": {"rotation_skips_writes": True, "dispatch_rows_ahead": 3},
 }
+DEFAULT_RULES = "current"
+LIMIT = 32
 
 
 class Context:
@@ -75,7 +78,7 @@ class Counters:
 
 
 class Schedule:
-    def __init__(self, frames, contexts, rules):
+    def __init__(self, frames, contexts, rules=RULES[DEFAULT_RULES]):
         # frames: per frame, the (bucket, pass centers) of its tracks
         self.frames = frames
         self.contexts = contexts
@@ -311,6 +314,16 @@ def measure(frames, contexts, rules):
     }
 
 
+def tile_slot_use(tracks, contexts):
+    # one frame with every row present and no write cycles, so only the issue rule limits the tiles
+    schedule = Schedule([tracks], contexts)
+    schedule.row_time[0] = [-ROW_VISIBLE] * m.MAP_H
+    schedule.input_frame = schedule.count
+    schedule.run()
+    c = schedule.counters
+    return c.fetches / (c.fetches + c.idle_busy + c.idle_empty)
+
+
 def report(frames, contexts_list, rules_list):
     lines = []
     tracks = sum(len(t) for t in frames)
@@ -322,32 +335,38 @@ def report(frames, contexts_list, rules_list):
                                                   DISPATCH_CYCLES))
     for name in rules_list:
         settings = RULES[name]
-        lines.append("rules %-15s rotation skips write cycles: %s, dispatch at row y%+d"
-                     % (name, "yes" if settings["rotation_skips_writes"] else "no", settings["dispatch_rows_ahead"]))
+        lines.append("rules %-22s rotation skips write cycles: %s, dispatch at row y%+d%s"
+                     % (name, "yes" if settings["rotation_skips_writes"] else "no", settings["dispatch_rows_ahead"],
+                        " (default)" if name == DEFAULT_RULES else " (before)"))
     lines.append("")
     lines.append("whole run: first desc_sof to last write-back; steady frame: input start of frame 1 to "
                  "frame %d; per-tile slots of a steady frame" % (len(frames) - 1))
     lines.append("")
-    lines.append("%-15s %8s %8s %9s %8s %9s %8s %8s %9s %10s %8s"
-                 % ("rules", "CONTEXTS", "run cyc", "run /trk", "frame", "frame/trk", "fetch", "write",
+    lines.append("%-22s %8s %8s %9s %7s %8s %9s %8s %8s %9s %10s %8s"
+                 % ("rules", "CONTEXTS", "run cyc", "run /trk", "spare", "frame", "frame/trk", "fetch", "write",
                     "idle ctx", "idle empty", "in stall"))
     results = []
     for name in rules_list:
         for contexts in contexts_list:
             r = measure(frames, contexts, name)
             results.append(r)
-            lines.append("%-15s %8d %8d %9.2f %8.0f %9.2f %8.0f %8.0f %9.0f %10.0f %8.0f" % (
-                name, contexts, r["cycles"], r["per_track"], r["frame"], r["frame_per_track"], r["fetch"],
-                r["writes"], r["idle_busy"], r["idle_empty"], r["stalls"]))
+            lines.append("%-22s %8d %8d %9.3f %+7d %8.0f %9.2f %8.0f %8.0f %9.0f %10.0f %8.0f" % (
+                name, contexts, r["cycles"], r["per_track"], LIMIT * tracks - r["cycles"], r["frame"],
+                r["frame_per_track"], r["fetch"], r["writes"], r["idle_busy"], r["idle_empty"], r["stalls"]))
     lines.append("")
-    lines.append("limit: 32 cycles per track (16,384 cycles for a frame of 512 tracks)")
+    lines.append("tile slot use, frame 0 with every row present and no write cycles: %s"
+                 % ", ".join("CONTEXTS %d %.1f%%" % (contexts, 100 * tile_slot_use(frames[0], contexts))
+                             for contexts in contexts_list))
+    lines.append("")
+    lines.append("limit: %d cycles per track (%s cycles for a frame of 512 tracks); spare = limit x track results - run cyc"
+                 % (LIMIT, format(LIMIT * 512, ",")))
     return lines, results
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--contexts", type=int, nargs="*", default=[4, 6, 8])
-    parser.add_argument("--rules", nargs="*", default=list(RULES))
+    parser.add_argument("--rules", nargs="*", default=list(RULES), choices=list(RULES))
     parser.add_argument("--out", default=os.path.join(ROOT, "runs", "schedule.txt"))
     arguments = parser.parse_args()
     frames = workload_frames()

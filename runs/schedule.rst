@@ -5,75 +5,98 @@ We ran ``python3 model/ftk_schedule.py``, the cycle-level schedule of the band
 writer, band slots, feeder grants, dispatcher and tile contexts, on the workload
 case: four frames of 512 tracks, descriptors always valid and results always
 ready. Pass centers come from the reference model, so every track reads the rows
-and banks that it reads in the bench. The full report is ``runs/schedule.txt``.
+and banks that it reads in the bench. Each rule set was run at ``CONTEXTS`` 4, 6
+and 8. The full report is ``runs/schedule.txt``.
 
-The rate budget of the specification (section Rate) gives 14,480 cycles a frame
-(28.3 per track) against the limit of 16,384 (32 per track). The schedule does not
-reproduce it.
+The default rule set, ``current``, follows the specification (sections Data flow
+and Fetch pipeline):
 
-Bank rotation locked to the write cycles
-----------------------------------------
+- The feeder's rotation advances only in read cycles. In read cycle ``r``, counted
+  over read cycles only, tile ``i`` owns bank ``(r + i) mod 8``, and a write cycle
+  grants no tile.
+- Bucket ``y`` is dispatched once row ``y`` of its frame is complete. The tile's
+  issue stage holds fetches of rows that are not yet complete.
 
-With the specified rules the schedule needs 43.4 to 44.1 cycles per track at every
+Two earlier rule sets are kept in the report as the before figures. ``earlier``
+lets the rotation run on through write cycles and dispatches bucket ``y`` once rows
+``y - 3`` to ``y + 3`` are complete. ``earlier_rotation_held`` changes only the
+rotation.
+
+Rotation locked to the write cycles
+-----------------------------------
+
+With the earlier rules the schedule needs 43.4 to 44.1 cycles per track at every
 ``CONTEXTS`` value, and the input stalls for about 10,000 cycles a frame::
 
-  rules           CONTEXTS  run cyc  run /trk    frame frame/trk    fetch    write  idle ctx idle empty in stall
-  specified              6    90385     44.13    22648     44.23    12359     1536      7345       1407    10360
+  rules                  CONTEXTS  run cyc  run /trk   spare    frame frame/trk    fetch    write  idle ctx idle empty in stall
+  earlier                       6    90385    44.133  -24849    22648     44.23    12359     1536      7345       1407    10360
 
-At full input rate the band writer takes one SRAM cycle in every eight, and the
-bank rotation also has a period of eight, so tile i loses the same bank
-``(t_w + i) mod 8`` in every write cycle. Nearly every window uses seven of the
-eight banks, so most contexts end each pass waiting for that one bank. They get it
-only when an input stall shifts the phase of the writes, which happens because
-those same tracks hold their band rows. Most of the lost slots are counted as
+At full input rate the band writer takes one SRAM cycle in every eight. A rotation
+that also advances in write cycles has the same period, so tile ``i`` loses the same
+bank in every write cycle. Nearly every window uses seven of the eight banks, so
+most contexts end each pass waiting for that one bank, and they get it only when an
+input stall shifts the phase of the writes. Most of the lost slots show as
 ``idle ctx`` (a tile with contexts but none eligible in the granted bank).
 
-The fix is to advance the rotation counter only in SRAM cycles that are granted to
-tiles. The feeder commits each write cycle five cycles ahead, so it knows when to
-hold the counter. Every tile then sees all eight banks in turn. This alone gives
-34.2 to 34.6 cycles per track.
+Holding the rotation in write cycles lets every tile see all eight banks in turn.
+The feeder commits each write cycle five cycles ahead, so it knows when to hold
+the counter. This alone gives 34.2 to 34.6 cycles per track.
 
 Band-limited concurrency
 ------------------------
 
-With the rotation fixed, the tiles still hold only 2.6 to 2.7 tracks each on
-average, whatever ``CONTEXTS`` is, because a band slot is reused only after every
-track of the 13 buckets around its row has finished. A track is dispatched when
-its coarse rows (y-3 to y+3) are complete, and most fine passes then wait two or
-three more rows for rows y+4 to y+6. The input stalls about 5,400 cycles a frame.
+With the rotation held but the earlier dispatch rule, the tiles hold only 2.6 to
+2.7 tracks each on average, whatever ``CONTEXTS`` is. A band slot is reused only
+after every track of the 13 buckets around its row has finished, and a track
+dispatched with rows ``y - 3`` to ``y + 3`` complete then waits two or three more
+rows for the lower rows of its fine passes. The input stalls about 5,400 cycles a
+frame.
 
-Dispatching bucket y once row y is complete lets the coarse pass start on its
-upper rows while the lower ones arrive. The tile issue stage already holds any
-fetch of an incomplete row, and dispatch stays in row order, so the argument
-against deadlock is unchanged. This brings the run to 31.8 to 32.3 cycles per
-track.
+Dispatching bucket ``y`` once row ``y`` is complete lets the coarse pass start on its
+upper rows while the lower ones arrive. Dispatch stays in row order and the band
+protection is unchanged, so the argument against deadlock still holds::
 
-=====================  ========  =================  =================
-rules                  CONTEXTS  cycles per track   steady frame
-=====================  ========  =================  =================
-specified              4         43.76              22,778
-specified              6         44.13              22,648
-specified              8         43.42              22,350
-rotation fixed         4         34.21              17,640
-rotation fixed         6         34.62              17,837
-rotation fixed         8         34.62              17,837
-rotation, dispatch y   4         32.26              16,452
-rotation, dispatch y   6         31.79              16,266
-rotation, dispatch y   8         32.00              16,312
-=====================  ========  =================  =================
+  rules                  CONTEXTS  run cyc  run /trk   spare    frame frame/trk    fetch    write  idle ctx idle empty in stall
+  current                       4    66078    32.265    -542    16452     32.13    12391     1536      2084        442     4164
+  current                       6    65109    31.792    +427    16266     31.77    12402     1536      1885        442     3978
+  current                       8    65542    32.003      -6    16312     31.86    12368     1536      1961        446     4024
+
+Before and after
+----------------
+
+=========================  ========  =================  ============  ============
+rules                      CONTEXTS  cycles per track   spare cycles  steady frame
+=========================  ========  =================  ============  ============
+earlier (before)           4         43.76              -24,075       22,778
+earlier (before)           6         44.13              -24,849       22,648
+earlier (before)           8         43.42              -23,382       22,350
+earlier, rotation held     4         34.21              -4,520        17,640
+earlier, rotation held     6         34.62              -5,359        17,837
+earlier, rotation held     8         34.62              -5,371        17,837
+current (after)            4         32.26              -542          16,452
+current (after)            6         31.79              +427          16,266
+current (after)            8         32.00              -6            16,312
+=========================  ========  =================  ============  ============
 
 Cycles per track run from the first ``desc_sof`` to the last write-back of the
-fourth frame, which is close to the bench measure (it stops at the last frame-end word). The steady frame is the input start of
-frame 1 to that of frame 3, divided by two.
+fourth frame, divided by the 2,048 track results. The spare cycles are the
+65,536 cycles that 32 per track allow, less the run. The steady frame is the input
+start of frame 1 to that of frame 3, divided by two, against 16,384 allowed.
 
-The rate is therefore not met with the specified rules, and it is met only at the
-limit, without margin, with both changes (32.26 at ``CONTEXTS`` 4 is over it). Both
-changes alter rules that the RTL follows, the feeder rotation and the dispatch
-condition, so they are listed as an open risk in the specification and are not
-applied to it yet. The remaining loss is the band. Per tile and steady frame, with
-both changes and ``CONTEXTS`` 6, the 16,266 cycles split into 12,402 fetches, 1,536
-write cycles, 1,885 cycles with contexts but no eligible fetch and 442 cycles with
-no context, against the budget's 12,544, 1,536, an unlisted slot loss and 400.
+With the current rules the rate is met only at the limit:
+
+- ``CONTEXTS`` 4 misses it by a small margin, 32.26 cycles per track (542 cycles
+  over, 0.8%).
+- ``CONTEXTS`` 6 meets it with 427 cycles to spare (31.79, 0.7%).
+- ``CONTEXTS`` 8 meets it on the steady frame (31.86) and lands on it over the
+  whole run (32.003, 6 cycles over).
+
+The bench's ``FIGURE cycles_per_track`` stops at the last FRAME_END word, a few
+cycles after the last write-back, so it will read slightly higher than these
+figures. Per tile and steady frame at ``CONTEXTS`` 6, the 16,266 cycles split into
+12,402 fetches, 1,536 write cycles, 1,885 cycles with contexts but no eligible
+fetch and 442 cycles with no context. The remaining loss is the band, and the
+input still stalls about 4,000 cycles a frame.
 
 What the schedule leaves out
 ----------------------------
@@ -87,7 +110,10 @@ What the schedule leaves out
   visibility.
 - Other track layouts. Only the workload case was run.
 - Inefficiency of the tile RTL beyond the issue rule. With every row present and
-  no write cycles, this schedule's tiles use 91.3% of their slots at ``CONTEXTS`` 6
-  (64 tracks per tile). The tile unit test (``tests/unit/tile/run.sh``, its loaded
+  no write cycles, the schedule's tiles use 91.3% of their slots at ``CONTEXTS`` 6
+  with frame 0 of the workload case (64 tracks per tile, last line but one of the
+  report). Neither rule change touches this figure. The tile unit test (``tests/unit/tile/run.sh``, its loaded
   case of 64 tracks at ``CONTEXTS`` 6) measures 87.4% on the RTL, so the schedule is
-  optimistic by about 4% of tile throughput.
+  optimistic by about 4% of tile throughput. That is larger than the 0.7% spare at
+  ``CONTEXTS`` 6, so the RTL is likely to miss the rate until the bench's workload
+  run shows otherwise.
