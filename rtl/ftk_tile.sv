@@ -74,6 +74,7 @@ module ftk_tile
   logic [6:0] load_c0x;
   logic [6:0] load_c0y;
   logic unload_claim;
+  logic [CTX_W-1:0] unload_claim_ctx;
   logic unload_free;
   logic [CTX_W-1:0] unload_ctx;
   logic [1:0] unload_beat;
@@ -146,6 +147,7 @@ module ftk_tile
 
   // PASS END
   logic divide_claim;
+  logic [CTX_W-1:0] claim_ctx;
   logic [CTX_W-1:0] divide_ctx;
   logic [1:0] divide_pass;
   logic [6:0] divide_c0x;
@@ -191,6 +193,7 @@ module ftk_tile
     .load_c0x,
     .load_c0y,
     .unload_claim,
+    .unload_claim_ctx,
     .unload_free,
     .unload_ctx,
     .unload_beat,
@@ -247,6 +250,7 @@ module ftk_tile
     .load_c0x,
     .load_c0y,
     .unload_claim,
+    .unload_claim_ctx,
     .unload_free,
     .unload_ctx,
     .unload_id,
@@ -302,6 +306,7 @@ module ftk_tile
     .sum_new_x,
     .sum_new_y,
     .divide_claim,
+    .claim_ctx,
     .divide_ctx,
     .divide_pass,
     .divide_c0x,
@@ -409,6 +414,7 @@ module ftk_tile
     .reset_n,
     .ended,
     .divide_claim,
+    .claim_ctx,
     .divide_ctx,
     .divide_pass,
     .divide_c0x,

@@ -20,6 +20,7 @@ module ftk_tile_ctx_file
 
   // UNLOAD
   input  logic                 unload_claim,
+  input  logic [CTX_W-1:0]     unload_claim_ctx,
   input  logic                 unload_free,
   input  logic [CTX_W-1:0]     unload_ctx,
   output logic [ID_W-1:0]      unload_id,
@@ -89,6 +90,7 @@ module ftk_tile_ctx_file
 
   // PASS END READ AND W3
   input  logic                 divide_claim,
+  input  logic [CTX_W-1:0]     claim_ctx,
   input  logic [CTX_W-1:0]     divide_ctx,
   output logic [1:0]           divide_pass,
   output logic [6:0]           divide_c0x,
@@ -202,11 +204,11 @@ module ftk_tile_ctx_file
           ABORT:
             if (issued == retired && !issue_here) state <= DONE;
           ENDED:
-            if (divide_claim && divide_ctx == CTX_W'(i)) state <= DIVIDE;
+            if (divide_claim && claim_ctx == CTX_W'(i)) state <= DIVIDE;
           DIVIDE:
             if (end_here) state <= end_last ? DONE : FETCH;
           DONE:
-            if (unload_claim && unload_ctx == CTX_W'(i)) state <= UNLOAD;
+            if (unload_claim && unload_claim_ctx == CTX_W'(i)) state <= UNLOAD;
           default:
             if (unload_free && unload_ctx == CTX_W'(i)) state <= FREE;
         endcase

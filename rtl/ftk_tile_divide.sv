@@ -11,6 +11,7 @@ module ftk_tile_divide
   // PASS END READ
   input  logic [CONTEXTS-1:0]  ended,
   output logic                 divide_claim,
+  output logic [CTX_W-1:0]     claim_ctx,
   output logic [CTX_W-1:0]     divide_ctx,
   input  logic [1:0]           divide_pass,
   input  logic [6:0]           divide_c0x,
@@ -50,19 +51,16 @@ module ftk_tile_divide
 
   logic [2:0] step;
   logic [2:0] count;
-  logic [CTX_W-1:0] job_ctx;
-  logic [CTX_W-1:0] pick;
 
   // PICK LOWEST ENDED
   always_comb begin
-    pick = '0;
+    claim_ctx = '0;
     for (int i = CONTEXTS - 1; i >= 0; i--) begin
-      if (ended[i]) pick = CTX_W'(i);
+      if (ended[i]) claim_ctx = CTX_W'(i);
     end
   end
 
   assign divide_claim = step == IDLE && ended != '0;
-  assign divide_ctx = step == IDLE ? pick : job_ctx;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -86,7 +84,7 @@ module ftk_tile_divide
   end
 
   always_ff @(posedge clk) begin
-    if (divide_claim) job_ctx <= pick;
+    if (divide_claim) divide_ctx <= claim_ctx;
   end
 
   // DIVIDERS

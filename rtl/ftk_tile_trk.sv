@@ -32,6 +32,7 @@ module ftk_tile_trk
 
   // UNLOAD
   output logic                 unload_claim,
+  output logic [CTX_W-1:0]     unload_claim_ctx,
   output logic                 unload_free,
   output logic [CTX_W-1:0]     unload_ctx,
   output logic [1:0]           unload_beat,
@@ -41,28 +42,27 @@ module ftk_tile_trk
   // INPUT REGISTER
   logic accept;
   logic loading;
-  logic any_free;
+  logic loading_next;
   logic [1:0] in_beat;
   logic in_last;
 
-  assign trk_in_ready = loading || any_free;
   assign accept = trk_in_valid && trk_in_ready;
+  assign loading_next = accept ? !trk_in_last : loading;
 
-  // A context is claimed with beat 0, so the command in progress keeps ready high
-  // even when it took the last free context.
+  // A context is claimed with beat 0, so the command in progress keeps ready high even
+  // when it took the last free context. The free flags seen here lag the claim by one
+  // cycle, which the command in progress covers.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       load_valid <= 1'b0;
       loading <= 1'b0;
-      any_free <= 1'b0;
+      trk_in_ready <= 1'b0;
       in_beat <= '0;
     end else begin
       load_valid <= accept;
-      any_free <= free != '0;
-      if (accept) begin
-        loading <= !trk_in_last;
-        in_beat <= trk_in_last ? 2'd0 : in_beat + 2'd1;
-      end
+      loading <= loading_next;
+      trk_in_ready <= loading_next || free != '0;
+      if (accept) in_beat <= trk_in_last ? 2'd0 : in_beat + 2'd1;
     end
   end
 
@@ -105,21 +105,18 @@ module ftk_tile_trk
 
   // UNLOAD
   logic unloading;
-  logic [CTX_W-1:0] lowest_done;
-  logic [CTX_W-1:0] claimed_unload;
   logic out_load;
 
   always_comb begin
-    lowest_done = '0;
+    unload_claim_ctx = '0;
     for (int i = CONTEXTS - 1; i >= 0; i--) begin
-      if (done[i]) lowest_done = CTX_W'(i);
+      if (done[i]) unload_claim_ctx = CTX_W'(i);
     end
   end
 
   assign unload_claim = !unloading && done != '0;
   assign out_load = unloading && (!trk_out_valid || trk_out_ready);
   assign unload_free = out_load && unload_beat == 2'd2;
-  assign unload_ctx = unloading ? claimed_unload : lowest_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -141,7 +138,7 @@ module ftk_tile_trk
   end
 
   always_ff @(posedge clk) begin
-    if (unload_claim) claimed_unload <= lowest_done;
+    if (unload_claim) unload_ctx <= unload_claim_ctx;
     if (out_load) trk_out_data <= beat_word;
   end
 
