@@ -6,7 +6,9 @@ work by readers who had only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets.
 Rows 1 to 10 are their findings, and every fix is in the specification. Rows R2-1
 to R2-3 were found later, reviewed the same way, and are fixed in the specification
-as well. Runs are those of the testbench (``+test=NAME``).
+as well. Row S-1 was found by the cycle-level schedule of the workload
+(``runs/schedule.rst``) and is also fixed in the specification. Runs are those of
+the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +65,10 @@ as well. Runs are those of the testbench (``+test=NAME``).
        of the slots, and frame turnover idled every tile for 512 cycles or more with
        no line in the rate budget.
      - serious
-     - Dispatch once the coarse rows are complete, with the tile holding fetches of
-       incomplete rows. Turnover is a line of the budget, and a cycle-level schedule
-       checks the budget before the RTL.
+     - Dispatch before all 13 rows are resident, with the tile holding fetches of
+       incomplete rows (first once the coarse rows were complete, now once row
+       ``y`` is, see row S-1). Turnover is a line of the budget, and a cycle-level
+       schedule checks the budget before the RTL.
      - ``runs/schedule.txt``; ``workload`` at ``CONTEXTS`` 4, 6 and 8
    * - 6
      - A track at row 2 in the first frame after reset needed rows -4 to 8 and never
@@ -117,9 +120,9 @@ as well. Runs are those of the testbench (``+test=NAME``).
      - ``full_reject``, ``core_reset``; placed fetch-path timing at the slow corner;
        hold-buffer count at the first top hold repair
    * - R2-1
-     - A ``desc_sof`` arrives in row 50 of frame F. A track of bucket 44, dispatched
-       with rows 41 to 47 complete, moves its fine passes down and needs rows 48 to
-       50, which F will never deliver. It waits forever, ``desc_ready`` stays low until
+     - A ``desc_sof`` arrives in row 50 of frame F. A track of bucket 44, already
+       dispatched, moves its fine passes down and needs rows 48 to 50, which F will
+       never deliver. It waits forever, ``desc_ready`` stays low until
        it finishes, and the block hangs.
      - serious
      - ``win_rows_final`` marks the ended frame. The tile aborts a track that needs a
@@ -143,10 +146,20 @@ as well. Runs are those of the testbench (``+test=NAME``).
      - The captured value becomes active only after the last write-back of the older
        frame and before the first dispatch of the new frame.
      - ``settings``
-
-The schedule that covers row 5 does not reproduce the rate budget of the
-specification. It needs
-43 to 44 cycles per track with the specified rules, against 32, because the write
-cycles lock to the bank rotation. This finding is open. Its figures and the two
-changes that bring the schedule to 31.8 to 32.3 are in ``runs/schedule.rst`` and in
-the specification (section Risks).
+   * - S-1
+     - The band writer takes one SRAM cycle in eight at full input rate. With a
+       rotation that ran on through write cycles, each tile lost the same bank in
+       every write cycle, and most windows use seven of the
+       eight banks, so contexts ended each pass waiting for that bank. Dispatching
+       bucket ``y`` only with rows ``y - 3`` to ``y + 3`` complete held the tiles to
+       about 2.7 tracks each, whatever ``CONTEXTS``. The schedule needed 43.4 to
+       44.1 cycles per track against 32.
+     - serious
+     - The rotation counter advances only in read cycles, so in read cycle ``r``
+       tile ``i`` owns bank ``(r + i) mod 8`` and a write cycle grants no tile.
+       Bucket ``y`` is dispatched once row ``y`` is complete, the tile's issue stage
+       holds fetches of incomplete rows, and band protection is unchanged. The
+       schedule then gives 32.26, 31.79 and 32.00 at ``CONTEXTS`` 4, 6 and 8, so
+       ``CONTEXTS`` 4 still misses the rate by 0.8%, 6 meets it with 0.7% to spare
+       and 8 sits on it.
+     - ``runs/schedule.rst``; ``workload`` (``FIGURE cycles_per_track``)

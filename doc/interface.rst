@@ -57,9 +57,11 @@ frame 0.
 - After a core reset, beats are accepted and discarded until the first ``desc_sof``.
 - After position 12,287 of a frame, beats without ``desc_sof`` are accepted and
   discarded.
-- ``desc_ready`` may fall at any time. At full load it stays high except for short
-  gaps at frame turnover, and the block finishes one track every 32 cycles or better
-  (the load is defined in the specification, section Rate).
+- ``desc_ready`` may fall at any time. It falls whenever the band buffer has no
+  slot for the next row because tracks that may read the row in that slot have not
+  finished. At full load this holds the input for about a quarter of each frame.
+  The block is required to finish one track every 32 cycles at full load, and the
+  specification (section Rate) defines the load and gives the figures reached.
 
 Seed commands
 -------------

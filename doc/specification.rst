@@ -34,13 +34,14 @@ rows ``y - 6`` to ``y + 6``, all inside the map.
   next pointers sit in the state SRAM. One list set is being walked and one list
   set per camera collects the tracks for that camera's next frame.
 - The dispatcher walks the arriving frame's buckets in row order. Bucket ``y`` is
-  dispatched once rows ``y - 3`` to ``y + 3`` of the frame are complete, and once
-  every track of the older frame that can move into it (bucket ``y + 6`` or above
-  it) has been written back. A track is loaded into a free context of a tile in
-  three beats (``trk_in``).
-- The feeder gives each tile one bank per cycle. The tile fetches window positions
-  from that bank, and its issue stage holds any fetch of a row that is not yet
-  complete, so later passes may run ahead of the input.
+  dispatched once row ``y`` of the frame is complete, and once every track of the
+  older frame that can move into it (bucket ``y + 6`` or above it) has been written
+  back. A track is loaded into a free context of a tile in three beats (``trk_in``).
+- In every read cycle the feeder gives each tile one bank, in a rotation that
+  pauses in write cycles (section Fetch pipeline). The tile fetches window
+  positions from that bank, and its issue stage holds any fetch of a row that is
+  not yet complete. A coarse pass therefore starts on its upper rows while the
+  lower ones arrive, and later passes may run ahead of the input.
 - A finished track is unloaded in three beats (``trk_out``). The top writes back
   state and template, tests the DROP flag, frees LOST and dropped ids, pushes the
   survivor onto the next-frame list of its camera and new row, releases its band
@@ -211,30 +212,52 @@ total                                                             14,480
 allowed, 512 x 32                                                 16,384
 ================================================================  ===========
 
-The cycle-level schedule (``model/ftk_schedule.py``, report ``runs/schedule.txt``,
-record ``runs/schedule.rst``) runs the workload case with the model's own pass
-centers and does not reproduce this budget:
+The budget leaves out the slots in which a tile holds tracks but none of them can
+use the granted bank, because the rows they need are not complete or the bank's
+positions are already read. The cycle-level schedule (``python3
+model/ftk_schedule.py``, report ``runs/schedule.txt``, record ``runs/schedule.rst``)
+measures them. It runs the workload case with the model's own pass centers under
+the rules of this specification and gives, per tile and steady frame at
+``CONTEXTS`` 6:
 
-=====================================================  ========  ===============
-rules                                                  CONTEXTS  cycles / track
-=====================================================  ========  ===============
-as specified here                                      4, 6, 8   43.8, 44.1, 43.4
-rotation held in write cycles                          4, 6, 8   34.2, 34.6, 34.6
-rotation held, dispatch once row ``y`` is complete     4, 6, 8   32.3, 31.8, 32.0
-=====================================================  ========  ===============
+================================================================  ===========
+item                                                              cycles
+================================================================  ===========
+fetch slots                                                       12,401.6
+band write cycles                                                 1,536
+slots with tracks loaded but no eligible fetch                    1,885.4
+slots with no track loaded                                        442.5
+steady frame                                                      16,265.5
+================================================================  ===========
 
-With the rules as specified, the write cycles, which come every eight cycles at
-full input rate, lock to the eight-cycle bank rotation, so each tile loses the same
-bank in every write cycle. The remaining loss comes from the band, which lets only
-about 2.7 tracks per tile run at once. The rate is therefore an open risk (section
-Risks).
+Over the whole run, from the first ``desc_sof`` to the last write-back of the
+2,048 track results, the schedule gives:
+
+========  ===============  ==========================
+CONTEXTS  cycles / track   against 65,536 allowed
+========  ===============  ==========================
+4         32.26            542 over
+6         31.79            427 spare
+8         32.00            6 over (steady frame 31.86)
+========  ===============  ==========================
+
+The rate is therefore met only at the limit (section Risks). The remaining loss is
+the band, which lets only a few tracks per tile run at once, and the input still
+stalls about 4,000 cycles a frame.
 
 Fetch pipeline
 --------------
 
-Cycles are counted from the tile's issue register (cycle 0). In SRAM cycle ``t``
-tile ``i`` owns bank ``(t + i) mod 8``, unless the band writer takes the cycle, in
-which case no tile is granted. The feeder decides each SRAM cycle five cycles ahead.
+Cycles are counted from the tile's issue register (cycle 0). The feeder decides
+each SRAM cycle five cycles ahead, as a write cycle for the band writer or as a
+read cycle. Its rotation counter advances only in read cycles. In read cycle ``r``,
+counted over read cycles only, tile ``i`` owns bank ``(r + i) mod 8``. A write cycle
+grants no tile and leaves the counter unchanged.
+
+The rotation is held in write cycles because at full input rate the band writer
+takes one cycle in eight, the period of the rotation. A counter that ran on
+through write cycles would take the same bank from each tile in every write cycle,
+and the schedule then needs 44 cycles per track.
 
 =====  ==================================================================
 cycle  stage
@@ -431,8 +454,9 @@ The bench follows these rules so that its results equal the model's:
   read only rows 0 to 69 (bucket 63 or less) has been written back before the last
   descriptor is accepted, because row ``r + 16`` cannot be written while a track may
   still read row ``r``, and rows up to 94 are written by then. A track whose coarse
-  rows include row 95 cannot even be dispatched before the last descriptor, so a
-  DROP sent right after it (within the first 8 seed lines) finds it in flight. The
+  rows include row 95 cannot finish its coarse pass before the last descriptor,
+  and three fine passes of at least 49 fetches each follow, so a DROP sent right
+  after it (within the first 8 seed lines) finds it in flight. The
   model refuses any other case.
 - Ids and generations in seeds.hex and expect.hex are the model's. Every STARTED
   command of a case has its own position, so the bench pairs each STARTED word with
@@ -534,12 +558,12 @@ and for the top's own cells.
 Risks
 -----
 
-- **Rate.** The schedule reaches 43 to 44 cycles per track with the rules above,
-  against 32 (section Rate). Holding the bank rotation in write cycles brings this
-  to 34.2 to 34.6, and dispatching bucket ``y`` once row ``y`` is complete brings it to
-  31.8 to 32.3, still without margin. Both are changes to the feeder and dispatch
-  rules and are not yet applied. The bench's workload run measures the rate at
-  ``CONTEXTS`` 4, 6 and 8.
+- **Rate.** The schedule gives 32.26, 31.79 and 32.00 cycles per track at
+  ``CONTEXTS`` 4, 6 and 8 against 32 (section Rate). ``CONTEXTS`` 4 misses by
+  0.8%, 6 meets the limit with 0.7% to spare, and 8 sits on it. The schedule's
+  tiles use about 4% more of their slots than the tile RTL does in its unit test,
+  so the RTL may miss the rate at every ``CONTEXTS`` value. The bench's workload
+  run measures it at ``CONTEXTS`` 4, 6 and 8.
 - **Buses over the context file.** The read muxes and bypass drive the 128-bit
   template into correlation and the state into soft-argmax, with a third of M6
   taken by the top. The fence keeps the file compact, R2 and R3 leave on opposite
@@ -555,8 +579,9 @@ Risks
 Later cases
 -----------
 
-Three cases were found after the review of the design plan and are part of this
-specification.
+Four cases were found after the review of the design plan and are part of this
+specification. The first three came from working cases through the design, the
+fourth from the cycle-level schedule.
 
 - **R2-1, a frame that ends early while a dispatched track needs rows it will not
   get.** The band writer raises ``win_rows_final`` for the ended frame. A tile whose
@@ -570,3 +595,9 @@ specification.
 - **R2-3, settings per frame.** A captured setting becomes active only after the
   older frame's last write-back and before the new frame's first dispatch, so two
   overlapping frames never share a tile under different settings.
+- **S-1, rate lost to write cycles and to the band.** With a rotation that ran on
+  through write cycles, each tile lost the same bank in every write cycle, and
+  dispatching bucket ``y`` only with rows ``y - 3`` to ``y + 3`` complete kept few
+  tracks in the tiles. The rotation now advances only in read cycles (section
+  Fetch pipeline) and bucket ``y`` is dispatched once row ``y`` is complete
+  (section Data flow).

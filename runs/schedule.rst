@@ -93,9 +93,9 @@ With the current rules the rate is met only at the limit:
 
 The bench's ``FIGURE cycles_per_track`` stops at the last FRAME_END word, a few
 cycles after the last write-back, so it will read slightly higher than these
-figures. Per tile and steady frame at ``CONTEXTS`` 6, the 16,266 cycles split into
-12,402 fetches, 1,536 write cycles, 1,885 cycles with contexts but no eligible
-fetch and 442 cycles with no context. The remaining loss is the band, and the
+figures. Per tile and steady frame at ``CONTEXTS`` 6, the 16,265.5 cycles split
+into 12,401.6 fetches, 1,536 write cycles, 1,885.4 cycles with contexts but no
+eligible fetch and 442.5 cycles with no context (the report rounds them). The remaining loss is the band, and the
 input still stalls about 4,000 cycles a frame.
 
 What the schedule leaves out
