@@ -162,9 +162,12 @@ Decisions the model settles:
   state, whatever its passes gave, and is freed.
 - Free ids may be taken in any order. The model takes the lowest free id, and the
   bench maps ids through the STARTED words (section Verification).
-- A START whose last beat transfers in the same cycle as a ``desc_sof`` joins the
-  following frame of its camera.
+- A START whose last beat transfers in the same cycle as an accepted ``desc_sof``
+  does not join that frame. It joins the next frame of its camera whose
+  ``desc_sof`` is accepted in a later cycle.
 - FRAME_END words leave in frame order.
+- STARTED, REJECTED and FULL words leave in the order of their commands. They may
+  interleave with the words of frames.
 
 Status codes are 0 OK, 1 LOST, 2 DROPPED, 3 SKIPPED, 4 STARTED, 5 REJECTED, 6 FULL
 and 7 FRAME_END. The result word layout is in the interface note.
@@ -250,7 +253,7 @@ Fetch pipeline
 
 Cycles are counted from the tile's issue register (cycle 0). The feeder decides
 each SRAM cycle five cycles ahead, as a write cycle for the band writer or as a
-read cycle. Its rotation counter advances only in read cycles. In read cycle ``r``,
+read cycle for the tiles. Its rotation counter advances only in read cycles. In read cycle ``r``,
 counted over read cycles only, tile ``i`` owns bank ``(r + i) mod 8``. A write cycle
 grants no tile and leaves the counter unchanged.
 
