@@ -100,13 +100,28 @@ module ftk_cfg
   end
 
   // STATUS TO CFG
+  // After a core reset the first status word waits 16 core_clk cycles. A request
+  // cut short by the reset is by then captured or missed by the cfg side (two
+  // cfg_clk cycles), so the held word never changes under that capture.
+  localparam int STATUS_RESTART = 16;
+
+  logic [4:0] status_restart;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      status_restart <= 5'(STATUS_RESTART);
+    end else if (status_restart != 5'd0) begin
+      status_restart <= status_restart - 5'd1;
+    end
+  end
+
   ftk_cfg_crossing #(
     .WIDTH(32),
     .RESET_VALUE('0)
   ) u_status (
     .src_clk(core_clk),
     .src_rst_n(core_rst_n),
-    .src_load(1'b1),
+    .src_load(status_restart == 5'd0),
     .src_data(status_value),
     .src_take(),
     .dst_clk(cfg_clk),

@@ -144,6 +144,58 @@ module ftk_cfg_tb;
     previous_value = settings_value;
   end
 
+  // HELD DATA STABILITY
+  // Each held word must be stable for one core_clk period (the max_delay bound
+  // of the crossing paths) before the destination edge that captures it.
+  realtime settings_hold_changed = 0;
+  realtime status_hold_changed = 0;
+  int      unstable_captures = 0;
+  bit      check_hold = 1'b1;
+
+  initial void'($value$plusargs("check_hold=%d", check_hold));
+
+  logic [31:0] settings_hold_last = '0;
+  logic [31:0] status_hold_last = '0;
+
+  // Each held word changes only at an edge of its source clock.
+  always @(posedge cfg_clk) begin
+    #0.01;
+    if (dut.u_settings.src_hold != settings_hold_last) begin
+      settings_hold_changed = $realtime - 0.01;
+      settings_hold_last = dut.u_settings.src_hold;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    #0.01;
+    if (dut.u_status.src_hold != status_hold_last) begin
+      status_hold_changed = $realtime - 0.01;
+      status_hold_last = dut.u_status.src_hold;
+    end
+  end
+
+  // The capture enables come from flops of the destination clock, so they are
+  // taken at the falling edge, clear of the race with the rising one.
+  bit settings_capture_next = 1'b0;
+  bit status_capture_next = 1'b0;
+
+  always @(negedge core_clk) settings_capture_next = core_rst_n && dut.u_settings.dst_capture;
+  always @(negedge cfg_clk) status_capture_next = cfg_rst_n && dut.u_status.dst_capture;
+
+  always @(posedge core_clk) begin
+    if (check_hold && settings_capture_next && $realtime - settings_hold_changed < 1.0) begin
+      unstable_captures++;
+      fail($sformatf("settings word captured %0.3f ns after it changed", $realtime - settings_hold_changed));
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (check_hold && status_capture_next && $realtime - status_hold_changed < 1.0) begin
+      unstable_captures++;
+      fail($sformatf("status word captured %0.3f ns after it changed", $realtime - status_hold_changed));
+    end
+  end
+
   // HOST
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
                         output logic [31:0] read_data);
@@ -226,7 +278,7 @@ module ftk_cfg_tb;
   endtask
 
   task automatic pulse_core_reset(input int offset, input int length);
-    repeat (offset) @(posedge core_clk);
+    repeat (offset + 1) @(posedge core_clk);
     #0.05;
     core_rst_n = 1'b0;
     repeat (length) @(posedge core_clk);
@@ -396,6 +448,17 @@ module ftk_cfg_tb;
         cases_run++;
       end
 
+      // core reset one cycle after a status request rises, so that the cfg side
+      // may see a request shorter than its clock period
+      for (int index = 0; index < 40; index++) begin
+        start_count = received_count;
+        start_writes = writes_done;
+        @(posedge dut.u_status.src_req);
+        pulse_core_reset($urandom_range(0, 3), $urandom_range(1, 12));
+        settle_and_compare("core reset after a status request", start_count, start_writes, 1);
+        cases_run++;
+      end
+
       // core reset with no transfer in flight
       start_count = received_count;
       start_writes = writes_done;
@@ -415,6 +478,7 @@ module ftk_cfg_tb;
     $display("FIGURE checks %0d", checks);
     $display("FIGURE settings_latency_core_cycles %0d..%0d", latency_min, latency_max);
     $display("FIGURE words_per_case 1:%0d 2:%0d 3:%0d 4+:%0d", pulse_histogram[1], pulse_histogram[2], pulse_histogram[3], pulse_histogram[4]);
+    $display("FIGURE unstable_captures %0d", unstable_captures);
     $display("FIGURE errors %0d", errors);
     if (errors == 0) begin
       $display("TEST PASS");
