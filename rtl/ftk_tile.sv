@@ -54,6 +54,21 @@ module ftk_tile
     reset_n <= core_rst_n;
   end
 
+  // SETTINGS REGISTER
+  // Settings are static while any track is in the tile, so one register stage only
+  // takes the pins out of the pass logic.
+  logic [HASH_T_W-1:0] hash_t;
+  logic [SM_W-1:0] sm;
+  logic [BLEND_W-1:0] blend;
+  logic [LOSS_W-1:0] loss;
+
+  always_ff @(posedge core_clk) begin
+    hash_t <= param_hash_t;
+    sm <= param_sm;
+    blend <= param_blend;
+    loss <= param_loss;
+  end
+
   // CONTEXT FLAGS AND ISSUE VIEW
   logic [CONTEXTS-1:0] free;
   logic [CONTEXTS-1:0] done;
@@ -361,7 +376,7 @@ module ftk_tile
   ) u_hash (
     .clk(core_clk),
     .reset_n,
-    .param_hash_t,
+    .param_hash_t(hash_t),
     .load_data,
     .load_hash,
     .tag_valid,
@@ -382,7 +397,7 @@ module ftk_tile
   ) u_softargmax (
     .clk(core_clk),
     .reset_n,
-    .param_sm,
+    .param_sm(sm),
     .dot_valid,
     .dot_ctx,
     .dot_row,
@@ -441,8 +456,8 @@ module ftk_tile
     .clk(core_clk),
     .reset_n,
     .scan_en,
-    .param_blend,
-    .param_loss,
+    .param_blend(blend),
+    .param_loss(loss),
     .operand_valid,
     .operand_pass,
     .operand_desc,

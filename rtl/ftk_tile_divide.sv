@@ -44,10 +44,11 @@ module ftk_tile_divide
   // STEPS
   localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] READ = 3'd1;
-  localparam logic [2:0] DIVIDE = 3'd2;
-  localparam logic [2:0] POSITION = 3'd3;
-  localparam logic [2:0] ROUND = 3'd4;
-  localparam logic [2:0] FINISH = 3'd5;
+  localparam logic [2:0] MAGNITUDE = 3'd2;
+  localparam logic [2:0] DIVIDE = 3'd3;
+  localparam logic [2:0] POSITION = 3'd4;
+  localparam logic [2:0] ROUND = 3'd5;
+  localparam logic [2:0] FINISH = 3'd6;
 
   logic [2:0] step;
   logic [2:0] count;
@@ -70,7 +71,9 @@ module ftk_tile_divide
         IDLE:
           if (divide_claim) step <= READ;
         READ:
-          step <= divide_pass == 2'd0 ? FINISH : DIVIDE;
+          step <= divide_pass == 2'd0 ? FINISH : MAGNITUDE;
+        MAGNITUDE:
+          step <= DIVIDE;
         DIVIDE:
           if (count == 3'd0) step <= POSITION;
         POSITION:
@@ -99,11 +102,13 @@ module ftk_tile_divide
   logic negative_y;
   logic [REMAINDER_W:0] trial_x;
   logic [REMAINDER_W:0] trial_y;
+  logic [XSUM_W-1:0] sum_x;
+  logic [XSUM_W-1:0] sum_y;
   logic [XSUM_W-1:0] magnitude_x;
   logic [XSUM_W-1:0] magnitude_y;
 
-  assign magnitude_x = divide_x[XSUM_W-1] ? XSUM_W'(0) - divide_x : divide_x;
-  assign magnitude_y = divide_y[XSUM_W-1] ? XSUM_W'(0) - divide_y : divide_y;
+  assign magnitude_x = negative_x ? XSUM_W'(0) - sum_x : sum_x;
+  assign magnitude_y = negative_y ? XSUM_W'(0) - sum_y : sum_y;
   assign trial_x = {1'b0, remainder_x} - {1'b0, divisor};
   assign trial_y = {1'b0, remainder_y} - {1'b0, divisor};
 
@@ -111,11 +116,15 @@ module ftk_tile_divide
     case (step)
       READ: begin
         divisor <= REMAINDER_W'(divide_w) << (QUOTIENT_W - 1);
-        remainder_x <= {magnitude_x, POS_FRAC'(0)};
-        remainder_y <= {magnitude_y, POS_FRAC'(0)};
+        sum_x <= divide_x;
+        sum_y <= divide_y;
         negative_x <= divide_x[XSUM_W-1];
         negative_y <= divide_y[XSUM_W-1];
         count <= 3'(QUOTIENT_W - 1);
+      end
+      MAGNITUDE: begin
+        remainder_x <= {magnitude_x, POS_FRAC'(0)};
+        remainder_y <= {magnitude_y, POS_FRAC'(0)};
       end
       DIVIDE: begin
         if (!trial_x[REMAINDER_W]) remainder_x <= trial_x[REMAINDER_W-1:0];

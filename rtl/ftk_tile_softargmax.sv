@@ -92,6 +92,7 @@ module ftk_tile_softargmax
   logic weight_valid;
   logic [4:0] weight_shift;
   logic [WEIGHT_W-1:0] weight;
+  logic [MOMENT_W-1:0] weight_triple;
   logic [CTX_W-1:0] weight_ctx;
   logic [2:0] weight_row;
   logic [2:0] weight_col;
@@ -99,8 +100,11 @@ module ftk_tile_softargmax
   // Integer part plus eight, 0..16, since the exponent is at least -8.
   assign weight_shift = exponent[8:4] + 5'd8;
 
+  // The triple weight comes from its own table entry and shifter, so the next stage
+  // only selects.
   always_ff @(posedge clk) begin
     weight <= WEIGHT_W'(exp_fraction(exponent[3:0])) << weight_shift;
+    weight_triple <= MOMENT_W'(10'(exp_fraction(exponent[3:0])) * 10'd3) << weight_shift;
     weight_ctx <= exponent_ctx;
     weight_row <= exponent_row;
     weight_col <= exponent_col;
@@ -117,9 +121,10 @@ module ftk_tile_softargmax
   logic negative_y;
   logic [CTX_W-1:0] moment_ctx;
 
-  function automatic logic [MOMENT_W-1:0] moment(input logic [WEIGHT_W-1:0] w, input logic [2:0] index);
+  function automatic logic [MOMENT_W-1:0] moment(input logic [WEIGHT_W-1:0] w, input logic [MOMENT_W-1:0] w3,
+                                                  input logic [2:0] index);
     case (index)
-      3'd0, 3'd6: moment = MOMENT_W'(w) + (MOMENT_W'(w) << 1);
+      3'd0, 3'd6: moment = w3;
       3'd1, 3'd5: moment = MOMENT_W'(w) << 1;
       3'd2, 3'd4: moment = MOMENT_W'(w);
       default: moment = '0;
@@ -128,8 +133,8 @@ module ftk_tile_softargmax
 
   always_ff @(posedge clk) begin
     moment_w <= weight;
-    moment_x <= moment(weight, weight_col);
-    moment_y <= moment(weight, weight_row);
+    moment_x <= moment(weight, weight_triple, weight_col);
+    moment_y <= moment(weight, weight_triple, weight_row);
     negative_x <= weight_col < 3'd3;
     negative_y <= weight_row < 3'd3;
     moment_ctx <= weight_ctx;
