@@ -59,7 +59,7 @@ module ftk_cfg
   logic core_settled_seen;
 
   // The core clears core_settled in reset and sets it on every received word,
-  // so a core reset of any length leads to exactly one resend.
+  // so a core reset of any length is followed by a resend.
   ftk_sync u_settled_sync (
     .clk(cfg_clk),
     .d(core_settled),
