@@ -37,7 +37,7 @@ def pick_location(rng, kind):
     return rng.randrange(m.MAP_W), rng.randrange(m.MAP_H)
 
 
-def make_track(rng, frame, rows):
+def make_track(rng, frame, rows, drift):
     if rows:
         true_x, true_y = rng.randrange(m.MAP_W), rng.randrange(*rows)
     else:
@@ -49,7 +49,7 @@ def make_track(rng, frame, rows):
     else:
         template = noisy_template(rng, lanes, rng.choice([0, 4, 16, 40]))
     x = m.clamp(true_x * 64 + rng.randint(-200, 200), 0, m.MAP_W * 64 - 1)
-    y = m.clamp(true_y * 64 + rng.randint(-200, 200), 0, m.MAP_H * 64 - 1)
+    y = m.clamp(true_y * 64 + (-drift if drift else rng.randint(-200, 200)), 0, m.MAP_H * 64 - 1)
     return m.word_of(template), x, y
 
 
@@ -75,7 +75,9 @@ def main():
     parser.add_argument("--settings", type=lambda s: int(s, 0), default=m.SETTINGS_RESET)
     parser.add_argument("--first-frame", type=int, default=62)
     parser.add_argument("--rows", default="", help="rows of the true track locations, LOW:HIGH")
-    parser.add_argument("--early-row", type=int, default=0, help="rows of the last frame when it ends early")
+    parser.add_argument("--drift", type=int, default=0, help="stored y this far above the true location (Q10.6)")
+    parser.add_argument("--early-row", type=int, default=0, help="rows of the frame that ends early")
+    parser.add_argument("--early-frame", type=int, default=-1, help="frame that ends early, the last by default")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -94,12 +96,13 @@ def main():
         frame = m.Frame(words)
         frame_words.extend(words)
         number = (args.first_frame + f) % m.FRAME_NUMBERS
-        rows = args.early_row if (args.early_row and f == args.frames - 1) else m.MAP_H
+        early = f == (args.early_frame if args.early_frame >= 0 else args.frames - 1)
+        rows = args.early_row if (args.early_row and early) else m.MAP_H
         rows_per_frame.append(rows)
         numbers.append(number)
         tracks = []
         while len(tracks) < args.tracks:
-            template, x, y = make_track(rng, frame, rows_range)
+            template, x, y = make_track(rng, frame, rows_range, args.drift)
             c0 = m.start_center((x, y))
             if c0[1] + m.RADIUS >= rows:
                 continue
