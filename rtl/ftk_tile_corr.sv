@@ -132,7 +132,9 @@ module ftk_tile_corr
   );
 
   always_ff @(posedge product_clk) begin
-    product <= product_next;
+    for (int i = 0; i < LANES; i++) begin
+      product[i] <= product_next[i];
+    end
     product_ctx <= operand_ctx;
     product_row <= operand_row;
     product_col <= operand_col;

@@ -141,8 +141,10 @@ module ftk_tile_issue
   end
 
   always_ff @(posedge clk) begin
-    eligible_row <= row_next;
-    eligible_col <= col_next;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      eligible_row[c] <= row_next[c];
+      eligible_col[c] <= col_next[c];
+    end
   end
 
   // CONTEXT AGE

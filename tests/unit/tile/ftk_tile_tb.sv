@@ -217,6 +217,17 @@ module ftk_tile_tb #(
     end
   end
 
+  // KNOWN CONTROL OUTPUTS
+  // Only a four-state simulator can see unknown values here. The reduction stands in for
+  // $isunknown, which Icarus gets wrong on a concatenation.
+  always @(posedge clk) begin
+    if (rst_n && cycle > 8 && (^{win_req_valid, trk_in_ready, trk_out_valid, trk_out_last, scan_out}) === 1'bx) begin
+      $display("ERROR cycle %0d: unknown control output %b %b %b %b %b", cycle, win_req_valid, trk_in_ready,
+               trk_out_valid, trk_out_last, scan_out);
+      failures++;
+    end
+  end
+
   // TRACK LOAD
   always @(posedge clk) begin
     if (trk_in_valid && trk_in_ready) begin

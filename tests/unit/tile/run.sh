@@ -41,4 +41,15 @@ for line in "${cases[@]}"; do
   grep -h '^FIGURE\|^ERROR\|Assertion\|%Error' "$log" | head -n 8 || true
   grep -q '^TEST PASS' "$log" || status=1
 done
+
+# Four-state run of the first case: no control output may be unknown after reset.
+iverilog -g2012 -gno-assertions -s ftk_tile_tb -o "$build/tile_tb.vvp" \
+  "$root/rtl/ftk_pkg.sv" "$root/tb/models/ICGx1_ASAP7_75t_R.v" "$root/rtl/ftk_clock_gate.sv" \
+  "$root"/rtl/ftk_tile_*.sv "$root/rtl/ftk_tile.sv" "$root/tests/unit/tile/ftk_tile_tb.sv" \
+  > "$build/icarus_build.log" 2>&1 || { tail -n 30 "$build/icarus_build.log"; exit 1; }
+log="$build/run_icarus.log"
+vvp -n "$build/tile_tb.vvp" +case="$build/case_plain" +row_cycles=4 > "$log" 2>&1 || true
+echo "plain, four-state: $(grep -h 'passed,' "$log" | tail -n 1)"
+grep -h '^ERROR' "$log" | head -n 8 || true
+grep -q '^TEST PASS' "$log" || status=1
 exit $status
