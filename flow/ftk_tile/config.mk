@@ -1,0 +1,55 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ftk_tile
+export DESIGN_NICKNAME = ftk_tile
+
+export FTK_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FTK_RTL ?= $(FTK_ROOT)/rtl
+
+# SOURCES
+export VERILOG_FILES = $(FTK_RTL)/ftk_pkg.sv \
+                       $(filter-out $(FTK_RTL)/ftk_pkg.sv,$(sort $(wildcard $(FTK_RTL)/ftk_tile*.sv $(FTK_RTL)/ftk_clock_gate.sv $(FTK_RTL)/ftk_sync.sv)))
+export SDC_FILE = $(FTK_ROOT)/flow/ftk_tile.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SYNTHESIS
+# The slow corner maps the logic; the platform would map at the fast one.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The stock adder map (FAx1, HAxp5) and the synth pass's own ABC run give deep adder chains.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# Module boundaries are kept so that the context file can be fenced by name.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+export FTK_UTILIZATION = 0.52
+export FTK_ASPECT = 1.2
+export FTK_CORE_MARGIN = 1.08
+export FTK_PIN_LAYER = M5
+export FTK_MAX_LAYER = M6
+# Share of M6 kept free for the top's buses, and the band pitch (the M6 strap pitch).
+export FTK_BAND_SHARE = 0.333
+export FTK_BAND_PITCH = 5.4
+# Context file fence: its module, the density of its cells inside, its width as a
+# share of the core's, and the largest share of the core area that it may take.
+export FTK_FENCE_MODULE = ftk_tile_ctx_file
+export FTK_FENCE_DENSITY = 0.60
+export FTK_FENCE_WIDTH = 0.5
+export FTK_FENCE_SHARE = 0.5
+
+# SCAN
+# Chains by clock port: the tile's two chains both run on core_clk.
+export FTK_SCAN_CHAINS = core_clk 0-1
+export FTK_SCAN_NO_TAIL =
+
+# PLACEMENT
+export FTK_PLACE_DENSITY = 0.62
+export FTK_MAX_FANOUT = 20
+export FTK_HOLD_MARGIN = 10

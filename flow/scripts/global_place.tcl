@@ -1,0 +1,14 @@
+source $::env(FTK_SCRIPTS)/load.tcl
+
+# PORT BUFFERS
+# Synthesis buffers go, so that timing-driven placement sizes the nets itself.
+remove_buffers
+buffer_ports -inputs -outputs
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(FTK_PLACE_DENSITY)
+
+set stage 3_3_gpl
+source $::env(FTK_SCRIPTS)/report.tcl
+
+write_db $::env(FTK_OUTPUT)

@@ -1,0 +1,40 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+# The fast RVT SIMPLE library has a few arcs that the slow one lacks (XOR, HA); it
+# warns once per arc and corner.
+suppress_message STA 1111
+
+# CORNERS
+# Slow for setup, fast for hold. The macros' typical views stand in both.
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# DESIGN
+if {[file extension $::env(FTK_INPUT)] eq ".v"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(FTK_INPUT)
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $::env(FTK_INPUT)
+}
+
+# CONSTRAINTS AND PARASITICS
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# OPTIMIZATION LIMITS
+# The fanout limit is the flow's own and not a sign-off constraint. Without it repair
+# strings the scan enable's thousands of loads along one chain of buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout $::env(FTK_MAX_FANOUT) [current_design]
+
+set reports $::env(FTK_REPORTS)
+file mkdir $reports
