@@ -9,6 +9,7 @@ FTK_BUILD ?= build
 
 ftk_build = $(CURDIR)/$(FTK_BUILD)/$(1)
 ftk_netlist = $(FTK_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
+ftk_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 ftk_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call ftk_build,$(1)) \
 	NUM_CORES=$(FTK_THREADS) DONT_USE_CELLS="$(FTK_DONT_USE)"
@@ -19,18 +20,18 @@ ftk_stage = $(call ftk_orfs,$(1)) run \
 	FTK_INPUT=$(CURDIR)/$(3) FTK_OUTPUT=$(CURDIR)/$(4) FTK_NETLIST=$(CURDIR)/$(call ftk_netlist,$(1)) \
 	FTK_SCRIPTS=$(CURDIR)/flow/scripts FTK_REPORTS=$(call ftk_build,$(1))/reports
 
-.PHONY: synth-tile place-tile synth-top place-top ci-tile-gpl
+.PHONY: synth-tile place-tile abstract-tile synth-top place-top ci-tile-gpl check-floorplan-tile check-floorplan-top
 
 # TILE
 TILE = $(FTK_BUILD)/ftk_tile
-TILE_RTL = rtl/ftk_pkg.sv $(wildcard rtl/ftk_tile*.sv rtl/ftk_clock_gate.sv rtl/ftk_sync.sv)
 
-synth-tile: $(call ftk_netlist,ftk_tile)
+synth-tile: $(TILE)/1_synth.v
 
-$(call ftk_netlist,ftk_tile): $(TILE_RTL) flow/ftk_tile/config.mk
-	$(call ftk_orfs,ftk_tile) $(CURDIR)/$@
+$(TILE)/1_synth.v: $(call ftk_sources,ftk_tile) flow/ftk_tile/config.mk
+	$(call ftk_orfs,ftk_tile) $(CURDIR)/$(call ftk_netlist,ftk_tile)
+	cp $(call ftk_netlist,ftk_tile) $@
 
-$(TILE)/2_1_scan.odb: $(call ftk_netlist,ftk_tile) flow/scripts/scan.tcl
+$(TILE)/2_1_scan.odb: $(TILE)/1_synth.v flow/scripts/scan.tcl
 	$(call ftk_stage,ftk_tile,scan,$<,$@)
 
 $(TILE)/2_2_floorplan.odb: $(TILE)/2_1_scan.odb flow/scripts/floorplan.tcl
@@ -59,5 +60,66 @@ $(TILE)/3_5_dpl.odb: $(TILE)/3_4_resize.odb flow/scripts/detail_place.tcl
 
 place-tile: $(TILE)/3_5_dpl.odb
 
+# Abstract of the placed tile for the top, one session a corner.
+$(TILE)/ftk_tile_fast.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl
+	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=fast FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)
+
+$(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib &: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl
+	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=slow FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)
+
+abstract-tile: $(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib $(TILE)/ftk_tile_fast.lib
+
 ci-tile-gpl: $(TILE)/3_3_gpl.odb
 	$(call ftk_stage,ftk_tile,ci_check,$<,$(TILE)/ci_check.log)
+	$(MAKE) -f flow/flow.mk check-floorplan-tile FTK_CHECK_DB=$(CURDIR)/$<
+
+# FLOORPLAN CHECKS
+FTK_CHECK_TILE ?= $(TILE)/3_5_dpl.odb
+FTK_CHECK_TOP ?= $(TOP)/3_5_dpl.odb
+
+check-floorplan-tile:
+	FTK_CHECK_DB=$(or $(FTK_CHECK_DB),$(FTK_CHECK_TILE)) FTK_CHECK_CONFIG=flow/ftk_tile/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	FTK_CHECK_DB=$(or $(FTK_CHECK_DB),$(FTK_CHECK_TOP)) FTK_CHECK_CONFIG=flow/ftk_top/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# TOP
+TOP = $(FTK_BUILD)/ftk_top
+TILE_VIEWS = $(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib $(TILE)/ftk_tile_fast.lib
+
+synth-top: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.v: $(call ftk_sources,ftk_top) flow/ftk_top/config.mk
+	$(call ftk_orfs,ftk_top) $(CURDIR)/$(call ftk_netlist,ftk_top)
+	cp $(call ftk_netlist,ftk_top) $@
+
+$(TOP)/2_1_scan.odb: $(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/scan.tcl
+	$(call ftk_stage,ftk_top,scan,$<,$@)
+
+$(TOP)/2_2_floorplan.odb: $(TOP)/2_1_scan.odb flow/scripts/floorplan.tcl
+	$(call ftk_stage,ftk_top,floorplan,$<,$@)
+
+$(TOP)/2_3_macros.odb: $(TOP)/2_2_floorplan.odb flow/scripts/macros.tcl
+	$(call ftk_stage,ftk_top,macros,$<,$@)
+
+$(TOP)/2_4_pdn.odb: $(TOP)/2_3_macros.odb flow/scripts/pdn_top.tcl
+	$(call ftk_stage,ftk_top,pdn_top,$<,$@)
+
+$(TOP)/3_1_stitch.odb: $(TOP)/2_4_pdn.odb flow/scripts/stitch.tcl
+	$(call ftk_stage,ftk_top,stitch,$<,$@)
+
+$(TOP)/3_2_pins.odb: $(TOP)/3_1_stitch.odb flow/scripts/pins.tcl
+	$(call ftk_stage,ftk_top,pins,$<,$@)
+
+$(TOP)/3_3_gpl.odb: $(TOP)/3_2_pins.odb flow/scripts/global_place.tcl flow/ftk_top.sdc
+	$(call ftk_stage,ftk_top,global_place,$<,$@)
+
+$(TOP)/3_4_resize.odb: $(TOP)/3_3_gpl.odb flow/scripts/resize.tcl
+	$(call ftk_stage,ftk_top,resize,$<,$@)
+
+$(TOP)/3_5_dpl.odb: $(TOP)/3_4_resize.odb flow/scripts/detail_place.tcl
+	$(call ftk_stage,ftk_top,detail_place,$<,$@)
+
+place-top: $(TOP)/3_5_dpl.odb

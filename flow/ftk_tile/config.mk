@@ -3,11 +3,11 @@ export DESIGN_NAME = ftk_tile
 export DESIGN_NICKNAME = ftk_tile
 
 export FTK_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
-export FTK_RTL ?= $(FTK_ROOT)/rtl
 
 # SOURCES
-export VERILOG_FILES = $(FTK_RTL)/ftk_pkg.sv \
-                       $(filter-out $(FTK_RTL)/ftk_pkg.sv,$(sort $(wildcard $(FTK_RTL)/ftk_tile*.sv $(FTK_RTL)/ftk_clock_gate.sv $(FTK_RTL)/ftk_sync.sv)))
+# The file list is the design description's, in its order.
+export VERILOG_FILES = $(addprefix $(FTK_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FTK_ROOT)/designs/ftk_tile.json))
 export SDC_FILE = $(FTK_ROOT)/flow/ftk_tile.sdc
 export SYNTH_HDL_FRONTEND = slang
 
@@ -32,8 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export FTK_UTILIZATION = 0.52
 export FTK_ASPECT = 1.2
 export FTK_CORE_MARGIN = 1.08
-export FTK_PIN_LAYER = M5
-export FTK_MAX_LAYER = M6
+export MAX_ROUTING_LAYER = M6
 # Share of M6 kept free for the top's buses, and the band pitch (the M6 strap pitch).
 export FTK_BAND_SHARE = 0.333
 export FTK_BAND_PITCH = 5.4

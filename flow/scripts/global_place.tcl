@@ -6,9 +6,15 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(FTK_PLACE_DENSITY)
+# The placer's own buffering is not kept: it would join no fence. Repair follows
+# in the next stage.
+global_placement -timing_driven -routability_driven -density $::env(FTK_PLACE_DENSITY) \
+  -keep_resize_below_overflow 0
 
 set stage 3_3_gpl
 source $::env(FTK_SCRIPTS)/report.tcl
+
+# New cells take their supplies.
+global_connect
 
 write_db $::env(FTK_OUTPUT)

@@ -27,7 +27,14 @@ if {[file extension $::env(FTK_INPUT)] eq ".v"} {
 }
 
 # CONSTRAINTS AND PARASITICS
-read_sdc $::env(SDC_FILE)
+# The constraints' warnings are kept for the CI check, which fails on any.
+sta::redirect_string_begin
+set sdc_failed [catch {read_sdc $::env(SDC_FILE)} sdc_error]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {$sdc_failed} {
+  error $sdc_error
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # OPTIMIZATION LIMITS

@@ -144,4 +144,7 @@ foreach {domain chains} $::env(FTK_SCAN_CHAINS) {
 close $report
 puts [exec cat $reports/3_1_stitch.txt]
 
+# New cells take their supplies.
+global_connect
+
 write_db $::env(FTK_OUTPUT)

@@ -1,0 +1,100 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# Sign-off names the mode. The flow runs with none, so scan_en stays free and the
+# shift paths get hold repair together with the functional ones.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CORE_CLK
+set core_period [expr {$mode eq "shift" ? 10000.0 : 1000.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# CFG_CLK
+set cfg_period [expr {$mode eq "shift" ? 10000.0 : 5000.0}]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+# The SRAMs have a typical view only, so their arcs carry 10 %.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# TEST MODE
+if {$mode eq "func"} {
+  # Functional mode holds scan_en low: scan flops take D and clock gates follow their enables.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Shift mode holds scan_en high: scan flops take SI and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk}]
+set_load 5 [all_outputs]
+
+# DESCRIPTOR, SEED AND RESULT PORTS
+set core_outside [at_mean_arrival core_clk]
+foreach {ports budget} {desc_* 400 seed_* 450 res_* 500} {
+  set inputs [get_ports $ports -filter "direction == input"]
+  set outputs [get_ports $ports -filter "direction == output"]
+  set_input_delay {*}$core_outside -max $budget $inputs
+  set_input_delay {*}$core_outside -min 0 $inputs
+  set_output_delay {*}$core_outside -max $budget $outputs
+  set_output_delay {*}$core_outside -min 0 $outputs
+}
+
+# REGISTER PORT
+set cfg_outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$cfg_outside -max 2250 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_output_delay {*}$cfg_outside -max 2250 [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
+
+# SCAN PORTS
+# Chain 23 holds the cfg_clk flops, every other chain core_clk flops (the tiles'
+# chains included). The tester gets 30 % of the period on each side.
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max [expr {0.3 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$cfg_outside -max [expr {0.3 * $cfg_period}] [get_ports {scan_in[23]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$cfg_outside -max [expr {0.3 * $cfg_period}] [get_ports {scan_out[23]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[23]}]
+
+# RESETS
+# Both raw resets are asynchronous and reach only their synchronizers' first
+# stages. The bound is one core_clk period, and hold has no meaning there.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# CFG_CLK AND CORE_CLK CROSSINGS
+# Settings and status cross as held words behind a four-phase handshake. Each
+# request and acknowledge enters a two-flop synchronizer, and the held word is
+# stable from before the request until after the acknowledge, so every crossing
+# path is bounded to one core_clk period and its hold check is dropped.
+set first_stages [get_pins -of_objects [get_cells -hierarchical *_sync/first_stage*] -filter "lib_pin_name == D"]
+# Request and acknowledge into the synchronizers, both directions.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $first_stages
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
+set_false_path -hold -to $first_stages
+# Held settings word, captured on core_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical *u_settings/src_hold*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells -hierarchical *u_settings/src_hold*] -to [get_clocks core_clk]
+# Held status word, captured on cfg_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical *u_status/src_hold*] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_cells -hierarchical *u_status/src_hold*] -to [get_clocks cfg_clk]

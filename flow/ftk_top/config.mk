@@ -1,0 +1,60 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ftk_top
+export DESIGN_NICKNAME = ftk_top
+
+export FTK_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FTK_TILE ?= $(FTK_ROOT)/build/ftk_tile
+
+# SOURCES
+# The file list is the design description's, in its order. The tile is a hardened
+# block, read from its abstract after synthesis.
+export VERILOG_FILES = $(addprefix $(FTK_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FTK_ROOT)/designs/ftk_top.json))
+export SDC_FILE = $(FTK_ROOT)/flow/ftk_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = ftk_tile
+
+# MACROS
+export FTK_SRAMS = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach sram,$(FTK_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(FTK_TILE)/ftk_tile.lef
+export ADDITIONAL_LIBS = $(foreach sram,$(FTK_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# SYNTHESIS
+# The slow corner maps the logic; the platform would map at the fast one.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The stock adder map (FAx1, HAxp5) and the synth pass's own ABC run give deep adder chains.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# CORNERS
+# The SRAMs have one typical view, which stands in both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FTK_TILE)/ftk_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FTK_TILE)/ftk_tile_fast.lib
+
+# FLOORPLAN
+export FTK_UTILIZATION = 0.53
+export FTK_ASPECT = 1.6
+export FTK_CORE_MARGIN = 5.4
+export MAX_ROUTING_LAYER = M7
+# Tiles: 4 x 2 array on the north edge, channels between them.
+export FTK_TILE_COLUMNS = 4
+export FTK_TILE_CHANNEL = 12
+# SRAM pairs: pin edges face a shared channel.
+export FTK_SRAM_CHANNEL = 20
+# East and west pins stay in the lower share of the edge, beside the SRAMs.
+export FTK_SIDE_PIN_SHARE = 0.3
+
+# SCAN
+# Chains by clock port: 16 to 22 on core_clk, 23 on cfg_clk. Chains 0 to 15 run
+# through the tiles. A chain must not end on a synchronizer's first stage.
+export FTK_SCAN_CHAINS = core_clk 16-22 cfg_clk 23
+export FTK_SCAN_NO_TAIL = *first_stage*
+
+# PLACEMENT
+export FTK_PLACE_DENSITY = 0.60
+export FTK_MAX_FANOUT = 20

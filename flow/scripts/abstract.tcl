@@ -1,0 +1,66 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+suppress_message STA 1111
+
+# ONE CORNER
+# Each view is written in a session of its own corner: with both loaded, the fast
+# view would get the slow clock-to-output.
+set corner $::env(FTK_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(FTK_INPUT)
+
+# The clock driver is left out of the constraints, because write_timing_model would
+# add its delay to every arc.
+set ::env(FTK_VIEW) 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# TIMING VIEW
+write_timing_model -library_name ftk_tile_$corner -cell_name $::env(DESIGN_NAME) \
+  $::env(FTK_OUTPUT_DIR)/ftk_tile_$corner.lib
+
+# LAYOUT VIEW
+# The placed tile has no signal wires yet, so M1 to M5 are obstructed whole. M6 is
+# obstructed except for the bands that the top keeps for its buses.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend bands [list [$box yMin] [$box yMax]]
+    }
+  }
+  set bands [lsort -integer -index 0 $bands]
+
+  set lef $::env(FTK_OUTPUT_DIR)/ftk_tile.lef
+  write_abstract_lef -bloat_occupied_layers $lef.full
+  set um {x {format %.3f [expr {$x / double($dbu)}]}}
+  set width [apply $um [$die xMax]]
+  set obs "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5} {
+    append obs "    LAYER $layer ;\n      RECT 0 0 $width [apply $um [$die yMax]] ;\n"
+  }
+  append obs "    LAYER M6 ;\n"
+  set floor [$die yMin]
+  foreach band [concat $bands [list [list [$die yMax] [$die yMax]]]] {
+    if {[lindex $band 0] > $floor} {
+      append obs "      RECT 0 [apply $um $floor] $width [apply $um [lindex $band 0]] ;\n"
+    }
+    set floor [lindex $band 1]
+  }
+  append obs "  END\n"
+
+  set in [open $lef.full]
+  set text [read $in]
+  close $in
+  regsub {  OBS\n.*?  END\n} $text $obs text
+  set out [open $lef w]
+  puts -nonewline $out $text
+  close $out
+  file delete $lef.full
+}
