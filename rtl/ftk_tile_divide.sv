@@ -47,8 +47,7 @@ module ftk_tile_divide
   localparam logic [2:0] MAGNITUDE = 3'd2;
   localparam logic [2:0] DIVIDE = 3'd3;
   localparam logic [2:0] POSITION = 3'd4;
-  localparam logic [2:0] ROUND = 3'd5;
-  localparam logic [2:0] FINISH = 3'd6;
+  localparam logic [2:0] FINISH = 3'd5;
 
   logic [2:0] step;
   logic [2:0] count;
@@ -77,8 +76,6 @@ module ftk_tile_divide
         DIVIDE:
           if (count == 3'd0) step <= POSITION;
         POSITION:
-          step <= ROUND;
-        ROUND:
           step <= FINISH;
         default:
           step <= IDLE;
@@ -92,7 +89,8 @@ module ftk_tile_divide
 
   // DIVIDERS
   // Both quotients are at most 192 in magnitude because |X| and |Y| never exceed 3W, so eight
-  // restoring steps from bit 7 down give the whole truncated quotient.
+  // restoring steps from bit 7 down give the whole truncated quotient. Two quotient bits per
+  // step missed the clock at the slow corner.
   logic [REMAINDER_W-1:0] divisor;
   logic [REMAINDER_W-1:0] remainder_x;
   logic [REMAINDER_W-1:0] remainder_y;
@@ -100,12 +98,12 @@ module ftk_tile_divide
   logic [QUOTIENT_W-1:0] quotient_y;
   logic negative_x;
   logic negative_y;
-  logic [REMAINDER_W:0] trial_x;
-  logic [REMAINDER_W:0] trial_y;
   logic [XSUM_W-1:0] sum_x;
   logic [XSUM_W-1:0] sum_y;
   logic [XSUM_W-1:0] magnitude_x;
   logic [XSUM_W-1:0] magnitude_y;
+  logic [REMAINDER_W:0] trial_x;
+  logic [REMAINDER_W:0] trial_y;
 
   assign magnitude_x = negative_x ? XSUM_W'(0) - sum_x : sum_x;
   assign magnitude_y = negative_y ? XSUM_W'(0) - sum_y : sum_y;
@@ -139,39 +137,37 @@ module ftk_tile_divide
     endcase
   end
 
-  // POSITION
+  // POSITION AND NEXT CENTER
+  // The coarse pass moves to its best window position, a fine pass to its rounded position.
+  // Because the center is a whole position, round(64c + q) is c + ((q + 32) >>> 6).
+  logic [9:0] signed_x;
+  logic [9:0] signed_y;
+  logic [7:0] offset_x;
+  logic [7:0] offset_y;
   logic [F_XY_W-1:0] position_x;
   logic [F_XY_W-1:0] position_y;
-  logic [F_XY_W-1:0] signed_x;
-  logic [F_XY_W-1:0] signed_y;
+  logic [7:0] candidate_x;
+  logic [7:0] candidate_y;
 
-  assign signed_x = negative_x ? F_XY_W'(0) - F_XY_W'(quotient_x) : F_XY_W'(quotient_x);
-  assign signed_y = negative_y ? F_XY_W'(0) - F_XY_W'(quotient_y) : F_XY_W'(quotient_y);
+  assign signed_x = negative_x ? 10'd0 - 10'(quotient_x) : 10'(quotient_x);
+  assign signed_y = negative_y ? 10'd0 - 10'(quotient_y) : 10'(quotient_y);
+  assign offset_x = 8'($signed(signed_x + 10'd32) >>> POS_FRAC);
+  assign offset_y = 8'($signed(signed_y + 10'd32) >>> POS_FRAC);
 
   always_ff @(posedge clk) begin
     if (step == POSITION) begin
-      position_x <= {divide_cx, POS_FRAC'(0)} + signed_x;
-      position_y <= {divide_cy, POS_FRAC'(0)} + signed_y;
+      position_x <= {divide_cx, POS_FRAC'(0)} + F_XY_W'($signed(signed_x));
+      position_y <= {divide_cy, POS_FRAC'(0)} + F_XY_W'($signed(signed_y));
     end
   end
-
-  // NEXT CENTER
-  // The coarse pass moves to its best window position, a fine pass to its rounded position.
-  logic [7:0] candidate_x;
-  logic [7:0] candidate_y;
-  logic [7:0] rounded_x;
-  logic [7:0] rounded_y;
-
-  assign rounded_x = 8'((position_x + F_XY_W'(32)) >> POS_FRAC);
-  assign rounded_y = 8'((position_y + F_XY_W'(32)) >> POS_FRAC);
 
   always_ff @(posedge clk) begin
     if (step == READ) begin
       candidate_x <= {1'b0, divide_c0x} + 8'(divide_best_rc[2:0]) - 8'd3;
       candidate_y <= {1'b0, divide_c0y} + 8'(divide_best_rc[5:3]) - 8'd3;
-    end else if (step == ROUND) begin
-      candidate_x <= rounded_x;
-      candidate_y <= rounded_y;
+    end else if (step == POSITION) begin
+      candidate_x <= {1'b0, divide_cx} + offset_x;
+      candidate_y <= {1'b0, divide_cy} + offset_y;
     end
   end
 
