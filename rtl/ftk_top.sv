@@ -326,7 +326,6 @@ module ftk_top
   ftk_top_lists u_lists (
     .clk(core_clk),
     .rst_n(unit_rst_n[RST_LISTS]),
-    .scan_en(scan_en),
     .walk_start(walk_start),
     .walk_camera(fill_camera),
     .camera_set(camera_set),

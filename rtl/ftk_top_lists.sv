@@ -5,7 +5,6 @@ module ftk_top_lists
 (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              scan_en,
 
   // SET MAP
   input  logic                              walk_start,
@@ -46,21 +45,18 @@ module ftk_top_lists
   assign bucket_index = head_bucket - ROW_W'(BUCKET_LO);
   assign head_input = rst_n ? head_value : '0;
 
+  // Plain enable flops: a clock gate for each 10-bit head would give 480 gated clocks,
+  // which the simulators and the tree builder handle poorly.
   for (genvar p = 0; p < LIST_SETS; p++) begin : g_set
     for (genvar y = 0; y < BUCKETS; y++) begin : g_bucket
-      logic head_clk;
-
-      ftk_clock_gate u_gate (
-        .CLK(clk),
-        .ENA(!rst_n || (head_write && head_set == SET_W'(p) && bucket_index == ROW_W'(y))),
-        .SE(scan_en),
-        .GCLK(head_clk)
-      );
-
+      logic head_enable;
       logic [LINK_W-1:0] head_reg;
 
-      always_ff @(posedge head_clk) begin
-        head_reg <= head_input;
+      assign head_enable = !rst_n || (head_write && head_set == SET_W'(p) && bucket_index == ROW_W'(y));
+
+      always_ff @(posedge clk) begin
+        if (head_enable)
+          head_reg <= head_input;
       end
 
       assign heads[p][y] = head_reg;
