@@ -122,7 +122,7 @@ module ftk_top_dispatch
   logic rows_ready;
   logic bucket_last;
 
-  assign rows_ready = walk_final || walk_rows_done >= walk_bucket + ROW_W'(4);
+  assign rows_ready = walk_final || walk_rows_done > walk_bucket;
   assign bucket_last = walk_bucket == ROW_W'(BUCKET_HI);
 
   always_ff @(posedge clk) begin
@@ -207,6 +207,8 @@ module ftk_top_dispatch
   end
 
   // TABLE REQUESTS
+  // The table reads the state word in the cycle after the grant, so it may not depend
+  // on the walker's state.
   always_comb begin
     req_valid = 1'b0;
     req_op = TABLE_READ;
@@ -214,6 +216,10 @@ module ftk_top_dispatch
     req_camera = track_camera;
     req_bucket = walk_bucket;
     req_state = track_state;
+    if (track_drop) begin
+      req_state[S_LIVE] = 1'b0;
+      req_state[S_GEN_LSB +: GEN_W] = track_generation + GEN_W'(1);
+    end
     case (state)
       WALK_BUCKET: begin
         req_valid = rows_ready;
@@ -223,10 +229,6 @@ module ftk_top_dispatch
         req_valid = 1'b1;
         req_id = track_id;
         req_op = track_drop ? TABLE_FREE : TABLE_LINK;
-        if (track_drop) begin
-          req_state[S_LIVE] = 1'b0;
-          req_state[S_GEN_LSB +: GEN_W] = track_generation + GEN_W'(1);
-        end
       end
       WALK_FOLLOW: begin
         req_valid = track_next_valid;

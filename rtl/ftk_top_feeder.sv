@@ -77,12 +77,45 @@ module ftk_top_feeder
     request_addr <= win_req_addr;
   end
 
+  // ROTATORS
+  // Three shift stages shared by all lanes: lane k of the result is lane (k + amount) mod 8.
+  function automatic logic [BANKS-1:0][BAND_ADDR_W:0] rotate_requests(
+    input logic [BANKS-1:0][BAND_ADDR_W:0] lanes,
+    input logic [2:0] amount
+  );
+    logic [BANKS-1:0][BAND_ADDR_W:0] shifted;
+    rotate_requests = lanes;
+    for (int level = 0; level < 3; level++) begin
+      for (int k = 0; k < BANKS; k++)
+        shifted[k] = rotate_requests[(k + (1 << level)) % BANKS];
+      if (amount[level])
+        rotate_requests = shifted;
+    end
+  endfunction
+
+  function automatic logic [BANKS-1:0][DESC_W-1:0] rotate_data(
+    input logic [BANKS-1:0][DESC_W-1:0] lanes,
+    input logic [2:0] amount
+  );
+    logic [BANKS-1:0][DESC_W-1:0] shifted;
+    rotate_data = lanes;
+    for (int level = 0; level < 3; level++) begin
+      for (int k = 0; k < BANKS; k++)
+        shifted[k] = rotate_data[(k + (1 << level)) % BANKS];
+      if (amount[level])
+        rotate_data = shifted;
+    end
+  endfunction
+
   // ADDRESS ROTATOR
-  logic [BANKS-1:0][2:0] tile_of_bank;
+  // Tile i was granted bank r + i, so bank b serves tile b - r.
+  logic [TILES-1:0][BAND_ADDR_W:0] requests;
+  logic [BANKS-1:0][BAND_ADDR_W:0] bank_requests;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      tile_of_bank[b] = 3'(b) - rotation_used[GRANT_TO_BANK];
+    for (int i = 0; i < TILES; i++)
+      requests[i] = {request_valid[i], request_addr[i]};
+    bank_requests = rotate_requests(requests, 3'd0 - rotation_used[GRANT_TO_BANK]);
   end
 
   always_ff @(posedge clk) begin
@@ -91,7 +124,7 @@ module ftk_top_feeder
       bank_we <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_ce[b] <= write_now || request_valid[tile_of_bank[b]];
+        bank_ce[b] <= write_now || bank_requests[b][BAND_ADDR_W];
         bank_we[b] <= write_now;
       end
     end
@@ -102,7 +135,7 @@ module ftk_top_feeder
       if (write_now)
         bank_addr[b] <= write_addr;
       else
-        bank_addr[b] <= request_addr[tile_of_bank[b]];
+        bank_addr[b] <= bank_requests[b][BAND_ADDR_W-1:0];
     end
   end
 
@@ -123,11 +156,13 @@ module ftk_top_feeder
   end
 
   // DATA ROTATOR
-  for (genvar i = 0; i < TILES; i++) begin : g_data
-    logic       data_clk;
-    logic [2:0] bank_of_tile;
+  logic [TILES-1:0][DESC_W-1:0] tile_lanes;
 
-    assign bank_of_tile = rotation_used[GRANT_TO_DATA] + 3'(i);
+  assign tile_lanes = rotate_data(bank_rdata, rotation_used[GRANT_TO_DATA]);
+
+  for (genvar i = 0; i < TILES; i++) begin : g_data
+    logic              data_clk;
+    logic [DESC_W-1:0] tile_data;
 
     ftk_clock_gate u_gate (
       .CLK(clk),
@@ -136,10 +171,8 @@ module ftk_top_feeder
       .GCLK(data_clk)
     );
 
-    logic [DESC_W-1:0] tile_data;
-
     always_ff @(posedge data_clk) begin
-      tile_data <= bank_rdata[bank_of_tile];
+      tile_data <= tile_lanes[i];
     end
 
     assign win_data[i] = tile_data;
