@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Builds the top-level smoke testbench with the real tiles and runs one small model case.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/top/unit}
+mkdir -p "$build"
+
+files=$(python3 -c "import json; print(' '.join(json.load(open('$root/designs/ftk_top.json'))['files']))")
+(cd "$root" && verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --assert \
+  --top-module ftk_top_smoke_tb -Mdir "$build/obj" -o ftk_top_smoke_tb \
+  $files tb/models/*.v tests/unit/top/ftk_top_smoke_tb.sv) > "$build/build.log" 2>&1 \
+  || { tail -n 30 "$build/build.log"; exit 1; }
+
+python3 "$root/tests/unit/top/make_top_case.py" --out "$build/case" --seed "${SEED:-31}"
+log="$build/run.log"
+"$build/obj/ftk_top_smoke_tb" +case="$build/case" > "$log" 2>&1 || true
+grep -h '^frame\|^readies\|words seen\|^ERROR\|Assertion\|%Error' "$log" | head -n 20 || true
+grep -q '^TEST PASS' "$log"
