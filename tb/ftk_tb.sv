@@ -11,8 +11,8 @@ module ftk_tb;
   localparam int RESET_EXIT_CYCLES = 3;      // no acknowledge before the synchronized release
   localparam int READY_LOW_CYCLES = 259;     // readies rise 260 to 300 cycles after core_rst_n
   localparam int READY_HIGH_CYCLES = 301;
-  localparam int CORE_TRANSFER_CYCLES = 50;  // settings write acknowledged to handshake complete
-  localparam int CFG_TRANSFER_CYCLES = 10;
+  localparam int CFG_TRANSFER_CYCLES = 10;   // settings write acknowledged to pending in the core
+  localparam int CORE_CYCLES_PER_CFG = 5;
 
   // PORT LIMITS
   localparam int IDLE_LIMIT = 20000;
@@ -286,8 +286,8 @@ module ftk_tb;
     PORT_RES
   } port_t;
 
-  bit held_valid [3];
-  logic [135:0] held_data [3];
+  bit held_valid [3] = '{0, 0, 0};
+  logic [135:0] held_data [3] = '{default: '0};
 
   function automatic string port_name(port_t port);
     case (port)
@@ -869,15 +869,18 @@ module ftk_tb;
     queue_tracks(1, 8, 3, 92, slot);
     wait_seeds_idle();
     queue_frame(slot, 0);
-    queue_frame(slot, 0);
+    queue_frame(slot, 0, 24 * MAP_WIDTH);
+    queue_frame(slot, 0, 1);
 
     // starts offered across the turnover, one of them in the desc_sof cycle
     wait_row(0, 91);
     for (int i = 0; i < 10; i++) queue_track(i % 2, random_range(2, 125), random_range(3, 92), slot);
     queue_track(0, random_range(2, 125), random_range(3, 92), slot, 1);
     for (int i = 0; i < 16; i++) queue_track(i % 2, random_range(2, 125), random_range(3, 92), slot);
-    wait_frames_done();
-    check_status("after turnover", 1);
+    wait_stream_idle();
+    while (next_to_process < 2) @(posedge core_clk);
+    check_status("after turnover", 0);
+    end_with_core_reset();
   endtask
 
   // RUN: early_sof
@@ -948,11 +951,14 @@ module ftk_tb;
     queue_track(0, 30, 30, slot);
     wait_seeds_idle();
     check_status("with a full table", 0);
-    queue_frame(slot, 0);
-    wait_frames_done();
+    queue_frame(slot, 0, 40 * MAP_WIDTH);
+    queue_frame(slot, 0, 1);
+    wait_stream_idle();
+    while (next_to_process < 2) @(posedge core_clk);
     if (!frames[1].setting_known || frames[1].chosen_setting != SETTINGS_B)
       error("the first frame with tracks after core reset did not run with the SETTINGS register value");
-    check_status("after core reset", 1);
+    check_status("after core reset", 0);
+    end_with_core_reset();
   endtask
 
   // RUN: cfg_reset
@@ -965,8 +971,9 @@ module ftk_tb;
     cfg_write_register(ADDRESS_SETTINGS, SETTINGS_A);
     queue_tracks(0, 48, 3, 92, slot);
     wait_seeds_idle();
-    queue_frame(slot, 0);
-    queue_frame(slot, 0);
+    queue_frame(slot, 0, 72 * MAP_WIDTH);
+    queue_frame(slot, 0, 30 * MAP_WIDTH);
+    queue_frame(slot, 0, 1);
 
     // reset while a write's transfer runs, with a read held through it
     wait_row(0, 30);
@@ -982,13 +989,14 @@ module ftk_tb;
     while (cfg_rst_n) @(posedge cfg_clk);
     cfg_expect(ADDRESS_SETTINGS, SETTINGS_DEFAULT, "SETTINGS in the first cycle after cfg reset");
     cfg_expect(ADDRESS_ID, ID_VALUE, "ID after cfg reset");
-    queue_tracks(0, 4, 3, 92, slot);
-    wait_frames_done();
+    wait_stream_idle();
+    while (next_to_process < 2) @(posedge core_clk);
     if (!frames[0].setting_known || frames[0].chosen_setting != SETTINGS_A)
       error("the frame running through the cfg resets changed its setting");
     if (!frames[1].setting_known || frames[1].chosen_setting != SETTINGS_DEFAULT)
       error("the frame after the cfg resets did not run with the reset settings");
-    check_status("after cfg reset", 1);
+    check_status("after cfg reset", 0);
+    end_with_core_reset();
   endtask
 
   // RUN: both_resets
@@ -1031,13 +1039,14 @@ module ftk_tb;
 
   task automatic run_both_resets();
     logic [31:0] value;
+    int offset;
     power_up(CORE_RESET_MIN_CYCLES, CFG_RESET_MIN_CYCLES);
     check_slot = new_slot(run_seed, 0, 0);
     check_frame("after power-up");
 
     // each alone, both together and both apart, from random traffic
     for (int round = 0; round < 4; round++) begin
-      queue_tracks(random_range(0, 1), 3, 3, 92, check_slot);
+      queue_tracks(1, 3, 3, 92, check_slot);
       cfg_write_register(ADDRESS_SETTINGS, round % 2 == 0 ? SETTINGS_A : SETTINGS_C);
       wait_core(random_range(50, 400));
       case (round)
@@ -1059,22 +1068,24 @@ module ftk_tb;
       check_frame($sformatf("reset round %0d", round));
     end
 
-    // A reset at each point of a settings transfer: cfg_rst_n in each cfg_clk cycle, core_rst_n in
-    // every other core_clk cycle.
-    for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < (kind == 0 ? CORE_TRANSFER_CYCLES : CFG_TRANSFER_CYCLES); offset += (kind == 0 ? 2 : 1)) begin
+    // A reset in each cfg_clk cycle of a settings transfer: core alone, cfg alone, both. The core
+    // reset moves one cfg_clk cycle and one core_clk cycle more each time, so that it also meets
+    // every core_clk phase.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < CFG_TRANSFER_CYCLES; step++) begin
+        offset = (kind == 0) ? step * CORE_CYCLES_PER_CFG + step % CORE_CYCLES_PER_CFG : step;
         value = (register_value_at(core_cycle) == SETTINGS_B) ? SETTINGS_D : SETTINGS_B;
         cfg_write_register(ADDRESS_SETTINGS, value);
         if (kind == 0) wait_core(offset);
         else wait_cfg(offset);
-        pulse_resets(kind == 0, kind == 1);
-        if (kind == 1) begin
+        pulse_resets(kind != 1, kind != 0);
+        if (kind != 0) begin
           while (cfg_rst_n) @(posedge cfg_clk);
           cfg_expect(ADDRESS_SETTINGS, SETTINGS_DEFAULT, "SETTINGS in the first cycle after cfg reset");
         end
         wait_released();
         seed_queue.delete();
-        check_frame($sformatf("%s reset %0d cycles after a settings write", kind == 0 ? "core" : "cfg", offset));
+        check_frame($sformatf("%s reset %0d cycles after a settings write", kind == 0 ? "core" : (kind == 1 ? "cfg" : "both"), offset));
       end
     end
     end_with_core_reset();
