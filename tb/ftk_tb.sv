@@ -142,7 +142,6 @@ module ftk_tb;
 
   // RESET STATE SEEN FROM THE PORTS
   int core_cycle = 0;
-  int cfg_cycle = 0;
   int core_hold = 0;
   int cfg_hold = 0;
   int core_low_edges = 0;
@@ -229,7 +228,6 @@ module ftk_tb;
   bit seed_taken = 0;
   int seed_gap_percent = 0;
   int seed_commands_accepted = 0;
-  logic [63:0] seed_results [$];
 
   function automatic bit seed_can_start();
     if (seed_queue.size() == 0 || !core_rst_n) return 0;
@@ -316,7 +314,6 @@ module ftk_tb;
     desc_valid = 1'b0;
     seed_busy = 0;
     seed_valid = 1'b0;
-    seed_results.delete();
   endfunction
 
   always @(negedge core_clk) begin
@@ -407,8 +404,6 @@ module ftk_tb;
         if (core_in_reset)
           error($sformatf("result transfer %0d cycles after core_rst_n %s", core_rst_n ? core_high_edges : core_low_edges,
                           core_rst_n ? "rose" : "fell"));
-        if (word[44:42] == STATUS_STARTED || word[44:42] == STATUS_REJECTED || word[44:42] == STATUS_FULL)
-          seed_results.push_back(word);
         if (word[44:42] == STATUS_FRAME_END) last_frame_end_cycle = core_cycle;
         result_received(word);
       end
@@ -469,7 +464,6 @@ module ftk_tb;
   end
 
   always @(posedge cfg_clk) begin
-    cfg_cycle++;
     if (!cfg_rst_n) begin
       cfg_low_edges++;
       cfg_high_edges = 0;

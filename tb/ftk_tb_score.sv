@@ -137,7 +137,6 @@ package ftk_tb_score;
   } start_t;
 
   start_t pending_starts [$];
-  int drops_accepted = 0;
 
   // CASE EXPECTATIONS
   bit case_mode = 0;
@@ -230,7 +229,6 @@ package ftk_tb_score;
   function automatic void drop_accepted(logic [8:0] id, logic [3:0] generation);
     int key;
     key = key_of(id, generation);
-    drops_accepted++;
     if (tracks[key].live && tracks[key].drop_cycle < 0) tracks[key].drop_cycle = cycle;
   endfunction
 
@@ -537,18 +535,29 @@ package ftk_tb_score;
     new_count = 0;
     foreach (survivors[s]) begin
       if (new_count == MAX_HYPOTHESES) break;
-      next_templates[new_count] = hypothesis_templates[pairs[survivors[s]].hypothesis];
+      // Whole-array copies and compares are written as loops: Verilator expands them into
+      // one expression per element, 8,192 of them, which made the bench's C++ 190 MB.
+      for (int k = 0; k < TRACK_KEYS; k++)
+        next_templates[new_count][k] = hypothesis_templates[pairs[survivors[s]].hypothesis][k];
       for (int i = 0; i < word_keys.size(); i++) begin
         r = result_t'(frame_results[frame][i]);
         if (r.status == STATUS_OK && word_valid[i])
           next_templates[new_count][word_keys[i]] = pair_templates[survivors[s]][i];
       end
       same = 0;
-      for (int n = 0; n < new_count; n++) if (next_templates[n] == next_templates[new_count]) same = 1;
+      for (int n = 0; n < new_count; n++) begin
+        bit equal;
+        equal = 1;
+        for (int k = 0; k < TRACK_KEYS; k++)
+          if (next_templates[n][k] != next_templates[new_count][k]) equal = 0;
+        if (equal) same = 1;
+      end
       if (!same) new_count++;
     end
     if (new_count == 0) new_count = 1;
-    for (int h = 0; h < new_count; h++) hypothesis_templates[h] = next_templates[h];
+    for (int h = 0; h < new_count; h++)
+      for (int k = 0; k < TRACK_KEYS; k++)
+        hypothesis_templates[h][k] = next_templates[h][k];
     hypotheses = new_count;
     if (survivors.size() > 0) begin
       frames[frame].chosen_setting = pairs[survivors[0]].setting;
