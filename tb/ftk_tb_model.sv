@@ -69,7 +69,10 @@ package ftk_tb_model;
 
   // PATTERN GENERATOR
   // A smooth field: random lattice values every fourth position, interpolated, plus a little noise.
+  // The arithmetic helpers stay calls: inlined at every call site they made the bench's
+  // C++ ten times larger and its build take most of an hour.
   function automatic logic [31:0] mix(logic [31:0] value);
+    /* verilator no_inline_task */
     logic [31:0] v;
     v = value;
     v = v ^ (v >> 16);
@@ -81,12 +84,14 @@ package ftk_tb_model;
   endfunction
 
   function automatic int lattice_value(int seed, int lx, int ly, int lane);
+    /* verilator no_inline_task */
     logic [31:0] h;
     h = mix(32'(seed) * 32'h9E37_79B9 ^ mix(32'(lx) * 32'h85EB_CA6B ^ 32'(ly) * 32'hC2B2_AE35 ^ 32'(lane)));
     return int'(h % 193) - 96;
   endfunction
 
   function automatic logic [127:0] pattern_word(int seed, int x, int y);
+    /* verilator no_inline_task */
     logic [127:0] word;
     int lx;
     int ly;
@@ -131,16 +136,19 @@ package ftk_tb_model;
   } step_t;
 
   function automatic int clamp(int value, int low, int high);
+    /* verilator no_inline_task */
     if (value < low) return low;
     if (value > high) return high;
     return value;
   endfunction
 
   function automatic int lane_value(logic [127:0] word, int lane);
+    /* verilator no_inline_task */
     return int'($signed(word[8*lane +: 8]));
   endfunction
 
   function automatic logic [31:0] descriptor_hash(logic [127:0] word, int threshold);
+    /* verilator no_inline_task */
     logic [31:0] h;
     int v;
     int magnitude;
@@ -154,6 +162,7 @@ package ftk_tb_model;
   endfunction
 
   function automatic int dot(logic [127:0] a, logic [127:0] b);
+    /* verilator no_inline_task */
     int sum;
     sum = 0;
     for (int lane = 0; lane < 16; lane++) sum += lane_value(a, lane) * lane_value(b, lane);
@@ -161,12 +170,14 @@ package ftk_tb_model;
   endfunction
 
   function automatic int exp_fraction(int k);
+    /* verilator no_inline_task */
     int table_values [16] = '{128, 134, 140, 146, 152, 159, 166, 173, 181, 189, 197, 206, 215, 225, 235, 245};
     return table_values[k];
   endfunction
 
   // Round half up, then clamp into the interior.
   function automatic int round_position(int p);
+    /* verilator no_inline_task */
     return (p + 32) >>> 6;
   endfunction
 
