@@ -36,19 +36,20 @@ module ftk_top_slots
   logic [USERS_W-1:0]            slot_coming [SLOTS];    // users of the next row to come
 
   // ROWS NEEDED PER SLOT
-  // A track of bucket y needs rows y-6 to y+6, at most one per slot. The register keeps
-  // for each slot whether it is needed and the upper bits of the row, since a slot only
-  // ever holds rows congruent to its index.
+  // A track of bucket y needs rows y-6 to y+6, at most one per slot. For each slot the
+  // register keeps whether it is needed and the upper bits of that row, since a slot only
+  // ever holds rows congruent to its index. Upper bits 6 and 7 mark rows past the map
+  // and above it.
   function automatic logic [SLOTS-1:0][3:0] rows_needed(input logic [ROW_W-1:0] bucket);
-    logic signed [8:0] low;
-    logic signed [8:0] needed_row;
+    logic [6:0] low;
     logic [3:0] offset;
+    logic [2:0] upper;
+    low = bucket - 7'd6;
     for (int s = 0; s < SLOTS; s++) begin
-      low = 9'(signed'({2'b00, bucket})) - 9'sd6;
       offset = 4'(s) - low[3:0];
-      needed_row = low + 9'(signed'({5'd0, offset}));
-      rows_needed[s][3] = offset <= 4'(2 * ROW_REACH) && needed_row >= 0 && needed_row < 9'(MAP_H);
-      rows_needed[s][2:0] = needed_row[6:4];
+      upper = low[6:4] + 3'(4'(s) < low[3:0]);
+      rows_needed[s][3] = offset <= 4'(2 * ROW_REACH) && upper < 3'd6;
+      rows_needed[s][2:0] = upper;
     end
   endfunction
 
@@ -73,6 +74,10 @@ module ftk_top_slots
   end
 
   // COUNTS
+  function automatic logic [USERS_W-1:0] step(input logic up, input logic down);
+    step = up == down ? '0 : (up ? USERS_W'(1) : '1);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -87,25 +92,26 @@ module ftk_top_slots
         logic add_here;
         logic drop_here;
         logic claim_here;
-        logic [USERS_W-1:0] add_one;
-        logic [USERS_W-1:0] drop_one;
+        logic [USERS_W-1:0] current_base;
+        logic current_up;
+        logic current_down;
+        logic coming_up;
+        logic coming_down;
 
         add_here = add_event && add_need[s][3];
         drop_here = drop_event && drop_need[s][3];
         claim_here = claim && claim_row[3:0] == 4'(s);
         holds_add = slot_valid[s] && slot_frame[s] == walk_frame && slot_row[s][6:4] == add_need[s][2:0];
         holds_drop = slot_valid[s] && slot_frame[s] == walk_frame && slot_row[s][6:4] == drop_need[s][2:0];
-        add_one = USERS_W'(add_here);
-        drop_one = USERS_W'(drop_here);
 
         // Users counted against the coming row become users of the row when it is claimed.
-        if (claim_here) begin
-          slot_current[s] <= slot_coming[s] + add_one - drop_one;
-          slot_coming[s] <= '0;
-        end else begin
-          slot_current[s] <= slot_current[s] + (holds_add ? add_one : '0) - (holds_drop ? drop_one : '0);
-          slot_coming[s] <= slot_coming[s] + (holds_add ? '0 : add_one) - (holds_drop ? '0 : drop_one);
-        end
+        current_base = claim_here ? slot_coming[s] : slot_current[s];
+        current_up = add_here && (claim_here || holds_add);
+        current_down = drop_here && (claim_here || holds_drop);
+        coming_up = add_here && !claim_here && !holds_add;
+        coming_down = drop_here && !claim_here && !holds_drop;
+        slot_current[s] <= current_base + step(current_up, current_down);
+        slot_coming[s] <= claim_here ? '0 : slot_coming[s] + step(coming_up, coming_down);
 
         if (claim_here)
           slot_valid[s] <= 1'b1;

@@ -42,11 +42,9 @@ module ftk_top_writeback
   typedef enum logic [2:0] {
     BACK_PICK,
     BACK_BEATS,
-    BACK_READ,
     BACK_WAIT,
     BACK_DECIDE,
-    BACK_WRITE,
-    BACK_RESULT
+    BACK_WRITE
   } back_state_t;
 
   back_state_t state;
@@ -129,10 +127,13 @@ module ftk_top_writeback
   assign stored_generation = stored[S_GEN_LSB +: GEN_W];
   assign older_age = stored_age == '1 ? stored_age : stored_age + AGE_W'(1);
 
+  // The tile no longer reads the band once it gives the track back, so the rows of the
+  // track's bucket are released as soon as the stored word shows that bucket.
   always_ff @(posedge clk) begin
-    if (state == BACK_WAIT && rsp_valid) begin
+    if (rsp_valid) begin
       stored <= rsp_state;
       stored_drop <= rsp_drop;
+      use_drop_row <= center_row(rsp_state[S_Y_LSB +: F_XY_W]);
     end
   end
 
@@ -144,11 +145,10 @@ module ftk_top_writeback
   logic [ROW_W-1:0]  write_bucket;
 
   always_ff @(posedge clk) begin
-    if (state == BACK_DECIDE) begin
+    if (state == BACK_DECIDE && !result_valid) begin
       free_track <= stored_drop || back_status == ST_LOST;
       keep_track <= !stored_drop && back_status == ST_SKIPPED;
       write_word <= stored;
-      use_drop_row <= center_row(stored_y);
       if (stored_drop) begin
         write_word[S_LIVE] <= 1'b0;
         write_word[S_GEN_LSB +: GEN_W] <= stored_generation + GEN_W'(1);
@@ -176,6 +176,11 @@ module ftk_top_writeback
   end
 
   // CONTROL
+  // The stored word is read as soon as beat 0 has given the id, while the other beats
+  // arrive. The result word waits in its register, so the next unload can start at once.
+  logic read_sent;
+  logic read_back;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= BACK_PICK;
@@ -183,9 +188,17 @@ module ftk_top_writeback
       last_tile <= 3'(TILES - 1);
       beat <= '0;
       trk_out_ready <= '0;
+      read_sent <= 1'b0;
+      read_back <= 1'b0;
     end else begin
+      if (req_grant && state != BACK_WRITE)
+        read_sent <= 1'b1;
+      if (rsp_valid)
+        read_back <= 1'b1;
       case (state)
         BACK_PICK: begin
+          read_sent <= 1'b0;
+          read_back <= 1'b0;
           if (tile_found) begin
             state <= BACK_BEATS;
             tile <= tile_choice;
@@ -199,27 +212,20 @@ module ftk_top_writeback
             beat <= beat + 2'd1;
             if (beat == 2'd2) begin
               trk_out_ready <= '0;
-              state <= BACK_READ;
+              state <= BACK_WAIT;
             end
           end
         end
-        BACK_READ: begin
-          if (req_grant)
-            state <= BACK_WAIT;
-        end
         BACK_WAIT: begin
-          if (rsp_valid)
+          if (read_back || rsp_valid)
             state <= BACK_DECIDE;
         end
         BACK_DECIDE: begin
-          state <= BACK_WRITE;
+          if (!result_valid)
+            state <= BACK_WRITE;
         end
         BACK_WRITE: begin
           if (req_grant)
-            state <= BACK_RESULT;
-        end
-        BACK_RESULT: begin
-          if (result_accept)
             state <= BACK_PICK;
         end
         default: begin
@@ -231,10 +237,12 @@ module ftk_top_writeback
 
   // TABLE REQUESTS
   always_comb begin
-    req_valid = state == BACK_READ || state == BACK_WRITE;
+    req_valid = ((state == BACK_BEATS && beat != 2'd0) || state == BACK_WAIT) && !read_sent;
     req_op = TABLE_READ;
-    if (state == BACK_WRITE)
+    if (state == BACK_WRITE) begin
+      req_valid = 1'b1;
       req_op = free_track ? TABLE_FREE : TABLE_LINK;
+    end
   end
 
   assign req_id = back_id;
@@ -250,7 +258,7 @@ module ftk_top_writeback
       use_drop <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      use_drop <= state == BACK_WRITE && req_grant;
+      use_drop <= rsp_valid;
       if (state == BACK_WRITE && req_grant)
         result_valid <= 1'b1;
       else if (result_accept)

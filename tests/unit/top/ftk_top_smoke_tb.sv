@@ -5,8 +5,8 @@ module ftk_top_smoke_tb;
 
   localparam int FRAME_POSITIONS = 12288;
   localparam int MAX_FRAMES = 4;
-  localparam int MAX_SEEDS = 1024;
-  localparam int MAX_WORDS = 2048;
+  localparam int MAX_SEEDS = 2048;
+  localparam int MAX_WORDS = 4096;
   localparam int AFTER_LAST = 8'hFF;
   localparam int TIMEOUT_CYCLES = 200000;
 
@@ -14,7 +14,7 @@ module ftk_top_smoke_tb;
   logic [127:0] frame_words [MAX_FRAMES * FRAME_POSITIONS];
   logic [79:0]  seed_lines [MAX_SEEDS];
   logic [63:0]  expect_words [MAX_WORDS];
-  logic [31:0]  meta [8];
+  logic [31:0]  meta [16];
   string        case_dir;
   int           frames;
   int           seed_count;
@@ -57,6 +57,8 @@ module ftk_top_smoke_tb;
   // RESULTS
   logic [63:0] seen [$];
   int          frame_ends;
+  int          tracks_reported;
+  int          last_end_cycle;
   int          cycle;
   int          errors;
 
@@ -64,8 +66,12 @@ module ftk_top_smoke_tb;
     cycle <= cycle + 1;
     if (res_valid && res_ready) begin
       seen.push_back(res_data);
-      if (res_data[44:42] == 3'd7)
+      if (res_data[44:42] == 3'd7) begin
         frame_ends <= frame_ends + 1;
+        last_end_cycle <= cycle;
+      end
+      if (res_data[44:42] <= 3'd3)
+        tracks_reported <= tracks_reported + 1;
     end
   end
 
@@ -90,7 +96,7 @@ module ftk_top_smoke_tb;
     for (int n = 0; n < FRAME_POSITIONS; n++) begin
       desc_valid <= 1'b1;
       desc_sof <= n == 0;
-      desc_camera <= 2'(meta[3 + frame]);
+      desc_camera <= 2'(meta[4 + frame]);
       desc_data <= frame_words[frame * FRAME_POSITIONS + n];
       @(posedge core_clk);
       while (!desc_ready) begin
@@ -151,6 +157,7 @@ module ftk_top_smoke_tb;
   initial begin
     int stalls;
     int start_cycle;
+    int first_cycle;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("ERROR: no +case=FOLDER");
       $finish;
@@ -173,6 +180,8 @@ module ftk_top_smoke_tb;
     for (int f = 0; f < frames; f++) begin
       send_seeds(f);
       start_cycle = cycle;
+      if (f == 0)
+        first_cycle = cycle;
       send_frame(f, stalls);
       $display("frame %0d: %0d descriptors in %0d cycles, %0d with desc_ready low", f, FRAME_POSITIONS,
                cycle - start_cycle, stalls);
@@ -182,6 +191,8 @@ module ftk_top_smoke_tb;
     send_seeds(AFTER_LAST);
     repeat (200) @(posedge core_clk);
 
+    $display("%0d track results in %0d cycles from the first desc_sof to the last FRAME_END, %0.2f cycles per track",
+             tracks_reported, last_end_cycle - first_cycle, real'(last_end_cycle - first_cycle) / real'(tracks_reported));
     compare();
     $display("%0d words seen, %0d expected, %0d frame ends, %0d errors", seen.size(), expect_count,
              frame_ends, errors);

@@ -50,7 +50,8 @@ def write(case, folder):
     with open(os.path.join(folder, "seeds.hex"), "w") as out:
         for index, data, last in case.seeds:
             out.write("%020x\n" % ((index << 72) | (last << 64) | data))
-    meta = [len(case.frames), len(case.seeds), len(tracker.words)] + case.cameras
+    meta = [len(case.frames), len(case.seeds), len(tracker.words), case.settings]
+    meta += case.cameras + case.frame_settings
     with open(os.path.join(folder, "meta.hex"), "w") as out:
         out.write("".join("%08x\n" % w for w in meta))
     with open(os.path.join(folder, "expect.hex"), "w") as out:

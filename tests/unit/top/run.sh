@@ -12,8 +12,14 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('$root/designs/ft
   $files tb/models/*.v tests/unit/top/ftk_top_smoke_tb.sv) > "$build/build.log" 2>&1 \
   || { tail -n 30 "$build/build.log"; exit 1; }
 
-python3 "$root/tests/unit/top/make_top_case.py" --out "$build/case" --seed "${SEED:-31}"
+# CASE names a project case under tests/cases instead of the small one written here.
+if [ -n "${CASE:-}" ]; then
+  case_dir="$root/tests/cases/$CASE"
+else
+  case_dir="$build/case"
+  python3 "$root/tests/unit/top/make_top_case.py" --out "$case_dir" --seed "${SEED:-31}"
+fi
 log="$build/run.log"
-"$build/obj/ftk_top_smoke_tb" +case="$build/case" > "$log" 2>&1 || true
-grep -h '^frame\|^readies\|words seen\|^ERROR\|Assertion\|%Error' "$log" | head -n 20 || true
+"$build/obj/ftk_top_smoke_tb" +case="$case_dir" > "$log" 2>&1 || true
+grep -h '^frame\|^readies\|cycles per track\|words seen\|^ERROR\|Assertion\|%Error' "$log" | head -n 20 || true
 grep -q '^TEST PASS' "$log"
