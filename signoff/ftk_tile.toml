@@ -13,3 +13,25 @@ sdc = ["flow/ftk_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/ftk_tile.sdc"]
+
+# PARTITION BUDGETS
+# The tile's port budgets are the top floorplan's (the derivation stands in the tile SDC).
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 0.35]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.02, 3.5]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
