@@ -91,7 +91,6 @@ module ftk_tile
   logic unload_claim;
   logic [CTX_W-1:0] unload_claim_ctx;
   logic unload_free;
-  logic [CTX_W-1:0] unload_ctx;
   logic [1:0] unload_beat;
   logic [63:0] beat_word;
   logic [ID_W-1:0] unload_id;
@@ -104,17 +103,14 @@ module ftk_tile
   logic unload_lost;
   logic unload_skipped;
   logic [DESC_W-1:0] unload_template;
-  logic [DESC_W-1:0] unload_blend;
 
   // ISSUE AND TAG
   logic [CONTEXTS-1:0] r1_select;
+  logic [2:0] eligible_row [CONTEXTS];
+  logic [2:0] eligible_col [CONTEXTS];
   logic [6:0] r1_x;
   logic [3:0] r1_y;
   logic [1:0] r1_pass;
-  logic issue_valid;
-  logic [CTX_W-1:0] issue_ctx;
-  logic [2:0] issue_row;
-  logic [2:0] issue_col;
   logic tag_valid;
   logic [CTX_W-1:0] tag_ctx;
   logic [2:0] tag_row;
@@ -136,21 +132,20 @@ module ftk_tile
   logic [2:0] dot_col;
   logic [1:0] dot_pass;
   logic [DOT_W-1:0] dot;
+  logic [CTX_W-1:0] reference_ctx;
 
   // SOFT-ARGMAX STATE
+  logic best_valid;
   logic [CTX_W-1:0] best_ctx;
-  logic [11:0] best_key;
-  logic best_write;
   logic [11:0] best_value;
-  logic [CTX_W-1:0] peak_ctx;
-  logic [DOT_W-1:0] peak_value;
-  logic [5:0] peak_rc;
   logic [DOT_W-1:0] peak_reference;
-  logic peak_write;
+  logic peak_valid;
+  logic [CTX_W-1:0] peak_ctx;
   logic [DOT_W-1:0] peak_new_value;
   logic [5:0] peak_new_rc;
-  logic final_write;
+  logic peak_final;
   logic [DESC_W-1:0] final_blend;
+  logic [CTX_W-1:0] sum_read_ctx;
   logic [CTX_W-1:0] sum_ctx;
   logic [WSUM_W-1:0] sum_w;
   logic [XSUM_W-1:0] sum_x;
@@ -163,7 +158,6 @@ module ftk_tile
   // PASS END
   logic divide_claim;
   logic [CTX_W-1:0] claim_ctx;
-  logic [CTX_W-1:0] divide_ctx;
   logic [1:0] divide_pass;
   logic [6:0] divide_c0x;
   logic [6:0] divide_c0y;
@@ -210,7 +204,6 @@ module ftk_tile
     .unload_claim,
     .unload_claim_ctx,
     .unload_free,
-    .unload_ctx,
     .unload_beat,
     .beat_word
   );
@@ -236,13 +229,11 @@ module ftk_tile
     .load_claim(load_valid && load_beat == 2'd0),
     .load_ctx,
     .r1_select,
+    .eligible_row,
+    .eligible_col,
     .r1_x,
     .r1_y,
     .r1_pass,
-    .issue_valid,
-    .issue_ctx,
-    .issue_row,
-    .issue_col,
     .abort,
     .tag_valid,
     .tag_ctx,
@@ -267,7 +258,6 @@ module ftk_tile
     .unload_claim,
     .unload_claim_ctx,
     .unload_free,
-    .unload_ctx,
     .unload_id,
     .unload_gen,
     .unload_frame,
@@ -278,7 +268,6 @@ module ftk_tile
     .unload_lost,
     .unload_skipped,
     .unload_template,
-    .unload_blend,
     .free,
     .done,
     .ended,
@@ -291,27 +280,24 @@ module ftk_tile
     .r1_x,
     .r1_y,
     .r1_pass,
-    .issue_valid,
-    .issue_ctx,
-    .issue_row,
-    .issue_col,
+    .eligible_row,
+    .eligible_col,
     .abort,
     .r2_ctx,
     .r2_template,
     .r2_hash,
+    .best_valid,
     .best_ctx,
-    .best_key,
-    .best_write,
     .best_value,
-    .peak_ctx,
-    .peak_value,
-    .peak_rc,
+    .reference_ctx,
     .peak_reference,
-    .peak_write,
+    .peak_valid,
+    .peak_ctx,
     .peak_new_value,
     .peak_new_rc,
-    .final_write,
+    .peak_final,
     .final_blend,
+    .sum_read_ctx,
     .sum_ctx,
     .sum_w,
     .sum_x,
@@ -322,7 +308,6 @@ module ftk_tile
     .sum_new_y,
     .divide_claim,
     .claim_ctx,
-    .divide_ctx,
     .divide_pass,
     .divide_c0x,
     .divide_c0y,
@@ -363,6 +348,7 @@ module ftk_tile
     .operand_pass,
     .operand_desc,
     .operand_template,
+    .reference_ctx,
     .dot_valid,
     .dot_ctx,
     .dot_row,
@@ -386,9 +372,8 @@ module ftk_tile
     .tag_pass,
     .input_desc,
     .r2_hash,
+    .best_valid,
     .best_ctx,
-    .best_key,
-    .best_write,
     .best_value
   );
 
@@ -404,14 +389,13 @@ module ftk_tile
     .dot_col,
     .dot_pass,
     .dot,
-    .peak_ctx,
-    .peak_value,
-    .peak_rc,
     .peak_reference,
-    .peak_write,
+    .peak_valid,
+    .peak_ctx,
     .peak_new_value,
     .peak_new_rc,
-    .final_write,
+    .peak_final,
+    .sum_read_ctx,
     .sum_ctx,
     .sum_w,
     .sum_x,
@@ -430,7 +414,6 @@ module ftk_tile
     .ended,
     .divide_claim,
     .claim_ctx,
-    .divide_ctx,
     .divide_pass,
     .divide_c0x,
     .divide_c0y,
@@ -477,7 +460,6 @@ module ftk_tile
     .unload_lost,
     .unload_skipped,
     .unload_template,
-    .unload_blend,
     .beat_word
   );
 

@@ -31,6 +31,9 @@ module ftk_tile_corr
   output logic [DESC_W-1:0]    operand_desc,
   output logic [DESC_W-1:0]    operand_template,
 
+  // REFERENCE READ
+  output logic [CTX_W-1:0]     reference_ctx,
+
   // DOT PRODUCT
   output logic                 dot_valid,
   output logic [CTX_W-1:0]     dot_ctx,
@@ -161,6 +164,8 @@ module ftk_tile_corr
     quad_col <= product_col;
     quad_pass <= product_pass;
   end
+
+  assign reference_ctx = quad_ctx;
 
   // DOT PRODUCT
   always_ff @(posedge clk) begin

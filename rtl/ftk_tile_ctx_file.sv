@@ -22,7 +22,6 @@ module ftk_tile_ctx_file
   input  logic                 unload_claim,
   input  logic [CTX_W-1:0]     unload_claim_ctx,
   input  logic                 unload_free,
-  input  logic [CTX_W-1:0]     unload_ctx,
   output logic [ID_W-1:0]      unload_id,
   output logic [GEN_W-1:0]     unload_gen,
   output logic [FRAME_W-1:0]   unload_frame,
@@ -33,7 +32,6 @@ module ftk_tile_ctx_file
   output logic                 unload_lost,
   output logic                 unload_skipped,
   output logic [DESC_W-1:0]    unload_template,
-  output logic [DESC_W-1:0]    unload_blend,
 
   // CONTEXT FLAGS
   output logic [CONTEXTS-1:0]  free,
@@ -50,10 +48,8 @@ module ftk_tile_ctx_file
   output logic [6:0]           r1_x,
   output logic [3:0]           r1_y,
   output logic [1:0]           r1_pass,
-  input  logic                 issue_valid,
-  input  logic [CTX_W-1:0]     issue_ctx,
-  input  logic [2:0]           issue_row,
-  input  logic [2:0]           issue_col,
+  input  logic [2:0]           eligible_row [CONTEXTS],
+  input  logic [2:0]           eligible_col [CONTEXTS],
   input  logic [CONTEXTS-1:0]  abort,
 
   // R2 CORRELATION OPERAND
@@ -62,23 +58,22 @@ module ftk_tile_ctx_file
   output logic [HASH_W-1:0]    r2_hash,
 
   // R3 COARSE ARGMIN
+  input  logic                 best_valid,
   input  logic [CTX_W-1:0]     best_ctx,
-  output logic [11:0]          best_key,
-  input  logic                 best_write,
   input  logic [11:0]          best_value,
 
   // R3 PEAK AND FINAL DESCRIPTOR
-  input  logic [CTX_W-1:0]     peak_ctx,
-  output logic [DOT_W-1:0]     peak_value,
-  output logic [5:0]           peak_rc,
+  input  logic [CTX_W-1:0]     reference_ctx,
   output logic [DOT_W-1:0]     peak_reference,
-  input  logic                 peak_write,
+  input  logic                 peak_valid,
+  input  logic [CTX_W-1:0]     peak_ctx,
   input  logic [DOT_W-1:0]     peak_new_value,
   input  logic [5:0]           peak_new_rc,
-  input  logic                 final_write,
+  input  logic                 peak_final,
   input  logic [DESC_W-1:0]    final_blend,
 
   // R3 WEIGHTED SUMS
+  input  logic [CTX_W-1:0]     sum_read_ctx,
   input  logic [CTX_W-1:0]     sum_ctx,
   output logic [WSUM_W-1:0]    sum_w,
   output logic [XSUM_W-1:0]    sum_x,
@@ -91,7 +86,6 @@ module ftk_tile_ctx_file
   // PASS END READ AND W3
   input  logic                 divide_claim,
   input  logic [CTX_W-1:0]     claim_ctx,
-  input  logic [CTX_W-1:0]     divide_ctx,
   output logic [1:0]           divide_pass,
   output logic [6:0]           divide_c0x,
   output logic [6:0]           divide_c0y,
@@ -138,24 +132,16 @@ module ftk_tile_ctx_file
   logic                lost_all [CONTEXTS];
   logic                skipped_all [CONTEXTS];
   logic [DESC_W-1:0]   template_all [CONTEXTS];
+  logic [DESC_W-1:0]   out_template_all [CONTEXTS];
   logic [HASH_W-1:0]   hash_all [CONTEXTS];
-  logic [DESC_W-1:0]   blend_all [CONTEXTS];
   logic [11:0]         best_all [CONTEXTS];
   logic [DOT_W-1:0]    peak_all [CONTEXTS];
-  logic [5:0]          peak_rc_all [CONTEXTS];
   logic [DOT_W-1:0]    reference_all [CONTEXTS];
+  logic [CONTEXTS-1:0] dividing;
+  logic [CONTEXTS-1:0] unloading;
   logic [WSUM_W-1:0]   w_all [CONTEXTS];
   logic [XSUM_W-1:0]   x_sum_all [CONTEXTS];
   logic [XSUM_W-1:0]   y_sum_all [CONTEXTS];
-
-  // ISSUED POSITION
-  logic [48:0] issue_bit;
-
-  always_comb begin
-    for (int k = 0; k < WINDOW_POSITIONS; k++) begin
-      issue_bit[k] = issue_row == 3'(k / WINDOW) && issue_col == 3'(k % WINDOW);
-    end
-  end
 
   // ENTRIES
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_entry
@@ -163,6 +149,7 @@ module ftk_tile_ctx_file
     logic load_fields;
     logic load_low;
     logic load_high;
+    logic [48:0] issue_bit;
     logic issue_here;
     logic retire_here;
     logic end_here;
@@ -174,9 +161,17 @@ module ftk_tile_ctx_file
     assign load_fields = load_here && load_beat == 2'd0;
     assign load_low = load_here && load_beat == 2'd1;
     assign load_high = load_here && load_beat == 2'd2;
-    assign issue_here = issue_valid && issue_ctx == CTX_W'(i);
+    // The issue select is one-hot, and only one context at a time divides, so neither
+    // takes a decoded context number.
+    assign issue_here = r1_select[i];
     assign retire_here = sum_write && sum_ctx == CTX_W'(i);
-    assign end_here = end_valid && divide_ctx == CTX_W'(i);
+    assign end_here = end_valid && dividing[i];
+
+    always_comb begin
+      for (int k = 0; k < WINDOW_POSITIONS; k++) begin
+        issue_bit[k] = eligible_row[i] == 3'(k / WINDOW) && eligible_col[i] == 3'(k % WINDOW);
+      end
+    end
     assign advance = end_here && !end_last;
     assign finish = end_here && end_last;
     assign start = load_high || advance;
@@ -210,7 +205,7 @@ module ftk_tile_ctx_file
           DONE:
             if (unload_claim && unload_claim_ctx == CTX_W'(i)) state <= UNLOAD;
           default:
-            if (unload_free && unload_ctx == CTX_W'(i)) state <= FREE;
+            if (unload_free) state <= FREE;
         endcase
       end
     end
@@ -242,6 +237,8 @@ module ftk_tile_ctx_file
     assign done[i] = state == DONE;
     assign ended[i] = state == ENDED;
     assign fetching[i] = state == FETCH;
+    assign dividing[i] = state == DIVIDE;
+    assign unloading[i] = state == UNLOAD;
     assign mask[i] = window_mask;
     assign pass_all[i] = pass;
     assign skipped_all[i] = skipped;
@@ -353,9 +350,11 @@ module ftk_tile_ctx_file
     logic blend_clk;
     logic [DESC_W-1:0] blend;
 
+    logic peak_here;
+
     ftk_clock_gate u_blend_gate (
       .CLK(clk),
-      .ENA(final_write && peak_ctx == CTX_W'(i)),
+      .ENA(peak_here && peak_final),
       .SE(scan_en),
       .GCLK(blend_clk)
     );
@@ -364,13 +363,14 @@ module ftk_tile_ctx_file
       blend <= final_blend;
     end
 
-    assign blend_all[i] = blend;
+    assign out_template_all[i] = skipped || lost ? {template_high, template_low} : blend;
 
     // COARSE ARGMIN
+    // Every entry compares its own key, so no read mux sits in front of the compare.
     logic best_here;
     logic [11:0] best;
 
-    assign best_here = best_write && best_ctx == CTX_W'(i);
+    assign best_here = best_valid && best_ctx == CTX_W'(i) && best_value < best;
 
     always_ff @(posedge clk) begin
       if (start) best <= '1;
@@ -380,13 +380,18 @@ module ftk_tile_ctx_file
     assign best_all[i] = best;
 
     // PEAK AND REFERENCE
+    // The sign bit is flipped so that one unsigned compare orders the dot products, and the
+    // inverted window position breaks ties toward the lowest index.
     logic peak_clk;
-    logic peak_here;
     logic [DOT_W-1:0] peak;
     logic [5:0] peak_position;
     logic [DOT_W-1:0] reference;
+    logic [DOT_W+5:0] peak_key;
+    logic [DOT_W+5:0] candidate_key;
 
-    assign peak_here = peak_write && peak_ctx == CTX_W'(i);
+    assign peak_key = {~peak[DOT_W-1], peak[DOT_W-2:0], ~peak_position};
+    assign candidate_key = {~peak_new_value[DOT_W-1], peak_new_value[DOT_W-2:0], ~peak_new_rc};
+    assign peak_here = peak_valid && peak_ctx == CTX_W'(i) && candidate_key > peak_key;
 
     ftk_clock_gate u_peak_gate (
       .CLK(clk),
@@ -408,7 +413,6 @@ module ftk_tile_ctx_file
     end
 
     assign peak_all[i] = peak;
-    assign peak_rc_all[i] = peak_position;
     assign reference_all[i] = reference;
 
     // WEIGHTED SUMS
@@ -477,23 +481,17 @@ module ftk_tile_ctx_file
     end
   end
 
-  // R3 SOFT-ARGMAX STATE
+  // R3 REFERENCE AND SUMS
+  // Both are read one stage ahead of their use. A reference changes only when its pass
+  // starts, and the sum stage forwards its own write to a read of the same context.
   always_comb begin
-    best_key = '0;
-    peak_value = '0;
-    peak_rc = '0;
     peak_reference = '0;
     sum_w = '0;
     sum_x = '0;
     sum_y = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      if (best_ctx == CTX_W'(i)) best_key |= best_all[i];
-      if (peak_ctx == CTX_W'(i)) begin
-        peak_value |= peak_all[i];
-        peak_rc |= peak_rc_all[i];
-        peak_reference |= reference_all[i];
-      end
-      if (sum_ctx == CTX_W'(i)) begin
+      if (reference_ctx == CTX_W'(i)) peak_reference |= reference_all[i];
+      if (sum_read_ctx == CTX_W'(i)) begin
         sum_w |= w_all[i];
         sum_x |= x_sum_all[i];
         sum_y |= y_sum_all[i];
@@ -514,7 +512,7 @@ module ftk_tile_ctx_file
     divide_x = '0;
     divide_y = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      if (divide_ctx == CTX_W'(i)) begin
+      if (dividing[i]) begin
         divide_pass |= pass_all[i];
         divide_c0x |= c0x_all[i];
         divide_c0y |= c0y_all[i];
@@ -541,9 +539,8 @@ module ftk_tile_ctx_file
     unload_lost = '0;
     unload_skipped = '0;
     unload_template = '0;
-    unload_blend = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      if (unload_ctx == CTX_W'(i)) begin
+      if (unloading[i]) begin
         unload_id |= id_all[i];
         unload_gen |= gen_all[i];
         unload_frame |= frame[i];
@@ -553,8 +550,7 @@ module ftk_tile_ctx_file
         unload_y |= y_all[i];
         unload_lost |= lost_all[i];
         unload_skipped |= skipped_all[i];
-        unload_template |= template_all[i];
-        unload_blend |= blend_all[i];
+        unload_template |= out_template_all[i];
       end
     end
   end

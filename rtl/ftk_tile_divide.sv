@@ -12,7 +12,6 @@ module ftk_tile_divide
   input  logic [CONTEXTS-1:0]  ended,
   output logic                 divide_claim,
   output logic [CTX_W-1:0]     claim_ctx,
-  output logic [CTX_W-1:0]     divide_ctx,
   input  logic [1:0]           divide_pass,
   input  logic [6:0]           divide_c0x,
   input  logic [6:0]           divide_c0y,
@@ -83,10 +82,6 @@ module ftk_tile_divide
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (divide_claim) divide_ctx <= claim_ctx;
-  end
-
   // DIVIDERS
   // Both quotients are at most 192 in magnitude because |X| and |Y| never exceed 3W, so eight
   // restoring steps from bit 7 down give the whole truncated quotient. Two quotient bits per
@@ -137,6 +132,37 @@ module ftk_tile_divide
     endcase
   end
 
+  // PASS FIELDS
+  // The pass, center and clamp bounds are copied in the read step, so the pass end does
+  // not run through the context file's read mux.
+  function automatic logic [7:0] low_bound(input logic [6:0] start);
+    low_bound = {1'b0, start} < 8'(INTERIOR_LO + 3) ? 8'(INTERIOR_LO) : {1'b0, start} - 8'd3;
+  endfunction
+
+  function automatic logic [7:0] high_bound(input logic [6:0] start, input logic [6:0] high);
+    high_bound = {1'b0, start} + 8'd3 > {1'b0, high} ? {1'b0, high} : {1'b0, start} + 8'd3;
+  endfunction
+
+  logic last_pass;
+  logic [6:0] center_x;
+  logic [6:0] center_y;
+  logic [7:0] low_x;
+  logic [7:0] low_y;
+  logic [7:0] high_x;
+  logic [7:0] high_y;
+
+  always_ff @(posedge clk) begin
+    if (step == READ) begin
+      last_pass <= divide_pass == 2'd3;
+      center_x <= divide_cx;
+      center_y <= divide_cy;
+      low_x <= low_bound(divide_c0x);
+      low_y <= low_bound(divide_c0y);
+      high_x <= high_bound(divide_c0x, 7'(INTERIOR_X_HI));
+      high_y <= high_bound(divide_c0y, 7'(INTERIOR_Y_HI));
+    end
+  end
+
   // POSITION AND NEXT CENTER
   // The coarse pass moves to its best window position, a fine pass to its rounded position.
   // Because the center is a whole position, round(64c + q) is c + ((q + 32) >>> 6).
@@ -156,8 +182,8 @@ module ftk_tile_divide
 
   always_ff @(posedge clk) begin
     if (step == POSITION) begin
-      position_x <= {divide_cx, POS_FRAC'(0)} + F_XY_W'($signed(signed_x));
-      position_y <= {divide_cy, POS_FRAC'(0)} + F_XY_W'($signed(signed_y));
+      position_x <= {center_x, POS_FRAC'(0)} + F_XY_W'($signed(signed_x));
+      position_y <= {center_y, POS_FRAC'(0)} + F_XY_W'($signed(signed_y));
     end
   end
 
@@ -166,27 +192,23 @@ module ftk_tile_divide
       candidate_x <= {1'b0, divide_c0x} + 8'(divide_best_rc[2:0]) - 8'd3;
       candidate_y <= {1'b0, divide_c0y} + 8'(divide_best_rc[5:3]) - 8'd3;
     end else if (step == POSITION) begin
-      candidate_x <= {1'b0, divide_cx} + offset_x;
-      candidate_y <= {1'b0, divide_cy} + offset_y;
+      candidate_x <= {1'b0, center_x} + offset_x;
+      candidate_y <= {1'b0, center_y} + offset_y;
     end
   end
 
-  function automatic logic [6:0] clamp_center(input logic [7:0] candidate, input logic [6:0] start,
-                                                input logic [6:0] high);
-    logic [7:0] low_bound;
-    logic [7:0] high_bound;
-    low_bound = {1'b0, start} < 8'(INTERIOR_LO + 3) ? 8'(INTERIOR_LO) : {1'b0, start} - 8'd3;
-    high_bound = {1'b0, start} + 8'd3 > {1'b0, high} ? {1'b0, high} : {1'b0, start} + 8'd3;
-    if (candidate < low_bound) clamp_center = low_bound[6:0];
-    else if (candidate > high_bound) clamp_center = high_bound[6:0];
+  function automatic logic [6:0] clamp_center(input logic [7:0] candidate, input logic [7:0] low,
+                                                input logic [7:0] high);
+    if (candidate < low) clamp_center = low[6:0];
+    else if (candidate > high) clamp_center = high[6:0];
     else clamp_center = candidate[6:0];
   endfunction
 
   // W3
   assign end_valid = step == FINISH;
-  assign end_last = divide_pass == 2'd3;
-  assign end_cx = clamp_center(candidate_x, divide_c0x, 7'(INTERIOR_X_HI));
-  assign end_cy = clamp_center(candidate_y, divide_c0y, 7'(INTERIOR_Y_HI));
+  assign end_last = last_pass;
+  assign end_cx = clamp_center(candidate_x, low_x, high_x);
+  assign end_cy = clamp_center(candidate_y, low_y, high_y);
   assign end_px = position_x;
   assign end_py = position_y;
   assign end_conf = final_conf;

@@ -23,9 +23,8 @@ module ftk_tile_hash
   input  logic [HASH_W-1:0]    r2_hash,
 
   // R3 COARSE ARGMIN
+  output logic                 best_valid,
   output logic [CTX_W-1:0]     best_ctx,
-  input  logic [11:0]          best_key,
-  output logic                 best_write,
   output logic [11:0]          best_value
 );
 
@@ -92,11 +91,11 @@ module ftk_tile_hash
     distance_rc <= difference_rc;
   end
 
-  // COARSE ARGMIN
+  // COARSE ARGMIN KEY
   // Distance above window position makes one key, so ties go to the lowest window index
   // whatever the arrival order.
+  assign best_valid = distance_valid;
   assign best_ctx = distance_ctx;
   assign best_value = {distance, distance_rc};
-  assign best_write = distance_valid && best_value < best_key;
 
 endmodule

@@ -29,13 +29,11 @@ module ftk_tile_issue
 
   // R1 AND W1
   output logic [CONTEXTS-1:0]  r1_select,
+  output logic [2:0]           eligible_row [CONTEXTS],
+  output logic [2:0]           eligible_col [CONTEXTS],
   input  logic [6:0]           r1_x,
   input  logic [3:0]           r1_y,
   input  logic [1:0]           r1_pass,
-  output logic                 issue_valid,
-  output logic [CTX_W-1:0]     issue_ctx,
-  output logic [2:0]           issue_row,
-  output logic [2:0]           issue_col,
   output logic [CONTEXTS-1:0]  abort,
 
   // TAG AT THE INPUT REGISTER
@@ -77,8 +75,6 @@ module ftk_tile_issue
 
   // ELIGIBILITY
   logic [CONTEXTS-1:0] eligible;
-  logic [2:0] eligible_row [CONTEXTS];
-  logic [2:0] eligible_col [CONTEXTS];
   logic [CONTEXTS-1:0] eligible_next;
   logic [2:0] row_next [CONTEXTS];
   logic [2:0] col_next [CONTEXTS];
@@ -169,6 +165,11 @@ module ftk_tile_issue
       end
     end
   end
+
+  logic issue_valid;
+  logic [CTX_W-1:0] issue_ctx;
+  logic [2:0] issue_row;
+  logic [2:0] issue_col;
 
   always_comb begin
     issue_valid = eligible != '0;

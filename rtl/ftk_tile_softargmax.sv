@@ -18,16 +18,15 @@ module ftk_tile_softargmax
   input  logic [DOT_W-1:0]     dot,
 
   // R3 PEAK AND FINAL DESCRIPTOR
-  output logic [CTX_W-1:0]     peak_ctx,
-  input  logic [DOT_W-1:0]     peak_value,
-  input  logic [5:0]           peak_rc,
   input  logic [DOT_W-1:0]     peak_reference,
-  output logic                 peak_write,
+  output logic                 peak_valid,
+  output logic [CTX_W-1:0]     peak_ctx,
   output logic [DOT_W-1:0]     peak_new_value,
   output logic [5:0]           peak_new_rc,
-  output logic                 final_write,
+  output logic                 peak_final,
 
   // R3 WEIGHTED SUMS
+  output logic [CTX_W-1:0]     sum_read_ctx,
   output logic [CTX_W-1:0]     sum_ctx,
   input  logic [WSUM_W-1:0]    sum_w,
   input  logic [XSUM_W-1:0]    sum_x,
@@ -41,21 +40,16 @@ module ftk_tile_softargmax
   localparam int DIFF_W = DOT_W + 1;
   localparam int MOMENT_W = WEIGHT_W + 2;
 
-  // PEAK
-  // The sign bit is flipped so that one unsigned compare orders the dot products, and the
-  // inverted window position breaks ties toward the lowest index.
-  logic [DOT_W+5:0] candidate_key;
-  logic [DOT_W+5:0] peak_key;
-
+  // PEAK CANDIDATE
+  assign peak_valid = dot_valid;
   assign peak_ctx = dot_ctx;
-  assign candidate_key = {~dot[DOT_W-1], dot[DOT_W-2:0], ~{dot_row, dot_col}};
-  assign peak_key = {~peak_value[DOT_W-1], peak_value[DOT_W-2:0], ~peak_rc};
-  assign peak_write = dot_valid && candidate_key > peak_key;
   assign peak_new_value = dot;
   assign peak_new_rc = {dot_row, dot_col};
-  assign final_write = peak_write && dot_pass == 2'd3;
+  assign peak_final = dot_pass == 2'd3;
 
   // DIFFERENCE TO REFERENCE
+  // The context file reads the reference in the cycle before the dot product.
+  logic [DOT_W-1:0] reference;
   logic difference_valid;
   logic [DIFF_W-1:0] difference;
   logic [CTX_W-1:0] difference_ctx;
@@ -63,7 +57,11 @@ module ftk_tile_softargmax
   logic [2:0] difference_col;
 
   always_ff @(posedge clk) begin
-    difference <= DIFF_W'($signed(dot)) - DIFF_W'($signed(peak_reference));
+    reference <= peak_reference;
+  end
+
+  always_ff @(posedge clk) begin
+    difference <= DIFF_W'($signed(dot)) - DIFF_W'($signed(reference));
     difference_ctx <= dot_ctx;
     difference_row <= dot_row;
     difference_col <= dot_col;
@@ -120,6 +118,10 @@ module ftk_tile_softargmax
   logic negative_x;
   logic negative_y;
   logic [CTX_W-1:0] moment_ctx;
+  logic forward;
+  logic [WSUM_W-1:0] moment_sum_w;
+  logic [XSUM_W-1:0] moment_sum_x;
+  logic [XSUM_W-1:0] moment_sum_y;
 
   function automatic logic [MOMENT_W-1:0] moment(input logic [WEIGHT_W-1:0] w, input logic [MOMENT_W-1:0] w3,
                                                   input logic [2:0] index);
@@ -140,12 +142,24 @@ module ftk_tile_softargmax
     moment_ctx <= weight_ctx;
   end
 
+  // SUM READ
+  // The sums of a context are read with its weight, one stage ahead of the add. A write
+  // of the same context in that cycle is forwarded in place of the stale read.
+  assign sum_read_ctx = weight_ctx;
+  assign forward = moment_valid && moment_ctx == weight_ctx;
+
+  always_ff @(posedge clk) begin
+    moment_sum_w <= forward ? sum_new_w : sum_w;
+    moment_sum_x <= forward ? sum_new_x : sum_x;
+    moment_sum_y <= forward ? sum_new_y : sum_y;
+  end
+
   // WEIGHTED SUMS
   assign sum_ctx = moment_ctx;
   assign sum_write = moment_valid;
-  assign sum_new_w = sum_w + WSUM_W'(moment_w);
-  assign sum_new_x = sum_x + (XSUM_W'(moment_x) ^ {XSUM_W{negative_x}}) + XSUM_W'(negative_x);
-  assign sum_new_y = sum_y + (XSUM_W'(moment_y) ^ {XSUM_W{negative_y}}) + XSUM_W'(negative_y);
+  assign sum_new_w = moment_sum_w + WSUM_W'(moment_w);
+  assign sum_new_x = moment_sum_x + (XSUM_W'(moment_x) ^ {XSUM_W{negative_x}}) + XSUM_W'(negative_x);
+  assign sum_new_y = moment_sum_y + (XSUM_W'(moment_y) ^ {XSUM_W{negative_y}}) + XSUM_W'(negative_y);
 
   // VALID LINE
   always_ff @(posedge clk) begin

@@ -34,7 +34,6 @@ module ftk_tile_trk
   output logic                 unload_claim,
   output logic [CTX_W-1:0]     unload_claim_ctx,
   output logic                 unload_free,
-  output logic [CTX_W-1:0]     unload_ctx,
   output logic [1:0]           unload_beat,
   input  logic [63:0]          beat_word
 );
@@ -75,14 +74,22 @@ module ftk_tile_trk
   end
 
   // CONTEXT CHOICE
+  // The lowest free context is registered. A beat 0 follows the last claim by at least
+  // three cycles, and a context leaves the free set only by a claim, so the registered
+  // choice is still free when the beat arrives.
+  logic [CTX_W-1:0] lowest_free_next;
   logic [CTX_W-1:0] lowest_free;
   logic [CTX_W-1:0] claimed_ctx;
 
   always_comb begin
-    lowest_free = '0;
+    lowest_free_next = '0;
     for (int i = CONTEXTS - 1; i >= 0; i--) begin
-      if (free[i]) lowest_free = CTX_W'(i);
+      if (free[i]) lowest_free_next = CTX_W'(i);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lowest_free <= lowest_free_next;
   end
 
   assign load_ctx = load_beat == 2'd0 ? lowest_free : claimed_ctx;
@@ -138,7 +145,6 @@ module ftk_tile_trk
   end
 
   always_ff @(posedge clk) begin
-    if (unload_claim) unload_ctx <= unload_claim_ctx;
     if (out_load) trk_out_data <= beat_word;
   end
 
@@ -146,6 +152,6 @@ module ftk_tile_trk
   assert property (@(posedge clk) disable iff (!reset_n)
     !load_valid || in_last == (load_beat == 2'd2));
   assert property (@(posedge clk) disable iff (!reset_n)
-    !(load_valid && load_beat == 2'd0) || free != '0);
+    !(load_valid && load_beat == 2'd0) || free[lowest_free]);
 
 endmodule

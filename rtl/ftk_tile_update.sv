@@ -32,7 +32,6 @@ module ftk_tile_update
   input  logic                 unload_lost,
   input  logic                 unload_skipped,
   input  logic [DESC_W-1:0]    unload_template,
-  input  logic [DESC_W-1:0]    unload_blend,
   output logic [63:0]          beat_word
 );
 
@@ -112,12 +111,11 @@ module ftk_tile_update
   assign final_lost = final_conf < param_loss;
 
   // RESULT BEATS
+  // The context file picks the blended or the stored template with the status.
   logic [2:0] status;
   logic [63:0] fields;
-  logic [DESC_W-1:0] template_out;
 
   assign status = unload_skipped ? ST_SKIPPED : unload_lost ? ST_LOST : ST_OK;
-  assign template_out = status == ST_OK ? unload_blend : unload_template;
 
   always_comb begin
     fields = '0;
@@ -134,8 +132,8 @@ module ftk_tile_update
   always_comb begin
     case (unload_beat)
       2'd0: beat_word = fields;
-      2'd1: beat_word = template_out[63:0];
-      default: beat_word = template_out[127:64];
+      2'd1: beat_word = unload_template[63:0];
+      default: beat_word = unload_template[127:64];
     endcase
   end
 
