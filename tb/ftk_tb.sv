@@ -26,6 +26,7 @@ module ftk_tb;
   localparam logic [31:0] SETTINGS_B = 32'h0404_080A;   // T 10, SM 8, B 4, LOSS 4
   localparam logic [31:0] SETTINGS_C = 32'h1401_0328;   // T 40, SM 3, B 1, LOSS 20
   localparam logic [31:0] SETTINGS_D = 32'h0805_0A10;   // T 16, SM 10, B 5, LOSS 8
+  localparam logic [31:0] SETTINGS_E = 32'h0802_0411;   // T 17, SM 4, B 2, LOSS 8
 
   // CASE FILE LIMITS
   localparam int MAX_SEED_LINES = 8192;
@@ -618,6 +619,18 @@ module ftk_tb;
     for (int i = 0; i < count; i++) queue_track(camera, random_range(1, 126), random_range(row_low, row_high), slot);
   endfunction
 
+  // A track whose template lanes sit on the hash threshold or next to it, so that the coarse
+  // pass turns on the exact compare of every lane.
+  function automatic void queue_threshold_track(int camera, int x, int y, int threshold);
+    logic [127:0] template_word;
+    int magnitude;
+    for (int lane = 0; lane < 16; lane++) begin
+      magnitude = chance(70) ? threshold : threshold + random_range(-1, 1);
+      template_word[8*lane +: 8] = 8'(chance(50) ? -magnitude : magnitude);
+    end
+    queue_start(camera, x * 64 + random_range(-31, 31), y * 64 + random_range(-31, 31), template_word);
+  endfunction
+
   function automatic int live_on_camera(int camera);
     int count;
     count = 0;
@@ -858,10 +871,13 @@ module ftk_tb;
     int slot;
     power_up(20, 20);
     slot = new_slot(run_seed, 0, 0);
+    cfg_write_register(ADDRESS_SETTINGS, SETTINGS_E);
     queue_tracks(0, 24, 3, 80, slot);
     queue_tracks(0, 24, 84, 92, slot);
     queue_tracks(1, 8, 3, 92, slot);
+    for (int i = 0; i < 48; i++) queue_threshold_track(0, random_range(3, 124), random_range(3, 18), 17);
     wait_seeds_idle();
+    wait_core(handshake_cycles);
     queue_frame(slot, 0);
     queue_frame(slot, 0, 24 * MAP_WIDTH);
     queue_frame(slot, 0, 1);
@@ -899,6 +915,18 @@ module ftk_tb;
     while (next_to_process < 3) @(posedge core_clk);
     if (early_frames != 3) error($sformatf("bench counted %0d early frames instead of 3", early_frames));
     check_status("after early frames", 0);
+
+    // A track in every row bucket of every camera, then one-position frames of each camera in
+    // turn, twice. Each frame walks its camera's lists and lists every track again, so a head
+    // written into another camera's set or bucket loses or moves a track.
+    for (int camera = 0; camera < 4; camera++)
+      for (int row = INTERIOR_LOW; row <= INTERIOR_Y_HIGH; row++) queue_track(camera, random_range(3, 124), row, slots[0]);
+    wait_seeds_idle();
+    for (int round = 0; round < 2; round++)
+      for (int camera = 0; camera < 4; camera++) queue_frame(slots[1], camera, 1);
+    wait_stream_idle();
+    while (next_to_process < frame_count - 1) @(posedge core_clk);
+    check_status("after one-position frames of every camera", 0);
 
     // a core reset closes the open frame and must leave the tracker empty
     end_with_core_reset();
@@ -958,6 +986,7 @@ module ftk_tb;
   // RUN: cfg_reset
   task automatic run_cfg_reset();
     int slot;
+    int moved_slot;
     int ticket;
     logic [31:0] read_data;
     power_up(20, 20);
@@ -990,6 +1019,34 @@ module ftk_tb;
     if (!frames[1].setting_known || frames[1].chosen_setting != SETTINGS_DEFAULT)
       error("the frame after the cfg resets did not run with the reset settings");
     check_status("after cfg reset", 0);
+
+    // A core reset while the cfg side is held in reset: no word can reach the core, so its frames
+    // must run with the reset values. The map differs from the templates, so that the blend
+    // shift of the first frame shows in the second.
+    cfg_write_register(ADDRESS_SETTINGS, SETTINGS_A);
+    wait_core(handshake_cycles);
+    cfg_hold = 1000000;
+    while (cfg_rst_n) @(posedge cfg_clk);
+    stream_queue.delete();
+    core_hold = CORE_RESET_MIN_CYCLES;
+    wait_core(2);
+    while (core_hold > 0 || !core_rst_n) @(posedge core_clk);
+    wait_core(READY_HIGH_CYCLES);
+    moved_slot = new_slot(run_seed + 5, 0, 0);
+    for (int i = 0; i < 12; i++) queue_track(0, 8 + i * 10, 4 + i % 3, slot);
+    wait_seeds_idle();
+    queue_frame(moved_slot, 0, 24 * MAP_WIDTH);
+    queue_frame(moved_slot, 0, 24 * MAP_WIDTH);
+    queue_frame(moved_slot, 0, 1);
+    wait_stream_idle();
+    while (next_to_process < 2) @(posedge core_clk);
+    for (int frame = 0; frame < 2; frame++)
+      if (!frames[frame].setting_known || frames[frame].chosen_setting != SETTINGS_DEFAULT)
+        error($sformatf("frame %0d after a core reset with the cfg side in reset did not run with the reset settings",
+                        frame));
+    if (frame_results[1].size() == 0) error("no track reported in the second frame with the reset settings");
+    cfg_hold = 0;
+    wait_released();
     end_with_core_reset();
   endtask
 
