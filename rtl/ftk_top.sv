@@ -109,9 +109,9 @@ module ftk_top
   logic [BANKS-1:0][DESC_W-1:0] write_data;
 
   logic                        use_add;
-  logic [ROW_W-1:0]            use_add_row;
+  logic [BAND_ROWS-1:0][3:0]   use_add_need;
   logic                        use_drop;
-  logic [ROW_W-1:0]            use_drop_row;
+  logic [BAND_ROWS-1:0][3:0]   use_drop_need;
   logic                        track_out;
   logic                        track_back;
   logic                        walk_word;
@@ -177,9 +177,9 @@ module ftk_top
     .frame_waiting(frame_waiting),
     .frame_end(frame_end),
     .use_add(use_add),
-    .use_add_row(use_add_row),
+    .use_add_need(use_add_need),
     .use_drop(use_drop),
-    .use_drop_row(use_drop_row)
+    .use_drop_need(use_drop_need)
   );
 
   // FEEDER AND BAND BANKS
@@ -409,7 +409,7 @@ module ftk_top
     .rsp_template(rsp_template),
     .rsp_drop(rsp_drop),
     .use_add(use_add),
-    .use_add_row(use_add_row),
+    .use_add_need(use_add_need),
     .track_out(track_out),
     .result_valid(walk_result_valid),
     .result_word(walk_result_word),
@@ -455,7 +455,7 @@ module ftk_top
     .rsp_state(rsp_state),
     .rsp_drop(rsp_drop),
     .use_drop(use_drop),
-    .use_drop_row(use_drop_row),
+    .use_drop_need(use_drop_need),
     .track_back(track_back),
     .result_valid(back_result_valid),
     .result_word(back_result_word),

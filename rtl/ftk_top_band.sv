@@ -183,7 +183,6 @@ module ftk_top_band
 
   // POSITION AND MODE
   mode_t mode_next;
-  logic gather_buffer_next;
 
   always_comb begin
     mode_next = mode;
@@ -195,8 +194,6 @@ module ftk_top_band
       mode_next = MODE_DISCARD;
   end
 
-  assign gather_buffer_next = octet_done ? !gather_buffer : gather_buffer;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= MODE_DISCARD;
@@ -206,7 +203,8 @@ module ftk_top_band
       row <= '0;
     end else begin
       mode <= mode_next;
-      gather_buffer <= gather_buffer_next;
+      if (octet_done)
+        gather_buffer <= !gather_buffer;
       if (early_beat)
         commit_buffer <= gather_buffer;
       else if (commit_go)
@@ -228,17 +226,37 @@ module ftk_top_band
   end
 
   // READY
-  // The next beat goes to the gather buffer, which must not hold an octet still on its way out.
-  logic writable_next;
+  // The next beat goes to the gather buffer, which must not hold an octet on its way out.
+  // Both outcomes of this cycle's beat are formed from registers, and the beat only picks
+  // one, to keep the port path short.
+  buffer_t idle_state [2];
+  logic    idle_writable [2];
+  logic    ready_idle;
+  logic    ready_fill;
 
-  assign writable_next = buffer_state_next[gather_buffer_next] == BUF_FREE
-                      || buffer_state_next[gather_buffer_next] == BUF_GATHER;
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      idle_state[j] = buffer_state[j];
+      if (buffer_state[j] == BUF_COMMIT && buffer_wait[j] == 3'd1)
+        idle_state[j] = BUF_FREE;
+      idle_writable[j] = idle_state[j] == BUF_FREE || idle_state[j] == BUF_GATHER;
+    end
+  end
+
+  assign ready_idle = enable && !(mode == MODE_HOLD && !release_hold) && idle_writable[gather_buffer];
+  assign ready_fill = enable && (column[2:0] != 3'd7 || idle_writable[!gather_buffer]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       desc_ready <= 1'b0;
+    else if (!accept)
+      desc_ready <= ready_idle;
+    else if (desc_sof)
+      desc_ready <= 1'b0;
+    else if (mode == MODE_FILL)
+      desc_ready <= ready_fill;
     else
-      desc_ready <= enable && mode_next != MODE_HOLD && writable_next;
+      desc_ready <= ready_idle;
   end
 
   // FRAMES

@@ -31,7 +31,7 @@ module ftk_top_dispatch
 
   // BAND USERS AND TRACK COUNTS
   output logic                        use_add,
-  output logic [ROW_W-1:0]            use_add_row,
+  output logic [BAND_ROWS-1:0][3:0]   use_add_need,
   output logic                        track_out,
 
   // RESULTS
@@ -262,7 +262,7 @@ module ftk_top_dispatch
   end
 
   always_ff @(posedge clk) begin
-    use_add_row <= walk_bucket;
+    use_add_need <= rows_needed(walk_bucket);
   end
 
   // RESULTS

@@ -53,6 +53,13 @@ module ftk_top_results #(
       queue[write_pointer] <= push_word;
   end
 
+  // The count after a pop is formed ahead, so res_ready only selects it.
+  logic [POINTER_W:0] count_pushed;
+  logic [POINTER_W:0] count_popped;
+
+  assign count_pushed = count + (POINTER_W+1)'(push);
+  assign count_popped = count_pushed - (POINTER_W+1)'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -63,7 +70,7 @@ module ftk_top_results #(
         write_pointer <= write_pointer + POINTER_W'(1);
       if (pop)
         read_pointer <= read_pointer + POINTER_W'(1);
-      count <= count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
+      count <= pop ? count_popped : count_pushed;
     end
   end
 

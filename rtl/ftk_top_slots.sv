@@ -21,10 +21,11 @@ module ftk_top_slots
   input  logic                 frame_end,       // every track of walk_frame has finished
 
   // USERS
-  input  logic                 use_add,
-  input  logic [ROW_W-1:0]     use_add_row,
-  input  logic                 use_drop,
-  input  logic [ROW_W-1:0]     use_drop_row
+  // Each event gives, per slot, whether a track needs it and the upper bits of that row.
+  input  logic                          use_add,
+  input  logic [BAND_ROWS-1:0][3:0]     use_add_need,
+  input  logic                          use_drop,
+  input  logic [BAND_ROWS-1:0][3:0]     use_drop_need
 );
 
   localparam int SLOTS = BAND_ROWS;
@@ -35,47 +36,42 @@ module ftk_top_slots
   logic [USERS_W-1:0]            slot_current [SLOTS];   // users of the row held
   logic [USERS_W-1:0]            slot_coming [SLOTS];    // users of the next row to come
 
-  // ROWS NEEDED PER SLOT
-  // A track of bucket y needs rows y-6 to y+6, at most one per slot. For each slot the
-  // register keeps whether it is needed and the upper bits of that row, since a slot only
-  // ever holds rows congruent to its index. Upper bits 6 and 7 mark rows past the map
-  // and above it.
-  function automatic logic [SLOTS-1:0][3:0] rows_needed(input logic [ROW_W-1:0] bucket);
-    logic [6:0] low;
-    logic [3:0] offset;
-    logic [2:0] upper;
-    low = bucket - 7'd6;
-    for (int s = 0; s < SLOTS; s++) begin
-      offset = 4'(s) - low[3:0];
-      upper = low[6:4] + 3'(4'(s) < low[3:0]);
-      rows_needed[s][3] = offset <= 4'(2 * ROW_REACH) && upper < 3'd6;
-      rows_needed[s][2:0] = upper;
-    end
-  endfunction
+  // USER EVENTS
+  logic                  add_event;
+  logic                  drop_event;
+  logic [SLOTS-1:0][3:0] add_need;
+  logic [SLOTS-1:0][3:0] drop_need;
 
-  logic                         add_event;
-  logic                         drop_event;
-  logic [SLOTS-1:0][3:0]        add_need;
-  logic [SLOTS-1:0][3:0]        drop_need;
+  assign add_event = use_add;
+  assign add_need = use_add_need;
+  assign drop_event = use_drop;
+  assign drop_need = use_drop_need;
+
+  // COUNTS
+  // Whether a slot holds a row of the walked frame is registered, to keep the frame compare
+  // out of the count update. It is one cycle late only after a walk start or a frame end,
+  // when no count event is under way.
+  logic [SLOTS-1:0] slot_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      add_event <= 1'b0;
-      drop_event <= 1'b0;
+      slot_live <= '0;
     end else begin
-      add_event <= use_add;
-      drop_event <= use_drop;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (claim && claim_row[3:0] == 4'(s))
+          slot_live[s] <= fill_frame == walk_frame;
+        else
+          slot_live[s] <= slot_valid[s] && slot_frame[s] == walk_frame;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    add_need <= rows_needed(use_add_row);
-    drop_need <= rows_needed(use_drop_row);
-  end
-
-  // COUNTS
-  function automatic logic [USERS_W-1:0] step(input logic up, input logic down);
-    step = up == down ? '0 : (up ? USERS_W'(1) : '1);
+  function automatic logic [USERS_W-1:0] pick(input logic [USERS_W-1:0] count, input logic up, input logic down);
+    logic [USERS_W-1:0] more;
+    logic [USERS_W-1:0] less;
+    more = count + USERS_W'(1);
+    less = count - USERS_W'(1);
+    pick = up == down ? count : (up ? more : less);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -92,7 +88,6 @@ module ftk_top_slots
         logic add_here;
         logic drop_here;
         logic claim_here;
-        logic [USERS_W-1:0] current_base;
         logic current_up;
         logic current_down;
         logic coming_up;
@@ -101,17 +96,21 @@ module ftk_top_slots
         add_here = add_event && add_need[s][3];
         drop_here = drop_event && drop_need[s][3];
         claim_here = claim && claim_row[3:0] == 4'(s);
-        holds_add = slot_valid[s] && slot_frame[s] == walk_frame && slot_row[s][6:4] == add_need[s][2:0];
-        holds_drop = slot_valid[s] && slot_frame[s] == walk_frame && slot_row[s][6:4] == drop_need[s][2:0];
+        holds_add = slot_live[s] && slot_row[s][6:4] == add_need[s][2:0];
+        holds_drop = slot_live[s] && slot_row[s][6:4] == drop_need[s][2:0];
 
         // Users counted against the coming row become users of the row when it is claimed.
-        current_base = claim_here ? slot_coming[s] : slot_current[s];
-        current_up = add_here && (claim_here || holds_add);
-        current_down = drop_here && (claim_here || holds_drop);
-        coming_up = add_here && !claim_here && !holds_add;
-        coming_down = drop_here && !claim_here && !holds_drop;
-        slot_current[s] <= current_base + step(current_up, current_down);
-        slot_coming[s] <= claim_here ? '0 : slot_coming[s] + step(coming_up, coming_down);
+        // Both neighbours of each count are formed first and chosen last, to keep the
+        // count adders off the path through the row compare.
+        current_up = add_here && holds_add;
+        current_down = drop_here && holds_drop;
+        coming_up = add_here && !holds_add;
+        coming_down = drop_here && !holds_drop;
+        if (claim_here)
+          slot_current[s] <= pick(slot_coming[s], add_here, drop_here);
+        else
+          slot_current[s] <= pick(slot_current[s], current_up, current_down);
+        slot_coming[s] <= claim_here ? '0 : pick(slot_coming[s], coming_up, coming_down);
 
         if (claim_here)
           slot_valid[s] <= 1'b1;
@@ -146,7 +145,7 @@ module ftk_top_slots
     if (!rst_n)
       claim_ok <= 1'b0;
     else
-      claim_ok <= !next_busy && !next_unwalked && !next_unstarted && !use_add && !add_event;
+      claim_ok <= !next_busy && !next_unwalked && !next_unstarted && !use_add;
   end
 
   // ASSERTIONS

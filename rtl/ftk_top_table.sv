@@ -10,7 +10,7 @@ module ftk_top_table
   output logic [ID_W:0]                          free_count,
 
   // REQUESTS
-  // A requester holds its fields from the request until the cycle after its grant.
+  // A requester holds its fields from the request until two cycles after its grant.
   input  logic [REQUESTERS-1:0]                  req_valid,
   input  logic [REQUESTERS-1:0][2:0]             req_op,
   input  logic [REQUESTERS-1:0][ID_W-1:0]        req_id,
@@ -75,7 +75,7 @@ module ftk_top_table
 
   // ARBITRATION
   // The free list's head is read back from the SRAM after a pop, so pops and frees wait
-  // two cycles behind a pop.
+  // three cycles behind a pop.
   logic [1:0] free_lock;
   logic [REQUESTERS-1:0] eligible;
 
@@ -119,7 +119,7 @@ module ftk_top_table
           head_set <= req_op[r] == TABLE_TAKE ? walk_set : camera_set[req_camera[r]];
           head_bucket <= req_bucket[r];
           if (req_op[r] == TABLE_POP)
-            free_lock <= 2'd2;
+            free_lock <= 2'd3;
         end
       end
     end
@@ -135,55 +135,87 @@ module ftk_top_table
     end
   end
 
-  // STAGE B
-  logic [ID_W-1:0]   b_target;
-  logic              b_state_read;
-  logic              b_state_write;
-  logic              b_empty;
-  logic [63:0]       b_word;
-  logic [DESC_W-1:0] b_template;
+  // STAGE B (LIST AND FREE HEADS)
+  // The heads are read and updated here. The word that goes to the SRAM is formed a
+  // cycle later from the registered head, since the head lookup alone fills a cycle.
   logic [LINK_W-1:0] free_head;
 
   always_comb begin
-    b_word = req_state[b_tag];
-    b_template = req_template[b_tag];
-    b_target = b_id;
-    b_state_read = 1'b0;
-    b_state_write = 1'b0;
-    b_empty = 1'b0;
-    head_write = 1'b0;
-    head_value = '0;
-    case (b_op)
+    head_write = b_valid && (b_op == TABLE_TAKE || b_op == TABLE_LINK);
+    head_value = b_op == TABLE_LINK ? {1'b1, b_id} : '0;
+  end
+
+  logic              p_valid;
+  logic [2:0]        p_op;
+  logic [1:0]        p_tag;
+  logic [ID_W-1:0]   p_id;
+  logic              p_template_read;
+  logic              p_template_write;
+  logic [LINK_W-1:0] p_head;
+  logic [LINK_W-1:0] p_free_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+      p_op <= '0;
+      p_tag <= '0;
+    end else begin
+      p_valid <= b_valid;
+      p_op <= b_op;
+      p_tag <= b_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p_id <= b_id;
+    p_template_read <= b_template_read;
+    p_template_write <= b_template_write;
+    p_head <= head;
+    p_free_head <= free_head;
+  end
+
+  // STAGE P (SRAM WORD)
+  logic [ID_W-1:0]   p_target;
+  logic              p_state_read;
+  logic              p_state_write;
+  logic              p_empty;
+  logic [63:0]       p_word;
+  logic [DESC_W-1:0] p_template;
+
+  always_comb begin
+    p_word = req_state[p_tag];
+    p_template = req_template[p_tag];
+    p_target = p_id;
+    p_state_read = 1'b0;
+    p_state_write = 1'b0;
+    p_empty = 1'b0;
+    case (p_op)
       TABLE_READ: begin
-        b_state_read = 1'b1;
+        p_state_read = 1'b1;
       end
       TABLE_TAKE: begin
-        b_target = head[ID_W-1:0];
-        b_empty = !head[ID_W];
-        b_state_read = head[ID_W];
-        head_write = 1'b1;
+        p_target = p_head[ID_W-1:0];
+        p_empty = !p_head[ID_W];
+        p_state_read = p_head[ID_W];
       end
       TABLE_POP: begin
-        b_target = free_head[ID_W-1:0];
-        b_state_read = 1'b1;
+        p_target = p_free_head[ID_W-1:0];
+        p_state_read = 1'b1;
       end
       TABLE_LINK: begin
-        b_state_write = 1'b1;
-        b_word[S_NEXT_VALID:S_NEXT_LSB] = head;
-        head_write = 1'b1;
-        head_value = {1'b1, b_id};
+        p_state_write = 1'b1;
+        p_word[S_NEXT_VALID:S_NEXT_LSB] = p_head;
       end
       TABLE_FREE: begin
-        b_state_write = 1'b1;
-        b_word[S_NEXT_VALID:S_NEXT_LSB] = free_head;
+        p_state_write = 1'b1;
+        p_word[S_NEXT_VALID:S_NEXT_LSB] = p_free_head;
       end
       default: begin
       end
     endcase
-    if (!b_valid) begin
-      b_state_read = 1'b0;
-      b_state_write = 1'b0;
-      head_write = 1'b0;
+    if (!p_valid) begin
+      p_state_read = 1'b0;
+      p_state_write = 1'b0;
     end
   end
 
@@ -192,6 +224,7 @@ module ftk_top_table
   logic [1:0]        c_tag;
   logic              c_empty;
   logic              c_pop;
+  logic              c_clear;
   logic [ID_W-1:0]   c_id;
 
   always_ff @(posedge clk) begin
@@ -204,6 +237,7 @@ module ftk_top_table
       c_tag <= '0;
       c_empty <= 1'b0;
       c_pop <= 1'b0;
+      c_clear <= 1'b0;
     end else if (sweeping) begin
       state_ce <= 2'b11;
       state_we <= 1'b1;
@@ -211,17 +245,19 @@ module ftk_top_table
       template_we <= 1'b0;
       c_valid <= 1'b0;
       c_pop <= 1'b0;
+      c_clear <= 1'b0;
     end else begin
-      state_ce[0] <= (b_state_read || b_state_write) && !b_target[ID_W-1];
-      state_ce[1] <= (b_state_read || b_state_write) && b_target[ID_W-1];
-      state_we <= b_state_write;
-      template_ce[0] <= ((b_state_read && b_template_read) || (b_state_write && b_template_write)) && !b_target[ID_W-1];
-      template_ce[1] <= ((b_state_read && b_template_read) || (b_state_write && b_template_write)) && b_target[ID_W-1];
-      template_we <= b_state_write;
-      c_valid <= b_valid && (b_state_read || b_empty);
-      c_tag <= b_tag;
-      c_empty <= b_empty;
-      c_pop <= b_valid && b_op == TABLE_POP;
+      state_ce[0] <= (p_state_read || p_state_write) && !p_target[ID_W-1];
+      state_ce[1] <= (p_state_read || p_state_write) && p_target[ID_W-1];
+      state_we <= p_state_write;
+      template_ce[0] <= ((p_state_read && p_template_read) || (p_state_write && p_template_write)) && !p_target[ID_W-1];
+      template_ce[1] <= ((p_state_read && p_template_read) || (p_state_write && p_template_write)) && p_target[ID_W-1];
+      template_we <= p_state_write;
+      c_valid <= p_valid && (p_state_read || p_empty);
+      c_tag <= p_tag;
+      c_empty <= p_empty;
+      c_pop <= p_valid && p_op == TABLE_POP;
+      c_clear <= p_valid && (p_op == TABLE_POP || p_op == TABLE_FREE);
     end
   end
 
@@ -235,13 +271,13 @@ module ftk_top_table
       state_wdata[1][S_NEXT_VALID] <= sweep_count[7:0] != 8'hFF;
       state_wdata[1][S_NEXT_LSB +: ID_W] <= {1'b1, sweep_count[7:0]} + ID_W'(1);
     end else begin
-      state_addr <= b_target[7:0];
-      state_wdata[0] <= b_word;
-      state_wdata[1] <= b_word;
+      state_addr <= p_target[7:0];
+      state_wdata[0] <= p_word;
+      state_wdata[1] <= p_word;
     end
-    template_addr <= b_target[7:0];
-    template_wdata <= b_template;
-    c_id <= b_target;
+    template_addr <= p_target[7:0];
+    template_wdata <= p_template;
+    c_id <= p_target;
   end
 
   // FREE LIST
@@ -267,16 +303,13 @@ module ftk_top_table
 
   // DROP FLAGS
   logic [TRACKS-1:0] drop_flags;
-  logic              b_clear;
-
-  assign b_clear = b_valid && (b_op == TABLE_POP || b_op == TABLE_FREE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_flags <= '0;
     end else begin
       for (int i = 0; i < TRACKS; i++) begin
-        if (b_clear && b_target == ID_W'(i))
+        if (c_clear && c_id == ID_W'(i))
           drop_flags[i] <= 1'b0;
         else if (drop_set && drop_id == ID_W'(i))
           drop_flags[i] <= 1'b1;

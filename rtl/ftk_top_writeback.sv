@@ -29,7 +29,7 @@ module ftk_top_writeback
 
   // BAND USERS AND TRACK COUNTS
   output logic                      use_drop,
-  output logic [ROW_W-1:0]          use_drop_row,
+  output logic [BAND_ROWS-1:0][3:0] use_drop_need,
   output logic                      track_back,
 
   // RESULTS
@@ -133,7 +133,7 @@ module ftk_top_writeback
     if (rsp_valid) begin
       stored <= rsp_state;
       stored_drop <= rsp_drop;
-      use_drop_row <= center_row(rsp_state[S_Y_LSB +: F_XY_W]);
+      use_drop_need <= rows_needed(center_row(rsp_state[S_Y_LSB +: F_XY_W]));
     end
   end
 
