@@ -14,6 +14,15 @@ sdc = ["flow/ftk_tile.sdc"]
 name = "shift"
 sdc = ["flow/ftk_tile.sdc"]
 
+# The top's SRAMs stand among the bench's files; the bench simulates them by these models.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 # PARTITION BUDGETS
 # The tile's port budgets are the top floorplan's (the derivation stands in the tile SDC).
 [[timing.port]]
