@@ -96,16 +96,26 @@ module ftk_top_dispatch
   end
 
   // TILE CHOICE
-  // The search for a ready tile starts after the tile loaded last.
+  // The search for a ready tile starts after the tile loaded last. It uses the readies
+  // registered on arrival from the tiles, which can only have fallen through a load
+  // that ended several cycles before a new one is chosen.
   logic [2:0]       last_tile;
+  logic [TILES-1:0] ready_seen;
   logic             tile_found;
   logic [2:0]       tile_choice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_seen <= '0;
+    else
+      ready_seen <= trk_in_ready;
+  end
 
   always_comb begin
     tile_found = 1'b0;
     tile_choice = '0;
     for (int k = TILES; k >= 1; k--) begin
-      if (trk_in_ready[3'(last_tile + 3'(k))]) begin
+      if (ready_seen[3'(last_tile + 3'(k))]) begin
         tile_found = 1'b1;
         tile_choice = 3'(last_tile + 3'(k));
       end

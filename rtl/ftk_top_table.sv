@@ -281,7 +281,13 @@ module ftk_top_table
   end
 
   // FREE LIST
+  logic [ID_W:0] free_more;
+  logic [ID_W:0] free_less;
   logic       d_pop;
+
+  assign free_more = free_count + (ID_W+1)'(1);
+  assign free_less = free_count - (ID_W+1)'(1);
+
   logic       d_half;
   logic [63:0] d_word;
 
@@ -295,9 +301,9 @@ module ftk_top_table
       else if (d_pop)
         free_head <= d_word[S_NEXT_VALID:S_NEXT_LSB];
       if (b_valid && b_op == TABLE_FREE)
-        free_count <= free_count + (ID_W+1)'(1);
+        free_count <= free_more;
       else if (b_valid && b_op == TABLE_POP)
-        free_count <= free_count - (ID_W+1)'(1);
+        free_count <= free_less;
     end
   end
 

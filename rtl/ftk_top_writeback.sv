@@ -53,14 +53,24 @@ module ftk_top_writeback
   logic [1:0]  beat;
 
   // TILE CHOICE
-  logic       tile_found;
-  logic [2:0] tile_choice;
+  // Valids are registered on arrival from the tiles. A tile holds its valid until the
+  // unload, so a registered valid is never stale.
+  logic [TILES-1:0] valid_seen;
+  logic             tile_found;
+  logic [2:0]       tile_choice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid_seen <= '0;
+    else
+      valid_seen <= trk_out_valid & ~trk_out_ready;
+  end
 
   always_comb begin
     tile_found = 1'b0;
     tile_choice = '0;
     for (int k = TILES; k >= 1; k--) begin
-      if (trk_out_valid[3'(last_tile + 3'(k))]) begin
+      if (valid_seen[3'(last_tile + 3'(k))]) begin
         tile_found = 1'b1;
         tile_choice = 3'(last_tile + 3'(k));
       end
@@ -110,6 +120,7 @@ module ftk_top_writeback
   assign back_x = beat_word[0][F_X_LSB +: F_XY_W];
 
   logic [63:0]         stored;
+  logic                stored_known;
   logic                stored_drop;
   logic [F_XY_W-1:0]   stored_x;
   logic [F_XY_W-1:0]   stored_y;
@@ -128,13 +139,18 @@ module ftk_top_writeback
   assign older_age = stored_age == '1 ? stored_age : stored_age + AGE_W'(1);
 
   // The tile no longer reads the band once it gives the track back, so the rows of the
-  // track's bucket are released as soon as the stored word shows that bucket.
+  // track's bucket are released as soon as the stored word shows that bucket. The bucket
+  // and the slots it covers take a cycle each after the SRAM read.
+  logic [ROW_W-1:0] stored_bucket;
+
   always_ff @(posedge clk) begin
     if (rsp_valid) begin
       stored <= rsp_state;
       stored_drop <= rsp_drop;
-      use_drop_need <= rows_needed(center_row(rsp_state[S_Y_LSB +: F_XY_W]));
+      stored_bucket <= center_row(rsp_state[S_Y_LSB +: F_XY_W]);
     end
+    if (stored_known)
+      use_drop_need <= rows_needed(stored_bucket);
   end
 
   // DECISION
@@ -255,10 +271,12 @@ module ftk_top_writeback
   // EVENTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stored_known <= 1'b0;
       use_drop <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      use_drop <= rsp_valid;
+      stored_known <= rsp_valid;
+      use_drop <= stored_known;
       if (state == BACK_WRITE && req_grant)
         result_valid <= 1'b1;
       else if (result_accept)
