@@ -58,12 +58,14 @@ module ftk_tile
   // Settings are static while any track is in the tile, so one register stage only
   // takes the pins out of the pass logic.
   logic [HASH_T_W-1:0] hash_t;
+  logic [7:0] hash_floor;
   logic [SM_W-1:0] sm;
   logic [BLEND_W-1:0] blend;
   logic [LOSS_W-1:0] loss;
 
   always_ff @(posedge core_clk) begin
     hash_t <= param_hash_t;
+    hash_floor <= 8'd0 - {1'b0, param_hash_t};
     sm <= param_sm;
     blend <= param_blend;
     loss <= param_loss;
@@ -71,6 +73,7 @@ module ftk_tile
 
   // CONTEXT FLAGS AND ISSUE VIEW
   logic [CONTEXTS-1:0] free;
+  logic [CONTEXTS-1:0] free_next;
   logic [CONTEXTS-1:0] done;
   logic [CONTEXTS-1:0] ended;
   logic [CONTEXTS-1:0] fetching;
@@ -168,6 +171,7 @@ module ftk_tile
   logic [WSUM_W-1:0] divide_w;
   logic [XSUM_W-1:0] divide_x;
   logic [XSUM_W-1:0] divide_y;
+  logic [DOT_W-CONF_SHIFT-1:0] final_peak;
   logic [CONF_W-1:0] final_conf;
   logic final_lost;
   logic end_valid;
@@ -194,6 +198,7 @@ module ftk_tile
     .trk_out_data,
     .trk_out_last,
     .free,
+    .free_next,
     .done,
     .load_valid,
     .load_ctx,
@@ -269,6 +274,7 @@ module ftk_tile
     .unload_skipped,
     .unload_template,
     .free,
+    .free_next,
     .done,
     .ended,
     .fetching,
@@ -363,6 +369,7 @@ module ftk_tile
     .clk(core_clk),
     .reset_n,
     .param_hash_t(hash_t),
+    .param_hash_floor(hash_floor),
     .load_data,
     .load_hash,
     .tag_valid,
@@ -420,9 +427,11 @@ module ftk_tile
     .divide_cx,
     .divide_cy,
     .divide_best_rc,
+    .divide_peak,
     .divide_w,
     .divide_x,
     .divide_y,
+    .final_peak,
     .final_conf,
     .final_lost,
     .end_valid,
@@ -446,7 +455,7 @@ module ftk_tile
     .operand_desc,
     .operand_template,
     .final_blend,
-    .final_peak(divide_peak),
+    .final_peak,
     .final_conf,
     .final_lost,
     .unload_beat,

@@ -62,11 +62,36 @@ module ftk_tile_corr
 
   assign r2_ctx = tag_ctx;
 
+  // BOOTH DIGITS
+  // Radix-4 Booth digits of every descriptor lane are decoded ahead of the operand
+  // register, so the product stage starts at the row select.
+  logic [4*LANES-1:0] one_next;
+  logic [4*LANES-1:0] two_next;
+  logic [4*LANES-1:0] negate_next;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_digits
+    logic [8:0] multiplier;
+
+    assign multiplier = {input_desc[8*i +: 8], 1'b0};
+
+    for (genvar j = 0; j < 4; j++) begin : g_digit
+      logic [2:0] triple;
+
+      assign triple = multiplier[2*j +: 3];
+      assign one_next[4*i+j] = triple[1] ^ triple[0];
+      assign two_next[4*i+j] = (triple[2] && !triple[1] && !triple[0]) || (!triple[2] && triple[1] && triple[0]);
+      assign negate_next[4*i+j] = triple[2] && !(triple[1] && triple[0]);
+    end
+  end
+
   // OPERAND REGISTER
   logic operand_clk;
   logic [CTX_W-1:0] operand_ctx;
   logic [2:0] operand_row;
   logic [2:0] operand_col;
+  logic [4*LANES-1:0] operand_one;
+  logic [4*LANES-1:0] operand_two;
+  logic [4*LANES-1:0] operand_negate;
 
   ftk_clock_gate u_operand_gate (
     .CLK(clk),
@@ -77,6 +102,9 @@ module ftk_tile_corr
 
   always_ff @(posedge operand_clk) begin
     operand_desc <= input_desc;
+    operand_one <= one_next;
+    operand_two <= two_next;
+    operand_negate <= negate_next;
     operand_template <= r2_template;
     operand_ctx <= tag_ctx;
     operand_row <= tag_row;
@@ -85,30 +113,23 @@ module ftk_tile_corr
   end
 
   // LANE PRODUCTS
-  // Radix-4 Booth digits of the descriptor lane select the template lane, so each product
+  // The Booth digits of the descriptor lane select the template lane, so each product
   // is a sum of four rows and their negation bits.
   logic [PRODUCT_W-1:0] product_next [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [7:0] multiplicand;
-    logic [8:0] multiplier;
     logic [8:0] booth_row [4];
     logic [3:0] negate;
 
     assign multiplicand = operand_template[8*i +: 8];
-    assign multiplier = {operand_desc[8*i +: 8], 1'b0};
 
     for (genvar j = 0; j < 4; j++) begin : g_digit
-      logic [2:0] triple;
-      logic one;
-      logic two;
       logic [8:0] magnitude;
 
-      assign triple = multiplier[2*j +: 3];
-      assign one = triple[1] ^ triple[0];
-      assign two = (triple[2] && !triple[1] && !triple[0]) || (!triple[2] && triple[1] && triple[0]);
-      assign negate[j] = triple[2] && !(triple[1] && triple[0]);
-      assign magnitude = one ? {multiplicand[7], multiplicand} : two ? {multiplicand, 1'b0} : 9'd0;
+      assign negate[j] = operand_negate[4*i+j];
+      assign magnitude = operand_one[4*i+j] ? {multiplicand[7], multiplicand}
+                       : operand_two[4*i+j] ? {multiplicand, 1'b0} : 9'd0;
       assign booth_row[j] = negate[j] ? ~magnitude : magnitude;
     end
 

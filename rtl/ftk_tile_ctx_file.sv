@@ -35,6 +35,7 @@ module ftk_tile_ctx_file
 
   // CONTEXT FLAGS
   output logic [CONTEXTS-1:0]  free,
+  output logic [CONTEXTS-1:0]  free_next,
   output logic [CONTEXTS-1:0]  done,
   output logic [CONTEXTS-1:0]  ended,
   output logic [CONTEXTS-1:0]  fetching,
@@ -234,6 +235,7 @@ module ftk_tile_ctx_file
     end
 
     assign free[i] = state == FREE;
+    assign free_next[i] = !reset_n || state == FREE && !load_fields || state == UNLOAD && unload_free;
     assign done[i] = state == DONE;
     assign ended[i] = state == ENDED;
     assign fetching[i] = state == FETCH;

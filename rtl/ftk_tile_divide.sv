@@ -18,11 +18,13 @@ module ftk_tile_divide
   input  logic [6:0]           divide_cx,
   input  logic [6:0]           divide_cy,
   input  logic [5:0]           divide_best_rc,
+  input  logic [DOT_W-CONF_SHIFT-1:0] divide_peak,
   input  logic [WSUM_W-1:0]    divide_w,
   input  logic [XSUM_W-1:0]    divide_x,
   input  logic [XSUM_W-1:0]    divide_y,
 
   // CONFIDENCE
+  output logic [DOT_W-CONF_SHIFT-1:0] final_peak,
   input  logic [CONF_W-1:0]    final_conf,
   input  logic                 final_lost,
 
@@ -154,6 +156,7 @@ module ftk_tile_divide
   always_ff @(posedge clk) begin
     if (step == READ) begin
       last_pass <= divide_pass == 2'd3;
+      final_peak <= divide_peak;
       center_x <= divide_cx;
       center_y <= divide_cy;
       low_x <= low_bound(divide_c0x);

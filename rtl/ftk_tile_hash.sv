@@ -8,6 +8,7 @@ module ftk_tile_hash
   input  logic clk,
   input  logic reset_n,
   input  logic [HASH_T_W-1:0]  param_hash_t,
+  input  logic [7:0]           param_hash_floor,
 
   // TEMPLATE BEAT HASH
   input  logic [63:0]          load_data,
@@ -29,16 +30,16 @@ module ftk_tile_hash
 );
 
   // Bit 2i is the sign of lane i, bit 2i+1 is set when its magnitude reaches the threshold.
-  function automatic logic [1:0] lane_hash(input logic [7:0] value, input logic [HASH_T_W-1:0] threshold);
-    logic [7:0] magnitude;
-    magnitude = value[7] ? 8'd0 - value : value;
-    lane_hash = {magnitude >= {1'b0, threshold}, value[7]};
+  // A negative lane is compared with the negated threshold (the floor), so no lane is negated.
+  function automatic logic [1:0] lane_hash(input logic [7:0] value, input logic [HASH_T_W-1:0] threshold,
+                                           input logic [7:0] floor);
+    lane_hash = {value[7] ? $signed(value) <= $signed(floor) : value >= {1'b0, threshold}, value[7]};
   endfunction
 
   // TEMPLATE BEAT HASH
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      load_hash[2*i +: 2] = lane_hash(load_data[8*i +: 8], param_hash_t);
+      load_hash[2*i +: 2] = lane_hash(load_data[8*i +: 8], param_hash_t, param_hash_floor);
     end
   end
 
@@ -51,7 +52,7 @@ module ftk_tile_hash
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      desc_hash[2*i +: 2] = lane_hash(input_desc[8*i +: 8], param_hash_t);
+      desc_hash[2*i +: 2] = lane_hash(input_desc[8*i +: 8], param_hash_t, param_hash_floor);
     end
   end
 

@@ -20,6 +20,7 @@ module ftk_tile_trk
 
   // CONTEXT FLAGS
   input  logic [CONTEXTS-1:0]  free,
+  input  logic [CONTEXTS-1:0]  free_next,
   input  logic [CONTEXTS-1:0]  done,
 
   // LOAD
@@ -74,9 +75,8 @@ module ftk_tile_trk
   end
 
   // CONTEXT CHOICE
-  // The lowest free context is registered. A beat 0 follows the last claim by at least
-  // three cycles, and a context leaves the free set only by a claim, so the registered
-  // choice is still free when the beat arrives.
+  // The lowest free context is registered from the next free flags, so it equals the
+  // lowest of the current ones without their priority encoder in the load decode.
   logic [CTX_W-1:0] lowest_free_next;
   logic [CTX_W-1:0] lowest_free;
   logic [CTX_W-1:0] claimed_ctx;
@@ -84,7 +84,7 @@ module ftk_tile_trk
   always_comb begin
     lowest_free_next = '0;
     for (int i = CONTEXTS - 1; i >= 0; i--) begin
-      if (free[i]) lowest_free_next = CTX_W'(i);
+      if (free_next[i]) lowest_free_next = CTX_W'(i);
     end
   end
 

@@ -38,16 +38,19 @@ module ftk_tile_update
   // LANE BLEND
   // Every candidate of the last fine pass is blended, and the context keeps the one whose
   // descriptor wins, which gives the same template as blending the winner afterwards.
+  // The shifted step is registered ahead of the add and the clamp.
+  logic [LANES*9-1:0] step_next;
+  logic [LANES*9-1:0] step_p2;
+  logic [DESC_W-1:0] template_p2;
   logic [DESC_W-1:0] blend_next;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic signed [8:0] difference;
-    logic signed [8:0] step;
     logic signed [9:0] sum;
 
     assign difference = 9'($signed(operand_desc[8*i +: 8])) - 9'($signed(operand_template[8*i +: 8]));
-    assign step = difference >>> param_blend;
-    assign sum = 10'($signed(operand_template[8*i +: 8])) + 10'(step);
+    assign step_next[9*i +: 9] = difference >>> param_blend;
+    assign sum = 10'($signed(template_p2[8*i +: 8])) + 10'($signed(step_p2[9*i +: 9]));
     assign blend_next[8*i +: 8] = sum > 10'sd127 ? 8'sd127 : sum < -10'sd128 ? -8'sd128 : sum[7:0];
   end
 
@@ -55,7 +58,6 @@ module ftk_tile_update
   logic last_pass;
   logic blend_valid [2];
   logic blend_clk [3];
-  logic [DESC_W-1:0] blend_p2;
   logic [DESC_W-1:0] blend_p3;
   logic [DESC_W-1:0] blend_p4;
 
@@ -93,11 +95,12 @@ module ftk_tile_update
   );
 
   always_ff @(posedge blend_clk[0]) begin
-    blend_p2 <= blend_next;
+    step_p2 <= step_next;
+    template_p2 <= operand_template;
   end
 
   always_ff @(posedge blend_clk[1]) begin
-    blend_p3 <= blend_p2;
+    blend_p3 <= blend_next;
   end
 
   always_ff @(posedge blend_clk[2]) begin
