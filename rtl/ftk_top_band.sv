@@ -129,8 +129,12 @@ module ftk_top_band
       if (early_beat && (buffer_state[j] == BUF_GATHER || buffer_state[j] == BUF_FULL))
         buffer_state_next[j] = BUF_FREE;
 
-      if (store_beat && gather_buffer == 1'(j))
-        buffer_state_next[j] = octet_done ? BUF_FULL : BUF_GATHER;
+      if (store_beat && gather_buffer == 1'(j)) begin
+        if (octet_done)
+          buffer_state_next[j] = BUF_FULL;
+        else
+          buffer_state_next[j] = BUF_GATHER;
+      end
     end
   end
 

@@ -156,8 +156,10 @@ module ftk_top_dispatch
             state <= WALK_WAIT;
         end
         WALK_WAIT: begin
-          if (rsp_valid)
-            state <= rsp_empty ? WALK_NEXT : WALK_TRACK;
+          if (rsp_valid && rsp_empty)
+            state <= WALK_NEXT;
+          else if (rsp_valid)
+            state <= WALK_TRACK;
         end
         WALK_TRACK: begin
           // A track that cannot run in this frame goes straight back to the lists.

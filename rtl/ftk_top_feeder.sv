@@ -118,20 +118,18 @@ module ftk_top_feeder
     bank_requests = rotate_requests(requests, 3'd0 - rotation_used[GRANT_TO_BANK]);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_ce <= '0;
-      bank_we <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_ce[b] <= 1'b0;
+        bank_we[b] <= 1'b0;
+      end else begin
         bank_ce[b] <= write_now || bank_requests[b][BAND_ADDR_W];
         bank_we[b] <= write_now;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+    always_ff @(posedge clk) begin
       if (write_now)
         bank_addr[b] <= write_addr;
       else

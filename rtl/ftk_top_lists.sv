@@ -66,9 +66,8 @@ module ftk_top_lists
   // LOOKUP
   logic [LIST_SETS-1:0][LINK_W-1:0] set_head;
 
-  always_comb begin
-    for (int p = 0; p < LIST_SETS; p++)
-      set_head[p] = heads[p][bucket_index];
+  for (genvar p = 0; p < LIST_SETS; p++) begin : g_lookup
+    assign set_head[p] = heads[p][bucket_index];
   end
 
   always_comb begin

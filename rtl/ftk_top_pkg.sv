@@ -54,7 +54,7 @@ package ftk_top_pkg;
   // y-6 to y+6, at most one per slot. Each slot gets a need bit and the upper bits of
   // that row, since a slot only ever holds rows congruent to its index. Upper bits 6 and
   // 7 mark rows past the map and above it.
-  function automatic logic [BAND_ROWS-1:0][3:0] rows_needed(input logic [ROW_W-1:0] bucket);
+  function automatic logic [4*BAND_ROWS-1:0] rows_needed(input logic [ROW_W-1:0] bucket);
     logic [6:0] low;
     logic [3:0] offset;
     logic [2:0] upper;
@@ -62,8 +62,7 @@ package ftk_top_pkg;
     for (int s = 0; s < BAND_ROWS; s++) begin
       offset = 4'(s) - low[3:0];
       upper = low[6:4] + 3'(4'(s) < low[3:0]);
-      rows_needed[s][3] = offset <= 4'(2 * ROW_REACH) && upper < 3'd6;
-      rows_needed[s][2:0] = upper;
+      rows_needed[4*s +: 4] = {offset <= 4'(2 * ROW_REACH) && upper < 3'd6, upper};
     end
   endfunction
 

@@ -48,24 +48,6 @@ module ftk_top_slots
   assign drop_need = use_drop_need;
 
   // COUNTS
-  // Whether a slot holds a row of the walked frame is registered, to keep the frame compare
-  // out of the count update. It is one cycle late only after a walk start or a frame end,
-  // when no count event is under way.
-  logic [SLOTS-1:0] slot_live;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_live <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (claim && claim_row[3:0] == 4'(s))
-          slot_live[s] <= fill_frame == walk_frame;
-        else
-          slot_live[s] <= slot_valid[s] && slot_frame[s] == walk_frame;
-      end
-    end
-  end
-
   function automatic logic [USERS_W-1:0] pick(input logic [USERS_W-1:0] count, input logic up, input logic down);
     logic [USERS_W-1:0] more;
     logic [USERS_W-1:0] less;
@@ -74,57 +56,72 @@ module ftk_top_slots
     pick = up == down ? count : (up ? more : less);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_current[s] <= '0;
-        slot_coming[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        logic holds_add;
-        logic holds_drop;
-        logic add_here;
-        logic drop_here;
-        logic claim_here;
-        logic current_up;
-        logic current_down;
-        logic coming_up;
-        logic coming_down;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic               valid;
+    logic               live;
+    logic [FRAME_W-1:0] frame;
+    logic [ROW_W-1:0]   row;
+    logic [USERS_W-1:0] current;
+    logic [USERS_W-1:0] coming;
+    logic               add_here;
+    logic               drop_here;
+    logic               claim_here;
+    logic               holds_add;
+    logic               holds_drop;
 
-        add_here = add_event && add_need[s][3];
-        drop_here = drop_event && drop_need[s][3];
-        claim_here = claim && claim_row[3:0] == 4'(s);
-        holds_add = slot_live[s] && slot_row[s][6:4] == add_need[s][2:0];
-        holds_drop = slot_live[s] && slot_row[s][6:4] == drop_need[s][2:0];
+    assign add_here = add_event && add_need[s][3];
+    assign drop_here = drop_event && drop_need[s][3];
+    assign claim_here = claim && claim_row[3:0] == 4'(s);
+    assign holds_add = live && row[6:4] == add_need[s][2:0];
+    assign holds_drop = live && row[6:4] == drop_need[s][2:0];
 
-        // Users counted against the coming row become users of the row when it is claimed.
-        // Both neighbours of each count are formed first and chosen last, to keep the
-        // count adders off the path through the row compare.
-        current_up = add_here && holds_add;
-        current_down = drop_here && holds_drop;
-        coming_up = add_here && !holds_add;
-        coming_down = drop_here && !holds_drop;
+    // Whether the slot holds a row of the walked frame is registered, to keep the frame
+    // compare out of the count update. It is one cycle late only after a walk start or a
+    // frame end, when no count event is under way.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        live <= 1'b0;
+      end else begin
         if (claim_here)
-          slot_current[s] <= pick(slot_coming[s], add_here, drop_here);
+          valid <= 1'b1;
+        else if (frame_end && frame == walk_frame)
+          valid <= 1'b0;
+        if (claim_here)
+          live <= fill_frame == walk_frame;
         else
-          slot_current[s] <= pick(slot_current[s], current_up, current_down);
-        slot_coming[s] <= claim_here ? '0 : pick(slot_coming[s], coming_up, coming_down);
-
-        if (claim_here)
-          slot_valid[s] <= 1'b1;
-        else if (frame_end && slot_frame[s] == walk_frame)
-          slot_valid[s] <= 1'b0;
+          live <= valid && frame == walk_frame;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (claim) begin
-      slot_frame[claim_row[3:0]] <= fill_frame;
-      slot_row[claim_row[3:0]] <= claim_row;
+    always_ff @(posedge clk) begin
+      if (claim_here) begin
+        frame <= fill_frame;
+        row <= claim_row;
+      end
     end
+
+    // Users counted against the coming row become users of the row when it is claimed.
+    // Both neighbours of each count are formed first and chosen last, to keep the count
+    // adders off the path through the row compare.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        current <= '0;
+        coming <= '0;
+      end else if (claim_here) begin
+        current <= pick(coming, add_here, drop_here);
+        coming <= '0;
+      end else begin
+        current <= pick(current, add_here && holds_add, drop_here && holds_drop);
+        coming <= pick(coming, add_here && !holds_add, drop_here && !holds_drop);
+      end
+    end
+
+    assign slot_valid[s] = valid;
+    assign slot_frame[s] = frame;
+    assign slot_row[s] = row;
+    assign slot_current[s] = current;
+    assign slot_coming[s] = coming;
   end
 
   // CLAIM CHECK
