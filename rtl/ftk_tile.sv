@@ -86,6 +86,7 @@ module ftk_tile
   // LOAD AND UNLOAD
   logic load_valid;
   logic [CTX_W-1:0] load_ctx;
+  logic [CONTEXTS-1:0] load_select;
   logic [1:0] load_beat;
   logic [63:0] load_data;
   logic [15:0] load_hash;
@@ -202,6 +203,7 @@ module ftk_tile
     .done,
     .load_valid,
     .load_ctx,
+    .load_select,
     .load_beat,
     .load_data,
     .load_c0x,
@@ -254,7 +256,7 @@ module ftk_tile
     .reset_n,
     .scan_en,
     .load_valid,
-    .load_ctx,
+    .load_select,
     .load_beat,
     .load_data,
     .load_hash,

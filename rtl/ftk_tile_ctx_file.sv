@@ -11,7 +11,7 @@ module ftk_tile_ctx_file
 
   // LOAD
   input  logic                 load_valid,
-  input  logic [CTX_W-1:0]     load_ctx,
+  input  logic [CONTEXTS-1:0]  load_select,
   input  logic [1:0]           load_beat,
   input  logic [63:0]          load_data,
   input  logic [15:0]          load_hash,
@@ -158,7 +158,7 @@ module ftk_tile_ctx_file
     logic advance;
     logic finish;
 
-    assign load_here = load_valid && load_ctx == CTX_W'(i);
+    assign load_here = load_valid && load_select[i];
     assign load_fields = load_here && load_beat == 2'd0;
     assign load_low = load_here && load_beat == 2'd1;
     assign load_high = load_here && load_beat == 2'd2;

@@ -26,6 +26,7 @@ module ftk_tile_trk
   // LOAD
   output logic                 load_valid,
   output logic [CTX_W-1:0]     load_ctx,
+  output logic [CONTEXTS-1:0]  load_select,
   output logic [1:0]           load_beat,
   output logic [63:0]          load_data,
   output logic [6:0]           load_c0x,
@@ -98,6 +99,24 @@ module ftk_tile_trk
     if (load_valid && load_beat == 2'd0) claimed_ctx <= lowest_free;
   end
 
+  // The same choice as a one-hot register for the context file's write enables, taken
+  // with beat 0 and held for the rest of the command.
+  logic [CONTEXTS-1:0] lowest_free_select;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      lowest_free_select[i] = free_next[i];
+      for (int j = 0; j < i; j++) begin
+        if (free_next[j]) lowest_free_select[i] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) load_select <= '0;
+    else if (accept && in_beat == 2'd0) load_select <= lowest_free_select;
+  end
+
   // START CENTER
   function automatic logic [6:0] start_center(input logic [F_XY_W-1:0] position, input logic [6:0] high);
     logic [7:0] rounded;
@@ -153,5 +172,7 @@ module ftk_tile_trk
     !load_valid || in_last == (load_beat == 2'd2));
   assert property (@(posedge clk) disable iff (!reset_n)
     !(load_valid && load_beat == 2'd0) || free[lowest_free]);
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !load_valid || load_select == CONTEXTS'(1) << load_ctx);
 
 endmodule
