@@ -309,6 +309,7 @@ module ftk_tb;
   function automatic void core_reset_ends();
     close_epoch();
     clear_epoch();
+    if (!core_started) $asserton;
     core_started = 1;
     stream_busy = 0;
     stream_cut = 0;
@@ -1143,7 +1144,10 @@ module ftk_tb;
   endtask
 
   // MAIN
+  // The design's assertions are held off until the first core reset has been applied, because
+  // the flops start from an arbitrary state and some runs start them at random.
   initial begin
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", run_seed));
     random_state = mix(32'(name_hash(test_name)) ^ 32'(run_seed));
