@@ -27,6 +27,7 @@ module ftk_tb;
   localparam logic [31:0] SETTINGS_C = 32'h1401_0328;   // T 40, SM 3, B 1, LOSS 20
   localparam logic [31:0] SETTINGS_D = 32'h0805_0A10;   // T 16, SM 10, B 5, LOSS 8
   localparam logic [31:0] SETTINGS_E = 32'h0802_0411;   // T 17, SM 4, B 2, LOSS 8
+  localparam logic [31:0] SETTINGS_F = 32'hFF03_0610;   // T 16, SM 6, B 3, LOSS 255
 
   // CASE FILE LIMITS
   localparam int MAX_SEED_LINES = 8192;
@@ -891,6 +892,25 @@ module ftk_tb;
     wait_stream_idle();
     while (next_to_process < 2) @(posedge core_clk);
     check_status("after turnover", 0);
+
+    // STARTs taking ids while the tracks of a frame are lost and freed, then the table filled:
+    // every freed id must be taken again exactly once.
+    cfg_write_register(ADDRESS_SETTINGS, SETTINGS_F);
+    for (int i = 0; i < 120; i++) queue_threshold_track(2, random_range(3, 124), random_range(3, 17), 16);
+    wait_seeds_idle();
+    wait_core(handshake_cycles);
+    queue_frame(slot, 2, 24 * MAP_WIDTH);
+    queue_frame(slot, 1, 1);
+    wait_row(3, 4);
+    for (int i = 0; i < 150; i++) queue_track(3, random_range(2, 125), random_range(3, 92), slot);
+    wait_stream_idle();
+    while (next_to_process < 4) @(posedge core_clk);
+    wait_seeds_idle();
+    queue_tracks(3, TRACKS - live_tracks(), 3, 92, slot);
+    wait_seeds_idle();
+    if (live_tracks() != TRACKS) error($sformatf("%0d tracks live after refilling the table", live_tracks()));
+    queue_track(3, 40, 40, slot);
+    wait_seeds_idle();
     end_with_core_reset();
   endtask
 
