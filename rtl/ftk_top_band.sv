@@ -53,7 +53,7 @@ module ftk_top_band
     BUF_COMMIT
   } buffer_t;
 
-  // A committed octet is read by its bank on the sixth edge after the commit decision.
+  // The bank registers take a committed octet six cycles after the commit decision.
   localparam int WRITE_LEAD = 6;
 
   mode_t                      mode;
