@@ -402,16 +402,22 @@ module ftk_tile_ctx_file
       .GCLK(peak_clk)
     );
 
-    // The pass that ends hands its peak over as the reference of the next one.
     always_ff @(posedge peak_clk) begin
       if (start) begin
         peak <= PEAK_FLOOR;
         peak_position <= '0;
-        reference <= load_high ? '0 : peak;
       end else begin
         peak <= peak_new_value;
         peak_position <= peak_new_rc;
       end
+    end
+
+    // The pass that ends hands its peak over as the reference of the next one. It is copied
+    // while the context divides, when the peak is final and no position of the context is
+    // in flight, so the copy does not wait for the wide start enable.
+    always_ff @(posedge clk) begin
+      if (load_high) reference <= '0;
+      else if (dividing[i]) reference <= peak;
     end
 
     assign peak_all[i] = peak;
