@@ -26,7 +26,7 @@ module ftk_tb;
   localparam logic [31:0] SETTINGS_B = 32'h0404_080A;   // T 10, SM 8, B 4, LOSS 4
   localparam logic [31:0] SETTINGS_C = 32'h1401_0328;   // T 40, SM 3, B 1, LOSS 20
   localparam logic [31:0] SETTINGS_D = 32'h0805_0A10;   // T 16, SM 10, B 5, LOSS 8
-  localparam logic [31:0] SETTINGS_E = 32'h0802_0411;   // T 17, SM 4, B 2, LOSS 8
+  localparam logic [31:0] SETTINGS_E = 32'h0800_0411;   // T 17, SM 4, B 0, LOSS 8
   localparam logic [31:0] SETTINGS_F = 32'hFF03_0610;   // T 16, SM 6, B 3, LOSS 255
 
   // CASE FILE LIMITS
