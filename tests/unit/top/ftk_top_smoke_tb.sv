@@ -158,11 +158,14 @@ module ftk_top_smoke_tb;
     int stalls;
     int start_cycle;
     int first_cycle;
+    int frame_gap;
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("ERROR: no +case=FOLDER");
       $finish;
     end
     $readmemh({case_dir, "/meta.hex"}, meta);
+    if (!$value$plusargs("frame_gap=%d", frame_gap))
+      frame_gap = 0;
     frames = int'(meta[0]);
     seed_count = int'(meta[1]);
     expect_count = int'(meta[2]);
@@ -178,6 +181,8 @@ module ftk_top_smoke_tb;
     $display("readies up %0d cycles after reset", cycle - 8);
 
     for (int f = 0; f < frames; f++) begin
+      if (f > 0)
+        repeat (frame_gap) @(posedge core_clk);
       send_seeds(f);
       start_cycle = cycle;
       if (f == 0)
