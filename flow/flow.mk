@@ -94,6 +94,7 @@ synth-top: $(TOP)/1_synth.v
 $(TOP)/1_synth.v: $(call ftk_sources,ftk_top) flow/ftk_top/config.mk
 	$(call ftk_orfs,ftk_top) $(CURDIR)/$(call ftk_netlist,ftk_top)
 	cp $(call ftk_netlist,ftk_top) $@
+	python3 flow/scripts/strip_block_parameters.py ftk_tile $@
 
 $(TOP)/2_1_scan.odb: $(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/scan.tcl
 	$(call ftk_stage,ftk_top,scan,$<,$@)
