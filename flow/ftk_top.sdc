@@ -78,23 +78,30 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[23]}]
 
 # RESETS
 # Both raw resets are asynchronous and reach only their synchronizers' first
-# stages. The bound is one core_clk period, and hold has no meaning there.
+# stages. The bound is one core_clk period.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+# A raw reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # CFG_CLK AND CORE_CLK CROSSINGS
 # Settings and status cross as held words behind a four-phase handshake. Each
 # request and acknowledge enters a two-flop synchronizer, and the held word is
-# stable from before the request until after the acknowledge, so every crossing
-# path is bounded to one core_clk period and its hold check is dropped.
+# stable from before the request until after the acknowledge. Every crossing path
+# is therefore bounded to one core_clk period, and its hold check has no meaning.
 set first_stages [get_pins -of_objects [get_cells -hierarchical *_sync/first_stage*] -filter "lib_pin_name == D"]
-# Request and acknowledge into the synchronizers, both directions.
+set settings_word [get_cells -hierarchical *u_settings/src_hold*]
+set status_word [get_cells -hierarchical *u_status/src_hold*]
+# Requests and acknowledges from cfg_clk into core_clk synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $first_stages
+# Requests and acknowledges from core_clk into cfg_clk synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
+# No hold relation into any synchronizer's first stage.
 set_false_path -hold -to $first_stages
-# Held settings word, captured on core_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical *u_settings/src_hold*] -to [get_clocks core_clk]
-set_false_path -hold -from [get_cells -hierarchical *u_settings/src_hold*] -to [get_clocks core_clk]
-# Held status word, captured on cfg_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical *u_status/src_hold*] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_cells -hierarchical *u_status/src_hold*] -to [get_clocks cfg_clk]
+# Held settings word, captured on core_clk while the request is seen.
+set_max_delay 1000 -ignore_clock_latency -from $settings_word -to [get_clocks core_clk]
+# The settings word is held past the capture, so it has no hold relation.
+set_false_path -hold -from $settings_word -to [get_clocks core_clk]
+# Held status word, captured on cfg_clk while the request is seen.
+set_max_delay 1000 -ignore_clock_latency -from $status_word -to [get_clocks cfg_clk]
+# The status word is held past the capture, so it has no hold relation.
+set_false_path -hold -from $status_word -to [get_clocks cfg_clk]

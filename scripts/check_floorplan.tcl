@@ -33,8 +33,8 @@ if {![dict exists $settings MAX_ROUTING_LAYER] || [dict get $settings MAX_ROUTIN
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core. Repair adds buffers after the floorplan, so
-# the placed figure may lie up to 8 points above the starting one.
+# Cells, taps and macros over the core. Synthesis buffers leave before placement,
+# which takes up to 3 points off, and repair adds its own, up to 8 points.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set required [expr {100.0 * [dict get $settings FTK_UTILIZATION]}]
 set utilization [expr {100.0 * $area / $core_area}]
-if {$utilization < $required - 1 || $utilization > $required + 8} {
+if {$utilization < $required - 3 || $utilization > $required + 8} {
   miss [format "utilization: %.1f %% against %.0f %%" $utilization $required]
 }
 set aspect [expr {[$core dx] / double([$core dy])}]
@@ -201,7 +201,9 @@ if {$level eq "ftk_tile"} {
     set prefixes {}
     set outside 0
     foreach inst [$region getRegionInsts] {
-      dict set prefixes [lindex [split [$inst getName] /] 0] 1
+      if {[string first / [$inst getName]] > 0} {
+        dict set prefixes [lindex [split [$inst getName] /] 0] 1
+      }
       lassign [$inst getLocation] x y
       if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
         incr outside
