@@ -24,14 +24,16 @@ sign-function:
 -include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-# Function at both levels, the tile through global placement with its own checks,
-# the early constraint checks of both levels and the floorplan check.
+# Function and mutants at both levels, the tile through global placement with its own
+# checks, the early constraint checks of both levels, and the floorplan check. The
+# top's early check needs the tile's abstract, so the tile goes on to detailed
+# placement first.
 ci:
-	$(SIGNOFF) run signoff/ftk_top.toml --only lock,design,bench --out build/signoff/ci_ftk_top
-	$(SIGNOFF) run signoff/ftk_tile.toml --only lock,design,bench --out build/signoff/ci_ftk_tile
+	$(SIGNOFF) run signoff/ftk_top.toml --only lock,design,bench,mutants --out build/signoff/ci_ftk_top
+	$(SIGNOFF) run signoff/ftk_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_ftk_tile
 	$(MAKE) ci-tile-gpl
 	$(SIGNOFF) run signoff/ftk_tile.toml --early build/ftk_tile/3_3_gpl.odb --out build/signoff/ci_ftk_tile_early
-	$(MAKE) synth-top
+	$(MAKE) abstract-tile synth-top
 	$(SIGNOFF) run signoff/ftk_top.toml --early build/ftk_top/1_synth.v --out build/signoff/ci_ftk_top_early
 
 clean:
