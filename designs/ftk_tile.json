@@ -67,7 +67,7 @@
       "+test=full_reject",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_resets",
+      "+test=both_resets +verilator+rand+reset+2",
       "+test=settings",
       "+test=cameras",
       "+test=stalls"
