@@ -25,15 +25,13 @@ sign-function:
 
 # CONTINUOUS INTEGRATION
 # Function and mutants at both levels, the tile through global placement with its own
-# checks, the early constraint checks of both levels, and the floorplan check. The
-# top's early check needs the tile's abstract, so the tile goes on to detailed
-# placement first.
+# checks, the early constraint checks of both levels, and the floorplan check.
 ci:
 	$(SIGNOFF) run signoff/ftk_top.toml --only lock,design,bench,mutants --out build/signoff/ci_ftk_top
 	$(SIGNOFF) run signoff/ftk_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_ftk_tile
 	$(MAKE) ci-tile-gpl
 	$(SIGNOFF) run signoff/ftk_tile.toml --early build/ftk_tile/3_3_gpl.odb --out build/signoff/ci_ftk_tile_early
-	$(MAKE) abstract-tile synth-top
+	$(MAKE) synth-top
 	$(SIGNOFF) run signoff/ftk_top.toml --early build/ftk_top/1_synth.v --out build/signoff/ci_ftk_top_early
 
 clean:

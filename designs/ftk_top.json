@@ -88,7 +88,8 @@
   "model": "model/ftk_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "ftk_tile"
   ],
   "platform": "asap7",
   "flow": {

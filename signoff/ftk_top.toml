@@ -23,11 +23,10 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# The tile's abstract comes from its own placed database (make abstract-tile). Its
-# Liberty views join once a typical one is written as well.
+# The hardened tile. Its abstract and Liberty views (make abstract-tile) join here
+# once the tile is routed and a typical view is written as well.
 [[macro]]
 name = "ftk_tile"
-lef = "build/ftk_tile/ftk_tile.lef"
 
 # PORTS
 # What the specification leaves open: drivers, loads, the scan ports, and the budgets
