@@ -6,13 +6,31 @@ Slack is setup at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty)
 hold at the fast corner. A dash means that the run did not reach the stage that gives
 the figure.
 
-==================  ============  ===========  ==============  ==========  =====  ===========  ================  ==============================
-run                 level         stage        WNS (ps)        TNS (ns)    hold   overflow     DRC               area
-==================  ============  ===========  ==============  ==========  =====  ===========  ================  ==============================
-schedule            ftk_top       model        \-              \-          \-     \-           \-                \-
-place_tile_1        ftk_tile      detailed     -646            -586        +15    \-           \-                5,376 um2 cells, 54% of
-                                  placement                                                                      10,138 um2 core
-==================  ============  ===========  ==============  ==========  =====  ===========  ================  ==============================
+==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
+run             level     stage       WNS (ps)   TNS (ns)  hold   overflow  DRC    cell area
+==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
+schedule        ftk_top   model       \-         \-        \-     \-        \-     \-
+place_tile_1    ftk_tile  placed      -646       -586      +15    \-        \-     5,376 um2, 54% of 10,138
+place_tile_2    ftk_tile  placed      -196       -11.7     +15    \-        \-     \-
+place_tile_3    ftk_tile  placed      -34        -0.10     +15    \-        \-     5,216 um2
+==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
+
+- place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
+  paths ran from the divide unit's context number, decoded into the enables of every
+  context entry, to the window masks (24 levels).
+- place_tile_2 and place_tile_3 are the runs of the RTL timing work (RTL 01f60b6 and
+  561e9ea), in a build folder of their own. The fixes, by path family: entries use
+  their own state instead of a decoded context number at pass end; each entry
+  compares its own coarse key and peak; sums and references are read a stage early;
+  the window mask is written from the one-hot issue select; the unload selects by
+  entry state; the blend takes two stages; negative hash lanes compare with a
+  negated threshold; Booth digits are decoded ahead of the operand register; and a
+  one-hot register drives the load enables. The remaining misses are the reference
+  path (-34 ps) and the entry template into ``trk_out_data`` (-15 ps). The last RTL
+  change (15294f6), aimed at the reference path, has no placed figure: detailed
+  placement failed on it (DPL-0036) with the flow scripts of that moment.
+- The rate (bench workload run) stayed at 31.96 to 31.97 cycles per track through
+  these changes.
 
 Records
 -------
@@ -22,4 +40,7 @@ Records
   design now uses (31.8 to 32.3).
 - ``cells.rst``: cell counts by class at the first synthesis and placement of the
   tile, and the choice of ``CONTEXTS``.
-- ``place_ftk_tile.rst`` and ``place_ftk_tile.png``: the tile's first placement.
+- ``mutants.rst``: mutant figures at both levels and the survivors that are open.
+- ``place_ftk_tile.png``: the tile after detailed placement, from a flow run before
+  the RTL timing work. The context-file fence (green) has a sparse center whose
+  cause is open.

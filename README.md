@@ -6,18 +6,33 @@ finishes one track every 32 cycles at 1.0 GHz. It is built in ASAP7 as eight ide
 hardened tiles (`ftk_tile`) under one top level (`ftk_top`) that holds the band buffer,
 the track table and twelve SRAM macros.
 
-The design is not signed off. The status table below gives each target against what has
-been measured so far, and the run that measured it.
+![ftk_tile after detailed placement](runs/place_ftk_tile.png)
+
+The picture is one tile after detailed placement, from the flow run that preceded the
+tile's timing fixes. The green block is the context-file fence. Its sparse center is
+not understood yet.
+
+The design is not signed off. Both levels are described, simulated and checked at
+full size; the tile has been placed, and the top has been synthesized but not placed.
+Nothing is routed yet.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | not yet measured | |
-| cfg_clk | 200 MHz | not yet measured | |
-| sustained rate | at most 32 cycles per track | not yet measured | |
-| SLVT share, each level | at most 28% | not yet measured | |
-| static IR drop | 0.8% tile, 1.7% top | not yet measured | |
+| core_clk, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | tile placed: WNS -34 ps, TNS -0.10 ns; top not placed | tile: place run 3 of the RTL timing work (commit 561e9ea), runs/README.rst |
+| core_clk, hold at FF | no violation | tile placed: +15 ps | same run |
+| cfg_clk | 200 MHz | not measured (top not placed) | |
+| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload through `signoff --only bench` |
+| bench runs | all pass | 12 of 12 | same |
+| mutants, top | 26 of 30, 14 of 20 | 23 of 30, 15 of 20 | runs/mutants.rst |
+| mutants, tile | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | runs/mutants.rst |
+| tile size | 28,000 cells (estimate) | 35,560 logic cells at CONTEXTS 6 | runs/cells.rst |
+| SLVT share, each level | at most 28% | tile 21.7% (first placement) | runs/cells.rst |
+| static IR drop | 0.8% tile, 1.7% top | not measured | |
+| fetch latency | at most 7 cycles | 5 cycles by construction (request to first descriptor) | doc/specification.rst, section Fetch pipeline |
+
+Open items stand in `signoff/pending`.
 
 ## Layout of the repository
 
