@@ -5,8 +5,9 @@ The design plan, from which the specification grew, was reviewed before design
 work by readers who had only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets.
 Rows 1 to 10 are their findings, and every fix is in the specification. Rows R2-1
-to R2-3 were found later, reviewed the same way, and are fixed in the specification
-as well. Row S-1 was found by the cycle-level schedule of the workload
+to R2-3 are cases found later by a second reading of the plan against the
+requirements, and are fixed in the specification as well. Each has a bench run that
+shows it, and every such run passes on the current RTL. Row S-1 was found by the cycle-level schedule of the workload
 (``runs/schedule.rst``) and is also fixed in the specification. Runs are those of
 the testbench (``+test=NAME``).
 
