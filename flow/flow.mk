@@ -16,7 +16,7 @@ ftk_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 # One stage: level, script, input, output.
 ftk_stage = $(call ftk_orfs,$(1)) run \
-	RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(basename $(notdir $(4))) \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(notdir $(4)) \
 	FTK_INPUT=$(CURDIR)/$(3) FTK_OUTPUT=$(CURDIR)/$(4) FTK_NETLIST=$(CURDIR)/$(call ftk_netlist,$(1)) \
 	FTK_SCRIPTS=$(CURDIR)/flow/scripts FTK_REPORTS=$(call ftk_build,$(1))/reports
 
@@ -51,12 +51,15 @@ $(TILE)/3_2_pins.odb: $(TILE)/3_1_stitch.odb flow/scripts/pins.tcl
 
 $(TILE)/3_3_gpl.odb: $(TILE)/3_2_pins.odb flow/scripts/global_place.tcl flow/ftk_tile.sdc
 	$(call ftk_stage,ftk_tile,global_place,$<,$@)
+	$(call ftk_stage,ftk_tile,report,$@,$(TILE)/reports/3_3_gpl.rpt)
 
 $(TILE)/3_4_resize.odb: $(TILE)/3_3_gpl.odb flow/scripts/resize.tcl
 	$(call ftk_stage,ftk_tile,resize,$<,$@)
+	$(call ftk_stage,ftk_tile,report,$@,$(TILE)/reports/3_4_resize.rpt)
 
 $(TILE)/3_5_dpl.odb: $(TILE)/3_4_resize.odb flow/scripts/detail_place.tcl
 	$(call ftk_stage,ftk_tile,detail_place,$<,$@)
+	$(call ftk_stage,ftk_tile,report,$@,$(TILE)/reports/3_5_dpl.rpt)
 
 place-tile: $(TILE)/3_5_dpl.odb
 
@@ -116,11 +119,24 @@ $(TOP)/3_2_pins.odb: $(TOP)/3_1_stitch.odb flow/scripts/pins.tcl
 
 $(TOP)/3_3_gpl.odb: $(TOP)/3_2_pins.odb flow/scripts/global_place.tcl flow/ftk_top.sdc
 	$(call ftk_stage,ftk_top,global_place,$<,$@)
+	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_3_gpl.rpt)
 
 $(TOP)/3_4_resize.odb: $(TOP)/3_3_gpl.odb flow/scripts/resize.tcl
 	$(call ftk_stage,ftk_top,resize,$<,$@)
+	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_4_resize.rpt)
 
 $(TOP)/3_5_dpl.odb: $(TOP)/3_4_resize.odb flow/scripts/detail_place.tcl
 	$(call ftk_stage,ftk_top,detail_place,$<,$@)
+	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_5_dpl.rpt)
 
 place-top: $(TOP)/3_5_dpl.odb
+
+# PICTURES
+TILE_UNITS = u_ctx_file u_corr u_softargmax u_hash u_issue u_divide u_update u_trk
+TOP_UNITS = u_band u_feeder u_slots u_dispatch u_table u_lists u_seed u_writeback u_results u_frame u_cfg
+
+runs/place_ftk_tile.png: $(TILE)/3_5_dpl.odb flow/scripts/image.tcl
+	$(call ftk_stage,ftk_tile,image,$<,$@) FTK_IMAGE_UNITS="$(TILE_UNITS)" FTK_IMAGE_RESOLUTION=0.15
+
+runs/place_ftk_top.png: $(TOP)/3_5_dpl.odb flow/scripts/image.tcl
+	$(call ftk_stage,ftk_top,image,$<,$@) FTK_IMAGE_UNITS="$(TOP_UNITS)" FTK_IMAGE_RESOLUTION=0.8

@@ -42,6 +42,8 @@ export FTK_FENCE_MODULE = ftk_tile_ctx_file
 export FTK_FENCE_DENSITY = 0.60
 export FTK_FENCE_WIDTH = 0.5
 export FTK_FENCE_SHARE = 0.5
+# Placement blockage kept around the fence while cells are legalized.
+export FTK_FENCE_RING = 1.08
 
 # SCAN
 # Chains by clock port: the tile's two chains both run on core_clk.

@@ -39,7 +39,7 @@ if {$corner eq "slow"} {
 
   set lef $::env(FTK_OUTPUT_DIR)/ftk_tile.lef
   write_abstract_lef -bloat_occupied_layers $lef.full
-  set um {x {format %.3f [expr {$x / double($dbu)}]}}
+  set um {x {format %.3f [expr {$x / double($::dbu)}]}}
   set width [apply $um [$die xMax]]
   set obs "  OBS\n"
   foreach layer {M1 M2 M3 M4 M5} {

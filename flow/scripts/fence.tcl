@@ -41,9 +41,13 @@ set area [expr {min($member_area / $::env(FTK_FENCE_DENSITY), $::env(FTK_FENCE_S
 set width [expr {$::env(FTK_FENCE_WIDTH) * $core_width}]
 set height [expr {min($area / $width, $core_height)}]
 
-set row [[[lindex [$block getRows] 0] getSite] getHeight]
-set x1 [expr {[$core xMin] + round(($core_width - $width) / 2 * $dbu)}]
-set x2 [expr {$x1 + round($width * $dbu)}]
+# The edges lie on the site and row grid.
+set site [[lindex [$block getRows] 0] getSite]
+set row [$site getHeight]
+set pitch [$site getWidth]
+set sites [expr {int(round($width * $dbu / $pitch))}]
+set x1 [expr {[$core xMin] + (([$core dx] / $pitch - $sites) / 2) * $pitch}]
+set x2 [expr {$x1 + $sites * $pitch}]
 set y2 [$core yMax]
 set y1 [expr {$y2 - int(ceil($height * $dbu / $row)) * $row}]
 

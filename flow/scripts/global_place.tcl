@@ -6,13 +6,7 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
-# The placer's own buffering is not kept: it would join no fence. Repair follows
-# in the next stage.
-global_placement -timing_driven -routability_driven -density $::env(FTK_PLACE_DENSITY) \
-  -keep_resize_below_overflow 0
-
-set stage 3_3_gpl
-source $::env(FTK_SCRIPTS)/report.tcl
+global_placement -timing_driven -routability_driven -density $::env(FTK_PLACE_DENSITY)
 
 # New cells take their supplies.
 global_connect

@@ -1,6 +1,10 @@
-# Sourced at the end of a stage, with $stage set.
+source $::env(FTK_SCRIPTS)/load.tcl
+
+# The report reads the stage's database in a session of its own: after odb moves and
+# repair in the stage's session, the estimated parasitics were found stale.
 estimate_parasitics -placement
-set file $reports/${stage}.rpt
+set file $::env(FTK_OUTPUT)
+set stage [file rootname [file tail $file]]
 set block [ord::get_db_block]
 
 # CELLS BY CLASS AND VT

@@ -3,8 +3,9 @@ source $::env(FTK_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 
 # FIRST PLACEMENT
-# A placement without pins gives the chains and the pin placer the cells' positions.
-global_placement -skip_io -density $::env(FTK_PLACE_DENSITY)
+# A coarse placement without pins gives the chains and the pin placer the cells'
+# positions. It stops at 30 % overflow, which is close enough for both.
+global_placement -skip_io -density $::env(FTK_PLACE_DENSITY) -overflow 0.3
 
 # TIE CELLS
 # Synthesis leaves one tie cell per constant for the whole design; every load gets
