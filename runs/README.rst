@@ -13,6 +13,7 @@ schedule        ftk_top   model       \-         \-        \-     \-        \-  
 place_tile_1    ftk_tile  placed      -646       -586      +15    \-        \-     5,376 um2, 54% of 10,138
 place_tile_2    ftk_tile  placed      -196       -11.7     +15    \-        \-     \-
 place_tile_3    ftk_tile  placed      -34        -0.10     +15    \-        \-     5,216 um2
+place_tile_4    ftk_tile  placed      +62.8      0         +15.2  \-        \-     5,235 um2, 52%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -29,6 +30,13 @@ place_tile_3    ftk_tile  placed      -34        -0.10     +15    \-        \-  
   path (-34 ps) and the entry template into ``trk_out_data`` (-15 ps). The last RTL
   change (15294f6), aimed at the reference path, has no placed figure: detailed
   placement failed on it (DPL-0036) with the flow scripts of that moment.
+- place_tile_4 is the tile on RTL 15294f6 with the flow of commit 6aab091. The
+  detailed placer had packed the context file against the fence's edges and left
+  its middle empty, which cost about 115 ps. The fence is now lifted for
+  legalization, with a ring of placement blockage that keeps its members in and
+  other cells out, and restored for a last pass on the few cells that hop the ring.
+  The worst path is now the dot product's first product stage (21 levels), with
+  clocks still ideal. SLVT is 13.7% of cells.
 - The rate (bench workload run) stayed at 31.96 to 31.97 cycles per track through
   these changes.
 
@@ -41,6 +49,4 @@ Records
 - ``cells.rst``: cell counts by class at the first synthesis and placement of the
   tile, and the choice of ``CONTEXTS``.
 - ``mutants.rst``: mutant figures at both levels and the survivors that are open.
-- ``place_ftk_tile.png``: the tile after detailed placement, from a flow run before
-  the RTL timing work. The context-file fence (green) has a sparse center whose
-  cause is open.
+- ``place_ftk_tile.png``: the tile after detailed placement (place_tile_4).

@@ -8,9 +8,9 @@ the track table and twelve SRAM macros.
 
 ![ftk_tile after detailed placement](runs/place_ftk_tile.png)
 
-The picture is one tile after detailed placement, from the flow run that preceded the
-tile's timing fixes. The green block is the context-file fence. Its sparse center is
-not understood yet.
+The picture is one tile after detailed placement (run place_tile_4). The green block
+is the context-file fence, with the correlation unit on one side and the soft-argmax
+unit on the other.
 
 The design is not signed off. Both levels are described, simulated and checked at
 full size; the tile has been placed, and the top has been synthesized but not placed.
@@ -20,15 +20,15 @@ Nothing is routed yet.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | tile placed: WNS -34 ps, TNS -0.10 ns; top not placed | tile: place run 3 of the RTL timing work (commit 561e9ea), runs/README.rst |
-| core_clk, hold at FF | no violation | tile placed: +15 ps | same run |
+| core_clk, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | tile placed, ideal clocks: WNS +62.8 ps, TNS 0; top not placed | place_tile_4 in runs/README.rst (RTL 15294f6, flow 6aab091) |
+| core_clk, hold at FF | no violation | tile placed: +15.2 ps | same run |
 | cfg_clk | 200 MHz | not measured (top not placed) | |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload through `signoff --only bench` |
 | bench runs | all pass | 12 of 12 | same |
 | mutants, top | 26 of 30, 14 of 20 | 23 of 30, 15 of 20 | runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | runs/mutants.rst |
 | tile size | 28,000 cells (estimate) | 35,560 logic cells at CONTEXTS 6 | runs/cells.rst |
-| SLVT share, each level | at most 28% | tile 21.7% (first placement) | runs/cells.rst |
+| SLVT share, each level | at most 28% | tile 13.7%; top not placed | place_tile_4 |
 | static IR drop | 0.8% tile, 1.7% top | not measured | |
 | fetch latency | at most 7 cycles | 5 cycles by construction (request to first descriptor) | doc/specification.rst, section Fetch pipeline |
 
