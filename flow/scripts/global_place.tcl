@@ -6,7 +6,10 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(FTK_PLACE_DENSITY)
+# The placer's own buffering is not kept: its buffers would join no fence. Repair
+# follows in the next stage.
+global_placement -timing_driven -routability_driven -density $::env(FTK_PLACE_DENSITY) \
+  -keep_resize_below_overflow 0
 
 # New cells take their supplies.
 global_connect
