@@ -33,6 +33,12 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode holds scan_en high: scan flops take SI and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free, but it changes only between shift and capture on
+  # the 10 ns shift clock, so its setup check spans ten core_clk cycles.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  # The hold check stays on the launching edge.
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS

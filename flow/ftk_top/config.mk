@@ -22,7 +22,8 @@ export ADDITIONAL_LIBS = $(foreach sram,$(FTK_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(
 # SYNTHESIS
 # The slow corner maps the logic; the platform would map at the fast one.
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+# SLVT is left out: with it ABC gave the top 36 % SLVT cells, over the 28 % allowed.
+export ASAP7_USE_VT = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The stock adder map (FAx1, HAxp5) and the synth pass's own ABC run give deep adder chains.
 export ADDER_MAP_FILE =

@@ -40,7 +40,10 @@ foreach region [$block getRegions] {
 # are moved out past a ring of placement blockage around it, the ring keeps both
 # sides apart while the placer makes only small moves, and the region is restored
 # afterwards. A few cells can still hop the ring, so the moves are repeated.
-set ring [expr {round($::env(FTK_FENCE_RING) * [$block getDbUnitsPerMicron])}]
+set ring 0
+if {[llength [$block getRegions]]} {
+  set ring [expr {round($::env(FTK_FENCE_RING) * [$block getDbUnitsPerMicron])}]
+}
 set row [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 

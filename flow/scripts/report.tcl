@@ -57,9 +57,9 @@ foreach path_end $paths {
       lappend cells $inst
     }
   }
-  lappend rows [format "%9.1f %5d  %s -> %s" [sta::time_sta_ui [$path_end slack]] \
-    [llength $cells] $start [get_full_name [lindex $pins 0]]]
+  lappend rows [list [sta::time_sta_ui [$path_end slack]] [llength $cells] $start [get_full_name [lindex $pins 0]]]
 }
+set rows [lrange [lsort -real -index 0 $rows] 0 9]
 
 set out [open $file w]
 puts $out "$stage of $::env(DESIGN_NAME)"
@@ -74,7 +74,7 @@ dict for {vt count} $vts {
 puts $out ""
 puts $out "worst paths at slow (slack ps, depth, start -> end)"
 foreach row $rows {
-  puts $out $row
+  puts $out [format "%9.1f %5d  %s -> %s" {*}$row]
 }
 close $out
 
@@ -91,3 +91,13 @@ report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew ca
 report_checks -path_delay min -group_path_count 3 -corner fast -digits 1
 sta::redirect_file_end
 puts [exec head -40 $file]
+
+# CONGESTION
+# After legalization, a global route gives the overflow by layer as a congestion hint.
+if {[string match *dpl $stage]} {
+  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  sta::redirect_file_append_begin $file
+  puts "\ncongestion"
+  global_route -allow_congestion -verbose
+  sta::redirect_file_end
+}
