@@ -14,6 +14,7 @@ place_tile_1    ftk_tile  placed      -646       -586      +15    \-        \-  
 place_tile_2    ftk_tile  placed      -196       -11.7     +15    \-        \-     \-
 place_tile_3    ftk_tile  placed      -34        -0.10     +15    \-        \-     5,216 um2
 place_tile_4    ftk_tile  placed      +62.8      0         +15.2  \-        \-     5,235 um2, 52%
+place_tile_5    ftk_tile  placed      +112.6     0         +15.0  \-        \-     5,423 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -37,6 +38,13 @@ place_tile_4    ftk_tile  placed      +62.8      0         +15.2  \-        \-  
   other cells out, and restored for a last pass on the few cells that hop the ring.
   The worst path is now the dot product's first product stage (21 levels), with
   clocks still ideal. SLVT is 13.7% of cells.
+- place_tile_5 is main at commit 70cf441 (RTL 15294f6), from a clean clone: the
+  global placer's own buffers are no longer kept, since they joined no fence and
+  the floorplan check of CI found 638 context-file cells outside the region. Its
+  figures are func mode (scan_en held at 0), read with the flow's load script. The
+  stage report, which leaves scan_en free at 1.0 GHz, reads -57.5 ps and -2.3 ns
+  on paths from scan_en to scan-enable pins; sign-off times those only in shift
+  mode, at 10 ns. SLVT is 13.5% of cells.
 - The rate (bench workload run) stayed at 31.96 to 31.97 cycles per track through
   these changes.
 
@@ -49,4 +57,5 @@ Records
 - ``cells.rst``: cell counts by class at the first synthesis and placement of the
   tile, and the choice of ``CONTEXTS``.
 - ``mutants.rst``: mutant figures at both levels and the survivors that are open.
-- ``place_ftk_tile.png``: the tile after detailed placement (place_tile_4).
+- ``place_ftk_tile.png``: the tile after detailed placement (place_tile_4; the fence
+  looks the same in place_tile_5).

@@ -20,15 +20,15 @@ Nothing is routed yet.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | tile placed, ideal clocks: WNS +62.8 ps, TNS 0; top not placed | place_tile_4 in runs/README.rst (RTL 15294f6, flow 6aab091) |
-| core_clk, hold at FF | no violation | tile placed: +15.2 ps | same run |
+| core_clk, setup at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | tile placed, func mode, ideal clocks: WNS +112.6 ps, TNS 0; top not placed | place_tile_5 in runs/README.rst (main at 70cf441) |
+| core_clk, hold at FF | no violation | tile placed: +15.0 ps | same run |
 | cfg_clk | 200 MHz | not measured (top not placed) | |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload through `signoff --only bench` |
 | bench runs | all pass | 12 of 12 | same |
 | mutants, top | 26 of 30, 14 of 20 | 23 of 30, 15 of 20 | runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | runs/mutants.rst |
 | tile size | 28,000 cells (estimate) | 35,560 logic cells at CONTEXTS 6 | runs/cells.rst |
-| SLVT share, each level | at most 28% | tile 13.7%; top not placed | place_tile_4 |
+| SLVT share, each level | at most 28% | tile 13.5%; top not placed | place_tile_5 |
 | static IR drop | 0.8% tile, 1.7% top | not measured | |
 | fetch latency | at most 7 cycles | 5 cycles by construction (request to first descriptor) | doc/specification.rst, section Fetch pipeline |
 
