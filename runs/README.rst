@@ -57,5 +57,5 @@ Records
 - ``cells.rst``: cell counts by class at the first synthesis and placement of the
   tile, and the choice of ``CONTEXTS``.
 - ``mutants.rst``: mutant figures at both levels and the survivors that are open.
-- ``place_ftk_tile.png``: the tile after detailed placement (place_tile_4; the fence
-  looks the same in place_tile_5).
+- ``place_ftk_tile.rst`` and ``place_ftk_tile.png``: the tile's placement record
+  (place_tile_4, with stage figures, Vt mix, M6 bands, chains and global route).
