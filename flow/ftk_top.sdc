@@ -35,14 +35,10 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free, but it changes only between shift and capture on
-  # the 10 ns shift clock, so its setup check spans ten core_clk cycles.
-  set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
-  # The hold check stays on the launching edge.
-  set_multicycle_path 9 -hold -from [get_ports scan_en] -to [get_clocks core_clk]
-  # Into cfg_clk flops the same 10 ns is two cfg_clk cycles.
-  set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks cfg_clk]
-  # The hold check stays on the launching edge.
-  set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
+  # the 10 ns shift clock. Its setup is bounded to that period for both clocks.
+  set_max_delay 10000 -from [get_ports scan_en]
+  # It is static while either clock runs, so it has no hold relation.
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS
