@@ -1,0 +1,61 @@
+.PHONY: synth-tile place-tile abstract-tile ci-tile-gpl
+
+# TILE
+TILE = $(FTK_BUILD)/ftk_tile
+
+synth-tile: $(TILE)/1_synth.v
+
+$(TILE)/1_synth.v: $(call ftk_sources,ftk_tile) flow/ftk_tile/config.mk
+	$(call ftk_orfs,ftk_tile) $(CURDIR)/$(call ftk_netlist,ftk_tile)
+	cp $(call ftk_netlist,ftk_tile) $@
+
+$(TILE)/2_1_scan.odb: $(TILE)/1_synth.v flow/scripts/scan.tcl
+	$(call ftk_stage,ftk_tile,scan,$<,$@)
+
+$(TILE)/2_2_floorplan.odb: $(TILE)/2_1_scan.odb flow/scripts/floorplan.tcl
+	$(call ftk_stage,ftk_tile,floorplan,$<,$@)
+
+$(TILE)/2_3_fence.odb: $(TILE)/2_2_floorplan.odb flow/scripts/fence.tcl
+	$(call ftk_stage,ftk_tile,fence,$<,$@)
+
+$(TILE)/2_4_pdn.odb: $(TILE)/2_3_fence.odb flow/scripts/pdn_tile.tcl
+	$(call ftk_stage,ftk_tile,pdn_tile,$<,$@)
+
+$(TILE)/3_1_stitch.odb: $(TILE)/2_4_pdn.odb flow/scripts/stitch.tcl
+	$(call ftk_stage,ftk_tile,stitch,$<,$@)
+
+$(TILE)/3_2_pins.odb: $(TILE)/3_1_stitch.odb flow/scripts/pins.tcl
+	$(call ftk_stage,ftk_tile,pins,$<,$@)
+
+$(TILE)/3_3_gpl.odb: $(TILE)/3_2_pins.odb flow/scripts/global_place.tcl flow/ftk_tile.sdc
+	$(call ftk_stage,ftk_tile,global_place,$<,$@)
+	$(call ftk_stage,ftk_tile,report,$@,$(TILE)/reports/3_3_gpl.rpt)
+
+$(TILE)/3_4_resize.odb: $(TILE)/3_3_gpl.odb flow/scripts/resize.tcl
+	$(call ftk_stage,ftk_tile,resize,$<,$@)
+	$(call ftk_stage,ftk_tile,report,$@,$(TILE)/reports/3_4_resize.rpt)
+
+$(TILE)/3_5_dpl.odb: $(TILE)/3_4_resize.odb flow/scripts/detail_place.tcl
+	$(call ftk_stage,ftk_tile,detail_place,$<,$@)
+	$(call ftk_stage,ftk_tile,report,$@,$(TILE)/reports/3_5_dpl.rpt)
+
+place-tile: $(TILE)/3_5_dpl.odb
+
+# Abstract of the placed tile for the top, one session a corner.
+$(TILE)/ftk_tile_fast.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl
+	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=fast FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)
+
+$(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib &: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl
+	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=slow FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)
+
+abstract-tile: $(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib $(TILE)/ftk_tile_fast.lib
+
+ci-tile-gpl: $(TILE)/3_3_gpl.odb
+	$(call ftk_stage,ftk_tile,ci_check,$<,$(TILE)/ci_check.log)
+	$(MAKE) -f flow/flow.mk check-floorplan-tile FTK_CHECK_DB=$(CURDIR)/$<
+
+# PICTURES
+TILE_UNITS = u_ctx_file u_corr u_softargmax u_hash u_issue u_divide u_update u_trk
+
+runs/place_ftk_tile.png: $(TILE)/3_5_dpl.odb flow/scripts/image.tcl
+	$(call ftk_stage,ftk_tile,image,$<,$@) FTK_IMAGE_UNITS="$(TILE_UNITS)" FTK_IMAGE_RESOLUTION=0.15

@@ -1,0 +1,50 @@
+.PHONY: synth-top place-top
+
+# TOP
+TOP = $(FTK_BUILD)/ftk_top
+TILE_VIEWS = $(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib $(TILE)/ftk_tile_fast.lib
+
+synth-top: $(TOP)/1_synth.v
+
+$(TOP)/1_synth.v: $(call ftk_sources,ftk_top) flow/ftk_top/config.mk
+	$(call ftk_orfs,ftk_top) $(CURDIR)/$(call ftk_netlist,ftk_top)
+	cp $(call ftk_netlist,ftk_top) $@
+	python3 flow/scripts/strip_block_parameters.py ftk_tile $@
+
+$(TOP)/2_1_scan.odb: $(TOP)/1_synth.v $(TILE_VIEWS) flow/scripts/scan.tcl
+	$(call ftk_stage,ftk_top,scan,$<,$@)
+
+$(TOP)/2_2_floorplan.odb: $(TOP)/2_1_scan.odb flow/scripts/floorplan.tcl
+	$(call ftk_stage,ftk_top,floorplan,$<,$@)
+
+$(TOP)/2_3_macros.odb: $(TOP)/2_2_floorplan.odb flow/scripts/macros.tcl
+	$(call ftk_stage,ftk_top,macros,$<,$@)
+
+$(TOP)/2_4_pdn.odb: $(TOP)/2_3_macros.odb flow/scripts/pdn_top.tcl
+	$(call ftk_stage,ftk_top,pdn_top,$<,$@)
+
+$(TOP)/3_1_stitch.odb: $(TOP)/2_4_pdn.odb flow/scripts/stitch.tcl
+	$(call ftk_stage,ftk_top,stitch,$<,$@)
+
+$(TOP)/3_2_pins.odb: $(TOP)/3_1_stitch.odb flow/scripts/pins.tcl
+	$(call ftk_stage,ftk_top,pins,$<,$@)
+
+$(TOP)/3_3_gpl.odb: $(TOP)/3_2_pins.odb flow/scripts/global_place.tcl flow/ftk_top.sdc
+	$(call ftk_stage,ftk_top,global_place,$<,$@)
+	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_3_gpl.rpt)
+
+$(TOP)/3_4_resize.odb: $(TOP)/3_3_gpl.odb flow/scripts/resize.tcl
+	$(call ftk_stage,ftk_top,resize,$<,$@)
+	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_4_resize.rpt)
+
+$(TOP)/3_5_dpl.odb: $(TOP)/3_4_resize.odb flow/scripts/detail_place.tcl
+	$(call ftk_stage,ftk_top,detail_place,$<,$@)
+	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_5_dpl.rpt)
+
+place-top: $(TOP)/3_5_dpl.odb
+
+# PICTURES
+TOP_UNITS = u_band u_feeder u_slots u_dispatch u_table u_lists u_seed u_writeback u_results u_frame u_cfg
+
+runs/place_ftk_top.png: $(TOP)/3_5_dpl.odb flow/scripts/image.tcl
+	$(call ftk_stage,ftk_top,image,$<,$@) FTK_IMAGE_UNITS="$(TOP_UNITS)" FTK_IMAGE_RESOLUTION=0.8
