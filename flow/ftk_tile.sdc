@@ -34,10 +34,10 @@ if {$mode eq "func"} {
 }
 
 # PORT DRIVERS AND LOADS
-# The top's repeaters drive every input. The abstract for the top is written without
-# the clock driver (FTK_VIEW), because write_timing_model adds its delay to every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The top's repeaters drive every input. The views for the top (FTK_VIEW) are written
+# without drivers, because write_timing_model adds a driver's delay to every arc.
 if {![info exists ::env(FTK_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 set_load 4 [all_outputs]

@@ -41,14 +41,28 @@ $(TILE)/3_5_dpl.odb: $(TILE)/3_4_resize.odb flow/scripts/detail_place.tcl
 
 place-tile: $(TILE)/3_5_dpl.odb
 
-# Abstract of the placed tile for the top, one session a corner.
-$(TILE)/ftk_tile_fast.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl
-	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=fast FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)
+# VIEWS OF THE PLACED TILE
+# The top starts its floorplan from these. Each corner is written in a session of
+# its own, and the slow session also writes the LEF.
+$(TILE)/placed/ftk_tile.lef $(TILE)/placed/ftk_tile_slow.lib &: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call ftk_stage,ftk_tile,abstract,$<,$(TILE)/placed/ftk_tile_slow.lib) FTK_CORNER=slow FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/placed
 
-$(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib &: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl
-	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=slow FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)
+$(TILE)/placed/ftk_tile_fast.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=fast FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/placed
 
-abstract-tile: $(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib $(TILE)/ftk_tile_fast.lib
+$(TILE)/placed/ftk_tile_typical.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=typical FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/placed
+
+TILE_VIEW_FILES = ftk_tile.lef ftk_tile_slow.lib ftk_tile_fast.lib ftk_tile_typical.lib
+
+$(addprefix $(TILE)/,$(TILE_VIEW_FILES)): $(TILE)/%: $(TILE)/placed/%
+	cp $< $@
+
+# The views are handed to the top in the tile's build folder, with a marker file
+# that says which database they come from.
+abstract-tile: $(addprefix $(TILE)/placed/,$(TILE_VIEW_FILES))
+	cp $^ $(TILE)/
+	touch $(TILE)/VIEWS_PLACED
 
 ci-tile-gpl: $(TILE)/3_3_gpl.odb
 	$(call ftk_stage,ftk_tile,ci_check,$<,$(TILE)/ci_check.log)

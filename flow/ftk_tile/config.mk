@@ -27,6 +27,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner serves only the views for the top.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # FLOORPLAN
 export FTK_UTILIZATION = 0.52

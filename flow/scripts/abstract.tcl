@@ -10,20 +10,35 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(FTK_INPUT)
 
-# The clock driver is left out of the constraints, because write_timing_model would
-# add its delay to every arc.
+# Port drivers are left out of the constraints, because write_timing_model would
+# add their delay to every arc.
 set ::env(FTK_VIEW) 1
+set routed [info exists ::env(FTK_SPEF)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# The routed tile has its extracted wires and its clock tree. The clock port's own
+# source latency stays out of the model.
+if {$routed} {
+  read_spef $::env(FTK_SPEF)
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
+file mkdir $::env(FTK_OUTPUT_DIR)
 write_timing_model -library_name ftk_tile_$corner -cell_name $::env(DESIGN_NAME) \
   $::env(FTK_OUTPUT_DIR)/ftk_tile_$corner.lib
 
 # LAYOUT VIEW
-# The placed tile has no signal wires yet, so M1 to M5 are obstructed whole. M6 is
-# obstructed except for the bands that the top keeps for its buses.
+# M1 to M5 are obstructed whole. M6 is obstructed except for the bands that the top
+# keeps for its buses, which hold no wire of the tile.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
