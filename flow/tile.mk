@@ -1,4 +1,4 @@
-.PHONY: synth-tile place-tile abstract-tile ci-tile-gpl
+.PHONY: synth-tile place-tile abstract-tile cts-tile ci-tile-gpl
 
 # TILE
 TILE = $(FTK_BUILD)/ftk_tile
@@ -55,14 +55,35 @@ $(TILE)/placed/ftk_tile_typical.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.t
 
 TILE_VIEW_FILES = ftk_tile.lef ftk_tile_slow.lib ftk_tile_fast.lib ftk_tile_typical.lib
 
-$(addprefix $(TILE)/,$(TILE_VIEW_FILES)): $(TILE)/%: $(TILE)/placed/%
-	cp $< $@
-
 # The views are handed to the top in the tile's build folder, with a marker file
 # that says which database they come from.
 abstract-tile: $(addprefix $(TILE)/placed/,$(TILE_VIEW_FILES))
 	cp $^ $(TILE)/
 	touch $(TILE)/VIEWS_PLACED
+
+# CLOCK TREE
+# Stages past the tree time propagated clocks (FTK_CLOCK_TREE). New cells are
+# legalized by the placement stage, which keeps the context file's fence.
+tile_stage = $(call ftk_stage,ftk_tile,$(1),$(2),$(3)) FTK_CLOCK_TREE=1
+
+$(TILE)/4_1_tree.odb: $(TILE)/3_5_dpl.odb flow/scripts/cts.tcl
+	$(call tile_stage,cts,$<,$@)
+
+$(TILE)/4_2_tree_legal.odb: $(TILE)/4_1_tree.odb flow/scripts/detail_place.tcl
+	$(call tile_stage,detail_place,$<,$@)
+
+$(TILE)/4_3_repair.odb: $(TILE)/4_2_tree_legal.odb flow/scripts/repair.tcl flow/ftk_tile.sdc
+	$(call tile_stage,repair,$<,$@) FTK_PARASITICS=placement
+
+$(TILE)/4_4_cts.odb: $(TILE)/4_3_repair.odb flow/scripts/detail_place.tcl
+	$(call tile_stage,detail_place,$<,$@)
+	$(call tile_stage,report,$@,$(TILE)/reports/4_4_cts.rpt) FTK_INSERTION=$(CURDIR)/$(TILE)/insertion_ps.txt
+
+cts-tile: $(TILE)/4_4_cts.odb
+
+# The placed views are the ones that the top's own make finds until the tile is routed.
+$(addprefix $(TILE)/,$(TILE_VIEW_FILES)): $(TILE)/%: $(TILE)/placed/%
+	cp $< $@
 
 ci-tile-gpl: $(TILE)/3_3_gpl.odb
 	$(call ftk_stage,ftk_tile,ci_check,$<,$(TILE)/ci_check.log)

@@ -55,4 +55,16 @@ export FTK_SCAN_NO_TAIL =
 # PLACEMENT
 export FTK_PLACE_DENSITY = 0.62
 export FTK_MAX_FANOUT = 20
+
+# CLOCK TREE
+# The tree is routed on M4 to M6, so its wires are estimated with M5's resistance
+# rather than the platform's 51 ohm/um.
+export FTK_CLOCK_WIRE_LAYER = M5
+export FTK_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export FTK_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# REPAIR
+# Margins in ps. The setup margin covers the step from global-route estimates to
+# extracted wires; the hold margin covers the tile's hold as the top sees it.
+export FTK_SETUP_MARGIN = 20
 export FTK_HOLD_MARGIN = 10

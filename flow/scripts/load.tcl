@@ -27,6 +27,11 @@ if {[file extension $::env(FTK_INPUT)] eq ".v"} {
 }
 
 # CONSTRAINTS AND PARASITICS
+# Past the clock tree (FTK_CLOCK_TREE) clocks are propagated and the port budgets
+# count from the tree's mean arrival.
+if {[info exists ::env(FTK_CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
 # The constraints' warnings are kept for the CI check, which fails on any.
 sta::redirect_string_begin
 set sdc_failed [catch {read_sdc $::env(SDC_FILE)} sdc_error]
@@ -36,6 +41,10 @@ if {$sdc_failed} {
   error $sdc_error
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(FTK_CLOCK_TREE)]} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::env(FTK_CLOCK_WIRE_LAYER)
+}
 
 # OPTIMIZATION LIMITS
 # The fanout limit is the flow's own and not a sign-off constraint. Without it repair

@@ -89,6 +89,10 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -corner fast -digits 1
+if {[info exists ::clock_tree_built]} {
+  puts "\nclock tree"
+  source $::env(FTK_SCRIPTS)/clock_figures.tcl
+}
 sta::redirect_file_end
 puts [exec head -40 $file]
 
