@@ -1,0 +1,83 @@
+# SETTINGS
+FTK_BUILD ?= build
+CHECKS = $(FTK_BUILD)/checks
+CHECK_TILE = $(FTK_BUILD)/ftk_tile
+CHECK_TOP = $(FTK_BUILD)/ftk_top
+check_openroad = openroad -no_splash -threads 2 -exit
+
+# Routed databases by default; a stage's database may be named instead.
+CHECK_TILE_DB ?= $(CHECK_TILE)/final.odb
+CHECK_TOP_DB ?= $(CHECK_TOP)/final.odb
+CHECK_TILE_STITCH ?= $(CHECK_TILE)/reports/3_1_stitch.txt
+CHECK_TOP_STITCH ?= $(CHECK_TOP)/reports/3_1_stitch.txt
+
+# Limits from the specification, sections Threshold voltages and Floorplan.
+CHECK_SLVT_MAX = 28
+CHECK_FENCE_MAX = 0.5
+
+# Outputs of the context file's three read ports: R1 to issue, R2 to correlation and
+# R3 to soft-argmax.
+CHECK_READ_PORTS = r1_* r2_* peak_reference* sum_w* sum_x* sum_y*
+
+.PHONY: checks checks-bad check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence
+
+checks: check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence
+
+# SCAN SHIFT
+check-scan-tile:
+	BUILD_DIR=$(CURDIR)/$(CHECKS)/scan_ftk_tile scripts/scan_shift.sh ftk_tile $(CHECK_TILE_DB) $(CHECK_TILE_STITCH)
+
+check-scan-top:
+	BUILD_DIR=$(CURDIR)/$(CHECKS)/scan_ftk_top scripts/scan_shift.sh ftk_top $(CHECK_TOP_DB) $(CHECK_TOP_STITCH) \
+	  $(CHECK_TILE_DB) $(CHECK_TILE_STITCH)
+
+# FOUR-STATE SIMULATION AFTER RESET
+check-x-reset:
+	BUILD_DIR=$(CURDIR)/$(CHECKS)/x_after_reset scripts/sim_x_after_reset.sh
+
+# VT MIX
+check-vt-tile:
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_SLVT_MAX=$(CHECK_SLVT_MAX) $(check_openroad) scripts/check_vt.tcl
+
+check-vt-top:
+	FTK_CHECK_DB=$(CHECK_TOP_DB) FTK_SLVT_MAX=$(CHECK_SLVT_MAX) $(check_openroad) scripts/check_vt.tcl
+
+# CONTEXT-FILE PLACEMENT REPORT
+check-fence:
+	mkdir -p $(CHECKS)
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_REPORT=$(CHECKS)/fence.txt FTK_FENCE_MAX=$(CHECK_FENCE_MAX) \
+	  FTK_READ_PORTS="$(CHECK_READ_PORTS)" $(check_openroad) scripts/check_fence.tcl
+
+# BAD INPUTS
+# Each check runs once on a faulty copy of its input, made by a case under
+# tests/cases/checks, and the target fails unless the check fails with the verdict
+# given last.
+BAD = $(CHECKS)/bad
+expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
+
+checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence
+
+check-bad-scan:
+	mkdir -p $(BAD)
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_OUTPUT=$(BAD)/scan_skip_flop.odb $(check_openroad) tests/cases/checks/scan_skip_flop.tcl
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/scan scripts/scan_shift.sh ftk_tile $(BAD)/scan_skip_flop.odb $(CHECK_TILE_STITCH),\
+	  $(BAD)/scan.log,^SCAN-SHIFT FAIL (1 of 2 chains))
+
+check-bad-x-reset:
+	rm -rf $(BAD)/x_reset && mkdir -p $(BAD)/x_reset
+	cp -r rtl designs tb $(BAD)/x_reset/
+	patch -d $(BAD)/x_reset -p1 < tests/cases/checks/x_sweep_count_no_reset.patch
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/x_reset/build scripts/sim_x_after_reset.sh $(BAD)/x_reset,\
+	  $(BAD)/x_reset.log,^X-AFTER-RESET FAIL)
+
+check-bad-vt:
+	mkdir -p $(BAD)
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_OUTPUT=$(BAD)/vt_to_slvt.odb $(check_openroad) tests/cases/checks/vt_to_slvt.tcl
+	$(call expect_fail,FTK_CHECK_DB=$(BAD)/vt_to_slvt.odb FTK_SLVT_MAX=$(CHECK_SLVT_MAX) $(check_openroad) scripts/check_vt.tcl,\
+	  $(BAD)/vt.log,^CHECK-VT FAIL: SLVT)
+
+check-bad-fence:
+	mkdir -p $(BAD)
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_OUTPUT=$(BAD)/fence_widen.odb $(check_openroad) tests/cases/checks/fence_widen.tcl
+	$(call expect_fail,FTK_CHECK_DB=$(BAD)/fence_widen.odb FTK_CHECK_REPORT=$(BAD)/fence.txt FTK_FENCE_MAX=$(CHECK_FENCE_MAX) \
+	  FTK_READ_PORTS="$(CHECK_READ_PORTS)" $(check_openroad) scripts/check_fence.tcl,$(BAD)/fence.log,^CHECK-FENCE FAIL: the fence takes)
