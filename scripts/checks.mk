@@ -11,17 +11,20 @@ CHECK_TOP_DB ?= $(CHECK_TOP)/final.odb
 CHECK_TILE_STITCH ?= $(CHECK_TILE)/reports/3_1_stitch.txt
 CHECK_TOP_STITCH ?= $(CHECK_TOP)/reports/3_1_stitch.txt
 
-# Limits from the specification, sections Threshold voltages and Floorplan.
+# Limits from the specification, sections Threshold voltages, Floorplan and Clocks.
 CHECK_SLVT_MAX = 28
 CHECK_FENCE_MAX = 0.5
+CHECK_SKEW_PS = 30
 
 # Outputs of the context file's three read ports: R1 to issue, R2 to correlation and
 # R3 to soft-argmax.
 CHECK_READ_PORTS = r1_* r2_* peak_reference* sum_w* sum_x* sum_y*
 
-.PHONY: checks checks-bad check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence
+.PHONY: checks checks-bad check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
+  check-clocks-tile check-clocks-top
 
-checks: check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence
+checks: check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
+  check-clocks-tile check-clocks-top
 
 # SCAN SHIFT
 check-scan-tile:
@@ -48,6 +51,26 @@ check-fence:
 	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_REPORT=$(CHECKS)/fence.txt FTK_FENCE_MAX=$(CHECK_FENCE_MAX) \
 	  FTK_READ_PORTS="$(CHECK_READ_PORTS)" $(check_openroad) scripts/check_fence.tcl
 
+# UTILIZATION, INSERTION DELAY AND BOUNDARY SKEW
+# These run through the level's ORFS configuration for its libraries and SDC, one
+# session a corner. The top's check reads the tile's figures of the same corner.
+CHECK_CORNERS = slow fast
+CHECK_TILE_SPEF ?=
+CHECK_TOP_SPEF ?=
+check_clocks = $(call ftk_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
+	RUN_LOG_NAME_STEM=check_clocks_$(3) FTK_INPUT=$(abspath $(2)) FTK_CHECK_CORNER=$(3) \
+	FTK_CHECK_OUT=$(CURDIR)/$(4)
+
+check-clocks-tile:
+	mkdir -p $(CHECKS)
+	$(foreach corner,$(CHECK_CORNERS),$(call check_clocks,ftk_tile,$(CHECK_TILE_DB),$(corner),$(CHECKS)/clocks_ftk_tile_$(corner).txt) \
+	  FTK_CHECK_SPEF=$(abspath $(CHECK_TILE_SPEF)) &&) true
+
+check-clocks-top: check-clocks-tile
+	$(foreach corner,$(CHECK_CORNERS),$(call check_clocks,ftk_top,$(CHECK_TOP_DB),$(corner),$(CHECKS)/clocks_ftk_top_$(corner).txt) \
+	  FTK_CHECK_SPEF=$(abspath $(CHECK_TOP_SPEF)) FTK_CHECK_SKEW=$(CHECK_SKEW_PS) \
+	  FTK_CHECK_TILE_FIGURES=$(CURDIR)/$(CHECKS)/clocks_ftk_tile_$(corner).txt &&) true
+
 # BAD INPUTS
 # Each check runs once on a faulty copy of its input, made by a case under
 # tests/cases/checks, and the target fails unless the check fails with the verdict
@@ -55,7 +78,7 @@ check-fence:
 BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
-checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence
+checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks
 
 check-bad-scan:
 	mkdir -p $(BAD)
@@ -81,3 +104,11 @@ check-bad-fence:
 	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_OUTPUT=$(BAD)/fence_widen.odb $(check_openroad) tests/cases/checks/fence_widen.tcl
 	$(call expect_fail,FTK_CHECK_DB=$(BAD)/fence_widen.odb FTK_CHECK_REPORT=$(BAD)/fence.txt FTK_FENCE_MAX=$(CHECK_FENCE_MAX) \
 	  FTK_READ_PORTS="$(CHECK_READ_PORTS)" $(check_openroad) scripts/check_fence.tcl,$(BAD)/fence.log,^CHECK-FENCE FAIL: the fence takes)
+
+# The tile's database before the tree stands in for a level whose tree is missing.
+CHECK_TILE_PLACED ?= $(CHECK_TILE)/3_5_dpl.odb
+
+check-bad-clocks:
+	mkdir -p $(BAD)
+	$(call expect_fail,$(call check_clocks,ftk_tile,$(CHECK_TILE_PLACED),slow,$(BAD)/clocks.txt),\
+	  $(BAD)/clocks.log,^CHECK-CLOCKS FAIL: .* no clock tree)

@@ -1,0 +1,194 @@
+# Usage, through the ORFS run target of the level, so that its libraries and SDC are known:
+#   FTK_INPUT=level.odb FTK_CHECK_CORNER=slow|fast FTK_CHECK_OUT=figures.txt
+#   [FTK_CHECK_SPEF=level.spef] [FTK_CHECK_TILE_FIGURES=tile figures of the same corner, at the top]
+
+proc fail {text} {
+  puts "CHECK-CLOCKS FAIL: $text"
+  exit 1
+}
+foreach name {FTK_INPUT FTK_CHECK_CORNER FTK_CHECK_OUT FTK_UTILIZATION SDC_FILE} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+if {![file exists $::env(FTK_INPUT)]} {
+  fail "$::env(FTK_INPUT) does not exist"
+}
+set corner $::env(FTK_CHECK_CORNER)
+if {$corner ni {slow fast}} {
+  fail "the corner must be slow or fast, not $corner"
+}
+
+# ONE CORNER
+# Each corner is read in a session of its own, since with both loaded a pin's
+# arrival mixes them.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+suppress_message STA 1111
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(FTK_INPUT)
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[info exists ::env(FTK_CHECK_SPEF)] && $::env(FTK_CHECK_SPEF) ne ""} {
+  if {![file exists $::env(FTK_CHECK_SPEF)]} {
+    fail "$::env(FTK_CHECK_SPEF) does not exist"
+  }
+  read_spef $::env(FTK_CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set block [ord::get_db_block]
+set level [$block getName]
+set dbu [$block getDbUnitsPerMicron]
+
+# UTILIZATION
+# Cells, taps and macros over the core, as at the floorplan.
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set utilization [expr {100.0 * $area / $core_area}]
+set target [expr {100.0 * $::env(FTK_UTILIZATION)}]
+
+# CLOCK ARRIVALS
+# A register's arrival is the late arrival of the rising edge at its clock pin,
+# measured from core_clk at the level's port.
+set arrival [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "is_clock==1"] {
+  dict set arrival [get_full_name [$pin instance]] [get_property $pin arrival_max_rise]
+}
+if {![dict size $arrival]} {
+  fail "no register on core_clk"
+}
+proc spread {values} {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $values 0] $mean [lindex $values end]]
+}
+proc arrivals_of {cells} {
+  global arrival
+  set values {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $arrival $name]} {
+      lappend values [dict get $arrival $name]
+    }
+  }
+  return $values
+}
+lassign [spread [dict values $arrival]] earliest mean latest
+
+# A built tree leaves no register clock pin on the port's own net.
+set untreed 0
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr untreed
+    }
+  }
+}
+if {$untreed} {
+  fail "$untreed registers hang on the core_clk port's own net, so the database has no clock tree"
+}
+
+set out [open $::env(FTK_CHECK_OUT) w]
+puts $out [format "level %s corner %s" $level $corner]
+puts $out [format "utilization %.1f target %.0f" $utilization $target]
+puts $out [format "insertion %.1f %.1f %.1f registers %d" $earliest $mean $latest [dict size $arrival]]
+set misses {}
+if {$utilization < $target} {
+  lappend misses [format "utilization %.1f %% is under the starting %.0f %%, so the core is larger than planned" \
+    $utilization $target]
+}
+
+# TILE BOUNDARY
+# Registers fed by an input other than scan, and those that feed an output.
+if {$level eq "ftk_tile"} {
+  set inputs [get_ports -quiet [lmap port [all_inputs -no_clocks] {
+    expr {[string match scan_* [get_full_name $port]] ? [continue] : [get_full_name $port]}
+  }]]
+  set boundary [concat [arrivals_of [get_fanout -from $inputs -endpoints_only -only_cells]] \
+    [arrivals_of [get_fanin -to [all_outputs] -startpoints_only -only_cells]]]
+  if {![llength $boundary]} {
+    fail "no register at the tile's ports"
+  }
+  lassign [spread $boundary] first boundary_mean last
+  puts $out [format "boundary %.1f %.1f %.1f registers %d" $first $boundary_mean $last [llength $boundary]]
+}
+
+# TOP-TO-TILE BOUNDARY
+# The top's registers that talk to a tile and that tile's own port registers share
+# one window: the tile's arrival at its clock pin plus its inner latency, which the
+# tile's figures give for the same corner.
+if {$level eq "ftk_top"} {
+  if {![info exists ::env(FTK_CHECK_TILE_FIGURES)] || ![file exists $::env(FTK_CHECK_TILE_FIGURES)]} {
+    fail "the tile's clock figures for the $corner corner are missing"
+  }
+  set tile_boundary ""
+  set figures [open $::env(FTK_CHECK_TILE_FIGURES)]
+  while {[gets $figures line] >= 0} {
+    if {[regexp {^level (\S+) corner (\S+)$} $line -> tile_level tile_corner]} {
+      if {$tile_level ne "ftk_tile" || $tile_corner ne $corner} {
+        fail "the tile's figures are of $tile_level at $tile_corner"
+      }
+    } elseif {[regexp {^boundary (\S+) (\S+) (\S+) registers \d+$} $line -> first boundary_mean last]} {
+      set tile_boundary [list $first $last]
+    } elseif {![regexp {^(utilization|insertion) } $line]} {
+      fail "unparsed line in $::env(FTK_CHECK_TILE_FIGURES): $line"
+    }
+  }
+  close $figures
+  if {$tile_boundary eq ""} {
+    fail "the tile's figures have no boundary line"
+  }
+  lassign $tile_boundary inner_first inner_last
+  set limit $::env(FTK_CHECK_SKEW)
+  set tiles [lsort [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "ftk_tile" ? [$inst getName] : [continue]}
+  }]]
+  if {![llength $tiles]} {
+    fail "the top has no ftk_tile instance"
+  }
+  set worst 0.0
+  foreach tile $tiles {
+    set pin_arrival [get_property [get_pins $tile/core_clk] arrival_max_rise]
+    set top_side [concat \
+      [arrivals_of [get_fanin -to [get_pins -of_objects [get_cells $tile] -filter "direction==input"] -startpoints_only -only_cells]] \
+      [arrivals_of [get_fanout -from [get_pins -of_objects [get_cells $tile] -filter "direction==output"] -endpoints_only -only_cells]]]
+    if {![llength $top_side]} {
+      fail "no top register talks to $tile"
+    }
+    lassign [spread $top_side] top_first top_mean top_last
+    set low [expr {min($top_first, $pin_arrival + $inner_first)}]
+    set high [expr {max($top_last, $pin_arrival + $inner_last)}]
+    set skew [expr {$high - $low}]
+    set worst [expr {max($worst, $skew)}]
+    puts $out [format "tile %s pin %.1f top %.1f %.1f registers %d skew %.1f" $tile $pin_arrival $top_first $top_last \
+      [llength $top_side] $skew]
+    if {$skew > $limit} {
+      lappend misses [format "%s boundary registers spread over %.1f ps, over %s ps" $tile $skew $limit]
+    }
+  }
+  puts $out [format "boundary skew %.1f limit %s" $worst $limit]
+}
+close $out
+
+# VERDICT
+puts [exec cat $::env(FTK_CHECK_OUT)]
+foreach text $misses {
+  puts "MISS $text"
+}
+if {[llength $misses]} {
+  fail "[llength $misses] misses on $level at $corner"
+}
+puts "CHECK-CLOCKS PASS: $level at $corner"
