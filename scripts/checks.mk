@@ -15,16 +15,18 @@ CHECK_TOP_STITCH ?= $(CHECK_TOP)/reports/3_1_stitch.txt
 CHECK_SLVT_MAX = 28
 CHECK_FENCE_MAX = 0.5
 CHECK_SKEW_PS = 30
+# Limit from the requirements' fetch latency, request to first descriptor.
+CHECK_FETCH_MAX = 7
 
 # Outputs of the context file's three read ports: R1 to issue, R2 to correlation and
 # R3 to soft-argmax.
 CHECK_READ_PORTS = r1_* r2_* peak_reference* sum_w* sum_x* sum_y*
 
 .PHONY: checks checks-bad check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
-  check-clocks-tile check-clocks-top
+  check-clocks-tile check-clocks-top check-fetch
 
 checks: check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
-  check-clocks-tile check-clocks-top
+  check-clocks-tile check-clocks-top check-fetch
 
 # SCAN SHIFT
 check-scan-tile:
@@ -44,6 +46,11 @@ check-vt-tile:
 
 check-vt-top:
 	FTK_CHECK_DB=$(CHECK_TOP_DB) FTK_SLVT_MAX=$(CHECK_SLVT_MAX) $(check_openroad) scripts/check_vt.tcl
+
+# FETCH LATENCY
+# Measured in the bench's workload run on the RTL.
+check-fetch:
+	BUILD_DIR=$(CURDIR)/$(CHECKS)/fetch_latency FETCH_MAX=$(CHECK_FETCH_MAX) scripts/fetch_latency.sh
 
 # CONTEXT-FILE PLACEMENT REPORT
 check-fence:
@@ -78,13 +85,21 @@ check-clocks-top: check-clocks-tile
 BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
-checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks
+checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
+  check-bad-fetch
 
 check-bad-scan:
 	mkdir -p $(BAD)
 	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_OUTPUT=$(BAD)/scan_skip_flop.odb $(check_openroad) tests/cases/checks/scan_skip_flop.tcl
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/scan scripts/scan_shift.sh ftk_tile $(BAD)/scan_skip_flop.odb $(CHECK_TILE_STITCH),\
 	  $(BAD)/scan.log,^SCAN-SHIFT FAIL (1 of 2 chains))
+
+check-bad-fetch:
+	rm -rf $(BAD)/fetch && mkdir -p $(BAD)/fetch
+	cp -r rtl designs tb tests $(BAD)/fetch/
+	patch -d $(BAD)/fetch -p1 < tests/cases/checks/fetch_three_repeaters.patch
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/fetch/build FETCH_MAX=$(CHECK_FETCH_MAX) scripts/fetch_latency.sh $(BAD)/fetch,\
+	  $(BAD)/fetch.log,^FETCH-LATENCY FAIL: 8 cycles)
 
 check-bad-x-reset:
 	rm -rf $(BAD)/x_reset && mkdir -p $(BAD)/x_reset

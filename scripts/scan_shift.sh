@@ -71,7 +71,8 @@ defines=(-DSCAN_DUT="$level" -DSCAN_CHAINS="$chains" -DSCAN_CYCLES="$((longest +
   -DSCAN_LENGTHS="\"$build/lengths.hex\"")
 if [ "$level" = ftk_top ]; then
   netlist "$4" ftk_tile
-  sources+=("$cells/fakeram_256x128.v" "$cells/fakeram_256x64.v")
+  # The platform SRAM models do not parse in Icarus; the project's own stand in.
+  sources+=("$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeram_256x64.v")
   defines+=(-DSCAN_CFG_CLK)
 fi
 flops=$(grep -c '^\s*scan_flop_x' "${sources[@]}" | awk -F: '{ s += $NF } END { print s }')
