@@ -41,6 +41,7 @@ module ftk_top_lists
   logic [ROW_W-1:0] bucket_index;
   logic [LIST_SETS-1:0][BUCKETS-1:0][LINK_W-1:0] heads;
   logic [LINK_W-1:0] head_input;
+  logic [BUCKETS-1:0] bucket_select;
 
   assign bucket_index = head_bucket - ROW_W'(BUCKET_LO);
   assign head_input = rst_n ? head_value : '0;
@@ -52,7 +53,7 @@ module ftk_top_lists
       logic head_enable;
       logic [LINK_W-1:0] head_reg;
 
-      assign head_enable = !rst_n || (head_write && head_set == SET_W'(p) && bucket_index == ROW_W'(y));
+      assign head_enable = !rst_n || (head_write && head_set == SET_W'(p) && bucket_select[y]);
 
       always_ff @(posedge clk) begin
         if (head_enable)
@@ -64,10 +65,21 @@ module ftk_top_lists
   end
 
   // LOOKUP
+  // The bucket is decoded once and each set is read as an AND-OR over its heads. A
+  // binary-indexed read of 90 heads gave a mux tree of 29 levels.
   logic [LIST_SETS-1:0][LINK_W-1:0] set_head;
 
-  for (genvar p = 0; p < LIST_SETS; p++) begin : g_lookup
-    assign set_head[p] = heads[p][bucket_index];
+  always_comb begin
+    for (int y = 0; y < BUCKETS; y++)
+      bucket_select[y] = bucket_index == ROW_W'(y);
+  end
+
+  always_comb begin
+    for (int p = 0; p < LIST_SETS; p++) begin
+      set_head[p] = '0;
+      for (int y = 0; y < BUCKETS; y++)
+        set_head[p] = set_head[p] | (heads[p][y] & {LINK_W{bucket_select[y]}});
+    end
   end
 
   always_comb begin
