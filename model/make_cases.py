@@ -333,14 +333,50 @@ SETTINGS_A = settings_word(24, 4, 1, 90)
 SETTINGS_B = settings_word(8, 9, 6, 70)
 
 
+# A track whose confidence in the given frame is exactly the target: the descriptor under
+# the start position, scaled down until the peak falls on it.
+def track_with_confidence(rng, texture, shift, settings, target, taken):
+    frame = m.Frame(texture.frame_words(shift))
+    while True:
+        x, y = spread_positions(rng, 1, (10, 117), (10, 85), taken)[0]
+        cell = (m.round_position(x), m.round_position(y))
+        lanes = m.lanes_of(texture.word(cell[0], cell[1], shift))
+        for scale in range(2, 65):
+            template = m.word_of([value * scale // 64 for value in lanes])
+            detail = m.track_passes_detail(template, (x, y), frame, m.Settings.from_word(settings))
+            if detail.conf == target:
+                taken.add(cell)
+                return x, y, template
+            if detail.conf > target:
+                break
+
+
 def settings():
     texture = Texture(15)
     rng = random.Random(150)
     case = Case("settings", SETTINGS_A)
-    for x, y in spread_positions(rng, 96, (4, 123), (4, 91)):
+    shifts = [(1, 2), (3, 1)]
+    positions = spread_positions(rng, 96, (4, 123), (4, 91))
+    taken = {(m.round_position(x), m.round_position(y)) for x, y in positions}
+    for x, y in positions:
         case.start_on(0, texture, (0, 0), x, y)
-    case.add_frame(texture, (1, 2), settings=SETTINGS_A)
-    case.add_frame(texture, (3, 1), settings=SETTINGS_B)
+
+    # LOSS of each frame on either side of a confidence: the track one below it is lost
+    for index, shift, word in ((0, shifts[0], SETTINGS_A), (1, shifts[1], SETTINGS_B)):
+        loss = m.Settings.from_word(word).loss
+        for target in (loss - 1, loss):
+            x, y, template = track_with_confidence(rng, texture, shift, word, target, taken)
+            case.start(index, x, y, 0, template)
+
+    case.add_frame(texture, shifts[0], settings=SETTINGS_A)
+    case.add_frame(texture, shifts[1], settings=SETTINGS_B)
+
+    tracker = case.run()
+    boundary = [m.decode_result(w) for w in tracker.words if m.decode_result(w)["status"] in (m.OK, m.LOST)]
+    for frame, word in enumerate((SETTINGS_A, SETTINGS_B)):
+        loss = m.Settings.from_word(word).loss
+        found = {(r["conf"], r["status"]) for r in boundary if r["frame"] == frame}
+        assert (loss - 1, m.LOST) in found and (loss, m.OK) in found
     return case
 
 

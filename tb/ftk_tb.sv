@@ -16,6 +16,7 @@ module ftk_tb;
 
   // PORT LIMITS
   localparam int IDLE_LIMIT = 20000;
+  localparam int RESULT_WORDS_HELD = 5;      // output register and a queue of four
   localparam int ACK_LIMIT = 64;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SETTINGS = 8'h01;
@@ -274,6 +275,7 @@ module ftk_tb;
 
   // RESULT SINK
   int res_ready_percent = 100;
+  int burst_left = 0;
 
   function automatic void drive_result_ready();
     res_ready = chance(res_ready_percent);
@@ -398,6 +400,16 @@ module ftk_tb;
             seed_busy = 0;
             command_accepted(seed_current);
           end
+        end
+      end
+
+      if (burst_left > 0 && res_ready) begin
+        if (res_valid) begin
+          burst_left--;
+        end else begin
+          error($sformatf("res_valid low with res_ready high, %0d words into a burst of %0d held words",
+                          RESULT_WORDS_HELD - burst_left, RESULT_WORDS_HELD));
+          burst_left = 0;
         end
       end
 
@@ -820,10 +832,32 @@ module ftk_tb;
   endtask
 
   // RUN: stalls
+  // res_ready is held low long enough in a busy frame for every held word to fill, and then
+  // held high: the held words must leave in consecutive cycles.
+  task automatic result_burst(int low_cycles);
+    int saved;
+    saved = res_ready_percent;
+    res_ready_percent = 0;
+    wait_core(low_cycles);
+    if (!res_valid) error($sformatf("no result word waiting after %0d cycles of res_ready low in a busy frame", low_cycles));
+    burst_left = RESULT_WORDS_HELD;
+    res_ready_percent = 100;
+    while (burst_left > 0) @(posedge core_clk);
+    res_ready_percent = saved;
+  endtask
+
   task automatic run_stalls();
     desc_gap_percent = 15;
     res_ready_percent = 60;
     seed_gap_percent = 40;
+    fork
+      begin
+        wait_row(0, 40);
+        result_burst(1500);
+        wait_row(1, 60);
+        result_burst(1500);
+      end
+    join_none
     run_case("stalls");
   endtask
 
