@@ -17,6 +17,7 @@ module ftk_tb;
   // PORT LIMITS
   localparam int IDLE_LIMIT = 20000;
   localparam int RESULT_WORDS_HELD = 5;      // output register and a queue of four
+  localparam real CYCLES_PER_TRACK_LIMIT = 32.0;
   localparam int ACK_LIMIT = 64;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SETTINGS = 8'h01;
@@ -629,6 +630,21 @@ module ftk_tb;
                 frame_word(slot, x, y), with_sof);
   endfunction
 
+  function automatic void queue_drop(int key);
+    command_t command;
+    command.kind = KIND_DROP;
+    command.beats = 1;
+    command.data = '0;
+    command.data[0] = {2'b10, 49'd0, 13'(key)};
+    command.last = 8'b0000_0001;
+    command.camera = 0;
+    command.x = '0;
+    command.y = '0;
+    command.template_word = '0;
+    command.with_sof = 0;
+    seed_queue.push_back(command);
+  endfunction
+
   function automatic void queue_tracks(int camera, int count, int row_low, int row_high, int slot);
     for (int i = 0; i < count; i++) queue_track(camera, random_range(1, 126), random_range(row_low, row_high), slot);
   endfunction
@@ -826,6 +842,9 @@ module ftk_tb;
       $display("workload: %0d track results in %0d cycles from the first desc_sof to the last frame-end word",
                track_results, last_frame_end_cycle - first_sof_cycle);
       $display("FIGURE cycles_per_track %0.2f", per_track);
+      if (per_track > CYCLES_PER_TRACK_LIMIT)
+        error($sformatf("%0.2f cycles per track at full load, more than the %0.0f the block must sustain", per_track,
+                        CYCLES_PER_TRACK_LIMIT));
     end else begin
       error("workload produced no track results");
     end
@@ -927,6 +946,22 @@ module ftk_tb;
     while (next_to_process < 2) @(posedge core_clk);
     check_status("after turnover", 0);
 
+    // STARTs taking ids while the walk frees dropped tracks of another camera, spread over
+    // the frame so that their id pops meet the walk's frees.
+    queue_tracks(1, 64, 3, 40, slot);
+    wait_seeds_idle();
+    for (int k = 0; k < TRACK_KEYS; k++) if (tracks[k].live && tracks[k].camera == 1) queue_drop(k);
+    wait_seeds_idle();
+    queue_frame(slot, 1, 48 * MAP_WIDTH);
+    queue_frame(slot, 0, 1);
+    wait_row(3, 2);
+    seed_gap_percent = 70;
+    for (int i = 0; i < 150; i++) queue_track(0, random_range(2, 125), random_range(3, 92), slot);
+    wait_seeds_idle();
+    seed_gap_percent = 0;
+    wait_stream_idle();
+    while (next_to_process < 4) @(posedge core_clk);
+
     // STARTs taking ids while the tracks of a frame are lost and freed, then the table filled:
     // every freed id must be taken again exactly once.
     cfg_write_register(ADDRESS_SETTINGS, SETTINGS_F);
@@ -935,10 +970,10 @@ module ftk_tb;
     wait_core(handshake_cycles);
     queue_frame(slot, 2, 24 * MAP_WIDTH);
     queue_frame(slot, 1, 1);
-    wait_row(3, 4);
+    wait_row(5, 4);
     for (int i = 0; i < 150; i++) queue_track(3, random_range(2, 125), random_range(3, 92), slot);
     wait_stream_idle();
-    while (next_to_process < 4) @(posedge core_clk);
+    while (next_to_process < 6) @(posedge core_clk);
     wait_seeds_idle();
     queue_tracks(3, TRACKS - live_tracks(), 3, 92, slot);
     wait_seeds_idle();
