@@ -76,9 +76,13 @@ module ftk_top_smoke_tb;
   end
 
   // DRIVERS
+  // Inputs change at the falling edge. The band writer stores each beat through a clock-gated
+  // register whose enable is formed from desc_sof, and an input changed at the rising edge
+  // races with that gate in Verilator, which stored the first two positions of every frame wrong.
   task automatic send_seeds(int index);
     for (int i = 0; i < seed_count; i++) begin
       if (int'(seed_lines[i][79:72]) == index) begin
+        @(negedge core_clk);
         seed_valid <= 1'b1;
         seed_data <= seed_lines[i][63:0];
         seed_last <= seed_lines[i][64];
@@ -87,6 +91,7 @@ module ftk_top_smoke_tb;
           @(posedge core_clk);
       end
     end
+    @(negedge core_clk);
     seed_valid <= 1'b0;
     seed_last <= 1'b0;
   endtask
@@ -94,6 +99,7 @@ module ftk_top_smoke_tb;
   task automatic send_frame(int frame, output int stalls);
     stalls = 0;
     for (int n = 0; n < FRAME_POSITIONS; n++) begin
+      @(negedge core_clk);
       desc_valid <= 1'b1;
       desc_sof <= n == 0;
       desc_camera <= 2'(meta[4 + frame]);
@@ -104,6 +110,7 @@ module ftk_top_smoke_tb;
         @(posedge core_clk);
       end
     end
+    @(negedge core_clk);
     desc_valid <= 1'b0;
     desc_sof <= 1'b0;
   endtask
