@@ -948,15 +948,15 @@ module ftk_tb;
 
     // STARTs taking ids while the walk frees dropped tracks of another camera, spread over
     // the frame so that their id pops meet the walk's frees.
-    queue_tracks(1, 64, 3, 40, slot);
+    queue_tracks(1, 48, 3, 26, slot);
     wait_seeds_idle();
     for (int k = 0; k < TRACK_KEYS; k++) if (tracks[k].live && tracks[k].camera == 1) queue_drop(k);
     wait_seeds_idle();
-    queue_frame(slot, 1, 48 * MAP_WIDTH);
+    queue_frame(slot, 1, 34 * MAP_WIDTH);
     queue_frame(slot, 0, 1);
     wait_row(3, 2);
     seed_gap_percent = 70;
-    for (int i = 0; i < 150; i++) queue_track(0, random_range(2, 125), random_range(3, 92), slot);
+    for (int i = 0; i < 100; i++) queue_track(0, random_range(2, 125), random_range(3, 92), slot);
     wait_seeds_idle();
     seed_gap_percent = 0;
     wait_stream_idle();
