@@ -166,6 +166,7 @@ module ftk_tb;
     int slot;
     int camera;
     int length;
+    bit discarded;       // beats without desc_sof, which the block must accept and drop
   } stream_frame_t;
 
   stream_frame_t stream_queue [$];
@@ -193,7 +194,8 @@ module ftk_tb;
       desc_valid = 1'b1;
       desc_from_stream = 1;
       desc_data = frame_word(stream_current.slot, stream_position % MAP_WIDTH, stream_position / MAP_WIDTH);
-      desc_sof = (stream_position == 0);
+      if (stream_current.discarded) desc_data = {random_word(), random_word(), random_word(), random_word()};
+      desc_sof = (stream_position == 0) && !stream_current.discarded;
       desc_camera = (stream_position == 0) ? 2'(stream_current.camera) : 2'(random_word());
       desc_new_sof = desc_sof;
     end else begin
@@ -578,6 +580,20 @@ module ftk_tb;
     while (core_hold > 0 || !core_rst_n || cfg_hold > 0 || !cfg_rst_n) @(posedge core_clk);
   endtask
 
+  // res_ready is held low long enough in a busy frame for every held word to fill, and then
+  // held high: the held words must leave in consecutive cycles.
+  task automatic result_burst(int low_cycles);
+    int saved;
+    saved = res_ready_percent;
+    res_ready_percent = 0;
+    wait_core(low_cycles);
+    if (!res_valid) error($sformatf("no result word waiting after %0d cycles of res_ready low in a busy frame", low_cycles));
+    burst_left = RESULT_WORDS_HELD;
+    res_ready_percent = 100;
+    while (burst_left > 0) @(posedge core_clk);
+    res_ready_percent = saved;
+  endtask
+
   task automatic power_up(int core_cycles, int cfg_cycles);
     cfg_reset_asserted(0);
     core_hold = core_cycles;
@@ -604,6 +620,17 @@ module ftk_tb;
     item.slot = slot;
     item.camera = camera;
     item.length = length;
+    item.discarded = 0;
+    stream_queue.push_back(item);
+  endfunction
+
+  // Only after reset or after a complete frame, where the interface has such beats discarded.
+  function automatic void queue_discarded(int beats);
+    stream_frame_t item;
+    item.slot = 0;
+    item.camera = 0;
+    item.length = beats;
+    item.discarded = 1;
     stream_queue.push_back(item);
   endfunction
 
@@ -659,6 +686,15 @@ module ftk_tb;
       template_word[8*lane +: 8] = 8'(chance(50) ? -magnitude : magnitude);
     end
     queue_start(camera, x * 64 + random_range(-31, 31), y * 64 + random_range(-31, 31), template_word);
+  endfunction
+
+  function automatic int live_key_on_camera(int camera);
+    int first;
+    first = random_range(0, TRACK_KEYS - 1);
+    for (int n = 0; n < TRACK_KEYS; n++)
+      if (tracks[(first + n) % TRACK_KEYS].live && tracks[(first + n) % TRACK_KEYS].camera == camera)
+        return (first + n) % TRACK_KEYS;
+    return -1;
   endfunction
 
   function automatic int live_on_camera(int camera);
@@ -791,6 +827,7 @@ module ftk_tb;
   endfunction
 
   bit case_extra_writes = 0;
+  int case_discarded_beats = 0;
 
   task automatic run_case(string name);
     int line;
@@ -813,6 +850,7 @@ module ftk_tb;
         line = queue_case_seeds(line, frame);
         while (seed_busy || seed_queue.size() > 0) @(posedge core_clk);
       end
+      if (case_discarded_beats > 0) queue_discarded(case_discarded_beats);
       queue_frame(frame, int'(case_meta[4 + frame]));
     end
     if (case_extra_writes) begin
@@ -851,20 +889,6 @@ module ftk_tb;
   endtask
 
   // RUN: stalls
-  // res_ready is held low long enough in a busy frame for every held word to fill, and then
-  // held high: the held words must leave in consecutive cycles.
-  task automatic result_burst(int low_cycles);
-    int saved;
-    saved = res_ready_percent;
-    res_ready_percent = 0;
-    wait_core(low_cycles);
-    if (!res_valid) error($sformatf("no result word waiting after %0d cycles of res_ready low in a busy frame", low_cycles));
-    burst_left = RESULT_WORDS_HELD;
-    res_ready_percent = 100;
-    while (burst_left > 0) @(posedge core_clk);
-    res_ready_percent = saved;
-  endtask
-
   task automatic run_stalls();
     desc_gap_percent = 15;
     res_ready_percent = 60;
@@ -924,6 +948,7 @@ module ftk_tb;
   // RUN: turnover
   task automatic run_turnover();
     int slot;
+    int key;
     power_up(20, 20);
     slot = new_slot(run_seed, 0, 0);
     cfg_write_register(ADDRESS_SETTINGS, SETTINGS_E);
@@ -956,7 +981,20 @@ module ftk_tb;
     queue_frame(slot, 0, 1);
     wait_row(3, 2);
     seed_gap_percent = 70;
-    for (int i = 0; i < 100; i++) queue_track(0, random_range(2, 125), random_range(3, 92), slot);
+    fork
+      begin
+        wait_row(3, 12);
+        result_burst(400);
+      end
+    join_none
+
+    // DROPs that name a live id with another generation are ignored, and they meet the
+    // walk's table traffic.
+    for (int i = 0; i < 100; i++) begin
+      queue_track(0, random_range(2, 125), random_range(3, 92), slot);
+      key = live_key_on_camera(0);
+      if (i % 5 == 0 && key >= 0) queue_drop((key & ~(GENERATIONS - 1)) | ((key + GENERATIONS / 2) % GENERATIONS));
+    end
     wait_seeds_idle();
     seed_gap_percent = 0;
     wait_stream_idle();
@@ -1253,7 +1291,10 @@ module ftk_tb;
              core_period_ns, cfg_period_ns, cfg_phase_ns);
     case (test_name)
       "workload": run_workload();
-      "edges": run_case("edges");
+      "edges": begin
+        case_discarded_beats = 11;
+        run_case("edges");
+      end
       "cameras": run_case("cameras");
       "stalls": run_stalls();
       "drop": run_case("drop");
