@@ -16,6 +16,8 @@ module ftk_tb;
 
   // PORT LIMITS
   localparam int IDLE_LIMIT = 20000;
+  localparam int RESULT_WORDS_HELD = 5;      // output register and a queue of four
+  localparam real CYCLES_PER_TRACK_LIMIT = 32.0;
   localparam int ACK_LIMIT = 64;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SETTINGS = 8'h01;
@@ -164,6 +166,7 @@ module ftk_tb;
     int slot;
     int camera;
     int length;
+    bit discarded;       // beats without desc_sof, which the block must accept and drop
   } stream_frame_t;
 
   stream_frame_t stream_queue [$];
@@ -191,7 +194,8 @@ module ftk_tb;
       desc_valid = 1'b1;
       desc_from_stream = 1;
       desc_data = frame_word(stream_current.slot, stream_position % MAP_WIDTH, stream_position / MAP_WIDTH);
-      desc_sof = (stream_position == 0);
+      if (stream_current.discarded) desc_data = {random_word(), random_word(), random_word(), random_word()};
+      desc_sof = (stream_position == 0) && !stream_current.discarded;
       desc_camera = (stream_position == 0) ? 2'(stream_current.camera) : 2'(random_word());
       desc_new_sof = desc_sof;
     end else begin
@@ -274,6 +278,7 @@ module ftk_tb;
 
   // RESULT SINK
   int res_ready_percent = 100;
+  int burst_left = 0;
 
   function automatic void drive_result_ready();
     res_ready = chance(res_ready_percent);
@@ -398,6 +403,16 @@ module ftk_tb;
             seed_busy = 0;
             command_accepted(seed_current);
           end
+        end
+      end
+
+      if (burst_left > 0 && res_ready) begin
+        if (res_valid) begin
+          burst_left--;
+        end else begin
+          error($sformatf("res_valid low with res_ready high, %0d words into a burst of %0d held words",
+                          RESULT_WORDS_HELD - burst_left, RESULT_WORDS_HELD));
+          burst_left = 0;
         end
       end
 
@@ -565,6 +580,20 @@ module ftk_tb;
     while (core_hold > 0 || !core_rst_n || cfg_hold > 0 || !cfg_rst_n) @(posedge core_clk);
   endtask
 
+  // res_ready is held low long enough in a busy frame for every held word to fill, and then
+  // held high: the held words must leave in consecutive cycles.
+  task automatic result_burst(int low_cycles);
+    int saved;
+    saved = res_ready_percent;
+    res_ready_percent = 0;
+    wait_core(low_cycles);
+    if (!res_valid) error($sformatf("no result word waiting after %0d cycles of res_ready low in a busy frame", low_cycles));
+    burst_left = RESULT_WORDS_HELD;
+    res_ready_percent = 100;
+    while (burst_left > 0) @(posedge core_clk);
+    res_ready_percent = saved;
+  endtask
+
   task automatic power_up(int core_cycles, int cfg_cycles);
     cfg_reset_asserted(0);
     core_hold = core_cycles;
@@ -591,6 +620,17 @@ module ftk_tb;
     item.slot = slot;
     item.camera = camera;
     item.length = length;
+    item.discarded = 0;
+    stream_queue.push_back(item);
+  endfunction
+
+  // Only after reset or after a complete frame, where the interface has such beats discarded.
+  function automatic void queue_discarded(int beats);
+    stream_frame_t item;
+    item.slot = 0;
+    item.camera = 0;
+    item.length = beats;
+    item.discarded = 1;
     stream_queue.push_back(item);
   endfunction
 
@@ -617,6 +657,21 @@ module ftk_tb;
                 frame_word(slot, x, y), with_sof);
   endfunction
 
+  function automatic void queue_drop(int key);
+    command_t command;
+    command.kind = KIND_DROP;
+    command.beats = 1;
+    command.data = '0;
+    command.data[0] = {2'b10, 49'd0, 13'(key)};
+    command.last = 8'b0000_0001;
+    command.camera = 0;
+    command.x = '0;
+    command.y = '0;
+    command.template_word = '0;
+    command.with_sof = 0;
+    seed_queue.push_back(command);
+  endfunction
+
   function automatic void queue_tracks(int camera, int count, int row_low, int row_high, int slot);
     for (int i = 0; i < count; i++) queue_track(camera, random_range(1, 126), random_range(row_low, row_high), slot);
   endfunction
@@ -631,6 +686,15 @@ module ftk_tb;
       template_word[8*lane +: 8] = 8'(chance(50) ? -magnitude : magnitude);
     end
     queue_start(camera, x * 64 + random_range(-31, 31), y * 64 + random_range(-31, 31), template_word);
+  endfunction
+
+  function automatic int live_key_on_camera(int camera);
+    int first;
+    first = random_range(0, TRACK_KEYS - 1);
+    for (int n = 0; n < TRACK_KEYS; n++)
+      if (tracks[(first + n) % TRACK_KEYS].live && tracks[(first + n) % TRACK_KEYS].camera == camera)
+        return (first + n) % TRACK_KEYS;
+    return -1;
   endfunction
 
   function automatic int live_on_camera(int camera);
@@ -763,6 +827,7 @@ module ftk_tb;
   endfunction
 
   bit case_extra_writes = 0;
+  int case_discarded_beats = 0;
 
   task automatic run_case(string name);
     int line;
@@ -785,6 +850,7 @@ module ftk_tb;
         line = queue_case_seeds(line, frame);
         while (seed_busy || seed_queue.size() > 0) @(posedge core_clk);
       end
+      if (case_discarded_beats > 0) queue_discarded(case_discarded_beats);
       queue_frame(frame, int'(case_meta[4 + frame]));
     end
     if (case_extra_writes) begin
@@ -814,6 +880,9 @@ module ftk_tb;
       $display("workload: %0d track results in %0d cycles from the first desc_sof to the last frame-end word",
                track_results, last_frame_end_cycle - first_sof_cycle);
       $display("FIGURE cycles_per_track %0.2f", per_track);
+      if (per_track > CYCLES_PER_TRACK_LIMIT)
+        error($sformatf("%0.2f cycles per track at full load, more than the %0.0f the block must sustain", per_track,
+                        CYCLES_PER_TRACK_LIMIT));
     end else begin
       error("workload produced no track results");
     end
@@ -824,6 +893,14 @@ module ftk_tb;
     desc_gap_percent = 15;
     res_ready_percent = 60;
     seed_gap_percent = 40;
+    fork
+      begin
+        wait_row(0, 40);
+        result_burst(1500);
+        wait_row(1, 60);
+        result_burst(1500);
+      end
+    join_none
     run_case("stalls");
   endtask
 
@@ -871,6 +948,7 @@ module ftk_tb;
   // RUN: turnover
   task automatic run_turnover();
     int slot;
+    int key;
     power_up(20, 20);
     slot = new_slot(run_seed, 0, 0);
     cfg_write_register(ADDRESS_SETTINGS, SETTINGS_E);
@@ -893,6 +971,35 @@ module ftk_tb;
     while (next_to_process < 2) @(posedge core_clk);
     check_status("after turnover", 0);
 
+    // STARTs taking ids while the walk frees dropped tracks of another camera, spread over
+    // the frame so that their id pops meet the walk's frees.
+    queue_tracks(1, 48, 3, 26, slot);
+    wait_seeds_idle();
+    for (int k = 0; k < TRACK_KEYS; k++) if (tracks[k].live && tracks[k].camera == 1) queue_drop(k);
+    wait_seeds_idle();
+    queue_frame(slot, 1, 34 * MAP_WIDTH);
+    queue_frame(slot, 0, 1);
+    wait_row(3, 2);
+    seed_gap_percent = 70;
+    fork
+      begin
+        wait_row(3, 12);
+        result_burst(400);
+      end
+    join_none
+
+    // DROPs that name a live id with another generation are ignored, and they meet the
+    // walk's table traffic.
+    for (int i = 0; i < 100; i++) begin
+      queue_track(0, random_range(2, 125), random_range(3, 92), slot);
+      key = live_key_on_camera(0);
+      if (i % 5 == 0 && key >= 0) queue_drop((key & ~(GENERATIONS - 1)) | ((key + GENERATIONS / 2) % GENERATIONS));
+    end
+    wait_seeds_idle();
+    seed_gap_percent = 0;
+    wait_stream_idle();
+    while (next_to_process < 4) @(posedge core_clk);
+
     // STARTs taking ids while the tracks of a frame are lost and freed, then the table filled:
     // every freed id must be taken again exactly once.
     cfg_write_register(ADDRESS_SETTINGS, SETTINGS_F);
@@ -901,10 +1008,10 @@ module ftk_tb;
     wait_core(handshake_cycles);
     queue_frame(slot, 2, 24 * MAP_WIDTH);
     queue_frame(slot, 1, 1);
-    wait_row(3, 4);
+    wait_row(5, 4);
     for (int i = 0; i < 150; i++) queue_track(3, random_range(2, 125), random_range(3, 92), slot);
     wait_stream_idle();
-    while (next_to_process < 4) @(posedge core_clk);
+    while (next_to_process < 6) @(posedge core_clk);
     wait_seeds_idle();
     queue_tracks(3, TRACKS - live_tracks(), 3, 92, slot);
     wait_seeds_idle();
@@ -1184,7 +1291,10 @@ module ftk_tb;
              core_period_ns, cfg_period_ns, cfg_phase_ns);
     case (test_name)
       "workload": run_workload();
-      "edges": run_case("edges");
+      "edges": begin
+        case_discarded_beats = 11;
+        run_case("edges");
+      end
       "cameras": run_case("cameras");
       "stalls": run_stalls();
       "drop": run_case("drop");
