@@ -38,8 +38,10 @@ if {[info exists ::env(FTK_CHECK_SPEF)] && $::env(FTK_CHECK_SPEF) ne ""} {
     fail "$::env(FTK_CHECK_SPEF) does not exist"
   }
   read_spef $::env(FTK_CHECK_SPEF)
+  set parasitics [file tail $::env(FTK_CHECK_SPEF)]
 } else {
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
 set block [ord::get_db_block]
 set level [$block getName]
@@ -103,6 +105,7 @@ if {$untreed} {
 
 set out [open $::env(FTK_CHECK_OUT) w]
 puts $out [format "level %s corner %s" $level $corner]
+puts $out "parasitics $parasitics"
 puts $out [format "utilization %.1f target %.0f" $utilization $target]
 puts $out [format "insertion %.1f %.1f %.1f registers %d" $earliest $mean $latest [dict size $arrival]]
 set misses {}
@@ -143,7 +146,7 @@ if {$level eq "ftk_top"} {
       }
     } elseif {[regexp {^boundary (\S+) (\S+) (\S+) registers \d+$} $line -> first boundary_mean last]} {
       set tile_boundary [list $first $last]
-    } elseif {![regexp {^(utilization|insertion) } $line]} {
+    } elseif {![regexp {^(parasitics|utilization|insertion) } $line]} {
       fail "unparsed line in $::env(FTK_CHECK_TILE_FIGURES): $line"
     }
   }

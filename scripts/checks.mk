@@ -11,6 +11,12 @@ CHECK_TOP_DB ?= $(CHECK_TOP)/final.odb
 CHECK_TILE_STITCH ?= $(CHECK_TILE)/reports/3_1_stitch.txt
 CHECK_TOP_STITCH ?= $(CHECK_TOP)/reports/3_1_stitch.txt
 
+# Parasitics are sign-off's extraction, one file a corner (CORNER.spef). With an
+# empty folder the clock check estimates them from placement instead.
+CHECK_TILE_SPEF_DIR ?= $(FTK_BUILD)/signoff/ftk_tile/parasitics
+CHECK_TOP_SPEF_DIR ?= $(FTK_BUILD)/signoff/ftk_top/parasitics
+check_spef = $(if $(1),$(abspath $(1)/$(2).spef))
+
 # Limits from the specification, sections Threshold voltages, Floorplan and Clocks.
 CHECK_SLVT_MAX = 28
 CHECK_FENCE_MAX = 0.5
@@ -23,10 +29,10 @@ CHECK_FETCH_MAX = 7
 CHECK_READ_PORTS = r1_* r2_* peak_reference* sum_w* sum_x* sum_y*
 
 .PHONY: checks checks-bad check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
-  check-clocks-tile check-clocks-top check-fetch
+  check-clocks-tile check-clocks-top check-fetch check-flat
 
 checks: check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
-  check-clocks-tile check-clocks-top check-fetch
+  check-clocks-tile check-clocks-top check-fetch check-flat
 
 # SCAN SHIFT
 check-scan-tile:
@@ -62,8 +68,6 @@ check-fence:
 # These run through the level's ORFS configuration for its libraries and SDC, one
 # session a corner. The top's check reads the tile's figures of the same corner.
 CHECK_CORNERS = slow fast
-CHECK_TILE_SPEF ?=
-CHECK_TOP_SPEF ?=
 check_clocks = $(call ftk_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
 	RUN_LOG_NAME_STEM=check_clocks_$(3) FTK_INPUT=$(abspath $(2)) FTK_CHECK_CORNER=$(3) \
 	FTK_CHECK_OUT=$(CURDIR)/$(4)
@@ -71,12 +75,34 @@ check_clocks = $(call ftk_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_cloc
 check-clocks-tile:
 	mkdir -p $(CHECKS)
 	$(foreach corner,$(CHECK_CORNERS),$(call check_clocks,ftk_tile,$(CHECK_TILE_DB),$(corner),$(CHECKS)/clocks_ftk_tile_$(corner).txt) \
-	  FTK_CHECK_SPEF=$(abspath $(CHECK_TILE_SPEF)) &&) true
+	  FTK_CHECK_SPEF=$(call check_spef,$(CHECK_TILE_SPEF_DIR),$(corner)) &&) true
 
 check-clocks-top: check-clocks-tile
 	$(foreach corner,$(CHECK_CORNERS),$(call check_clocks,ftk_top,$(CHECK_TOP_DB),$(corner),$(CHECKS)/clocks_ftk_top_$(corner).txt) \
-	  FTK_CHECK_SPEF=$(abspath $(CHECK_TOP_SPEF)) FTK_CHECK_SKEW=$(CHECK_SKEW_PS) \
+	  FTK_CHECK_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR),$(corner)) FTK_CHECK_SKEW=$(CHECK_SKEW_PS) \
 	  FTK_CHECK_TILE_FIGURES=$(CURDIR)/$(CHECKS)/clocks_ftk_tile_$(corner).txt &&) true
+
+# FLAT TIMING
+# Both levels' netlists linked in OpenSTA, each tile copy with the tile's own
+# parasitics, one session a mode and corner.
+CHECK_MODES = func shift
+FLAT = $(CHECKS)/flat
+
+$(FLAT)/ftk_tile.v: $(CHECK_TILE_DB)
+	mkdir -p $(FLAT)
+	FTK_CHECK_DB=$< FTK_CHECK_NETLIST=$@ $(check_openroad) scripts/write_netlist.tcl
+
+$(FLAT)/ftk_top.v: $(CHECK_TOP_DB)
+	mkdir -p $(FLAT)
+	FTK_CHECK_DB=$< FTK_CHECK_NETLIST=$@ $(check_openroad) scripts/write_netlist.tcl
+
+check-flat: $(FLAT)/ftk_tile.v $(FLAT)/ftk_top.v
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),FTK_FLAT_CORNER=$(corner) FTK_FLAT_MODE=$(mode) \
+	  FTK_FLAT_TOP_NETLIST=$(FLAT)/ftk_top.v FTK_FLAT_TILE_NETLIST=$(FLAT)/ftk_tile.v \
+	  FTK_FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR),$(corner)) \
+	  FTK_FLAT_TILE_SPEF=$(call check_spef,$(CHECK_TILE_SPEF_DIR),$(corner)) \
+	  FTK_FLAT_SDC=flow/ftk_top.sdc FTK_FLAT_REPORT=$(FLAT)/$(mode)_$(corner).txt FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_splash -threads 2 -exit scripts/check_flat_timing.tcl &&)) true
 
 # BAD INPUTS
 # Each check runs once on a faulty copy of its input, made by a case under
@@ -86,7 +112,7 @@ BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
-  check-bad-fetch
+  check-bad-fetch check-bad-flat
 
 check-bad-scan:
 	mkdir -p $(BAD)
@@ -127,3 +153,11 @@ check-bad-clocks:
 	mkdir -p $(BAD)
 	$(call expect_fail,$(call check_clocks,ftk_tile,$(CHECK_TILE_PLACED),slow,$(BAD)/clocks.txt),\
 	  $(BAD)/clocks.log,^CHECK-CLOCKS FAIL: .* no clock tree)
+
+# The routed databases are given without their parasitics.
+check-bad-flat: $(FLAT)/ftk_tile.v $(FLAT)/ftk_top.v
+	mkdir -p $(BAD)
+	$(call expect_fail,FTK_FLAT_CORNER=slow FTK_FLAT_MODE=func FTK_FLAT_TOP_NETLIST=$(FLAT)/ftk_top.v \
+	  FTK_FLAT_TILE_NETLIST=$(FLAT)/ftk_tile.v FTK_FLAT_TOP_SPEF=$(BAD)/missing.spef FTK_FLAT_TILE_SPEF=$(BAD)/missing.spef \
+	  FTK_FLAT_SDC=flow/ftk_top.sdc FTK_FLAT_REPORT=$(BAD)/flat.txt FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_splash -threads 2 -exit scripts/check_flat_timing.tcl,$(BAD)/flat.log,^FLAT-TIMING FAIL: .*missing.spef does not exist)

@@ -59,7 +59,7 @@ longest=$(awk '$2 > m { m = $2 } END { print m }' "$build/chains.txt")
 # Every Vt flavour is simulated by the RVT model, which has the same function.
 netlist() {
   FTK_CHECK_DB=$(realpath "$1") FTK_CHECK_NETLIST="$build/$2.v" \
-    openroad -no_splash -threads 2 -exit "$script_dir/scan_netlist.tcl" > "$build/$2_netlist.log" 2>&1 \
+    openroad -no_splash -threads 2 -exit "$script_dir/write_netlist.tcl" > "$build/$2_netlist.log" 2>&1 \
     || fail "openroad cannot write the netlist of $1 (log: $build/$2_netlist.log)"
   sed -E -e 's/\b(\w+)_ASAP7_75t_(L|SL|R)\b/\1_ASAP7_75t_R/g' \
     -e 's/\bSDFHx([1-4])_ASAP7_75t_R\b/scan_flop_x\1/g' "$build/$2.v" > "$build/$2_sim.v"
