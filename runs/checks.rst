@@ -1,0 +1,142 @@
+Own checks
+==========
+
+The sign-off command leaves a few targets to the project: the scan chains, the
+four-state state after reset, the Vt mix, utilization and the top-to-tile clock
+skew, the context-file placement report, the fetch latency and flat timing across
+the hierarchy. Each has a short script under ``scripts/`` and a target in
+``scripts/checks.mk``. ``make checks`` runs them all on the routed databases and
+sign-off's extracted parasitics, and ``make checks-bad`` runs each once on a faulty
+input made by a case under ``tests/cases/checks/``, failing unless the check fails.
+A database, netlist or SPEF can be named on the command line
+(``CHECK_TILE_DB``, ``CHECK_TOP_DB``, ``CHECK_TILE_SPEF_DIR``, ``CHECK_TOP_SPEF_DIR``).
+
+=================  ==============================  ===============================================
+target             script                          measures, and its limit
+=================  ==============================  ===============================================
+check-scan-tile    ``scan_shift.sh``               length and polarity of every chain, shifted in
+check-scan-top                                     Icarus, against the stitch record
+check-x-reset      ``sim_x_after_reset.sh``        no unknown on ``desc_ready``, ``seed_ready``,
+                                                   ``res_valid``, ``cfg_ack`` after the minimum resets
+check-vt-tile      ``check_vt.tcl``                SLVT share of the level's cells, at most 28%
+check-vt-top
+check-clocks-tile  ``check_clocks.tcl``            utilization, insertion delay, and at the top the
+check-clocks-top                                   window of each tile's boundary registers, 30 ps
+check-fence        ``check_fence.tcl``             fence area, at most half the core, and the
+                                                   longest read-port net (reported)
+check-fetch        ``fetch_latency.sh``            request to descriptor at the correlation input,
+                                                   at most 7 cycles
+check-flat         ``check_flat_timing.tcl``       setup and hold of both levels linked, each mode
+                                                   and corner
+=================  ==============================  ===============================================
+
+How the checks work
+-------------------
+
+- The scan shift writes the netlist from the database, simulates it with the
+  platform's cell models (clock gate included) and the project's SRAM models, holds
+  ``scan_en`` high and leaves every functional input undriven. It shifts a random
+  pattern for the longest chain plus 160 cycles and takes, for each chain, the
+  shortest delay and polarity under which ``scan_out`` follows ``scan_in`` in every
+  later cycle. That must equal the flop count of the stitch record, inverting when
+  the count is odd, since each SDFH stage gives QN. The models have no delay, so a
+  flop behind clock buffers took its neighbour's new value in a first trial; every
+  scan flop therefore gets 20 ps from clock to output. The top's chains 0 to 15
+  run through the tiles, so the top run also needs the tile's database and record.
+- The clock check reads one corner a session with the level's SDC in func mode and
+  propagated clocks. A register's arrival is the late rising arrival at its clock
+  pin. At the top, each tile's window is the top's registers that feed or are fed
+  by that tile, and the tile's own port registers shifted by the tile's clock-pin
+  arrival. A register left on the clock port's own net means no tree, and fails.
+  Utilization must not be under the starting figure (52% tile, 53% top), since the
+  core would then be larger than planned.
+- The fence check follows each read-port net (``r1_*``, ``r2_*``,
+  ``peak_reference``, ``sum_*``) through buffers to its last loads and reports the
+  half perimeter of its pins, and its routed length once routed.
+- The fetch check binds a monitor into every tile of the bench's workload run. It
+  pairs each ``win_req_valid`` with the next ``win_data_valid`` and counts one more
+  cycle for the correlation's input register.
+- Flat timing links both netlists in OpenSTA, reads the top's SPEF and the tile's
+  SPEF under each of the eight instance paths, fails on any unannotated net, and
+  reads the top's SDC with propagated clocks.
+
+Results
+-------
+
+The tile databases are those of the tile flow on main (``build/ftk_tile``, commit
+cffaecf for the tree stages), the top's those of its placement in progress
+(``3_1_stitch.odb`` and ``3_2_pins.odb``). Parasitics of the clock check were
+estimated from placement.
+
+=================  ===========================  ==========================================  =======
+check              input                        figure                                      verdict
+=================  ===========================  ==========================================  =======
+scan, tile         3_1_stitch.odb               chains 0 and 1: 3,042 flops each, not       PASS
+                                                inverting (4 min 18 s)
+scan, tile         4_2_tree_legal.odb           the same, with the clock tree in place      PASS
+scan, top          3_1_stitch.odb and tile      see below                                   \-
+                   4_2_tree_legal.odb
+x after reset      RTL of the branch            readies rose at 265.5 ns, no unknown        PASS
+Vt, tile           3_5_dpl.odb                  SLVT 13.5% of 35,502 cells                  PASS
+Vt, tile           4_2_tree_legal.odb           SLVT 13.3% of 37,017 cells                  PASS
+Vt, top            3_2_pins.odb                 SLVT 0% of 66,439 cells                     PASS
+clocks, tile       4_4_cts.odb, slow            utilization 58.7%, insertion 278.5 to       PASS
+                                                361.0 ps, port registers 293.0 to 333.3 ps
+clocks, tile       4_4_cts.odb, fast            insertion 166.7 to 232.7 ps, port           PASS
+                                                registers 179.5 to 203.8 ps
+clocks, top        3_2_pins.odb                 no tree: 7,800 registers on the port net    FAIL
+fence              3_5_dpl.odb, 4_2_tree_legal  3,862.8 um2, 38.4% of the core;             PASS
+                                                r2_template[24] at 56.9 um
+fetch              RTL, workload run            5 cycles in all eight tiles, about 50,000   PASS
+                                                fetches each
+flat               no routed database           SPEF missing                                FAIL
+=================  ===========================  ==========================================  =======
+
+Failures on bad inputs
+----------------------
+
+Each case was run once, and ``make checks-bad`` repeats them:
+
+==================================  ===================================================================
+case                                verdict
+==================================  ===================================================================
+``scan_skip_flop.tcl``: the flop    ``chain 0: 3041 stages, inverting, against 3042 flops on record``
+after link 100 of chain 0 takes     ``SCAN-SHIFT FAIL (1 of 2 chains)``
+the SI of the one before
+``x_sweep_count_no_reset.patch``:   ``X at 19.000 ns (end of the cfg reset): desc_ready=x seed_ready=x``
+the table sweep counter loses its   ``X-AFTER-RESET FAIL (1235 events)``
+reset
+``vt_to_slvt.tcl``: RVT cells       ``CHECK-VT FAIL: SLVT is 31.1 % of 35557 cells in ftk_tile, over 28 %``
+swapped to SLVT
+``fence_widen.tcl``: a second box   ``CHECK-FENCE FAIL: the fence takes 58.4 % of the core, over 50 %``
+over the core's lowest fifth
+the placed tile, before its tree    ``CHECK-CLOCKS FAIL: 1866 registers hang on the core_clk port's own
+                                    net, so the database has no clock tree``
+``fetch_three_repeaters.patch``:    the bench passes, then
+three register stages on the        ``FETCH-LATENCY FAIL: 8 cycles from request to descriptor, over 7``
+feeder-to-tile data
+the netlists without SPEF           ``FLAT-TIMING FAIL: build/checks/bad/missing.spef does not exist``
+==================================  ===================================================================
+
+Every failing run exited with status 1.
+
+What was not checked
+--------------------
+
+- The four-state simulation is optimistic where RTL decodes an unknown. A first bad
+  input, the seed command state register without its reset, passed, because the
+  case statement's default branch gave a known next state. The check therefore
+  shows unknowns that reach a port through data and enables, not every missing
+  reset.
+- The top's boundary skew has not been measured, since the top has no clock tree
+  yet. Its code was run on the top's placed database with the tree test taken out
+  of a copy, and failed all eight tiles with windows of 52 to 65 ns, as expected of
+  an unbuffered clock net.
+- Flat timing has not run on routed data. A dry run on placement-estimated SPEF of
+  the placed top and the tile after its tree stopped, correctly, at 12,547
+  unannotated drivers (the estimate leaves out clock nets). With that test taken
+  out of a copy, one mode and corner took about 4 minutes.
+- The tile figures of the clock check rest on estimated parasitics. The tile's
+  port registers span 40.3 ps at the slow corner on ``4_4_cts.odb``, 32.8 ps above
+  their mean, which sign-off's clock check at the tile (30 ps of the mean) would
+  not pass.
