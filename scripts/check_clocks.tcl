@@ -117,9 +117,12 @@ if {$utilization < $target} {
 # TILE BOUNDARY
 # Registers fed by an input other than scan, and those that feed an output.
 if {$level eq "ftk_tile"} {
-  set inputs [get_ports -quiet [lmap port [all_inputs -no_clocks] {
-    expr {[string match scan_* [get_full_name $port]] ? [continue] : [get_full_name $port]}
-  }]]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
   set boundary [concat [arrivals_of [get_fanout -from $inputs -endpoints_only -only_cells]] \
     [arrivals_of [get_fanin -to [all_outputs] -startpoints_only -only_cells]]]
   if {![llength $boundary]} {
@@ -156,9 +159,13 @@ if {$level eq "ftk_top"} {
   }
   lassign $tile_boundary inner_first inner_last
   set limit $::env(FTK_CHECK_SKEW)
-  set tiles [lsort [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "ftk_tile" ? [$inst getName] : [continue]}
-  }]]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ftk_tile"} {
+      lappend tiles [$inst getName]
+    }
+  }
+  set tiles [lsort $tiles]
   if {![llength $tiles]} {
     fail "the top has no ftk_tile instance"
   }
