@@ -39,7 +39,8 @@ How the checks work
   pattern for the longest chain plus 160 cycles and takes, for each chain, the
   shortest delay and polarity under which ``scan_out`` follows ``scan_in`` in every
   later cycle. That must equal the flop count of the stitch record, inverting when
-  the count is odd, since each SDFH stage gives QN. The models have no delay, so a
+  the count is odd, since each SDFH stage gives QN. The records must also add up to
+  every scan flop of the netlists, each tile counted once per copy. The models have no delay, so a
   flop behind clock buffers took its neighbour's new value in a first trial; every
   scan flop therefore gets 20 ps from clock to output. The top's chains 0 to 15
   run through the tiles, so the top run also needs the tile's database and record.
@@ -65,7 +66,7 @@ Results
 
 The tile databases are those of the tile flow on main (``build/ftk_tile``, commit
 cffaecf for the tree stages), the top's those of its placement in progress
-(``3_1_stitch.odb`` and ``3_2_pins.odb``). Parasitics of the clock check were
+(``3_1_stitch.odb`` to ``3_5_dpl.odb``). Parasitics of the clock check were
 estimated from placement.
 
 =================  ===========================  ==========================================  =======
@@ -74,12 +75,15 @@ check              input                        figure                          
 scan, tile         3_1_stitch.odb               chains 0 and 1: 3,042 flops each, not       PASS
                                                 inverting (4 min 18 s)
 scan, tile         4_2_tree_legal.odb           the same, with the clock tree in place      PASS
-scan, top          3_1_stitch.odb and tile      see below                                   \-
-                   4_2_tree_legal.odb
+scan, tile         4_4_cts.odb                  the same, after repair, all 6,084 flops     PASS
+                                                on the two chains
+scan, top          3_1_stitch.odb and tile      chains 0 to 15 (in the tiles) 3,042 flops,  PASS
+                   4_2_tree_legal.odb           16 to 21 1,579, 22 1,578, 23 (cfg_clk)
+                                                133, inverting when odd (60 min run)
 x after reset      RTL of the branch            readies rose at 265.5 ns, no unknown        PASS
 Vt, tile           3_5_dpl.odb                  SLVT 13.5% of 35,502 cells                  PASS
 Vt, tile           4_2_tree_legal.odb           SLVT 13.3% of 37,017 cells                  PASS
-Vt, top            3_2_pins.odb                 SLVT 0% of 66,439 cells                     PASS
+Vt, top            3_5_dpl.odb                  SLVT 0% of 64,733 cells                     PASS
 clocks, tile       4_4_cts.odb, slow            utilization 58.7%, insertion 278.5 to       PASS
                                                 361.0 ps, port registers 293.0 to 333.3 ps
 clocks, tile       4_4_cts.odb, fast            insertion 166.7 to 232.7 ps, port           PASS
@@ -95,7 +99,9 @@ flat               no routed database           SPEF missing                    
 Failures on bad inputs
 ----------------------
 
-Each case was run once, and ``make checks-bad`` repeats them:
+Each case was run on the tile after its tree (``4_4_cts.odb``, the placed
+``3_5_dpl.odb`` for the clock check) or on the branch's RTL, and ``make checks-bad``
+repeats them:
 
 ==================================  ===================================================================
 case                                verdict
@@ -106,7 +112,7 @@ the SI of the one before
 ``x_sweep_count_no_reset.patch``:   ``X at 19.000 ns (end of the cfg reset): desc_ready=x seed_ready=x``
 the table sweep counter loses its   ``X-AFTER-RESET FAIL (1235 events)``
 reset
-``vt_to_slvt.tcl``: RVT cells       ``CHECK-VT FAIL: SLVT is 31.1 % of 35557 cells in ftk_tile, over 28 %``
+``vt_to_slvt.tcl``: RVT cells       ``CHECK-VT FAIL: SLVT is 30.0 % of 39887 cells in ftk_tile, over 28 %``
 swapped to SLVT
 ``fence_widen.tcl``: a second box   ``CHECK-FENCE FAIL: the fence takes 58.4 % of the core, over 50 %``
 over the core's lowest fifth

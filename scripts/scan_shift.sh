@@ -75,7 +75,20 @@ if [ "$level" = ftk_top ]; then
   sources+=("$root/tb/models/fakeram_256x128.v" "$root/tb/models/fakeram_256x64.v")
   defines+=(-DSCAN_CFG_CLK)
 fi
-flops=$(grep -c '^\s*scan_flop_x' "${sources[@]}" | awk -F: '{ s += $NF } END { print s }')
+
+# Every scan flop of the design must sit on a chain, so the records' lengths add up
+# to the flops of the netlist, each tile counted once per copy.
+count_flops() {
+  grep -c '^\s*scan_flop_x' "$build/$1_sim.v" || true
+}
+flops=$(count_flops "$level")
+if [ "$level" = ftk_top ]; then
+  tiles=$(grep -c '^\s*ftk_tile\s' "$build/ftk_top_sim.v" || true)
+  [ "$tiles" -eq 8 ] || fail "the top netlist has $tiles ftk_tile instances, not 8"
+  flops=$((flops + tiles * $(count_flops ftk_tile)))
+fi
+recorded=$(awk '{ s += $2 } END { print s }' "$build/chains.txt")
+[ "$flops" -eq "$recorded" ] || fail "the design has $flops scan flops, and the chains on record hold $recorded"
 
 # BUILD AND RUN
 if ! iverilog -g2012 -s scan_shift_tb -o "$build/scan_shift.vvp" "${defines[@]}" \
@@ -84,7 +97,7 @@ if ! iverilog -g2012 -s scan_shift_tb -o "$build/scan_shift.vvp" "${defines[@]}"
   grep -v 'sorry: ifnone\|Timing checks' "$build/build.log" | tail -n 20
   fail "the netlist does not build in Icarus (log: $build/build.log)"
 fi
-echo "$level: $chains chains, $flops scan flop instances in the netlists, up to $longest flops a chain"
+echo "$level: $chains chains holding all $flops scan flops, up to $longest flops a chain"
 vvp -n "$build/scan_shift.vvp" > "$build/run.log" 2>&1 || true
 grep '^chain\|^SCAN-SHIFT' "$build/run.log" || true
 tail -n 3 "$build/run.log" | grep -q '^SCAN-SHIFT PASS' && exit 0
