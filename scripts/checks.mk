@@ -88,15 +88,14 @@ check-clocks-top: check-clocks-tile
 CHECK_MODES = func shift
 FLAT = $(CHECKS)/flat
 
-$(FLAT)/ftk_tile.v: $(CHECK_TILE_DB)
-	mkdir -p $(FLAT)
-	FTK_CHECK_DB=$< FTK_CHECK_NETLIST=$@ $(check_openroad) scripts/write_netlist.tcl
+# The netlists are written afresh on every run, since the databases are named on
+# the command line and may be older than a netlist left from another run.
+flat_netlists = mkdir -p $(FLAT) && \
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_NETLIST=$(FLAT)/ftk_tile.v $(check_openroad) scripts/write_netlist.tcl && \
+	FTK_CHECK_DB=$(CHECK_TOP_DB) FTK_CHECK_NETLIST=$(FLAT)/ftk_top.v $(check_openroad) scripts/write_netlist.tcl
 
-$(FLAT)/ftk_top.v: $(CHECK_TOP_DB)
-	mkdir -p $(FLAT)
-	FTK_CHECK_DB=$< FTK_CHECK_NETLIST=$@ $(check_openroad) scripts/write_netlist.tcl
-
-check-flat: $(FLAT)/ftk_tile.v $(FLAT)/ftk_top.v
+check-flat:
+	$(flat_netlists)
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),FTK_FLAT_CORNER=$(corner) FTK_FLAT_MODE=$(mode) \
 	  FTK_FLAT_TOP_NETLIST=$(FLAT)/ftk_top.v FTK_FLAT_TILE_NETLIST=$(FLAT)/ftk_tile.v \
 	  FTK_FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR),$(corner)) \
@@ -155,7 +154,8 @@ check-bad-clocks:
 	  $(BAD)/clocks.log,^CHECK-CLOCKS FAIL: .* no clock tree)
 
 # The routed databases are given without their parasitics.
-check-bad-flat: $(FLAT)/ftk_tile.v $(FLAT)/ftk_top.v
+check-bad-flat:
+	$(flat_netlists)
 	mkdir -p $(BAD)
 	$(call expect_fail,FTK_FLAT_CORNER=slow FTK_FLAT_MODE=func FTK_FLAT_TOP_NETLIST=$(FLAT)/ftk_top.v \
 	  FTK_FLAT_TILE_NETLIST=$(FLAT)/ftk_tile.v FTK_FLAT_TOP_SPEF=$(BAD)/missing.spef FTK_FLAT_TILE_SPEF=$(BAD)/missing.spef \
