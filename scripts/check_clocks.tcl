@@ -38,8 +38,10 @@ if {[info exists ::env(FTK_CHECK_SPEF)] && $::env(FTK_CHECK_SPEF) ne ""} {
     fail "$::env(FTK_CHECK_SPEF) does not exist"
   }
   read_spef $::env(FTK_CHECK_SPEF)
+  set parasitics [file tail $::env(FTK_CHECK_SPEF)]
 } else {
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
 set block [ord::get_db_block]
 set level [$block getName]
@@ -103,6 +105,7 @@ if {$untreed} {
 
 set out [open $::env(FTK_CHECK_OUT) w]
 puts $out [format "level %s corner %s" $level $corner]
+puts $out "parasitics $parasitics"
 puts $out [format "utilization %.1f target %.0f" $utilization $target]
 puts $out [format "insertion %.1f %.1f %.1f registers %d" $earliest $mean $latest [dict size $arrival]]
 set misses {}
@@ -114,9 +117,12 @@ if {$utilization < $target} {
 # TILE BOUNDARY
 # Registers fed by an input other than scan, and those that feed an output.
 if {$level eq "ftk_tile"} {
-  set inputs [get_ports -quiet [lmap port [all_inputs -no_clocks] {
-    expr {[string match scan_* [get_full_name $port]] ? [continue] : [get_full_name $port]}
-  }]]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
   set boundary [concat [arrivals_of [get_fanout -from $inputs -endpoints_only -only_cells]] \
     [arrivals_of [get_fanin -to [all_outputs] -startpoints_only -only_cells]]]
   if {![llength $boundary]} {
@@ -143,7 +149,7 @@ if {$level eq "ftk_top"} {
       }
     } elseif {[regexp {^boundary (\S+) (\S+) (\S+) registers \d+$} $line -> first boundary_mean last]} {
       set tile_boundary [list $first $last]
-    } elseif {![regexp {^(utilization|insertion) } $line]} {
+    } elseif {![regexp {^(parasitics|utilization|insertion) } $line]} {
       fail "unparsed line in $::env(FTK_CHECK_TILE_FIGURES): $line"
     }
   }
@@ -153,9 +159,13 @@ if {$level eq "ftk_top"} {
   }
   lassign $tile_boundary inner_first inner_last
   set limit $::env(FTK_CHECK_SKEW)
-  set tiles [lsort [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "ftk_tile" ? [$inst getName] : [continue]}
-  }]]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ftk_tile"} {
+      lappend tiles [$inst getName]
+    }
+  }
+  set tiles [lsort $tiles]
   if {![llength $tiles]} {
     fail "the top has no ftk_tile instance"
   }
