@@ -22,13 +22,17 @@ sign-function:
 	done
 
 -include flow/flow.mk
+-include tb/bench.mk
+-include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# Function and mutants at both levels, the tile through global placement with its own
-# checks, the early constraint checks of both levels, and the floorplan check.
+# Function, coverage and mutants at both levels, the tile through global placement with
+# its own checks, the early constraint checks of both levels, and the floorplan check.
+CI_JOBS ?= 8
+
 ci:
-	$(SIGNOFF) run signoff/ftk_top.toml --only lock,design,bench,mutants --out build/signoff/ci_ftk_top
-	$(SIGNOFF) run signoff/ftk_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_ftk_tile
+	$(SIGNOFF) run signoff/ftk_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_ftk_top
+	$(SIGNOFF) run signoff/ftk_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_ftk_tile
 	$(MAKE) ci-tile-gpl
 	$(SIGNOFF) run signoff/ftk_tile.toml --early build/ftk_tile/3_3_gpl.odb --out build/signoff/ci_ftk_tile_early
 	$(MAKE) synth-top
