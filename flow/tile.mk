@@ -66,13 +66,13 @@ abstract-tile: $(addprefix $(TILE)/placed/,$(TILE_VIEW_FILES))
 # legalized by the placement stage, which keeps the context file's fence.
 tile_stage = $(call ftk_stage,ftk_tile,$(1),$(2),$(3)) FTK_CLOCK_TREE=1
 
-$(TILE)/4_1_tree.odb: $(TILE)/3_5_dpl.odb flow/scripts/cts.tcl
+$(TILE)/4_1_tree.odb: $(TILE)/3_5_dpl.odb flow/scripts/cts.tcl flow/scripts/fence_join.tcl
 	$(call tile_stage,cts,$<,$@)
 
 $(TILE)/4_2_tree_legal.odb: $(TILE)/4_1_tree.odb flow/scripts/detail_place.tcl
 	$(call tile_stage,detail_place,$<,$@)
 
-$(TILE)/4_3_repair.odb: $(TILE)/4_2_tree_legal.odb flow/scripts/repair.tcl flow/ftk_tile.sdc
+$(TILE)/4_3_repair.odb: $(TILE)/4_2_tree_legal.odb flow/scripts/repair.tcl flow/scripts/fence_join.tcl flow/ftk_tile.sdc
 	$(call tile_stage,repair,$<,$@) FTK_PARASITICS=placement
 
 $(TILE)/4_4_cts.odb: $(TILE)/4_3_repair.odb flow/scripts/detail_place.tcl
