@@ -1,4 +1,4 @@
-.PHONY: synth-tile place-tile abstract-tile cts-tile ci-tile-gpl
+.PHONY: synth-tile place-tile abstract-tile cts-tile route-tile gds-tile views-tile signoff-tile ci-tile-gpl
 
 # TILE
 TILE = $(FTK_BUILD)/ftk_tile
@@ -81,9 +81,62 @@ $(TILE)/4_4_cts.odb: $(TILE)/4_3_repair.odb flow/scripts/detail_place.tcl
 
 cts-tile: $(TILE)/4_4_cts.odb
 
-# The placed views are the ones that the top's own make finds until the tile is routed.
-$(addprefix $(TILE)/,$(TILE_VIEW_FILES)): $(TILE)/%: $(TILE)/placed/%
+# ROUTING
+# Repair reads the global routes; the repaired cells are legalized and routed again.
+$(TILE)/5_1_repair.odb: $(TILE)/4_4_cts.odb flow/scripts/repair.tcl flow/scripts/fence_join.tcl flow/ftk_tile.sdc
+	$(call tile_stage,repair,$<,$@) FTK_PARASITICS=global_routing
+
+$(TILE)/5_2_legal.odb: $(TILE)/5_1_repair.odb flow/scripts/detail_place.tcl
+	$(call tile_stage,detail_place,$<,$@)
+
+$(TILE)/5_3_grt.odb: $(TILE)/5_2_legal.odb flow/scripts/grt.tcl
+	$(call tile_stage,grt,$<,$@)
+
+$(TILE)/5_4_route.odb: $(TILE)/5_3_grt.odb flow/scripts/route.tcl
+	$(call tile_stage,route,$<,$@)
+
+route-tile: $(TILE)/5_4_route.odb
+
+# FINAL DATABASE AND GDS
+# The final stage fills the rows, writes the DEF that the GDS is streamed from, and
+# extracts the wires.
+TILE_RESULTS = $(TILE)/results/asap7/ftk_tile/base
+
+$(TILE)/final.odb $(TILE)/final.spef &: $(TILE)/5_4_route.odb flow/scripts/final.tcl
+	$(call tile_stage,final,$<,$(TILE)/final.odb) FTK_DEF=$(CURDIR)/$(TILE_RESULTS)/6_final.def \
+	  FTK_SPEF=$(CURDIR)/$(TILE)/final.spef FTK_INSERTION=$(CURDIR)/$(TILE)/insertion_ps.txt
+
+$(TILE)/final.gds: $(TILE)/final.odb
+	$(call ftk_orfs,ftk_tile) do-klayout_tech do-klayout do-gds-merged
+	cp $(TILE_RESULTS)/6_1_merged.gds $@
+
+gds-tile: $(TILE)/final.odb $(TILE)/final.gds
+
+# VIEWS OF THE ROUTED TILE
+$(TILE)/routed/ftk_tile.lef $(TILE)/routed/ftk_tile_slow.lib &: $(TILE)/final.odb $(TILE)/final.spef flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call tile_stage,abstract,$<,$(TILE)/routed/ftk_tile_slow.lib) FTK_CORNER=slow \
+	  FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/routed FTK_SPEF=$(CURDIR)/$(TILE)/final.spef
+
+$(TILE)/routed/ftk_tile_fast.lib: $(TILE)/final.odb $(TILE)/final.spef flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call tile_stage,abstract,$<,$@) FTK_CORNER=fast \
+	  FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/routed FTK_SPEF=$(CURDIR)/$(TILE)/final.spef
+
+$(TILE)/routed/ftk_tile_typical.lib: $(TILE)/final.odb $(TILE)/final.spef flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call tile_stage,abstract,$<,$@) FTK_CORNER=typical \
+	  FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/routed FTK_SPEF=$(CURDIR)/$(TILE)/final.spef
+
+# The routed views are the ones that the top's own make finds.
+$(addprefix $(TILE)/,$(TILE_VIEW_FILES)): $(TILE)/%: $(TILE)/routed/%
 	cp $< $@
+
+views-tile: $(addprefix $(TILE)/routed/,$(TILE_VIEW_FILES))
+	cp $^ $(TILE)/
+	touch $(TILE)/VIEWS_ROUTED
+
+# SIGN-OFF
+# Every check, mode and corner, on the final database and GDS.
+signoff-tile: gds-tile
+	$(SIGNOFF) run signoff/ftk_tile.toml -j $(FTK_THREADS) --out $(FTK_BUILD)/signoff/ftk_tile
 
 ci-tile-gpl: $(TILE)/3_3_gpl.odb
 	$(call ftk_stage,ftk_tile,ci_check,$<,$(TILE)/ci_check.log)

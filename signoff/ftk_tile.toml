@@ -6,6 +6,14 @@ synth = "build/ftk_tile/1_synth.v"
 odb = "build/ftk_tile/final.odb"
 gds = "build/ftk_tile/final.gds"
 
+# Scan flops replace plain ones and the chains are stitched after synthesis, so
+# the netlists are compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["flow/ftk_tile.sdc"]

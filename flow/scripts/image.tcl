@@ -1,7 +1,8 @@
 read_db $::env(FTK_INPUT)
 
-# PLACEMENT PICTURE
-# Cells only, each named unit in its own colour, with the fence and the macros.
+# LAYOUT PICTURE
+# Cells, each named unit in its own colour, with the fence and the macros, and the
+# routing layers named in FTK_IMAGE_LAYERS.
 set ::units $::env(FTK_IMAGE_UNITS)
 set ::picture $::env(FTK_OUTPUT).full.png
 gui::show {
@@ -12,6 +13,11 @@ gui::show {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(FTK_IMAGE_LAYERS)]} {
+    foreach layer $::env(FTK_IMAGE_LAYERS) {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+  }
   set colour 0
   foreach unit $::units {
     select -type Inst -name $unit/* -highlight $colour
