@@ -46,6 +46,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk}]
 set_load 5 [all_outputs]
 
+# TRANSITIONS
+# The tiles' Liberty gives their input pins no transition limit, so repair left long
+# nets into them unbuffered (2.9 ns at a tile pin). The cells' own limit applies there.
+set_max_transition 320 [current_design]
+
 # DESCRIPTOR, SEED AND RESULT PORTS
 set core_outside [at_mean_arrival core_clk]
 foreach {ports budget} {desc_* 400 seed_* 450 res_* 500} {

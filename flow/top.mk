@@ -2,7 +2,12 @@
 
 # TOP
 TOP = $(FTK_BUILD)/ftk_top
-TILE_VIEWS = $(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib $(TILE)/ftk_tile_fast.lib
+
+# The tile's abstract and Liberty views come from its own build unless FTK_TILE names
+# another folder, which then has no rule to make them.
+FTK_TILE ?= $(CURDIR)/$(TILE)
+export FTK_TILE
+TILE_VIEWS = $(FTK_TILE)/ftk_tile.lef $(FTK_TILE)/ftk_tile_slow.lib $(FTK_TILE)/ftk_tile_fast.lib
 
 synth-top: $(TOP)/1_synth.v
 
@@ -37,7 +42,10 @@ $(TOP)/3_4_resize.odb: $(TOP)/3_3_gpl.odb flow/scripts/resize.tcl
 	$(call ftk_stage,ftk_top,resize,$<,$@)
 	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_4_resize.rpt)
 
-$(TOP)/3_5_dpl.odb: $(TOP)/3_4_resize.odb flow/scripts/detail_place.tcl
+$(TOP)/3_4_timing.odb: $(TOP)/3_4_resize.odb flow/scripts/timing_top.tcl
+	$(call ftk_stage,ftk_top,timing_top,$<,$@)
+
+$(TOP)/3_5_dpl.odb: $(TOP)/3_4_timing.odb flow/scripts/detail_place.tcl
 	$(call ftk_stage,ftk_top,detail_place,$<,$@)
 	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_5_dpl.rpt)
 
@@ -48,3 +56,4 @@ TOP_UNITS = u_band u_feeder u_slots u_dispatch u_table u_lists u_seed u_writebac
 
 runs/place_ftk_top.png: $(TOP)/3_5_dpl.odb flow/scripts/image.tcl
 	$(call ftk_stage,ftk_top,image,$<,$@) FTK_IMAGE_UNITS="$(TOP_UNITS)" FTK_IMAGE_RESOLUTION=0.8
+

@@ -47,6 +47,11 @@ export FTK_TILE_COLUMNS = 4
 export FTK_TILE_CHANNEL = 12
 # SRAM pairs: pin edges face a shared channel.
 export FTK_SRAM_CHANNEL = 20
+# Feeder fence: density of its cells inside, and its distance below the lower tile row.
+export FTK_FEEDER_DENSITY = 0.5
+export FTK_FEEDER_GAP = 16
+# Placement blockage kept around the fence while cells are legalized.
+export FTK_FENCE_RING = 1.08
 # East and west pins stay in the lower share of the edge, beside the SRAMs.
 export FTK_SIDE_PIN_SHARE = 0.3
 
@@ -59,3 +64,4 @@ export FTK_SCAN_NO_TAIL = *first_stage*
 # PLACEMENT
 export FTK_PLACE_DENSITY = 0.60
 export FTK_MAX_FANOUT = 20
+

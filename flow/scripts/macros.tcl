@@ -79,6 +79,38 @@ set sram_width [[[lindex $templates 0] getMaster] getWidth]
 set table_width [expr {2 * [snap_up [expr {2 * $sram_width + $sram_channel}]]}]
 place_pairs [concat $states $templates] [snap_down [expr {[$core xMax] - $table_width}]] [snap_up [$core yMin]]
 
+# FEEDER
+# The rotators and the tiles' data registers are fenced on the axis of the tile array,
+# just south of the lower tile row. The eight data buses then have similar lengths,
+# and each data register stays beside the rotator that feeds it, which timing-driven
+# placement alone did not do: it put the registers beside the tiles' pins.
+set members {}
+set member_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_feeder/* [$inst getName]]} {
+    set master [$inst getMaster]
+    lappend members $inst
+    set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set row [$site getHeight]
+set pitch [$site getWidth]
+set side [expr {round(sqrt($member_area / $::env(FTK_FEEDER_DENSITY)) * $dbu)}]
+set axis [expr {$x0 + $array_width / 2}]
+set x1 [expr {[$core xMin] + (($axis - $side / 2 - [$core xMin]) / $pitch) * $pitch}]
+set x2 [expr {$x1 + (($side + $pitch - 1) / $pitch) * $pitch}]
+set y2 [expr {[$core yMin] + (($y_top - $y_pitch - round($::env(FTK_FEEDER_GAP) * $dbu) - [$core yMin]) / $row) * $row}]
+set y1 [expr {$y2 - (($side + $row - 1) / $row) * $row}]
+set region [odb::dbRegion_create $block feeder_fence]
+odb::dbBox_create $region $x1 $y1 $x2 $y2
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region feeder]
+foreach inst $members {
+  $region addInst $inst
+  $group addInst $inst
+}
+
 # CHECK
 set report [open $reports/2_3_macros.txt w]
 foreach inst [concat $tiles $band $states $templates] {
@@ -87,6 +119,8 @@ foreach inst [concat $tiles $band $states $templates] {
     [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
+puts $report [format "%-40s %-16s %-3s %9.3f %9.3f %9.3f %9.3f" feeder_fence "[llength $members] cells" {} \
+  [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
 close $report
 puts [exec cat $reports/2_3_macros.txt]
 

@@ -18,6 +18,10 @@ if {$::env(DESIGN_NAME) eq "ftk_tile"} {
   # Descriptors enter on the west edge beside the band buffer, seeds and results on
   # the east edge beside the track table; the register port, scan, clocks and
   # resets are on the south edge.
+  # The clock enters at the middle of the south edge, on the axis of the tile array,
+  # where the tile trunk and the register tree both start.
+  place_pin -pin_name core_clk -layer M5 -location [list [expr {$width / 2}] 0] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
   set low [expr {$height * $::env(FTK_SIDE_PIN_SHARE)}]
   set_io_pin_constraint -region left:0-$low -pin_names [get_ports desc_*]
   set_io_pin_constraint -region right:0-$low -pin_names [get_ports {seed_* res_*}]
