@@ -1,4 +1,4 @@
-.PHONY: synth-tile place-tile abstract-tile ci-tile-gpl
+.PHONY: synth-tile place-tile abstract-tile cts-tile ci-tile-gpl
 
 # TILE
 TILE = $(FTK_BUILD)/ftk_tile
@@ -41,14 +41,49 @@ $(TILE)/3_5_dpl.odb: $(TILE)/3_4_resize.odb flow/scripts/detail_place.tcl
 
 place-tile: $(TILE)/3_5_dpl.odb
 
-# Abstract of the placed tile for the top, one session a corner.
-$(TILE)/ftk_tile_fast.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl
-	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=fast FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)
+# VIEWS OF THE PLACED TILE
+# The top starts its floorplan from these. Each corner is written in a session of
+# its own, and the slow session also writes the LEF.
+$(TILE)/placed/ftk_tile.lef $(TILE)/placed/ftk_tile_slow.lib &: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call ftk_stage,ftk_tile,abstract,$<,$(TILE)/placed/ftk_tile_slow.lib) FTK_CORNER=slow FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/placed
 
-$(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib &: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl
-	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=slow FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)
+$(TILE)/placed/ftk_tile_fast.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=fast FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/placed
 
-abstract-tile: $(TILE)/ftk_tile.lef $(TILE)/ftk_tile_slow.lib $(TILE)/ftk_tile_fast.lib
+$(TILE)/placed/ftk_tile_typical.lib: $(TILE)/3_5_dpl.odb flow/scripts/abstract.tcl flow/ftk_tile.sdc
+	$(call ftk_stage,ftk_tile,abstract,$<,$@) FTK_CORNER=typical FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/placed
+
+TILE_VIEW_FILES = ftk_tile.lef ftk_tile_slow.lib ftk_tile_fast.lib ftk_tile_typical.lib
+
+# The views are handed to the top in the tile's build folder, with a marker file
+# that says which database they come from.
+abstract-tile: $(addprefix $(TILE)/placed/,$(TILE_VIEW_FILES))
+	cp $^ $(TILE)/
+	touch $(TILE)/VIEWS_PLACED
+
+# CLOCK TREE
+# Stages past the tree time propagated clocks (FTK_CLOCK_TREE). New cells are
+# legalized by the placement stage, which keeps the context file's fence.
+tile_stage = $(call ftk_stage,ftk_tile,$(1),$(2),$(3)) FTK_CLOCK_TREE=1
+
+$(TILE)/4_1_tree.odb: $(TILE)/3_5_dpl.odb flow/scripts/cts.tcl
+	$(call tile_stage,cts,$<,$@)
+
+$(TILE)/4_2_tree_legal.odb: $(TILE)/4_1_tree.odb flow/scripts/detail_place.tcl
+	$(call tile_stage,detail_place,$<,$@)
+
+$(TILE)/4_3_repair.odb: $(TILE)/4_2_tree_legal.odb flow/scripts/repair.tcl flow/ftk_tile.sdc
+	$(call tile_stage,repair,$<,$@) FTK_PARASITICS=placement
+
+$(TILE)/4_4_cts.odb: $(TILE)/4_3_repair.odb flow/scripts/detail_place.tcl
+	$(call tile_stage,detail_place,$<,$@)
+	$(call tile_stage,report,$@,$(TILE)/reports/4_4_cts.rpt) FTK_INSERTION=$(CURDIR)/$(TILE)/insertion_ps.txt
+
+cts-tile: $(TILE)/4_4_cts.odb
+
+# The placed views are the ones that the top's own make finds until the tile is routed.
+$(addprefix $(TILE)/,$(TILE_VIEW_FILES)): $(TILE)/%: $(TILE)/placed/%
+	cp $< $@
 
 ci-tile-gpl: $(TILE)/3_3_gpl.odb
 	$(call ftk_stage,ftk_tile,ci_check,$<,$(TILE)/ci_check.log)
