@@ -17,6 +17,7 @@ place_tile_4    ftk_tile  placed      +62.8      0         +15.2  \-        \-  
 place_tile_5    ftk_tile  placed      +112.6     0         +15.0  \-        \-     5,423 um2, 54%
 place_top_1     ftk_top   placed      -825.9     -1,678    -10.8  0         \-     109,726 um2, 53.5%
 place_top_2     ftk_top   placed      -92.2      -23.7     -12.1  0         \-     109,980 um2, 53.6%
+place_top_3     ftk_top   placed      -54.0      -3.5      -10.8  0         \-     109,809 um2, 53.7%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -47,14 +48,16 @@ place_top_2     ftk_top   placed      -92.2      -23.7     -12.1  0         \-  
   stage report, which leaves scan_en free at 1.0 GHz, reads -57.5 ps and -2.3 ns
   on paths from scan_en to scan-enable pins; sign-off times those only in shift
   mode, at 10 ns. SLVT is 13.5% of cells.
-- place_top_1 and place_top_2 are the top's first placements (RTL a3b4d54), on the
-  views of the placed tile, so their figures are estimates. Area counts the tiles
+- place_top_1 and place_top_2 are the top's first placements (RTL a3b4d54), and
+  place_top_3 the same flow on RTL 1d55816, all on the views of the placed tile, so
+  their figures are estimates. Area counts the tiles
   and SRAMs at their outlines. place_top_1 ran the flow as the tile does; its worst
   paths were nets into the tiles left unbuffered, strings of repair buffers on
   wide selects, and the feeder's data registers placed beside the tiles.
   place_top_2 adds a transition limit in the top's constraints, a setup repair
-  before legalization and a fence for the feeder. Its remaining misses are input
-  ports and selects whose logic depth needs RTL changes (``place_ftk_top.rst``).
+  before legalization and a fence for the feeder. place_top_3's remaining misses
+  are input ports and selects whose logic depth needs RTL changes
+  (``place_ftk_top.rst``).
 - The rate (bench workload run) stayed at 31.96 to 31.97 cycles per track through
   these changes.
 
@@ -70,4 +73,4 @@ Records
 - ``place_ftk_tile.rst`` and ``place_ftk_tile.png``: the tile's placement record
   (place_tile_4, with stage figures, Vt mix, M6 bands, chains and global route).
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record
-  (place_top_1 and place_top_2, with the fetch path and the proposed RTL changes).
+  (place_top_1 to place_top_3, with the fetch path and the proposed RTL changes).
