@@ -66,6 +66,16 @@ proc load_pins {net} {
   return [list $pins $pieces]
 }
 
+proc routed_length {net} {
+  sta::redirect_string_begin
+  set failed [catch {report_wire_length -net [$net getName] -detailed_route} error]
+  set text [sta::redirect_string_end]
+  if {$failed || ![regexp {detailed route wire length: ([0-9.]+) ?um} $text -> length]} {
+    fail "no routed length for [$net getName]: $text $error"
+  }
+  return $length
+}
+
 set member_names [dict create]
 foreach inst $members {
   dict set member_names [$inst getName] 1
@@ -117,20 +127,20 @@ foreach net [$block getNets] {
     set ymin [expr {min($ymin, $y)}]
     set ymax [expr {max($ymax, $y)}]
   }
-  set wire 0
+  set wire 0.0
   foreach piece $pieces {
-    set shapes [$piece getWire]
-    if {$shapes ne "NULL"} {
+    if {[$piece getWire] ne "NULL"} {
       set routed 1
-      incr wire [$shapes getLength]
+      set wire [expr {$wire + [routed_length $piece]}]
     }
   }
-  lappend rows [list [um [expr {$xmax - $xmin + $ymax - $ymin}]] [um $wire] $name [llength $pins]]
+  lappend rows [list [um [expr {$xmax - $xmin + $ymax - $ymin}]] $wire $name [llength $pins]]
 }
 if {![llength $rows]} {
   fail "no net matching $::env(FTK_READ_PORTS) is driven from the fence"
 }
-set rows [lsort -real -decreasing -index 0 $rows]
+# Routed length ranks the nets once the database is routed.
+set rows [lsort -real -decreasing -index [expr {$routed ? 1 : 0}] $rows]
 
 # REPORT
 set out [open $::env(FTK_CHECK_REPORT) w]
@@ -153,5 +163,5 @@ lassign [lindex $rows 0] span wire name
 if {$share > $::env(FTK_FENCE_MAX)} {
   fail [format "the fence takes %.1f %% of the core, over %.0f %%" [expr {100 * $share}] [expr {100 * $::env(FTK_FENCE_MAX)}]]
 }
-puts [format "CHECK-FENCE PASS: fence %.1f %% of the core, longest read-port net %s at %.1f um" \
-  [expr {100 * $share}] $name $span]
+puts [format "CHECK-FENCE PASS: fence %.1f %% of the core, longest read-port net %s at %.1f um%s" \
+  [expr {100 * $share}] $name [expr {$routed ? $wire : $span}] [expr {$routed ? " routed" : " half perimeter"}]]
