@@ -65,9 +65,11 @@ Results
 -------
 
 The tile databases are those of the tile flow on main (``build/ftk_tile``, commit
-cffaecf for the tree stages), the top's those of its placement in progress
-(``3_1_stitch.odb`` to ``3_5_dpl.odb``). Parasitics of the clock check were
-estimated from placement.
+cffaecf for the tree stages, up to the routed ``final.odb`` with its
+``final.spef``), the top's those of its placement in progress (``3_1_stitch.odb``
+to ``3_5_dpl.odb``). The clock check estimated parasitics from placement on
+``4_4_cts.odb`` and read ``final.spef`` at both corners on the routed tile, since
+ASAP7 has one set of extraction rules.
 
 =================  ===========================  ==========================================  =======
 check              input                        figure                                      verdict
@@ -83,14 +85,21 @@ scan, top          3_1_stitch.odb and tile      chains 0 to 15 (in the tiles) 3,
 x after reset      RTL of the branch            readies rose at 265.5 ns, no unknown        PASS
 Vt, tile           3_5_dpl.odb                  SLVT 13.5% of 35,502 cells                  PASS
 Vt, tile           4_2_tree_legal.odb           SLVT 13.3% of 37,017 cells                  PASS
+Vt, tile           final.odb (routed)           SLVT 12.5% of 40,085 cells                  PASS
 Vt, top            3_5_dpl.odb                  SLVT 0% of 64,733 cells                     PASS
 clocks, tile       4_4_cts.odb, slow            utilization 58.7%, insertion 278.5 to       PASS
                                                 361.0 ps, port registers 293.0 to 333.3 ps
 clocks, tile       4_4_cts.odb, fast            insertion 166.7 to 232.7 ps, port           PASS
                                                 registers 179.5 to 203.8 ps
+clocks, tile       final.odb, final.spef, slow  utilization 58.6%, insertion 238.3 to       PASS
+                                                302.3 ps, port registers 269.1 to 288.8 ps
+clocks, tile       final.odb, final.spef, fast  insertion 145.4 to 177.6 ps, port           PASS
+                                                registers 157.6 to 174.6 ps
 clocks, top        3_2_pins.odb                 no tree: 7,800 registers on the port net    FAIL
 fence              3_5_dpl.odb, 4_2_tree_legal  3,862.8 um2, 38.4% of the core;             PASS
-                                                r2_template[24] at 56.9 um
+                                                r2_template[24] at 56.9 um half perimeter
+fence              final.odb (routed)           the same fence, r2_template[24] at 57.3 um  PASS
+                                                routed, r2_template[64] at 52.3 um next
 fetch              RTL, workload run            5 cycles in all eight tiles, about 50,000   PASS
                                                 fetches each
 flat               no routed database           SPEF missing                                FAIL
@@ -142,7 +151,7 @@ What was not checked
   the placed top and the tile after its tree stopped, correctly, at 12,547
   unannotated drivers (the estimate leaves out clock nets). With that test taken
   out of a copy, one mode and corner took about 4 minutes.
-- The tile figures of the clock check rest on estimated parasitics. The tile's
-  port registers span 40.3 ps at the slow corner on ``4_4_cts.odb``, 32.8 ps above
-  their mean, which sign-off's clock check at the tile (30 ps of the mean) would
-  not pass.
+- On ``4_4_cts.odb`` with estimated parasitics the tile's port registers spanned
+  40.3 ps at the slow corner, 32.8 ps above their mean, over the 30 ps of the mean
+  that sign-off's clock check holds them to. On the routed tile with its SPEF they
+  span 19.7 ps.
