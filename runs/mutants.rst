@@ -15,7 +15,7 @@ We run it with::
 ====================================  =============  ===============
 run                                   all modules    control logic
 ====================================  =============  ===============
-lead_mut_top, first passing bench     23 of 30       14 of 20
+mut_top0, first passing bench         23 of 30       14 of 20
 mut_top, stronger bench (1)           23 of 30       17 of 20
 mut_top2, stronger bench (3)          23 of 30       15 of 20
 mut_tile, stronger bench (2)          27 of 30       14 of 20
