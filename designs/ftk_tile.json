@@ -37,6 +37,7 @@
       "rtl/ftk_sram_256x128.sv",
       "rtl/ftk_sram_256x64.sv",
       "rtl/ftk_sync.sv",
+      "rtl/ftk_keep_reg.sv",
       "rtl/ftk_top.sv",
       "rtl/ftk_top_band.sv",
       "rtl/ftk_top_dispatch.sv",

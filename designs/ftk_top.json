@@ -10,6 +10,7 @@
     "rtl/ftk_sram_256x128.sv",
     "rtl/ftk_sram_256x64.sv",
     "rtl/ftk_sync.sv",
+    "rtl/ftk_keep_reg.sv",
     "rtl/ftk_tile.sv",
     "rtl/ftk_tile_corr.sv",
     "rtl/ftk_tile_ctx_file.sv",

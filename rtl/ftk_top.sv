@@ -244,8 +244,8 @@ module ftk_top
 
   logic [(1<<CAMERA_W)-1:0][SET_W-1:0] camera_set;
   logic [SET_W-1:0]                    walk_set;
-  logic [SET_W-1:0]                    head_set;
-  logic [ROW_W-1:0]                    head_bucket;
+  logic [LIST_SETS-1:0]                head_select;
+  logic [LIST_SETS-1:0][ROW_W-1:0]     head_index;
   logic [LINK_W-1:0]                   head;
   logic                                head_write;
   logic [LINK_W-1:0]                   head_value;
@@ -286,8 +286,8 @@ module ftk_top
     .drop_id(drop_id),
     .camera_set(camera_set),
     .walk_set(walk_set),
-    .head_set(head_set),
-    .head_bucket(head_bucket),
+    .head_select(head_select),
+    .head_index(head_index),
     .head(head),
     .head_write(head_write),
     .head_value(head_value),
@@ -330,8 +330,8 @@ module ftk_top
     .walk_camera(fill_camera),
     .camera_set(camera_set),
     .walk_set(walk_set),
-    .head_set(head_set),
-    .head_bucket(head_bucket),
+    .head_select(head_select),
+    .head_index(head_index),
     .head(head),
     .head_write(head_write),
     .head_value(head_value)

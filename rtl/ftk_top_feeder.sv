@@ -34,7 +34,7 @@ module ftk_top_feeder
   localparam int GRANT_TO_DATA = 7;           // grant decision to data rotator
 
   logic [2:0] rotation;
-  logic [2:0] rotation_used [1:GRANT_TO_DATA];
+  logic [2:0] rotation_used [1:GRANT_TO_DATA-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -45,7 +45,7 @@ module ftk_top_feeder
 
   always_ff @(posedge clk) begin
     rotation_used[1] <= rotation;
-    for (int k = 2; k <= GRANT_TO_DATA; k++)
+    for (int k = 2; k < GRANT_TO_DATA; k++)
       rotation_used[k] <= rotation_used[k-1];
   end
 
@@ -78,7 +78,7 @@ module ftk_top_feeder
   end
 
   // ROTATORS
-  // Three shift stages shared by all lanes: lane k of the result is lane (k + amount) mod 8.
+  // Three shift stages: lane k of the result is lane (k + amount) mod 8.
   function automatic logic [BANKS-1:0][BAND_ADDR_W:0] rotate_requests(
     input logic [BANKS-1:0][BAND_ADDR_W:0] lanes,
     input logic [2:0] amount
@@ -90,20 +90,6 @@ module ftk_top_feeder
         shifted[k] = rotate_requests[(k + (1 << level)) % BANKS];
       if (amount[level])
         rotate_requests = shifted;
-    end
-  endfunction
-
-  function automatic logic [BANKS-1:0][DESC_W-1:0] rotate_data(
-    input logic [BANKS-1:0][DESC_W-1:0] lanes,
-    input logic [2:0] amount
-  );
-    logic [BANKS-1:0][DESC_W-1:0] shifted;
-    rotate_data = lanes;
-    for (int level = 0; level < 3; level++) begin
-      for (int k = 0; k < BANKS; k++)
-        shifted[k] = rotate_data[(k + (1 << level)) % BANKS];
-      if (amount[level])
-        rotate_data = shifted;
     end
   endfunction
 
@@ -154,13 +140,21 @@ module ftk_top_feeder
   end
 
   // DATA ROTATOR
-  logic [TILES-1:0][DESC_W-1:0] tile_lanes;
-
-  assign tile_lanes = rotate_data(bank_rdata, rotation_used[GRANT_TO_DATA]);
-
+  // Tile i reads bank r + i. Each tile has its own copy of the rotation, since one
+  // register selecting all 1,024 lanes gave a long select tree.
   for (genvar i = 0; i < TILES; i++) begin : g_data
+    logic [2:0]        data_rotation;
+    logic [DESC_W-1:0] tile_lane;
     logic              data_clk;
     logic [DESC_W-1:0] tile_data;
+
+    ftk_keep_reg #(.WIDTH(3)) u_rotation (
+      .clk(clk),
+      .d(rotation_used[GRANT_TO_DATA-1]),
+      .q(data_rotation)
+    );
+
+    assign tile_lane = bank_rdata[3'(i) + data_rotation];
 
     ftk_clock_gate u_gate (
       .CLK(clk),
@@ -170,7 +164,7 @@ module ftk_top_feeder
     );
 
     always_ff @(posedge data_clk) begin
-      tile_data <= tile_lanes[i];
+      tile_data <= tile_lane;
     end
 
     assign win_data[i] = tile_data;

@@ -13,8 +13,8 @@ module ftk_top_lists
   output logic [SET_W-1:0]                  walk_set,
 
   // HEAD ACCESS
-  input  logic [SET_W-1:0]                  head_set,
-  input  logic [ROW_W-1:0]                  head_bucket,
+  input  logic [LIST_SETS-1:0]              head_select,
+  input  logic [LIST_SETS-1:0][ROW_W-1:0]   head_index,
   output logic [LINK_W-1:0]                 head,
   input  logic                              head_write,
   input  logic [LINK_W-1:0]                 head_value
@@ -38,12 +38,10 @@ module ftk_top_lists
   end
 
   // HEADS
-  logic [ROW_W-1:0] bucket_index;
   logic [LIST_SETS-1:0][BUCKETS-1:0][LINK_W-1:0] heads;
   logic [LINK_W-1:0] head_input;
-  logic [BUCKETS-1:0] bucket_select;
+  logic [LIST_SETS-1:0][BUCKETS-1:0] bucket_select;
 
-  assign bucket_index = head_bucket - ROW_W'(BUCKET_LO);
   assign head_input = rst_n ? head_value : '0;
 
   // Plain enable flops: a clock gate for each 10-bit head would give 480 gated clocks,
@@ -53,7 +51,7 @@ module ftk_top_lists
       logic head_enable;
       logic [LINK_W-1:0] head_reg;
 
-      assign head_enable = !rst_n || (head_write && head_set == SET_W'(p) && bucket_select[y]);
+      assign head_enable = !rst_n || (head_write && head_select[p] && bucket_select[p][y]);
 
       always_ff @(posedge clk) begin
         if (head_enable)
@@ -65,31 +63,28 @@ module ftk_top_lists
   end
 
   // LOOKUP
-  // The bucket is decoded once and each set is read as an AND-OR over its heads. A
-  // binary-indexed read of 90 heads gave a mux tree of 29 levels.
+  // Each set decodes its own copy of the bucket index and is read as an AND-OR over
+  // its heads. A binary-indexed read of 90 heads gave a mux tree of 29 levels.
   logic [LIST_SETS-1:0][LINK_W-1:0] set_head;
 
-  always_comb begin
-    for (int y = 0; y < BUCKETS; y++)
-      bucket_select[y] = bucket_index == ROW_W'(y);
-  end
+  for (genvar p = 0; p < LIST_SETS; p++) begin : g_lookup
+    always_comb begin
+      for (int y = 0; y < BUCKETS; y++)
+        bucket_select[p][y] = head_index[p] == ROW_W'(y);
+    end
 
-  always_comb begin
-    for (int p = 0; p < LIST_SETS; p++) begin
+    always_comb begin
       set_head[p] = '0;
       for (int y = 0; y < BUCKETS; y++)
-        set_head[p] = set_head[p] | (heads[p][y] & {LINK_W{bucket_select[y]}});
+        set_head[p] = set_head[p] | (heads[p][y] & {LINK_W{bucket_select[p][y]}});
+      set_head[p] = set_head[p] & {LINK_W{head_select[p]}};
     end
   end
 
   always_comb begin
-    case (head_set)
-      3'd0: head = set_head[0];
-      3'd1: head = set_head[1];
-      3'd2: head = set_head[2];
-      3'd3: head = set_head[3];
-      default: head = set_head[4];
-    endcase
+    head = '0;
+    for (int p = 0; p < LIST_SETS; p++)
+      head = head | set_head[p];
   end
 
 endmodule

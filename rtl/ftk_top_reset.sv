@@ -28,20 +28,26 @@ module ftk_top_reset #(
   );
 
   // FAN-OUT STAGE
-  // One copy per unit and per tile, kept apart so that each sits beside its loads.
-  (* keep *) logic [UNIT_COPIES-1:0] core_copy_n;
-  (* keep *) logic [ftk_pkg::TILES-1:0] tile_copy_n;
+  // One copy per unit and per tile, so that each sits beside its loads. Synthesis
+  // merges equal registers within a module, so each copy is an instance of its own.
+  for (genvar u = 0; u < UNIT_COPIES; u++) begin : g_core_copy
+    ftk_keep_reg u_copy (
+      .clk(core_clk),
+      .d(core_sync_n),
+      .q(core_rst_n[u])
+    );
+  end
 
-  always_ff @(posedge core_clk) begin
-    core_copy_n <= {UNIT_COPIES{core_sync_n}};
-    tile_copy_n <= {ftk_pkg::TILES{core_sync_n}};
+  for (genvar t = 0; t < ftk_pkg::TILES; t++) begin : g_tile_copy
+    ftk_keep_reg u_copy (
+      .clk(core_clk),
+      .d(core_sync_n),
+      .q(tile_rst_n[t])
+    );
   end
 
   always_ff @(posedge cfg_clk) begin
     cfg_rst_n <= cfg_sync_n;
   end
-
-  assign core_rst_n = core_copy_n;
-  assign tile_rst_n = tile_copy_n;
 
 endmodule

@@ -37,8 +37,8 @@ module ftk_top_table
   // LIST HEADS
   input  logic [(1<<CAMERA_W)-1:0][SET_W-1:0]    camera_set,
   input  logic [SET_W-1:0]                       walk_set,
-  output logic [SET_W-1:0]                       head_set,
-  output logic [ROW_W-1:0]                       head_bucket,
+  output logic [LIST_SETS-1:0]                   head_select,   // one-hot list set
+  output logic [LIST_SETS-1:0][ROW_W-1:0]        head_index,    // bucket less BUCKET_LO, a copy per set
   input  logic [LINK_W-1:0]                      head,
   output logic                                   head_write,
   output logic [LINK_W-1:0]                      head_value,
@@ -104,8 +104,6 @@ module ftk_top_table
       b_valid <= 1'b0;
       b_op <= '0;
       b_tag <= '0;
-      head_set <= '0;
-      head_bucket <= ROW_W'(BUCKET_LO);
       free_lock <= '0;
     end else begin
       b_valid <= 1'b0;
@@ -116,8 +114,6 @@ module ftk_top_table
           b_valid <= 1'b1;
           b_op <= req_op[r];
           b_tag <= 2'(r);
-          head_set <= req_op[r] == TABLE_TAKE ? walk_set : camera_set[req_camera[r]];
-          head_bucket <= req_bucket[r];
           if (req_op[r] == TABLE_POP)
             free_lock <= 2'd3;
         end
@@ -133,6 +129,37 @@ module ftk_top_table
         b_template_write <= req_template_write[r];
       end
     end
+  end
+
+  // LIST HEAD ADDRESS
+  // The granted request's list set, one-hot, and its bucket index, with one copy of
+  // the index for each set, since one register fanned out to all 450 heads. Both load
+  // in every cycle, and the lists read them only behind a grant.
+  logic [SET_W-1:0] grant_set;
+  logic [ROW_W-1:0] grant_index;
+
+  always_comb begin
+    grant_set = '0;
+    grant_index = '0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      if (req_grant[r]) begin
+        grant_set = req_op[r] == TABLE_TAKE ? walk_set : camera_set[req_camera[r]];
+        grant_index = req_bucket[r] - ROW_W'(BUCKET_LO);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < LIST_SETS; p++)
+      head_select[p] <= req_grant != '0 && grant_set == SET_W'(p);
+  end
+
+  for (genvar p = 0; p < LIST_SETS; p++) begin : g_head_index
+    ftk_keep_reg #(.WIDTH(ROW_W)) u_index (
+      .clk(clk),
+      .d(grant_index),
+      .q(head_index[p])
+    );
   end
 
   // STAGE B (LIST AND FREE HEADS)
