@@ -8,8 +8,9 @@ Rows 1 to 10 are their findings, and every fix is in the specification. Rows R2-
 to R2-3 are cases found later by a second reading of the plan against the
 requirements, and are fixed in the specification as well. Each has a bench run that
 shows it, and every such run passes on the current RTL. Row S-1 was found by the cycle-level schedule of the workload
-(``runs/schedule.rst``) and is also fixed in the specification. Runs are those of
-the testbench (``+test=NAME``).
+(``runs/schedule.rst``) and is also fixed in the specification. Row P-1 was found
+by the first placement of the top (``runs/place_ftk_top.rst``) and is fixed in the
+RTL. Runs are those of the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,15 @@ the testbench (``+test=NAME``).
        ``CONTEXTS`` 4 still misses the rate by 0.8%, 6 meets it with 0.7% to spare
        and 8 sits on it.
      - ``runs/schedule.rst``; ``workload`` (``FIGURE cycles_per_track``)
+   * - P-1
+     - The list heads were read by a binary bucket index through a mux tree of 29
+       levels over 90 heads per set, with one bucket register fanned out to all 450
+       heads. The first placement of the top missed setup by 825.9 ps on these
+       paths, and by up to 17.6 ps where one rotation register selected all 1,024
+       lanes of the data rotator.
+     - serious
+     - The table registers a one-hot list set and the bucket index less
+       ``BUCKET_LO``, one copy per set, and each set is read as an AND-OR over its
+       decoded heads. Each tile's data lane has its own copy of the rotation. The
+       head lookup then placed at -44.8 ps (place_top_3, before the copies).
+     - place_top_3 in ``runs/place_ftk_top.rst``; every bench run
