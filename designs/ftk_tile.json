@@ -6,6 +6,7 @@
     "rtl/ftk_tile_corr.sv",
     "rtl/ftk_tile_ctx_file.sv",
     "rtl/ftk_tile_divide.sv",
+    "rtl/ftk_tile_exp_table.sv",
     "rtl/ftk_tile_hash.sv",
     "rtl/ftk_tile_issue.sv",
     "rtl/ftk_tile_softargmax.sv",

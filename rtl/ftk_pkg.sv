@@ -77,27 +77,4 @@ package ftk_pkg;
   localparam int F_X_LSB = 0;
   localparam int F_XY_W = 13;
 
-  // EXPONENT TABLE
-  // Entry k is round(128 * 2^(k/16)).
-  function automatic logic [7:0] exp_fraction(input logic [3:0] k);
-    case (k)
-      4'd0: exp_fraction = 8'd128;
-      4'd1: exp_fraction = 8'd134;
-      4'd2: exp_fraction = 8'd140;
-      4'd3: exp_fraction = 8'd146;
-      4'd4: exp_fraction = 8'd152;
-      4'd5: exp_fraction = 8'd159;
-      4'd6: exp_fraction = 8'd166;
-      4'd7: exp_fraction = 8'd173;
-      4'd8: exp_fraction = 8'd181;
-      4'd9: exp_fraction = 8'd189;
-      4'd10: exp_fraction = 8'd197;
-      4'd11: exp_fraction = 8'd206;
-      4'd12: exp_fraction = 8'd215;
-      4'd13: exp_fraction = 8'd225;
-      4'd14: exp_fraction = 8'd235;
-      default: exp_fraction = 8'd245;
-    endcase
-  endfunction
-
 endpackage

@@ -115,7 +115,7 @@ module ftk_tile_corr
   // LANE PRODUCTS
   // The Booth digits of the descriptor lane select the template lane, so each product
   // is a sum of four rows and their negation bits.
-  logic [PRODUCT_W-1:0] product_next [LANES];
+  logic [LANES-1:0][PRODUCT_W-1:0] product_next;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [7:0] multiplicand;
@@ -142,7 +142,9 @@ module ftk_tile_corr
 
   logic product_valid;
   logic product_clk;
-  logic [PRODUCT_W-1:0] product [LANES];
+  // Packed, since synthesis names the registers of an unpacked array in another order
+  // than sign-off's reading of the RTL.
+  logic [LANES-1:0][PRODUCT_W-1:0] product;
   logic [CTX_W-1:0] product_ctx;
   logic [2:0] product_row;
   logic [2:0] product_col;
@@ -156,9 +158,7 @@ module ftk_tile_corr
   );
 
   always_ff @(posedge product_clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      product[i] <= product_next[i];
-    end
+    product <= product_next;
     product_ctx <= operand_ctx;
     product_row <= operand_row;
     product_col <= operand_col;
@@ -167,7 +167,7 @@ module ftk_tile_corr
 
   // QUAD SUMS
   logic quad_valid;
-  logic [QUAD_W-1:0] quad [4];
+  logic [3:0][QUAD_W-1:0] quad;
   logic [CTX_W-1:0] quad_ctx;
   logic [2:0] quad_row;
   logic [2:0] quad_col;

@@ -96,13 +96,20 @@ module ftk_tile_softargmax
   logic [2:0] weight_col;
 
   // Integer part plus eight, 0..16, since the exponent is at least -8.
+  logic [7:0] fraction;
+
   assign weight_shift = exponent[8:4] + 5'd8;
+
+  ftk_tile_exp_table u_exp_table (
+    .k(exponent[3:0]),
+    .fraction(fraction)
+  );
 
   // The triple weight comes from its own table entry and shifter, so the next stage
   // only selects.
   always_ff @(posedge clk) begin
-    weight <= WEIGHT_W'(exp_fraction(exponent[3:0])) << weight_shift;
-    weight_triple <= MOMENT_W'(10'(exp_fraction(exponent[3:0])) * 10'd3) << weight_shift;
+    weight <= WEIGHT_W'(fraction) << weight_shift;
+    weight_triple <= MOMENT_W'(10'(fraction) * 10'd3) << weight_shift;
     weight_ctx <= exponent_ctx;
     weight_row <= exponent_row;
     weight_col <= exponent_col;
