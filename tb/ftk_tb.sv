@@ -1029,9 +1029,10 @@ module ftk_tb;
     slots[1] = new_slot(run_seed, 0, 3);
 
     // The map has moved down three rows since the templates were taken, so the tracks of rows
-    // 44 to 46 need rows 51 to 52, which the first frame never delivers.
+    // 44 to 46 need rows 51 to 52, which the first frame never delivers. There are enough of
+    // them to fill every context of every tile when the frame ends.
     queue_tracks(0, 64, 3, 92, slots[0]);
-    for (int i = 0; i < 9; i++) queue_track(0, 10 + i * 12, 44 + i % 3, slots[0]);
+    for (int i = 0; i < 54; i++) queue_track(0, 6 + (i / 3) * 6 + (i % 3) * 2, 44 + i % 3, slots[0]);
     wait_seeds_idle();
 
     // cut after row 49 and 13 positions, one position only, one short of the end, one position
