@@ -16,6 +16,7 @@ We run it with::
 run         bench      lines                      branches
 ==========  =========  =========================  ==========================
 cov_top2    f3a7bf5    99.61%, 1,537 of 1,543     98.97%, 670 of 677
+final_top   f301321    99.61%, 1,537 of 1,543     98.97%, 670 of 677
 ==========  =========  =========================  ==========================
 
 An earlier run on the bench before f3a7bf5 (cov_top) also passed, with ten branches
@@ -33,7 +34,8 @@ each for one of those branches:
 What is left
 ------------
 
-``coverage/uncovered.txt`` of cov_top2 lists seven branches:
+``coverage/uncovered.txt`` of cov_top2 and of final_top lists the same seven
+branches:
 
 - The ``default`` arms of the state machines in ``ftk_top_dispatch.sv`` (line
   214), ``ftk_top_frame.sv`` (131) and ``ftk_top_seed.sv`` (203). Every state code

@@ -22,13 +22,47 @@ mut_tile, stronger bench (2)          27 of 30       14 of 20
 mut_tile2, stronger bench (4)         28 of 30       15 of 20
 mut_top at f3a7bf5 (5)                28 of 30       16 of 20
 mut_tile at f3a7bf5 (5)               28 of 30       16 of 20
+final_top at f301321 (6)              28 of 30       16 of 20
+final_tile at f301321 (6)             29 of 30       16 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with
 template lanes on it and BLEND 0 in ``turnover``, ids freed and taken in the same
 frames and a table refilled to exactly 512 in ``turnover``, one track in every
 bucket of every camera walked by one-position frames in ``early_sof``, a frame run
-on the reset settings in ``cfg_reset``, and the checks below (5).
+on the reset settings in ``cfg_reset``, the checks below (5), and 54 tracks
+waiting for undelivered rows when the first ``early_sof`` frame ends (6). The
+final runs are ``build/signoff/final_top`` and ``build/signoff/final_tile``.
+
+Bench time
+----------
+
+The mutant check repeats every run for each mutant, so signoff notes a bench whose
+runs take more than 40 s of processor time together. The same bench (f301321) was
+timed twice on the shared machine, in the bench checks of final_top and final_tile:
+
+================  ============  ===============  ================
+run               simulated     final_top (s)    final_tile (s)
+================  ============  ===============  ================
+``workload``      72 µs         5.99             8.44
+``both_resets``   70 µs         3.73             6.04
+``cameras``       52 µs         2.68             4.51
+``early_sof``     39 µs         3.96             3.72
+``stalls``        37 µs         2.44             3.29
+``turnover``      36 µs         3.04             3.49
+``drop``          31 µs         1.75             2.68
+``edges``         27 µs         1.74             2.73
+``settings``      27 µs         1.63             3.33
+``cfg_reset``     23 µs         1.23             2.08
+``core_reset``    20 µs         1.04             1.67
+``full_reject``   19 µs         0.99             1.89
+total             453 µs        30.2             43.9
+================  ============  ===============  ================
+
+Every run ends in BENCH PASS. The second timing is over the 40 s, with the machine
+under heavy load from other jobs. The checks of f3a7bf5 and f301321 added 11 µs of
+simulated time to the 442 µs before them (2.5%), so most of the spread is the load.
+No run was shortened to make up for it.
 
 Checks added for the survivors of mut_top2
 ------------------------------------------
@@ -56,8 +90,10 @@ tile held off, so its contexts keep their   track (34.51 with the mutant)
 reset age order
 ==========================================  ===========================================  ============
 
-Survivors of mut_top at f3a7bf5
--------------------------------
+Survivors of final_top
+----------------------
+
+The six survivors are those of mut_top at f3a7bf5.
 
 None of these changes a port of the top in the bench's zero-delay simulation, for
 the reasons below. They stay listed, since signoff's proof did not decide them on
@@ -92,18 +128,26 @@ the whole top.
   pass, which always follows POSITION directly, and its inputs (the pass center
   and the quotient) do not change between the two.
 
-Survivors of mut_tile at f3a7bf5
---------------------------------
+Survivors of final_tile
+-----------------------
 
-The tile's own draw passes both bars. Of its six survivors, three change no port of
-the top, for the reasons above:
+At f3a7bf5 the tile's own draw passed both bars with six survivors. ``ftk_tile_ctx_file.sv:201``
+(the condition that ends an aborted context, inverted) keeps a context in its abort
+state when no fetch is in flight. The ``early_sof`` run of f301321 ends its first
+frame with 54 tracks waiting for rows that never come, enough to fill every context
+of every tile, and the mutant now hangs the run (final_tile). The other five survive
+in final_tile and change no port of the top:
 
-- ``ftk_tile_update.sv:69``, the lost reset of ``blend_valid[1]`` (as in the top's
-  draw).
+- ``ftk_tile_update.sv:69``, the lost reset of ``blend_valid[1]``, as in the top's
+  draw.
 - ``ftk_tile_ctx_file.sv:269``, context 3, and ``ftk_tile_ctx_file.sv:555``, bit 1
   of the unload camera: the top takes generation and camera from its own table.
-
-The other three are not analysed yet: ``ftk_tile_ctx_file.sv:201`` (the condition
-that ends an aborted context, inverted), ``ftk_tile_ctx_file.sv:164`` (the high
-template beat of context 2 taken on every load beat) and ``ftk_tile_issue.sv:215``
-(the clear of ``tag_line_valid`` inverted).
+- ``ftk_tile_ctx_file.sv:164``, context 2 takes the high template beat on every
+  load beat. The last write is beat 2, as without the mutant. The context enters
+  FETCH one cycle early, but the load beats come in consecutive cycles and its
+  registered eligibility lets the first fetch issue only after beat 2, so no fetch
+  is lost to the counters that beat 2 clears.
+- ``ftk_tile_issue.sv:215``, the tag line is set instead of cleared in reset. The
+  false tags leave the line within its depth after reset, while every context is
+  still free (no track is loaded before the table sweep of 256 cycles), and a
+  free context's counters and sums are cleared when it is loaded.
