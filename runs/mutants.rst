@@ -39,7 +39,7 @@ Bench time
 
 The mutant check repeats every run for each mutant, so signoff notes a bench whose
 runs take more than 40 s of processor time together. The same bench (f301321) was
-timed twice on the shared machine, in the bench checks of final_top and final_tile:
+timed twice on a busy machine, in the bench checks of final_top and final_tile:
 
 ================  ============  ===============  ================
 run               simulated     final_top (s)    final_tile (s)
