@@ -38,5 +38,17 @@ ci:
 	$(MAKE) synth-top
 	$(SIGNOFF) run signoff/ftk_top.toml --early build/ftk_top/1_synth.v --out build/signoff/ci_ftk_top_early
 
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each, then the
+# project's own checks. A failing step does not stop the later ones, and the target
+# fails at the end if any step failed.
+signoff:
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) views-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*
