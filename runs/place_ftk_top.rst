@@ -17,8 +17,7 @@ Result
 
 .. figure:: place_ftk_top.png
 
-   Placed top (run place_top_2; place_top_3 differs from it only in the list
-   heads' logic). The tiles are the eight outlines in the north,
+   Placed top (run place_top_3). The tiles are the eight outlines in the north,
    the band buffer the four SRAM pairs in the south-west, the track table the two
    pairs in the south-east. The feeder (yellow) fills its fence on the axis of the
    tile array, the band writer (light green) sits in the band buffer's pin
