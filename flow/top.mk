@@ -1,4 +1,4 @@
-.PHONY: synth-top place-top
+.PHONY: synth-top place-top cts-top
 
 # TOP
 TOP = $(FTK_BUILD)/ftk_top
@@ -56,4 +56,24 @@ TOP_UNITS = u_band u_feeder u_slots u_dispatch u_table u_lists u_seed u_writebac
 
 runs/place_ftk_top.png: $(TOP)/3_5_dpl.odb flow/scripts/image.tcl
 	$(call ftk_stage,ftk_top,image,$<,$@) FTK_IMAGE_UNITS="$(TOP_UNITS)" FTK_IMAGE_RESOLUTION=0.8
+
+# CLOCK TREE
+# Stages past the tree time propagated clocks (FTK_CLOCK_TREE). New cells are
+# legalized by the placement stage, which keeps the feeder's fence.
+top_stage = $(call ftk_stage,ftk_top,$(1),$(2),$(3)) FTK_CLOCK_TREE=1
+
+$(TOP)/4_1_tree.odb: $(TOP)/3_5_dpl.odb flow/scripts/cts_top.tcl $(FTK_TILE)/insertion_ps.txt
+	$(call top_stage,cts_top,$<,$@)
+
+$(TOP)/4_2_tree_legal.odb: $(TOP)/4_1_tree.odb flow/scripts/detail_place.tcl
+	$(call top_stage,detail_place,$<,$@)
+
+$(TOP)/4_3_repair.odb: $(TOP)/4_2_tree_legal.odb flow/scripts/repair.tcl flow/ftk_top.sdc
+	$(call top_stage,repair,$<,$@) FTK_PARASITICS=placement
+
+$(TOP)/4_4_cts.odb: $(TOP)/4_3_repair.odb flow/scripts/detail_place.tcl
+	$(call top_stage,detail_place,$<,$@)
+	$(call top_stage,report,$@,$(TOP)/reports/4_4_cts.rpt)
+
+cts-top: $(TOP)/4_4_cts.odb
 

@@ -65,3 +65,20 @@ export FTK_SCAN_NO_TAIL = *first_stage*
 export FTK_PLACE_DENSITY = 0.60
 export FTK_MAX_FANOUT = 20
 
+# CLOCK TREE
+# The tree is routed on M4 to M7, so its wires are estimated with M5's resistance
+# rather than the platform's 51 ohm/um. The trunk to the tiles and the delay
+# buffers that match it to the register tree are placed by the flow.
+export FTK_CLOCK_WIRE_LAYER = M5
+export FTK_CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export FTK_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export FTK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export FTK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+export FTK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+
+# REPAIR
+# Margins in ps. The setup margin covers the step from global-route estimates to
+# extracted wires.
+export FTK_SETUP_MARGIN = 20
+export FTK_HOLD_MARGIN = 10
+

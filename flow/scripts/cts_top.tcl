@@ -1,0 +1,235 @@
+source $::env(FTK_SCRIPTS)/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# CLOCK WIRES
+set_wire_rc -clock -layer $::env(FTK_CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs and the tiles on one macro tree of their own,
+# clocked well before the registers. Their clock pins leave core_clk while the
+# register tree is built: the tiles get a trunk of their own, and the SRAMs join the
+# register tree afterwards.
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set tile_pins {}
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "ftk_tile"} {
+    lappend tile_pins $iterm
+  } else {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm [concat $tile_pins $sram_pins] {
+  $iterm disconnect
+}
+puts "clock: [llength $tile_pins] tile and [llength $sram_pins] SRAM clock pins set aside"
+
+# REGISTER TREE
+source $::env(FTK_SCRIPTS)/fence_join.tcl
+set old_insts [$block getInsts]
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -root_buf $::env(FTK_CTS_ROOT_BUFFER) \
+  -buf_list $::env(FTK_CTS_BUFFERS)
+
+# TILE TRUNK
+# Buffers placed by hand: one beside the port, one below the middle of the tile array,
+# one in each of the two outer column channels at the middle of the lower tile row,
+# where the four clock pins that it serves (two lower, two upper) are equally far, and
+# a leaf right below each tile's clock pin.
+proc add_buffer {name master x y input} {
+  global block db dbu
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+proc pin_point {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set trunk_buffer $::env(FTK_TRUNK_BUFFER)
+set tiles $tile_pins
+set lower_y {}
+set column_x {}
+foreach iterm $tiles {
+  lassign [pin_point $iterm] x y
+  lappend column_x $x
+  lappend lower_y $y
+}
+set column_x [lsort -real -unique $column_x]
+set lower_row [tcl::mathfunc::min {*}$lower_y]
+set upper_row [tcl::mathfunc::max {*}$lower_y]
+set middle_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]
+set below_array [expr {$lower_row - 8.0}]
+set channel_y [expr {($lower_row + $upper_row) / 2}]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+
+set root_net [add_buffer clock_trunk_root $trunk_buffer $port_x 8.0 $clock_net]
+set middle_net [add_buffer clock_trunk_middle $trunk_buffer $middle_x $below_array $root_net]
+set left_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set right_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+set branch_nets [list \
+  [add_buffer clock_trunk_west $trunk_buffer $left_x $channel_y $middle_net] \
+  [add_buffer clock_trunk_east $trunk_buffer $right_x $channel_y $middle_net]]
+
+foreach iterm $tiles {
+  lassign [pin_point $iterm] x y
+  set branch [lindex $branch_nets [expr {$x < $middle_x ? 0 : 1}]]
+  set name clock_leaf_[regsub -all {[^0-9]} [[$iterm getInst] getName] {}]
+  set leaf_net [add_buffer $name $::env(FTK_LEAF_BUFFER) [expr {$x - 0.5}] [expr {$y - 4.0}] $branch]
+  $iterm connect $leaf_net
+}
+
+# MATCHING
+# A tile's boundary registers are clocked its own insertion delay after its clock pin.
+# The register tree and the trunk are matched at the slow corner by buffers at the
+# root of whichever is early, until the register tree's mean latency is the trunk's
+# latency plus that insertion delay.
+set insertion {}
+set file [open $::env(FTK_TILE)/insertion_ps.txt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^core_clk\s+(\w+)\s+([-\d.]+)} $line -> corner value]} {
+    dict set insertion $corner $value
+  }
+}
+close $file
+if {![dict exists $insertion slow]} {
+  error "clock: no slow insertion delay in $::env(FTK_TILE)/insertion_ps.txt"
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tile_arrival {corner} {
+  global tiles
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach iterm $tiles {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set latest [expr {max($latest, [sta::time_sta_ui [dict get $times core_clk $corner]])}]
+  }
+  return $latest
+}
+
+# A delay buffer goes in front of a root pin, on the net that the pin was on.
+proc delay_root {root_iterm name} {
+  global dbu
+  lassign [[$root_iterm getInst] getLocation] x y
+  set input [$root_iterm getNet]
+  $root_iterm disconnect
+  set net [add_buffer $name $::env(FTK_DELAY_BUFFER) [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu) + 1.0}] $input]
+  $root_iterm connect $net
+  estimate_parasitics -placement
+}
+# The root of the register tree is the load of core_clk that is not the trunk.
+proc register_root {} {
+  global clock_net
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} {
+      return $iterm
+    }
+  }
+  error "clock: the register tree has no root on core_clk"
+}
+
+# A buffer that overshoots the match ends the loop.
+set delays 0
+set early ""
+while {1} {
+  set registers [mean_clock_arrival core_clk slow]
+  set trunk [tile_arrival slow]
+  set target [expr {$trunk + [dict get $insertion slow]}]
+  puts [format "clock: registers %.1f ps, tile pins %.1f ps + insertion %.1f ps = %.1f ps" \
+    $registers $trunk [dict get $insertion slow] $target]
+  if {abs($registers - $target) <= 10.0 || $delays >= 40 || ($early ne "" && $early != ($registers < $target))} {
+    break
+  }
+  set early [expr {$registers < $target}]
+  if {$early} {
+    delay_root [register_root] clock_delay_$delays
+  } else {
+    delay_root [[$block findInst clock_trunk_root] findITerm A] clock_delay_$delays
+  }
+  incr delays
+}
+puts "clock: $delays delay buffers"
+
+# SRAM CLOCK PINS
+# Each SRAM joins the register tree on the nearest net that a tree buffer drives
+# and no clock gate precedes, among those that clock registers or clock gates. The
+# band writer's registers all sit behind clock gates, so the band buffer's SRAMs
+# join the nets of those gates, a gate's delay ahead of the registers.
+proc ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "core_clk"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaves $net]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![ungated $net]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  dict set leaves $net [list $x $y]
+}
+foreach iterm $sram_pins {
+  lassign [pin_point $iterm] x y
+  set best ""
+  dict for {net place} $leaves {
+    lassign $place leaf_x leaf_y
+    set distance [expr {abs($leaf_x / double($dbu) - $x) + abs($leaf_y / double($dbu) - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  $iterm connect [lindex $best 0]
+  puts [format "clock: %s on %s, %.1f um away" [[$iterm getInst] getName] [[lindex $best 0] getName] [lindex $best 1]]
+}
+
+# New cells take their supplies. The tree's buffers are legalized by the next stage,
+# which keeps the feeder's fence.
+join_fences $old_insts
+global_connect
+
+write_db $::env(FTK_OUTPUT)
