@@ -1,4 +1,4 @@
-.PHONY: synth-top place-top cts-top
+.PHONY: synth-top place-top cts-top route-top bumps-top gds-top signoff-top
 
 # TOP
 TOP = $(FTK_BUILD)/ftk_top
@@ -77,3 +77,33 @@ $(TOP)/4_4_cts.odb: $(TOP)/4_3_repair.odb flow/scripts/detail_place.tcl
 
 cts-top: $(TOP)/4_4_cts.odb
 
+# ROUTING
+$(TOP)/5_1_grt.odb: $(TOP)/4_4_cts.odb flow/scripts/grt_top.tcl
+	$(call top_stage,grt_top,$<,$@)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/route_top.tcl
+	$(call top_stage,route_top,$<,$@)
+
+$(TOP)/final.odb: $(TOP)/5_2_route.odb flow/scripts/final_top.tcl
+	$(call top_stage,final_top,$<,$@)
+
+route-top: $(TOP)/final.odb
+
+# BUMPS
+# Sign-off's IR drop is fed at the bumps: a grid of 43.2 um for each rail, 16 um pads.
+signoff/ftk_top.bumps.toml: $(TOP)/final.odb flow/scripts/bumps_top.tcl
+	FTK_INPUT=$< FTK_OUTPUT=$@ FTK_BUMP_PITCH=43.2 FTK_BUMP_PAD=16 openroad -no_splash -exit flow/scripts/bumps_top.tcl
+
+bumps-top: signoff/ftk_top.bumps.toml
+
+# GDS
+# The tile's layout is merged from its own GDS beside its views.
+$(TOP)/final.gds: $(TOP)/final.odb $(FTK_TILE)/final.gds
+	$(call ftk_orfs,ftk_top) do-gds
+	cp $(TOP)/results/asap7/ftk_top/base/6_final.gds $@
+
+gds-top: $(TOP)/final.gds
+
+# SIGN-OFF
+signoff-top: $(TOP)/final.gds signoff/ftk_top.bumps.toml
+	$(SIGNOFF) run signoff/ftk_top.toml --out build/signoff/ftk_top

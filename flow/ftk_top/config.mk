@@ -82,3 +82,7 @@ export FTK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export FTK_SETUP_MARGIN = 20
 export FTK_HOLD_MARGIN = 10
 
+# GDS
+# The kit has no layout for the SRAMs. The tile's comes with its views.
+export GDS_ALLOW_EMPTY ?= fakeram_.*
+export ADDITIONAL_GDS = $(FTK_TILE)/final.gds
