@@ -1,6 +1,9 @@
-include = "signoff/ftk_top.limits.toml"
+include = ["signoff/ftk_top.limits.toml", "signoff/ftk_top.bumps.toml"]
 design = "designs/ftk_top.json"
 patience = 4
+
+[vars]
+tile = "build/ftk_tile"
 
 [files]
 synth = "build/ftk_top/1_synth.v"
@@ -23,10 +26,13 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# The hardened tile. Its abstract and Liberty views (make abstract-tile) join here
-# once the tile is routed and a typical view is written as well.
+# The hardened tile, by the views of its own build. A run from views kept elsewhere
+# names their folder with -D tile=FOLDER.
 [[macro]]
 name = "ftk_tile"
+lef = "$tile/ftk_tile.lef"
+gds = "$tile/final.gds"
+lib = { slow = "$tile/ftk_tile_slow.lib", typical = "$tile/ftk_tile_typical.lib", fast = "$tile/ftk_tile_fast.lib" }
 
 # PORTS
 # What the specification leaves open: drivers, loads, the scan ports, and the budgets
