@@ -87,16 +87,16 @@ Fetch path
 At SS after legalization (place_top_3), with the tile's input setup and output
 delay taken from its placed Liberty view:
 
-============================================  ====================
-stage                                         worst slack
-============================================  ====================
-tile grant register to ``win_slot_*`` pins    +444.3 ps
-request register to bank address registers    +655.3 ps
-bank address registers to SRAM pins           +532.8 ps
-SRAM read, data rotator, feeder data register -17.6 ps (SRAM to
-                                              register +88.1 ps)
-feeder data register to ``win_data`` pins     +540.4 to +678.8 ps
-============================================  ====================
+=============================================  ====================
+stage                                          worst slack
+=============================================  ====================
+tile grant register to ``win_slot_*`` pins     +444.3 ps
+request register to bank address registers     +655.3 ps
+bank address registers to SRAM pins            +532.8 ps
+SRAM read, data rotator, feeder data register  -17.6 ps (SRAM to
+                                               register +88.1 ps)
+feeder data register to ``win_data`` pins      +540.4 to +678.8 ps
+=============================================  ====================
 
 The SRAM read stage is the tight one: clock to output (240 ps derated), up to
 about 250 um of wire to the fence and three rotator levels. Its paths from the
