@@ -1,4 +1,4 @@
-.PHONY: synth-top place-top
+.PHONY: synth-top place-top cts-top route-top bumps-top gds-top signoff-top
 
 # TOP
 TOP = $(FTK_BUILD)/ftk_top
@@ -57,3 +57,53 @@ TOP_UNITS = u_band u_feeder u_slots u_dispatch u_table u_lists u_seed u_writebac
 runs/place_ftk_top.png: $(TOP)/3_5_dpl.odb flow/scripts/image.tcl
 	$(call ftk_stage,ftk_top,image,$<,$@) FTK_IMAGE_UNITS="$(TOP_UNITS)" FTK_IMAGE_RESOLUTION=0.8
 
+# CLOCK TREE
+# Stages past the tree time propagated clocks (FTK_CLOCK_TREE). New cells are
+# legalized by the placement stage, which keeps the feeder's fence.
+top_stage = $(call ftk_stage,ftk_top,$(1),$(2),$(3)) FTK_CLOCK_TREE=1
+
+$(TOP)/4_1_tree.odb: $(TOP)/3_5_dpl.odb flow/scripts/cts_top.tcl $(FTK_TILE)/insertion_ps.txt
+	$(call top_stage,cts_top,$<,$@)
+
+$(TOP)/4_2_tree_legal.odb: $(TOP)/4_1_tree.odb flow/scripts/detail_place.tcl
+	$(call top_stage,detail_place,$<,$@)
+
+$(TOP)/4_3_repair.odb: $(TOP)/4_2_tree_legal.odb flow/scripts/repair.tcl flow/ftk_top.sdc
+	$(call top_stage,repair,$<,$@) FTK_PARASITICS=placement
+
+$(TOP)/4_4_cts.odb: $(TOP)/4_3_repair.odb flow/scripts/detail_place.tcl
+	$(call top_stage,detail_place,$<,$@)
+	$(call top_stage,report,$@,$(TOP)/reports/4_4_cts.rpt)
+
+cts-top: $(TOP)/4_4_cts.odb
+
+# ROUTING
+$(TOP)/5_1_grt.odb: $(TOP)/4_4_cts.odb flow/scripts/grt_top.tcl
+	$(call top_stage,grt_top,$<,$@)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/route_top.tcl
+	$(call top_stage,route_top,$<,$@)
+
+$(TOP)/final.odb: $(TOP)/5_2_route.odb flow/scripts/final_top.tcl
+	$(call top_stage,final_top,$<,$@)
+
+route-top: $(TOP)/final.odb
+
+# BUMPS
+# Sign-off's IR drop is fed at the bumps: a grid of 43.2 um for each rail, 16 um pads.
+signoff/ftk_top.bumps.toml: $(TOP)/final.odb flow/scripts/bumps_top.tcl
+	FTK_INPUT=$< FTK_OUTPUT=$@ FTK_BUMP_PITCH=43.2 FTK_BUMP_PAD=16 openroad -no_splash -exit flow/scripts/bumps_top.tcl
+
+bumps-top: signoff/ftk_top.bumps.toml
+
+# GDS
+# The tile's layout is merged from its own GDS beside its views.
+$(TOP)/final.gds: $(TOP)/final.odb $(FTK_TILE)/final.gds
+	$(call ftk_orfs,ftk_top) do-gds
+	cp $(TOP)/results/asap7/ftk_top/base/6_final.gds $@
+
+gds-top: $(TOP)/final.gds
+
+# SIGN-OFF
+signoff-top: $(TOP)/final.gds signoff/ftk_top.bumps.toml
+	$(SIGNOFF) run signoff/ftk_top.toml --out build/signoff/ftk_top
