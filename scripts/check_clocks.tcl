@@ -64,10 +64,16 @@ set target [expr {100.0 * $::env(FTK_UTILIZATION)}]
 
 # CLOCK ARRIVALS
 # A register's arrival is the late arrival of the rising edge at its clock pin,
-# measured from core_clk at the level's port.
+# measured from core_clk at the level's port. Macros and hardened blocks have
+# timing models with clock pins, and are not registers of this level.
 set arrival [dict create]
 foreach pin [get_pins -of_objects [all_registers -clock core_clk -cells] -filter "is_clock==1"] {
-  dict set arrival [get_full_name [$pin instance]] [get_property $pin arrival_max_rise]
+  set cell [$pin instance]
+  set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+  if {$master eq "NULL" || [$master isBlock]} {
+    continue
+  }
+  dict set arrival [get_full_name $cell] [get_property $pin arrival_max_rise]
 }
 if {![dict size $arrival]} {
   fail "no register on core_clk"
