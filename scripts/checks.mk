@@ -67,6 +67,7 @@ check-fence:
 # UTILIZATION, INSERTION DELAY AND BOUNDARY SKEW
 # These run through the level's ORFS configuration for its libraries and SDC, one
 # session a corner. The top's check reads the tile's figures of the same corner.
+# Every corner runs before the target fails, so that a miss shows at both.
 CHECK_CORNERS = slow fast
 check_clocks = $(call ftk_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
 	RUN_LOG_NAME_STEM=check_clocks_$(3) FTK_INPUT=$(abspath $(2)) FTK_CHECK_CORNER=$(3) \
@@ -75,12 +76,12 @@ check_clocks = $(call ftk_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_cloc
 check-clocks-tile:
 	mkdir -p $(CHECKS)
 	$(foreach corner,$(CHECK_CORNERS),$(call check_clocks,ftk_tile,$(CHECK_TILE_DB),$(corner),$(CHECKS)/clocks_ftk_tile_$(corner).txt) \
-	  FTK_CHECK_SPEF=$(call check_spef,$(CHECK_TILE_SPEF_DIR),$(corner)) &&) true
+	  FTK_CHECK_SPEF=$(call check_spef,$(CHECK_TILE_SPEF_DIR),$(corner)) || failed=1;) [ -z "$$failed" ]
 
 check-clocks-top: check-clocks-tile
 	$(foreach corner,$(CHECK_CORNERS),$(call check_clocks,ftk_top,$(CHECK_TOP_DB),$(corner),$(CHECKS)/clocks_ftk_top_$(corner).txt) \
 	  FTK_CHECK_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR),$(corner)) FTK_CHECK_SKEW=$(CHECK_SKEW_PS) \
-	  FTK_CHECK_TILE_FIGURES=$(CURDIR)/$(CHECKS)/clocks_ftk_tile_$(corner).txt &&) true
+	  FTK_CHECK_TILE_FIGURES=$(CURDIR)/$(CHECKS)/clocks_ftk_tile_$(corner).txt || failed=1;) [ -z "$$failed" ]
 
 # FLAT TIMING
 # Both levels' netlists linked in OpenSTA, each tile copy with the tile's own
@@ -101,7 +102,7 @@ check-flat:
 	  FTK_FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR),$(corner)) \
 	  FTK_FLAT_TILE_SPEF=$(call check_spef,$(CHECK_TILE_SPEF_DIR),$(corner)) \
 	  FTK_FLAT_SDC=flow/ftk_top.sdc FTK_FLAT_REPORT=$(FLAT)/$(mode)_$(corner).txt FLOW_HOME=$(FLOW_HOME) \
-	  sta -no_splash -threads 2 -exit scripts/check_flat_timing.tcl &&)) true
+	  sta -no_splash -threads 2 -exit scripts/check_flat_timing.tcl || failed=1;)) [ -z "$$failed" ]
 
 # BAD INPUTS
 # Each check runs once on a faulty copy of its input, made by a case under
