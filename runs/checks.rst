@@ -96,6 +96,11 @@ clocks, tile       final.odb, final.spef, slow  utilization 58.6%, insertion 238
 clocks, tile       final.odb, final.spef, fast  insertion 145.4 to 177.6 ps, port           PASS
                                                 registers 157.6 to 174.6 ps
 clocks, top        3_2_pins.odb                 no tree: 7,800 registers on the port net    FAIL
+clocks, top        4_4_cts.odb with the routed  utilization 54.1%, top registers 648.8 to   FAIL
+                   tile, slow                   787.9 ps, tile pins 505.1 to 511.8 ps,
+                                                windows 140.6 to 147.3 ps against 30
+clocks, top        the same, fast               tile pins 412.3 to 418.4 ps, windows 159.8  FAIL
+                                                to 173.6 ps
 fence              3_5_dpl.odb, 4_2_tree_legal  3,862.8 um2, 38.4% of the core;             PASS
                                                 r2_template[24] at 56.9 um half perimeter
 fence              final.odb (routed)           the same fence, r2_template[24] at 57.3 um  PASS
@@ -143,10 +148,15 @@ What was not checked
   case statement's default branch gave a known next state. The check therefore
   shows unknowns that reach a port through data and enables, not every missing
   reset.
-- The top's boundary skew has not been measured, since the top has no clock tree
-  yet. Its code was run on the top's placed database with the tree test taken out
-  of a copy, and failed all eight tiles with windows of 52 to 65 ns, as expected of
-  an unbuffered clock net.
+- The top's boundary skew was measured on the top after its tree with
+  parasitics estimated from placement, not on a routed top. At the slow corner the
+  top's registers that talk to the tiles arrive at 648.8 to 736.3 ps, and the
+  tiles' port registers at 505 to 512 ps of pin arrival plus 269.1 to 288.8 ps
+  inside, so 774 to 801 ps. The tiles' registers are 38 to 64 ps later than the
+  latest top register, and the top's own registers spread over 83 to 88 ps. A first
+  version of the check took the tile's timing model, which has a clock pin, for a
+  top register, and read 288.8 ps for every tile. Macros and blocks are now left
+  out.
 - Flat timing has not run on routed data. A dry run on placement-estimated SPEF of
   the placed top and the tile after its tree stopped, correctly, at 12,547
   unannotated drivers (the estimate leaves out clock nets). With that test taken
