@@ -87,6 +87,7 @@ Vt, tile           3_5_dpl.odb                  SLVT 13.5% of 35,502 cells      
 Vt, tile           4_2_tree_legal.odb           SLVT 13.3% of 37,017 cells                  PASS
 Vt, tile           final.odb (routed)           SLVT 12.5% of 40,085 cells                  PASS
 Vt, top            3_5_dpl.odb                  SLVT 0% of 64,733 cells                     PASS
+Vt, top            4_4_cts.odb                  SLVT 0% of 69,554 cells                     PASS
 clocks, tile       4_4_cts.odb, slow            utilization 58.7%, insertion 278.5 to       PASS
                                                 361.0 ps, port registers 293.0 to 333.3 ps
 clocks, tile       4_4_cts.odb, fast            insertion 166.7 to 232.7 ps, port           PASS
