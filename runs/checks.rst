@@ -79,9 +79,12 @@ scan, tile         3_1_stitch.odb               chains 0 and 1: 3,042 flops each
 scan, tile         4_2_tree_legal.odb           the same, with the clock tree in place      PASS
 scan, tile         4_4_cts.odb                  the same, after repair, all 6,084 flops     PASS
                                                 on the two chains
+scan, tile         final.odb (routed)           the same                                    PASS
 scan, top          3_1_stitch.odb and tile      chains 0 to 15 (in the tiles) 3,042 flops,  PASS
                    4_2_tree_legal.odb           16 to 21 1,579, 22 1,578, 23 (cfg_clk)
                                                 133, inverting when odd (60 min run)
+scan, top          3_5_dpl.odb and tile         the same, all 59,857 flops on the chains    PASS
+                   4_4_cts.odb
 x after reset      RTL of the branch            readies rose at 265.5 ns, no unknown        PASS
 Vt, tile           3_5_dpl.odb                  SLVT 13.5% of 35,502 cells                  PASS
 Vt, tile           4_2_tree_legal.odb           SLVT 13.3% of 37,017 cells                  PASS
