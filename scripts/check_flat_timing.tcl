@@ -20,6 +20,38 @@ set corner $::env(FTK_FLAT_CORNER)
 set mode $::env(FTK_FLAT_MODE)
 set process [dict get {slow SS fast FF} $corner]
 
+# Drivers that load nothing, such as the tree's dummy loads, need no parasitics.
+proc unannotated_loads {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text] || ![regexp {Found (\d+) partially} $text -> partial]} {
+    fail "the parasitic annotation report cannot be read: $text"
+  }
+  if {$partial > 0} {
+    fail "$partial drivers are annotated only in part"
+  }
+  set count 0
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "unparsed line of the parasitic annotation report: $line"
+    }
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # LIBRARIES
 # One corner a session. The SRAMs have a typical view only, which stands in both.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -48,14 +80,9 @@ read_spef $::env(FTK_FLAT_TOP_SPEF)
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(FTK_FLAT_TILE_SPEF)
 }
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "the parasitic annotation report cannot be read: $annotation"
-}
+set unannotated [unannotated_loads]
 if {$unannotated > 0} {
-  fail "$unannotated nets have no parasitics"
+  fail "$unannotated nets with loads have no parasitics"
 }
 
 # CONSTRAINTS
