@@ -58,8 +58,10 @@ How the checks work
   pairs each ``win_req_valid`` with the next ``win_data_valid`` and counts one more
   cycle for the correlation's input register.
 - Flat timing links both netlists in OpenSTA, reads the top's SPEF and the tile's
-  SPEF under each of the eight instance paths, fails on any unannotated net, and
-  reads the top's SDC with propagated clocks.
+  SPEF under each of the eight instance paths, fails on any net with loads but no
+  parasitics, and reads the top's SDC with propagated clocks. The clock check
+  holds a given SPEF to the same rule. Drivers without loads are left out, since
+  the tree's dummy loads (565 in the routed tile) have no extracted net.
 
 Results
 -------
@@ -162,9 +164,9 @@ What was not checked
   top register, and read 288.8 ps for every tile. Macros and blocks are now left
   out.
 - Flat timing has not run on routed data. A dry run on placement-estimated SPEF of
-  the placed top and the tile after its tree stopped, correctly, at 12,547
-  unannotated drivers (the estimate leaves out clock nets). With that test taken
-  out of a copy, one mode and corner took about 4 minutes.
+  the placed top and the tile after its tree stopped, correctly, at 7,965 loaded
+  nets without parasitics (the estimate leaves out clock nets). With that test
+  taken out of a copy, one mode and corner took about 4 minutes.
 - On ``4_4_cts.odb`` with estimated parasitics the tile's port registers spanned
   40.3 ps at the slow corner, 32.8 ps above their mean, over the 30 ps of the mean
   that sign-off's clock check holds them to. On the routed tile with its SPEF they
