@@ -58,8 +58,10 @@ How the checks work
   pairs each ``win_req_valid`` with the next ``win_data_valid`` and counts one more
   cycle for the correlation's input register.
 - Flat timing links both netlists in OpenSTA, reads the top's SPEF and the tile's
-  SPEF under each of the eight instance paths, fails on any unannotated net, and
-  reads the top's SDC with propagated clocks.
+  SPEF under each of the eight instance paths, fails on any net with loads but no
+  parasitics, and reads the top's SDC with propagated clocks. The clock check
+  holds a given SPEF to the same rule. Drivers without loads are left out, since
+  the tree's dummy loads (565 in the routed tile) have no extracted net.
 
 Results
 -------
@@ -79,14 +81,18 @@ scan, tile         3_1_stitch.odb               chains 0 and 1: 3,042 flops each
 scan, tile         4_2_tree_legal.odb           the same, with the clock tree in place      PASS
 scan, tile         4_4_cts.odb                  the same, after repair, all 6,084 flops     PASS
                                                 on the two chains
+scan, tile         final.odb (routed)           the same                                    PASS
 scan, top          3_1_stitch.odb and tile      chains 0 to 15 (in the tiles) 3,042 flops,  PASS
                    4_2_tree_legal.odb           16 to 21 1,579, 22 1,578, 23 (cfg_clk)
                                                 133, inverting when odd (60 min run)
+scan, top          3_5_dpl.odb and tile         the same, all 59,857 flops on the chains    PASS
+                   4_4_cts.odb
 x after reset      RTL of the branch            readies rose at 265.5 ns, no unknown        PASS
 Vt, tile           3_5_dpl.odb                  SLVT 13.5% of 35,502 cells                  PASS
 Vt, tile           4_2_tree_legal.odb           SLVT 13.3% of 37,017 cells                  PASS
 Vt, tile           final.odb (routed)           SLVT 12.5% of 40,085 cells                  PASS
 Vt, top            3_5_dpl.odb                  SLVT 0% of 64,733 cells                     PASS
+Vt, top            4_4_cts.odb                  SLVT 0% of 69,554 cells                     PASS
 clocks, tile       4_4_cts.odb, slow            utilization 58.7%, insertion 278.5 to       PASS
                                                 361.0 ps, port registers 293.0 to 333.3 ps
 clocks, tile       4_4_cts.odb, fast            insertion 166.7 to 232.7 ps, port           PASS
@@ -96,6 +102,11 @@ clocks, tile       final.odb, final.spef, slow  utilization 58.6%, insertion 238
 clocks, tile       final.odb, final.spef, fast  insertion 145.4 to 177.6 ps, port           PASS
                                                 registers 157.6 to 174.6 ps
 clocks, top        3_2_pins.odb                 no tree: 7,800 registers on the port net    FAIL
+clocks, top        4_4_cts.odb with the routed  utilization 54.1%, top registers 648.8 to   FAIL
+                   tile, slow                   787.9 ps, tile pins 505.1 to 511.8 ps,
+                                                windows 140.6 to 147.3 ps against 30
+clocks, top        the same, fast               tile pins 412.3 to 418.4 ps, windows 159.8  FAIL
+                                                to 173.6 ps
 fence              3_5_dpl.odb, 4_2_tree_legal  3,862.8 um2, 38.4% of the core;             PASS
                                                 r2_template[24] at 56.9 um half perimeter
 fence              final.odb (routed)           the same fence, r2_template[24] at 57.3 um  PASS
@@ -143,14 +154,19 @@ What was not checked
   case statement's default branch gave a known next state. The check therefore
   shows unknowns that reach a port through data and enables, not every missing
   reset.
-- The top's boundary skew has not been measured, since the top has no clock tree
-  yet. Its code was run on the top's placed database with the tree test taken out
-  of a copy, and failed all eight tiles with windows of 52 to 65 ns, as expected of
-  an unbuffered clock net.
+- The top's boundary skew was measured on the top after its tree with
+  parasitics estimated from placement, not on a routed top. At the slow corner the
+  top's registers that talk to the tiles arrive at 648.8 to 736.3 ps, and the
+  tiles' port registers at 505 to 512 ps of pin arrival plus 269.1 to 288.8 ps
+  inside, so 774 to 801 ps. The tiles' registers are 38 to 64 ps later than the
+  latest top register, and the top's own registers spread over 83 to 88 ps. A first
+  version of the check took the tile's timing model, which has a clock pin, for a
+  top register, and read 288.8 ps for every tile. Macros and blocks are now left
+  out.
 - Flat timing has not run on routed data. A dry run on placement-estimated SPEF of
-  the placed top and the tile after its tree stopped, correctly, at 12,547
-  unannotated drivers (the estimate leaves out clock nets). With that test taken
-  out of a copy, one mode and corner took about 4 minutes.
+  the placed top and the tile after its tree stopped, correctly, at 7,965 loaded
+  nets without parasitics (the estimate leaves out clock nets). With that test
+  taken out of a copy, one mode and corner took about 4 minutes.
 - On ``4_4_cts.odb`` with estimated parasitics the tile's port registers spanned
   40.3 ps at the slow corner, 32.8 ps above their mean, over the 30 ps of the mean
   that sign-off's clock check holds them to. On the routed tile with its SPEF they
