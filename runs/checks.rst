@@ -87,6 +87,8 @@ scan, top          3_1_stitch.odb and tile      chains 0 to 15 (in the tiles) 3,
                                                 133, inverting when odd (60 min run)
 scan, top          3_5_dpl.odb and tile         the same, all 59,857 flops on the chains    PASS
                    4_4_cts.odb
+scan, top          4_4_cts.odb (after its       the same                                    PASS
+                   tree) and the routed tile
 x after reset      RTL of the branch            readies rose at 265.5 ns, no unknown        PASS
 Vt, tile           3_5_dpl.odb                  SLVT 13.5% of 35,502 cells                  PASS
 Vt, tile           4_2_tree_legal.odb           SLVT 13.3% of 37,017 cells                  PASS
