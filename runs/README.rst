@@ -18,6 +18,8 @@ place_tile_5    ftk_tile  placed      +112.6     0         +15.0  \-        \-  
 place_top_1     ftk_top   placed      -825.9     -1,678    -10.8  0         \-     109,726 um2, 53.5%
 place_top_2     ftk_top   placed      -92.2      -23.7     -12.1  0         \-     109,980 um2, 53.6%
 place_top_3     ftk_top   placed      -54.0      -3.5      -10.8  0         \-     109,809 um2, 53.7%
+cts_top_1       ftk_top   clock tree  -358.6     -35.8     +8.7   \-        \-     110,740 um2, 54%
+grt_top_1       ftk_top   global rt.  -346.9     -84.4     -145   0         \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -58,6 +60,10 @@ place_top_3     ftk_top   placed      -54.0      -3.5      -10.8  0         \-  
   before legalization and a fence for the feeder. place_top_3's remaining misses
   are input ports and selects whose logic depth needs RTL changes
   (``place_ftk_top.rst``).
+- cts_top_1 and grt_top_1 take place_top_3 through the clock tree and global
+  routing against the routed tile's views. The hold figure of grt_top_1 is one
+  tile's clock leaf, slowed by its global route. Detailed routing did not finish
+  its first iteration (``route_ftk_top.rst``).
 - The rate (bench workload run) stayed at 31.96 to 31.97 cycles per track through
   these changes.
 
@@ -74,3 +80,5 @@ Records
   (place_tile_4, with stage figures, Vt mix, M6 bands, chains and global route).
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record
   (place_top_1 to place_top_3, with the fetch path and the proposed RTL changes).
+- ``route_ftk_top.rst``: the top's clock tree, boundary skew and global route
+  (cts_top_1, grt_top_1), and what was not reached.

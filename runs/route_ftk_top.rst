@@ -1,0 +1,149 @@
+Clock tree and routing of ftk_top
+=================================
+
+The top of run place_top_3 (RTL 1d55816) was taken through its clock tree
+(``make cts-top``), routing (``make route-top``) and GDS (``make gds-top``) on 4 to 6
+threads, against the views of the routed tile (its abstract, Liberty at three
+corners and GDS, with 265.0 ps of insertion at SS and 156.8 ps at FF). Figures on
+tile and SRAM paths are estimates, since they rest on an abstract and on
+typical-only SRAM views.
+
+Clock tree
+----------
+
+The register tree is the tree builder's, on ``core_clk`` with the twelve SRAM and
+eight tile clock pins taken off. The tiles get a trunk of placed buffers: one
+beside the port at the middle of the south edge, one south of the array's middle,
+one in each of the two outer column channels at the height of the lower row's
+middle, and a leaf under each tile's clock pin. Each SRAM then joins the nearest
+tree net that no clock gate precedes.
+
+The trunk reaches the tile pins at 310 ps (SS, placement parasitics), and the
+register tree's mean latency was 480 ps, so four BUFx4 cells at its root bring
+it to the trunk plus the tile's insertion::
+
+    clock: registers 480.1 ps, tile pins 311.6 ps + insertion 265.0 ps = 576.6 ps
+    ...
+    clock: registers 580.7 ps, tile pins 310.3 ps + insertion 265.0 ps = 575.3 ps
+    clock: 4 delay buffers
+
+=============================  ==============================================
+item (after the tree, 4_4)     value
+=============================  ==============================================
+core_clk registers             11,052, insertion 583.3 ps at SS (558.4 to
+                               670.1), 360.8 ps at FF (342.9 to 402.4)
+cfg_clk registers              133, insertion 71.4 ps at SS, 1.0 ps spread
+setup at SS                    -358.6 ps, TNS -35.8 ns
+hold at FF                     +8.7 ps
+=============================  ==============================================
+
+Boundary skew
+~~~~~~~~~~~~~
+
+The skew at the top-to-tile boundary is the spread of one window per tile: the
+top's 518 registers that talk to the tile, and the tile's own 416 port registers
+at its pin arrival plus its inner latency (the tile's clock figures, 269.1 to
+288.8 ps at SS, 157.6 to 174.6 ps at FF). Measured after the tree with placement
+parasitics:
+
+======  =============  ===============  ===============  ==========
+corner  tile pins      tile registers   top registers    skew
+======  =============  ===============  ===============  ==========
+SS      325.0 - 328.2  594.1 - 617.0    597.6 - 636.3    36.3 - 40.5
+FF      241.4 - 244.3  399.0 - 418.9    366.8 - 398.3    44.3 - 49.3
+======  =============  ===============  ===============  ==========
+
+Both miss the 30 ps target. At SS the top's own boundary registers spread over
+39 ps, more than the target by themselves. At FF the trunk's wires, which scale
+less than the cells, put the tiles' registers 20 to 30 ps after the top's: a
+match at SS does not hold at FF.
+
+These figures come from a session of our own that applies the formula of
+``scripts/check_clocks.tcl`` with the tiles and SRAMs left out of the top's
+registers. The check itself, run on the same database with the tile's figures,
+reads 288.8 ps at SS and 174.6 ps at FF, because it counts each tile, a clocked
+macro, among the top's registers at its own boundary, so that the window always
+reaches from the tile's pin arrival to its inner registers.
+
+Routing
+-------
+
+Global routing on M2 to M7 (clock on M4 to M7) has no overflow:
+
+=====  =========
+layer  usage
+=====  =========
+M2     16.6 %
+M3     13.6 %
+M4     16.0 %
+M5     7.5 %
+M6     12.0 %
+M7     1.0 %
+total  11.5 %
+=====  =========
+
+Total wire length 1,336,657 um over 70,843 nets. On global-route parasitics the
+stage reads:
+
+==============  ==========  ==========  ==========
+point (5_1)     setup WNS   setup TNS   hold WNS
+==============  ==========  ==========  ==========
+before repair   -420.7 ps   -104.0 ns   -3.3 ps
+after repair    -346.9 ps   -84.4 ns    -145.2 ps
+==============  ==========  ==========  ==========
+
+Repair buffered 154 nets for slew and added 442 hold buffers. The stage's first
+version also repaired setup on these parasitics, but its first pass had not
+finished after five minutes on 1,573 endpoints, so setup is repaired after the
+tree only.
+
+The hold figure after repair is one tile's clock. The leaf under tile 5 takes
+228.9 ps at FF on the global route, against about 70 ps for the other leaves, so
+143 of tile 5's input paths miss hold by up to 145 ps::
+
+    102.2  182.7 ^ clock_trunk_west/Y (BUFx16f_ASAP7_75t_L)
+    228.9  411.7 ^ clock_leaf_5/Y (BUFx12f_ASAP7_75t_L)
+      2.1  413.8 ^ g_tile[5].u_tile/core_clk (ftk_tile)
+
+Before global routing the same leaf was as fast as the others (tile 5's pin at
+326.9 ps at SS, within 3 ps of the rest). The trunk's nets leave a 10.5 um
+column channel between two tiles, where M1 to M5 are blocked on both sides, so
+their routes depend on the M6 bands and M7. The trunk nets should get a
+non-default rule and be routed ahead of the signals. We have not done so yet.
+
+Detailed routing
+----------------
+
+Detailed routing (stage ``route_top``, 5 threads) on the global route above was
+still in its first iteration after 35 minutes::
+
+    Completing 50% with 12974 violations.
+    Completing 60% with 13395 violations.
+
+It was stopped there. There is therefore no routed database, no
+``build/ftk_top/final.odb``, no routed GDS, no routed picture and no sign-off
+run of the top.
+
+What was checked short of routing:
+
+- ``make gds-top``'s merge step (``do-gds``), run on a DEF written from the tree
+  database in a scratch folder, merges the tile's GDS into the top with no orphan
+  cell. The SRAMs have no layout in the kit and stay empty
+  (``GDS_ALLOW_EMPTY=fakeram_.*``).
+- ``signoff run --early`` on the tree database with the routed tile's views passes
+  lock, placement (taps), exceptions, constrained and sdc (run
+  ``early_top_cts``).
+- The bump feed points (``signoff/ftk_top.bumps.toml``, 338 on VDD and 312 on
+  VSS) are written from the same M9 straps that the routed top keeps. The static
+  IR drop against its 1.7 % share was not measured.
+
+Open
+----
+
+- Setup misses at every stage after the tree (-346.9 ps on global-route
+  parasitics). They are the input and ready paths named in the placement record,
+  made worse by the tile's outputs: ``trk_in_ready`` leaves the routed tile 595 ps
+  after its clock pin and crosses the die to the dispatcher.
+- Tile 5's clock leaf after global routing (above).
+- Boundary skew of 36 to 49 ps against 30 ps.
+- The detailed route, GDS, IR drop and the sign-off run.
