@@ -114,11 +114,12 @@ non-default rule and be routed ahead of the signals. We have not done so yet.
 Detailed routing
 ----------------
 
-Detailed routing (stage ``route_top``, 5 threads) on the global route above was
-still in its first iteration after 35 minutes::
+Detailed routing (stage ``route_top``, 5 threads) on the global route above took
+46 minutes for its first iteration, which ended with 28,299 violations::
 
-    Completing 50% with 12974 violations.
-    Completing 60% with 13395 violations.
+    Completing 100% with 20777 violations.
+    [INFO DRT-0199]   Number of violations = 28299.
+    [INFO DRT-0195] Start 1st optimization iteration.
 
 It was stopped there. There is therefore no routed database, no
 ``build/ftk_top/final.odb``, no routed GDS, no routed picture and no sign-off
@@ -146,4 +147,5 @@ Open
   after its clock pin and crosses the die to the dispatcher.
 - Tile 5's clock leaf after global routing (above).
 - Boundary skew of 36 to 49 ps against 30 ps.
-- The detailed route, GDS, IR drop and the sign-off run.
+- The detailed route, GDS, IR drop and the sign-off run. The first iteration's
+  28,299 violations were not read by kind or place.
