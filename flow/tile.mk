@@ -147,3 +147,8 @@ TILE_UNITS = u_ctx_file u_corr u_softargmax u_hash u_issue u_divide u_update u_t
 
 runs/place_ftk_tile.png: $(TILE)/3_5_dpl.odb flow/scripts/image.tcl
 	$(call ftk_stage,ftk_tile,image,$<,$@) FTK_IMAGE_UNITS="$(TILE_UNITS)" FTK_IMAGE_RESOLUTION=0.15
+
+# The routed picture marks only the context file, so that the wires on M4 to M6 show.
+runs/route_ftk_tile.png: $(TILE)/final.odb flow/scripts/image.tcl
+	$(call ftk_stage,ftk_tile,image,$<,$@) FTK_IMAGE_UNITS=u_ctx_file FTK_IMAGE_RESOLUTION=0.15 \
+	  FTK_IMAGE_LAYERS="M4 M5 M6"

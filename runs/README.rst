@@ -15,6 +15,9 @@ place_tile_2    ftk_tile  placed      -196       -11.7     +15    \-        \-  
 place_tile_3    ftk_tile  placed      -34        -0.10     +15    \-        \-     5,216 um2
 place_tile_4    ftk_tile  placed      +62.8      0         +15.2  \-        \-     5,235 um2, 52%
 place_tile_5    ftk_tile  placed      +112.6     0         +15.0  \-        \-     5,423 um2, 54%
+place_tile_6    ftk_tile  placed      -14.1      -0.13     +15.2  0         \-     5,423 um2, 54%
+route_tile_1    ftk_tile  sign-off    +21.6      0         +6.4   0         0      5,863 um2, 58%
+route_tile_2    ftk_tile  sign-off    +21.1      0         +5.3   0         0      5,902 um2, 59%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -45,6 +48,20 @@ place_tile_5    ftk_tile  placed      +112.6     0         +15.0  \-        \-  
   stage report, which leaves scan_en free at 1.0 GHz, reads -57.5 ps and -2.3 ns
   on paths from scan_en to scan-enable pins; sign-off times those only in shift
   mode, at 10 ns. SLVT is 13.5% of cells.
+- place_tile_6 is ``make place-tile`` of main at a3b4d54, the start of the
+  routed runs. Its figures are the stage report's, in the flow's own mode
+  (``scan_en`` free, its paths bounded by the shift period), so they are not
+  comparable with place_tile_5's func-mode figures. The worst paths run from
+  the ``trk_out_ready`` port through 12 levels to ``u_trk/trk_out_data``.
+- route_tile_1 took place_tile_6 through the clock tree, routing and fill
+  (commit 370f418) and was signed off in full: SIGNOFF FAIL on clocks (one
+  register's clock slew, 63.5 ps at TT against 60) and rtl (registers of
+  ``u_corr`` and ``u_softargmax`` whose names synthesis changed), with every
+  other check passed. Static IR drop 0.27 %, SLVT 12.5 %, insertion 265 ps at
+  SS. Its slack figures are sign-off's (func mode, SS and FF).
+- route_tile_2 is route_tile_1 with registers moved off the tree's branch
+  nets (commit 612c564). Its clock slew passes, and its slack figures are
+  sign-off's. Insertion 268 ps at SS and 159 ps at FF, spread 59 and 35 ps.
 - The rate (bench workload run) stayed at 31.96 to 31.97 cycles per track through
   these changes.
 
@@ -59,3 +76,8 @@ Records
 - ``mutants.rst``: mutant figures at both levels and the survivors that are open.
 - ``place_ftk_tile.rst`` and ``place_ftk_tile.png``: the tile's placement record
   (place_tile_4, with stage figures, Vt mix, M6 bands, chains and global route).
+- ``route_ftk_tile.rst`` and ``route_ftk_tile.png``: the tile's clock tree,
+  routing and sign-off (route_tile_1 and route_tile_2), with the two tree
+  attempts that failed on the way.
+- ``signoff.csv``: the main figures of the last whole sign-off run of each
+  level, written by ``signoff run --record``.

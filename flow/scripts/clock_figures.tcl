@@ -1,6 +1,6 @@
-# Insertion delay and spread of every clock at the registers, by corner, as
-# sign-off measures them, then the tree builder's skew. With FTK_INSERTION set, the
-# mean insertion delays are also written there, one line a clock and corner.
+# INSERTION AND SPREAD
+# Latencies are taken at the registers as sign-off takes them, so clock gates are
+# left out.
 set clock_lines {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   foreach corner [sta::scenes] {
@@ -20,6 +20,8 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 }
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
+
+# One line a clock and corner, for the level above.
 if {[info exists ::env(FTK_INSERTION)]} {
   set out [open $::env(FTK_INSERTION) w]
   puts $out [join $clock_lines \n]

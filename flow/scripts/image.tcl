@@ -14,6 +14,8 @@ gui::show {
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   if {[info exists ::env(FTK_IMAGE_LAYERS)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
     foreach layer $::env(FTK_IMAGE_LAYERS) {
       gui::set_display_controls "Layers/$layer" visible true
     }
