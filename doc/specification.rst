@@ -527,6 +527,32 @@ more add about 0.5% to the outline, which the first synthesis count settles.
 
 The top uses M1 to M7 for signals, and M8 and M9 carry only power.
 
+Frozen outlines
+~~~~~~~~~~~~~~~
+
+At RTL freeze the outlines follow from the synthesized netlists and the required
+utilizations. The core area is the cell area after the scan swap, plus the tiles
+and SRAMs at their outlines, divided by the utilization. The core height is the
+nearest whole number of 0.270 um rows at the aspect ratio, the width the next whole
+number of 0.054 um sites, and the die adds the margin on every side (1.08 um for
+the tile, 5.4 um for the top).
+
+=======  ==========  ============  ====  ======  ===================  ==========  ===================  ==========
+level    cell area   tiles, SRAMs  util  aspect  core (um)            core (um2)  die (um)             die (um2)
+=======  ==========  ============  ====  ======  ===================  ==========  ===================  ==========
+tile     5,234.9                   52%   1.2     109.998 x 91.530     10,068.1    112.158 x 93.690     10,508.1
+top      8,891.0     99,513.9      53%   1.6     572.184 x 357.480    204,544.3   582.984 x 368.280    214,701.9
+=======  ==========  ============  ====  ======  ===================  ==========  ===================  ==========
+
+Cell and macro areas are in um2. The tile's figures are those of the frozen RTL
+(run rtl_tile_3), and equal those of the routed tile route_tile_2 to the site. The
+top's are those of place_top_3 (RTL 1d55816). The frozen RTL adds a few registers
+to the top (set and rotation copies, reset copies), so its first floorplan may move
+the top's core by a row or a site. The tiles and SRAMs count 8 x 10,508.1 um2 and
+10 x 1,404.5 + 2 x 702.2 um2. The tile is about 30% larger than the estimate above
+because it has 35,558 cells at ``CONTEXTS`` 6 rather than 27,900, and the top about
+35% larger because its own logic is 61,967 cells rather than 15,000.
+
 M6 over the tiles
 ~~~~~~~~~~~~~~~~~
 
@@ -557,6 +583,16 @@ Threshold voltages
 Synthesis maps to regular-Vt cells. Timing repair may use LVT cells freely and
 SLVT cells up to 28% of the cells at each level, counted separately for the tile
 and for the top's own cells.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its last changes came from reports: the top's first placement
+(the list heads read through a decoded select with one bucket index per set, one
+data rotation per tile, and reset copies kept apart) and the tile's sign-off run
+(registers of unpacked arrays and of a ROM that synthesis renamed). A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 Risks
 -----
