@@ -17,7 +17,7 @@ place_tile_4    ftk_tile  placed      +62.8      0         +15.2  \-        \-  
 place_tile_5    ftk_tile  placed      +112.6     0         +15.0  \-        \-     5,423 um2, 54%
 place_tile_6    ftk_tile  placed      -14.1      -0.13     +15.2  0         \-     5,423 um2, 54%
 route_tile_1    ftk_tile  sign-off    +21.6      0         +6.4   0         0      5,863 um2, 58%
-route_tile_2    ftk_tile  sign-off    +21.1      0         +5.3   0         0      5,902 um2, 59%
+route_tile_2    ftk_tile  sign-off    +21.1      0         +5.3   0         0      5,863 um2, 59%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -60,8 +60,10 @@ route_tile_2    ftk_tile  sign-off    +21.1      0         +5.3   0         0   
   other check passed. Static IR drop 0.27 %, SLVT 12.5 %, insertion 265 ps at
   SS. Its slack figures are sign-off's (func mode, SS and FF).
 - route_tile_2 is route_tile_1 with registers moved off the tree's branch
-  nets (commit 612c564). Its clock slew passes, and its slack figures are
-  sign-off's. Insertion 268 ps at SS and 159 ps at FF, spread 59 and 35 ps.
+  nets (commit 612c564), signed off in full: SIGNOFF FAIL on rtl alone, with
+  clocks now passing (clock slew at most 36 ps at TT). Its slack figures are
+  sign-off's. Insertion 268 ps at SS and 159 ps at FF, spread 59 and 35 ps,
+  static IR drop 0.27 %, SLVT 12.5 %.
 - The rate (bench workload run) stayed at 31.96 to 31.97 cycles per track through
   these changes.
 

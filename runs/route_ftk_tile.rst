@@ -55,11 +55,13 @@ Sign-off of route_tile_2 (``signoff run signoff/ftk_tile.toml``, both modes at
 SS, TT and FF) passes slack in all 30 items (setup +21.1 ps at SS, +182.1 at
 TT, +270.0 at FF in func mode; hold +5.3 ps at FF, +12.4 at TT, +15.6 at SS;
 shift mode setup +5.87 ns at SS, hold as in func), and clocks now passes in
-all 10 items. DRC, LVS, IR (0.27 % on VDD, 0.19 % on VSS), power, gatesim,
-bench, coverage, equiv, crossings and the other layout and timing checks pass
-as in route_tile_1. The rtl check and the mutants were still running when this
-was written; rtl compares the same netlist with the same RTL as in
-route_tile_1.
+all 10 items (clock slew at most 36.0 ps at TT, skew 59.2 ps, port skew
+18.7 ps, insertion 268.2 ps at SS). DRC (0 judged markers, 11,925 in stock
+rules), LVS, IR (0.27 % on VDD, 0.19 % on VSS), power (11.7 mW), gatesim,
+bench, coverage, mutants, equiv, crossings and the other layout and timing
+checks pass. The verdict is SIGNOFF FAIL on rtl alone, as in route_tile_1
+(25 checks passed). Cell area 5,862.7 um2 of the 10,068 um2 core (58.6 %),
+40,077 placed cells, 218,227 um of wire and 429,990 vias.
 
 The run before it, route_tile_1 (commit 370f418, the same stages without the
 move of registers to leaf buffers), was signed off in full:
