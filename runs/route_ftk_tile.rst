@@ -48,7 +48,7 @@ tree, before repair     -49.2 ps    -0.58 ns   -22.6 ps    \-
 ``5_1_repair`` before   -16.0 ps    -0.10 ns   +5.8 ps     \-
 ``5_3_grt``             +12.3 ps    0          +5.9 ps     no overflow
 ``final``, extracted    +26.9 ps    0          +5.0 ps     5,902 um2, 59 %
-sign-off, SS and FF      +21.1 ps    0          +5.3 ps     \-
+sign-off, SS and FF     +21.1 ps    0          +5.3 ps     \-
 ======================  ==========  =========  ==========  ==========================
 
 Sign-off of route_tile_2 (``signoff run signoff/ftk_tile.toml``, both modes at
