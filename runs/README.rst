@@ -17,7 +17,7 @@ place_tile_4    ftk_tile  placed      +62.8      0         +15.2  \-        \-  
 place_tile_5    ftk_tile  placed      +112.6     0         +15.0  \-        \-     5,423 um2, 54%
 place_tile_6    ftk_tile  placed      -14.1      -0.13     +15.2  0         \-     5,423 um2, 54%
 route_tile_1    ftk_tile  sign-off    +21.6      0         +6.4   0         0      5,863 um2, 58%
-route_tile_2    ftk_tile  sign-off    +21.1      0         +5.3   0         0      5,902 um2, 59%
+route_tile_2    ftk_tile  sign-off    +21.1      0         +5.3   0         0      5,863 um2, 59%
 rtl_tile_3      ftk_tile  scan swap   \-         \-        \-     \-        \-     5,235 um2
 place_top_1     ftk_top   placed      -825.9     -1,678    -10.8  0         \-     109,726 um2, 53.5%
 place_top_2     ftk_top   placed      -92.2      -23.7     -12.1  0         \-     109,980 um2, 53.6%
@@ -66,8 +66,10 @@ grt_top_1       ftk_top   global rt.  -346.9     -84.4     -145   0         \-  
   other check passed. Static IR drop 0.27 %, SLVT 12.5 %, insertion 265 ps at
   SS. Its slack figures are sign-off's (func mode, SS and FF).
 - route_tile_2 is route_tile_1 with registers moved off the tree's branch
-  nets (commit 612c564). Its clock slew passes, and its slack figures are
-  sign-off's. Insertion 268 ps at SS and 159 ps at FF, spread 59 and 35 ps.
+  nets (commit 612c564), signed off in full: SIGNOFF FAIL on rtl alone, with
+  clocks now passing (clock slew at most 36 ps at TT). Its slack figures are
+  sign-off's. Insertion 268 ps at SS and 159 ps at FF, spread 59 and 35 ps,
+  static IR drop 0.27 %, SLVT 12.5 %.
 - rtl_tile_3 is the tile of RTL 60538d7, whose product and quad registers are
   packed and whose exponent table is a module of its own, synthesized and
   scan-swapped (``2_1_scan.odb``) in a build folder of its own. ``signoff run
