@@ -33,6 +33,7 @@ name = "ftk_tile"
 lef = "$tile/ftk_tile.lef"
 gds = "$tile/final.gds"
 lib = { slow = "$tile/ftk_tile_slow.lib", typical = "$tile/ftk_tile_typical.lib", fast = "$tile/ftk_tile_fast.lib" }
+report = "build/signoff/ftk_tile/report.json"
 
 # PORTS
 # What the specification leaves open: drivers, loads, the scan ports, and the budgets
