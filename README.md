@@ -33,8 +33,8 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 | mutants, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | final_top |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
 | coverage | 90% of lines and of branches | 99.61% and 98.97% | cov_top2 in runs/coverage.rst |
-| tile size | 56,000 cells (1.5 times at most) | 35,558 synthesized cells, passes | route_tile_1 |
-| top size | 30,000 cells (1.5 times at most) | 61,967 synthesized cells, fails | place_top_3 |
+| tile size | at most 1.5 x 56,000 synthesized cells | 35,558 synthesized cells, passes | route_tile_1 |
+| top size | at most 1.5 x 30,000 synthesized cells | 61,967 synthesized cells, fails | place_top_3 |
 | SLVT share, each level | at most 28% | tile 12.5%; top 0% | route_tile_1; cts_top_1 (`make check-vt-top`) |
 | static IR drop | 0.8% tile, 1.7% top | tile 0.27%; top not measured | route_tile_1 |
 | DRC and LVS | clean | tile: 0 markers, LVS passes; top not routed | route_tile_1 |
