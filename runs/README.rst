@@ -19,6 +19,7 @@ place_tile_6    ftk_tile  placed      -14.1      -0.13     +15.2  0         \-  
 route_tile_1    ftk_tile  sign-off    +21.6      0         +6.4   0         0      5,863 um2, 58%
 route_tile_2    ftk_tile  sign-off    +21.1      0         +5.3   0         0      5,863 um2, 59%
 rtl_tile_3      ftk_tile  scan swap   \-         \-        \-     \-        \-     5,235 um2
+route_tile_3    ftk_tile  partial     -7.7       -0.008    +2.7   0         \-     5,926 um2, 59%
 place_top_1     ftk_top   placed      -825.9     -1,678    -10.8  0         \-     109,726 um2, 53.5%
 place_top_2     ftk_top   placed      -92.2      -23.7     -12.1  0         \-     109,980 um2, 53.6%
 place_top_3     ftk_top   placed      -54.0      -3.5      -10.8  0         \-     109,809 um2, 53.7%
@@ -79,6 +80,17 @@ grt_top_1       ftk_top   global rt.  -346.9     -84.4     -145   0         \-  
   tile has not been laid out again on this RTL, so route_tile_2 is still the
   routed tile of record. The floorplan stage on this netlist gives the same
   outline (cell area 5,234.9 um2, core 109.998 x 91.530 um).
+- route_tile_3 is the tile of the frozen RTL (60538d7) taken through every
+  stage to GDS with ``make gds-tile`` on 6 threads, in the build folder of
+  rtl_tile_3, and checked with ``signoff run --only
+  rtl,corners,parasitics,slack,clocks,size,equiv`` against a configuration
+  whose files name it. rtl, clocks, equiv, size, corners and parasitics pass.
+  Slack fails on one endpoint: setup -7.7 ps at SS from
+  ``u_ctx_file/g_entry[1].skipped`` to ``u_trk/trk_out_data[46]``, through two
+  fanout strings of the context file, and hold is +2.7 ps at FF. Detailed route
+  ended with 0 violations after 6 iterations. The other checks (DRC, LVS, IR,
+  gatesim and the rest) were not run on it. Since CI and ``make signoff`` run
+  the flow on 8 threads, their placement will differ from this run's.
 - place_top_1 and place_top_2 are the top's first placements (RTL a3b4d54), and
   place_top_3 the same flow on RTL 1d55816, all on the views of the placed tile, so
   their figures are estimates. Area counts the tiles

@@ -13,11 +13,11 @@ fence, and the horizontal cyan stripes are M6.
 
 The design is not signed off. The RTL is frozen (section RTL freeze below). The tile
 has been taken to GDS, and its last whole sign-off run (route_tile_2) fails only the
-rtl check, on register names that synthesis changed. The frozen RTL fixes them, and
-its synthesized tile passes that check, but the tile has not been laid out again on
-it. The top has its clock tree and global route, but its detailed route did not
-finish, so it has no routed database, no GDS and no sign-off run yet, and it misses
-setup by about 350 ps. `signoff/pending` lists every open item with its figure.
+rtl check, on register names that synthesis changed. The frozen RTL fixes them: the tile
+laid out again on it (route_tile_3) passes rtl and clocks, misses setup by 7.7 ps on
+one endpoint, and has not had a whole run. The top has its clock tree and global
+route, but its detailed route did not finish, so it has no routed database, no GDS
+and no sign-off run yet, and it misses setup by about 350 ps. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
