@@ -89,7 +89,7 @@ $(TILE)/5_1_repair.odb: $(TILE)/4_4_cts.odb flow/scripts/repair.tcl flow/scripts
 $(TILE)/5_2_legal.odb: $(TILE)/5_1_repair.odb flow/scripts/detail_place.tcl
 	$(call tile_stage,detail_place,$<,$@)
 
-$(TILE)/5_3_grt.odb: $(TILE)/5_2_legal.odb flow/scripts/grt.tcl
+$(TILE)/5_3_grt.odb: $(TILE)/5_2_legal.odb flow/scripts/grt.tcl flow/scripts/timing_summary.tcl
 	$(call tile_stage,grt,$<,$@)
 
 $(TILE)/5_4_route.odb: $(TILE)/5_3_grt.odb flow/scripts/route.tcl
@@ -102,7 +102,7 @@ route-tile: $(TILE)/5_4_route.odb
 # extracts the wires.
 TILE_RESULTS = $(TILE)/results/asap7/ftk_tile/base
 
-$(TILE)/final.odb $(TILE)/final.spef &: $(TILE)/5_4_route.odb flow/scripts/final.tcl
+$(TILE)/final.odb $(TILE)/final.spef &: $(TILE)/5_4_route.odb flow/scripts/final.tcl flow/scripts/timing_summary.tcl
 	$(call tile_stage,final,$<,$(TILE)/final.odb) FTK_DEF=$(CURDIR)/$(TILE_RESULTS)/6_final.def \
 	  FTK_SPEF=$(CURDIR)/$(TILE)/final.spef FTK_INSERTION=$(CURDIR)/$(TILE)/insertion_ps.txt
 

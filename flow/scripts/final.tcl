@@ -1,4 +1,5 @@
 source $::env(FTK_SCRIPTS)/load.tcl
+source $::env(FTK_SCRIPTS)/timing_summary.tcl
 
 set block [ord::get_db_block]
 
@@ -32,16 +33,7 @@ foreach corner {slow fast} {
 set file $reports/final.rpt
 sta::redirect_file_begin $file
 puts "final of $::env(DESIGN_NAME), extracted wires"
-puts "\ndesign area"
-report_design_area
-puts "\nsetup, slow"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-puts "\nhold, fast"
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -corner slow -digits 1
-report_checks -path_delay min -group_path_count 3 -corner fast -digits 1
+report_timing_summary 5
 puts "\nclock tree"
 source $::env(FTK_SCRIPTS)/clock_figures.tcl
 sta::redirect_file_end

@@ -1,4 +1,5 @@
 source $::env(FTK_SCRIPTS)/load.tcl
+source $::env(FTK_SCRIPTS)/timing_summary.tcl
 
 set stage [file rootname [file tail $::env(FTK_OUTPUT)]]
 
@@ -22,16 +23,7 @@ puts "antenna violations after global route: $antennas"
 estimate_parasitics -global_routing
 sta::redirect_file_begin $reports/$stage.rpt
 puts "$stage of $::env(DESIGN_NAME)"
-puts "\ndesign area"
-report_design_area
-puts "\nsetup, slow"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-puts "\nhold, fast"
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -corner slow -digits 1
-report_checks -path_delay min -group_path_count 3 -corner fast -digits 1
+report_timing_summary 5
 sta::redirect_file_end
 puts [exec head -20 $reports/$stage.rpt]
 

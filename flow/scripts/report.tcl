@@ -1,4 +1,5 @@
 source $::env(FTK_SCRIPTS)/load.tcl
+source $::env(FTK_SCRIPTS)/timing_summary.tcl
 
 # The report reads the stage's database in a session of its own: after odb moves and
 # repair in the stage's session, the estimated parasitics were found stale.
@@ -79,16 +80,7 @@ foreach row $rows {
 close $out
 
 sta::redirect_file_append_begin $file
-puts "\ndesign area"
-report_design_area
-puts "\nsetup, slow"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-puts "\nhold, fast"
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -corner fast -digits 1
+report_timing_summary 10 -fields {slew cap fanout}
 if {[info exists ::clock_tree_built]} {
   puts "\nclock tree"
   source $::env(FTK_SCRIPTS)/clock_figures.tcl
