@@ -11,11 +11,11 @@ CHECK_TOP_DB ?= $(CHECK_TOP)/final.odb
 CHECK_TILE_STITCH ?= $(CHECK_TILE)/reports/3_1_stitch.txt
 CHECK_TOP_STITCH ?= $(CHECK_TOP)/reports/3_1_stitch.txt
 
-# Parasitics are sign-off's extraction, one file a corner (CORNER.spef). With an
+# Parasitics are sign-off's extraction, one file a corner (SS.spef, FF.spef). With an
 # empty folder the clock check estimates them from placement instead.
 CHECK_TILE_SPEF_DIR ?= $(FTK_BUILD)/signoff/ftk_tile/parasitics
 CHECK_TOP_SPEF_DIR ?= $(FTK_BUILD)/signoff/ftk_top/parasitics
-check_spef = $(if $(1),$(abspath $(1)/$(2).spef))
+check_spef = $(if $(1),$(abspath $(1)/$(if $(filter slow,$(2)),SS,FF).spef))
 
 # Limits from the specification, sections Threshold voltages, Floorplan and Clocks.
 CHECK_SLVT_MAX = 28
