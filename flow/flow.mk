@@ -1,6 +1,9 @@
 # SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
-FTK_THREADS ?= 8
+# Threads are pinned for each level, so that a run repeats exactly: the tile's six
+# and the top's eight fit side by side on the machine's fifteen cores.
+FTK_THREADS_ftk_tile ?= 6
+FTK_THREADS_ftk_top ?= 8
 # DFFHQx4 has no scan twin, and the platform sets this list outright, so it goes on
 # the command line.
 FTK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -12,7 +15,7 @@ ftk_netlist = $(FTK_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
 ftk_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 ftk_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call ftk_build,$(1)) \
-	NUM_CORES=$(FTK_THREADS) DONT_USE_CELLS="$(FTK_DONT_USE)"
+	NUM_CORES=$(FTK_THREADS_$(1)) DONT_USE_CELLS="$(FTK_DONT_USE)"
 
 # One stage: level, script, input, output.
 ftk_stage = $(call ftk_orfs,$(1)) run \

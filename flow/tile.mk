@@ -95,14 +95,20 @@ $(TILE)/5_3_grt.odb: $(TILE)/5_2_legal.odb flow/scripts/grt.tcl flow/scripts/tim
 $(TILE)/5_4_route.odb: $(TILE)/5_3_grt.odb flow/scripts/route.tcl
 	$(call tile_stage,route,$<,$@)
 
-route-tile: $(TILE)/5_4_route.odb
+# The last misses are mended on the routed database by swapping threshold flavours
+# of the same footprint, so that no wire moves.
+$(TILE)/5_5_eco.odb: $(TILE)/5_4_route.odb flow/scripts/extract.tcl flow/scripts/eco_vt.tcl flow/ftk_tile.sdc
+	$(call tile_stage,extract,$<,$(TILE)/5_4_route.spef)
+	$(call tile_stage,eco_vt,$<,$@) FTK_SPEF=$(CURDIR)/$(TILE)/5_4_route.spef
+
+route-tile: $(TILE)/5_5_eco.odb
 
 # FINAL DATABASE AND GDS
 # The final stage fills the rows, writes the DEF that the GDS is streamed from, and
 # extracts the wires.
 TILE_RESULTS = $(TILE)/results/asap7/ftk_tile/base
 
-$(TILE)/final.odb $(TILE)/final.spef &: $(TILE)/5_4_route.odb flow/scripts/final.tcl flow/scripts/timing_summary.tcl
+$(TILE)/final.odb $(TILE)/final.spef &: $(TILE)/5_5_eco.odb flow/scripts/final.tcl flow/scripts/timing_summary.tcl
 	$(call tile_stage,final,$<,$(TILE)/final.odb) FTK_DEF=$(CURDIR)/$(TILE_RESULTS)/6_final.def \
 	  FTK_SPEF=$(CURDIR)/$(TILE)/final.spef FTK_INSERTION=$(CURDIR)/$(TILE)/insertion_ps.txt
 
@@ -136,7 +142,7 @@ views-tile: $(addprefix $(TILE)/routed/,$(TILE_VIEW_FILES))
 # SIGN-OFF
 # Every check, mode and corner, on the final database and GDS.
 signoff-tile: gds-tile
-	$(SIGNOFF) run signoff/ftk_tile.toml -j $(FTK_THREADS) --out $(FTK_BUILD)/signoff/ftk_tile
+	$(SIGNOFF) run signoff/ftk_tile.toml -j $(FTK_THREADS_ftk_tile) --out $(FTK_BUILD)/signoff/ftk_tile
 
 ci-tile-gpl: $(TILE)/3_3_gpl.odb
 	$(call ftk_stage,ftk_tile,ci_check,$<,$(TILE)/ci_check.log)

@@ -106,4 +106,4 @@ gds-top: $(TOP)/final.gds
 
 # SIGN-OFF
 signoff-top: $(TOP)/final.gds signoff/ftk_top.bumps.toml
-	$(SIGNOFF) run signoff/ftk_top.toml --out build/signoff/ftk_top
+	$(SIGNOFF) run signoff/ftk_top.toml -j $(FTK_THREADS_ftk_top) --out $(FTK_BUILD)/signoff/ftk_top

@@ -20,6 +20,7 @@ route_tile_1    ftk_tile  sign-off    +21.6      0         +6.4   0         0   
 route_tile_2    ftk_tile  sign-off    +21.1      0         +5.3   0         0      5,863 um2, 59%
 rtl_tile_3      ftk_tile  scan swap   \-         \-        \-     \-        \-     5,235 um2
 route_tile_3    ftk_tile  partial     -7.7       -0.008    +2.7   0         \-     5,926 um2, 59%
+route_tile_4    ftk_tile  sign-off    +21.1      0         +8.6   0         0      5,887 um2, 59%
 place_top_1     ftk_top   placed      -825.9     -1,678    -10.8  0         \-     109,726 um2, 53.5%
 place_top_2     ftk_top   placed      -92.2      -23.7     -12.1  0         \-     109,980 um2, 53.6%
 place_top_3     ftk_top   placed      -54.0      -3.5      -10.8  0         \-     109,809 um2, 53.7%
@@ -91,6 +92,20 @@ grt_top_1       ftk_top   global rt.  -346.9     -84.4     -145   0         \-  
   ended with 0 violations after 6 iterations. The other checks (DRC, LVS, IR,
   gatesim and the rest) were not run on it. Since CI and ``make signoff`` run
   the flow on 8 threads, their placement will differ from this run's.
+- route_tile_4 is route_tile_3 (frozen RTL 60538d7, 6 threads, now the flow's
+  pinned count for the tile) with the threshold-voltage ECO stage
+  (``flow/scripts/eco_vt.tcl``, 5_5_eco.odb) on its routed database: 50 swaps
+  between flavours of one footprint, one for setup (``u_update/_4361_``, AO21 RVT
+  to LVT) and 49 for hold (launching scan flops LVT to RVT), so no wire moved.
+  The whole ``signoff run signoff/ftk_tile.toml --record`` passes: SIGNOFF PASS,
+  26 checks passed; setup +21.1 ps at SS, hold +8.6 ps at FF, DRC 0 judged
+  markers, LVS passes, static IR 0.24 %, 11.8 mW, clock slew 31.5 ps, port skew
+  17.1 ps, 35,580 synthesized cells, detailed route 0 violations. The first ECO
+  extracted in the session that wrote the database; extract_parasitics drops the
+  wires' patches, and that run failed DRC, LVS and routing on min-area and
+  corner-spacing markers. Extraction now runs in a session of its own
+  (``flow/scripts/extract.tcl``). A whole run before the ECO failed only slack
+  (-7.7 ps) and the two stale pending rows.
 - place_top_1 and place_top_2 are the top's first placements (RTL a3b4d54), and
   place_top_3 the same flow on RTL 1d55816, all on the views of the placed tile, so
   their figures are estimates. Area counts the tiles

@@ -1,14 +1,14 @@
 name,figure,value
 ftk_tile,bench_cycles_per_track,31.97
-ftk_tile,cell_area_um2,5862.68
+ftk_tile,cell_area_um2,5886.73
 ftk_tile,core_area_um2,10068.1
 ftk_tile,die_area_um2,10508.1
 ftk_tile,excepted_endpoints,0
 ftk_tile,exceptions,2
-ftk_tile,hold_slack_ns,0.005336
+ftk_tile,hold_slack_ns,0.008623
 ftk_tile,period_ns,1
-ftk_tile,power_mw,11.6995
-ftk_tile,setup_slack_ns,0.021123
-ftk_tile,synth_cells,35558
-ftk_tile,timed_endpoints,24576
-ftk_tile,wire_length_um,218227
+ftk_tile,power_mw,11.8154
+ftk_tile,setup_slack_ns,0.021146
+ftk_tile,synth_cells,35580
+ftk_tile,timed_endpoints,24564
+ftk_tile,wire_length_um,228927

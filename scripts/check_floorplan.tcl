@@ -120,7 +120,9 @@ if {$level eq "ftk_top"} {
       miss "macros: [$tile getName] is [$tile getOrient], not R0"
     }
     set box [$tile getBBox]
-    if {[$box yMin] < [$core yMax] - 2 * [$box getDY] - $channel - $dbu} {
+    # The allowance is one step of the flow's 1.728 um macro grid, to which the upper
+    # row snaps down from the core's edge; a tile in a third row is a tile height off.
+    if {[$box yMin] < [$core yMax] - 2 * [$box getDY] - $channel - round(1.728 * $dbu)} {
       miss "macros: [$tile getName] is not in the two northern rows"
     }
     set nearest_x ""

@@ -10,6 +10,14 @@ synth = "build/ftk_top/1_synth.v"
 odb = "build/ftk_top/final.odb"
 gds = "build/ftk_top/final.gds"
 
+# The top's own chains (scan_in[23:16] to scan_out[23:16]) are put in by the flow;
+# the RTL ties those outputs low and reads those inputs nowhere.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the top's chains are put in by the flow after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["flow/ftk_top.sdc"]

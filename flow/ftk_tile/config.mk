@@ -68,3 +68,10 @@ export FTK_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # extracted wires; the hold margin covers the tile's hold as the top sees it.
 export FTK_SETUP_MARGIN = 20
 export FTK_HOLD_MARGIN = 10
+
+# ECO
+# Targets in ps of the threshold-voltage ECO on the routed tile. Hold keeps 10 ps,
+# since flat timing at the top can read a block's hold 4 to 6 ps worse than the
+# block alone.
+export FTK_ECO_SETUP_TARGET = 10
+export FTK_ECO_HOLD_TARGET = 10

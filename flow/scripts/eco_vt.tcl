@@ -1,0 +1,235 @@
+source $::env(FTK_SCRIPTS)/load.tcl
+source $::env(FTK_SCRIPTS)/timing_summary.tcl
+
+# THRESHOLD-VOLTAGE ECO ON THE ROUTED DATABASE
+# The last setup and hold misses are mended by swapping cells between threshold
+# flavours of the same size. The ASAP7 flavours share one footprint and one pin
+# geometry (checked below for every swap), so the wires, fill and placement stay as
+# they are and no routing is redone; only the netlist and the GDS change.
+#
+# Setup: cells on the worst path below the setup target go to SLVT, the slowest
+# stage first, one at a time. Hold: cells on a path below the hold target go one
+# step slower (SLVT to LVT, LVT to RVT) where their own setup slack keeps the setup
+# target. Each swap is undone if it leaves the other check worse than its target.
+# Targets in ps (the SDC's unit).
+set setup_target $::env(FTK_ECO_SETUP_TARGET)
+set hold_target $::env(FTK_ECO_HOLD_TARGET)
+set max_swaps 400
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set stage [file rootname [file tail $::env(FTK_OUTPUT)]]
+
+# Timing on the extracted wires, as the final stage extracts them. The extraction
+# ran in a session of its own (extract.tcl), since extract_parasitics drops the
+# wires' patches and this session writes the layout.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FTK_SPEF)
+}
+
+# FLAVOURS
+# ASAP7 names a flavour by the suffix: _R (RVT), _L (LVT), _SL (SLVT), fastest last.
+set flavours {R L SL}
+proc flavour_of {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
+    return [list $stem $flavour]
+  }
+  return {}
+}
+proc same_footprint {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL" || $other eq ""} {
+      return 0
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_boxes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend other_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $boxes] ne [lsort $other_boxes]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$a getMTerms]] == [llength [$b getMTerms]]}]
+}
+# The master one flavour step away (step +1 faster, -1 slower), if the library
+# has it, the flow may use it and its footprint matches; otherwise "".
+proc flavour_step {master step} {
+  global flavours db
+  set parts [flavour_of [$master getName]]
+  if {$parts eq ""} {
+    return ""
+  }
+  lassign $parts stem flavour
+  set index [expr {[lsearch $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  set name $stem[lindex $flavours $index]
+  set other [$db findMaster $name]
+  if {$other eq "NULL" || $other eq ""} {
+    return ""
+  }
+  # The flow keeps scan flops from synthesis and repair (DONT_USE_CELLS), so that
+  # they add none; a stitched one may still change flavour.
+  set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {$lib_cell eq "" || ([get_property $lib_cell dont_use] && ![string match SDF* $name])} {
+    return ""
+  }
+  if {![same_footprint $master $other]} {
+    error "eco: $name differs from [$master getName] in footprint or pins"
+  }
+  return $other
+}
+
+# The database instance of a pin; "" for a port.
+proc db_instance {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  return [[sta::sta_to_db_pin $pin] getInst]
+}
+# The instances on a path's data part. The path's points start at the launching
+# register's clock pin, so the clock tree is not among them; registers and clock
+# gates are left alone.
+proc data_instances {path_end} {
+  set result {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set inst [db_instance $pin]
+    if {$inst eq ""} {
+      continue
+    }
+    if {[string match {*DFF*} [[$inst getMaster] getName]] || [string match {SDF*} [[$inst getMaster] getName]]
+        || [string match {ICG*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $result $inst] < 0} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+# For hold, the launching register too: a scan path often has no gate between two
+# registers, and a slower clock-to-output is then the only delay to add.
+proc hold_instances {path_end} {
+  set launch [db_instance [get_property [lindex [get_property $path_end points] 0] pin]]
+  set result [data_instances $path_end]
+  if {$launch ne "" && [lsearch -exact $result $launch] < 0} {
+    lappend result $launch
+  }
+  return $result
+}
+proc worst {kind} {
+  return [sta::worst_slack -$kind]
+}
+proc swap {inst master} {
+  set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+  replace_cell [get_cells [$inst getName]] $lib_cell
+}
+
+set log {}
+set swaps 0
+puts [format "before: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
+
+# SETUP
+set tried [dict create]
+while {[worst max] < $setup_target && $swaps < $max_swaps} {
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set slack [get_property $path_end slack]
+  # The slowest stage that has a faster flavour and has not been tried.
+  set best ""
+  set best_delay -1
+  set previous_arrival ""
+  set data [data_instances $path_end]
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set inst [db_instance $pin]
+    if {$previous_arrival ne "" && $inst ne "" && [lsearch -exact $data $inst] >= 0
+        && ![dict exists $tried [$inst getName]] && [flavour_step [$inst getMaster] 1] ne ""} {
+      set delay [expr {$arrival - $previous_arrival}]
+      if {$delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set previous_arrival $arrival
+  }
+  if {$best eq ""} {
+    puts [format "setup: no faster flavour left on the path to %s (%.1f ps)" [get_full_name [get_property $path_end endpoint]] $slack]
+    break
+  }
+  dict set tried [$best getName] 1
+  set old [$best getMaster]
+  set hold_before [worst min]
+  swap $best [flavour_step $old 1]
+  if {[worst min] < min($hold_before, $hold_target)} {
+    swap $best $old
+    continue
+  }
+  incr swaps
+  lappend log [format "setup %-60s %s -> %s" [$best getName] [$old getName] [[$best getMaster] getName]]
+}
+
+# HOLD
+set tried [dict create]
+while {[worst min] < $hold_target && $swaps < $max_swaps} {
+  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+  set candidates {}
+  foreach inst [hold_instances $path_end] {
+    if {![dict exists $tried [$inst getName]] && [flavour_step [$inst getMaster] -1] ne ""} {
+      lappend candidates $inst
+    }
+  }
+  if {![llength $candidates]} {
+    puts [format "hold: no slower flavour left on the path to %s (%.1f ps)" \
+      [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    break
+  }
+  set endpoint [get_property $path_end endpoint]
+  foreach inst $candidates {
+    dict set tried [$inst getName] 1
+    set old [$inst getMaster]
+    set hold_before [worst min]
+    set endpoint_before [get_property $endpoint slack_min]
+    swap $inst [flavour_step $old -1]
+    if {[worst max] < $setup_target || [get_property $endpoint slack_min] <= $endpoint_before
+        || [worst min] < $hold_before - 0.1} {
+      puts [format "hold: %s to %s undone (setup %.1f ps, endpoint %.1f to %.1f ps, hold %.1f ps)" \
+        [$inst getName] [[$inst getMaster] getName] [worst max] $endpoint_before \
+        [get_property $endpoint slack_min] [worst min]]
+      swap $inst $old
+      continue
+    }
+    incr swaps
+    lappend log [format "hold  %-60s %s -> %s" [$inst getName] [$old getName] [[$inst getMaster] getName]]
+    break
+  }
+}
+
+puts [format "after %d swaps: setup %.1f ps, hold %.1f ps" $swaps [worst max] [worst min]]
+set file $reports/${stage}.rpt
+sta::redirect_file_begin $file
+puts "threshold-voltage ECO of $::env(DESIGN_NAME): targets setup $setup_target ps, hold $hold_target ps"
+puts "$swaps swaps"
+puts [join $log \n]
+puts ""
+report_timing_summary 3
+sta::redirect_file_end
+puts [exec head -40 $file]
+
+# The footprints match, so the placement stays legal; the check says so.
+check_placement -verbose
+write_db $::env(FTK_OUTPUT)

@@ -8,16 +8,15 @@ the track table and twelve SRAM macros.
 
 ![ftk_tile after routing](runs/route_ftk_tile.png)
 
-The picture is one routed tile (run route_tile_2). The green block is the context-file
+The picture is one routed tile (run route_tile_2, the RTL before the freeze). The green block is the context-file
 fence, and the horizontal cyan stripes are M6.
 
 The design is not signed off. The RTL is frozen (section RTL freeze below). The tile
-has been taken to GDS, and its last whole sign-off run (route_tile_2) fails only the
-rtl check, on register names that synthesis changed. The frozen RTL fixes them: the tile
-laid out again on it (route_tile_3) passes rtl and clocks, misses setup by 7.7 ps on
-one endpoint, and has not had a whole run. The top has its clock tree and global
-route, but its detailed route did not finish, so it has no routed database, no GDS
-and no sign-off run yet, and it misses setup by about 350 ps. `signoff/pending` lists every open item with its figure.
+of the frozen RTL is signed off: its whole sign-off run (route_tile_4, after a
+threshold-voltage ECO on the routed database) ends in SIGNOFF PASS. The top has its
+clock tree and global route on the frozen RTL, but no routed database, GDS or sign-off
+run of that RTL yet, and it misses setup by about 180 to 350 ps. `signoff/pending`
+lists every open item with its figure.
 
 ## Targets and results
 
@@ -25,19 +24,19 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile routed: +21.1 ps, TNS 0; top: -346.9 ps on global-route parasitics, not routed | route_tile_2 (sign-off), grt_top_1 |
-| core_clk hold at FF | no violation | tile routed: +5.3 ps; top: -145.2 ps at global route, one tile's clock leaf | route_tile_2, grt_top_1 |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile routed: +21.1 ps, TNS 0; top: -346.9 ps on global-route parasitics, not routed | route_tile_4 (sign-off), grt_top_1 |
+| core_clk hold at FF | no violation | tile routed: +8.6 ps; top: -145.2 ps at global route, one tile's clock leaf | route_tile_4, grt_top_1 |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload |
 | bench runs | all pass, under 40 s together | 12 of 12 pass; 30.2 s of run time on a quiet machine, 43.9 s under load | final_top, final_tile in runs/mutants.rst |
 | mutants, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | final_top |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
 | coverage | 90% of lines and of branches | 99.61% and 98.97% | cov_top2 in runs/coverage.rst |
-| tile size | at most 1.5 x 56,000 synthesized cells | 35,558 synthesized cells, passes | route_tile_1 |
+| tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells, passes | route_tile_4 |
 | top size | at most 1.5 x 30,000 synthesized cells | 61,967 synthesized cells, fails | place_top_3 |
 | SLVT share, each level | at most 28% | tile 12.5%; top 0% | route_tile_1; cts_top_1 (`make check-vt-top`) |
-| static IR drop | 0.8% tile, 1.7% top | tile 0.27%; top not measured | route_tile_1 |
-| DRC and LVS | clean | tile: 0 markers, LVS passes; top not routed | route_tile_1 |
+| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top not measured | route_tile_4 |
+| DRC and LVS | clean | tile: 0 judged markers, LVS passes; top not routed | route_tile_4 |
 | skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top 36 to 49 ps after its tree (147 ps as the own check counts it) | route_tile_2; cts_top_1 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 57.3 um | `make check-fence` on route_tile_2 |
