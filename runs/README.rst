@@ -26,6 +26,7 @@ place_top_2     ftk_top   placed      -92.2      -23.7     -12.1  0         \-  
 place_top_3     ftk_top   placed      -54.0      -3.5      -10.8  0         \-     109,809 um2, 53.7%
 cts_top_1       ftk_top   clock tree  -358.6     -35.8     +8.7   \-        \-     110,740 um2, 54%
 grt_top_1       ftk_top   global rt.  -346.9     -84.4     -145   0         \-     \-
+probe_top_1     ftk_top   sign-off    -287.2     -70.9     -131   0         0      54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst

@@ -138,6 +138,40 @@ What was checked short of routing:
   VSS) are written from the same M9 straps that the routed top keeps. The static
   IR drop against its 1.7 % share was not measured.
 
+Routed top of the RTL before the freeze (probe_top_1)
+------------------------------------------------------
+
+The grt_top_1 database (RTL 1d55816, routed views of route_tile_2) was taken on
+through ``flow/scripts/route_top.tcl`` on 7 threads, then ``final_top.tcl`` and the
+GDS merge, in a build folder of its own, and judged by a whole ``signoff run`` of a
+copy of ``signoff/ftk_top.toml`` whose files name that build (4 threads). It shows
+every class of violation of the routed top; it is not the frozen RTL's top.
+
+- Detailed route: 28,299 violations after the first iteration, 4,503 after the
+  second, 137, 11, then 0; about 85 minutes, 25 GB at peak. Fill and antenna check
+  clean (the kit has no antenna rules).
+- Sign-off: SIGNOFF FAIL. Passed: lock, design, bench, coverage, mutants, sdc,
+  constrained, exceptions, goals. Placement, macros, grid, routing, power, drc
+  (0 judged markers; 233,422 markers in 20 rules that stock blocks break too),
+  lvs, corners, parasitics, equiv and gatesim failed only on their pending rows,
+  which say that there is no routed top. rtl compares this old netlist against the
+  frozen RTL and differs, as expected. record had no row for the top.
+- Open on it: setup -287.2 ps at SS (1,163 endpoints; worst
+  ``u_writeback/tile[1]`` to ``u_writeback/g_beat[2].beat_reg[61]``), hold
+  -131.1 ps at FF (334 endpoints, into tile 5's window data), clock slew up to
+  548.5 ps at ``clock_leaf_5/A``, port skew 92.9 ps against 50 ps, static IR drop
+  2.53 % on VDD and 1.88 % on VSS against 1.7 %, worst at the east table SRAM
+  ``g_table[1].u_template/u_macro``, 50,989 cells against 45,000, nine unread
+  ``cfg_wdata`` bits with no allow entry, and 71 clock-domain crossings with no
+  crossing entry. Power 119.3 mW; wire 1.22 m; drc alone took 2 hours.
+- Tile 5's clock: the global router took the trunk's branch from
+  ``clock_trunk_west`` to ``clock_leaf_5`` round tile 5 through the channel between
+  tiles 5 and 6 (M2 and M3 pieces included), instead of along the row below it, so
+  the leaf's input is slow and tile 5's clock late; that is both the slew miss and
+  the hold misses into tile 5. Routing the trunk nets on M6 and M7 over the tiles
+  (a clock layer range or a non-default rule set before global route) is the fix
+  proposed; it has not been run.
+
 Open
 ----
 
@@ -147,5 +181,7 @@ Open
   after its clock pin and crosses the die to the dispatcher.
 - Tile 5's clock leaf after global routing (above).
 - Boundary skew of 36 to 49 ps against 30 ps.
-- The detailed route, GDS, IR drop and the sign-off run. The first iteration's
-  28,299 violations were not read by kind or place.
+- The detailed route, GDS, IR drop and the sign-off run of the frozen RTL's top.
+  The frozen RTL's top is placed (3_5_dpl: -178.3 ps, hold -11.7 ps, 54 %
+  utilization, floorplan check passes) and has its clock tree (4_4_cts), on the
+  views of route_tile_4; its global and detailed routes were not run.
