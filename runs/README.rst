@@ -91,8 +91,8 @@ probe_top_1     ftk_top   sign-off    -287.2     -70.9     -131   0         0   
   ``u_ctx_file/g_entry[1].skipped`` to ``u_trk/trk_out_data[46]``, through two
   fanout strings of the context file, and hold is +2.7 ps at FF. Detailed route
   ended with 0 violations after 6 iterations. The other checks (DRC, LVS, IR,
-  gatesim and the rest) were not run on it. Since CI and ``make signoff`` run
-  the flow on 8 threads, their placement will differ from this run's.
+  gatesim and the rest) were not run on it. The flow now pins the tile to 6
+  threads, so ``make signoff`` repeats this run.
 - route_tile_4 is route_tile_3 (frozen RTL 60538d7, 6 threads, now the flow's
   pinned count for the tile) with the threshold-voltage ECO stage
   (``flow/scripts/eco_vt.tcl``, 5_5_eco.odb) on its routed database: 50 swaps

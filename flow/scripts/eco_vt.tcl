@@ -36,28 +36,23 @@ proc flavour_of {name} {
   }
   return {}
 }
+# A pin's shapes as a sorted list of layer and box.
+proc pin_boxes {mterm} {
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $boxes]
+}
 proc same_footprint {a b} {
   if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
     return 0
   }
   foreach mterm [$a getMTerms] {
     set other [$b findMTerm [$mterm getName]]
-    if {$other eq "NULL" || $other eq ""} {
-      return 0
-    }
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    set other_boxes {}
-    foreach mpin [$other getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend other_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    if {[lsort $boxes] ne [lsort $other_boxes]} {
+    if {$other eq "NULL" || $other eq "" || [pin_boxes $mterm] ne [pin_boxes $other]} {
       return 0
     }
   }
@@ -111,8 +106,7 @@ proc data_instances {path_end} {
     if {$inst eq ""} {
       continue
     }
-    if {[string match {*DFF*} [[$inst getMaster] getName]] || [string match {SDF*} [[$inst getMaster] getName]]
-        || [string match {ICG*} [[$inst getMaster] getName]]} {
+    if {[regexp {DFF|^SDF|^ICG} [[$inst getMaster] getName]]} {
       continue
     }
     if {[lsearch -exact $result $inst] < 0} {

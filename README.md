@@ -51,8 +51,9 @@ on the tile's abstract, and are estimates.
   issue or dispatch path can break it. The workload run fails above 32.
 - The twelve bench runs take 30.2 s on a quiet machine and 43.9 s under heavy load,
   against the 40 s budget.
-- Hold inside the tile has 5.3 ps of margin at FF, close to the 4 to 6 ps by which
-  flat timing can read worse than the block alone. Flat timing has not run.
+- Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), above the 4 to 6 ps
+  by which flat timing can read worse than the block alone, but short of the ECO's
+  10 ps target. Flat timing has not run.
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
 - `check-clocks-top` counts each tile's clock pin among the top's boundary
