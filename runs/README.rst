@@ -136,7 +136,7 @@ Records
 - ``place_ftk_tile.rst`` and ``place_ftk_tile.png``: the tile's placement record
   (place_tile_4, with stage figures, Vt mix, M6 bands, chains and global route).
 - ``route_ftk_tile.rst`` and ``route_ftk_tile.png``: the tile's clock tree,
-  routing and sign-off (route_tile_1 and route_tile_2), with the two tree
+  routing and sign-off (route_tile_1 and route_tile_2; the picture is route_tile_4), with the two tree
   attempts that failed on the way.
 - ``signoff.csv``: the main figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.

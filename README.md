@@ -8,7 +8,7 @@ the track table and twelve SRAM macros.
 
 ![ftk_tile after routing](runs/route_ftk_tile.png)
 
-The picture is one routed tile (run route_tile_2, the RTL before the freeze). The green block is the context-file
+The picture is one routed tile of the frozen RTL (run route_tile_4). The green block is the context-file
 fence, and the horizontal cyan stripes are M6.
 
 The design is not signed off. The RTL is frozen (section RTL freeze below). The tile
