@@ -315,7 +315,12 @@ clock           frequency  loads
 
 The clocks are asynchronous. Scan shift runs both at 10 ns with ``scan_en`` high.
 The top builds a balanced trunk to the eight tile clock pins, matched to the
-tiles' insertion delay, with a skew target of 30 ps at boundary registers.
+tiles' insertion delay, with a skew target of 30 ps at boundary registers. The trunk
+is an H-tree of buffers placed in the channels round the tiles: from the port to the
+middle column channel halfway between the tile rows, from there to each row's pin
+line, along that line to the two outer column channels, and from each of those to
+the leaves below its two tile clock pins. No branch crosses a tile, because the
+tiles leave only M6 bands and M7 above them.
 
 Settings cross to ``core_clk`` and status crosses back, each as held data with a
 four-phase request and acknowledge, both synchronized by two flops. The source

@@ -1,9 +1,13 @@
 # SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
 # Threads are pinned for each level, so that a run repeats exactly: the tile's six
-# and the top's eight fit side by side on the machine's fifteen cores.
+# and the top's eight fit side by side on the machine's fifteen cores. The top's
+# detailed route runs alone and takes twelve, and its sign-off run, whose DRC
+# windows take most of its time, twelve as well.
 FTK_THREADS_ftk_tile ?= 6
 FTK_THREADS_ftk_top ?= 8
+FTK_ROUTE_THREADS_ftk_top ?= 12
+FTK_SIGNOFF_THREADS_ftk_top ?= 12
 # DFFHQx4 has no scan twin, and the platform sets this list outright, so it goes on
 # the command line.
 FTK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -82,12 +82,17 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_4_cts.odb flow/scripts/grt_top.tcl
 	$(call top_stage,grt_top,$<,$@)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/route_top.tcl
-	$(call top_stage,route_top,$<,$@)
+	$(call top_stage,route_top,$<,$@) NUM_CORES=$(FTK_ROUTE_THREADS_ftk_top)
 
 $(TOP)/final.odb: $(TOP)/5_2_route.odb flow/scripts/final_top.tcl
 	$(call top_stage,final_top,$<,$@)
 
 route-top: $(TOP)/final.odb
+
+# The routed picture shows the tiles and SRAMs with the wires on M6 and M7 over them.
+runs/route_ftk_top.png: $(TOP)/final.odb flow/scripts/image.tcl
+	$(call top_stage,image,$<,$@) FTK_IMAGE_UNITS="u_band u_table u_feeder u_writeback" FTK_IMAGE_RESOLUTION=0.8 \
+	  FTK_IMAGE_LAYERS="M6 M7"
 
 # BUMPS
 # Sign-off's IR drop is fed at the bumps: a grid of 43.2 um for each rail, 16 um pads.
@@ -106,4 +111,4 @@ gds-top: $(TOP)/final.gds
 
 # SIGN-OFF
 signoff-top: $(TOP)/final.gds signoff/ftk_top.bumps.toml
-	$(SIGNOFF) run signoff/ftk_top.toml -j $(FTK_THREADS_ftk_top) --out $(FTK_BUILD)/signoff/ftk_top
+	$(SIGNOFF) run signoff/ftk_top.toml -j $(FTK_SIGNOFF_THREADS_ftk_top) --out $(FTK_BUILD)/signoff/ftk_top

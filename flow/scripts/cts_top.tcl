@@ -41,10 +41,14 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -root_buf $::env
   -buf_list $::env(FTK_CTS_BUFFERS)
 
 # TILE TRUNK
-# Buffers placed by hand: one beside the port, one below the middle of the tile array,
-# one in each of the two outer column channels at the middle of the lower tile row,
-# where the four clock pins that it serves (two lower, two upper) are equally far, and
-# a leaf right below each tile's clock pin.
+# An H-tree of buffers placed by hand, every branch in the channels round the tiles:
+# one buffer beside the port; one in the middle column channel, halfway between the
+# two tile rows; one in that channel at each row's pin line; one at each row's pin
+# line in the two outer column channels, halfway between the two clock pins that it
+# serves; and a leaf right below each tile's clock pin. Each row's branches run along
+# its pin line, so no branch has to cross a tile. In probe_top_1 the branch from one
+# outer channel buffer to both rows' leaves was routed round a tile and reached
+# 548.5 ps of slew.
 proc add_buffer {name master x y input} {
   global block db dbu
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -64,35 +68,42 @@ proc pin_point {iterm} {
 
 set trunk_buffer $::env(FTK_TRUNK_BUFFER)
 set tiles $tile_pins
-set lower_y {}
+set pin_y {}
 set column_x {}
 foreach iterm $tiles {
   lassign [pin_point $iterm] x y
   lappend column_x $x
-  lappend lower_y $y
+  lappend pin_y $y
 }
 set column_x [lsort -real -unique $column_x]
-set lower_row [tcl::mathfunc::min {*}$lower_y]
-set upper_row [tcl::mathfunc::max {*}$lower_y]
+set pin_y [lsort -real -unique $pin_y]
+if {[llength $column_x] != 4 || [llength $pin_y] != 2} {
+  error "clock: the trunk expects 4 tile columns and 2 rows of clock pins, found [llength $column_x] and [llength $pin_y]"
+}
 set middle_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]
-set below_array [expr {$lower_row - 8.0}]
-set channel_y [expr {($lower_row + $upper_row) / 2}]
+set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+# Buffers sit 4 um below a row's pin line, as the leaves do.
+set row_y [lmap y $pin_y {expr {$y - 4.0}}]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 
 set root_net [add_buffer clock_trunk_root $trunk_buffer $port_x 8.0 $clock_net]
-set middle_net [add_buffer clock_trunk_middle $trunk_buffer $middle_x $below_array $root_net]
-set left_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
-set right_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
-set branch_nets [list \
-  [add_buffer clock_trunk_west $trunk_buffer $left_x $channel_y $middle_net] \
-  [add_buffer clock_trunk_east $trunk_buffer $right_x $channel_y $middle_net]]
+set middle_net [add_buffer clock_trunk_middle $trunk_buffer $middle_x \
+  [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2}] $root_net]
+set branch_nets {}
+foreach row {lower upper} y $row_y {
+  set row_net [add_buffer clock_trunk_$row $trunk_buffer $middle_x $y $middle_net]
+  dict set branch_nets $y west [add_buffer clock_trunk_${row}_west $trunk_buffer $west_x $y $row_net]
+  dict set branch_nets $y east [add_buffer clock_trunk_${row}_east $trunk_buffer $east_x $y $row_net]
+}
 
 foreach iterm $tiles {
   lassign [pin_point $iterm] x y
-  set branch [lindex $branch_nets [expr {$x < $middle_x ? 0 : 1}]]
+  set leaf_y [expr {$y - 4.0}]
+  set branch [dict get $branch_nets $leaf_y [expr {$x < $middle_x ? "west" : "east"}]]
   set name clock_leaf_[regsub -all {[^0-9]} [[$iterm getInst] getName] {}]
-  set leaf_net [add_buffer $name $::env(FTK_LEAF_BUFFER) [expr {$x - 0.5}] [expr {$y - 4.0}] $branch]
+  set leaf_net [add_buffer $name $::env(FTK_LEAF_BUFFER) [expr {$x - 0.5}] $leaf_y $branch]
   $iterm connect $leaf_net
 }
 
