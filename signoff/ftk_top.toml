@@ -18,6 +18,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chains are put in by the flow after synthesis"
 
+# SETTINGS holds HASH_T [6:0], SM [12:8], BLEND [18:16] and LOSS [31:24]; the
+# other bits of a write are dropped and read back as 0 (interface, register map).
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]"]
+reason = "bits outside the SETTINGS fields are not stored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_reset.u_core_sync.first_stage", "u_reset.u_cfg_sync.first_stage"]
+reason = "each reset port is asserted asynchronously and released through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.core_settled", "u_cfg.u_settings.src_req", "u_cfg.u_settings.dst_ack", "u_cfg.u_status.src_req", "u_cfg.u_status.dst_ack"]
+reason = "the settings and status handshakes' request and acknowledge, and the core's settled flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_settings.src_hold", "u_cfg.u_status.src_hold"]
+to = ["u_cfg.u_settings.dst_data", "u_cfg.u_status.dst_data"]
+reason = "held words, captured only while the synchronized request is high and before the acknowledge, and held at the source until that acknowledge is seen"
+
 [[mode]]
 name = "func"
 sdc = ["flow/ftk_top.sdc"]
