@@ -27,6 +27,7 @@ place_top_3     ftk_top   placed      -54.0      -3.5      -10.8  0         \-  
 cts_top_1       ftk_top   clock tree  -358.6     -35.8     +8.7   \-        \-     110,740 um2, 54%
 grt_top_1       ftk_top   global rt.  -346.9     -84.4     -145   0         \-     \-
 probe_top_1     ftk_top   sign-off    -287.2     -70.9     -131   0         0      54%
+route_top_1     ftk_top   sign-off    -345.7     -73.6     -43.8  0         0      54.1%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -123,6 +124,12 @@ probe_top_1     ftk_top   sign-off    -287.2     -70.9     -131   0         0   
   its first iteration (``route_ftk_top.rst``).
 - The rate (bench workload run) stayed at 31.96 to 31.97 cycles per track through
   these changes.
+- route_top_1 is the frozen RTL's top (RTL 60538d7, views of route_tile_4),
+  placed, with the tile trunk rebuilt as an H-tree in the channels, routed to 0
+  violations in 59 minutes on 12 threads and judged by a whole sign-off run
+  (``--record``). Only size, rtl, ir, slack, clocks and electrical stay open; the
+  other failing checks failed on pending rows under which nothing failed, and those
+  rows were removed (``route_ftk_top.rst``).
 
 Records
 -------
@@ -142,5 +149,8 @@ Records
   level, written by ``signoff run --record``.
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record
   (place_top_1 to place_top_3, with the fetch path and the proposed RTL changes).
-- ``route_ftk_top.rst``: the top's clock tree, boundary skew and global route
-  (cts_top_1, grt_top_1), and what was not reached.
+- ``route_ftk_top.rst`` and ``route_ftk_top.png``: the top's clock tree, boundary
+  skew and global route (cts_top_1, grt_top_1), the routed probe of the RTL before
+  the freeze (probe_top_1), and the routed and signed-off run of the frozen RTL
+  (route_top_1), with its failing path classes. The picture is route_top_1 with
+  the wires on M6 and M7.

@@ -118,6 +118,42 @@ fetch              RTL, workload run            5 cycles in all eight tiles, abo
 flat               no routed database           SPEF missing                                FAIL
 =================  ===========================  ==========================================  =======
 
+Routed top (route_top_1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed top of the frozen RTL (``build/ftk_top/final.odb``) with the routed tile
+of route_tile_4, and the SPEF of both levels' whole sign-off runs
+(``build/signoff/NAME/parasitics``):
+
+=================  ===========================  ==========================================  =======
+check              input                        figure                                      verdict
+=================  ===========================  ==========================================  =======
+scan, top          final.odb and routed tile    all 59,902 flops on 24 chains, 16 to 22     PASS
+                                                1,587 to 1,589, 23 (cfg_clk) 133
+fence              routed tile                  38.4% of the core, r2_template[40] at       PASS
+                                                52.6 um routed
+fetch              RTL, workload run            5 cycles in every tile                      PASS
+x after reset      RTL                          no unknown control output                   PASS
+Vt, tile           final.odb (route_tile_4)     SLVT 13.6% of 40,347 cells                  PASS
+Vt, top            final.odb                    SLVT 0% of 74,723 cells                     PASS
+clocks, top        final.odb, SS.spef, slow     utilization 54.1%, windows 62.2 to 121.3    FAIL
+                                                ps against 30
+clocks, top        final.odb, FF.spef, fast     windows 59.8 to 90.3 ps                     FAIL
+flat, func, slow   both netlists, SS.spef       setup -345.7 ps, hold -50.3 ps              FAIL
+flat, shift, slow  the same                     setup +732.9 ps, hold -26.5 ps              FAIL
+flat, func, fast   both netlists, FF.spef       setup +24.7 ps, hold -17.9 ps               FAIL
+                                                (``u_writeback/trk_out_ready[6]`` into
+                                                tile 6)
+flat, shift, fast  the same                     setup +867.8 ps, hold -18.5 ps              FAIL
+=================  ===========================  ==========================================  =======
+
+The flat check's first run on this database failed before timing at FF: its
+library list, a pattern over the kit's folder, also took a newer SIMPLE RVT view
+that the kit holds at FF, and the check refused 16 libraries where it expects 15.
+It now names the platform's releases and fails on any that is missing. The
+setup figure at SS is sign-off's own; the hold figures differ from sign-off's
+(-70.0 ps at SS, -43.8 ps at FF), which we have not traced.
+
 Failures on bad inputs
 ----------------------
 

@@ -172,16 +172,151 @@ every class of violation of the routed top; it is not the frozen RTL's top.
   (a clock layer range or a non-default rule set before global route) is the fix
   proposed; it has not been run.
 
+Routed top of the frozen RTL (route_top_1)
+------------------------------------------
+
+The frozen RTL's top (RTL 60538d7, views of route_tile_4) was taken from its
+placement (3_5_dpl, -178.3 ps) through a new tile trunk, global and detailed
+routing, fill, GDS and a whole ``signoff run signoff/ftk_top.toml --record`` (12
+threads), with ``make`` in ``build/``.
+
+Tile trunk
+~~~~~~~~~~
+
+probe_top_1 showed that one branch net from an outer column buffer to the leaves
+of both tile rows lets the router go round a tile. The trunk is now an H-tree
+(``flow/scripts/cts_top.tcl``): the port buffer, one buffer in the middle column
+channel halfway between the rows, one at each row's pin line in that channel, one
+in each outer column channel on each pin line, and the leaves. Every branch runs
+along a pin line or up a channel, and none has to cross a tile. Global routing
+now takes each trunk net the short way, mostly on M4 to M6; one stretch of the
+upper row's net (108 um) is on M2.
+
+::
+
+    clock: registers 487.4 ps, tile pins 309.8 ps + insertion 261.3 ps = 571.1 ps
+    ...
+    clock: registers 562.8 ps, tile pins 309.0 ps + insertion 261.3 ps = 570.3 ps
+    clock: 3 delay buffers
+
+Stages
+~~~~~~
+
+=============================  ==========  ==========  ==========
+point                          setup WNS   setup TNS   hold WNS
+=============================  ==========  ==========  ==========
+after the tree (4_4_cts)       -389.5 ps   -58.7 ns    +9.7 ps
+global route, before repair    -533.1 ps   -138.9 ns   -21.3 ps
+global route, after repair     -424.2 ps   -120.4 ns   -9.6 ps
+=============================  ==========  ==========  ==========
+
+Global routing has no overflow (usage M2 16.2 %, M3 13.6 %, M4 15.1 %, M5 8.0 %,
+M6 13.3 %, M7 0.7 %; 1,348,425 um over 75,111 nets). Repair buffered 215 nets for
+slew (358 buffers) and added 538 hold buffers. Detailed routing on 12 threads
+converged in 59 minutes, 25.5 GB at peak::
+
+    [INFO DRT-0199]   Number of violations = 31219.
+    [INFO DRT-0199]   Number of violations = 5368.
+    [INFO DRT-0199]   Number of violations = 4129.
+    [INFO DRT-0199]   Number of violations = 99.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Wire 1,221,927 um (M2 265,457, M3 319,021, M4 300,062, M5 144,755, M6 180,378,
+M7 12,252), 882,429 vias. The antenna check and fill are clean.
+
+Failing path classes
+~~~~~~~~~~~~~~~~~~~~
+
+Endpoints below zero on the global route (placement-estimated parasitics), by
+unit of start and end:
+
+==========  ==========  ==================================
+endpoints   worst (ps)  from, to
+==========  ==========  ==================================
+14          -395.3      ``desc_sof``, ``u_band``
+78          -353.7      ``desc_valid``, ``u_band``
+174         -323.0      ``u_writeback``, ``u_writeback``
+9           -206.6      tiles, ``u_writeback``
+77          -180.3      tiles, ``u_dispatch``
+113         -150.2      ``seed_valid``, ``u_seed``
+106         -134.8      ``u_band``, band SRAMs
+13          -114.9      ``u_dispatch``, tiles
+59          -89.6       ``res_ready``, ``u_results``
+==========  ==========  ==================================
+
+- The band's clock-gate enables are decoded from ``desc_valid`` and ``desc_sof`` in
+  11 to 13 levels. After 400 ps of input budget, a gate's enable has about 120 ps
+  left, because its clock arrives 130 ps before the registers that it gates and its
+  setup time at SS is 74 ps. Only an input register stage in the band mends this.
+- ``u_writeback/tile`` and ``u_band/write_select`` each drive wide multiplexers
+  across their unit through chains of long-wire buffers (five of 70 to 95 ps on the
+  worst writeback path). Copies of these select registers, one per slice, are the
+  fix.
+- ``seed_valid`` and ``res_ready`` reach registers through deep logic after their
+  450 ps and 500 ps budgets.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/ftk_top.toml -j 12 --out build/signoff/ftk_top --record``
+took 61 minutes (drc 46 minutes on 437 windows, rtl 55 minutes). The verdict was
+SIGNOFF FAIL, and every check that failed did so only on a pending row under which
+nothing failed any more: gatesim, equiv, structure, crossings, placement, macros,
+grid, routing, power, drc, lvs, corners, parasitics and levels. Those rows were
+removed. The configuration now lists the nine unread ``cfg_wdata`` bits and the
+crossings (the two reset synchronizers, the handshake synchronizers, and the held
+settings and status words as qualified data), and both checks pass.
+
+============================  ==============================  ==============
+item                          route_top_1                     limit
+============================  ==============================  ==============
+setup at SS                   -345.7 ps, 774 endpoints        0
+hold at SS / FF               -70.0 / -43.8 ps                0
+port skew at SS, core_clk     96.0 ps                         50 ps
+clock slew at TT              197.1 ps (one reset copy)       60 ps
+data slew at SS               511.7 ps, 59 pins               320 ps
+static IR drop                VDD passes, VSS 1.85 %          1.7 %
+logic cells                   56,205                          45,000
+DRC                           0 judged (236,058 stock)        0
+LVS, routing, antennas        pass, 0 router violations       \-
+bench                         16 of 16, 31.7 s                40 s
+coverage                      99.49 % lines, 98.84 % branches 90 %
+mutants                       93.3 %, control 90.0 %          85 %, 70 %
+power                         217.9 mW (178.3 mW in macros)   \-
+============================  ==============================  ==============
+
+- Hold at SS fails on ``desc_data`` into the band's gated input registers
+  (``u_band/g_buffer[*].g_position[*].position_data``), which are clocked later
+  than the mean of the port registers that the input budget counts from. The same
+  registers widen the port skew together with the reset copies
+  (``u_reset/g_tile_copy[*]``).
+- The data slew misses are the feeder's window nets to the upper tile row. A
+  repair buffer below the lower row drives about 100 um over a lower-row tile,
+  where no buffer can be placed (``wire39779`` to ``g_tile[1].u_tile/win_data[46]``).
+- The bump feed now has a VDD column at x = 573.0 um, which the earlier feed file,
+  written from the pre-freeze database, lacked, so VDD passes. VSS has none east of
+  x = 549.4 um, and the worst drop is at the east table SRAM at x = 571.7 um.
+- rtl leaves 1,409 registers' next states unproved, around registers that
+  synthesis re-encoded or renamed (``u_band.buffer_state``,
+  ``u_feeder.g_data[*].data_rotation``). equiv, which compares the final netlist
+  with the synthesized one, passes.
+- Power is 217.9 mW, of which 178.3 mW is in the macros (each tile at the 11.82 mW
+  of its own run, and the SRAMs). probe_top_1 read 119.3 mW with 83.4 mW in the
+  macros. We have not traced the difference.
+- Mutant survivors 11, 21, 91 and 99 (listed in the check's notes) pass the bars
+  but still want tests that catch them.
+
 Open
 ----
 
-- Setup misses at every stage after the tree (-346.9 ps on global-route
-  parasitics). They are the input and ready paths named in the placement record,
-  made worse by the tile's outputs: ``trk_in_ready`` leaves the routed tile 595 ps
-  after its clock pin and crosses the die to the dispatcher.
-- Tile 5's clock leaf after global routing (above).
-- Boundary skew of 36 to 49 ps against 30 ps.
-- The detailed route, GDS, IR drop and the sign-off run of the frozen RTL's top.
-  The frozen RTL's top is placed (3_5_dpl: -178.3 ps, hold -11.7 ps, 54 %
-  utilization, floorplan check passes) and has its clock tree (4_4_cts), on the
-  views of route_tile_4; its global and detailed routes were not run.
+- Setup: an input register stage in the band, copies of the writeback and band
+  select registers, shallow paths after ``seed_valid`` and ``res_ready``, and the
+  tile-boundary paths (classes above). These are RTL changes, each with its reason
+  in this record.
+- Hold and port skew at the band's gated input registers, and the reset copies'
+  clock.
+- Buffers in the channels for the feeder's nets to the upper tile row.
+- A VSS bump column at the east edge, or a VSS strap under the east SRAMs.
+- rtl proof around re-encoded registers; top size.

@@ -25,9 +25,16 @@ source [file join [file dirname [info script]] unannotated_loads.tcl]
 # LIBRARIES
 # One corner a session. The SRAMs have a typical view only, which stands in both.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_${process}_nldm_*.lib*]
-if {[llength $libs] != 15} {
-  fail "[llength $libs] cell libraries at $process in $lib_dir, not 15"
+# The releases are the platform's own: the kit holds a newer SIMPLE RVT view at FF too.
+set libs {}
+foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+  foreach vt {L R SL} {
+    set lib $lib_dir/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_$release
+    if {![file exists $lib]} {
+      fail "$lib does not exist"
+    }
+    lappend libs $lib
+  }
 }
 # The kit's libraries give output pins timing groups, once per cell and corner.
 suppress_msg 1212

@@ -13,10 +13,11 @@ fence, and the horizontal cyan stripes are M6.
 
 The design is not signed off. The RTL is frozen (section RTL freeze below). The tile
 of the frozen RTL is signed off: its whole sign-off run (route_tile_4, after a
-threshold-voltage ECO on the routed database) ends in SIGNOFF PASS. The top has its
-clock tree and global route on the frozen RTL, but no routed database, GDS or sign-off
-run of that RTL yet, and it misses setup by about 180 to 350 ps. `signoff/pending`
-lists every open item with its figure.
+threshold-voltage ECO on the routed database) ends in SIGNOFF PASS. The top of the
+frozen RTL is routed, has its GDS, and has had a whole sign-off run (route_top_1):
+routing, DRC, LVS, crossings, structure, equivalence and the gate-level benches pass,
+while setup (-345.7 ps), hold, port skew, slew, the VSS drop, the rtl proof and the
+top's size stay open. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -24,20 +25,21 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile routed: +21.1 ps, TNS 0; top: -346.9 ps on global-route parasitics, not routed | route_tile_4 (sign-off), grt_top_1 |
-| core_clk hold at FF | no violation | tile routed: +8.6 ps; top: -145.2 ps at global route, one tile's clock leaf | route_tile_4, grt_top_1 |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: -345.7 ps, 774 endpoints | route_tile_4, route_top_1 (sign-off) |
+| core_clk hold at FF | no violation | tile: +8.6 ps; top: -43.8 ps at FF and -70.0 ps at SS, into the band's input registers | route_tile_4, route_top_1 |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload |
-| bench runs | all pass, under 40 s together | 12 of 12 pass; 30.2 s of run time on a quiet machine, 43.9 s under load | final_top, final_tile in runs/mutants.rst |
+| bench runs | all pass, under 40 s together | all pass; 31.7 s in the top's whole sign-off run, 43.9 s once under load | route_top_1; final_top in runs/mutants.rst |
 | mutants, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | final_top |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
 | coverage | 90% of lines and of branches | 99.61% and 98.97% | cov_top2 in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells, passes | route_tile_4 |
-| top size | at most 1.5 x 30,000 synthesized cells | 61,967 synthesized cells, fails | place_top_3 |
-| SLVT share, each level | at most 28% | tile 12.5%; top 0% | route_tile_1; cts_top_1 (`make check-vt-top`) |
-| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top not measured | route_tile_4 |
-| DRC and LVS | clean | tile: 0 judged markers, LVS passes; top not routed | route_tile_4 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top 36 to 49 ps after its tree (147 ps as the own check counts it) | route_tile_2; cts_top_1 |
+| top size | at most 1.5 x 30,000 synthesized cells | 56,205 logic cells (68,236 with buffers and ties), fails | route_top_1 |
+| SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_1 (`make check-vt-tile`, `make check-vt-top`) |
+| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD passes, VSS 1.85% at the east table SRAM | route_tile_4, route_top_1 |
+| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_1 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top 36 to 49 ps after its tree, 62 to 121 ps routed as the own check counts it | route_tile_2; cts_top_1; route_top_1 |
+| port skew at the top (sign-off) | 50 ps | 96.0 ps at SS, reset copies and the band's input registers | route_top_1 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 57.3 um | `make check-fence` on route_tile_2 |
 
@@ -49,20 +51,22 @@ on the tile's abstract, and are estimates.
 
 - The rate sits at 31.97 cycles per track against 32, so any added cycle in the
   issue or dispatch path can break it. The workload run fails above 32.
-- The twelve bench runs take 30.2 s on a quiet machine and 43.9 s under heavy load,
-  against the 40 s budget.
-- Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), above the 4 to 6 ps
-  by which flat timing can read worse than the block alone, but short of the ECO's
-  10 ps target. Flat timing has not run.
+- The bench runs take 30.2 to 31.7 s on a quiet machine and 43.9 s under heavy
+  load, against the 40 s budget.
+- Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), short of the
+  ECO's 10 ps target. Flat timing across both routed levels (route_top_1) finds its
+  worst hold on a top-to-tile path (-17.9 ps at FF), not inside a tile.
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
 - `check-clocks-top` counts each tile's clock pin among the top's boundary
-  registers, so it reads a wider window (147 ps) than the top's own figure (36 to
-  49 ps). Both miss the 30 ps target.
-- The top's placement flow puts the feeder's repair buffers into its fence, which
-  leaves the tile-to-feeder request nets with slews of 453 to 843 ps after the tree.
-- The top's tile trunk has no non-default rule and is routed with the signals, so
-  one clock leaf slowed to 229 ps at FF in global routing.
+  registers, so it reads wider windows than the top's own figure. On the routed top
+  it reads 62 to 121 ps at SS against the 30 ps target.
+- The feeder's window nets to the upper tile row cross a lower-row tile, where no
+  repair buffer can be placed, and reach 511.7 ps of slew (route_top_1).
+- The top's tile trunk has no non-default rule. Its H-tree keeps every branch in
+  the channels, but one 108 um stretch of the upper row's branch is routed on M2.
+- Four mutants survive at the top (11, 21, 91 and 99 in the mutant check's notes)
+  although the bars are met.
 
 ## RTL freeze
 
