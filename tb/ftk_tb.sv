@@ -13,6 +13,7 @@ module ftk_tb;
   localparam int READY_HIGH_CYCLES = 301;
   localparam int CFG_TRANSFER_CYCLES = 10;   // settings write acknowledged to pending in the core
   localparam int CORE_CYCLES_PER_CFG = 5;
+  localparam real CFG_SLOW_PERIOD_NS = 6.0;  // longer than a minimum core reset, an even ratio
 
   // PORT LIMITS
   localparam int IDLE_LIMIT = 20000;
@@ -557,6 +558,12 @@ module ftk_tb;
   task automatic wait_cfg(int cycles);
     repeat (cycles) @(posedge cfg_clk);
   endtask
+
+  // The new period takes effect at the next cfg_clk edge.
+  function automatic void set_cfg_period(real period_ns);
+    cfg_period_ns = period_ns;
+    handshake_cycles = int'($ceil(10.0 * cfg_period_ns / core_period_ns)) + 18;
+  endfunction
 
   task automatic wait_stream_idle();
     while (stream_busy || stream_queue.size() > 0) @(posedge core_clk);
@@ -1268,6 +1275,26 @@ module ftk_tb;
         check_frame($sformatf("%s reset %0d cycles after a settings write", kind == 0 ? "core" : (kind == 1 ? "cfg" : "both"), offset));
       end
     end
+
+    // A slower cfg_clk, on which a minimum core reset can fall between two cfg_clk edges. The
+    // core must still get the SETTINGS value back, so the reset is tried in each core_clk cycle
+    // of a cfg_clk cycle. The even ratio also holds both crossings at one phase, and STATUS must
+    // still follow the core.
+    set_cfg_period(CFG_SLOW_PERIOD_NS);
+    cfg_write_register(ADDRESS_SETTINGS, SETTINGS_D);
+    wait_core(handshake_cycles);
+    for (int phase = 0; phase < int'(CFG_SLOW_PERIOD_NS / core_period_ns); phase++) begin
+      @(posedge cfg_clk);
+      wait_core(phase);
+      pulse_resets(1, 0);
+      wait_released();
+      seed_queue.delete();
+      check_frame($sformatf("core reset %0d core_clk cycles after a cfg_clk edge at %0.1f ns", phase, cfg_period_ns));
+    end
+    while (stream_queue.size() > 0) @(posedge core_clk);
+    stream_cut = 1;
+    queue_tracks(2, 20, 3, 92, check_slot);
+    check_status($sformatf("with cfg_clk at %0.1f ns", cfg_period_ns), 0);
     end_with_core_reset();
   endtask
 
@@ -1280,7 +1307,7 @@ module ftk_tb;
     void'($value$plusargs("seed=%d", run_seed));
     random_state = mix(32'(name_hash(test_name)) ^ 32'(run_seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    handshake_cycles = int'($ceil(10.0 * cfg_period_ns / core_period_ns)) + 18;
+    set_cfg_period(cfg_period_ns);
     clear_epoch();
     for (int h = 0; h < MAX_HYPOTHESES; h++) for (int k = 0; k < TRACK_KEYS; k++) hypothesis_templates[h][k] = '0;
     case (test_name)
