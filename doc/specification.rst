@@ -408,13 +408,21 @@ run               covers
 ``cfg_reset``     cfg reset alone in mid-traffic, defaults restored and seen by the
                   core, an access in the first cycle after it
 ``both_resets``   both resets together and apart at their minimum lengths from a
-                  random state, and in each cycle of a settings transfer
+                  random state, and in each cycle of a settings transfer. Then,
+                  with ``cfg_clk`` at 6 ns, a minimum core reset in each
+                  ``core_clk`` cycle of a ``cfg_clk`` cycle and a STATUS read
 ``settings``      register map, a SETTINGS write in mid-frame with back-to-back
                   frames, one setting per frame (R2-3), model compared
 ``cameras``       four cameras in turn with their own maps and tracks (R2-2),
                   model compared
 ``stalls``        gaps in ``res_ready`` and ``desc_valid``, results model compared
 ================  =================================================================
+
+The register port is specified in cycles of its own clock, so it must also work
+with ``cfg_clk`` below 200 MHz. The end of ``both_resets`` uses 6 ns for two
+reasons. A minimum core reset (5 ns) can then fall between two ``cfg_clk`` edges,
+and the core must still get SETTINGS back. The even ratio also keeps both
+crossings at one phase, where STATUS must still follow the core.
 
 Checks that the ports cannot show (no bank sees two accesses in one SRAM cycle, no
 tile requests without a grant, the fetch latency) are assertions in the RTL that

@@ -24,6 +24,8 @@ mut_top at f3a7bf5 (5)                28 of 30       16 of 20
 mut_tile at f3a7bf5 (5)               28 of 30       16 of 20
 final_top at f301321 (6)              28 of 30       16 of 20
 final_tile at f301321 (6)             29 of 30       16 of 20
+mutants at 6db790b, before (7)        28 of 30       18 of 20
+mutants, slow ``cfg_clk`` (7)         29 of 30       19 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with
@@ -31,8 +33,11 @@ template lanes on it and BLEND 0 in ``turnover``, ids freed and taken in the sam
 frames and a table refilled to exactly 512 in ``turnover``, one track in every
 bucket of every camera walked by one-position frames in ``early_sof``, a frame run
 on the reset settings in ``cfg_reset``, the checks below (5), and 54 tracks
-waiting for undelivered rows when the first ``early_sof`` frame ends (6). The
-final runs are ``build/signoff/final_top`` and ``build/signoff/final_tile``.
+waiting for undelivered rows when the first ``early_sof`` frame ends (6), and
+``cfg_clk`` slowed to 6 ns at the end of ``both_resets`` (7). The final runs are
+``build/signoff/final_top`` and ``build/signoff/final_tile``. The two rows of (7)
+are the top's draw in CI before the change and
+``build/signoff/mutants`` after it.
 
 Bench time
 ----------
@@ -127,6 +132,42 @@ the whole top.
   instead of at the POSITION step. It is read only at the FINISH step of the last
   pass, which always follows POSITION directly, and its inputs (the pass center
   and the quotient) do not change between the two.
+
+Checks added for two survivors of final_top
+-------------------------------------------
+
+Two of the reasons above hold only at the nominal clocks, where a minimum core
+reset (5 ns) lasts exactly one ``cfg_clk`` cycle and the ratio of 5 is odd. The
+register port is specified in ``cfg_clk`` cycles, so ``both_resets`` now ends with
+``cfg_clk`` at 6 ns:
+
+- SETTINGS is written, then a minimum core reset is given in each of the six
+  ``core_clk`` cycles of a ``cfg_clk`` cycle, and each is followed by a frame that
+  must run with the written value. One of the six resets falls between two
+  ``cfg_clk`` edges. With ``dst_valid`` stuck at 1 the settled flag is low only
+  during that reset, the cfg side never sees it, and the core runs with the reset
+  values.
+- 20 STARTs follow and STATUS is read. With the status source taking a new word
+  while the acknowledge is still high, its request toggles every ``core_clk``
+  cycle, and at an even ratio the cfg side samples it high on every edge. The
+  acknowledge then never falls and STATUS stays frozen.
+
+Each mutant was applied by hand to a copy of the RTL outside the repository, and
+the run failed on it:
+
+===============================  ===========================================================
+mutant                           first failing line of ``+test=both_resets``
+===============================  ===========================================================
+21, settings ``dst_valid``       ``ERROR: cycle 75824: frame 0: 02000005341e7636 (OK id 4``
+stuck at 1                       ``gen 0 frame 0 age 1 conf 77 x 5686 y 243) differs from the``
+                                 ``prediction (setting 08050a10)``, 6 errors
+99, status ``src_take``          ``ERROR: cycle 80375: STATUS with cfg_clk at 6.0 ns reads``
+without the acknowledge          ``00000000, expected 06810001``
+===============================  ===========================================================
+
+signoff's own draw (``build/signoff/mutants``) now catches both in the same run.
+The segment adds 11 µs of simulated time to ``both_resets`` (70 to 81 µs). Survivors
+11 and 91 remain, for the reasons given above.
 
 Survivors of final_tile
 -----------------------
