@@ -305,8 +305,9 @@ power                         217.9 mW (178.3 mW in macros)   \-
 - Power is 217.9 mW, of which 178.3 mW is in the macros (each tile at the 11.82 mW
   of its own run, and the SRAMs). probe_top_1 read 119.3 mW with 83.4 mW in the
   macros. We have not traced the difference.
-- Mutant survivors 11, 21, 91 and 99 (listed in the check's notes) pass the bars
-  but still want tests that catch them.
+- Mutant survivors 11, 21, 91 and 99 were listed in the check's notes. The bench
+  now catches 21 and 99 (the end of ``both_resets``, runs/mutants.rst); 11 and 91
+  cannot be seen at the top's ports.
 
 Open
 ----

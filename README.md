@@ -30,7 +30,7 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload |
 | bench runs | all pass, under 40 s together | all pass; 31.7 s in the top's whole sign-off run, 43.9 s once under load | route_top_1; final_top in runs/mutants.rst |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | final_top |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/mutants.rst, after the slow cfg_clk end of both_resets |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
 | coverage | 90% of lines and of branches | 99.61% and 98.97% | cov_top2 in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells, passes | route_tile_4 |
@@ -65,8 +65,10 @@ on the tile's abstract, and are estimates.
   repair buffer can be placed, and reach 511.7 ps of slew (route_top_1).
 - The top's tile trunk has no non-default rule. Its H-tree keeps every branch in
   the channels, but one 108 um stretch of the upper row's branch is routed on M2.
-- Four mutants survive at the top (11, 21, 91 and 99 in the mutant check's notes)
-  although the bars are met.
+- Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
+  notes, runs/mutants.rst): a lost reset whose stale value is reloaded before any
+  read, and a generation field that the top never reads. The ports cannot show
+  either.
 
 ## RTL freeze
 
