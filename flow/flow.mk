@@ -2,8 +2,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 # Threads are pinned for each level, so that a run repeats exactly: the tile's six
 # and the top's eight fit side by side on the machine's fifteen cores. The top's
-# detailed route runs alone and takes twelve, and its sign-off run, whose DRC
-# windows take most of its time, twelve as well.
+# detailed route runs alone and takes twelve, and so does its sign-off run, whose
+# DRC windows spread over the cores.
 FTK_THREADS_ftk_tile ?= 6
 FTK_THREADS_ftk_top ?= 8
 FTK_ROUTE_THREADS_ftk_top ?= 12
