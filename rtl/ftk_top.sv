@@ -80,6 +80,7 @@ module ftk_top
   logic [FRAME_W-1:0]          fill_frame;
   logic [CAMERA_W-1:0]         fill_camera;
   logic [1:0]                  sof_count;
+  logic                        sof_staged;
   logic                        sof_seen;
   logic                        early_end;
   logic [ROW_W-1:0]            rows_done;
@@ -149,6 +150,7 @@ module ftk_top
     .fill_frame(fill_frame),
     .fill_camera(fill_camera),
     .sof_count(sof_count),
+    .sof_staged(sof_staged),
     .sof_seen(sof_seen),
     .early_end(early_end),
     .rows_done(rows_done),
@@ -351,6 +353,7 @@ module ftk_top
     .seed_data(seed_data),
     .seed_last(seed_last),
     .sof_count(sof_count),
+    .sof_staged(sof_staged),
     .walk_count(walk_count),
     .hold(hold),
     .hold_tag_valid(hold_tag_valid),

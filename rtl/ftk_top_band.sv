@@ -22,6 +22,7 @@ module ftk_top_band
   output logic [FRAME_W-1:0]            fill_frame,
   output logic [CAMERA_W-1:0]           fill_camera,
   output logic [1:0]                    sof_count,
+  output logic                          sof_staged,      // an accepted desc_sof is in the input stage
   output logic                          sof_seen,
   output logic                          early_end,
   output logic [ROW_W-1:0]              rows_done,
@@ -73,6 +74,28 @@ module ftk_top_band
   logic [ROW_W-1:0]           buffer_row [2];
   logic [BANKS-1:0][DESC_W-1:0] buffer_data [2];
 
+  // INPUT STAGE
+  // The accepted beat is registered before it is decoded, so that the port reaches only
+  // these flops and the ready register. The fields load in every cycle and are read
+  // only behind in_valid.
+  logic                in_valid;
+  logic                in_sof;
+  logic [CAMERA_W-1:0] in_camera;
+  logic [DESC_W-1:0]   in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_valid <= 1'b0;
+    else
+      in_valid <= desc_valid && desc_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    in_sof <= desc_sof;
+    in_camera <= desc_camera;
+    in_data <= desc_data;
+  end
+
   // BEAT DECODE
   logic accept;
   logic start_beat;
@@ -83,10 +106,10 @@ module ftk_top_band
   logic octet_done;
   logic frame_done;
 
-  assign accept = desc_valid && desc_ready;
-  assign start_beat = accept && desc_sof;
+  assign accept = in_valid;
+  assign start_beat = accept && in_sof;
   assign early_beat = start_beat && mode == MODE_FILL;
-  assign fill_beat = accept && !desc_sof && mode == MODE_FILL;
+  assign fill_beat = accept && !in_sof && mode == MODE_FILL;
   assign store_beat = start_beat || fill_beat;
   assign store_position = start_beat ? 3'd0 : column[2:0];
   assign octet_done = fill_beat && column[2:0] == 3'd7;
@@ -178,7 +201,7 @@ module ftk_top_band
       logic [DESC_W-1:0] position_data;
 
       always_ff @(posedge position_clk) begin
-        position_data <= desc_data;
+        position_data <= in_data;
       end
 
       assign buffer_data[j][k] = position_data;
@@ -226,42 +249,55 @@ module ftk_top_band
 
   always_ff @(posedge clk) begin
     if (start_beat)
-      hold_camera <= desc_camera;
+      hold_camera <= in_camera;
   end
 
   // READY
-  // The next beat goes to the gather buffer, which must not hold an octet on its way out.
-  // Both outcomes of this cycle's beat are formed from registers, and the beat only picks
-  // one, to keep the port path short.
-  buffer_t idle_state [2];
-  logic    idle_writable [2];
-  logic    ready_idle;
-  logic    ready_fill;
+  // A port beat is decoded a cycle after it transfers, so ready looks one beat further
+  // ahead. Both outcomes of the port beat are formed from the state after the staged
+  // beat, and the port beat only picks one. The walk flags only rise while a first beat
+  // is held, so a release foreseen from this cycle's flags takes place in the next.
+  logic                 gather_next;
+  logic [2:0]           column_next;
+  logic                 rows_final_next;
+  logic                 release_next;
+  buffer_t              idle_state [2];
+  logic                 idle_writable [2];
+  logic                 ready_idle;
+  logic                 ready_fill;
+
+  assign gather_next = octet_done ? !gather_buffer : gather_buffer;
+  assign column_next = start_beat ? 3'd1 : (fill_beat ? column[2:0] + 3'd1 : column[2:0]);
+  assign rows_final_next = (rows_final || early_beat) && !release_hold;
+  assign release_next = mode_next == MODE_HOLD && buffer_state_next[!gather_next] == BUF_FREE
+                     && (rows_final_next ? fill_ended : fill_walked);
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      idle_state[j] = buffer_state[j];
-      if (buffer_state[j] == BUF_COMMIT && buffer_wait[j] == 3'd1)
+      idle_state[j] = buffer_state_next[j];
+      if (buffer_state_next[j] == BUF_COMMIT && buffer_wait_next[j] == 3'd1)
         idle_state[j] = BUF_FREE;
       idle_writable[j] = idle_state[j] == BUF_FREE || idle_state[j] == BUF_GATHER;
     end
   end
 
-  assign ready_idle = enable && !(mode == MODE_HOLD && !release_hold) && idle_writable[gather_buffer];
-  assign ready_fill = enable && (column[2:0] != 3'd7 || idle_writable[!gather_buffer]);
+  assign ready_idle = enable && !(mode_next == MODE_HOLD && !release_next) && idle_writable[gather_next];
+  assign ready_fill = enable && (column_next != 3'd7 || idle_writable[!gather_next]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       desc_ready <= 1'b0;
-    else if (!accept)
+    else if (!(desc_valid && desc_ready))
       desc_ready <= ready_idle;
     else if (desc_sof)
       desc_ready <= 1'b0;
-    else if (mode == MODE_FILL)
+    else if (mode_next == MODE_FILL)
       desc_ready <= ready_fill;
     else
       desc_ready <= ready_idle;
   end
+
+  assign sof_staged = start_beat;
 
   // FRAMES
   always_ff @(posedge clk) begin
@@ -356,5 +392,13 @@ module ftk_top_band
     if (commit_go)
       claim_row <= buffer_row[commit_buffer];
   end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n)
+    store_beat |-> buffer_state[gather_buffer] == BUF_FREE || buffer_state[gather_buffer] == BUF_GATHER)
+    else $error("descriptor beat stored into octet buffer %0d on its way out", gather_buffer);
+
+  assert property (@(posedge clk) disable iff (!rst_n) accept && !in_sof |-> mode != MODE_HOLD)
+    else $error("descriptor beat taken while a first beat is held");
 
 endmodule

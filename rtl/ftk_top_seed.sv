@@ -15,6 +15,7 @@ module ftk_top_seed
 
   // FRAMES
   input  logic [1:0]           sof_count,       // frame starts seen on the descriptor port
+  input  logic                 sof_staged,      // and one more on its way in
   input  logic [1:0]           walk_count,      // walks started
   output logic                 hold,            // a START is on its way into the lists
   output logic                 hold_tag_valid,
@@ -58,6 +59,26 @@ module ftk_top_seed
   seed_state_t state;
   seed_state_t state_next;
 
+  // INPUT STAGE
+  // The accepted beat is registered before it is decoded, so that the port reaches only
+  // these flops and the ready register. The fields load in every cycle and are read
+  // only behind in_valid.
+  logic        in_valid;
+  logic        in_last;
+  logic [63:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_valid <= 1'b0;
+    else
+      in_valid <= seed_valid && seed_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    in_last <= seed_last;
+    in_data <= seed_data;
+  end
+
   // BEATS
   logic [1:0]  beat_count;
   logic [3:0]  beat0_head;       // opcode and camera
@@ -69,8 +90,8 @@ module ftk_top_seed
   logic        accept;
   logic        last_accept;
 
-  assign accept = seed_valid && seed_ready;
-  assign last_accept = accept && seed_last;
+  assign accept = in_valid;
+  assign last_accept = accept && in_last;
 
   logic start_shaped;
 
@@ -81,7 +102,7 @@ module ftk_top_seed
   always_comb begin
     beat_count_next = beat_count;
     if (accept)
-      beat_count_next = seed_last ? 2'd0 : (beat_count == 2'd3 ? 2'd3 : beat_count + 2'd1);
+      beat_count_next = in_last ? 2'd0 : (beat_count == 2'd3 ? 2'd3 : beat_count + 2'd1);
   end
 
   always_ff @(posedge clk) begin
@@ -91,9 +112,9 @@ module ftk_top_seed
       command_drop <= 1'b0;
     end else if (accept) begin
       beat_count <= beat_count_next;
-      if (seed_last) begin
+      if (in_last) begin
         command_start <= start_shaped;
-        command_drop <= beat_count == 2'd0 && seed_data[63:62] == OP_DROP;
+        command_drop <= beat_count == 2'd0 && in_data[63:62] == OP_DROP;
       end
     end
   end
@@ -102,11 +123,11 @@ module ftk_top_seed
     if (accept) begin
       case (beat_count)
         2'd0: begin
-          beat0_head <= seed_data[63:60];
-          beat0_low <= seed_data[31:0];
+          beat0_head <= in_data[63:60];
+          beat0_low <= in_data[31:0];
         end
-        2'd1: beat1 <= seed_data;
-        2'd2: beat2 <= seed_data;
+        2'd1: beat1 <= in_data;
+        2'd2: beat2 <= in_data;
         default: begin
         end
       endcase
@@ -213,12 +234,21 @@ module ftk_top_seed
       state <= state_next;
   end
 
+  // A port beat is decoded a cycle after it transfers, so ready needs the decode to stay
+  // in SEED_COLLECT for one more beat. The port beat adds only its last flag and whether
+  // a command is under way.
+  logic port_accept;
+  logic frames_walked;
+
+  assign port_accept = seed_valid && seed_ready;
+  assign frames_walked = sof_count == walk_count && !sof_staged;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       seed_ready <= 1'b0;
     else
-      seed_ready <= enable && state_next == SEED_COLLECT && !last_accept
-                 && (sof_count == walk_count || beat_count_next != 2'd0);
+      seed_ready <= enable && state_next == SEED_COLLECT && !(port_accept && seed_last)
+                 && (frames_walked || beat_count_next != 2'd0 || port_accept);
   end
 
   always_ff @(posedge clk) begin
@@ -312,5 +342,9 @@ module ftk_top_seed
       result_word <= make_result(start_id, start_generation, FRAME_W'(0), ST_STARTED,
                                     AGE_W'(0), CONF_W'(0), start_y[F_XY_W-1:0], start_x[F_XY_W-1:0]);
   end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) accept |-> state == SEED_COLLECT)
+    else $error("seed beat taken while a command is decided");
 
 endmodule
