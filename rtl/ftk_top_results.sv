@@ -44,21 +44,17 @@ module ftk_top_results #(
   assign push = |word_accept;
 
   // QUEUE
-  logic pop;
+  // The queue moves a word on whenever an output register is free, which it knows from
+  // registers alone.
+  logic [1:0] out_count;
+  logic       pop;
 
-  assign pop = count != '0 && (!res_valid || res_ready);
+  assign pop = count != '0 && out_count != 2'd2;
 
   always_ff @(posedge clk) begin
     if (push)
       queue[write_pointer] <= push_word;
   end
-
-  // The count after a pop is formed ahead, so res_ready only selects it.
-  logic [POINTER_W:0] count_pushed;
-  logic [POINTER_W:0] count_popped;
-
-  assign count_pushed = count + (POINTER_W+1)'(push);
-  assign count_popped = count_pushed - (POINTER_W+1)'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,23 +66,48 @@ module ftk_top_results #(
         write_pointer <= write_pointer + POINTER_W'(1);
       if (pop)
         read_pointer <= read_pointer + POINTER_W'(1);
-      count <= pop ? count_popped : count_pushed;
+      count <= count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
     end
   end
 
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      res_valid <= 1'b0;
-    else if (pop)
-      res_valid <= 1'b1;
-    else if (res_ready)
-      res_valid <= 1'b0;
-  end
+  // OUTPUT REGISTERS
+  // Two registers are written and read in turn. res_ready only moves the read side and
+  // the count, so it reaches four flops.
+  logic [63:0] out_word [2];
+  logic        out_write;
+  logic        out_read;
+  logic        take;
+
+  assign take = res_valid && res_ready;
 
   always_ff @(posedge clk) begin
     if (pop)
-      res_data <= queue[read_pointer];
+      out_word[out_write] <= queue[read_pointer];
   end
+
+  // The count after a write is formed ahead, so res_ready only selects it.
+  logic [1:0] out_count_kept;
+  logic [1:0] out_count_taken;
+
+  assign out_count_kept = out_count + 2'(pop);
+  assign out_count_taken = out_count_kept - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+      out_count <= '0;
+      res_valid <= 1'b0;
+    end else begin
+      if (pop)
+        out_write <= !out_write;
+      if (take)
+        out_read <= !out_read;
+      out_count <= take ? out_count_taken : out_count_kept;
+      res_valid <= take ? out_count_taken != '0 : out_count_kept != '0;
+    end
+  end
+
+  assign res_data = out_word[out_read];
 
 endmodule
