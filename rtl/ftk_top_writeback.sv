@@ -83,7 +83,25 @@ module ftk_top_writeback
   logic [63:0] beat_word [3];
 
   assign beat_taken = state == BACK_BEATS && trk_out_valid[tile] && trk_out_ready[tile];
-  assign beat_data = trk_out_data[tile];
+
+  // Each byte of the unload data has its own copy of the tile choice, since one register
+  // drove all 64 bits of the tile multiplexer through long buffer trees.
+  localparam int SLICE_W = 8;
+  logic [2:0] tile_next;
+
+  assign tile_next = state == BACK_PICK && tile_found ? tile_choice : tile;
+
+  for (genvar s = 0; s < 64 / SLICE_W; s++) begin : g_slice
+    logic [2:0] slice_tile;
+
+    ftk_keep_reg #(.WIDTH(3)) u_tile (
+      .clk(clk),
+      .d(tile_next),
+      .q(slice_tile)
+    );
+
+    assign beat_data[s*SLICE_W +: SLICE_W] = trk_out_data[slice_tile][s*SLICE_W +: SLICE_W];
+  end
 
   for (genvar k = 0; k < 3; k++) begin : g_beat
     logic beat_clk;
