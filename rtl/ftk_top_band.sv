@@ -331,7 +331,6 @@ module ftk_top_band
   logic [WRITE_LEAD:1]    pipe_last;
   logic [BAND_ADDR_W-1:0] pipe_addr [WRITE_LEAD:1];
   logic [ROW_W-1:0]       pipe_row [WRITE_LEAD:1];
-  logic                   write_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -351,14 +350,32 @@ module ftk_top_band
       pipe_addr[k] <= pipe_addr[k-1];
       pipe_row[k] <= pipe_row[k-1];
     end
-    if (pipe_valid[WRITE_LEAD])
-      write_select <= pipe_buffer[WRITE_LEAD];
   end
 
   assign write_commit = pipe_valid[1];
   assign write_now = pipe_valid[WRITE_LEAD];
   assign write_addr = pipe_addr[WRITE_LEAD];
-  assign write_data = buffer_data[write_select];
+
+  // WRITE DATA SELECT
+  // One copy of the buffer select for every 32 bits of each bank, since a single
+  // register reached all 1,024 write-data bits through a long buffer tree. The copies
+  // load in every cycle and matter only in the write cycle after write_now.
+  localparam int SELECT_BITS = 32;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_write
+    for (genvar q = 0; q < DESC_W / SELECT_BITS; q++) begin : g_bits
+      localparam int LOW = q * SELECT_BITS;
+      logic select_copy;
+
+      ftk_keep_reg u_select (
+        .clk(clk),
+        .d(pipe_buffer[WRITE_LEAD]),
+        .q(select_copy)
+      );
+
+      assign write_data[b][LOW +: SELECT_BITS] = buffer_data[select_copy][b][LOW +: SELECT_BITS];
+    end
+  end
 
   // ROWS
   // A row counts as done once its last octet is in the bank registers, and no longer
