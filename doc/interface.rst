@@ -150,10 +150,10 @@ A track finishing OK keeps its new position and template and its age increases b
 one, saturating at 255. A track flagged by a DROP gives DROPPED whatever its passes
 gave.
 
-The result port carries one word per cycle. Up to six words wait behind ``res_valid``
-(two output registers and a queue of four), and ``res_valid`` stays high while
+The result port carries one word per cycle. Up to five words wait behind ``res_valid``
+(two output registers and a queue of three), and ``res_valid`` stays high while
 ``res_ready`` is high and words are waiting. After a stall long enough to fill them,
-the six waiting words therefore leave in six consecutive cycles once ``res_ready``
+the five waiting words therefore leave in five consecutive cycles once ``res_ready``
 rises.
 
 Register port

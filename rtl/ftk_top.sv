@@ -516,7 +516,7 @@ module ftk_top
   // RESULTS
   ftk_top_results #(
     .SOURCES(4),
-    .DEPTH(4)
+    .DEPTH(3)
   ) u_results (
     .clk(core_clk),
     .rst_n(unit_rst_n[RST_RESULTS]),

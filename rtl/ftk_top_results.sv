@@ -1,7 +1,7 @@
 // Result queue that merges the result and frame-end words of four sources onto the result port.
 module ftk_top_results #(
   parameter int SOURCES = 4,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -63,9 +63,9 @@ module ftk_top_results #(
       count <= '0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + POINTER_W'(1);
+        write_pointer <= write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + POINTER_W'(1);
       if (pop)
-        read_pointer <= read_pointer + POINTER_W'(1);
+        read_pointer <= read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + POINTER_W'(1);
       count <= count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
     end
   end

@@ -16,7 +16,7 @@ module ftk_tb;
 
   // PORT LIMITS
   localparam int IDLE_LIMIT = 20000;
-  localparam int RESULT_WORDS_HELD = 6;      // two output registers and a queue of four
+  localparam int RESULT_WORDS_HELD = 5;      // two output registers and a queue of three
   localparam real CYCLES_PER_TRACK_LIMIT = 32.0;
   localparam int ACK_LIMIT = 64;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
