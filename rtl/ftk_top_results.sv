@@ -46,10 +46,10 @@ module ftk_top_results #(
   // QUEUE
   // The queue moves a word on whenever an output register is free, which it knows from
   // registers alone.
-  logic [1:0] out_count;
-  logic       pop;
+  logic out_full;
+  logic pop;
 
-  assign pop = count != '0 && out_count != 2'd2;
+  assign pop = count != '0 && !out_full;
 
   always_ff @(posedge clk) begin
     if (push)
@@ -71,8 +71,9 @@ module ftk_top_results #(
   end
 
   // OUTPUT REGISTERS
-  // Two registers are written and read in turn. res_ready only moves the read side and
-  // the count, so it reaches four flops.
+  // Two registers are written and read in turn. The fill is kept as two flags, res_valid
+  // for one word or more and out_full for two, so res_ready reaches three flops through
+  // a gate or two.
   logic [63:0] out_word [2];
   logic        out_write;
   logic        out_read;
@@ -85,26 +86,23 @@ module ftk_top_results #(
       out_word[out_write] <= queue[read_pointer];
   end
 
-  // The count after a write is formed ahead, so res_ready only selects it.
-  logic [1:0] out_count_kept;
-  logic [1:0] out_count_taken;
-
-  assign out_count_kept = out_count + 2'(pop);
-  assign out_count_taken = out_count_kept - 2'd1;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_write <= 1'b0;
       out_read <= 1'b0;
-      out_count <= '0;
+      out_full <= 1'b0;
       res_valid <= 1'b0;
     end else begin
       if (pop)
         out_write <= !out_write;
-      if (take)
+      if (take) begin
         out_read <= !out_read;
-      out_count <= take ? out_count_taken : out_count_kept;
-      res_valid <= take ? out_count_taken != '0 : out_count_kept != '0;
+        out_full <= 1'b0;
+        res_valid <= out_full || pop;
+      end else begin
+        out_full <= out_full || (res_valid && pop);
+        res_valid <= res_valid || pop;
+      end
     end
   end
 
