@@ -594,6 +594,26 @@ data rotation per tile, and reset copies kept apart) and the tile's sign-off run
 change needs a reason from a report, a review or a failing test, named in its
 commit.
 
+The top's global-route timing at the slow corner then failed on paths from the
+stream ports into deep logic and on two registers that selected wide data, and we
+changed the top's RTL as follows:
+
+- The band writer and the seed decoder register each accepted beat in an input
+  stage and decode it a cycle later. No input port reaches a clock-gate enable,
+  and only a few gates follow a port into the ready registers, which look one
+  beat further ahead.
+- The result queue feeds two output registers that are read in turn, so
+  ``res_ready`` moves only the read side. The queue holds three words, and five
+  words wait behind ``res_valid`` as before.
+- The write-back's tile choice has one copy per byte of the unload data, and the
+  band writer's buffer select one copy per 32 bits of each SRAM's write data.
+
+At the ports, ``desc_ready`` follows the same rule as before, judged on the state
+after the staged beat, except that it rises one cycle later when a held first
+beat's release is allowed only in its own cycle. ``seed_ready`` falls in the same
+cycle after a ``desc_sof`` as before and rises one cycle later after each command.
+The workload run still gives 31.97 cycles per track.
+
 Risks
 -----
 

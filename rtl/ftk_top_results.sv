@@ -73,7 +73,7 @@ module ftk_top_results #(
   // OUTPUT REGISTERS
   // Two registers are written and read in turn. The fill is kept as two flags, res_valid
   // for one word or more and out_full for two, so res_ready reaches three flops through
-  // a gate or two.
+  // two or three gates.
   logic [63:0] out_word [2];
   logic        out_write;
   logic        out_read;

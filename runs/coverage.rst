@@ -17,6 +17,7 @@ run         bench      lines                      branches
 ==========  =========  =========================  ==========================
 cov_top2    f3a7bf5    99.61%, 1,537 of 1,543     98.97%, 670 of 677
 final_top   f301321    99.61%, 1,537 of 1,543     98.97%, 670 of 677
+stages_top  e6257b9    99.50%, 1,579 of 1,587     98.86%, 694 of 702
 ==========  =========  =========================  ==========================
 
 An earlier run on the bench before f3a7bf5 (cov_top) also passed, with ten branches
@@ -53,5 +54,14 @@ branches:
 - ``ftk_top_writeback.sv`` line 139, the age of a track that finishes OK at age
   255. A track reaches it only after 255 frames that end OK, at least 255,000
   cycles, which does not fit the bench's 40 s. The saturation is not tested.
+
+stages_top (``build/signoff/cm``) is the RTL with the top's input stages, result
+output registers and select copies. Its list differs in two branches:
+
+- ``ftk_top_seed.sv`` line 105, the beat count held at 3 through a command of five
+  or more beats. No case has a command longer than four beats, so the saturation
+  is not tested. The frozen RTL counted the branch once in ``full_reject``.
+- The DROP whose table read is not granted in its first cycle (line 213 now) is
+  covered, since the decode runs a cycle later against the same table traffic.
 
 No exclusion is used.

@@ -24,6 +24,8 @@ mut_top at f3a7bf5 (5)                28 of 30       16 of 20
 mut_tile at f3a7bf5 (5)               28 of 30       16 of 20
 final_top at f301321 (6)              28 of 30       16 of 20
 final_tile at f301321 (6)             29 of 30       16 of 20
+stages_top at e6257b9                 28 of 30       18 of 20
+stages_tile at e6257b9                29 of 30       16 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with
@@ -127,6 +129,16 @@ the whole top.
   instead of at the POSITION step. It is read only at the FINISH step of the last
   pass, which always follows POSITION directly, and its inputs (the pass center
   and the quotient) do not change between the two.
+
+The draw of stages_top (``build/signoff/cm``, the RTL with the top's input
+stages, result output registers and select copies) left four survivors, all of
+them among the six above: ``ftk_tile_update.sv:69``, ``ftk_cfg_crossing.sv:62``,
+``ftk_tile_ctx_file.sv:269`` and ``ftk_cfg_crossing.sv:31``. An earlier draw of
+the same changes also left ``ftk_tile_issue.sv:152``, tile 5's age order without
+its reset, which the later draw proved equivalent. A context is eligible only
+after its load, and each load sets its order against every other context.
+stages_tile (``build/signoff/tile_function``) left the five survivors of
+final_tile below.
 
 Survivors of final_tile
 -----------------------

@@ -28,10 +28,10 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 | core_clk hold at FF | no violation | tile routed: +8.6 ps; top: -145.2 ps at global route, one tile's clock leaf | route_tile_4, grt_top_1 |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload |
-| bench runs | all pass, under 40 s together | 12 of 12 pass; 30.2 s of run time on a quiet machine, 43.9 s under load | final_top, final_tile in runs/mutants.rst |
-| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | final_top |
-| mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
-| coverage | 90% of lines and of branches | 99.61% and 98.97% | cov_top2 in runs/coverage.rst |
+| bench runs | all pass, under 40 s together | 12 of 12 pass; 37.5 s of run time | bench of e6257b9 (`build/signoff/bench`) |
+| mutants, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | stages_top |
+| mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | stages_tile |
+| coverage | 90% of lines and of branches | 99.50% and 98.86% | stages_top in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells, passes | route_tile_4 |
 | top size | at most 1.5 x 30,000 synthesized cells | 61,967 synthesized cells, fails | place_top_3 |
 | SLVT share, each level | at most 28% | tile 12.5%; top 0% | route_tile_1; cts_top_1 (`make check-vt-top`) |
@@ -49,8 +49,8 @@ on the tile's abstract, and are estimates.
 
 - The rate sits at 31.97 cycles per track against 32, so any added cycle in the
   issue or dispatch path can break it. The workload run fails above 32.
-- The twelve bench runs take 30.2 s on a quiet machine and 43.9 s under heavy load,
-  against the 40 s budget.
+- The twelve bench runs take 37.5 s at e6257b9 and up to 44 s under heavy load,
+  against the 40 s budget. The frozen RTL took 30.2 s on a quiet machine.
 - Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), above the 4 to 6 ps
   by which flat timing can read worse than the block alone, but short of the ECO's
   10 ps target. Flat timing has not run.
@@ -70,7 +70,9 @@ The RTL is frozen as of commit 60538d7. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit. The last changes before the
 freeze came from reports: the top's placement (list-head lookup, per-set bucket
 index, per-tile data rotation, reset copies) and the tile's sign-off run (register
-names that synthesis changed). The frozen outlines and their derivation stand in the
+names that synthesis changed). The top's input stages, result output registers and
+select copies came after the freeze from its global-route timing (specification,
+section RTL freeze). The frozen outlines and their derivation stand in the
 specification, section Floorplan.
 
 ## Layout of the repository
