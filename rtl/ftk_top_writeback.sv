@@ -92,7 +92,8 @@ module ftk_top_writeback
   assign tile_next = state == BACK_PICK && tile_found ? tile_choice : tile;
 
   for (genvar s = 0; s < 64 / SLICE_W; s++) begin : g_slice
-    logic [2:0] slice_tile;
+    logic [2:0]                    slice_tile;
+    logic [TILES-1:0][SLICE_W-1:0] slice_data;
 
     ftk_keep_reg #(.WIDTH(3)) u_tile (
       .clk(clk),
@@ -100,7 +101,11 @@ module ftk_top_writeback
       .q(slice_tile)
     );
 
-    assign beat_data[s*SLICE_W +: SLICE_W] = trk_out_data[slice_tile][s*SLICE_W +: SLICE_W];
+    for (genvar i = 0; i < TILES; i++) begin : g_tile
+      assign slice_data[i] = trk_out_data[i][s*SLICE_W +: SLICE_W];
+    end
+
+    assign beat_data[s*SLICE_W +: SLICE_W] = slice_data[slice_tile];
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_beat
