@@ -17,7 +17,7 @@ run         bench      lines                      branches
 ==========  =========  =========================  ==========================
 cov_top2    f3a7bf5    99.61%, 1,537 of 1,543     98.97%, 670 of 677
 final_top   f301321    99.61%, 1,537 of 1,543     98.97%, 670 of 677
-stages_top  e6257b9    99.50%, 1,579 of 1,587     98.86%, 694 of 702
+stages_top  299a9ab    99.50%, 1,579 of 1,587     98.86%, 694 of 702
 ==========  =========  =========================  ==========================
 
 An earlier run on the bench before f3a7bf5 (cov_top) also passed, with ten branches
@@ -62,6 +62,6 @@ output registers and select copies. Its list differs in two branches:
   or more beats. No case has a command longer than four beats, so the saturation
   is not tested. The frozen RTL counted the branch once in ``full_reject``.
 - The DROP whose table read is not granted in its first cycle (line 213 now) is
-  covered, since the decode runs a cycle later against the same table traffic.
+  covered, since the decode now meets the table traffic a cycle later.
 
 No exclusion is used.

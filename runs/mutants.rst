@@ -24,8 +24,8 @@ mut_top at f3a7bf5 (5)                28 of 30       16 of 20
 mut_tile at f3a7bf5 (5)               28 of 30       16 of 20
 final_top at f301321 (6)              28 of 30       16 of 20
 final_tile at f301321 (6)             29 of 30       16 of 20
-stages_top at e6257b9                 28 of 30       18 of 20
-stages_tile at e6257b9                29 of 30       16 of 20
+stages_top at 299a9ab                 28 of 30       18 of 20
+stages_tile at 299a9ab                29 of 30       16 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with

@@ -28,7 +28,7 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 | core_clk hold at FF | no violation | tile routed: +8.6 ps; top: -145.2 ps at global route, one tile's clock leaf | route_tile_4, grt_top_1 |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload |
-| bench runs | all pass, under 40 s together | 12 of 12 pass; 37.5 s of run time | bench of e6257b9 (`build/signoff/bench`) |
+| bench runs | all pass, under 40 s together | 12 of 12 pass; 36.9 s of run time | bench of 299a9ab (`build/signoff/bench`) |
 | mutants, top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | stages_top |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | stages_tile |
 | coverage | 90% of lines and of branches | 99.50% and 98.86% | stages_top in runs/coverage.rst |
@@ -49,7 +49,7 @@ on the tile's abstract, and are estimates.
 
 - The rate sits at 31.97 cycles per track against 32, so any added cycle in the
   issue or dispatch path can break it. The workload run fails above 32.
-- The twelve bench runs take 37.5 s at e6257b9 and up to 44 s under heavy load,
+- The twelve bench runs take 36.9 s at 299a9ab and up to 44 s under heavy load,
   against the 40 s budget. The frozen RTL took 30.2 s on a quiet machine.
 - Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), above the 4 to 6 ps
   by which flat timing can read worse than the block alone, but short of the ECO's
