@@ -151,7 +151,7 @@ one, saturating at 255. A track flagged by a DROP gives DROPPED whatever its pas
 gave.
 
 The result port carries one word per cycle. Up to five words wait behind ``res_valid``
-(an output register and a queue of four), and ``res_valid`` stays high while
+(two output registers and a queue of three), and ``res_valid`` stays high while
 ``res_ready`` is high and words are waiting. After a stall long enough to fill them,
 the five waiting words therefore leave in five consecutive cycles once ``res_ready``
 rises.

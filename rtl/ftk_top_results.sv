@@ -1,7 +1,7 @@
 // Result queue that merges the result and frame-end words of four sources onto the result port.
 module ftk_top_results #(
   parameter int SOURCES = 4,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -44,21 +44,17 @@ module ftk_top_results #(
   assign push = |word_accept;
 
   // QUEUE
+  // The queue moves a word on whenever an output register is free, which it knows from
+  // registers alone.
+  logic out_full;
   logic pop;
 
-  assign pop = count != '0 && (!res_valid || res_ready);
+  assign pop = count != '0 && !out_full;
 
   always_ff @(posedge clk) begin
     if (push)
       queue[write_pointer] <= push_word;
   end
-
-  // The count after a pop is formed ahead, so res_ready only selects it.
-  logic [POINTER_W:0] count_pushed;
-  logic [POINTER_W:0] count_popped;
-
-  assign count_pushed = count + (POINTER_W+1)'(push);
-  assign count_popped = count_pushed - (POINTER_W+1)'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,26 +63,49 @@ module ftk_top_results #(
       count <= '0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + POINTER_W'(1);
+        write_pointer <= write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + POINTER_W'(1);
       if (pop)
-        read_pointer <= read_pointer + POINTER_W'(1);
-      count <= pop ? count_popped : count_pushed;
+        read_pointer <= read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + POINTER_W'(1);
+      count <= count + (POINTER_W+1)'(push) - (POINTER_W+1)'(pop);
     end
   end
 
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      res_valid <= 1'b0;
-    else if (pop)
-      res_valid <= 1'b1;
-    else if (res_ready)
-      res_valid <= 1'b0;
-  end
+  // OUTPUT REGISTERS
+  // Two registers are written and read in turn. The fill is kept as two flags, res_valid
+  // for one word or more and out_full for two, so res_ready reaches three flops through
+  // two or three gates.
+  logic [63:0] out_word [2];
+  logic        out_write;
+  logic        out_read;
+  logic        take;
+
+  assign take = res_valid && res_ready;
 
   always_ff @(posedge clk) begin
     if (pop)
-      res_data <= queue[read_pointer];
+      out_word[out_write] <= queue[read_pointer];
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+      out_full <= 1'b0;
+      res_valid <= 1'b0;
+    end else begin
+      if (pop)
+        out_write <= !out_write;
+      if (take) begin
+        out_read <= !out_read;
+        out_full <= 1'b0;
+        res_valid <= out_full || pop;
+      end else begin
+        out_full <= out_full || (res_valid && pop);
+        res_valid <= res_valid || pop;
+      end
+    end
+  end
+
+  assign res_data = out_word[out_read];
 
 endmodule

@@ -26,6 +26,8 @@ final_top at f301321 (6)              28 of 30       16 of 20
 final_tile at f301321 (6)             29 of 30       16 of 20
 mutants at 6db790b, before (7)        28 of 30       18 of 20
 mutants, slow ``cfg_clk`` (7)         29 of 30       19 of 20
+stages_top at 299a9ab (6)             28 of 30       18 of 20
+stages_tile at 299a9ab (6)            29 of 30       16 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with
@@ -155,8 +157,7 @@ register port is specified in ``cfg_clk`` cycles, so ``both_resets`` now ends wi
 Each mutant was applied by hand to a copy of the RTL outside the repository, and
 the run failed on it:
 
-===============================  ===========================================================
-mutant                           first failing line of ``+test=both_resets``
+===============================  ====================================================mutant                           first failing line of ``+test=both_resets``
 ===============================  ===========================================================
 21, settings ``dst_valid``       ``ERROR: cycle 75824: frame 0: 02000005341e7636 (OK id 4``
 stuck at 1                       ``gen 0 frame 0 age 1 conf 77 x 5686 y 243) differs from the``
@@ -168,6 +169,16 @@ without the acknowledge          ``00000000, expected 06810001``
 signoff's own draw (``build/signoff/mutants``) now catches both in the same run.
 The segment adds 11 µs of simulated time to ``both_resets`` (70 to 81 µs). Survivors
 11 and 91 remain, for the reasons given above.
+=======
+The draw of stages_top (``build/signoff/cm``, the RTL with the top's input
+stages, result output registers and select copies) left four survivors, all of
+them among the six above: ``ftk_tile_update.sv:69``, ``ftk_cfg_crossing.sv:62``,
+``ftk_tile_ctx_file.sv:269`` and ``ftk_cfg_crossing.sv:31``. An earlier draw of
+the same changes also left ``ftk_tile_issue.sv:152``, tile 5's age order without
+its reset, which the later draw proved equivalent. A context is eligible only
+after its load, and each load sets its order against every other context.
+stages_tile (``build/signoff/tile_function``) left the five survivors of
+final_tile below.
 
 Survivors of final_tile
 -----------------------

@@ -76,7 +76,9 @@ The RTL is frozen as of commit 60538d7. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit. The last changes before the
 freeze came from reports: the top's placement (list-head lookup, per-set bucket
 index, per-tile data rotation, reset copies) and the tile's sign-off run (register
-names that synthesis changed). The frozen outlines and their derivation stand in the
+names that synthesis changed). The top's input stages, result output registers and
+select copies came after the freeze from its global-route timing (specification,
+section RTL freeze). The frozen outlines and their derivation stand in the
 specification, section Floorplan.
 
 ## Layout of the repository
