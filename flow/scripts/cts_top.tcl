@@ -33,6 +33,39 @@ foreach iterm [concat $tile_pins $sram_pins] {
 }
 puts "clock: [llength $tile_pins] tile and [llength $sram_pins] SRAM clock pins set aside"
 
+# REGISTERS IN THE CHANNELS
+# The register tree has no leaves in the channels between the tiles. In route_top_1
+# the three reset copies placed there got a 136 um clock wire (197 ps of slew) or a
+# clock 96 ps late, so every register above the lower tile row's bottom edge moves
+# to the first row below it, and its net to the tile gets channel buffers instead.
+set tile_bottom {}
+foreach iterm $tile_pins {
+  lappend tile_bottom [[[$iterm getInst] getBBox] yMin]
+}
+set tile_bottom [tcl::mathfunc::min {*}$tile_bottom]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y < $tile_bottom} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  set below ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $tile_bottom && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $width
+        && ($below eq "" || [$row_box yMin] > [[$below getBBox] yMin])} {
+      set below $row
+    }
+  }
+  $inst setOrient [$below getOrient]
+  $inst setLocation $x [[$below getBBox] yMin]
+  puts [format "clock: %s moved from the channel at y %.1f um to %.1f um" [$inst getName] \
+    [expr {$y / double($dbu)}] [expr {[[$below getBBox] yMin] / double($dbu)}]]
+}
+
 # REGISTER TREE
 source $::env(FTK_SCRIPTS)/fence_join.tcl
 set old_insts [$block getInsts]
