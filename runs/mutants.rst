@@ -28,6 +28,7 @@ mutants at 6db790b, before (7)        28 of 30       18 of 20
 mutants, slow ``cfg_clk`` (7)         29 of 30       19 of 20
 stages_top at 299a9ab (6)             28 of 30       18 of 20
 stages_tile at 299a9ab (6)            29 of 30       16 of 20
+fn_merge at 56a601b (7)               29 of 30       19 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with
@@ -39,7 +40,9 @@ waiting for undelivered rows when the first ``early_sof`` frame ends (6), and
 ``cfg_clk`` slowed to 6 ns at the end of ``both_resets`` (7). The final runs are
 ``build/signoff/final_top`` and ``build/signoff/final_tile``. The two rows of (7)
 are the top's draw in CI before the change and
-``build/signoff/mutants`` after it.
+``build/signoff/mutants`` after it. fn_merge (``build/signoff/fn_merge``) is the
+RTL with the top's input stages, result output registers and select copies on
+bench (7); its survivors are 11 and 91, described below.
 
 Bench time
 ----------

@@ -29,10 +29,10 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 | core_clk hold at FF | no violation | tile: +8.6 ps; top: -43.8 ps at FF and -70.0 ps at SS, into the band's input registers | route_tile_4, route_top_1 |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload |
-| bench runs | all pass, under 40 s together | all pass; 31.7 s in the top's whole sign-off run, 43.9 s once under load | route_top_1; final_top in runs/mutants.rst |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/mutants.rst, after the slow cfg_clk end of both_resets |
+| bench runs | all pass, under 40 s together | all pass; 38.1 s under load with the top's input stages, 31.7 s in route_top_1's sign-off run, 43.9 s once under heavier load | fn_merge; route_top_1 |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | fn_merge in runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
-| coverage | 90% of lines and of branches | 99.61% and 98.97% | cov_top2 in runs/coverage.rst |
+| coverage | 90% of lines and of branches | 99.50% and 98.86% | fn_merge in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells, passes | route_tile_4 |
 | top size | at most 1.5 x 30,000 synthesized cells | 56,205 logic cells (68,236 with buffers and ties), fails | route_top_1 |
 | SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_1 (`make check-vt-tile`, `make check-vt-top`) |
