@@ -38,7 +38,10 @@ $(TOP)/3_3_gpl.odb: $(TOP)/3_2_pins.odb flow/scripts/global_place.tcl flow/ftk_t
 	$(call ftk_stage,ftk_top,global_place,$<,$@)
 	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_3_gpl.rpt)
 
-$(TOP)/3_4_resize.odb: $(TOP)/3_3_gpl.odb flow/scripts/resize.tcl
+$(TOP)/3_4_buffers.odb: $(TOP)/3_3_gpl.odb flow/scripts/tile_buffers.tcl
+	$(call ftk_stage,ftk_top,tile_buffers,$<,$@)
+
+$(TOP)/3_4_resize.odb: $(TOP)/3_4_buffers.odb flow/scripts/resize.tcl
 	$(call ftk_stage,ftk_top,resize,$<,$@)
 	$(call ftk_stage,ftk_top,report,$@,$(TOP)/reports/3_4_resize.rpt)
 

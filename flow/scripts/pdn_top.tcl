@@ -15,14 +15,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 and straps on M5 and M6 feed the top's own cells. M7 runs over
 # everything and reaches the tiles' M6 straps; M8 and M9 are the power mesh.
 # The cut pitches keep the V6 and V8 arrays inside the deck's spacing.
+# The mesh repeats every 10.8 um. At 21.6 um the SRAM row's ground current ran up to
+# 20 um along M8 to the nearest bumped strap, 7 of the 13 mV at the east table SRAM.
+# Straps over 1 um wide need 1.0 um between them (M8.S.8, M9.S.8).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

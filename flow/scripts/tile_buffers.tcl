@@ -1,0 +1,69 @@
+source $::env(FTK_SCRIPTS)/load.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# TILE ROWS
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ftk_tile"} {
+    lappend tiles $inst
+  }
+}
+set lower_bottom [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] yMin}]]
+set lower_top [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] yMax}]]
+proc below {y} {
+  return [expr {$y / double($::dbu) - 2.5}]
+}
+
+# CHANNEL BUFFERS
+# Every tile pin is on the tile's bottom edge, and the upper row's pins face the
+# channel between the rows. Repair places its buffers on a straight line, often over
+# a tile, from where legalization moves them far off: in place_top_4 tile 0 drove
+# win_req_valid[0] to a buffer in the feeder with 836 ps of slew. The upper row's
+# nets to and from the units below the lower row therefore get a buffer right below
+# the lower row at the pin's x, so that they cross the lower tile straight on M7,
+# and each upper-row output also gets a buffer in the channel right below its pin.
+# Lower-row outputs reach the units directly and are left to repair.
+set count 0
+foreach tile $tiles {
+  if {[[$tile getBBox] yMin] < $lower_top} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set far 1
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [lindex [[$other getInst] getLocation] 1] >= $lower_bottom} {
+        set far 0
+      }
+    }
+    if {!$far || [llength [$net getBTerms]]} {
+      continue
+    }
+    set name [$net getName]
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+        -location [list $x [below [[$tile getBBox] yMin]]] -buffer_name tile_pin_$count -net_name tile_pin_$count
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+        -location [list $x [below $lower_bottom]] -buffer_name tile_drop_$count -net_name tile_drop_$count
+    } else {
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+        -load_pins [get_pins [$tile getName]/[[$iterm getMTerm] getName]] \
+        -location [list $x [below $lower_bottom]] -buffer_name tile_rise_$count -net_name tile_rise_$count
+    }
+    incr count
+  }
+}
+puts "channel buffers: $count upper-row nets buffered below the lower row"
+
+# New cells take their supplies.
+global_connect
+
+write_db $::env(FTK_OUTPUT)
