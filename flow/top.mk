@@ -11,7 +11,7 @@ TILE_VIEWS = $(FTK_TILE)/ftk_tile.lef $(FTK_TILE)/ftk_tile_slow.lib $(FTK_TILE)/
 
 synth-top: $(TOP)/1_synth.v
 
-$(TOP)/1_synth.v: $(call ftk_sources,ftk_top) flow/ftk_top/config.mk
+$(TOP)/1_synth.v: $(call ftk_sources,ftk_top) flow/ftk_top/config.mk flow/scripts/synth_memories.tcl
 	$(call ftk_orfs,ftk_top) $(CURDIR)/$(call ftk_netlist,ftk_top)
 	cp $(call ftk_netlist,ftk_top) $@
 	python3 flow/scripts/strip_block_parameters.py ftk_tile $@

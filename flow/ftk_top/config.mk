@@ -30,6 +30,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Arrays become flip-flops as they are read, so the RTL proof can pair them by name.
+export SYNTH_CANONICALIZE_TCL = $(FTK_ROOT)/flow/scripts/synth_memories.tcl
 
 # CORNERS
 # The SRAMs have one typical view, which stands in both corners.
