@@ -11,7 +11,10 @@ TILE_VIEWS = $(FTK_TILE)/ftk_tile.lef $(FTK_TILE)/ftk_tile_slow.lib $(FTK_TILE)/
 
 synth-top: $(TOP)/1_synth.v
 
+# ORFS reruns synthesis only for newer sources, so its results go first: a changed
+# setting or hook must take effect too.
 $(TOP)/1_synth.v: $(call ftk_sources,ftk_top) flow/ftk_top/config.mk flow/scripts/synth_memories.tcl
+	rm -f $(TOP)/results/asap7/ftk_top/base/1_*
 	$(call ftk_orfs,ftk_top) $(CURDIR)/$(call ftk_netlist,ftk_top)
 	cp $(call ftk_netlist,ftk_top) $@
 	python3 flow/scripts/strip_block_parameters.py ftk_tile $@
