@@ -173,26 +173,38 @@ proc tile_arrival {corner} {
   return $latest
 }
 
-# A delay buffer goes in front of a root pin, on the net that the pin was on.
-proc delay_root {root_iterm name} {
+# A delay buffer goes in front of root pins, on the net that the first was on.
+proc delay_roots {root_iterms name} {
   global dbu
-  lassign [[$root_iterm getInst] getLocation] x y
-  set input [$root_iterm getNet]
-  $root_iterm disconnect
+  lassign [[[lindex $root_iterms 0] getInst] getLocation] x y
+  set input [[lindex $root_iterms 0] getNet]
+  foreach iterm $root_iterms {
+    $iterm disconnect
+  }
   set net [add_buffer $name $::env(FTK_DELAY_BUFFER) [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu) + 1.0}] $input]
-  $root_iterm connect $net
+  foreach iterm $root_iterms {
+    $iterm connect $net
+  }
   estimate_parasitics -placement
 }
-# The root of the register tree is the load of core_clk that is not the trunk.
-proc register_root {} {
+# The register tree's roots are the loads of core_clk other than the trunk. The
+# tree builder gives the registers one tree and the clock gates another, balanced
+# to each other, so both are delayed together. With the registers' root alone
+# delayed by seven buffers, the band's gated registers were clocked 200 ps early at
+# SS, and the band SRAMs' write data missed hold by 300 ps at FF.
+proc register_roots {} {
   global clock_net
+  set roots {}
   foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} {
-      return $iterm
+      lappend roots $iterm
     }
   }
-  error "clock: the register tree has no root on core_clk"
+  if {![llength $roots]} {
+    error "clock: the register tree has no root on core_clk"
+  }
+  return $roots
 }
 
 # A buffer that overshoots the match ends the loop.
@@ -209,9 +221,9 @@ while {1} {
   }
   set early [expr {$registers < $target}]
   if {$early} {
-    delay_root [register_root] clock_delay_$delays
+    delay_roots [register_roots] clock_delay_$delays
   } else {
-    delay_root [[$block findInst clock_trunk_root] findITerm A] clock_delay_$delays
+    delay_roots [list [[$block findInst clock_trunk_root] findITerm A]] clock_delay_$delays
   }
   incr delays
 }
