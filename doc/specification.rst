@@ -584,6 +584,13 @@ The top's mesh is on M8 and M9 and reaches each tile's M6 straps through M7 vias
 It is fed at bump-pitch points on the M9 straps, not over every strap. The tile
 grid runs from the M1 rails through its M5 and M6 straps.
 
+The bumps of each rail sit on a 43.2 um grid, and the two rails' grids are offset
+by half a pitch. The M8 and M9 straps are 1.6 um wide and repeat every 10.8 um.
+Three straps of a rail in four have no bump, and their current runs sideways on M8
+to one that has. With straps every 21.6 um that path was 20 um long under the east
+table SRAM, and VSS dropped 1.85% there (route_top_1). Straps wider than 1 um need
+1.0 um between them.
+
 Static IR drop must stay within 2.5% of the supply per rail, counting 4 mW per
 ``fakeram_256x128`` and 2.5 mW per ``fakeram_256x64`` (45 mW for the twelve). Tile
 and top drops add, so we share the limit as 0.8% inside a tile and 1.7% at the top.
