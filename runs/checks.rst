@@ -62,6 +62,15 @@ How the checks work
   parasitics, and reads the top's SDC with propagated clocks. The clock check
   holds a given SPEF to the same rule. Drivers without loads are left out, since
   the tree's dummy loads (565 in the routed tile) have no extracted net.
+- Flat timing runs through the top's ORFS configuration, with OpenSTA in place of
+  OpenROAD, and takes its libraries from the corner's lists of both levels: the
+  top's gives the SRAMs, and only the tile's names the SLVT cells. The tile's own
+  Liberty view is left out, because OpenSTA links an instance to a Liberty cell of
+  its name before a netlist module, and the check fails if a tile copy is linked
+  to a model all the same. OpenSTA also turns a cell missing from the libraries
+  into a black box with a warning, so the check fails on any connected cell
+  without a library cell. Fill, decap and tap cells have no connection in the
+  netlist and are left out.
 
 Results
 -------
@@ -150,9 +159,19 @@ flat, shift, fast  the same                     setup +867.8 ps, hold -18.5 ps  
 The flat check's first run on this database failed before timing at FF: its
 library list, a pattern over the kit's folder, also took a newer SIMPLE RVT view
 that the kit holds at FF, and the check refused 16 libraries where it expects 15.
-It now names the platform's releases and fails on any that is missing. The
+It then named the platform's releases and failed on any that was missing, and it
+now reads the flow's own lists, which name the same releases. The
 setup figure at SS is sign-off's own; the hold figures differ from sign-off's
 (-70.0 ps at SS, -43.8 ps at FF), which we have not traced.
+
+Once the check read the flow's lists, we ran it again on route_top_1 with the
+routed tile (``final.odb``) and the SPEF of both sign-off runs. All four sessions
+read the figures above to the 0.1 ps, and the func report at SS matches the
+earlier check's line for line. Each session took about five minutes. A first try
+with the top's list alone stopped after linking with 43,792 connected cells
+without a library cell (5,474 in each tile copy, all SLVT), since the top is
+synthesized without SLVT. OpenSTA had made them black boxes with one warning
+each, and timing would have run without them.
 
 Failures on bad inputs
 ----------------------
@@ -179,7 +198,7 @@ the placed tile, before its tree    ``CHECK-CLOCKS FAIL: 1866 registers hang on 
 ``fetch_three_repeaters.patch``:    the bench passes, then
 three register stages on the        ``FETCH-LATENCY FAIL: 8 cycles from request to descriptor, over 7``
 feeder-to-tile data
-the netlists without SPEF           ``FLAT-TIMING FAIL: build/checks/bad/missing.spef does not exist``
+the netlists without SPEF           ``FLAT-TIMING FAIL: .../build/checks/bad/missing.spef does not exist``
 ==================================  ===================================================================
 
 Every failing run exited with status 1.

@@ -1,44 +1,53 @@
-# Usage: FTK_FLAT_CORNER=slow|fast FTK_FLAT_MODE=func|shift FTK_FLAT_TOP_NETLIST= FTK_FLAT_TILE_NETLIST=
-#        FTK_FLAT_TOP_SPEF= FTK_FLAT_TILE_SPEF= FTK_FLAT_SDC= FTK_FLAT_REPORT= sta -exit scripts/check_flat_timing.tcl
+# Usage, through the top's ORFS run target with OpenSTA, so that its library lists and SDC are known:
+#   FTK_FLAT_CORNER=slow|fast FTK_FLAT_MODE=func|shift FTK_FLAT_TOP_NETLIST= FTK_FLAT_TILE_NETLIST=
+#   FTK_FLAT_TOP_SPEF= FTK_FLAT_TILE_SPEF= FTK_FLAT_TILE_LIBS= FTK_FLAT_REPORT=
 
 proc fail {text} {
   puts "FLAT-TIMING FAIL: $text"
   exit 1
 }
 foreach name {FTK_FLAT_CORNER FTK_FLAT_MODE FTK_FLAT_TOP_NETLIST FTK_FLAT_TILE_NETLIST FTK_FLAT_TOP_SPEF
-  FTK_FLAT_TILE_SPEF FTK_FLAT_SDC FTK_FLAT_REPORT FLOW_HOME} {
+  FTK_FLAT_TILE_SPEF FTK_FLAT_TILE_LIBS FTK_FLAT_REPORT SDC_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach name {FTK_FLAT_TOP_NETLIST FTK_FLAT_TILE_NETLIST FTK_FLAT_TOP_SPEF FTK_FLAT_TILE_SPEF FTK_FLAT_SDC} {
+foreach name {FTK_FLAT_TOP_NETLIST FTK_FLAT_TILE_NETLIST FTK_FLAT_TOP_SPEF FTK_FLAT_TILE_SPEF SDC_FILE} {
   if {![file exists $::env($name)]} {
     fail "$::env($name) does not exist"
   }
 }
 set corner $::env(FTK_FLAT_CORNER)
+if {$corner ni {slow fast}} {
+  fail "the corner must be slow or fast, not $corner"
+}
 set mode $::env(FTK_FLAT_MODE)
-set process [dict get {slow SS fast FF} $corner]
 
 source [file join [file dirname [info script]] unannotated_loads.tcl]
 
 # LIBRARIES
-# One corner a session. The SRAMs have a typical view only, which stands in both.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-# The releases are the platform's own: the kit holds a newer SIMPLE RVT view at FF too.
+# One corner a session, from the top's list (cells and SRAMs) and the tile's, which
+# alone names the SLVT cells that the tile uses.
+set list_name [string toupper $corner]_LIB_FILES
+if {![info exists ::env($list_name)] || $::env($list_name) eq ""} {
+  fail "$list_name is not set"
+}
+# The tile's own timing view is left out: OpenSTA links an instance to a Liberty cell
+# of its name ahead of a netlist module, so the tiles would be read as models.
 set libs {}
-foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-  foreach vt {L R SL} {
-    set lib $lib_dir/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_$release
-    if {![file exists $lib]} {
-      fail "$lib does not exist"
-    }
-    lappend libs $lib
+foreach lib [concat $::env($list_name) $::env(FTK_FLAT_TILE_LIBS)] {
+  set lib [file normalize $lib]
+  if {[file tail $lib] eq "ftk_tile_$corner.lib" || $lib in $libs} {
+    continue
   }
+  if {![file exists $lib]} {
+    fail "$lib does not exist"
+  }
+  lappend libs $lib
 }
 # The kit's libraries give output pins timing groups, once per cell and corner.
 suppress_msg 1212
-foreach lib [concat $libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib] {
+foreach lib $libs {
   read_liberty $lib
 }
 
@@ -49,6 +58,23 @@ link_design ftk_top
 set tiles [get_cells -filter "ref_name == ftk_tile"]
 if {[llength $tiles] != 8} {
   fail "the top has [llength $tiles] ftk_tile instances, not 8"
+}
+foreach tile $tiles {
+  if {![get_property $tile is_hierarchical]} {
+    fail "[get_full_name $tile] is linked to a timing model, not to the tile's netlist"
+  }
+}
+
+# A cell missing from the libraries links as a black box with a warning only. Fill,
+# decap and tap cells have no Liberty view either, and no connection.
+set black_boxes {}
+foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
+  if {[get_property $cell liberty_cell] eq "NULL" && [llength [get_pins -quiet -of_objects $cell]]} {
+    lappend black_boxes [get_property $cell ref_name]
+  }
+}
+if {[llength $black_boxes]} {
+  fail "[llength $black_boxes] connected cells have no library cell, such as [lrange [lsort -unique $black_boxes] 0 4]"
 }
 
 # PARASITICS
@@ -65,7 +91,7 @@ if {$unannotated > 0} {
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(FTK_FLAT_SDC)
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # REPORT

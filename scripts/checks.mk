@@ -85,7 +85,10 @@ check-clocks-top: check-clocks-tile
 
 # FLAT TIMING
 # Both levels' netlists linked in OpenSTA, each tile copy with the tile's own
-# parasitics, one session a mode and corner.
+# parasitics, one session a mode and corner. It runs through the top's ORFS
+# configuration for its SDC and library lists, and also takes the tile's list, since
+# only the tile uses SLVT cells. OpenSTA stands in for OpenROAD, so that the tiles
+# stay hierarchical instances that each take the tile's SPEF under their path.
 CHECK_MODES = func shift
 FLAT = $(CHECKS)/flat
 
@@ -95,14 +98,19 @@ flat_netlists = mkdir -p $(FLAT) && \
 	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_NETLIST=$(FLAT)/ftk_tile.v $(check_openroad) scripts/write_netlist.tcl && \
 	FTK_CHECK_DB=$(CHECK_TOP_DB) FTK_CHECK_NETLIST=$(FLAT)/ftk_top.v $(check_openroad) scripts/write_netlist.tcl
 
+flat_libs = $(if $(filter slow,$(1)),SLOW,FAST)_LIB_FILES
+flat_tile_libs = $$($(call ftk_orfs,ftk_tile) print-$(call flat_libs,$(1)) | sed -n 's/^$(call flat_libs,$(1)): //p')
+check_flat = $(call ftk_orfs,ftk_top) run RUN_SCRIPT=$(CURDIR)/scripts/check_flat_timing.tcl \
+	RUN_LOG_NAME_STEM=check_flat_$(2)_$(1) OPENROAD_EXE='$$(OPENSTA_EXE)' NUM_CORES=2 \
+	FTK_FLAT_CORNER=$(1) FTK_FLAT_MODE=$(2) FTK_FLAT_TILE_LIBS="$(call flat_tile_libs,$(1))" \
+	FTK_FLAT_TOP_NETLIST=$(abspath $(FLAT)/ftk_top.v) FTK_FLAT_TILE_NETLIST=$(abspath $(FLAT)/ftk_tile.v) \
+	FTK_FLAT_REPORT=$(abspath $(3))
+
 check-flat:
 	$(flat_netlists)
-	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),FTK_FLAT_CORNER=$(corner) FTK_FLAT_MODE=$(mode) \
-	  FTK_FLAT_TOP_NETLIST=$(FLAT)/ftk_top.v FTK_FLAT_TILE_NETLIST=$(FLAT)/ftk_tile.v \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(call check_flat,$(corner),$(mode),$(FLAT)/$(mode)_$(corner).txt) \
 	  FTK_FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP_SPEF_DIR),$(corner)) \
-	  FTK_FLAT_TILE_SPEF=$(call check_spef,$(CHECK_TILE_SPEF_DIR),$(corner)) \
-	  FTK_FLAT_SDC=flow/ftk_top.sdc FTK_FLAT_REPORT=$(FLAT)/$(mode)_$(corner).txt FLOW_HOME=$(FLOW_HOME) \
-	  sta -no_splash -threads 2 -exit scripts/check_flat_timing.tcl || failed=1;)) [ -z "$$failed" ]
+	  FTK_FLAT_TILE_SPEF=$(call check_spef,$(CHECK_TILE_SPEF_DIR),$(corner)) || failed=1;)) [ -z "$$failed" ]
 
 # BAD INPUTS
 # Each check runs once on a faulty copy of its input, made by a case under
@@ -158,7 +166,5 @@ check-bad-clocks:
 check-bad-flat:
 	$(flat_netlists)
 	mkdir -p $(BAD)
-	$(call expect_fail,FTK_FLAT_CORNER=slow FTK_FLAT_MODE=func FTK_FLAT_TOP_NETLIST=$(FLAT)/ftk_top.v \
-	  FTK_FLAT_TILE_NETLIST=$(FLAT)/ftk_tile.v FTK_FLAT_TOP_SPEF=$(BAD)/missing.spef FTK_FLAT_TILE_SPEF=$(BAD)/missing.spef \
-	  FTK_FLAT_SDC=flow/ftk_top.sdc FTK_FLAT_REPORT=$(BAD)/flat.txt FLOW_HOME=$(FLOW_HOME) \
-	  sta -no_splash -threads 2 -exit scripts/check_flat_timing.tcl,$(BAD)/flat.log,^FLAT-TIMING FAIL: .*missing.spef does not exist)
+	$(call expect_fail,$(call check_flat,slow,func,$(BAD)/flat.txt) RUN_LOG_NAME_STEM=check_flat_bad FTK_FLAT_TOP_SPEF=$(abspath $(BAD)/missing.spef) \
+	  FTK_FLAT_TILE_SPEF=$(abspath $(BAD)/missing.spef),$(BAD)/flat.log,^FLAT-TIMING FAIL: .*missing.spef does not exist)
