@@ -229,11 +229,85 @@ while {1} {
 }
 puts "clock: $delays delay buffers"
 
+# CLOCK GATES
+# The tree builder balances each clock gate's own pin against the registers, so the
+# registers behind a gate are clocked the gate and its subtree early: about 170 ps
+# at FF for the band's gated registers, where repair then put 13,403 hold buffers
+# and legalization failed. Delay buffers go in front of each gate on core_clk, one
+# round at a time, until its registers' mean is within half a buffer of the target.
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend registers {*}[gated_registers [$output getNet]]
+      }
+    }
+  }
+  return $registers
+}
+proc pin_arrival {iterm corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times core_clk $corner]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+    if {[llength $registers]} {
+      lappend gates [list $inst $registers]
+    }
+  }
+}
+set gate_delays 0
+for {set round 0} {$round < 30} {incr round} {
+  sta::worst_slack_cmd max
+  set late {}
+  foreach gate $gates {
+    lassign $gate inst registers
+    set times {}
+    foreach iterm $registers {
+      set time [pin_arrival $iterm slow]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] && $target - [tcl::mathop::+ {*}$times] / [llength $times] > 13.0} {
+      lappend late $inst
+    }
+  }
+  if {![llength $late]} {
+    break
+  }
+  foreach inst $late {
+    set clock_pin [$inst findITerm CLK]
+    set input [$clock_pin getNet]
+    $clock_pin disconnect
+    lassign [$inst getLocation] x y
+    set net [add_buffer clock_gate_delay_$gate_delays $::env(FTK_DELAY_BUFFER) \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}] $input]
+    $clock_pin connect $net
+    incr gate_delays
+  }
+  estimate_parasitics -placement
+}
+puts "clock: $gate_delays delay buffers in front of [llength $gates] clock gates"
+
 # SRAM CLOCK PINS
-# Each SRAM joins the register tree on the nearest net that a tree buffer drives
-# and no clock gate precedes, among those that clock registers or clock gates. The
-# band writer's registers all sit behind clock gates, so the band buffer's SRAMs
-# join the nets of those gates, a gate's delay ahead of the registers.
+# Each SRAM joins the register tree on a net that a tree buffer drives and no clock
+# gate precedes, among those that clock registers or clock gates.
 proc ungated {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -253,6 +327,7 @@ proc ungated {net} {
   }
   return 0
 }
+sta::worst_slack_cmd max
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
@@ -267,16 +342,28 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [[$driver getInst] getLocation] x y
-  dict set leaves $net [list $x $y]
+  dict set leaves $net [list $x $y [pin_arrival [$inst findITerm CLK] slow]]
 }
+# An SRAM's inputs need 50 ps of hold, so it takes the nearest net that arrives at
+# least 40 ps before the target, about a clock gate and its subtree ahead of the
+# registers. On the nearest net alone the band SRAMs landed on a leaf 130 ps late
+# at FF, and repair put 15,073 hold buffers on their write data.
 foreach iterm $sram_pins {
   lassign [pin_point $iterm] x y
   set best ""
-  dict for {net place} $leaves {
-    lassign $place leaf_x leaf_y
-    set distance [expr {abs($leaf_x / double($dbu) - $x) + abs($leaf_y / double($dbu) - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+  foreach early {1 0} {
+    dict for {net place} $leaves {
+      lassign $place leaf_x leaf_y arrival
+      if {$early && ($arrival eq "" || $arrival > $target - 40.0)} {
+        continue
+      }
+      set distance [expr {abs($leaf_x / double($dbu) - $x) + abs($leaf_y / double($dbu) - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    if {$best ne ""} {
+      break
     }
   }
   $iterm connect [lindex $best 0]
