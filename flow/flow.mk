@@ -7,6 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FTK_THREADS_ftk_tile ?= 6
 FTK_THREADS_ftk_top ?= 8
 FTK_ROUTE_THREADS_ftk_top ?= 12
+# The top's global route and its repair run on two.
+FTK_GRT_THREADS_ftk_top ?= 2
 FTK_SIGNOFF_THREADS_ftk_top ?= 12
 # DFFHQx4 has no scan twin, and the platform sets this list outright, so it goes on
 # the command line.

@@ -85,7 +85,7 @@ cts-top: $(TOP)/4_4_cts.odb
 
 # ROUTING
 $(TOP)/5_1_grt.odb: $(TOP)/4_4_cts.odb flow/scripts/grt_top.tcl
-	$(call top_stage,grt_top,$<,$@)
+	$(call top_stage,grt_top,$<,$@) NUM_CORES=$(FTK_GRT_THREADS_ftk_top)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/route_top.tcl
 	$(call top_stage,route_top,$<,$@) NUM_CORES=$(FTK_ROUTE_THREADS_ftk_top)

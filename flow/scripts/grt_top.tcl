@@ -18,18 +18,23 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED PARASITICS
-# New cells are legalized and their nets routed again, the rest keep their routes.
-# Setup is repaired after the tree only: on these parasitics its first pass ran
-# over five minutes on 1,573 endpoints, whose misses are logic depth after the port
-# budgets and the tiles' outputs.
+# Setup is repaired after the tree only. The nets that cross the lower tile row
+# between channel buffers are kept as they are: a buffer that repair puts over a
+# tile cannot be reached, and the router stopped on such a net (GRT-0183).
+set_dont_touch [get_nets -quiet {tile_drop_* tile_rise_*}]
 source $::env(FTK_SCRIPTS)/fence_join.tcl
 set old_insts [[ord::get_db_block] getInsts]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(FTK_HOLD_MARGIN) -setup_margin $::env(FTK_SETUP_MARGIN)
+unset_dont_touch [get_nets -quiet {tile_drop_* tile_rise_*}]
 join_fences $old_insts
-global_route -start_incremental
+
+# The repaired cells are legalized and every net is routed again. Routed
+# incrementally in route_top_2, setup went from -60.7 to -472.3 ps on long
+# writeback nets; routed afresh it read -62.5 ps.
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_incremental.rpt
+
+global_route -congestion_iterations 50 -critical_nets_percentage 10 -resistance_aware -verbose
 estimate_parasitics -global_routing
 puts "after repair"
 report_worst_slack -max -digits 1
