@@ -28,6 +28,7 @@ cts_top_1       ftk_top   clock tree  -358.6     -35.8     +8.7   \-        \-  
 grt_top_1       ftk_top   global rt.  -346.9     -84.4     -145   0         \-     \-
 probe_top_1     ftk_top   sign-off    -287.2     -70.9     -131   0         0      54%
 route_top_1     ftk_top   sign-off    -345.7     -73.6     -43.8  0         0      54.1%
+route_top_2     ftk_top   global rt.  -62.5      -3.3      +7.8   0         \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -130,6 +131,12 @@ route_top_1     ftk_top   sign-off    -345.7     -73.6     -43.8  0         0   
   (``--record``). Only size, rtl, ir, slack, clocks and electrical stay open; the
   other failing checks failed on pending rows under which nothing failed, and those
   rows were removed (``route_ftk_top.rst``).
+- route_top_2 is the top with the input stages, result output registers and select
+  copies (RTL 56a601b) and the flow changes of ``route_ftk_top.rst``: array mapping
+  in synthesis, a 10.8 um M8/M9 mesh, channel buffers for the upper tile row,
+  balanced clock gates, and resistance-aware global routing followed by a fresh
+  route after repair. Its figures are those after repair at global route. Four
+  earlier attempts stopped before detailed routing, for the reasons recorded there.
 
 Records
 -------
@@ -152,5 +159,5 @@ Records
 - ``route_ftk_top.rst`` and ``route_ftk_top.png``: the top's clock tree, boundary
   skew and global route (cts_top_1, grt_top_1), the routed probe of the RTL before
   the freeze (probe_top_1), and the routed and signed-off run of the frozen RTL
-  (route_top_1), with its failing path classes. The picture is route_top_1 with
-  the wires on M6 and M7.
+  (route_top_1), with its failing path classes, and the second pass (route_top_2).
+  The picture is route_top_1 with the wires on M6 and M7.

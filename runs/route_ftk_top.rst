@@ -321,3 +321,95 @@ Open
 - Buffers in the channels for the feeder's nets to the upper tile row.
 - A VSS bump column at the east edge, or a VSS strap under the east SRAMs.
 - rtl proof around re-encoded registers; top size.
+
+route_top_2
+-----------
+
+The next pass (route_top_2) takes the top's RTL with input stages on the
+descriptor and seed ports, two result output registers and copies of the
+writeback and band select registers (RTL 56a601b, with the reasons in the failing
+path classes above), and these flow changes:
+
+- Synthesis maps the top's unpacked arrays to flip-flops as they are read
+  (``flow/scripts/synth_memories.tcl``). The memory passes had merged the ports of
+  ``pipe_row``, ``pipe_addr``, ``buffer_wait`` and ``rotation_used`` and widened
+  their words, so the flip-flops lost the names by which the rtl check pairs them.
+  On a synthesized netlist of the same RTL the check then proved every output,
+  register and macro input (36 logic cells fewer).
+- The M8 and M9 mesh repeats every 10.8 um instead of 21.6 um, with 1.0 um between
+  straps. In route_top_1 7.6 of the 13.0 mV of VSS drop at the east table SRAM
+  was sideways current on M8 to the nearest bumped strap. With the new mesh on
+  route_top_1's database, ``signoff --only ir`` read VSS 1.33 % and VDD 0.98 %, and
+  the deck's M8.S.8 and M9.S.8 markers (17 and 27) were gone.
+- Each net between the upper tile row and the units below the lower row gets a
+  buffer right below the lower row at the pin's x, and each such output also one
+  right below its pin (``flow/scripts/tile_buffers.tcl``, 592 nets). The net
+  between them crosses the lower tile straight.
+- Registers in the channels between the tile rows (the three upper-row reset
+  copies) move below the lower row before the tree.
+- The delay buffers that match the register tree to the trunk go in front of the
+  clock gates' tree too, each clock gate gets delay buffers until its registers'
+  mean is within half a buffer of the target, and each SRAM takes the nearest
+  ungated net at least 40 ps ahead of the target.
+- Global routing assigns layers by resistance to the worst tenth of the nets. On
+  route_top_1's tree this took setup before repair from -533.1 to -273.6 ps, and
+  M7's use from 0.7 to 2.9 %.
+
+Attempts that stopped
+~~~~~~~~~~~~~~~~~~~~~
+
+Four attempts stopped before detailed routing, each on a cause that a later change
+removed:
+
+- With only the registers' root delayed to match the trunk, the band's gated
+  registers were clocked 200 ps early at SS, and repair after the tree ran out of
+  hold buffers (RSZ-0060).
+- With the band SRAMs on the nearest leaf, which was 130 ps late at FF, repair put
+  in 15,073 hold buffers and legalization failed (DPL-0036).
+- Repair at global route stopped twice in the router on a net that it had added
+  (GRT-0183, heap underflow), the second time with the resistance-aware assignment
+  off for repair. The nets that cross the lower tile row between channel buffers
+  are now left out of repair, and the next attempt passed. We have not found which
+  net the router stopped on.
+- Routed incrementally after repair, setup fell from -60.7 to -472.3 ps (TNS -34.7
+  ns) on long nets of the writeback's tile multiplexer. The same repair followed by
+  a fresh global route of every net read -62.5 ps, and the flow now does that.
+
+Stages
+~~~~~~
+
+=============================  ==========  ==========  ==========
+point                          setup WNS   setup TNS   hold WNS
+=============================  ==========  ==========  ==========
+placement (3_5_dpl)            -151.2 ps   -23.0 ns    -11.8 ps
+after the tree (4_4_cts)       -143.2 ps   -9.5 ns     +6.0 ps
+global route, before repair    -60.7 ps    -3.2 ns     -23.0 ps
+global route, after repair     -62.5 ps    -3.3 ns     +7.8 ps
+=============================  ==========  ==========  ==========
+
+The tree took three delay buffers to match the trunk (registers 551.8 ps against
+tile pins 291.7 ps plus 261.3 ps of insertion at SS) and 13 in front of the 27
+clock gates. Repair after the tree added 7,473 hold buffers and 75 buffers for slew.
+Global routing has no overflow (M2 15.8 %, M3 13.0 %, M4 14.6 %, M5 7.5 %, M6
+15.3 %, M7 2.8 %; 1,376,492 um). Repair there added 127 buffers on 67 nets for slew
+and 514 hold buffers. The global route and its repair ran on two threads, which the
+flow now pins for that stage.
+
+At placement two pins of the feeder still miss the slew limit (432.3 ps at
+``u_feeder/wire45548``), on nets that the channel buffers do not cover.
+
+- The register tree is uneven under the band SRAMs. One leaf at the west edge was
+  fed through 250 um of clock wire from a tree buffer at x = 277 um, and its
+  registers (the band's descriptor input stage among them) are clocked up to
+  130 ps after the mean at FF. The 7,473 hold buffers after the tree mostly mend
+  that skew. It is not fixed.
+- The worst paths after global routing end in the writeback's beat registers and
+  the feeder's tile data registers, from the tiles' outputs.
+- Sign-off counts each SRAM's Liberty power and adds the specification's figure
+  (4 mW or 2.5 mW, ``[power] macro_mw``) on top, so the SRAMs draw 6.8 to 7.7 mW
+  each in the IR analysis, against the 4 and 2.5 mW that the specification
+  names. With sign-off's count the new mesh reads 1.33 % on route_top_1's
+  database, and with the specification's figures alone even the old mesh read
+  1.39 %. The tiles count
+  11.8 mW each, the figure of the tile's own run. probe_top_1 had counted no power
+  for the tiles, which explains its 119.3 mW against route_top_1's 217.9 mW.

@@ -19,6 +19,13 @@ routing, DRC, LVS, crossings, structure, equivalence and the gate-level benches 
 while setup (-345.7 ps), hold, port skew, slew, the VSS drop, the rtl proof and the
 top's size stay open. `signoff/pending` lists every open item with its figure.
 
+A second pass of the top (route_top_2) takes the input stages, result output
+registers and select copies that route_top_1's paths called for, and flow changes
+for the rtl proof, the VSS drop, the nets to the upper tile row and the clock tree
+(runs/route_ftk_top.rst). It reads -62.5 ps of setup and +7.8 ps of hold after
+repair at global route, against route_top_1's -424.2 ps. Its routing and sign-off
+are not finished, so the figures below are still route_top_1's.
+
 ## Targets and results
 
 Figures name the run that made them; runs are described in `runs/README.rst`.
@@ -63,6 +70,9 @@ on the tile's abstract, and are estimates.
   it reads 62 to 121 ps at SS against the 30 ps target.
 - The feeder's window nets to the upper tile row cross a lower-row tile, where no
   repair buffer can be placed, and reach 511.7 ps of slew (route_top_1).
+- The top's register tree is uneven under the band SRAMs: one leaf at the west
+  edge is clocked up to 130 ps after the mean at FF, and repair after the tree adds
+  7,473 hold buffers, most of them for that skew (route_top_2).
 - The top's tile trunk has no non-default rule. Its H-tree keeps every branch in
   the channels, but one 108 um stretch of the upper row's branch is routed on M2.
 - Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
