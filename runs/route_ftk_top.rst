@@ -395,6 +395,11 @@ Global routing has no overflow (M2 15.8 %, M3 13.0 %, M4 14.6 %, M5 7.5 %, M6
 and 514 hold buffers. The global route and its repair ran on two threads, which the
 flow now pins for that stage.
 
+Detailed routing started on 12 threads from this global route. Its first iteration
+left 36,526 violations after about 30 minutes (route_top_1: 31,219), with a CI run
+beside it, and it had not finished when the session ended. The database is not
+routed, and route_top_2 has no sign-off run yet.
+
 At placement two pins of the feeder still miss the slew limit (432.3 ps at
 ``u_feeder/wire45548``), on nets that the channel buffers do not cover.
 
