@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 114000
 
 [limits]
 ir_drop_pct = 1.7
@@ -57,3 +57,7 @@ output_ns = [0.0, 2.25]
 [[goal]]
 figure = "bench_cycles_per_track"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 214702
