@@ -559,9 +559,11 @@ top      8,891.0     99,513.9      53%   1.6     572.184 x 357.480    204,544.3 
 
 Cell and macro areas are in um2. The tile's figures are those of the frozen RTL
 (run rtl_tile_3), and equal those of the routed tile route_tile_2 to the site. The
-top's are those of place_top_3 (RTL 1d55816). The frozen RTL adds a few registers
-to the top (set and rotation copies, reset copies), so its first floorplan may move
-the top's core by a row or a site. The tiles and SRAMs count 8 x 10,508.1 um2 and
+top's are those of place_top_3 (RTL 1d55816). From the freeze on, the flow takes
+these die and core boxes as fixed numbers in each level's settings, and the
+floorplan check holds the placed design to them to the database unit. The frozen
+RTL adds a few registers to the top (set and rotation copies, reset copies), which
+raise its starting utilization a little above 53% rather than move its outline. The tiles and SRAMs count 8 x 10,508.1 um2 and
 10 x 1,404.5 + 2 x 702.2 um2. The tile is about 30% larger than the estimate above
 because it has 35,558 cells at ``CONTEXTS`` 6 rather than 27,900, and the top about
 35% larger because its own logic is 61,967 cells rather than 15,000.

@@ -32,6 +32,23 @@ if {![dict exists $settings MAX_ROUTING_LAYER] || [dict get $settings MAX_ROUTIN
   miss "layers: MAX_ROUTING_LAYER must be $top_layer"
 }
 
+# OUTLINE
+# Die and core are the frozen outline of the level's flow settings, to the database unit.
+proc box_um {box} {
+  return [format "%.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach {name box} [list FTK_DIE_AREA $die FTK_CORE_AREA $core] {
+  if {![dict exists $settings $name]} {
+    miss "outline: $name is not set"
+    continue
+  }
+  set frozen [lmap value [dict get $settings $name] {expr {round($value * $dbu)}}]
+  set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$frozen ne $placed} {
+    miss "outline: [string tolower [string range $name 4 end-5]] is [box_um $box] um, not [dict get $settings $name]"
+  }
+}
+
 # UTILIZATION
 # Cells, taps and macros over the core. Synthesis buffers leave before placement,
 # which takes up to 3 points off, and repair adds its own, up to 8 points.
@@ -46,10 +63,9 @@ set utilization [expr {100.0 * $area / $core_area}]
 if {$utilization < $required - 3 || $utilization > $required + 8} {
   miss [format "utilization: %.1f %% against %.0f %%" $utilization $required]
 }
-set aspect [expr {[$core dx] / double([$core dy])}]
-if {abs($aspect - [dict get $settings FTK_ASPECT]) > 0.02} {
-  miss [format "aspect ratio: %.3f against %s" $aspect [dict get $settings FTK_ASPECT]]
-}
+puts [format "outline: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um (%.1f um2), utilization %.1f %%" \
+  [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] [um [$core dx]] [um [$core dy]] \
+  $core_area $utilization]
 
 # PIN SIDES
 proc side {bterm} {

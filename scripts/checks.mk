@@ -120,7 +120,7 @@ BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
-  check-bad-fetch check-bad-flat
+  check-bad-fetch check-bad-flat check-bad-floorplan
 
 check-bad-scan:
 	mkdir -p $(BAD)
@@ -161,6 +161,12 @@ check-bad-clocks:
 	mkdir -p $(BAD)
 	$(call expect_fail,$(call check_clocks,ftk_tile,$(CHECK_TILE_PLACED),slow,$(BAD)/clocks.txt),\
 	  $(BAD)/clocks.log,^CHECK-CLOCKS FAIL: .* no clock tree)
+
+check-bad-floorplan:
+	mkdir -p $(BAD)
+	FTK_CHECK_DB=$(CHECK_TILE_PLACED) FTK_CHECK_OUTPUT=$(BAD)/outline_widen.odb $(check_openroad) tests/cases/checks/outline_widen.tcl
+	$(call expect_fail,FTK_CHECK_DB=$(BAD)/outline_widen.odb FTK_CHECK_CONFIG=flow/ftk_tile/config.mk \
+	  $(check_openroad) scripts/check_floorplan.tcl,$(BAD)/floorplan.log,^MISS outline: die is)
 
 # The routed databases are given without their parasitics.
 check-bad-flat:

@@ -31,9 +31,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # FLOORPLAN
+# Outline frozen at RTL freeze, in um (specification, section Floorplan).
+export FTK_DIE_AREA = 0 0 112.158 93.690
+export FTK_CORE_AREA = 1.08 1.08 111.078 92.610
+# Required utilization, which the floorplan check holds the placed tile near.
 export FTK_UTILIZATION = 0.52
-export FTK_ASPECT = 1.2
-export FTK_CORE_MARGIN = 1.08
 export MAX_ROUTING_LAYER = M6
 # Share of M6 kept free for the top's buses, and the band pitch (the M6 strap pitch).
 export FTK_BAND_SHARE = 0.333

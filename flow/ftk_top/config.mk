@@ -40,9 +40,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FTK_TILE)/ftk_
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FTK_TILE)/ftk_tile_fast.lib
 
 # FLOORPLAN
+# Outline frozen at RTL freeze, in um (specification, section Floorplan).
+export FTK_DIE_AREA = 0 0 582.984 368.280
+export FTK_CORE_AREA = 5.4 5.4 577.584 362.880
+# Required utilization, which the floorplan check holds the placed top near.
 export FTK_UTILIZATION = 0.53
-export FTK_ASPECT = 1.6
-export FTK_CORE_MARGIN = 5.4
 export MAX_ROUTING_LAYER = M7
 # Tiles: 4 x 2 array on the north edge, channels between them.
 export FTK_TILE_COLUMNS = 4
