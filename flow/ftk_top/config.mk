@@ -79,6 +79,9 @@ export FTK_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export FTK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export FTK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export FTK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# Scan chains are walked again after the tree, leaves taken in steps of this many ps
+# of clock arrival at FF, latest first.
+export FTK_SCAN_ORDER_STEP = 15
 
 # REPAIR
 # Margins in ps. The setup margin covers the step from global-route estimates to
