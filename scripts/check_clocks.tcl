@@ -145,60 +145,104 @@ if {$level eq "ftk_tile"} {
 }
 
 # TOP-TO-TILE BOUNDARY
-# The top's registers that talk to a tile and that tile's own port registers share
-# one window: the tile's arrival at its clock pin plus its inner latency, which the
-# tile's figures give for the same corner.
+# The tile's port registers are clocked the tile's insertion delay after its clock
+# pin, taken from the tile's figures of the same corner. Each top register that feeds
+# a tile pin or is fed by one is held to that arrival. Two top registers are not held
+# to each other, since no boundary path joins them. Scan pins, and clock gates whose
+# enables come from a tile, are left out.
 if {$level eq "ftk_top"} {
   if {![info exists ::env(FTK_CHECK_TILE_FIGURES)] || ![file exists $::env(FTK_CHECK_TILE_FIGURES)]} {
     fail "the tile's clock figures for the $corner corner are missing"
   }
-  set tile_boundary ""
+  set insertion ""
   set figures [open $::env(FTK_CHECK_TILE_FIGURES)]
   while {[gets $figures line] >= 0} {
     if {[regexp {^level (\S+) corner (\S+)$} $line -> tile_level tile_corner]} {
       if {$tile_level ne "ftk_tile" || $tile_corner ne $corner} {
         fail "the tile's figures are of $tile_level at $tile_corner"
       }
-    } elseif {[regexp {^boundary (\S+) (\S+) (\S+) registers \d+$} $line -> first boundary_mean last]} {
-      set tile_boundary [list $first $last]
-    } elseif {![regexp {^(parasitics|utilization|insertion) } $line]} {
+    } elseif {[regexp {^insertion \S+ (\S+) \S+ registers \d+$} $line -> mean]} {
+      set insertion $mean
+    } elseif {![regexp {^(parasitics|utilization|boundary) } $line]} {
       fail "unparsed line in $::env(FTK_CHECK_TILE_FIGURES): $line"
     }
   }
   close $figures
-  if {$tile_boundary eq ""} {
-    fail "the tile's figures have no boundary line"
+  if {![string is double -strict $insertion]} {
+    fail "the tile's figures have no insertion delay"
   }
-  lassign $tile_boundary inner_first inner_last
   set limit $::env(FTK_CHECK_SKEW)
-  set tiles {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ftk_tile"} {
-      lappend tiles [$inst getName]
-    }
+  set tiles [dict create]
+  foreach tile [get_cells -quiet -filter "ref_name == ftk_tile" *] {
+    dict set tiles [get_full_name $tile] $tile
   }
-  set tiles [lsort $tiles]
-  if {![llength $tiles]} {
+  if {![dict size $tiles]} {
     fail "the top has no ftk_tile instance"
   }
+  puts $out [format "tile insertion %.1f" $insertion]
   set worst 0.0
-  foreach tile $tiles {
-    set pin_arrival [get_property [get_pins $tile/core_clk] arrival_max_rise]
-    set top_side [concat \
-      [arrivals_of [get_fanin -to [get_pins -of_objects [get_cells $tile] -filter "direction==input"] -startpoints_only -only_cells]] \
-      [arrivals_of [get_fanout -from [get_pins -of_objects [get_cells $tile] -filter "direction==output"] -endpoints_only -only_cells]]]
-    if {![llength $top_side]} {
-      fail "no top register talks to $tile"
+  foreach name [lsort [dict keys $tiles]] {
+    set tile [dict get $tiles $name]
+    set clock_pin ""
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $tile] {
+      set pin_name [get_property $pin lib_pin_name]
+      if {$pin_name eq "core_clk"} {
+        set clock_pin $pin
+      } elseif {[string match scan_* $pin_name]} {
+        continue
+      } elseif {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
     }
-    lassign [spread $top_side] top_first top_mean top_last
-    set low [expr {min($top_first, $pin_arrival + $inner_first)}]
-    set high [expr {max($top_last, $pin_arrival + $inner_last)}]
-    set skew [expr {$high - $low}]
+    if {$clock_pin eq ""} {
+      fail "$name has no core_clk pin"
+    }
+    set pin_arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $pin_arrival]} {
+      fail "$name/core_clk has no clock arrival"
+    }
+    set tile_arrival [expr {$pin_arrival + $insertion}]
+
+    set top_side [dict create]
+    foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+      [get_fanout -from $outputs -endpoints_only -only_cells]] {
+      set register [get_full_name $cell]
+      if {[dict exists $arrival $register]} {
+        dict set top_side $register [expr {[dict get $arrival $register] - $tile_arrival}]
+      }
+    }
+    if {![dict size $top_side]} {
+      fail "no top register talks to $name"
+    }
+    set count [dict size $top_side]
+    set offsets [lsort -real -index 1 -stride 2 $top_side]
+    lassign [lrange $offsets 0 1] first_register first
+    lassign [lrange $offsets end-1 end] last_register last
+    set skew [expr {max(-$first, $last)}]
     set worst [expr {max($worst, $skew)}]
-    puts $out [format "tile %s pin %.1f top %.1f %.1f registers %d skew %.1f" $tile $pin_arrival $top_first $top_last \
-      [llength $top_side] $skew]
-    if {$skew > $limit} {
-      lappend misses [format "%s boundary registers spread over %.1f ps, over %s ps" $tile $skew $limit]
+    puts $out [format "tile %s pin %.1f tile registers %.1f top %+.1f %+.1f registers %d skew %.1f" $name \
+      $pin_arrival $tile_arrival $first $last $count $skew]
+
+    set early 0
+    set late 0
+    dict for {register offset} $top_side {
+      if {$offset < -$limit} {
+        incr early
+      } elseif {$offset > $limit} {
+        incr late
+      }
+    }
+    if {$early} {
+      lappend misses [format "%s: %s is clocked %.1f ps before the tile's port registers (%d of %d over %s ps)" \
+        $name $first_register [expr {-$first}] $early $count $limit]
+    }
+    if {$late} {
+      lappend misses [format "%s: %s is clocked %.1f ps after the tile's port registers (%d of %d over %s ps)" \
+        $name $last_register $last $late $count $limit]
     }
   }
   puts $out [format "boundary skew %.1f limit %s" $worst $limit]

@@ -120,7 +120,7 @@ BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
-  check-bad-fetch check-bad-flat
+  check-bad-clocks-top check-bad-fetch check-bad-flat
 
 check-bad-scan:
 	mkdir -p $(BAD)
@@ -161,6 +161,18 @@ check-bad-clocks:
 	mkdir -p $(BAD)
 	$(call expect_fail,$(call check_clocks,ftk_tile,$(CHECK_TILE_PLACED),slow,$(BAD)/clocks.txt),\
 	  $(BAD)/clocks.log,^CHECK-CLOCKS FAIL: .* no clock tree)
+
+# The top with six delay cells in front of tile 3's clock pin, against the tile's own
+# figures at the slow corner. The new nets have no extracted wires, so the top's
+# parasitics are estimated from placement.
+check-bad-clocks-top:
+	mkdir -p $(BAD)
+	FTK_CHECK_DB=$(CHECK_TOP_DB) FTK_CHECK_OUTPUT=$(BAD)/tile_clock_late.odb $(check_openroad) tests/cases/checks/tile_clock_late.tcl
+	$(call check_clocks,ftk_tile,$(CHECK_TILE_DB),slow,$(BAD)/clocks_ftk_tile_slow.txt) \
+	  FTK_CHECK_SPEF=$(call check_spef,$(CHECK_TILE_SPEF_DIR),slow)
+	$(call expect_fail,$(call check_clocks,ftk_top,$(BAD)/tile_clock_late.odb,slow,$(BAD)/clocks_ftk_top.txt) \
+	  RUN_LOG_NAME_STEM=check_clocks_bad FTK_CHECK_SKEW=$(CHECK_SKEW_PS) FTK_CHECK_TILE_FIGURES=$(CURDIR)/$(BAD)/clocks_ftk_tile_slow.txt,\
+	  $(BAD)/clocks_top.log,^MISS g_tile\[3\]\.u_tile: .* is clocked [3-9][0-9][0-9]\.[0-9] ps before)
 
 # The routed databases are given without their parasitics.
 check-bad-flat:
