@@ -315,11 +315,14 @@ clock           frequency  loads
 
 The clocks are asynchronous. Scan shift runs both at 10 ns with ``scan_en`` high.
 The top builds a balanced trunk to the eight tile clock pins, matched to the
-tiles' insertion delay, with a skew target of 30 ps at boundary registers. The trunk
-is an H-tree of buffers placed in the channels round the tiles: from the port to the
-middle column channel halfway between the tile rows, from there to each row's pin
-line, along that line to the two outer column channels, and from each of those to
-the leaves below its two tile clock pins. No branch crosses a tile, because the
+tiles' insertion delay, with a skew target of 30 ps at boundary registers. That skew
+is taken at each corner between every top register that feeds a tile pin or is fed
+by one, and the tile's port registers, which are clocked the tile's insertion delay
+after its clock pin. Scan paths are not counted. The trunk is an H-tree of buffers
+placed in the channels round the tiles: from the port to the middle column channel
+halfway between the tile rows, from there to each row's pin line, along that line to
+the two outer column channels, and from each of those to the leaves below its two
+tile clock pins. No branch crosses a tile, because the
 tiles leave only M6 bands and M7 above them.
 
 Settings cross to ``core_clk`` and status crosses back, each as held data with a

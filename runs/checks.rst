@@ -20,8 +20,9 @@ check-x-reset      ``sim_x_after_reset.sh``        no unknown on ``desc_ready``,
                                                    ``res_valid``, ``cfg_ack`` after the minimum resets
 check-vt-tile      ``check_vt.tcl``                SLVT share of the level's cells, at most 28%
 check-vt-top
-check-clocks-tile  ``check_clocks.tcl``            utilization, insertion delay, and at the top the
-check-clocks-top                                   window of each tile's boundary registers, 30 ps
+check-clocks-tile  ``check_clocks.tcl``            utilization, insertion delay, and at the top each
+check-clocks-top                                   register at a tile's pins against the tile's port
+                                                   registers, 30 ps
 check-fence        ``check_fence.tcl``             fence area, at most half the core, and the
                                                    longest read-port net (reported)
 check-fetch        ``fetch_latency.sh``            request to descriptor at the correlation input,
@@ -46,9 +47,14 @@ How the checks work
   run through the tiles, so the top run also needs the tile's database and record.
 - The clock check reads one corner a session with the level's SDC in func mode and
   propagated clocks. A register's arrival is the late rising arrival at its clock
-  pin. At the top, each tile's window is the top's registers that feed or are fed
-  by that tile, and the tile's own port registers shifted by the tile's clock-pin
-  arrival. A register left on the clock port's own net means no tree, and fails.
+  pin. At the top, every register that feeds a tile's input or is fed by its
+  output is held to that tile's port registers. Their arrival is the tile's clock
+  pin arrival plus the tile's mean insertion delay at the same corner, read from
+  the ``insertion`` line of the tile check's figures. Two top registers are not
+  held to each other, since no boundary path joins them. Scan pins are left out,
+  and so are the three write-back clock gates enabled from ``trk_out_valid``,
+  which are not registers. A register left on the clock port's own net means no
+  tree, and fails.
   Utilization must not be under the starting figure (52% tile, 53% top), since the
   core would then be larger than planned.
 - The fence check follows each read-port net (``r1_*``, ``r2_*``,
@@ -145,9 +151,10 @@ fetch              RTL, workload run            5 cycles in every tile          
 x after reset      RTL                          no unknown control output                   PASS
 Vt, tile           final.odb (route_tile_4)     SLVT 13.6% of 40,347 cells                  PASS
 Vt, top            final.odb                    SLVT 0% of 74,723 cells                     PASS
-clocks, top        final.odb, SS.spef, slow     utilization 54.1%, windows 62.2 to 121.3    FAIL
-                                                ps against 30
-clocks, top        final.odb, FF.spef, fast     windows 59.8 to 90.3 ps                     FAIL
+clocks, top        final.odb, SS.spef, slow     utilization 54.1%, worst top register       FAIL
+                                                56.8 to 95.6 ps from its tile's port
+                                                registers (per tile), against 30
+clocks, top        final.odb, FF.spef, fast     worst 52.9 to 65.2 ps per tile              FAIL
 flat, func, slow   both netlists, SS.spef       setup -345.7 ps, hold -50.3 ps              FAIL
 flat, shift, slow  the same                     setup +732.9 ps, hold -26.5 ps              FAIL
 flat, func, fast   both netlists, FF.spef       setup +24.7 ps, hold -17.9 ps               FAIL
@@ -173,12 +180,89 @@ without a library cell (5,474 in each tile copy, all SLVT), since the top is
 synthesized without SLVT. OpenSTA had made them black boxes with one warning
 each, and timing would have run without them.
 
+Boundary skew
+~~~~~~~~~~~~~
+
+The top's trunk is matched to the tiles' insertion delay, with a skew target of
+30 ps at the boundary registers (specification, section Clocks). A boundary path
+joins a top register and a tile's port register, and the tile's port registers are
+clocked the tile's insertion delay after its clock pin. The check now holds each top
+register at a tile's pins to that arrival. We ran ``make check-clocks-top`` with
+``CHECK_TOP_DB`` and ``CHECK_TOP_SPEF_DIR`` on route_top_1's ``final.odb`` and the
+SPEF of its sign-off run, ``CHECK_TILE_DB`` and ``CHECK_TILE_SPEF_DIR`` on
+route_tile_4's, and ``FTK_TILE`` on the tile's views. The tile's mean insertion
+with sign-off's SPEF is 280.4 ps at SS and 165.1 ps at FF.
+
+Before this change the check read the width of one window per tile, over the top's
+registers at the tile and the tile's port registers together. The width also held
+top registers to each other. On tile 0 at SS, the settings register
+``u_frame/settings_active[3]`` (549.3 ps) and the tile's reset copy
+``u_reset/g_tile_copy[0].u_copy/q`` (670.5 ps) gave 121.2 ps by themselves,
+although neither reaches the other. The tile was not among the top's registers in
+that version. A session that listed the window's members found the tile only on the
+fan-in of its own ``core_clk`` and ``scan_en`` pins, with no arrival, because
+macros and blocks were already left out. The count of top registers falls from 518
+to 451 a tile, since a register that both feeds and is fed by a tile was counted
+twice, which did not change the width.
+
+Lines from the report at SS (``build/checks/clocks_ftk_top_slow.txt``)::
+
+  tile insertion 280.4
+  tile g_tile[0].u_tile pin 297.9 tile registers 578.3 top -29.1 +92.1 registers 451 skew 92.1
+  tile g_tile[3].u_tile pin 331.7 tile registers 612.1 top -62.8 -21.1 registers 451 skew 62.8
+  MISS g_tile[1].u_tile: u_reset/g_tile_copy[1].u_copy/q$_DFF_P_ is clocked 95.6 ps after
+    the tile's port registers (49 of 451 over 30 ps)
+  MISS g_tile[3].u_tile: u_frame/settings_active[3]$_SDFFE_PN0P_ is clocked 62.8 ps before
+    the tile's port registers (441 of 451 over 30 ps)
+
+The offsets are the top registers' arrivals less the tile's port registers', earliest
+and latest, and the skew is the larger of the two magnitudes:
+
+====  =========  =================  =========  =================
+tile  SS, width  SS, top registers  FF, width  FF, top registers
+====  =========  =================  =========  =================
+0     121.2      -29.1 to +92.1     90.3       -33.9 to +56.4
+1     121.3      -25.7 to +95.6     90.3       -31.0 to +59.3
+2     69.0       -64.6 to -25.6     70.7       -63.8 to -14.7
+3     67.2       -62.8 to -21.1     69.0       -62.1 to -27.3
+4     62.2       -57.8 to -5.3      60.8       -53.9 to -19.1
+5     81.4       -56.8 to +24.6     59.8       -52.9 to +3.2
+6     81.3       -65.7 to +15.5     67.8       -60.9 to -4.9
+7     85.0       -80.6 to -8.5      72.1       -65.2 to -17.0
+all   121.3      95.6               90.3       65.2
+====  =========  =================  =========  =================
+
+Every tile still misses 30 ps at both corners. We have not tried to close it, but the
+figures point at three causes:
+
+- Tiles 0 and 1 have their clock pins about 30 ps before the other six at SS
+  (294.6 and 297.9 ps against 325.0 to 334.6 ps), and their reset copies are
+  clocked at 670.5 ps, the latest of the top's registers and 100 ps after its mean
+  of 570.6 ps.
+- The other six tiles see most top registers early, by up to 56.8 to 80.6 ps at SS
+  and 52.9 to 65.2 ps at FF.
+- The top's tree was matched to the tile's insertion from the flow's own
+  extraction (261.3 ps at SS, 154.5 ps at FF, the tile's ``insertion_ps.txt``),
+  while sign-off's SPEF gives 280.4 ps and 165.1 ps. That puts the tiles' port
+  registers 19.1 ps later at SS and 10.6 ps later at FF than the tree was built for.
+
+What this leaves out:
+
+- The tile's side is one figure a corner. Its own port registers spread over 263.0
+  to 284.8 ps at SS (mean 274.5 ps) and 153.6 to 172.0 ps at FF, which the tile's
+  sign-off holds within 30 ps of their mean. Their mean instead of all registers'
+  would move every offset by 5.9 ps at SS and 1.1 ps at FF. That is arithmetic on
+  the figures above, not a run.
+- Scan pins and the write-back clock gates enabled from ``trk_out_valid`` are not
+  measured. Their paths are timed by sign-off's setup and hold.
+- route_top_2 has no routed database yet, so the check has not run on it.
+
 Failures on bad inputs
 ----------------------
 
 Each case was run on the tile after its tree (``4_4_cts.odb``, the placed
-``3_5_dpl.odb`` for the clock check) or on the branch's RTL, and ``make checks-bad``
-repeats them:
+``3_5_dpl.odb`` for the tile's clock check), on the routed top (route_top_1) for the
+top's clock check, or on the branch's RTL, and ``make checks-bad`` repeats them:
 
 ==================================  ===================================================================
 case                                verdict
@@ -198,6 +282,11 @@ the placed tile, before its tree    ``CHECK-CLOCKS FAIL: 1866 registers hang on 
 ``fetch_three_repeaters.patch``:    the bench passes, then
 three register stages on the        ``FETCH-LATENCY FAIL: 8 cycles from request to descriptor, over 7``
 feeder-to-tile data
+``tile_clock_late.tcl``: six        ``MISS g_tile[3].u_tile: u_feeder/g_data[3].tile_data[124]$_DFF_P_ is``
+delay cells (``HB4xp67``) in front  ``clocked 563.4 ps before the tile's port registers (451 of 451 over 30``
+of tile 3's clock pin, the top's    ``ps)``, with tile 3's pin at 910.0 ps against 457.7 ps on the unchanged
+parasitics estimated from           database, whose tile 3 reads 111.1 ps; the target needs a miss of 300
+placement                           to 999 ps on tile 3
 the netlists without SPEF           ``FLAT-TIMING FAIL: .../build/checks/bad/missing.spef does not exist``
 ==================================  ===================================================================
 
@@ -211,8 +300,9 @@ What was not checked
   case statement's default branch gave a known next state. The check therefore
   shows unknowns that reach a port through data and enables, not every missing
   reset.
-- The top's boundary skew was measured on the top after its tree with
-  parasitics estimated from placement, not on a routed top. At the slow corner the
+- Before route_top_1, the top's boundary skew was measured on the top after its
+  tree with parasitics estimated from placement, as the width of one window a tile
+  (section Boundary skew above gives the routed figures). At the slow corner the
   top's registers that talk to the tiles arrive at 648.8 to 736.3 ps, and the
   tiles' port registers at 505 to 512 ps of pin arrival plus 269.1 to 288.8 ps
   inside, so 774 to 801 ps. The tiles' registers are 38 to 64 ps later than the
@@ -220,6 +310,9 @@ What was not checked
   version of the check took the tile's timing model, which has a clock pin, for a
   top register, and read 288.8 ps for every tile. Macros and blocks are now left
   out.
+- The top's bad input for the clock check runs on parasitics estimated from
+  placement, since its delay cells have no extracted wires. It shows that a late
+  tile clock is caught, not the figures that sign-off's SPEF would give.
 - Flat timing has not run on routed data. A dry run on placement-estimated SPEF of
   the placed top and the tile after its tree stopped, correctly, at 7,965 loaded
   nets without parasitics (the estimate leaves out clock nets). With that test

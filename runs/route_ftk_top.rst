@@ -65,6 +65,11 @@ reads 288.8 ps at SS and 174.6 ps at FF, because it counts each tile, a clocked
 macro, among the top's registers at its own boundary, so that the window always
 reaches from the tile's pin arrival to its inner registers.
 
+The check has since left the tiles and SRAMs out and no longer reads a window. It
+holds each top register at a tile's pins to that tile's port registers, and on the
+routed route_top_1 reads up to 95.6 ps at SS and 65.2 ps at FF (runs/checks.rst,
+section Boundary skew).
+
 Routing
 -------
 

@@ -45,7 +45,7 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 | SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_1 (`make check-vt-tile`, `make check-vt-top`) |
 | static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD passes, VSS 1.85% at the east table SRAM | route_tile_4, route_top_1 |
 | DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_1 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top 36 to 49 ps after its tree, 62 to 121 ps routed as the own check counts it | route_tile_2; cts_top_1; route_top_1 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 95.6 ps from the tile's port registers at SS and 65.2 ps at FF (`make check-clocks-top`) | route_tile_2; route_top_1 |
 | port skew at the top (sign-off) | 50 ps | 96.0 ps at SS, reset copies and the band's input registers | route_top_1 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 57.3 um | `make check-fence` on route_tile_2 |
@@ -65,9 +65,11 @@ on the tile's abstract, and are estimates.
   worst hold on a top-to-tile path (-17.9 ps at FF), not inside a tile.
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
-- `check-clocks-top` counts each tile's clock pin among the top's boundary
-  registers, so it reads wider windows than the top's own figure. On the routed top
-  it reads 62 to 121 ps at SS against the 30 ps target.
+- At the top-to-tile boundary of the routed top (route_top_1), the top's registers
+  at the tile pins are up to 95.6 ps from the tiles' port registers at SS. The reset
+  copies of tiles 0 and 1 are late, and the other tiles see the top's registers 57
+  to 81 ps early, 19 ps of it because the top's tree was matched to the tile's
+  insertion from the flow's extraction (261.3 ps) rather than sign-off's (280.4 ps).
 - The feeder's window nets to the upper tile row cross a lower-row tile, where no
   repair buffer can be placed, and reach 511.7 ps of slew (route_top_1).
 - The top's register tree is uneven under the band SRAMs: one leaf at the west
