@@ -79,6 +79,13 @@ export FTK_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export FTK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export FTK_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export FTK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# Port registers later than the mean by more than the window get a branch of their
+# own for each region of leaves; its first estimate of delay, the match it must
+# reach and the region's size.
+export FTK_PORT_CLOCK_WINDOW = 20
+export FTK_PORT_CLOCK_STEP = 80
+export FTK_PORT_CLOCK_MATCH = 10
+export FTK_PORT_CLOCK_REGION = 40
 # Scan chains are walked again after the tree, leaves taken in steps of this many ps
 # of clock arrival at FF, latest first.
 export FTK_SCAN_ORDER_STEP = 15

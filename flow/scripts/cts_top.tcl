@@ -334,6 +334,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    puts "clock: [$inst getName] has no clock net"
+    continue
+  }
   if {[dict exists $leaves $net]} {
     continue
   }
