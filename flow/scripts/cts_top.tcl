@@ -43,6 +43,11 @@ foreach iterm $tile_pins {
   lappend tile_bottom [[[$iterm getInst] getBBox] yMin]
 }
 set tile_bottom [tcl::mathfunc::min {*}$tile_bottom]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set taken $x,$y 1
+}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
@@ -60,8 +65,17 @@ foreach inst [$block getInsts] {
       set below $row
     }
   }
+  # The tree builder drops one of two sinks that share a location: in the first run
+  # of the fixed outline a moved reset copy landed on another and left it unclocked.
+  # The move steps east by a site until the spot is free.
+  set new_y [[$below getBBox] yMin]
+  set site [[$below getSite] getWidth]
+  while {[dict exists $taken $x,$new_y]} {
+    incr x $site
+  }
+  dict set taken $x,$new_y 1
   $inst setOrient [$below getOrient]
-  $inst setLocation $x [[$below getBBox] yMin]
+  $inst setLocation $x $new_y
   puts [format "clock: %s moved from the channel at y %.1f um to %.1f um" [$inst getName] \
     [expr {$y / double($dbu)}] [expr {[[$below getBBox] yMin] / double($dbu)}]]
 }
@@ -335,8 +349,7 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
-    puts "clock: [$inst getName] has no clock net"
-    continue
+    error "clock: [$inst getName] has no clock net after the tree"
   }
   if {[dict exists $leaves $net]} {
     continue
