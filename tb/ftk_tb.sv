@@ -1028,6 +1028,24 @@ module ftk_tb;
     end_with_core_reset();
   endtask
 
+  // Frame first + 2 must have been taken while frame first still had tracks out, and frame
+  // first + 1 must have ended early with every track of its camera SKIPPED.
+  task automatic check_three_frames(int first);
+    int late;
+    int skipped;
+    late = 0;
+    skipped = 0;
+    foreach (frame_result_cycles[first][i]) if (frame_result_cycles[first][i] > frames[first + 2].sof_cycle) late++;
+    foreach (frame_results[first + 1][i]) if (frame_results[first + 1][i][44:42] == STATUS_SKIPPED) skipped++;
+    $display("early_sof: frame %0d desc_sof taken at cycle %0d, %0d of %0d frame %0d results after it, frame %0d closed at cycle %0d, frame %0d (%0d positions) at cycle %0d with %0d SKIPPED",
+             first + 2, frames[first + 2].sof_cycle, late, frame_results[first].size(), first, first,
+             frames[first].end_cycle, first + 1, frames[first + 1].positions, frames[first + 1].end_cycle, skipped);
+    if (late == 0)
+      error($sformatf("frame %0d had no tracks out when the desc_sof of frame %0d was taken", first, first + 2));
+    if (!frames[first + 1].ended_early || skipped != frame_results[first + 1].size() || skipped == 0)
+      error($sformatf("frame %0d did not end early with only SKIPPED results", first + 1));
+  endtask
+
   // RUN: early_sof
   task automatic run_early_sof();
     int slots [2];
@@ -1051,6 +1069,22 @@ module ftk_tb;
     while (next_to_process < 3) @(posedge core_clk);
     if (early_frames != 3) error($sformatf("bench counted %0d early frames instead of 3", early_frames));
     check_status("after early frames", 0);
+
+    // A complete frame whose bottom tracks are still running when the next frame ends after 13
+    // positions: the desc_sof after it is taken while three frames are open. Frame 6 must wait
+    // for the walks of frames 4 and 5, and no track of either may go missing.
+    for (int i = 0; i < 20; i++) queue_track(0, random_range(3, 124), random_range(88, 92), slots[1]);
+    wait_seeds_idle();
+    queue_frame(slots[1], 0);
+    queue_frame(slots[1], 0, 13);
+    queue_frame(slots[1], 0, 1);
+    wait_row(4, 95);
+    queue_track(0, random_range(3, 124), random_range(3, 92), slots[1], 1);
+    for (int i = 0; i < 5; i++) queue_track(0, random_range(3, 124), random_range(3, 92), slots[1]);
+    wait_stream_idle();
+    while (next_to_process < 6) @(posedge core_clk);
+    check_three_frames(4);
+    check_status("after an early end behind a complete frame", 0);
 
     // A track in every row bucket of every camera, then one-position frames of each camera in
     // turn, twice. Each frame walks its camera's lists and lists every track again, so a head

@@ -74,6 +74,7 @@ package ftk_tb_score;
     bit ended_early;
     bit end_seen;
     int end_count;
+    int end_cycle;
     bit processed;
     logic [31:0] chosen_setting;
     bit setting_known;
@@ -339,6 +340,7 @@ package ftk_tb_score;
       if (int'(r.x) != count)
         error($sformatf("frame-end word of frame %0d counts %0d results, %0d were sent", frame, r.x, count));
       frames[frame].end_seen = 1;
+      frames[frame].end_cycle = cycle;
       frames[frame].end_count = int'(r.x);
       process_ready_frames();
       return;
