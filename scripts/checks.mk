@@ -120,7 +120,7 @@ BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
-  check-bad-fetch check-bad-flat
+  check-bad-fetch check-bad-flat check-bad-early-sof
 
 check-bad-scan:
 	mkdir -p $(BAD)
@@ -134,6 +134,15 @@ check-bad-fetch:
 	patch -d $(BAD)/fetch -p1 < tests/cases/checks/fetch_three_repeaters.patch
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/fetch/build FETCH_MAX=$(CHECK_FETCH_MAX) scripts/fetch_latency.sh $(BAD)/fetch,\
 	  $(BAD)/fetch.log,^FETCH-LATENCY FAIL: 8 cycles)
+
+# The bench's early_sof run with frame 5 held back until frame 4 has closed, so the case
+# no longer has three frames open.
+check-bad-early-sof:
+	rm -rf $(BAD)/early_sof && mkdir -p $(BAD)/early_sof
+	cp -r rtl designs tb tests $(BAD)/early_sof/
+	patch -d $(BAD)/early_sof -p1 < tests/cases/checks/early_sof_late_frame.patch
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/early_sof/build tests/unit/top/trace.sh $(BAD)/early_sof,\
+	  $(BAD)/early_sof.log,^ERROR: .*frame 4 had no tracks out when the desc_sof of frame 6 was taken)
 
 check-bad-x-reset:
 	rm -rf $(BAD)/x_reset && mkdir -p $(BAD)/x_reset
