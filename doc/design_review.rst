@@ -5,12 +5,15 @@ The design plan, from which the specification grew, was reviewed before design
 work by readers who had only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets.
 Rows 1 to 10 are their findings, and every fix is in the specification. Rows R2-1
-to R2-3 are cases found later by a second reading of the plan against the
-requirements, and are fixed in the specification as well. Each has a bench run that
-shows it, and every such run passes on the current RTL. Row S-1 was found by the cycle-level schedule of the workload
-(``runs/schedule.rst``) and is also fixed in the specification. Row P-1 was found
-by the first placement of the top (``runs/place_ftk_top.rst``) and is fixed in the
-RTL. Runs are those of the testbench (``+test=NAME``).
+to R2-6 are the six cases of a second reading of the plan against the
+requirements. R2-1 to R2-3 are fixed in the specification. R2-4 is the fault of row
+S-1, R2-5 is met by how sign-off counts the tiles' power, and in R2-6 the
+design already blocks the third frame. Every case that the ports can show
+has a bench run, and every such run passes on the current RTL. Row S-1 was found by
+the cycle-level schedule of the workload (``runs/schedule.rst``) and is also fixed
+in the specification. Row P-1 was found by the first placement of the top
+(``runs/place_ftk_top.rst``) and is fixed in the RTL.
+Runs are those of the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +151,38 @@ RTL. Runs are those of the testbench (``+test=NAME``).
      - The captured value becomes active only after the last write-back of the older
        frame and before the first dispatch of the new frame.
      - ``settings``
+   * - R2-4
+     - Band write cycles always took the same bank's turn from each tile, so
+       contexts waited for that bank at the end of every pass and the rate was
+       missed.
+     - serious
+     - The fault of row S-1, fixed there.
+     - as row S-1: ``runs/schedule.rst``; ``workload``
+   * - R2-5
+     - The top's IR analysis had no load for the tiles. The tile's Liberty view
+       carries no power, so the eight tiles drew nothing and the top's drop read
+       low. probe_top_1 counted 119.3 mW in all, 83.4 mW of it in the SRAMs.
+     - serious
+     - The top's sign-off configuration names the tile's own sign-off report for
+       the ``ftk_tile`` macro, so each tile draws the power of its own run.
+     - route_top_1, power and ir checks: the power check's note "each ftk_tile
+       counts with the 11.82 mW of its own run", and the IR report's "Total
+       power : 2.18e-01 W" on both rails, which is the power check's 217.9 mW with
+       178.3 mW in macros (83.8 mW of SRAMs and 8 x 11.82 mW of tiles)
+   * - R2-6
+     - Frame F+1 ends early a few positions after a complete frame F, while F's
+       tracks still run, and the ``desc_sof`` of F+2 is taken. F's finished tracks
+       fill F+1's lists, F+1's tracks are listed again for F+2, and F+2's STARTs
+       need lists too. With one next-frame list set per camera, a third frame
+       would need a set that does not exist, and tracks would be lost.
+     - serious
+     - None needed. After an early end the held ``desc_sof`` is released only once
+       the ended frame's walk is over (``fill_ended``), and that walk starts only
+       after F's last write-back and FRAME_END word. F+2 takes a list set at its
+       own walk start, and ``seed_ready`` stays low while any accepted
+       ``desc_sof`` has no walk, so no START can reach F+2 before then.
+     - ``early_sof`` (frames 4 to 6): F+2's ``desc_sof`` is taken with 18 of F's
+       138 tracks still out, F+1 gives 138 SKIPPED, and no track is lost
    * - S-1
      - The band writer takes one SRAM cycle in eight at full input rate. With a
        rotation that ran on through write cycles, each tile lost the same bank in

@@ -270,6 +270,12 @@ early-frame count in STATUS increases by one, and the ``desc_sof`` beat is posit
 dispatched track of the ended frame has finished. Tracks of the ended frame that
 were not yet dispatched give SKIPPED and keep their state.
 
+**Early desc_sof behind an unfinished frame.** When the frame before the ended one
+still has tracks in flight, the ended frame is walked only after that frame's last
+write-back and FRAME_END. ``desc_ready`` then stays low after the ``desc_sof`` beat
+until the ended frame's FRAME_END has been formed as well. No more than two frames
+have tracks listed or in flight, and the newest waits in its ``desc_sof`` beat.
+
 **A frame ended early with a dispatched track that needs undelivered rows.** The
 track is aborted in its tile and gives SKIPPED in the ended frame, keeping its
 stored position, template, confidence and age, and it is listed for the next frame

@@ -400,7 +400,9 @@ run               covers
 ``turnover``      STARTs offered throughout frame turnover, one in the cycle of
                   ``desc_sof``, each track reported exactly once per frame
 ``early_sof``     early ``desc_sof`` with tracks in flight, including a dispatched
-                  track that needs rows the ended frame never delivers (R2-1)
+                  track that needs rows the ended frame never delivers (R2-1), and
+                  a frame ended after 13 positions behind a complete frame whose
+                  tracks still run, with the next ``desc_sof`` taken then (R2-6)
 ``full_reject``   FULL and REJECTED starts with DROPs behind them, malformed
                   commands, model compared
 ``core_reset``    core reset alone in mid-traffic, register accesses during it, a
