@@ -12,7 +12,8 @@ design already blocks the third frame. Every case that the ports can show
 has a bench run, and every such run passes on the current RTL. Row S-1 was found by
 the cycle-level schedule of the workload (``runs/schedule.rst``) and is also fixed
 in the specification. Row P-1 was found by the first placement of the top
-(``runs/place_ftk_top.rst``) and is fixed in the RTL.
+(``runs/place_ftk_top.rst``) and is fixed in the RTL. Row M-1 was found by the
+mutant check (``runs/mutants.rst``) and is not fixed, because the tile is hardened.
 Runs are those of the testbench (``+test=NAME``).
 
 .. list-table::
@@ -212,3 +213,14 @@ Runs are those of the testbench (``+test=NAME``).
        decoded heads. Each tile's data lane has its own copy of the rotation. The
        head lookup then placed at -44.8 ps (place_top_3, before the copies).
      - place_top_3 in ``runs/place_ftk_top.rst``; every bench run
+   * - M-1
+     - Every cell must serve the function, but the tile's 4-bit generation per
+       context serves none. It is loaded from ``trk_in`` and returned on
+       ``trk_out``, no logic of the tile reads it, and the top takes the
+       generation from its own table. The 2-bit camera per context is the same
+       case. That is 24 and 12 flops per tile (288 in the eight tiles).
+     - minor
+     - None at this freeze, since the tile is hardened and signed off
+       (route_tile_4). Both fields can go at the tile's next rebuild.
+     - mutant 91 at the top and the camera mutant of the tile's own draw
+       survive (``runs/mutants.rst``)

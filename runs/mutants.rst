@@ -160,7 +160,8 @@ register port is specified in ``cfg_clk`` cycles, so ``both_resets`` now ends wi
 Each mutant was applied by hand to a copy of the RTL outside the repository, and
 the run failed on it:
 
-===============================  ====================================================mutant                           first failing line of ``+test=both_resets``
+===============================  ===========================================================
+mutant                           first failing line of ``+test=both_resets``
 ===============================  ===========================================================
 21, settings ``dst_valid``       ``ERROR: cycle 75824: frame 0: 02000005341e7636 (OK id 4``
 stuck at 1                       ``gen 0 frame 0 age 1 conf 77 x 5686 y 243) differs from the``
@@ -172,7 +173,7 @@ without the acknowledge          ``00000000, expected 06810001``
 signoff's own draw (``build/signoff/mutants``) now catches both in the same run.
 The segment adds 11 µs of simulated time to ``both_resets`` (70 to 81 µs). Survivors
 11 and 91 remain, for the reasons given above.
-=======
+
 The draw of stages_top (``build/signoff/cm``, the RTL with the top's input
 stages, result output registers and select copies) left four survivors, all of
 them among the six above: ``ftk_tile_update.sv:69``, ``ftk_cfg_crossing.sv:62``,
@@ -206,3 +207,21 @@ in final_tile and change no port of the top:
   false tags leave the line within its depth after reset, while every context is
   still free (no track is loaded before the table sweep of 256 cycles), and a
   free context's counters and sums are cleared when it is loaded.
+
+The generation field of the tile
+---------------------------------
+
+Mutant 91 (``ftk_tile_ctx_file.sv:269``) loads a context's generation at pass end
+instead of at load. The field serves no function inside the tile. Each context
+loads it from beat 0 of ``trk_in`` and returns it in beat 0 of ``trk_out``
+(``ftk_tile_update.sv``), and nothing else in the tile reads it: no issue, abort,
+response or check depends on it. The top's write-back reads the id and frame from
+that beat and takes the generation from the stored state in its own table. That stored
+generation is the one a DROP is compared with and the one the result word reports. The tile's
+camera field, whose mutant at ``ftk_tile_ctx_file.sv:555`` survives the tile's own
+draw, is the same case.
+
+The synthesized tile of route_tile_4 holds 24 generation flops and 12 camera flops
+(``g_entry[*].gen`` and ``g_entry[*].camera``), plus their share of the unload read
+mux. Both fields are listed as row M-1 of the design review. The tile is hardened
+and signed off, so its RTL stays as it is and the two survivors stay listed.
