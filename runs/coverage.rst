@@ -19,6 +19,7 @@ cov_top2    f3a7bf5    99.61%, 1,537 of 1,543     98.97%, 670 of 677
 final_top   f301321    99.61%, 1,537 of 1,543     98.97%, 670 of 677
 stages_top  299a9ab    99.50%, 1,579 of 1,587     98.86%, 694 of 702
 fn_merge    56a601b    99.50%, 1,579 of 1,587     98.86%, 694 of 702
+fn_case6    b33937a    99.50%, 1,579 of 1,587     98.86%, 694 of 702
 ==========  =========  =========================  ==========================
 
 An earlier run on the bench before f3a7bf5 (cov_top) also passed, with ten branches

@@ -29,6 +29,7 @@ mutants, slow ``cfg_clk`` (7)         29 of 30       19 of 20
 stages_top at 299a9ab (6)             28 of 30       18 of 20
 stages_tile at 299a9ab (6)            29 of 30       16 of 20
 fn_merge at 56a601b (7)               29 of 30       19 of 20
+fn_case6 at b33937a (8)               29 of 30       19 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with
@@ -37,12 +38,14 @@ frames and a table refilled to exactly 512 in ``turnover``, one track in every
 bucket of every camera walked by one-position frames in ``early_sof``, a frame run
 on the reset settings in ``cfg_reset``, the checks below (5), and 54 tracks
 waiting for undelivered rows when the first ``early_sof`` frame ends (6), and
-``cfg_clk`` slowed to 6 ns at the end of ``both_resets`` (7). The final runs are
+``cfg_clk`` slowed to 6 ns at the end of ``both_resets`` (7), and frames 4 to 6 of
+``early_sof``, an early end right behind a complete frame (8). The final runs are
 ``build/signoff/final_top`` and ``build/signoff/final_tile``. The two rows of (7)
 are the top's draw in CI before the change and
 ``build/signoff/mutants`` after it. fn_merge (``build/signoff/fn_merge``) is the
 RTL with the top's input stages, result output registers and select copies on
-bench (7); its survivors are 11 and 91, described below.
+bench (7); its survivors are 11 and 91, described below. fn_case6
+(``build/signoff/fn``) is the same RTL on bench (8), with the same survivors.
 
 Bench time
 ----------
@@ -73,6 +76,11 @@ Every run ends in BENCH PASS. The second timing is over the 40 s, with the machi
 under heavy load from other jobs. The checks of f3a7bf5 and f301321 added 11 µs of
 simulated time to the 442 µs before them (2.5%), so most of the spread is the load.
 No run was shortened to make up for it.
+
+Frames 4 to 6 of ``early_sof`` (bench 8) take the run from 39 to 57 µs of simulated
+time and the twelve runs from 470 to 488 µs. On the same machine the runs took
+32.5 s before and 32.0 s after the change in bench-only runs, and 36.9 s within
+fn_case6 under heavier load.
 
 Checks added for the survivors of mut_top2
 ------------------------------------------
