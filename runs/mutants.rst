@@ -29,6 +29,7 @@ mutants, slow ``cfg_clk`` (7)         29 of 30       19 of 20
 stages_top at 299a9ab (6)             28 of 30       18 of 20
 stages_tile at 299a9ab (6)            29 of 30       16 of 20
 fn_merge at 56a601b (7)               29 of 30       19 of 20
+fn_case6 at b33937a (8)               29 of 30       19 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with
@@ -37,12 +38,14 @@ frames and a table refilled to exactly 512 in ``turnover``, one track in every
 bucket of every camera walked by one-position frames in ``early_sof``, a frame run
 on the reset settings in ``cfg_reset``, the checks below (5), and 54 tracks
 waiting for undelivered rows when the first ``early_sof`` frame ends (6), and
-``cfg_clk`` slowed to 6 ns at the end of ``both_resets`` (7). The final runs are
+``cfg_clk`` slowed to 6 ns at the end of ``both_resets`` (7), and frames 4 to 6 of
+``early_sof``, an early end right behind a complete frame (8). The final runs are
 ``build/signoff/final_top`` and ``build/signoff/final_tile``. The two rows of (7)
 are the top's draw in CI before the change and
 ``build/signoff/mutants`` after it. fn_merge (``build/signoff/fn_merge``) is the
 RTL with the top's input stages, result output registers and select copies on
-bench (7); its survivors are 11 and 91, described below.
+bench (7); its survivors are 11 and 91, described below. fn_case6
+(``build/signoff/fn``) is the same RTL on bench (8), with the same survivors.
 
 Bench time
 ----------
@@ -73,6 +76,11 @@ Every run ends in BENCH PASS. The second timing is over the 40 s, with the machi
 under heavy load from other jobs. The checks of f3a7bf5 and f301321 added 11 µs of
 simulated time to the 442 µs before them (2.5%), so most of the spread is the load.
 No run was shortened to make up for it.
+
+Frames 4 to 6 of ``early_sof`` (bench 8) take the run from 39 to 57 µs of simulated
+time and the twelve runs from 470 to 488 µs. On the same machine the runs took
+32.5 s before and 32.0 s after the change in bench-only runs, and 36.9 s within
+fn_case6 under heavier load.
 
 Checks added for the survivors of mut_top2
 ------------------------------------------
@@ -160,7 +168,8 @@ register port is specified in ``cfg_clk`` cycles, so ``both_resets`` now ends wi
 Each mutant was applied by hand to a copy of the RTL outside the repository, and
 the run failed on it:
 
-===============================  ====================================================mutant                           first failing line of ``+test=both_resets``
+===============================  ===========================================================
+mutant                           first failing line of ``+test=both_resets``
 ===============================  ===========================================================
 21, settings ``dst_valid``       ``ERROR: cycle 75824: frame 0: 02000005341e7636 (OK id 4``
 stuck at 1                       ``gen 0 frame 0 age 1 conf 77 x 5686 y 243) differs from the``
@@ -172,7 +181,7 @@ without the acknowledge          ``00000000, expected 06810001``
 signoff's own draw (``build/signoff/mutants``) now catches both in the same run.
 The segment adds 11 µs of simulated time to ``both_resets`` (70 to 81 µs). Survivors
 11 and 91 remain, for the reasons given above.
-=======
+
 The draw of stages_top (``build/signoff/cm``, the RTL with the top's input
 stages, result output registers and select copies) left four survivors, all of
 them among the six above: ``ftk_tile_update.sv:69``, ``ftk_cfg_crossing.sv:62``,
@@ -206,3 +215,21 @@ in final_tile and change no port of the top:
   false tags leave the line within its depth after reset, while every context is
   still free (no track is loaded before the table sweep of 256 cycles), and a
   free context's counters and sums are cleared when it is loaded.
+
+The generation field of the tile
+---------------------------------
+
+Mutant 91 (``ftk_tile_ctx_file.sv:269``) loads a context's generation at pass end
+instead of at load. The field serves no function inside the tile. Each context
+loads it from beat 0 of ``trk_in`` and returns it in beat 0 of ``trk_out``
+(``ftk_tile_update.sv``), and nothing else in the tile reads it: no issue, abort,
+response or check depends on it. The top's write-back reads the id and frame from
+that beat and takes the generation from the stored state in its own table. That stored
+generation is the one a DROP is compared with and the one the result word reports. The tile's
+camera field, whose mutant at ``ftk_tile_ctx_file.sv:555`` survives the tile's own
+draw, is the same case.
+
+The synthesized tile of route_tile_4 holds 24 generation flops and 12 camera flops
+(``g_entry[*].gen`` and ``g_entry[*].camera``), plus their share of the unload read
+mux. Both fields are listed as row M-1 of the design review. The tile is hardened
+and signed off, so its RTL stays as it is and the two survivors stay listed.
