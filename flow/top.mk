@@ -96,7 +96,13 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_4_cts.odb flow/scripts/grt_top.tcl
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/route_top.tcl
 	$(call top_stage,route_top,$<,$@) NUM_CORES=$(FTK_ROUTE_THREADS_ftk_top)
 
-$(TOP)/final.odb: $(TOP)/5_2_route.odb flow/scripts/final_top.tcl
+# The last misses are mended on the routed database by swapping threshold flavours
+# of the same footprint, as in the tile, so that no wire moves.
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/scripts/extract.tcl flow/scripts/eco_vt.tcl flow/ftk_top.sdc
+	$(call top_stage,extract,$<,$(TOP)/5_2_route.spef)
+	$(call top_stage,eco_vt,$<,$@) FTK_SPEF=$(CURDIR)/$(TOP)/5_2_route.spef
+
+$(TOP)/final.odb: $(TOP)/5_3_eco.odb flow/scripts/final_top.tcl
 	$(call top_stage,final_top,$<,$@)
 
 route-top: $(TOP)/final.odb

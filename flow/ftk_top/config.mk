@@ -96,6 +96,12 @@ export FTK_SCAN_ORDER_STEP = 15
 export FTK_SETUP_MARGIN = 20
 export FTK_HOLD_MARGIN = 10
 
+# ECO
+# Targets in ps of the threshold-voltage ECO on the routed top. The top has LVT and
+# RVT cells only, so setup swaps go from RVT to LVT.
+export FTK_ECO_SETUP_TARGET = 10
+export FTK_ECO_HOLD_TARGET = 10
+
 # GDS
 # The kit has no layout for the SRAMs. The tile's comes with its views.
 export GDS_ALLOW_EMPTY ?= fakeram_.*

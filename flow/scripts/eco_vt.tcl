@@ -137,10 +137,29 @@ set log {}
 set swaps 0
 puts [format "before: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 
+# The worst path below the target whose endpoint still has candidates. With more
+# than one clock, find_timing_paths gives each path group's worst in turn, so the
+# paths are sorted by slack.
+proc next_path {kind target done} {
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $path_end slack] >= $target} {
+      return ""
+    }
+    if {![dict exists $done [get_full_name [get_property $path_end endpoint]]]} {
+      return $path_end
+    }
+  }
+  return ""
+}
+
 # SETUP
 set tried [dict create]
+set done [dict create]
 while {[worst max] < $setup_target && $swaps < $max_swaps} {
-  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set path_end [next_path max $setup_target $done]
+  if {$path_end eq ""} {
+    break
+  }
   set slack [get_property $path_end slack]
   # The slowest stage that has a faster flavour and has not been tried.
   set best ""
@@ -163,7 +182,8 @@ while {[worst max] < $setup_target && $swaps < $max_swaps} {
   }
   if {$best eq ""} {
     puts [format "setup: no faster flavour left on the path to %s (%.1f ps)" [get_full_name [get_property $path_end endpoint]] $slack]
-    break
+    dict set done [get_full_name [get_property $path_end endpoint]] 1
+    continue
   }
   dict set tried [$best getName] 1
   set old [$best getMaster]
@@ -179,8 +199,12 @@ while {[worst max] < $setup_target && $swaps < $max_swaps} {
 
 # HOLD
 set tried [dict create]
+set done [dict create]
 while {[worst min] < $hold_target && $swaps < $max_swaps} {
-  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+  set path_end [next_path min $hold_target $done]
+  if {$path_end eq ""} {
+    break
+  }
   set candidates {}
   foreach inst [hold_instances $path_end] {
     if {![dict exists $tried [$inst getName]] && [flavour_step [$inst getMaster] -1] ne ""} {
