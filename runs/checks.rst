@@ -161,8 +161,8 @@ library list, a pattern over the kit's folder, also took a newer SIMPLE RVT view
 that the kit holds at FF, and the check refused 16 libraries where it expects 15.
 It then named the platform's releases and failed on any that was missing, and it
 now reads the flow's own lists, which name the same releases. The
-setup figure at SS is sign-off's own; the hold figures differ from sign-off's
-(-70.0 ps at SS, -43.8 ps at FF), which we have not traced.
+setup figure at SS is sign-off's own. Its hold figures differ from sign-off's
+(-70.0 ps at SS, -43.8 ps at FF), for the reasons given in the next section.
 
 Once the check read the flow's lists, we ran it again on route_top_1 with the
 routed tile (``final.odb``) and the SPEF of both sign-off runs. All four sessions
@@ -172,6 +172,190 @@ with the top's list alone stopped after linking with 43,792 connected cells
 without a library cell (5,474 in each tile copy, all SLVT), since the top is
 synthesized without SLVT. OpenSTA had made them black boxes with one warning
 each, and timing would have run without them.
+
+Flat timing against sign-off, hold (route_top_1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the top with each tile as a macro from the tile's Liberty view,
+while the flat check times the tiles' own netlists. We compared the two path by
+path on route_top_1 (``final.odb``) and the routed tile of route_tile_4, with the
+SPEF of both sign-off runs. Three kinds of OpenSTA session were run, in func mode
+unless stated, from scripts kept outside the repository:
+
+- flat sessions set up as ``check_flat_timing.tcl`` sets them up, with full path
+  reports. Their worst figures equal the check's in all four modes and corners.
+- sessions that link the top with ``ftk_tile_slow.lib`` or ``ftk_tile_fast.lib``,
+  as sign-off times it. On paths to and from tile pins they read sign-off's own
+  figures (``timing/func/CORNER/sta.tsv``) to 0.1 ps. On port paths at SS they read
+  up to 1.1 ps apart, because the input delays' reference register is another one
+  at almost the same arrival. Below, figures marked sign-off are sign-off's own
+  where its reports give the path, and these sessions' otherwise.
+- sessions of the tile alone, set up as ``flow/scripts/abstract.tcl`` sets them up
+  (driverless SDC, one corner, source latency 0), to take the view's arcs apart.
+
+Port paths
+^^^^^^^^^^
+
+At SS, both analyses find their worst hold on the same endpoint, from
+``desc_data[6]`` into the band's gated input register. The only piece that
+differs is the reference register of the input delay. ``at_mean_arrival``
+picks a register at the mean clock arrival of every register that the session
+sees. Sign-off sees the top's own registers, while the flat session also sees
+the 48,672 tile registers, which are clocked later. The endpoint is
+``u_band/g_buffer[1].g_position[0].position_data[6]`` at both corners.
+
+======================================  ======================  ======================  ======================  ======================
+piece (ps)                              SS, sign-off            SS, flat                FF, sign-off            FF, flat
+======================================  ======================  ======================  ======================  ======================
+reference register of the input delay   ``u_table/``            ``g_tile[4].u_tile/``   ``u_table/``            ``g_tile[5].u_tile/``
+                                        ``state_wdata[56]``     ``u_divide/``           ``free_head[9]``        ``u_update/``
+                                                                ``remainder_x[0]``                              ``final_blend[92]``
+its clock arrival, early                494.7                   514.3                   306.3                   334.9
+port and ``input386``                   42.3                    42.3                    20.3                    20.3
+data arrival                            537.0                   556.6                   326.6                   355.2
+capture clock at the register, late     596.7                   596.7                   358.5                   358.5
+uncertainty and library hold            8.0 + 2.3               8.0 + 2.3               8.0 + 4.0               8.0 + 4.0
+slack                                   -70.0                   -50.3                   -43.8                   -15.3
+======================================  ======================  ======================  ======================  ======================
+
+The flat check therefore reads port paths 19.6 ps (SS) and 28.6 ps (FF) better
+than sign-off. Its shift-mode figures are port paths too, and sign-off times
+them: ``scan_in[22]`` into ``u_lists/g_set[2].g_bucket[28].head_reg[6]`` reads
+-26.5 ps flat and -36.0 ps in sign-off at SS (reference 504.2 against 494.7 ps),
+and ``seed_data[2]`` into ``u_seed/beat2[2]`` reads -18.5 ps flat and -43.2 ps in
+sign-off at FF. Sign-off's worst in shift mode is the ``desc_data`` path above.
+Since flat timing reads these paths better than sign-off, they never fail flat
+where sign-off passes, so we left the check as it is.
+
+Paths into a tile
+^^^^^^^^^^^^^^^^^
+
+At FF the flat check's worst hold is ``u_writeback/trk_out_ready[6]`` into
+``g_tile[6].u_tile/u_trk/trk_out_valid``. Sign-off times the same path at
+-10.8 ps, which is not its worst. Both analyses agree up to the tile pin. The
+difference is in the view's hold check at ``trk_out_ready``, which stands for the
+tile's capture clock latency, plus the library hold, minus the data delay from the
+pin to the register.
+
+==================================================  ==========  =====  ==========  =====
+piece (ps)                                          SS,         SS,    FF,         FF,
+                                                    sign-off    flat   sign-off    flat
+==================================================  ==========  =====  ==========  =====
+launch clock at ``trk_out_ready[6]``, early         479.4       479.4  301.2       301.2
+data at the tile pin                                586.6       585.5  353.8       353.5
+capture clock at the tile's ``core_clk`` pin, late  334.6       333.3  238.1       237.1
+inside the tile: clock to ``trk_out_valid``, late   in view     271.3  in view     166.6
+inside the tile: pin to D, early                    in view     87.0   in view     44.5
+library hold of ``trk_out_valid``                   in view     2.8    in view     4.1
+hold check at the pin (view arc, or flat sum)       178.1       187.1  118.4       126.2
+clock uncertainty                                   8.0         8.0    8.0         8.0
+slack                                               65.8        57.1   -10.8       -17.9
+==================================================  ==========  =====  ==========  =====
+
+The tile alone, set up as the view script sets it up, gives the arc piece by
+piece (rising data):
+
+==============================================================  =====  =====
+hold check at ``trk_out_ready`` (ps)                            SS     FF
+==============================================================  =====  =====
+in the view                                                     178.1  118.4
+tile alone without derates                                      178.1  118.4
+tile alone with the SDC's 5% derates                            194.7  128.3
+and the clock slew that the top gives the pin (18.4, 11.3 ps)   200.4  131.2
+and the data slew that the top gives the pin (62.4, 28.3 ps)    187.1  126.2
+==============================================================  =====  =====
+
+The cause is that ``write_timing_model`` leaves the derates out. Fast views
+written from one session with derates of 1.00, 0.95/1.05 and 0.90/1.10 are
+identical byte for byte, and the tile alone without derates gives the view's
+value exactly (155.9 ps of clock plus 4.1 ps of hold minus 41.6 ps of data at
+FF). Sign-off derates the view's clock-to-output arcs as cell delays
+(``win_req_addr[1]`` of tile 6: 231.1 ps in the view, 219.4 ps in the path at
+FF). It does not derate setup and hold checks, so a path into a tile loses 5% of
+the tile's capture latency and of its data delay: 9.9 ps at FF and 16.5 ps at SS
+on this pin. The views are also written at zero slew on every pin, which makes
+the clock 2.8 ps (FF) and 5.8 ps (SS) too early, and the data 5.0 and 13.4 ps too
+early on this pin. The first error is optimistic for hold at the top and the
+second pessimistic. A lumped pin load moves the arrivals at the pin by about
+1 ps.
+
+The other candidates were checked and ruled out:
+
+- Both views are written in a session of their own corner from an SDC without
+  drivers. Written again from ``final.odb`` and ``final.spef`` with this branch's
+  ``abstract.tcl``, one session a corner, ``ftk_tile_slow.lib`` and
+  ``ftk_tile_fast.lib`` are identical byte for byte to those in
+  ``build/ftk_tile`` and ``build/ftk_tile/routed``.
+- Source latency is set to 0 in the views, and the top adds its own propagated
+  arrival at the tile pin once. The view's ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs (211.8 and 286.2 ps at SS) are not timed, and the
+  insertion delay of ``insertion_ps.txt`` only sets the top's trunk.
+- CRPR is 0 on every path between the levels, in both analyses, because the
+  tiles' trunk (``clock_trunk_root``) and the top's register tree
+  (``clock_delay_2``) part at the ``core_clk`` port.
+- The SPEF is the same. ASAP7 has one set of extraction rules, so each sign-off
+  run's SS, FF and TT files are one file. The tile's sign-off SPEF that the flat
+  check reads and the ``final.spef`` that the views are written from differ only
+  in the hierarchy divider and the escaped names.
+
+Every tile pin
+^^^^^^^^^^^^^^
+
+We compared the worst hold at every connected pin of the eight tile copies
+(``scan_en`` and ``core_clk`` aside), taking the view-linked slack at the pin and
+the flat slack at the pin's loads or driver inside the tile. A positive figure
+means that sign-off reads the pin better than flat timing.
+
+================================================  =================  ================
+sign-off minus flat, hold (ps)                    SS                 FF
+================================================  =================  ================
+1,920 input pins: lowest, median, highest         -103.8, -8.5,      -67.3, -5.9,
+                                                  +17.6              +9.9
+input pins with sign-off hold under 30 ps         none               177, at most +9.8
+input pins that meet in sign-off and fail flat    none               5
+616 output pins: lowest, median, highest          -10.4, +9.0,       -1.6, +4.5,
+                                                  +35.1              +34.6
+worst output-pin hold, sign-off and flat          102.1, 93.1        68.6, 63.5
+================================================  =================  ================
+
+The five input pins are ``win_data[125]`` of tile 5, ``win_data[34]``,
+``win_data[36]`` and ``win_data[47]`` of tile 6, and ``core_rst_n`` of tile 7
+(+3.9 ps in sign-off, -5.9 ps flat). Most inputs read better flat, because the
+top's long nets reach the tiles with a slow edge and the views were
+written at zero slew. The largest gaps the other way are on ``core_rst_n`` of
+every copy and on the ``param_*`` inputs of tile 5. On outputs, sign-off is
+optimistic by up to 35 ps, because the view has one clock-to-output arc per
+output, taken from the longest path inside the tile (``win_req_addr[1]`` at FF:
+231.5 ps longest, 223.6 ps shortest, 231.1 ps in the view). Hold at the top's
+registers fed by the tiles is at least 63.5 ps flat, so this costs nothing yet.
+
+Margin for the top's hold repair
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's repair times the tiles by their views, as sign-off does. For flat
+timing to meet hold wherever sign-off does, every path into a tile pin must end
+its repair with the gap of the table above in hand, beyond the flow's hold
+margin (``FTK_HOLD_MARGIN``, 10 ps): 10 ps at FF and 18 ps at SS. Repair runs both
+corners with one margin, so we recommend 18 ps more on tile input pins, that is
+28 ps for those checks. Top endpoints need no more than the flow gives them
+now. A hold uncertainty on the tiles' clock pins does this without adding
+buffers elsewhere. In the view-linked session at FF,
+``set_clock_uncertainty -hold 18`` on the eight ``core_clk`` pins moved
+``win_data[39]`` of tile 6 from -16.5 to -26.5 ps and ``trk_out_ready`` from
+-10.8 to -20.8 ps, and left the ``desc_data[6]`` endpoint at -43.8 ps. If tile
+outputs become tight, they need up to 35 ps more.
+
+The view could instead carry the tile's own margins. Its hold and setup checks
+would need the derated figures of the same session, which ``write_timing_model``
+cannot give, and a clock slew at ``core_clk`` near the top's (11 ps at FF, 18 ps
+at SS, set as an input transition so that no driver delay enters the arcs). It
+would also need a shortest-path clock-to-output arc for hold. We changed neither
+the views nor the repair margins, because either change rebuilds the top.
+
+Not checked: the setup checks of the views, which lack the same 5% (setup at
+tile pins was not compared pin by pin), and shift mode pin by pin, because the
+view-linked session picks other reference registers in shift mode than sign-off
+does (-45.7 ps against -36.0 ps on the ``scan_in[22]`` path at SS).
 
 Failures on bad inputs
 ----------------------
