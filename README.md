@@ -63,6 +63,11 @@ on the tile's abstract, and are estimates.
 - Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), short of the
   ECO's 10 ps target. Flat timing across both routed levels (route_top_1) finds its
   worst hold on a top-to-tile path (-17.9 ps at FF), not inside a tile.
+- The tile's Liberty views carry no OCV in their setup and hold checks, because
+  `write_timing_model` leaves the derates out, and each output has one
+  clock-to-output arc, from its longest path inside the tile. Sign-off therefore
+  reads hold into a tile up to 10 ps (FF) and 18 ps (SS) better than flat timing,
+  and hold out of a tile up to 35 ps better (runs/checks.rst, route_top_1).
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
 - `check-clocks-top` counts each tile's clock pin among the top's boundary
