@@ -336,21 +336,24 @@ The top's repair times the tiles by their views, as sign-off does. For flat
 timing to meet hold wherever sign-off does, every path into a tile pin must end
 its repair with the gap of the table above in hand, beyond the flow's hold
 margin (``FTK_HOLD_MARGIN``, 10 ps): 10 ps at FF and 18 ps at SS. Repair runs both
-corners with one margin, so we recommend 18 ps more on tile input pins, that is
-28 ps for those checks. Top endpoints need no more than the flow gives them
-now. A hold uncertainty on the tiles' clock pins does this without adding
-buffers elsewhere. In the view-linked session at FF,
-``set_clock_uncertainty -hold 18`` on the eight ``core_clk`` pins moved
-``win_data[39]`` of tile 6 from -16.5 to -26.5 ps and ``trk_out_ready`` from
--10.8 to -20.8 ps, and left the ``desc_data[6]`` endpoint at -43.8 ps. If tile
-outputs become tight, they need up to 35 ps more.
+corners with one margin, so we recommend 18 ps more on tile input pins, 28 ps in
+all for those checks. The top's own endpoints need no more than they get now.
+
+A hold uncertainty on the tiles' clock pins, set in the repair sessions only,
+does this without adding buffers elsewhere: 26 ps there (8 ps plus 18 ps) in
+place of the clock's 8 ps. We tried the mechanism in the view-linked session at
+FF. With 18 ps on the eight ``core_clk`` pins, ``win_data[39]`` of tile 6 went
+from -16.5 to -26.5 ps and ``trk_out_ready`` from -10.8 to -20.8 ps, while the
+``desc_data[6]`` endpoint stayed at -43.8 ps. If tile outputs become tight, they
+need up to 35 ps more.
 
 The view could instead carry the tile's own margins. Its hold and setup checks
 would need the derated figures of the same session, which ``write_timing_model``
 cannot give, and a clock slew at ``core_clk`` near the top's (11 ps at FF, 18 ps
 at SS, set as an input transition so that no driver delay enters the arcs). It
 would also need a shortest-path clock-to-output arc for hold. We changed neither
-the views nor the repair margins, because either change rebuilds the top.
+the views nor the margins. New views rebuild the top from its scan stage, and a
+new margin reruns its repair and routing.
 
 Not checked: the setup checks of the views, which lack the same 5% (setup at
 tile pins was not compared pin by pin), and shift mode pin by pin, because the
