@@ -221,7 +221,8 @@ slack                                   -70.0                   -50.3           
 The flat check therefore reads port paths 19.6 ps (SS) and 28.6 ps (FF) better
 than sign-off. Its shift-mode figures are port paths too, and sign-off times
 them: ``scan_in[22]`` into ``u_lists/g_set[2].g_bucket[28].head_reg[6]`` reads
--26.5 ps flat and -36.0 ps in sign-off at SS (reference 504.2 against 494.7 ps),
+-26.5 ps flat and -36.0 ps in sign-off at SS (the flat reference register is
+``u_seed/beat1[16]`` at 504.2 ps, sign-off's ``u_table/state_wdata[56]``),
 and ``seed_data[2]`` into ``u_seed/beat2[2]`` reads -18.5 ps flat and -43.2 ps in
 sign-off at FF. Sign-off's worst in shift mode is the ``desc_data`` path above.
 Since flat timing reads these paths better than sign-off, they never fail flat
