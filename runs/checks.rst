@@ -218,7 +218,7 @@ Lines from the report at SS (``build/checks/clocks_ftk_top_slow.txt``)::
 The offsets are the top registers' arrivals less the tile's port registers', earliest
 and latest, and the skew is the larger of the two magnitudes:
 
-====  =========  =================  =========  ==========
+====  =========  =================  =========  =================
 tile  SS, width  SS, top registers  FF, width  FF, top registers
 ====  =========  =================  =========  =================
 0     121.2      -29.1 to +92.1     90.3       -33.9 to +56.4
@@ -256,7 +256,7 @@ What this leaves out:
 - Scan pins and the write-back clock gates enabled from ``trk_out_valid`` are not
   measured. Their paths are timed by sign-off's setup and hold.
 - route_top_2 has no routed database yet, so the check has not run on it.
-=======
+
 Flat timing against sign-off, hold (route_top_1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
