@@ -95,6 +95,9 @@ export FTK_SCAN_ORDER_STEP = 15
 # extracted wires.
 export FTK_SETUP_MARGIN = 20
 export FTK_HOLD_MARGIN = 10
+# Extra hold margin at the tiles' inputs from global route on, for what the tile's
+# timing view reads better than its netlist.
+export FTK_TILE_HOLD_VIEW_MARGIN = 18
 
 # ECO
 # Targets in ps of the threshold-voltage ECO on the routed top. The top has LVT and

@@ -25,7 +25,18 @@ set_dont_touch [get_nets -quiet {tile_drop_* tile_rise_*}]
 source $::env(FTK_SCRIPTS)/fence_join.tcl
 set old_insts [[ord::get_db_block] getInsts]
 repair_design -slew_margin 10 -cap_margin 10
+
+# Hold into a tile reads up to 18 ps better from the tile's timing view than in the
+# tile's own netlist at SS (route_top_1), since the view's checks take no derate
+# and its clock pins are characterized at zero slew. Repair gives the tiles' clock
+# pins that much more hold uncertainty than the constraints' 8 ps.
+set tile_clocks [get_pins -quiet g_tile*/core_clk]
+if {[llength $tile_clocks] != 8} {
+  error "grt: [llength $tile_clocks] tile clock pins, not 8"
+}
+set_clock_uncertainty -hold [expr {8 + $::env(FTK_TILE_HOLD_VIEW_MARGIN)}] $tile_clocks
 repair_timing -hold -hold_margin $::env(FTK_HOLD_MARGIN) -setup_margin $::env(FTK_SETUP_MARGIN)
+set_clock_uncertainty -hold 8 $tile_clocks
 unset_dont_touch [get_nets -quiet {tile_drop_* tile_rise_*}]
 join_fences $old_insts
 
