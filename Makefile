@@ -26,17 +26,39 @@ sign-function:
 -include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
-# Function, coverage and mutants at both levels, the tile through global placement with
-# its own checks, the early constraint checks of both levels, and the floorplan check.
-CI_JOBS ?= 8
+# Four chains that share no files run side by side: the function checks of each level
+# (coverage at the top only), the tile through global placement with its own checks and
+# the floorplan check, and the top's synthesis. Each placement or netlist then gets its
+# early constraint check. The sub-make runs with -k, so every chain finishes and the
+# target fails if any of them failed.
+# The top's mutant check is the longest chain, so it takes most of the cores. Both
+# function runs and the flows together stay near the machine's 15 cores, because a
+# bench run slowed by a crowded machine can be judged hung.
+CI_JOBS_TOP ?= 10
+CI_JOBS_TILE ?= 4
+CI_CHAINS = ci-function-top ci-function-tile ci-flow-tile ci-flow-top
+CI_START := $(shell date +%s)
+
+.PHONY: $(CI_CHAINS)
 
 ci:
-	$(SIGNOFF) run signoff/ftk_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_ftk_top
-	$(SIGNOFF) run signoff/ftk_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_ftk_tile
-	$(MAKE) ci-tile-gpl
+	$(MAKE) -k -j $(words $(CI_CHAINS)) --output-sync=target $(CI_CHAINS)
+
+ci-function-top:
+	$(SIGNOFF) run signoff/ftk_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS_TOP) --out build/signoff/ci_ftk_top
+	@echo "$@ done after $$(( $$(date +%s) - $(CI_START) )) s"
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/ftk_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS_TILE) --out build/signoff/ci_ftk_tile
+	@echo "$@ done after $$(( $$(date +%s) - $(CI_START) )) s"
+
+ci-flow-tile: ci-tile-gpl
 	$(SIGNOFF) run signoff/ftk_tile.toml --early build/ftk_tile/3_3_gpl.odb --out build/signoff/ci_ftk_tile_early
-	$(MAKE) synth-top
+	@echo "$@ done after $$(( $$(date +%s) - $(CI_START) )) s"
+
+ci-flow-top: synth-top
 	$(SIGNOFF) run signoff/ftk_top.toml --early build/ftk_top/1_synth.v --out build/signoff/ci_ftk_top_early
+	@echo "$@ done after $$(( $$(date +%s) - $(CI_START) )) s"
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then the
