@@ -147,6 +147,8 @@ Records
 - ``cells.rst``: cell counts by class at the first synthesis and placement of the
   tile, and the choice of ``CONTEXTS``.
 - ``mutants.rst``: mutant figures at both levels and the survivors that are open.
+- CI time: the chains of ``make ci`` timed one after another and side by side
+  (ci_serial, ci_parallel), and each level's function checks alone.
 - ``place_ftk_tile.rst`` and ``place_ftk_tile.png``: the tile's placement record
   (place_tile_4, with stage figures, Vt mix, M6 bands, chains and global route).
 - ``route_ftk_tile.rst`` and ``route_ftk_tile.png``: the tile's clock tree,

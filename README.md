@@ -122,8 +122,17 @@ The test command, which CI runs from a clean checkout:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the
 top and the same without coverage on the tile, takes the tile through global
 placement with the flow's own checks and the floorplan check, and runs the early
-constraint checks on the placed tile and on the top's synthesized netlist. It takes
-about 30 minutes on 15 cores.
+constraint checks on the placed tile and on the top's synthesized netlist. These four
+chains share no files and run side by side, with the top's function run on 10 cores
+(`CI_JOBS_TOP`) and the tile's on 4 (`CI_JOBS_TILE`). A failing chain does not stop
+the others, and the target fails at the end.
+
+From a clean clone, `bash .ci/run` took 11.1 minutes (run ci_parallel at 43c5656),
+against 25.6 minutes with the chains one after another (ci_serial at b3fb9a7). Both
+were measured beside other jobs, which used 3.0 and 6.3 cores on average. The top's
+mutant check sets the time. Its last 3.8 minutes are a serial analysis of one
+set-aside mutant and the run of its replacement, which more cores do not shorten.
+The step times are in the CI time record in `runs/`.
 
 `make cases` rebuilds the bench cases from the model. `make coverage`,
 `make mutants-top` and `make mutants-tile` run single function checks.
