@@ -22,8 +22,10 @@ check-vt-tile      ``check_vt.tcl``                SLVT share of the level's cel
 check-vt-top
 check-clocks-tile  ``check_clocks.tcl``            utilization, insertion delay, and at the top the
 check-clocks-top                                   window of each tile's boundary registers, 30 ps
-check-fence        ``check_fence.tcl``             fence area, at most half the core, and the
-                                                   longest read-port net (reported)
+check-fence        ``check_fence.tcl``             fence area, at most half the core, every member
+                                                   inside it, correlation and soft-argmax cells
+                                                   within 1.08 um of its edges, and the longest
+                                                   read-port net (reported)
 check-fetch        ``fetch_latency.sh``            request to descriptor at the correlation input,
                                                    at most 7 cycles
 check-flat         ``check_flat_timing.tcl``       setup and hold of both levels linked, each mode
@@ -53,7 +55,11 @@ How the checks work
   core would then be larger than planned.
 - The fence check follows each read-port net (``r1_*``, ``r2_*``,
   ``peak_reference``, ``sum_*``) through buffers to its last loads and reports the
-  half perimeter of its pins, and its routed length once routed.
+  half perimeter of its pins, and its routed length once routed. It counts the
+  fence's members by class and origin, and fails if any lies outside the fence. A
+  unit abuts the fence where its cells lie within the 1.08 um ring that
+  legalization keeps round the fence, and the report gives the length of each edge
+  that they line.
 - The fetch check binds a monitor into every tile of the bench's workload run. It
   pairs each ``win_req_valid`` with the next ``win_data_valid`` and counts one more
   cycle for the correlation's input register.
@@ -141,6 +147,11 @@ scan, top          final.odb and routed tile    all 59,902 flops on 24 chains, 1
                                                 1,587 to 1,589, 23 (cfg_clk) 133
 fence              routed tile                  38.4% of the core, r2_template[40] at       PASS
                                                 52.6 um routed
+fence, members     final.odb (route_tile_4)     17,200 members inside (13,513 of            PASS
+and neighbours                                  u_ctx_file, 3,687 joined by the flow);
+                                                u_corr lines 10.6 of the 55.0 um south
+                                                edge, u_softargmax 22.1 of the 70.2 um
+                                                east edge
 fetch              RTL, workload run            5 cycles in every tile                      PASS
 x after reset      RTL                          no unknown control output                   PASS
 Vt, tile           final.odb (route_tile_4)     SLVT 13.6% of 40,347 cells                  PASS
@@ -177,8 +188,8 @@ Failures on bad inputs
 ----------------------
 
 Each case was run on the tile after its tree (``4_4_cts.odb``, the placed
-``3_5_dpl.odb`` for the clock check) or on the branch's RTL, and ``make checks-bad``
-repeats them:
+``3_5_dpl.odb`` for the clock check) or on the branch's RTL, the two later fence
+cases on the routed tile of route_tile_4, and ``make checks-bad`` repeats them:
 
 ==================================  ===================================================================
 case                                verdict
@@ -193,6 +204,11 @@ reset
 swapped to SLVT
 ``fence_widen.tcl``: a second box   ``CHECK-FENCE FAIL: the fence takes 58.4 % of the core, over 50 %``
 over the core's lowest fifth
+``fence_member_out.tcl``: one       ``CHECK-FENCE FAIL: 1 of 17200 fence members lie outside it, first
+member moved to the core's corner   hold11498``
+``fence_apart.tcl``: every          ``CHECK-FENCE FAIL: u_softargmax does not abut the fence: none of its
+soft-argmax cell moved to the       2601 cells lies within 1.08 um of an edge``
+core's west edge
 the placed tile, before its tree    ``CHECK-CLOCKS FAIL: 1866 registers hang on the core_clk port's own
                                     net, so the database has no clock tree``
 ``fetch_three_repeaters.patch``:    the bench passes, then

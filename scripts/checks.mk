@@ -27,6 +27,10 @@ CHECK_FETCH_MAX = 7
 # Outputs of the context file's three read ports: R1 to issue, R2 to correlation and
 # R3 to soft-argmax.
 CHECK_READ_PORTS = r1_* r2_* peak_reference* sum_w* sum_x* sum_y*
+# Units that must abut the fence (requirements, context file), within the ring of
+# placement blockage that legalization keeps round it (FTK_FENCE_RING).
+CHECK_ABUT_UNITS = u_corr u_softargmax
+CHECK_ABUT_BAND = 1.08
 
 .PHONY: checks checks-bad check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
   check-clocks-tile check-clocks-top check-fetch check-flat
@@ -59,10 +63,12 @@ check-fetch:
 	BUILD_DIR=$(CURDIR)/$(CHECKS)/fetch_latency FETCH_MAX=$(CHECK_FETCH_MAX) scripts/fetch_latency.sh
 
 # CONTEXT-FILE PLACEMENT REPORT
+check_fence = FTK_FENCE_MAX=$(CHECK_FENCE_MAX) FTK_READ_PORTS="$(CHECK_READ_PORTS)" \
+	FTK_ABUT_UNITS="$(CHECK_ABUT_UNITS)" FTK_ABUT_BAND=$(CHECK_ABUT_BAND) $(check_openroad) scripts/check_fence.tcl
+
 check-fence:
 	mkdir -p $(CHECKS)
-	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_REPORT=$(CHECKS)/fence.txt FTK_FENCE_MAX=$(CHECK_FENCE_MAX) \
-	  FTK_READ_PORTS="$(CHECK_READ_PORTS)" $(check_openroad) scripts/check_fence.tcl
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_REPORT=$(CHECKS)/fence.txt $(check_fence)
 
 # UTILIZATION, INSERTION DELAY AND BOUNDARY SKEW
 # These run through the level's ORFS configuration for its libraries and SDC, one
@@ -151,8 +157,14 @@ check-bad-vt:
 check-bad-fence:
 	mkdir -p $(BAD)
 	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_OUTPUT=$(BAD)/fence_widen.odb $(check_openroad) tests/cases/checks/fence_widen.tcl
-	$(call expect_fail,FTK_CHECK_DB=$(BAD)/fence_widen.odb FTK_CHECK_REPORT=$(BAD)/fence.txt FTK_FENCE_MAX=$(CHECK_FENCE_MAX) \
-	  FTK_READ_PORTS="$(CHECK_READ_PORTS)" $(check_openroad) scripts/check_fence.tcl,$(BAD)/fence.log,^CHECK-FENCE FAIL: the fence takes)
+	$(call expect_fail,FTK_CHECK_DB=$(BAD)/fence_widen.odb FTK_CHECK_REPORT=$(BAD)/fence.txt $(check_fence),\
+	  $(BAD)/fence.log,^CHECK-FENCE FAIL: the fence takes)
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_OUTPUT=$(BAD)/fence_member_out.odb $(check_openroad) tests/cases/checks/fence_member_out.tcl
+	$(call expect_fail,FTK_CHECK_DB=$(BAD)/fence_member_out.odb FTK_CHECK_REPORT=$(BAD)/fence_member_out.txt $(check_fence),\
+	  $(BAD)/fence_member_out.log,^CHECK-FENCE FAIL: 1 of [0-9]* fence members lie outside it)
+	FTK_CHECK_DB=$(CHECK_TILE_DB) FTK_CHECK_OUTPUT=$(BAD)/fence_apart.odb $(check_openroad) tests/cases/checks/fence_apart.tcl
+	$(call expect_fail,FTK_CHECK_DB=$(BAD)/fence_apart.odb FTK_CHECK_REPORT=$(BAD)/fence_apart.txt $(check_fence),\
+	  $(BAD)/fence_apart.log,^CHECK-FENCE FAIL: u_softargmax does not abut the fence)
 
 # The tile's database before the tree stands in for a level whose tree is missing.
 CHECK_TILE_PLACED ?= $(CHECK_TILE)/3_5_dpl.odb
