@@ -42,8 +42,12 @@ if {$mode eq "func"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk}]
+# The views for the SoC (FTK_VIEW) are written without drivers, because
+# write_timing_model adds a driver's delay to every arc.
+if {![info exists ::env(FTK_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk cfg_clk}]
+}
 set_load 5 [all_outputs]
 
 # TRANSITIONS

@@ -32,14 +32,22 @@ if {$routed} {
 }
 
 # TIMING VIEW
+set design $::env(DESIGN_NAME)
 file mkdir $::env(FTK_OUTPUT_DIR)
-write_timing_model -library_name ftk_tile_$corner -cell_name $::env(DESIGN_NAME) \
-  $::env(FTK_OUTPUT_DIR)/ftk_tile_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(FTK_OUTPUT_DIR)/${design}_$corner.lib
 
 # LAYOUT VIEW
-# M1 to M5 are obstructed whole. M6 is obstructed except for the bands that the top
-# keeps for its buses, which hold no wire of the tile.
-if {$corner eq "slow"} {
+# The top's abstract is the tool's own, with every routing layer that it uses
+# obstructed over its wires.
+set lef $::env(FTK_OUTPUT_DIR)/$design.lef
+if {$corner eq "slow" && ![info exists ::env(FTK_BAND_SHARE)]} {
+  write_abstract_lef -bloat_occupied_layers $lef
+}
+
+# The tile's M1 to M5 are obstructed whole. M6 is obstructed except for the bands
+# that the top keeps for its buses, which hold no wire of the tile.
+if {$corner eq "slow" && [info exists ::env(FTK_BAND_SHARE)]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -52,7 +60,6 @@ if {$corner eq "slow"} {
   }
   set bands [lsort -integer -index 0 $bands]
 
-  set lef $::env(FTK_OUTPUT_DIR)/ftk_tile.lef
   write_abstract_lef -bloat_occupied_layers $lef.full
   set um {x {format %.3f [expr {$x / double($::dbu)}]}}
   set width [apply $um [$die xMax]]
