@@ -24,6 +24,7 @@ sign-function:
 -include flow/flow.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Function, coverage and mutants at both levels, the tile through global placement with
@@ -39,15 +40,16 @@ ci:
 	$(SIGNOFF) run signoff/ftk_top.toml --early build/ftk_top/1_synth.v --out build/signoff/ci_ftk_top_early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each, then the
-# project's own checks. A failing step does not stop the later ones, and the target
-# fails at the end if any step failed.
+# Every level from a clean checkout to GDS, the sign-off command on each, the
+# project's own checks, then the hand-off views. A failing step does not stop the
+# later ones, and the target fails at the end if any step failed.
 signoff:
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) views-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:

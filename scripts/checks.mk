@@ -126,7 +126,7 @@ BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
-  check-bad-fetch check-bad-flat check-bad-floorplan
+  check-bad-fetch check-bad-flat check-bad-floorplan check-bad-handoff
 
 check-bad-scan:
 	mkdir -p $(BAD)
