@@ -204,10 +204,10 @@ reset
 swapped to SLVT
 ``fence_widen.tcl``: a second box   ``CHECK-FENCE FAIL: the fence takes 58.4 % of the core, over 50 %``
 over the core's lowest fifth
-``fence_member_out.tcl``: one       ``CHECK-FENCE FAIL: 1 of 17200 fence members lie outside it, first
-member moved to the core's corner   hold11498``
-``fence_apart.tcl``: every          ``CHECK-FENCE FAIL: u_softargmax does not abut the fence: none of its
-soft-argmax cell moved to the       2601 cells lies within 1.08 um of an edge``
+``fence_member_out.tcl``: one       ``CHECK-FENCE FAIL: 1 of 17200 fence members lie outside it,``
+member moved to the core's corner   ``first hold11498``
+``fence_apart.tcl``: every          ``CHECK-FENCE FAIL: u_softargmax does not abut the fence:``
+soft-argmax cell moved to the       ``none of its 2601 cells lies within 1.08 um of an edge``
 core's west edge
 the placed tile, before its tree    ``CHECK-CLOCKS FAIL: 1866 registers hang on the core_clk port's own
                                     net, so the database has no clock tree``
@@ -215,6 +215,10 @@ the placed tile, before its tree    ``CHECK-CLOCKS FAIL: 1866 registers hang on 
 three register stages on the        ``FETCH-LATENCY FAIL: 8 cycles from request to descriptor, over 7``
 feeder-to-tile data
 the netlists without SPEF           ``FLAT-TIMING FAIL: .../build/checks/bad/missing.spef does not exist``
+the tile's hand-off folder of       ``HANDOFF FAIL: ftk_tile: 2 of 16 views missing or empty``
+route_tile_4 without its fast       ``(ftk_tile.lef empty, ftk_tile_fast.lib missing)``, and the
+Liberty view and with an empty      manifest lists neither with a size
+abstract
 ==================================  ===================================================================
 
 Every failing run exited with status 1.

@@ -1,0 +1,411 @@
+Jargeau-FTK integration notes
+=============================
+
+``ftk_top`` is a hard block for the SoC. It holds eight ``ftk_tile`` instances, the
+twelve SRAM macros of the band buffer and the track table, and the top's own logic
+on ``core_clk`` (1.0 GHz), with a register port on ``cfg_clk`` (200 MHz). Signals
+use M1 to M7, and M8 and M9 carry only the power mesh, which the SoC feeds through
+bumps. The SoC instantiates ``ftk_top`` alone. The tile's views come with it for
+flat timing, for the netlist and for layout checks of the merged GDS.
+
+What the block does at its ports is specified in the interface note, and the
+derivations of the sizes, clocks, resets and power grid are in the specification.
+These notes give what the SoC team needs beyond that, and name the run behind each
+figure.
+
+The design is not signed off. The tile is (route_tile_4, SIGNOFF PASS). The top's
+routed database of record, route_top_1, fails setup, hold, port skew, slew, the VSS
+drop and the rtl proof, and a second pass of the top (route_top_2) is being routed.
+The hand-off views are built from whichever routed databases exist, and their
+manifest says which run they come from and what sign-off said of it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/ftk_tile/``
+and ``build/handoff/ftk_top/``. ``make signoff`` runs it at its end. Nothing of it
+is committed.
+
+==============================  ===================================================================
+file                            content
+==============================  ===================================================================
+``LEVEL.gds``                   final layout. The top's has the tile's GDS merged in. The SRAM cells
+                                are empty, since the kit has no layout for them.
+``LEVEL.lef``                   abstract, with the pins, the supply pins and the obstructions
+``LEVEL.v``                     netlist of the routed database, without fill, tap and decap cells
+``LEVEL_CORNER.lib``            timing view at ``slow``, ``typical`` and ``fast``
+``LEVEL_CORNER.spef``           parasitics of the routed database, one file for every corner
+``LEVEL_MODE_CORNER.sdc``       constraints of mode ``func`` or ``shift`` at each corner, resolved
+``ftk_tile_context_file.txt``   the context-file placement report of the tile
+``MANIFEST.txt``                size and SHA-256 of every file, the database and its SHA-256, the
+                                run, sign-off's verdict on that database, and the commit
+==============================  ===================================================================
+
+=========  ============  =======  ===========
+corner     kit corner    supply   temperature
+=========  ============  =======  ===========
+slow       SS            0.63 V   100 C
+typical    TT            0.70 V   25 C
+fast       FF            0.77 V   0 C
+=========  ============  =======  ===========
+
+The routed databases are named on the command line when they are not this
+checkout's own build:
+
+=========================  ===================================  ============================
+variable                   meaning                              default
+=========================  ===================================  ============================
+``HANDOFF_TILE``           the tile's routed build folder       ``build/ftk_tile``
+``HANDOFF_TOP``            the top's routed build folder        ``build/ftk_top``
+``HANDOFF_TILE_SIGNOFF``   sign-off's output on that tile       ``build/signoff/ftk_tile``
+``HANDOFF_TOP_SIGNOFF``    sign-off's output on that top        ``build/signoff/ftk_top``
+``HANDOFF_TILE_RUN``       the tile's run name, for the         ``not named``
+                           manifest
+``HANDOFF_TOP_RUN``        the top's run name, likewise         ``not named``
+``HANDOFF_THREADS``        threads of each session              4
+=========================  ===================================  ============================
+
+The tile's folder must hold ``final.odb``, ``final.gds``, ``final.spef`` and the
+routed views in ``routed/``, and the top's ``final.odb`` and ``final.gds``. The
+target fails when a step fails or a view is missing or empty, and the manifest then
+lists that view as missing or empty, without a size or hash.
+``make check-bad-handoff`` shows this on a copy of the tile's folder.
+
+How the views are made:
+
+- The tile's GDS, abstract and timing views are the flow's own for the routed tile
+  (``routed/``), and its SPEF is the final stage's extraction from which those views
+  were written. The top's GDS is the flow's final one. The top's wires are
+  extracted by ``make handoff`` with the same rules (``flow/scripts/extract.tcl``),
+  since the top's flow does not extract.
+- The kit has one set of extraction rules, so the three SPEF files of a level are
+  the same file. We hand off the flow's extraction rather than sign-off's
+  parasitics because it is written from the database whose netlist is handed off,
+  with its net names as they stand there. Sign-off's own export turns escaped
+  hierarchy separators in names into plain ones (619 net names in route_tile_4),
+  so its SPEF would not annotate this netlist. The values agree: every net's total
+  capacitance equals that of sign-off's ``SS.spef``, 39.91 pF over 40,028 nets in
+  route_tile_4 and 217.38 pF over 76,007 nets in route_top_1.
+- Each timing view is written by ``flow/scripts/abstract.tcl`` in a session with
+  one corner loaded, from the SDC without port drivers, because
+  ``write_timing_model`` adds a driver's delay to every arc and, with several
+  corners loaded, gives every view the slow clock-to-output. The views are written
+  in the flow's mode, in which ``scan_en`` is free and bounded by the shift period,
+  so they hold the functional arcs at 1.0 GHz and the scan arcs together. Arcs count
+  from the clock pin.
+- The SDC files are read as sign-off reads them, one session for each mode and
+  corner: the mode variables set (``SIGNOFF_MODE``, ``SIGNOFF_CORNER``,
+  ``SIGNOFF_ROLE``), the routed SPEF read, clocks propagated. They are written back
+  by ``write_sdc``, so each port budget stands as a plain ``set_input_delay`` or
+  ``set_output_delay`` with ``-reference_pin`` on the register nearest that corner's
+  mean clock arrival. Times are in ps and capacitances in fF.
+- The top's abstract is the tool's own. It obstructs M1 to M9 over the core and
+  gives VDD and VSS as pins on the M9 straps.
+
+Outline and pins
+----------------
+
+The outlines were frozen at RTL freeze (specification, section Floorplan):
+
+=====  ===================  =====================================  ============
+level  die (um)             core (um)                              die (um2)
+=====  ===================  =====================================  ============
+top    582.984 x 368.280    5.4, 5.4 to 577.584, 362.880           214,701.9
+tile   112.158 x 93.690     1.08, 1.08 to 111.078, 92.610          10,508.1
+=====  ===================  =====================================  ============
+
+The tile of route_tile_4 has exactly this outline. Note that route_top_1 was laid
+out from a derived outline of 584.172 x 369.090 um, which its LEF carries, and
+route_top_2 from one of 584.280 x 369.360 um. Only a top built from the fixed
+outline of the current flow has the frozen die, so the SoC floorplan must take the
+size from the ``SIZE`` line of the LEF it is given.
+
+===============================================  =====  =====  ========================================
+pins                                             edge   layer  place (route_top_1)
+===============================================  =====  =====  ========================================
+``desc_*``                                       west   M4     y 47.6 to 88.7 um
+``seed_*``, ``res_*``                            east   M4     y 43.5 to 72.6 um
+register port                                    south  M5     x 442.4 to 455.9 um, unread ``cfg_wdata``
+                                                               bits elsewhere on the edge
+``core_clk``                                     south  M5     x 292.1 um, the middle of the edge
+``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``       south  M5     x 443.3, 264.2 and 457.3 um
+``scan_en``, ``scan_in``, ``scan_out``           south  M5     x 39.1 to 550.9 um
+===============================================  =====  =====  ========================================
+
+The pin placer keeps the east and west pins in the lowest 30% of the edge, beside
+the SRAMs, so the pins of a later run lie on the same edges and layers but not at
+the same points. The LEF of the run is the reference.
+
+The tile has every pin on its south edge on M5, with ``core_clk`` in the middle.
+Inside the top, the top keeps one M6 track in three over each tile as three
+horizontal bands for its buses (specification, section M6 over the tiles). That
+concerns only the top's own routing.
+
+Power grid and bumps
+--------------------
+
+The tile's grid runs from its M1 rails through M5 and M6 straps, and the top joins
+its M6 straps from M7. The top's grid is as follows (``flow/scripts/pdn_top.tcl``):
+
+=====  ============  ========  ============================================
+layer  width (um)    pitch     use
+=====  ============  ========  ============================================
+M5     0.12          5.4 um    the top's own cells
+M6     0.288         5.4 um    the top's own cells
+M7     0.544         10.8 um   over everything, joins the tiles' M6 straps
+M8     1.6           10.8 um   mesh, 1.0 um between straps
+M9     1.6           10.8 um   mesh and supply pins, 1.0 um between straps
+=====  ============  ========  ============================================
+
+The bumps of each rail sit on a 43.2 um grid and the two rails' grids are offset
+by half a pitch, so three straps of a rail in four carry no bump (specification,
+section Power). Each bump feeds the nearest M9 strap of its rail at three points
+across a 16 um pad. ``make bumps-top`` writes these points from the routed top's
+M9 straps into ``signoff/ftk_top.bumps.toml``, and sign-off's IR drop is fed there. The SoC's
+bump map must match that grid, or the IR figures below do not hold.
+
+route_top_1 still has the earlier mesh, with M8 and M9 straps every 21.6 um. Its LEF
+gives VDD and VSS straps at that pitch.
+
+Clocks
+------
+
+========  =========  =============  ==================================================
+clock     func       shift          note
+========  =========  =============  ==================================================
+core_clk  1.0 GHz    10 ns          everything except the register file
+cfg_clk   200 MHz    10 ns          the register file and the cfg sides of the crossings
+========  =========  =============  ==================================================
+
+The clocks are asynchronous, and every crossing is a held word behind a four-phase
+handshake with two-flop synchronizers (specification, section Clocks). Sign-off
+times them with 30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and
+nets, and 10% on the SRAMs.
+
+Each port budget counts from the mean clock arrival at the block's registers, not
+from the clock pin. The SoC must therefore clock the registers that face
+``ftk_top`` about as late as the top's own registers, or budget the difference.
+
+==================================================  ============  ============  ============
+route_top_1                                         SS            TT            FF
+==================================================  ============  ============  ============
+``core_clk``, mean at the registers (sign-off)      532.6 ps      402.7 ps      328.9 ps
+``cfg_clk``, mean at the registers (sign-off)       68.3 ps       50.6 ps       41.2 ps
+``core_clk``, first and last register (views)       303, 621 ps   237, 485 ps   199, 406 ps
+==================================================  ============  ============  ============
+
+A SoC register clocked with no such delay fails hold at the ports.
+``ftk_top_slow.lib`` of route_top_1, for example, asks ``desc_data[127]`` to be held
+503 ps after ``core_clk`` at the pin. The tile's insertion is 261.3 ps at SS and
+154.5 ps at FF (route_tile_4), and the top matches its tile trunk to it.
+
+Resets and bring-up
+-------------------
+
+Both resets are active low and asynchronous to their clocks, and each is
+synchronized inside. Their minimum lengths are derived in the specification
+(section Resets), and the effect of each at the ports is in the interface note
+(section Resets).
+
+==============  =====================================  ==============================================
+reset           minimum asserted length                after its release
+==============  =====================================  ==============================================
+``core_rst_n``  5 ``core_clk`` cycles (5 ns)           ``desc_ready`` and ``seed_ready`` rise 260 to
+                                                       300 ``core_clk`` cycles later, after the track
+                                                       table has been swept
+``cfg_rst_n``   4 ``cfg_clk`` cycles (20 ns)           ``cfg_ack`` answers once the synchronized reset
+                                                       has ended, 3 to 4 ``cfg_clk`` cycles later
+==============  =====================================  ==============================================
+
+The lengths count clock edges, so the clocks must run while a reset is asserted.
+We bring the block up in this order:
+
+1. Start ``core_clk`` and ``cfg_clk``, with ``scan_en`` low.
+2. Assert both resets for at least their minimum lengths. They may overlap in any
+   order.
+3. Release both resets. The cfg side sends the SETTINGS word to the core after
+   either release.
+4. Write SETTINGS if the reset value does not serve. A frame whose ``desc_sof`` is
+   accepted more than 66 ns after the write's ``cfg_ack`` uses the new value.
+5. Wait for ``seed_ready`` and ``desc_ready``, then send the START commands of the
+   first tracks.
+6. Send frames. Descriptor beats before the first ``desc_sof`` are accepted and
+   dropped.
+
+Ports
+-----
+
+Every budget below is the share of the period outside the block, on both the
+``-max`` side and with a ``-min`` of 0, counted from the mean clock arrival above
+(``flow/ftk_top.sdc``). Sign-off holds the SDC to the limits of the specification
+and to the entries of ``signoff/ftk_top.toml``.
+
+==================================================  ========  =================  =================
+ports                                               clock     func, in and out   shift, in and out
+==================================================  ========  =================  =================
+``desc_*``                                          core_clk  400 ps             400 ps
+``seed_*``                                          core_clk  450 ps             450 ps
+``res_*``                                           core_clk  500 ps             500 ps
+register port                                       cfg_clk   2,250 ps           2,250 ps
+``scan_en``, ``scan_in[22:0]``, ``scan_out[22:0]``  core_clk  300 ps             3,000 ps
+``scan_in[23]``, ``scan_out[23]``                   cfg_clk   1,500 ps           3,000 ps
+``core_rst_n``, ``cfg_rst_n``                       none      1,000 ps, no hold  1,000 ps, no hold
+==================================================  ========  =================  =================
+
+The register port is ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+``cfg_ack`` and ``cfg_rdata``. The resets' figure is the bound from the port to the
+synchronizer's first stage.
+
+- Every input but the clocks is driven by ``BUFx4_ASAP7_75t_R``, the clocks by
+  ``BUFx8_ASAP7_75t_R``, and every output drives 5 fF. The SDC limits every
+  transition in the block to 320 ps.
+- ``scan_en`` is held at 0 in func mode and at 1 in shift mode. Its own paths are
+  timed only in shift mode.
+
+The boundary registers are those of the current RTL (post-freeze changes,
+specification section RTL freeze):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - ports
+     - first or last stage at the block's edge
+   * - ``desc_data``, ``desc_sof``, ``desc_camera``
+     - the band writer's input stage register, with no logic ahead
+   * - ``desc_valid``
+     - with ``desc_ready`` into the input stage's valid register, and through a few
+       gates into the ready register
+   * - ``seed_data``, ``seed_last``
+     - the seed decoder's input stage register
+   * - ``seed_valid``
+     - with ``seed_ready`` into the stage's valid register and the ready register
+   * - ``desc_ready``, ``seed_ready``, ``res_valid``, ``cfg_ack``, ``cfg_rdata``
+     - registers
+   * - ``res_data``
+     - a select between two output registers that are read in turn
+   * - ``res_ready``
+     - at most three gates to the output registers' fill flags
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - the register file's decode, into registers on ``cfg_clk``
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - the first stage of a two-flop synchronizer
+
+route_top_1 is the frozen RTL, which has none of the input stages or the result
+output registers. Its ``desc_*``, ``seed_valid`` and ``res_ready`` paths run into
+decode logic and clock-gate enables, and they are among its failing path classes
+(run record Clock tree and routing of ftk_top).
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx*``), and the clock gates open while ``scan_en``
+is high. The chains are stitched by location within each clock domain
+(``flow/scripts/stitch.tcl``), and the stitch stage writes their lengths to
+``reports/3_1_stitch.txt`` of each level.
+
+========  ========  ===================================  ============  ==============
+chains    clock     place                                flops each    inverting
+========  ========  ===================================  ============  ==============
+0 to 15   core_clk  tile ``i``: chains ``2i``, ``2i+1``  3,041, 3,040  ``2i`` only
+16 to 21  core_clk  top                                  1,589         yes
+22        core_clk  top                                  1,587         yes
+23        cfg_clk   register file and crossings          133           yes
+========  ========  ===================================  ============  ==============
+
+The lengths are those of route_tile_4 and route_top_1, 59,902 flops in all. Each
+stage gives QN, so a chain with an odd number of flops returns the inverse of what
+was shifted in.
+
+To load the chains:
+
+- Run both clocks at 10 ns and hold both resets high, so that the synchronizers'
+  first stages capture a known value.
+- Raise ``scan_en`` and shift 3,041 cycles, the longest chain. Chain 23 shifts on
+  ``cfg_clk``, and the others on ``core_clk``.
+- Lower ``scan_en`` for the capture cycles, then raise it to unload.
+
+``make check-scan-top`` shifts a random pattern through every chain of the routed
+netlists in simulation (``scripts/scan_shift.sh``) and compares length and polarity
+with the stitch records. It passes on route_top_1 with route_tile_4. Shift mode at
+SS on route_top_1 reads +732.9 ps of setup and the same -70.0 ps of hold as func
+mode. No test patterns are delivered.
+
+Power and IR drop
+-----------------
+
+Sign-off counts power at TT with the activity of the bench's workload run, which
+keeps the block at full load. Figures resting on the SRAMs' typical-only views, on
+the stated SRAM power or on the tile's own run rather than its copies in the top
+are estimates.
+
+======================================================  ========  =========================
+item                                                    power     run
+======================================================  ========  =========================
+``ftk_top`` in all                                      217.9 mW  route_top_1, estimate
+the top's own cells                                     39.3 mW   route_top_1
+eight tiles, each with its own run's 11.82 mW           94.5 mW   route_tile_4, estimate
+twelve SRAMs by their views                             39.1 mW   route_top_1, estimate
+twelve SRAMs by the stated 4.0 and 2.5 mW per macro     45.0 mW   plan figure
+======================================================  ========  =========================
+
+Static IR drop is shared between the levels, since their drops add: 0.8% inside a
+tile and 1.7% at the top, within the 2.5% of each rail (specification, section
+Power).
+
+====================================================  ==============  ==============
+run                                                   VDD             VSS
+====================================================  ==============  ==============
+route_tile_4, tile                                    0.24%           0.22%
+route_top_1, top, 21.6 um mesh                        1.41%           1.85%, fails
+route_top_1, top, with the 10.8 um mesh               0.98%           1.33%
+====================================================  ==============  ==============
+
+The top's figures are estimates, since the SRAM power in them is the stated and
+typical-view power. The worst VSS point of route_top_1 is the east table SRAM
+(``g_table[1].u_template``), 22 um east of the last bumped VSS strap.
+
+Open items
+----------
+
+``signoff/pending`` lists every open item with its current figure. In short:
+
+- ``ftk_top:size``: the top's own logic is about 56,000 cells. The row measures it
+  against the earlier ceiling of 45,000, and the locked limits now allow 114,000.
+- ``ftk_top:slack``: route_top_1 misses setup and hold on port paths, selects and
+  tile outputs, and route_top_2 reads -62.5 ps of setup at global route but is not
+  yet routed.
+- ``ftk_top:rtl``: the rtl proof of route_top_1 leaves some registers unproved, and
+  the array mapping of route_top_2 proves all of them on its synthesized netlist.
+- ``ftk_top:ir``: VSS drops over the top's share at the east table SRAM, and the
+  10.8 um mesh brings it within the share on route_top_1.
+- ``ftk_top:clocks``: port skew and the clock slew at one reset copy exceed their
+  limits in route_top_1.
+- ``ftk_top:electrical``: feeder nets to the upper tile row cross a lower-row tile
+  without a buffer, and route_top_2 buffers them in the channels.
+- ``check-clocks-top`` and ``check-flat``: the top-to-tile boundary skew and the
+  flat timing of both levels miss on route_top_1.
+- ``bench-time`` and ``reset-x``: the bench's run time under load and a gap in the
+  four-state check. Neither changes the views.
+
+Known weaknesses of the hand-off
+--------------------------------
+
+- The top's views of route_top_1 carry its derived outline and its 21.6 um mesh,
+  and its timing views carry its failing port paths. They serve floorplanning and
+  a first timing pass of the SoC, not sign-off.
+- The top's timing views time the tiles by the tile's views and the SRAMs by their
+  typical views, so every arc through a tile or an SRAM is an estimate. Flat timing
+  of both levels (``make check-flat``) is the check across the boundary.
+- In shift mode the SDC's reference registers differ from sign-off's, since
+  sign-off times the clock gates' clock arcs from its own copy of the kit's
+  sequential views. Our sessions read the mean ``core_clk`` arrival at SS in shift
+  mode as 522.6 ps at the top and 262.1 ps in the tile, against sign-off's 532.6 and
+  261.3 ps, so the top's shift budgets stand 10 ps earlier than sign-off judges
+  them. In func mode the reference registers equal sign-off's at every corner.
+- The abstract of the top obstructs M9 over the whole block, the supply pins
+  included. A router that will not reach a pin under an obstruction needs the M9
+  obstruction taken off.
+- The GDS holds the SRAMs as empty cells, because the kit has no layout for them.
+  The SoC must merge the memories' own layouts before DRC and LVS of the chip.
+- The timing views carry no power. The power figures above stand in for them.

@@ -139,3 +139,17 @@ utilization, insertion delay and boundary skew, the context-file placement repor
 fetch latency, and flat timing across both levels. It takes several hours.
 `make checks-bad` runs each own check once on a faulty input and fails unless every
 check fails. `runs/checks.rst` records what each check measured.
+
+## Hand-off views
+
+    make handoff
+
+writes what chip integration takes, for `ftk_tile` and `ftk_top`, into
+`build/handoff/LEVEL/`: the GDS (the top's with the tile merged in), the LEF
+abstract, the netlist, Liberty and SPEF at the slow, typical and fast corners, the
+SDC of each mode (`func`, `shift`) at each corner, the tile's context-file placement
+report, and a manifest with each file's size and SHA-256, the commit and the run. It
+packs the routed databases of this build, or others named on the command line
+(`HANDOFF_TILE`, `HANDOFF_TOP` and their sign-off folders), and fails when a view is
+missing or empty. `make signoff` runs it last. The Jargeau-FTK integration notes in
+`doc/` describe the views and what the SoC team needs beyond the interface.
