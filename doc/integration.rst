@@ -102,6 +102,49 @@ How the views are made:
 - The top's abstract is the tool's own. It obstructs M1 to M9 over the core and
   gives VDD and VSS as pins on the M9 straps.
 
+Hand-off run of route_tile_4 and route_top_1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make handoff`` in full at commit 15e288e, with a clean tree, on the tile of
+route_tile_4 and the top of route_top_1 with their sign-off output, on four
+threads. Both manifests pass, with 16 views for the tile (128 MB) and 15 for the top
+(358 MB, each SPEF counted once). They record sign-off's PASS on the tile's
+database and its FAIL on the top's. The two GDS files are those that sign-off judged
+(same SHA-256), on which DRC and LVS pass at both levels.
+
+============  ========  =============================================
+step          time      work
+============  ========  =============================================
+tile-copy     0 s       GDS, abstract, timing views and SPEF copied
+tile-netlist  7 s
+tile-sdc      168 s     six sessions
+tile-fence    2 s       context-file report
+top-copy      1 s       GDS copied
+top-spef      53 s      extraction of the routed top
+top-views     196 s     three sessions, the abstract in the slow one
+top-netlist   10 s
+top-sdc       326 s     six sessions
+manifest      3 s
+total         766 s
+============  ========  =============================================
+
+Beyond the manifests we checked the following:
+
+- The tile's views written by ``abstract.tcl`` as changed for the top equal the
+  routed views of route_tile_4 byte for byte.
+- Every net's capacitance in both SPEF files equals sign-off's (see above).
+- The tile's func SDC at SS, read back into a session with the kit's views alone,
+  gives +21.15 ps of setup and +20.32 ps of hold, sign-off's own figures. In func
+  mode every reference register equals sign-off's at both levels and every corner.
+- The context-file report of route_tile_4 gives a fence of 38.4% of the core whose
+  17,200 members all lie inside it. The correlation cells line 10.6 um of its
+  55.0 um south edge and the soft-argmax cells 22.1 um of its 70.2 um east edge,
+  and the longest read-port net is ``r2_template[40]`` at 52.6 um routed.
+
+We did not read the top's SDC back, compare the top's timing views with flat
+timing, simulate the handed-off netlists, or read the LEF and GDS with another
+tool.
+
 Outline and pins
 ----------------
 
