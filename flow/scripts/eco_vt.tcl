@@ -221,9 +221,10 @@ while {[worst min] < $hold_target && $swaps < $max_swaps} {
     dict set tried [$inst getName] 1
     set old [$inst getMaster]
     set hold_before [worst min]
+    set setup_before [worst max]
     set endpoint_before [get_property $endpoint slack_min]
     swap $inst [flavour_step $old -1]
-    if {[worst max] < $setup_target || [get_property $endpoint slack_min] <= $endpoint_before
+    if {[worst max] < min($setup_before, $setup_target) || [get_property $endpoint slack_min] <= $endpoint_before
         || [worst min] < $hold_before - 0.1} {
       puts [format "hold: %s to %s undone (setup %.1f ps, endpoint %.1f to %.1f ps, hold %.1f ps)" \
         [$inst getName] [[$inst getMaster] getName] [worst max] $endpoint_before \
