@@ -142,7 +142,7 @@ views-tile: $(addprefix $(TILE)/routed/,$(TILE_VIEW_FILES))
 # SIGN-OFF
 # Every check, mode and corner, on the final database and GDS.
 signoff-tile: gds-tile
-	$(SIGNOFF) run signoff/ftk_tile.toml -j $(FTK_THREADS_ftk_tile) --out $(FTK_BUILD)/signoff/ftk_tile
+	$(SIGNOFF) run signoff/ftk_tile.toml -j $(FTK_THREADS_ftk_tile) --out $(FTK_BUILD)/signoff/ftk_tile --record
 
 ci-tile-gpl: $(TILE)/3_3_gpl.odb
 	$(call ftk_stage,ftk_tile,ci_check,$<,$(TILE)/ci_check.log)

@@ -129,4 +129,4 @@ gds-top: $(TOP)/final.gds
 
 # SIGN-OFF
 signoff-top: $(TOP)/final.gds signoff/ftk_top.bumps.toml
-	$(SIGNOFF) run signoff/ftk_top.toml -j $(FTK_SIGNOFF_THREADS_ftk_top) --out $(FTK_BUILD)/signoff/ftk_top
+	$(SIGNOFF) run signoff/ftk_top.toml -j $(FTK_SIGNOFF_THREADS_ftk_top) --out $(FTK_BUILD)/signoff/ftk_top --record
