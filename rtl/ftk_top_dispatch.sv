@@ -123,10 +123,12 @@ module ftk_top_dispatch
   end
 
   // BEATS
+  // The three beats of a load go out in consecutive cycles without looking at the
+  // tile's live ready, which arrives too late from the far tiles to steer the walker.
+  // A tile lowers ready only in the cycle after the last beat of a load, and the next
+  // load is chosen from readies registered after that, so the chosen tile takes every
+  // beat. Assertions at the end of the module check both.
   logic [1:0] beat;
-  logic       beat_taken;
-
-  assign beat_taken = |(trk_in_valid & trk_in_ready);
 
   // CONTROL
   logic rows_ready;
@@ -177,13 +179,11 @@ module ftk_top_dispatch
             state <= WALK_RESULT;
         end
         WALK_SEND: begin
-          if (beat_taken) begin
-            if (beat == 2'd2) begin
-              trk_in_valid <= '0;
-              state <= WALK_FOLLOW;
-            end
-            beat <= beat + 2'd1;
+          if (beat == 2'd2) begin
+            trk_in_valid <= '0;
+            state <= WALK_FOLLOW;
           end
+          beat <= beat + 2'd1;
         end
         WALK_RESULT: begin
           if (result_accept)
@@ -256,7 +256,7 @@ module ftk_top_dispatch
     if (state == WALK_TRACK && !(track_drop || walk_final) && tile_found) begin
       trk_in_data <= {track_id, track_generation, walk_frame, 3'd0, track_camera, 6'd0, track_conf, track_y, track_x};
       trk_in_last <= 1'b0;
-    end else if (state == WALK_SEND && beat_taken) begin
+    end else if (state == WALK_SEND) begin
       trk_in_data <= beat == 2'd0 ? track_template[63:0] : track_template[127:64];
       trk_in_last <= beat == 2'd1;
     end
