@@ -120,7 +120,8 @@ BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
-  check-bad-clocks-top check-bad-fetch check-bad-flat check-bad-floorplan check-bad-early-sof
+  check-bad-clocks-top check-bad-fetch check-bad-flat check-bad-floorplan check-bad-early-sof \
+  check-bad-tile-ready check-bad-dispatch-ready
 
 check-bad-scan:
 	mkdir -p $(BAD)
@@ -143,6 +144,23 @@ check-bad-early-sof:
 	patch -d $(BAD)/early_sof -p1 < tests/cases/checks/early_sof_late_frame.patch
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/early_sof/build tests/unit/top/trace.sh $(BAD)/early_sof,\
 	  $(BAD)/early_sof.log,^ERROR: .*frame 4 had no tracks out when the desc_sof of frame 6 was taken)
+
+# The dispatcher sends the beats of a load without looking at trk_in_ready. Its
+# assertions must stop the bench with a tile that lowers ready for a cycle after the
+# first beat (edges run), and with a walker that takes every tile as ready (workload
+# run, which fills the tiles).
+bad_ready = rm -rf $(BAD)/$(1) && mkdir -p $(BAD)/$(1) && cp -r rtl designs tb tests $(BAD)/$(1)/ && \
+	patch -d $(BAD)/$(1) -p1 < tests/cases/checks/$(2)
+
+check-bad-tile-ready:
+	$(call bad_ready,tile_ready,tile_ready_drop.patch)
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/tile_ready/build TEST=edges tests/unit/top/trace.sh $(BAD)/tile_ready,\
+	  $(BAD)/tile_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_ready_check\[[0-7]\]\.ready_falls_after_last_beat)
+
+check-bad-dispatch-ready:
+	$(call bad_ready,dispatch_ready,dispatch_ready_ignored.patch)
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/dispatch_ready/build TEST=workload tests/unit/top/trace.sh $(BAD)/dispatch_ready,\
+	  $(BAD)/dispatch_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_ready_check\[[0-7]\]\.every_beat_taken)
 
 check-bad-x-reset:
 	rm -rf $(BAD)/x_reset && mkdir -p $(BAD)/x_reset

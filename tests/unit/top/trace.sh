@@ -17,5 +17,5 @@ files=$(python3 -c "import json; d = json.load(open('$root/designs/ftk_top.json'
 
 log="$build/${TEST:-early_sof}.log"
 (cd "$root" && "$build/obj/ftk_tb_trace" +test="${TEST:-early_sof}" +seed="${SEED:-1}" +period_ns=1.0) > "$log" 2>&1 || true
-grep -h '^early_sof:\|^ERROR\|^BENCH' "$log" | head -n 20 || true
+grep -h '^early_sof:\|^ERROR\|%Error\|^BENCH' "$log" | head -n 20 || true
 grep -q '^BENCH PASS' "$log"
