@@ -641,6 +641,34 @@ beat's release is allowed only in its own cycle. ``seed_ready`` falls in the sam
 cycle after a ``desc_sof`` as before and rises one cycle later after each command.
 The workload run still gives 31.97 cycles per track.
 
+The top's clock-tree stage in the fixed-outline run (route_top_3, ``4_4_cts``) then
+failed setup at the slow corner on 78 endpoints, 77 of them on paths from a tile's
+``trk_in_ready`` into the walker. The worst, at -189.6 ps, leaves tile 0 at 888 ps
+(clock pin at 307 ps and the tile view's 581 ps clock-to-output) and passes 14
+cells into ``trk_in_valid``, the first five of them buffers on the wire down from
+the upper tile row. The walker used the live ready to advance its beat count and
+state and to load the beat data. We changed the dispatcher:
+
+- The three beats of a load go out in consecutive cycles, and the walker no longer
+  reads the live ``trk_in_ready``. Only the registered copy from which the tile is
+  chosen takes it.
+- A tile holds ``trk_in_ready`` high from the first beat of a load to the last, and
+  a context stops being free two cycles after it takes a first beat. Ready can
+  therefore fall only in the cycle after the last beat of a load. It rises two
+  cycles after an unload frees a context.
+- The walker chooses its next tile at least three cycles after the last beat of a
+  load, from readies registered one cycle late, so it always sees that fall. The
+  chosen tile then takes each beat in the cycle it is offered.
+
+Assertions in the dispatcher check both rules in every bench run: a tile takes
+every beat offered to it, and its ready falls only in the cycle after a last beat.
+``make checks-bad`` breaks each rule once, with a tile that lowers ready for a cycle
+after the first beat and with a walker that takes every tile as ready. Loads keep
+their cycles, so the ports see no change, and the workload run gives 31.97 cycles
+per track (fn_ready). In the top's synthesis (synth_ready) a tile's ready now
+reaches only the eight ``ready_seen`` registers, through one gate, where before it
+reached 85 registers through up to eight cells.
+
 Risks
 -----
 

@@ -152,6 +152,8 @@ Records
 - ``route_ftk_tile.rst`` and ``route_ftk_tile.png``: the tile's clock tree,
   routing and sign-off (route_tile_1 and route_tile_2; the picture is route_tile_4), with the two tree
   attempts that failed on the way.
+- ``dispatch_ready.rst``: the dispatcher's loads sent without the tiles' live ready,
+  against route_top_3's tree-stage paths (synth_ready, fn_ready).
 - ``signoff.csv``: the main figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record

@@ -20,7 +20,14 @@ final_top   f301321    99.61%, 1,537 of 1,543     98.97%, 670 of 677
 stages_top  299a9ab    99.50%, 1,579 of 1,587     98.86%, 694 of 702
 fn_merge    56a601b    99.50%, 1,579 of 1,587     98.86%, 694 of 702
 fn_case6    b33937a    99.50%, 1,579 of 1,587     98.86%, 694 of 702
+fn_ready    2593c17    99.50%, 1,578 of 1,586     99.00%, 693 of 700
 ==========  =========  =========================  ==========================
+
+fn_ready is the same bench on the dispatcher that sends its beats without the live
+``trk_in_ready``. It drops the walker's wait for a tile's ready, one line and two
+branches. One of them, the wait itself, was open in fn_merge, since no run offered
+a beat to a tile whose ready was low. The other open lines and branches are those
+of fn_merge.
 
 An earlier run on the bench before f3a7bf5 (cov_top) also passed, with ten branches
 open. The bench of f3a7bf5 added three pieces of stimulus from the interface note,

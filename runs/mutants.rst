@@ -30,6 +30,7 @@ stages_top at 299a9ab (6)             28 of 30       18 of 20
 stages_tile at 299a9ab (6)            29 of 30       16 of 20
 fn_merge at 56a601b (7)               29 of 30       19 of 20
 fn_case6 at b33937a (8)               29 of 30       19 of 20
+fn_ready at 2593c17 (8)               29 of 30       19 of 20
 ====================================  =============  ===============
 
 The numbers in brackets are the bench changes in order: an odd hash threshold with
@@ -46,6 +47,9 @@ are the top's draw in CI before the change and
 RTL with the top's input stages, result output registers and select copies on
 bench (7); its survivors are 11 and 91, described below. fn_case6
 (``build/signoff/fn``) is the same RTL on bench (8), with the same survivors.
+fn_ready is bench (8) on the dispatcher that sends its beats without the live
+``trk_in_ready``. It draws the same 50 mutants as fn_merge, with the same verdicts
+and survivors, and its twelve runs took 35.9 s.
 
 Bench time
 ----------

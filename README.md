@@ -39,7 +39,7 @@ Figures name the run that made them; runs are described in `runs/README.rst`.
 | bench runs | all pass, under 40 s together | all pass; 38.1 s under load with the top's input stages, 31.7 s in route_top_1's sign-off run, 43.9 s once under heavier load | fn_merge; route_top_1 |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | fn_merge in runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
-| coverage | 90% of lines and of branches | 99.50% and 98.86% | fn_merge in runs/coverage.rst |
+| coverage | 90% of lines and of branches | 99.50% and 99.00% | fn_ready in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells, passes | route_tile_4 |
 | top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,843 synthesized cells, passes | `signoff run --only size` on the frozen-outline top's synthesis (size_top) |
 | SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_1 (`make check-vt-tile`, `make check-vt-top`) |
@@ -94,8 +94,9 @@ report, a review or a failing test, named in the commit. The last changes before
 freeze came from reports: the top's placement (list-head lookup, per-set bucket
 index, per-tile data rotation, reset copies) and the tile's sign-off run (register
 names that synthesis changed). The top's input stages, result output registers and
-select copies came after the freeze from its global-route timing (specification,
-section RTL freeze). The frozen outlines and their derivation stand in the
+select copies came after the freeze from its global-route timing, and the
+dispatcher's loads sent without the tiles' live ready from route_top_3's clock-tree
+stage (specification, section RTL freeze). The frozen outlines and their derivation stand in the
 specification, section Floorplan.
 
 ## Layout of the repository
