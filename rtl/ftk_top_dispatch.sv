@@ -296,10 +296,15 @@ module ftk_top_dispatch
   assign walk_word = result_valid && result_accept;
 
   // TILE READY CHECKS
-  for (genvar k = 0; k < TILES; k++) begin : g_ready_check
-    every_beat_taken: assert property (@(posedge clk) disable iff (!rst_n)
+  // The loops name the checks, since a statement label would be left behind when the
+  // four-state check blanks assertions for Icarus.
+  for (genvar k = 0; k < TILES; k++) begin : g_every_beat_taken
+    assert property (@(posedge clk) disable iff (!rst_n)
       !trk_in_valid[k] || trk_in_ready[k]);
-    ready_falls_after_last_beat: assert property (@(posedge clk) disable iff (!rst_n)
+  end
+
+  for (genvar k = 0; k < TILES; k++) begin : g_ready_falls_after_last_beat
+    assert property (@(posedge clk) disable iff (!rst_n)
       !$fell(trk_in_ready[k]) || $past(trk_in_valid[k] && trk_in_ready[k] && trk_in_last));
   end
 

@@ -476,12 +476,12 @@ of tile 3's clock pin, the top's    ``ps)``, with tile 3's pin at 910.0 ps again
 parasitics estimated from           database, whose tile 3 reads 111.1 ps; the target needs a miss of 300
 placement                           to 999 ps on tile 3
 the netlists without SPEF           ``FLAT-TIMING FAIL: .../build/checks/bad/missing.spef does not exist``
-``tile_ready_drop.patch``: every    ``[1711000] %Error: ftk_top_dispatch.sv:302: Assertion failed in``
-tile lowers ``trk_in_ready`` for a  ``ftk_tb.dut.u_dispatch.g_ready_check[0].ready_falls_after_last_beat``
+``tile_ready_drop.patch``: every    ``[1711000] %Error: ftk_top_dispatch.sv:307: Assertion failed in``
+tile lowers ``trk_in_ready`` for a  ``ftk_tb.dut.u_dispatch.g_ready_falls_after_last_beat[0]``
 cycle after a first beat (bench
 ``edges`` run)
-``dispatch_ready_ignored.patch``:   ``[9131000] %Error: ftk_top_dispatch.sv:300: Assertion failed in``
-the walker takes every tile as      ``ftk_tb.dut.u_dispatch.g_ready_check[0].every_beat_taken``
+``dispatch_ready_ignored.patch``:   ``[9131000] %Error: ftk_top_dispatch.sv:302: Assertion failed in``
+the walker takes every tile as      ``ftk_tb.dut.u_dispatch.g_every_beat_taken[0]``
 ready (bench ``workload`` run)
 ==================================  ===================================================================
 

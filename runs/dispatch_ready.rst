@@ -17,9 +17,9 @@ script on that database. The stage report lists ten paths, all from tile 0::
 The ready of tile 0 leaves the tile at 888.3 ps (clock pin at 307.3 ps and the
 view's 581.0 ps), and the wire down from the upper row and its five buffers take it
 to 1188.9 ps before the walker's first gate. The walker's registers capture at
-506.5 ps of clock latency. The dispatcher's wait for a beat (``beat_taken``) put the live ready in
-front of the beat count, the state, every tile's ``trk_in_valid`` and the 64 data
-bits.
+506.5 ps of clock latency. The dispatcher's wait for a beat (``beat_taken``) put
+the live ready in front of the beat count, the state, every tile's
+``trk_in_valid`` and the 64 data bits.
 
 Cause and fix
 -------------
@@ -38,9 +38,11 @@ was open in fn_merge's coverage).
 
 The walker now sends the three beats in consecutive cycles and reads only the
 registered ready. Two assertions in the dispatcher hold the reasoning in every
-bench run: a tile takes every beat offered to it (``every_beat_taken``), and its
-ready falls only in the cycle after a last beat (``ready_falls_after_last_beat``).
-Both passed on the old walker in all twelve runs before the change.
+bench run: a tile takes every beat offered to it (``g_every_beat_taken``), and its
+ready falls only in the cycle after a last beat (``g_ready_falls_after_last_beat``).
+Each stands in a generate loop of its own rather than under a label, because the
+four-state check blanks assertions for Icarus and leaves labels behind. Both
+passed on the old walker in all twelve runs before the change.
 
 Results
 -------
@@ -56,14 +58,18 @@ item                            before (main's synthesis)     after (synth_ready
 endpoints after a tile ready    85 (beat, state, 64 data,     8 (``ready_seen``)
                                 ``trk_in_valid``,
                                 ``ready_seen``)
-cells on the worst such path    8, two of them buffers        1 (``AND2x2``, the sync. reset)
+cells on the worst such path    8, two of them buffers        1 (``AND2x2`` of the reset)
 bench runs                      16 of 16                      16 of 16 (fn_ready)
 cycles per track (workload)     31.97                         31.97
 lines, branches                 99.50%, 98.86% (fn_merge)     99.50%, 99.00%
 mutants                         29 of 30, 19 of 20            29 of 30, 19 of 20
 ==============================  ============================  ================================
 
-``make checks-bad`` breaks each assertion once (``runs/checks.rst``).
+fn_ready ran at 2593c17, where the assertions still had labels. With them moved
+into their loops, fn_final repeated lock, design, bench and coverage with the same
+figures and 31.6 s for the twelve runs. Mutants were not run again, since the
+mutant check reads the RTL without its assertions. ``make checks-bad`` breaks each
+assertion once (``runs/checks.rst``).
 
 Not checked
 -----------

@@ -155,12 +155,12 @@ bad_ready = rm -rf $(BAD)/$(1) && mkdir -p $(BAD)/$(1) && cp -r rtl designs tb t
 check-bad-tile-ready:
 	$(call bad_ready,tile_ready,tile_ready_drop.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/tile_ready/build TEST=edges tests/unit/top/trace.sh $(BAD)/tile_ready,\
-	  $(BAD)/tile_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_ready_check\[[0-7]\]\.ready_falls_after_last_beat)
+	  $(BAD)/tile_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_ready_falls_after_last_beat\[[0-7]\])
 
 check-bad-dispatch-ready:
 	$(call bad_ready,dispatch_ready,dispatch_ready_ignored.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/dispatch_ready/build TEST=workload tests/unit/top/trace.sh $(BAD)/dispatch_ready,\
-	  $(BAD)/dispatch_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_ready_check\[[0-7]\]\.every_beat_taken)
+	  $(BAD)/dispatch_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_every_beat_taken\[[0-7]\])
 
 check-bad-x-reset:
 	rm -rf $(BAD)/x_reset && mkdir -p $(BAD)/x_reset
