@@ -497,6 +497,13 @@ the tile's hand-off folder of       ``HANDOFF FAIL: ftk_tile: 2 of 16 views miss
 route_tile_4 without its fast       ``(ftk_tile.lef empty, ftk_tile_fast.lib missing)``, and the
 Liberty view and with an empty      manifest lists neither with a size
 abstract
+``tile_ready_drop.patch``: every    ``[1711000] %Error: ftk_top_dispatch.sv:307: Assertion failed in``
+tile lowers ``trk_in_ready`` for a  ``ftk_tb.dut.u_dispatch.g_ready_falls_after_last_beat[0]``
+cycle after a first beat (bench
+``edges`` run)
+``dispatch_ready_ignored.patch``:   ``[9131000] %Error: ftk_top_dispatch.sv:302: Assertion failed in``
+the walker takes every tile as      ``ftk_tb.dut.u_dispatch.g_every_beat_taken[0]``
+ready (bench ``workload`` run)
 ==================================  ===================================================================
 
 Every failing run exited with status 1.
