@@ -29,6 +29,8 @@ grt_top_1       ftk_top   global rt.  -346.9     -84.4     -145   0         \-  
 probe_top_1     ftk_top   sign-off    -287.2     -70.9     -131   0         0      54%
 route_top_1     ftk_top   sign-off    -345.7     -73.6     -43.8  0         0      54.1%
 route_top_2     ftk_top   global rt.  -62.5      -3.3      +7.8   0         \-     \-
+route_top_3     ftk_top   sign-off    -124.6     -12.0     -2.8   0         0      11,048 um2, 54%
+cts_top_4       ftk_top   clock tree  -27.1      -0.21     +8.1   \-        \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -137,6 +139,18 @@ route_top_2     ftk_top   global rt.  -62.5      -3.3      +7.8   0         \-  
   balanced clock gates, and resistance-aware global routing followed by a fresh
   route after repair. Its figures are those after repair at global route. Four
   earlier attempts stopped before detailed routing, for the reasons recorded there.
+- route_top_3 is the first top on the frozen outline (RTL 56a601b, flow at
+  b32da84): route_top_2's flow with the fixed outline, scan chains walked again by
+  clock leaf after the tree, a branch of its own for late port-register leaves,
+  18 ps more hold margin at the tile pins at global route and the threshold-voltage
+  ECO on the routed database. Routed to 0 violations in 58 minutes on 12 threads
+  and judged by a whole sign-off run (``--record``), which ends in SIGNOFF FAIL
+  with slack, ir, clocks and electrical open (``route_ftk_top.rst``).
+- cts_top_4 is the top with the dispatcher of RTL 0e0e2f7, taken from synthesis
+  through the tree by the flow of route_top_3. It was made when ``make bumps-top``
+  found the top older than the new RTL and rebuilt it; it was stopped at global
+  route. Its setup misses now start at the tiles' ``trk_out_valid`` and end in the
+  writeback's ready registers.
 
 Records
 -------

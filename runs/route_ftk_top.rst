@@ -287,7 +287,7 @@ logic cells                   56,205                          45,000
 DRC                           0 judged (236,058 stock)        0
 LVS, routing, antennas        pass, 0 router violations       \-
 bench                         16 of 16, 31.7 s                40 s
-coverage                      99.49 % lines, 98.84 % branches 90 %
+coverage (lines, branches)    99.49 %, 98.84 %                90 %
 mutants                       93.3 %, control 90.0 %          85 %, 70 %
 power                         217.9 mW (178.3 mW in macros)   \-
 ============================  ==============================  ==============
@@ -423,3 +423,179 @@ At placement two pins of the feeder still miss the slew limit (432.3 ps at
   1.39 %. The tiles count
   11.8 mW each, the figure of the tile's own run. probe_top_1 had counted no power
   for the tiles, which explains its 119.3 mW against route_top_1's 217.9 mW.
+
+route_top_3
+-----------
+
+route_top_3 is the first top on the frozen outline (die 582.984 x 368.280 um,
+214,701.9 um2), with the RTL of route_top_2 and these flow changes on top of
+route_top_2's:
+
+- The floorplan takes the frozen die and core from the flow settings instead of
+  deriving them from the netlist, which had drifted to 584.280 x 369.360 um. The
+  starting utilization is 53.3 %.
+- Scan chains are walked again after the tree (stage ``4_1_order``,
+  ``flow/scripts/scan_order.tcl``). On route_top_2's tree, 2,096 of the 3,132
+  endpoints under the hold margin at FF were scan inputs, each fed by a bare QN
+  net from a neighbour on another clock leaf (worst -116.6 ps in the band). The
+  register skew under the band SRAMs was therefore not the main source of the
+  7,473 hold buffers there, as that record supposed. Each chain keeps its flops,
+  head, tail and length and takes its leaves from the latest clock to the earliest
+  in steps of 15 ps at FF, so that no link is clocked more than one step later at
+  its capture than at its launch.
+- Leaves that clock a port register more than 20 ps after the registers' mean at
+  SS are gathered into regions, and each region gets its own branch: a tap buffer
+  beside an early tree net, a wire to a region buffer among the leaves, and the
+  leaves' own buffers behind it (stage ``4_1_ports``,
+  ``flow/scripts/port_clocks.tcl``). The tap's net is chosen again until the
+  region lands within 10 ps of the mean.
+- Registers moved out of the channels step east to a free spot. In the first tree
+  of this run reset copy 0 landed on reset copy 5, and the tree builder dropped
+  copy 5 as a sink, so it was left unclocked. The tree stage now fails on any
+  register without a clock.
+- Repair at global route gives the tiles' clock pins 18 ps more hold uncertainty
+  (``FTK_TILE_HOLD_VIEW_MARGIN``), for what the tile's timing view reads better
+  than its netlist (runs/checks.rst, flat timing against sign-off).
+- The routed database gets the threshold-voltage ECO of the tile as stage
+  ``5_3_eco``. The ECO now takes the worst path over both clocks, since
+  ``find_timing_paths`` gave cfg_clk's path first and the stage had stopped on it.
+
+Tree and ports
+~~~~~~~~~~~~~~
+
+::
+
+    clock: registers 552.5 ps, tile pins 291.3 ps + insertion 261.3 ps = 552.6 ps
+    clock: 3 delay buffers
+    clock: 14 delay buffers in front of 27 clock gates
+    port clocks: mean 561.1 ps at SS, 390 port registers, 151 late on 26 leaves
+    port clocks: region 0, 15 leaves at 28.2 64.3 um, tap on delaynet_28_core_clk (400.5 ps, 169.8 um away): 547.9 ps
+    port clocks: region 1, 11 leaves at 555.8 62.3 um, tap on clknet_3_5_1_core_clk_regs (456.9 ps, 66.0 um away): 551.5 ps
+    port clocks: slow mean 559.4 ps, port registers -13.8 to +16.2 ps from it
+    port clocks: fast mean 337.3 ps, port registers -8.6 to +18.3 ps from it
+    leaf changes 6506 before, 1630 after; 37 link buffers removed
+
+Region 0 is the band's input stage in the pin channel of the western SRAM pair,
+region 1 the result and seed registers beside the east table SRAMs. The port
+registers here are those that the stage finds by tracing logic from the ports; the
+figures are on placement parasitics.
+
+Repair after the tree added 4,113 hold buffers on 1,708 endpoints (route_top_2:
+7,473 on 3,133) and 278 buffers for slew and setup. At global route it added 130
+buffers on 71 nets for slew and 122 hold buffers (route_top_2: 514).
+
+Stages
+~~~~~~
+
+=============================  ==========  ==========  ==========
+point                          setup WNS   setup TNS   hold WNS
+=============================  ==========  ==========  ==========
+placement (3_5_dpl)            -203.0 ps   -40.8 ns    -9.0 ps
+after the tree (4_4_cts)       -189.6 ps   -12.2 ns    +8.5 ps
+global route, before repair    -50.9 ps    -3.8 ns     -11.2 ps
+global route, after repair     -65.2 ps    -4.0 ns     +9.1 ps
+=============================  ==========  ==========  ==========
+
+Global routing has no overflow (M2 15.8 %, M3 12.9 %, M4 15.2 %, M5 7.5 %, M6
+15.6 %, M7 2.8 %; 1,381,515 um) and took about 35 minutes on two threads.
+
+After the tree, 77 of the 78 endpoints below zero run from a tile's
+``trk_in_ready`` into ``u_dispatch`` (worst -189.6 ps, from tile 0 in the upper
+row). The tile's view gives ``trk_in_ready`` 581 ps after the tile's clock pin,
+and in the dispatcher ``beat_taken = |(trk_in_valid & trk_in_ready)`` steers the
+beat counter, the state, every tile's ``trk_in_valid`` and the beat data through
+14 levels, so the far tiles' live ready has no room to cross the die. The fix is
+in the RTL and is not part of this run.
+
+Detailed routing on 12 threads converged in 58 minutes, 26.2 GB at peak::
+
+    [INFO DRT-0199]   Number of violations = 37798.
+    [INFO DRT-0199]   Number of violations = 6419.
+    [INFO DRT-0199]   Number of violations = 5013.
+    [INFO DRT-0199]   Number of violations = 144.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Wire 1,251,885 um (M2 258,239, M7 39,800), 918,738 vias.
+
+ECO
+~~~
+
+On the extracted routed top the ECO read setup -144.5 ps and hold -28.0 ps. Ten
+RVT to LVT swaps took setup to -124.6 ps, where every path of the worst 50
+endpoints (the tiles' ``trk_in_ready`` into ``u_dispatch``) had no faster flavour
+left. In the first run of the stage every hold swap was undone, because setup was
+below its 10 ps target before the swap already. With the rule changed to undo only a
+swap that makes setup worse below its target, one swap (the band's write-select
+register that launches the scan link into ``position_data[63]``, to RVT) took hold
+to -2.8 ps, and that link had no slower flavour left::
+
+    before: setup -144.5 ps, hold -28.0 ps
+    hold: no slower flavour left on the path to u_band/g_buffer[1].g_position[4].position_data[63]$_DFF_P_/SI (-2.8 ps)
+    after 11 swaps: setup -124.6 ps, hold -2.8 ps
+
+Sign-off
+~~~~~~~~
+
+``make signoff-top`` (``signoff run signoff/ftk_top.toml -j 12 --record``) on the
+final database and GDS ends in SIGNOFF FAIL: 23 checks pass, rtl and levels fail,
+and ir, slack, clocks and electrical are open on their pending rows.
+
+- Passed: lock, size, design, bench (16 of 16), structure, crossings, placement,
+  equiv, coverage, grid, gatesim (24 of 24), macros, parasitics, corners, power
+  (217.5 mW), exceptions, constrained, sdc, mutants (29 of 30, 19 of 20), lvs,
+  routing, drc (0 judged markers) and goals (die area 214,701.9 um2).
+- rtl failed only on its pending row: the netlist with the array mapping proved
+  every output, register and macro input (41 compare points on random cycles), and
+  the row is removed.
+- levels failed because the tile's sign-off report predated the top's RTL changes
+  since route_tile_4. The tile's sign-off was run again at 0e0e2f7 (SIGNOFF PASS,
+  the same figures as route_tile_4), and ``signoff run --only levels`` then passes.
+- slack: setup -124.6 ps at SS on 314 endpoints (TNS -12.0 ns), from
+  ``g_tile[0].u_tile/trk_in_ready`` to ``u_dispatch/trk_in_data[10]``; hold -2.8 ps
+  at FF on one scan link in the band. Hold at SS, which was -70.0 ps on 1,289
+  endpoints in route_top_1, passes.
+- clocks: port skew 64.0 ps at SS (route_top_1: 96.0 ps), 2 of 345 port registers
+  over, both gated band registers (``position_data[1]`` at 596.3 ps against a mean
+  of 532.3 ps). Clock slew at TT, 197.1 ps at a reset copy in route_top_1, passes.
+- electrical: slew up to 493.7 ps against 320 ps on 169 pins at SS
+  (``u_writeback/_3586_/A2``, ``g_tile[3].u_tile/trk_out_ready``, ``tile_drop_*``
+  inputs). These are the nets between the upper tile row and the units below, which
+  repair at global route leaves alone since GRT-0183.
+- ir: VDD 1.79 % at ``g_table[1].u_template`` (571.7, 48.8 um); VSS passes. The
+  bump grid was anchored at the core's corner, and on the frozen outline the east
+  VDD column (577.8 um) fell 0.2 um outside the core, so the nearest VDD bump was
+  37 um away. The bump script now centres the two rails' grids on the core.
+
+A tree of the next RTL (cts_top_4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the dispatcher's change (RTL 0e0e2f7) was merged, ``make bumps-top`` found
+the top's database older than the RTL and rebuilt the top from synthesis. It was
+stopped at global route, after the tree, and route_top_3's routed database,
+which lies past that point, was left as it was. The tree stage of the new RTL
+reads -27.1 ps and -0.21 ns at SS (route_top_3: -189.6 ps and -12.2 ns) and +8.1 ps
+of hold, with 4,512 hold buffers. Its worst paths now run from the tiles'
+``trk_out_valid`` into the writeback's ``trk_out_ready`` registers (17 levels)::
+
+    -27.1    17  g_tile[0].u_tile/trk_out_valid -> u_writeback/trk_out_ready[4]$_SDFFE_PN0P_/D
+    -26.8    17  g_tile[0].u_tile/trk_out_valid -> u_writeback/trk_out_ready[7]$_SDFFE_PN0P_/D
+
+Open after route_top_3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A routed top of RTL 0e0e2f7, then the writeback's ready path from the tiles'
+  ``trk_out_valid``.
+- The nets between the upper tile row and the units below: the cause of GRT-0183
+  is still not found, so repair at global route still leaves them alone, and they
+  carry the slew misses. This OpenROAD has no per-net layer range, so moving them
+  to M7 needs a rule of another kind.
+- The two gated band registers over the port-skew limit, which the port branch
+  does not move since only ungated leaves are re-fed.
+- The remaining hold miss on a scan link, which the ECO cannot mend by a flavour
+  swap.
+- The VDD drop with the centred bump grid, confirmed only by ``--only ir`` on this
+  database so far (run ir_top3: VDD 1.07 % at ``g_table[1].u_state``, VSS 1.51 % at
+  ``g_table[1].u_template``, with 378 and 312 feed points).

@@ -6,49 +6,60 @@ finishes one track every 32 cycles at 1.0 GHz. It is built in ASAP7 as eight ide
 hardened tiles (`ftk_tile`) under one top level (`ftk_top`) that holds the band buffer,
 the track table and twelve SRAM macros.
 
-![ftk_tile after routing](runs/route_ftk_tile.png)
+![ftk_top after routing](runs/route_ftk_top.png)
 
-The picture is one routed tile of the frozen RTL (run route_tile_4). The green block is the context-file
-fence, and the horizontal cyan stripes are M6.
+The picture is the routed top on its frozen outline (run route_top_3, 582.984 x
+368.280 um): the tiles in two rows at the north, the band SRAM pairs at the south-west
+and the track table at the south-east, with the wires on M6 and M7 over the tiles.
 
-The design is not signed off. The RTL is frozen (section RTL freeze below). The tile
-of the frozen RTL is signed off: its whole sign-off run (route_tile_4, after a
-threshold-voltage ECO on the routed database) ends in SIGNOFF PASS. The top of the
-frozen RTL is routed, has its GDS, and has had a whole sign-off run (route_top_1):
-routing, DRC, LVS, crossings, structure, equivalence and the gate-level benches pass,
-while setup (-345.7 ps), hold, port skew, slew, the VSS drop and the rtl proof stay
-open. The top's size passes against the corrected ceiling of 114,000 cells. `signoff/pending` lists every open item with its figure.
+## Status
 
-A second pass of the top (route_top_2) takes the input stages, result output
-registers and select copies that route_top_1's paths called for, and flow changes
-for the rtl proof, the VSS drop, the nets to the upper tile row and the clock tree
-(runs/route_ftk_top.rst). It reads -62.5 ps of setup and +7.8 ps of hold after
-repair at global route, against route_top_1's -424.2 ps. Its routing and sign-off
-are not finished, so the figures below are still route_top_1's.
+The design is not signed off. The tile is: its sign-off run at commit 0e0e2f7 ends in
+SIGNOFF PASS on the routed tile route_tile_4. The top of the frozen outline
+(route_top_3, flow at commit b32da84 with the RTL of commit 56a601b) is routed with
+no violation and has had a whole sign-off run, which ends in SIGNOFF FAIL. Routing,
+DRC, LVS, equivalence, the rtl proof, crossings, the gate-level benches and the die
+area goal pass there. Setup (-124.6 ps), hold (-2.8 ps at FF on one scan link), port
+skew (64.0 ps) and slew on the nets to the upper tile row (493.7 ps) are open, each
+with its figure in `signoff/pending`. The VDD drop at the east table SRAM read
+1.79 % in that run. With the bump grid centred on the core (committed since), the
+static drop reads 1.07 % on VDD and 1.51 % on VSS on the same database (run
+ir_top3, `signoff run --only ir`).
+The run's levels check failed only because the tile's sign-off report was older than
+the top's RTL, and passes since the tile's new run.
+
+The dispatcher no longer reads the tiles' live ready (commit 0e0e2f7), which was the
+cause of 313 of the 314 setup misses. That RTL has been taken through the top's tree
+only (-27.1 ps at SS, runs/route_ftk_top.rst) and has no routed top yet.
 
 ## Targets and results
 
-Figures name the run that made them; runs are described in `runs/README.rst`.
+Figures name the run that made them; runs are described in `runs/README.rst`. The
+top's figures are those of route_top_3's sign-off run unless a row says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: -345.7 ps, 774 endpoints | route_tile_4, route_top_1 (sign-off) |
-| core_clk hold at FF | no violation | tile: +8.6 ps; top: -43.8 ps at FF and -70.0 ps at SS, into the band's input registers | route_tile_4, route_top_1 |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: -124.6 ps, 314 endpoints, TNS -12.0 ns | route_tile_4, route_top_3 |
+| core_clk hold at FF | no violation | tile: +8.6 ps; top: -2.8 ps on one endpoint, hold at SS passes | route_tile_4, route_top_3 |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
-| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload |
-| bench runs | all pass, under 40 s together | all pass; 38.1 s under load with the top's input stages, 31.7 s in route_top_1's sign-off run, 43.9 s once under heavier load | fn_merge; route_top_1 |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | fn_merge in runs/mutants.rst |
+| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, route_top_3 |
+| bench runs | all pass, under 40 s together | all pass; 31.6 to 36.9 s in function runs, 43.9 s once under heavy load | fn_final, fn_case6; final_top |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route_top_3 in runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
 | coverage | 90% of lines and of branches | 99.50% and 99.00% | fn_ready in runs/coverage.rst |
-| tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells, passes | route_tile_4 |
-| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,843 synthesized cells, passes | `signoff run --only size` on the frozen-outline top's synthesis (size_top) |
-| SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_1 (`make check-vt-tile`, `make check-vt-top`) |
-| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD passes, VSS 1.85% at the east table SRAM | route_tile_4, route_top_1 |
-| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_1 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 95.6 ps from the tile's port registers at SS and 65.2 ps at FF (`make check-clocks-top`) | route_tile_2; route_top_1 |
-| port skew at the top (sign-off) | 50 ps | 96.0 ps at SS, reset copies and the band's input registers | route_top_1 |
+| tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells | route_tile_4 |
+| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,843 synthesized cells | route_top_3 |
+| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.9 um2, the frozen outlines | route_tile_4, route_top_3 |
+| SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_3 (`make check-vt-tile`, `make check-vt-top`) |
+| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.79% at the east table SRAM in the whole run, and VDD 1.07%, VSS 1.51% with the bump grid centred on the core | route_tile_4, route_top_3; ir_top3 (`signoff run --only ir`) |
+| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_3 |
+| clock slew at TT | at most 60 ps | passes at both levels | route_tile_4, route_top_3 |
+| port skew at the top (sign-off) | 50 ps | 64.0 ps at SS, 2 of 345 port registers over | route_top_3 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 95.6 ps from the tile's port registers at SS (`make check-clocks-top`) | route_tile_2; route_top_1 |
+| data slew (sign-off) | 320 ps | 493.7 ps on 169 pins at SS | route_top_3 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
-| context-file fence | at most half the tile | 38.4% of the core, longest read-port net 57.3 um | `make check-fence` on route_tile_2 |
+| context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | `make check-fence` on route_tile_4 |
+| scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains shift | `make check-scan-tile`, `make check-scan-top` on route_tile_4, route_top_3 |
 
 Open items, each with its figure, stand in `signoff/pending`. Figures on paths into
 the SRAMs and across the tile boundary at the top rest on typical-only SRAM views and
@@ -75,13 +86,19 @@ on the tile's abstract, and are estimates.
   copies of tiles 0 and 1 are late, and the other tiles see the top's registers 57
   to 81 ps early, 19 ps of it because the top's tree was matched to the tile's
   insertion from the flow's extraction (261.3 ps) rather than sign-off's (280.4 ps).
-- The feeder's window nets to the upper tile row cross a lower-row tile, where no
-  repair buffer can be placed, and reach 511.7 ps of slew (route_top_1).
-- The top's register tree is uneven under the band SRAMs: one leaf at the west
-  edge is clocked up to 130 ps after the mean at FF, and repair after the tree adds
-  7,473 hold buffers, most of them for that skew (route_top_2).
-- The top's tile trunk has no non-default rule. Its H-tree keeps every branch in
-  the channels, but one 108 um stretch of the upper row's branch is routed on M2.
+- The nets between the upper tile row and the units below cross a lower-row tile
+  between channel buffers. Repair at global route leaves them alone, since the
+  router once stopped on a net that repair had added there (GRT-0183, cause not
+  found), and they carry the slew misses (493.7 ps on 169 pins, route_top_3).
+- The dispatcher sends a load's three beats without looking at the tile's live
+  ready. It rests on the tile lowering ready only after a load's last beat and on
+  the walker's gap of at least three cycles, with one cycle to spare; two RTL
+  assertions check both in simulation, and no formal proof covers them.
+- The top's scan chains are walked again after the tree by clock leaf, latest
+  leaf first. Links between leaves still miss hold where one leaf's spread is wide
+  (one link at -2.8 ps in route_top_3).
+- The dispatcher's change (RTL 0e0e2f7) has been taken through the top's tree
+  only; no routed top of it exists yet.
 - Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
   notes, runs/mutants.rst): a lost reset whose stale value is reloaded before any
   read, and a generation field that the top never reads. The ports cannot show
