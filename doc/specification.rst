@@ -592,7 +592,8 @@ It is fed at bump-pitch points on the M9 straps, not over every strap. The tile
 grid runs from the M1 rails through its M5 and M6 straps.
 
 The bumps of each rail sit on a 43.2 um grid, and the two rails' grids are offset
-by half a pitch. The M8 and M9 straps are 1.6 um wide and repeat every 10.8 um.
+by half a pitch and centred together on the core, so that on the frozen outline each rail has a row
+and a column of bumps within 27.5 um of each edge of the core. The M8 and M9 straps are 1.6 um wide and repeat every 10.8 um.
 Three straps of a rail in four have no bump, and their current runs sideways on M8
 to one that has. With straps every 21.6 um that path was 20 um long under the east
 table SRAM, and VSS dropped 1.85% there (route_top_1). Straps wider than 1 um need

@@ -33,6 +33,39 @@ check-flat         ``check_flat_timing.tcl``       setup and hold of both levels
                                                    and corner
 =================  ==============================  ===============================================
 
+Last run: route_top_3
+---------------------
+
+The targets of ``make checks`` were run on route_tile_4 and route_top_3, with
+sign-off's SPEF of each level (the tile's from its sign-off run at 0e0e2f7), in
+two groups: ``make -k check-vt-tile check-vt-top check-scan-tile check-scan-top
+check-x-reset check-fetch check-fence`` and ``make -k check-clocks-top check-flat``.
+
+==================  ======  ===============================================================
+target              result  figure
+==================  ======  ===============================================================
+check-vt-tile       pass    SLVT 13.6 % of 40,347 cells
+check-vt-top        pass    SLVT 0.0 % of 74,031 cells
+check-scan-tile     pass    2 chains shift
+check-scan-top      pass    24 chains shift, the top's 8 walked again by clock leaf
+check-x-reset       pass
+check-fetch         pass    5 cycles from request to descriptor, at most 7
+check-fence         pass    38.4 % of the core, correlation and soft-argmax abut it,
+                            longest read-port net ``r2_template[40]`` 52.6 um routed
+check-clocks-tile   pass    at both corners
+check-clocks-top    fail    119.5 ps at SS (writeback beat registers late) and 43.5 ps at
+                            FF (``u_frame/settings_active`` early), against 30 ps
+check-flat          fail    func: setup -150.4 ps at SS (``u_frame/settings_active[3]``
+                            into tile 0's ``hash_floor[6]``), hold -2.8 ps at FF on the
+                            band's scan link; hold at every tile pin +8.7 ps at FF;
+                            shift mode passes at both corners
+==================  ======  ===============================================================
+
+The x-reset and fetch simulations ran on the RTL of 0e0e2f7, with the new
+dispatcher, since they started after its merge; the other checks read the routed
+databases. ``make checks-bad`` was not run as a whole on these databases.
+
+
 How the checks work
 -------------------
 

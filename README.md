@@ -55,7 +55,7 @@ top's figures are those of route_top_3's sign-off run unless a row says otherwis
 | DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_3 |
 | clock slew at TT | at most 60 ps | passes at both levels | route_tile_4, route_top_3 |
 | port skew at the top (sign-off) | 50 ps | 64.0 ps at SS, 2 of 345 port registers over | route_top_3 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 95.6 ps from the tile's port registers at SS (`make check-clocks-top`) | route_tile_2; route_top_1 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 119.5 ps from the tile's port registers at SS and 43.5 ps at FF (`make check-clocks-top`) | route_tile_2; route_top_3 |
 | data slew (sign-off) | 320 ps | 493.7 ps on 169 pins at SS | route_top_3 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | `make check-fence` on route_tile_4 |
@@ -72,8 +72,9 @@ on the tile's abstract, and are estimates.
 - The bench runs take 30.2 to 31.7 s on a quiet machine and 43.9 s under heavy
   load, against the 40 s budget.
 - Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), short of the
-  ECO's 10 ps target. Flat timing across both routed levels (route_top_1) finds its
-  worst hold on a top-to-tile path (-17.9 ps at FF), not inside a tile.
+  ECO's 10 ps target. Flat timing across both routed levels (route_top_3) passes hold
+  at every tile pin (+8.7 ps at FF), with 18 ps of extra margin given there at
+  global route.
 - The tile's Liberty views carry no OCV in their setup and hold checks, because
   `write_timing_model` leaves the derates out, and each output has one
   clock-to-output arc, from its longest path inside the tile. Sign-off therefore
@@ -81,11 +82,14 @@ on the tile's abstract, and are estimates.
   and hold out of a tile up to 35 ps better (runs/checks.rst, route_top_1).
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
-- At the top-to-tile boundary of the routed top (route_top_1), the top's registers
-  at the tile pins are up to 95.6 ps from the tiles' port registers at SS. The reset
-  copies of tiles 0 and 1 are late, and the other tiles see the top's registers 57
-  to 81 ps early, 19 ps of it because the top's tree was matched to the tile's
-  insertion from the flow's extraction (261.3 ps) rather than sign-off's (280.4 ps).
+- At the top-to-tile boundary of the routed top (route_top_3), the top's registers
+  at the tile pins are up to 119.5 ps from the tiles' port registers at SS, the
+  writeback's beat registers being late, and up to 43.5 ps at FF
+  (`make check-clocks-top`). The top's tree is matched to the tile's insertion from
+  the flow's extraction (261.3 ps at SS) rather than sign-off's (280.4 ps).
+- Flat timing reads setup 26 ps worse than sign-off (route_top_3, -150.4 ps), on a
+  path from the top's settings registers into tile 0, which the tile's timing view
+  reads better.
 - The nets between the upper tile row and the units below cross a lower-row tile
   between channel buffers. Repair at global route leaves them alone, since the
   router once stopped on a net that repair had added there (GRT-0183, cause not
