@@ -14,8 +14,10 @@ These notes give what the SoC team needs beyond that, and name the run behind ea
 figure.
 
 The design is not signed off. The tile is (route_tile_4, SIGNOFF PASS). The top's
-routed database of record, route_top_1, fails setup, hold, port skew, slew, the VSS
-drop and the rtl proof, and a second pass of the top (route_top_2) is being routed.
+routed database of record, route_top_3, is the first on the frozen outline
+(582.984 x 368.280 um). Its sign-off run leaves setup, hold on one scan link, port
+skew and slew open, as ``signoff/pending`` lists them. The hand-off run recorded
+below was made on route_top_1, whose die had drifted from the frozen outline.
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
 
@@ -402,6 +404,8 @@ run                                                   VDD             VSS
 route_tile_4, tile                                    0.24%           0.22%
 route_top_1, top, 21.6 um mesh                        1.41%           1.85%, fails
 route_top_1, top, with the 10.8 um mesh               0.98%           1.33%
+route_top_3, frozen outline, grid at the core corner   1.79%, fails    passes
+route_top_3, bump grid centred on the core (ir_top3)  1.07%           1.51%
 ====================================================  ==============  ==============
 
 The top's figures are estimates, since the SRAM power in them is the stated and
