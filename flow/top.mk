@@ -68,13 +68,13 @@ runs/place_ftk_top.png: $(TOP)/3_5_dpl.odb flow/scripts/image.tcl
 # legalized by the placement stage, which keeps the feeder's fence.
 top_stage = $(call ftk_stage,ftk_top,$(1),$(2),$(3)) FTK_CLOCK_TREE=1
 
-$(TOP)/4_1_tree.odb: $(TOP)/3_5_dpl.odb flow/scripts/cts_top.tcl $(FTK_TILE)/insertion_ps.txt
+$(TOP)/4_1_tree.odb: $(TOP)/3_5_dpl.odb flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl $(FTK_TILE)/insertion_ps.txt
 	$(call top_stage,cts_top,$<,$@)
 
-$(TOP)/4_1_ports.odb: $(TOP)/4_1_tree.odb flow/scripts/port_clocks.tcl
+$(TOP)/4_1_ports.odb: $(TOP)/4_1_tree.odb flow/scripts/port_clocks.tcl flow/scripts/clock_nets.tcl
 	$(call top_stage,port_clocks,$<,$@)
 
-$(TOP)/4_1_order.odb: $(TOP)/4_1_ports.odb flow/scripts/scan_order.tcl
+$(TOP)/4_1_order.odb: $(TOP)/4_1_ports.odb flow/scripts/scan_order.tcl flow/scripts/clock_nets.tcl
 	$(call top_stage,scan_order,$<,$@)
 
 $(TOP)/4_2_tree_legal.odb: $(TOP)/4_1_order.odb flow/scripts/detail_place.tcl

@@ -1,4 +1,5 @@
 source $::env(FTK_SCRIPTS)/load.tcl
+source $::env(FTK_SCRIPTS)/clock_nets.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -180,9 +181,7 @@ proc tile_arrival {corner} {
   sta::worst_slack_cmd max
   set latest 0.0
   foreach iterm $tiles {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set latest [expr {max($latest, [sta::time_sta_ui [dict get $times core_clk $corner]])}]
+    set latest [expr {max($latest, [pin_arrival $iterm $corner])}]
   }
   return $latest
 }
@@ -267,14 +266,6 @@ proc gated_registers {net} {
   }
   return $registers
 }
-proc pin_arrival {iterm corner} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times core_clk $corner]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times core_clk $corner]]
-}
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -322,25 +313,6 @@ puts "clock: $gate_delays delay buffers in front of [llength $gates] clock gates
 # SRAM CLOCK PINS
 # Each SRAM joins the register tree on a net that a tree buffer drives and no clock
 # gate precedes, among those that clock registers or clock gates.
-proc ungated {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "core_clk"} {
-        return 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 0
-}
 sta::worst_slack_cmd max
 set leaves [dict create]
 foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 source $::env(FTK_SCRIPTS)/load.tcl
+source $::env(FTK_SCRIPTS)/clock_nets.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -71,31 +72,7 @@ while {[llength $nets]} {
   }
 }
 
-# CLOCK ARRIVALS
-proc pin_arrival {iterm corner} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times core_clk $corner]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times core_clk $corner]]
-}
-# A net of the register tree that no clock gate precedes.
-proc ungated {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "core_clk"} {
-        return 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
+# PLACES
 proc location {inst} {
   global dbu
   lassign [$inst getLocation] x y
@@ -293,32 +270,7 @@ foreach region $regions {
 }
 
 # Branches that fed only the moved leaves are removed.
-set removed 0
-set nets [lsort -unique $old_nets]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  if {[llength [$net getBTerms]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$loads || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set inst [$driver getInst]
-  set input [[$inst findITerm A] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr removed
-  if {$input ne "NULL"} {
-    lappend nets $input
-  }
-}
+set removed [remove_unloaded_buffers $old_nets]
 puts "port clocks: $removed tree buffers left without loads removed"
 
 # RESULT

@@ -1,4 +1,5 @@
 source $::env(FTK_SCRIPTS)/load.tcl
+source $::env(FTK_SCRIPTS)/clock_nets.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -203,38 +204,8 @@ foreach port $ports {
 }
 
 # UNUSED LINK BUFFERS
-# Buffers that only fed a link that moved are removed, back to the first net that
-# still has a load.
-set removed 0
-set nets [lsort -unique $old_nets]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  if {[llength [$net getBTerms]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set inst [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-    if {$input ne "NULL"} {
-      lappend nets $input
-    }
-  } elseif {$driver eq "NULL"} {
-    odb::dbNet_destroy $net
-  }
-}
+# Buffers that only fed a link that moved are removed.
+set removed [remove_unloaded_buffers $old_nets]
 
 # CHECK
 # The chains are traced again: same ports, lengths and flops.
