@@ -82,7 +82,12 @@ module ftk_top_writeback
   logic [63:0] beat_data;
   logic [63:0] beat_word [3];
 
-  assign beat_taken = state == BACK_BEATS && trk_out_valid[tile] && trk_out_ready[tile];
+  // A tile holds its valid until the unload and, once a track's first beat is taken,
+  // loads the next beat in the same cycle (ftk_tile_trk's out_load), so with ready high
+  // the three beats come in consecutive cycles. Ready is raised only for a tile whose
+  // valid was seen, so a beat is taken in every cycle of BACK_BEATS and the live valid
+  // is not read here; the assertions at the end of the module hold this in every run.
+  assign beat_taken = state == BACK_BEATS;
 
   // Each byte of the unload data has its own copy of the tile choice, since one register
   // drove all 64 bits of the tile multiplexer through long buffer trees.
@@ -316,5 +321,14 @@ module ftk_top_writeback
 
   assert property (@(posedge clk) disable iff (!rst_n) state == BACK_DECIDE |-> stored[S_LIVE])
     else $error("track %0d written back while not live", back_id);
+
+  // TILE VALID CHECKS
+  // A tile offers a beat in every cycle of its ready, and its ready is raised only while
+  // it offers one. The loops name the checks, since a statement label would be left
+  // behind when the four-state check blanks assertions for Icarus.
+  for (genvar k = 0; k < TILES; k++) begin : g_every_ready_offered
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !trk_out_ready[k] || trk_out_valid[k]);
+  end
 
 endmodule

@@ -170,6 +170,8 @@ Records
   attempts that failed on the way.
 - ``dispatch_ready.rst``: the dispatcher's loads sent without the tiles' live ready,
   against route_top_3's tree-stage paths (synth_ready, fn_ready).
+- ``writeback_ready.rst``: the write-back's unloads taken without the tiles' live
+  valid, against cts_top_4's tree-stage paths (fn_wb).
 - ``signoff.csv``: the main figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record

@@ -537,6 +537,10 @@ cycle after a first beat (bench
 ``dispatch_ready_ignored.patch``:   ``[9131000] %Error: ftk_top_dispatch.sv:302: Assertion failed in``
 the walker takes every tile as      ``ftk_tb.dut.u_dispatch.g_every_beat_taken[0]``
 ready (bench ``workload`` run)
+``tile_valid_gap.patch``: every     ``[8316000] %Error: ftk_top_writeback.sv:330: Assertion failed in``
+tile lowers ``trk_out_valid`` for   ``ftk_tb.dut.u_writeback.g_every_ready_offered[3]``
+a cycle after each beat taken
+(bench ``workload`` run)
 ==================================  ===================================================================
 
 Every failing run exited with status 1.

@@ -127,7 +127,7 @@ expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; 
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
   check-bad-clocks-top check-bad-fetch check-bad-flat check-bad-floorplan check-bad-early-sof \
-  check-bad-handoff check-bad-tile-ready check-bad-dispatch-ready
+  check-bad-handoff check-bad-tile-ready check-bad-dispatch-ready check-bad-writeback-ready
 
 check-bad-scan:
 	mkdir -p $(BAD)
@@ -167,6 +167,14 @@ check-bad-dispatch-ready:
 	$(call bad_ready,dispatch_ready,dispatch_ready_ignored.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/dispatch_ready/build TEST=workload tests/unit/top/trace.sh $(BAD)/dispatch_ready,\
 	  $(BAD)/dispatch_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_every_beat_taken\[[0-7]\])
+
+# The write-back takes the three beats of an unload without looking at trk_out_valid.
+# Its assertion must stop the bench with a tile that lowers valid for a cycle after each
+# beat taken (workload run, which unloads every tile).
+check-bad-writeback-ready:
+	$(call bad_ready,writeback_ready,tile_valid_gap.patch)
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/writeback_ready/build TEST=workload tests/unit/top/trace.sh $(BAD)/writeback_ready,\
+	  $(BAD)/writeback_ready.log,%Error: .*ftk_top_writeback.sv:[0-9]*: Assertion failed in .*u_writeback\.g_every_ready_offered\[[0-7]\])
 
 check-bad-x-reset:
 	rm -rf $(BAD)/x_reset && mkdir -p $(BAD)/x_reset
