@@ -7,6 +7,22 @@ source $::env(FTK_SCRIPTS)/load.tcl
 # 0.7% use. The worst tenth of the nets by slack are therefore assigned layers by
 # resistance, which took setup before repair from -533.1 to -273.6 ps on that tree.
 source $::env(FASTROUTE_TCL)
+
+# The router counts a block's whole area as blocked on every routing layer, though
+# the tile's abstract obstructs only M1 to M6: with only the tile's master typed
+# BLOCK, M7 had no resources over the tiles (3,823,428 of M7's, against 5,247,552
+# with it typed CORE), and nets from the units below to the upper row went round
+# the lower tiles on M2 to M5 in the channels between them. The master is typed
+# CORE while the router runs, so that M7 over the tiles counts and the router still
+# takes the abstract's obstructions on M1 to M6; it is typed BLOCK again before
+# cells are legalized and before the database is written, and detailed routing
+# reads the abstract as it is.
+set tile_master [[ord::get_db] findMaster ftk_tile]
+proc tiles_as {type} {
+  $::tile_master setType $type
+}
+tiles_as CORE
+
 estimate_parasitics -placement
 pin_access
 global_route -congestion_iterations 50 -critical_nets_percentage 10 -resistance_aware -verbose \
@@ -18,10 +34,7 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED PARASITICS
-# Setup is repaired after the tree only. The nets that cross the lower tile row
-# between channel buffers are kept as they are: a buffer that repair puts over a
-# tile cannot be reached, and the router stopped on such a net (GRT-0183).
-set_dont_touch [get_nets -quiet {tile_drop_* tile_rise_*}]
+# Setup is repaired after the tree only.
 source $::env(FTK_SCRIPTS)/fence_join.tcl
 set old_insts [[ord::get_db_block] getInsts]
 repair_design -slew_margin 10 -cap_margin 10
@@ -37,20 +50,23 @@ if {[llength $tile_clocks] != 8} {
 set_clock_uncertainty -hold [expr {8 + $::env(FTK_TILE_HOLD_VIEW_MARGIN)}] $tile_clocks
 repair_timing -hold -hold_margin $::env(FTK_HOLD_MARGIN) -setup_margin $::env(FTK_SETUP_MARGIN)
 set_clock_uncertainty -hold 8 $tile_clocks
-unset_dont_touch [get_nets -quiet {tile_drop_* tile_rise_*}]
 join_fences $old_insts
+tiles_as BLOCK
 
 # The repaired cells are legalized and every net is routed again. Routed
 # incrementally in route_top_2, setup went from -60.7 to -472.3 ps on long
 # writeback nets; routed afresh it read -62.5 ps.
 detailed_placement
 
+tiles_as CORE
 global_route -congestion_iterations 50 -critical_nets_percentage 10 -resistance_aware -verbose
 estimate_parasitics -global_routing
 puts "after repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+
+tiles_as BLOCK
 
 # New cells take their supplies.
 global_connect
