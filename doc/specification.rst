@@ -670,6 +670,22 @@ per track (fn_ready). In the top's synthesis (synth_ready) a tile's ready now
 reaches only the eight ``ready_seen`` registers, through one gate, where before it
 reached 85 registers through up to eight cells.
 
+The tree stage of that RTL (cts_top_4) failed setup at the slow corner by 27.1 ps,
+nine of its ten worst paths from a tile's ``trk_out_valid`` through the write-back's
+eight-way tile select into its beat count, state, ``trk_out_ready`` registers and
+beat clock-gate enables (17 cells). We changed the write-back in the same way:
+
+- A tile loads its next beat in the cycle its current one is taken, so under a
+  steady ready the three beats of an unload come in consecutive cycles. The
+  write-back raises ready only for a tile whose valid it registered a cycle
+  earlier, and takes a beat in every cycle of that ready without reading the live
+  ``trk_out_valid``.
+
+An assertion in the write-back checks in every bench run that a tile offers a beat
+in every cycle of its ready, and ``make checks-bad`` breaks it once with a tile that
+lowers valid for a cycle after each beat taken. The ports see no change, and the
+workload run gives 31.97 cycles per track (fn_wb).
+
 Risks
 -----
 
