@@ -599,3 +599,86 @@ Open after route_top_3
 - The VDD drop with the centred bump grid, confirmed only by ``--only ir`` on this
   database so far (run ir_top3: VDD 1.07 % at ``g_table[1].u_state``, VSS 1.51 % at
   ``g_table[1].u_template``, with 378 and 312 feed points).
+
+route_top_4
+-----------
+
+route_top_4 is the top of RTL dc27c77 (the dispatcher's and the writeback's tile
+handshakes no longer steer the beat logic, runs/dispatch_ready.rst and
+runs/writeback_ready.rst) on the frozen outline, built from synthesis with the flow
+of f6cbcda. The one flow change against route_top_3 is in global routing.
+
+The router and the tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slew misses of route_top_3 sat on nets between the upper tile row and the
+units below the lower row. Their routed wires went round the lower tiles through
+the 10.5 um channels between them, on M2 to M5 (``tile_rise_38636626``: 240 um
+routed for a 108 um drop, M2 55 um, M3 70 um, M5 57 um, M6 55 um, M7 2 um), though
+the tile's abstract obstructs only M1 to M6 and M7 is free over it. A global route
+of 40 such nets alone, with M3 and M5 blocked, still took every one of them through
+the channels on M7. The router's resource table gave the cause: with the tile's
+master typed BLOCK, M7 had 3,823,428 resources, the die less the tiles' area, and
+with the master typed CORE 5,247,552, and the 40 nets then went straight over the
+tiles on M7 alone. The router takes a block's whole area as blocked on every layer,
+whatever its obstructions.
+
+Global routing therefore types the tile's master CORE while the router and the
+repairs run, and BLOCK again before cells are legalized and before the database is
+written (``flow/scripts/grt_top.tcl``). Detailed routing reads the abstract as it
+is. With this, the nets that cross the lower tile row no longer need to be kept out
+of repair by name. On the tree of cts_top_4 (RTL 0e0e2f7) the router stopped again
+in repair without that exclusion and the old model, and passed with the new one
+(grt_m7). The net on which it stopped is one that repair had just made: a
+``BUFx16f`` buffer (``wire50495``) placed at 519.6, 158.8 um, below lower tile 7,
+driving ``g_tile[3].u_tile/win_data[88]`` on the upper tile's south edge, with only
+tile 7's area between the two pins (run grt_old_dbg; the places are the
+instances' origins)::
+
+    [ERROR GRT-0183] Net net50486: heap underflow during 3D maze routing.
+    net50486 pin g_tile\[3\].u_tile/win_data[88] ftk_tile FIRM at 418.2 267.8
+    net50486 pin wire50495/Y BUFx16f_ASAP7_75t_R PLACED at 519.6 158.8
+
+==============================  ===========  ==================
+cts_top_4's tree                grt_base     grt_m7
+==============================  ===========  ==================
+tile master while routing       BLOCK        CORE
+crossing nets in repair         kept out     repaired
+setup before repair             -52.7 ps     -11.5 ps
+setup after repair, TNS         -43.9 ps,    -12.3 ps,
+                                -2.50 ns     -0.56 ns
+hold after repair               +7.7 ps      +7.4 ps
+M7 use                          2.9 %        6.0 %
+==============================  ===========  ==================
+
+Tree and ports
+~~~~~~~~~~~~~~
+
+::
+
+    clock: registers 550.3 ps, tile pins 291.8 ps + insertion 261.3 ps = 553.1 ps
+    clock: 3 delay buffers
+    clock: 2 delay buffers in front of 27 clock gates
+    port clocks: mean 556.4 ps at SS, 390 port registers, 128 late on 14 leaves
+    port clocks: slow mean 555.3 ps, port registers -31.0 to +12.6 ps from it
+    port clocks: fast mean 335.4 ps, port registers -20.8 to +11.6 ps from it
+    leaf changes 6483 before, 1611 after; 41 link buffers removed
+
+Repair after the tree added 4,364 hold buffers on 1,659 endpoints and 172 buffers
+for slew and setup. At global route it added 99 buffers on 51 nets for slew and 65
+hold buffers.
+
+Stages
+~~~~~~
+
+=============================  ==========  ==========  ==========
+point                          setup WNS   setup TNS   hold WNS
+=============================  ==========  ==========  ==========
+placement (3_5_dpl)            -36.0 ps    -1.7 ns     -11.6 ps
+after the tree (4_4_cts)       +4.4 ps     0.0 ns      +9.3 ps
+global route, before repair    -12.0 ps    -0.19 ns    -11.2 ps
+global route, after repair     -13.9 ps    -0.22 ns    +8.6 ps
+=============================  ==========  ==========  ==========
+
+Global routing has no overflow (M2 16.2 %, M3 11.1 %, M4 13.8 %, M5 4.7 %, M6
+11.1 %, M7 6.0 %; 1,312,090 um).
