@@ -417,21 +417,10 @@ Open items
 
 ``signoff/pending`` lists every open item with its current figure. In short:
 
-- ``ftk_top:size``: the top's own logic is about 56,000 cells. The row measures it
-  against the earlier ceiling of 45,000, and the locked limits now allow 114,000.
-- ``ftk_top:slack``: route_top_1 misses setup and hold on port paths, selects and
-  tile outputs, and route_top_2 reads -62.5 ps of setup at global route but is not
-  yet routed.
-- ``ftk_top:rtl``: the rtl proof of route_top_1 leaves some registers unproved, and
-  the array mapping of route_top_2 proves all of them on its synthesized netlist.
-- ``ftk_top:ir``: VSS drops over the top's share at the east table SRAM, and the
-  10.8 um mesh brings it within the share on route_top_1.
-- ``ftk_top:clocks``: port skew and the clock slew at one reset copy exceed their
-  limits in route_top_1.
-- ``ftk_top:electrical``: feeder nets to the upper tile row cross a lower-row tile
-  without a buffer, and route_top_2 buffers them in the channels.
+- ``ftk_top:slack``, ``ftk_top:clocks`` and ``ftk_top:electrical``: the top's setup,
+  hold, port skew and slew misses of the last sign-off run, by class.
 - ``check-clocks-top`` and ``check-flat``: the top-to-tile boundary skew and the
-  flat timing of both levels miss on route_top_1.
+  flat timing of both levels miss on route_top_3.
 - ``bench-time`` and ``reset-x``: the bench's run time under load and a gap in the
   four-state check. Neither changes the views.
 

@@ -31,6 +31,9 @@ route_top_1     ftk_top   sign-off    -345.7     -73.6     -43.8  0         0   
 route_top_2     ftk_top   global rt.  -62.5      -3.3      +7.8   0         \-     \-
 route_top_3     ftk_top   sign-off    -124.6     -12.0     -2.8   0         0      11,048 um2, 54%
 cts_top_4       ftk_top   clock tree  -27.1      -0.21     +8.1   \-        \-     \-
+grt_base        ftk_top   global rt.  -43.9      -2.50     +7.7   0         \-     \-
+grt_m7          ftk_top   global rt.  -12.3      -0.56     +7.4   0         \-     \-
+route_top_4     ftk_top   global rt.  -13.9      -0.22     +8.6   0         \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -151,6 +154,16 @@ cts_top_4       ftk_top   clock tree  -27.1      -0.21     +8.1   \-        \-  
   found the top older than the new RTL and rebuilt it; it was stopped at global
   route. Its setup misses now start at the tiles' ``trk_out_valid`` and end in the
   writeback's ready registers.
+- grt_base and grt_m7 are global routes of cts_top_4's tree, with the flow of
+  50ebcbb and with the tile's master typed CORE while the router runs (f6cbcda).
+  With the master typed BLOCK the router had no M7 over the tiles, and the nets to
+  the upper tile row went round the lower tiles on M2 to M5. grt_old_nodt and
+  grt_old_dbg repeat grt_base without keeping the crossing nets out of repair: the
+  router stops there (GRT-0183) on a net that repair had added below the lower row
+  (``route_ftk_top.rst``).
+- route_top_4 is the top of RTL dc27c77, whose write-back no longer reads the
+  tiles' live valid, with the flow of f6cbcda, from synthesis. Its tree stage
+  met setup (+4.4 ps, TNS 0). Figures are those after repair at global route.
 
 Records
 -------

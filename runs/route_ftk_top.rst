@@ -682,3 +682,51 @@ global route, after repair     -13.9 ps    -0.22 ns    +8.6 ps
 
 Global routing has no overflow (M2 16.2 %, M3 11.1 %, M4 13.8 %, M5 4.7 %, M6
 11.1 %, M7 6.0 %; 1,312,090 um).
+
+Detailed routing on 12 threads converged in 73 minutes, 27.5 GB at peak::
+
+    [INFO DRT-0199]   Number of violations = 37801.
+    [INFO DRT-0199]   Number of violations = 6288.
+    [INFO DRT-0199]   Number of violations = 5033.
+    [INFO DRT-0199]   Number of violations = 180.
+    [INFO DRT-0199]   Number of violations = 36.
+    [INFO DRT-0199]   Number of violations = 29.
+    [INFO DRT-0199]   Number of violations = 29.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Wire 1,186,052 um (route_top_3: 1,251,885 um), with 120,684 um on M7 (39,800 um)
+and 266,213 um on M2 (258,239 um), and 914,113 vias. The session then crashed
+(signal 11) after the router's summary, in one of the antenna, fill or write steps
+that follow it, and the routed wires were lost. Which step crashed is not known.
+The routing stage now writes its wires to a database of their own
+(``5_2_route_wires.odb``) as soon as detailed routing ends, and types the tile's
+master CORE for the antenna repair, which runs in the global router, since global
+routing itself needed that once the wires crossed the tiles. Detailed routing was
+then run again from the same global route.
+
+Port skew of route_top_3, traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two port registers over the limit in route_top_3 were the band's gated
+position registers. An OpenSTA session on its final database with its extraction
+shows their clock at SS::
+
+    405.8 ^ delaybuf_28_core_clk/Y (BUFx12f_ASAP7_75t_L)
+    ...
+    fanout 6, 62.6 fF, slew 114.1 ps:
+    430.9 ^ clkbuf_leaf_4_core_clk/Y (BUFx8_ASAP7_75t_L)
+    484.0 ^ u_band/g_buffer[0].g_position[4].u_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The leaf in front of four band clock gates also clocked two band SRAMs
+(``g_band[4]``, ``g_band[5]``), which the tree stage hangs on the nearest net
+arriving at least 40 ps before the target. Such nets mostly feed clock gates, so
+the SRAMs' pins and 60 um wires slowed the gates, and the registers behind them,
+after the gates had been matched to the target. At the tree stage, on placement
+parasitics, the same registers lay within +14.6 ps of the mean.
+
+Giving each SRAM a buffer of its own beside the chosen net's driver was tried on
+route_top_4's placement (tree stage only, tree_sram). It left the SRAMs late: none
+of the twelve landed 40 ps before the target, six lay between 0.2 ps before and
+27.9 ps after it, and the earliest 37.9 ps before it. That would move the misses to
+hold at the SRAMs' inputs. It is not in
+the flow. Whether route_top_4 repeats the miss is for its sign-off run to show.

@@ -90,19 +90,20 @@ on the tile's abstract, and are estimates.
 - Flat timing reads setup 26 ps worse than sign-off (route_top_3, -150.4 ps), on a
   path from the top's settings registers into tile 0, which the tile's timing view
   reads better.
-- The nets between the upper tile row and the units below cross a lower-row tile
-  between channel buffers. Repair at global route leaves them alone, since the
-  router once stopped on a net that repair had added there (GRT-0183, cause not
-  found), and they carry the slew misses (493.7 ps on 169 pins, route_top_3).
+- OpenROAD's global router takes a hardened block's whole area as blocked on every
+  layer, so the top's global routing types the tile's master CORE while it runs, to
+  let the nets to the upper tile row cross the lower tiles on M7. Detailed routing
+  reads the tile's abstract as it is. The change removed the router's stop
+  (GRT-0183) on the nets across the lower row, and route_top_4 is the first top
+  routed with it.
 - The dispatcher sends a load's three beats without looking at the tile's live
-  ready. It rests on the tile lowering ready only after a load's last beat and on
-  the walker's gap of at least three cycles, with one cycle to spare; two RTL
-  assertions check both in simulation, and no formal proof covers them.
+  ready, and the write-back takes an unload's three beats without looking at the
+  tile's live valid. Both rest on the tile's handshake rules (a ready that falls
+  only after a load's last beat, and beats offered in consecutive cycles); three
+  RTL assertions check them in simulation, and no formal proof covers them.
 - The top's scan chains are walked again after the tree by clock leaf, latest
   leaf first. Links between leaves still miss hold where one leaf's spread is wide
   (one link at -2.8 ps in route_top_3).
-- The dispatcher's change (RTL 0e0e2f7) has been taken through the top's tree
-  only; no routed top of it exists yet.
 - Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
   notes, runs/mutants.rst): a lost reset whose stale value is reloaded before any
   read, and a generation field that the top never reads. The ports cannot show
