@@ -696,13 +696,32 @@ Detailed routing on 12 threads converged in 73 minutes, 27.5 GB at peak::
 
 Wire 1,186,052 um (route_top_3: 1,251,885 um), with 120,684 um on M7 (39,800 um)
 and 266,213 um on M2 (258,239 um), and 914,113 vias. The session then crashed
-(signal 11) after the router's summary, in one of the antenna, fill or write steps
-that follow it, and the routed wires were lost. Which step crashed is not known.
-The routing stage now writes its wires to a database of their own
-(``5_2_route_wires.odb``) as soon as detailed routing ends, and types the tile's
-master CORE for the antenna repair, which runs in the global router, since global
-routing itself needed that once the wires crossed the tiles. Detailed routing was
-then run again from the same global route.
+(signal 11) inside the router, as it wrote its results back to the database::
+
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+    4# drt::io::Writer::updateDb(odb::dbDatabase*, drt::RouterConfiguration*, bool, bool)
+    5# drt::TritonRoute::endFR()
+
+The routed wires were lost. A second detailed route from the same global route
+converged the same way in 60 minutes and crashed at the same point. The global
+routing stage had computed the pins' access points (``pin_access``) with the tile's
+master typed CORE, and the database keeps them. Four short sessions on route_top_4's
+tree showed the cause, each pair a ``pin_access`` and then a second one in a fresh
+session with the master typed BLOCK, as detailed routing has it (runs ap_bug and
+ap_fix):
+
+==========================================  ================================
+first session                               second ``pin_access``
+==========================================  ================================
+master typed CORE, then ``pin_access``      signal 11 in
+                                            ``dbITerm::setAccessPoint``
+``pin_access``, then typed CORE and BLOCK   passes
+==========================================  ================================
+
+Global routing now computes the access points before it types the master CORE.
+Whether the router's own results change with that, and a detailed route of it, are
+not yet run.
 
 Port skew of route_top_3, traced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
