@@ -16,8 +16,9 @@ figure.
 The design is not signed off. The tile is (route_tile_4, SIGNOFF PASS). The top's
 routed database of record, route_top_3, is the first on the frozen outline
 (582.984 x 368.280 um). Its sign-off run leaves setup, hold on one scan link, port
-skew and slew open, as ``signoff/pending`` lists them. The hand-off run recorded
-below was made on route_top_1, whose die had drifted from the frozen outline.
+skew and slew open, as ``signoff/pending`` lists them. The next top, route_top_4
+(RTL dc27c77), has no routed database yet. The hand-off run recorded below was made
+on route_top_1, whose die had drifted from the frozen outline.
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
 

@@ -28,9 +28,15 @@ ir_top3, `signoff run --only ir`).
 The run's levels check failed only because the tile's sign-off report was older than
 the top's RTL, and passes since the tile's new run.
 
-The dispatcher no longer reads the tiles' live ready (commit 0e0e2f7), which was the
-cause of 313 of the 314 setup misses. That RTL has been taken through the top's tree
-only (-27.1 ps at SS, runs/route_ftk_top.rst) and has no routed top yet.
+The next top, route_top_4, carries the RTL of commit dc27c77, in which neither the
+dispatcher nor the write-back reads a tile's live handshake any longer (the cause of
+313 of route_top_3's 314 setup misses and of the next class after them), and global
+routing that lets wires cross the tiles on M7. Its tree stage meets setup (+4.4 ps
+at SS), and global routing reads -13.9 ps and TNS -0.22 ns after repair, with no
+overflow. Its detailed routing converged to 0 violations twice and crashed both
+times while writing its results, on pin access points left from global routing. The
+flow of commit da9c087 removes that cause, and route_top_4 has no routed database
+or sign-off run yet (runs/route_ftk_top.rst).
 
 ## Targets and results
 
