@@ -100,8 +100,8 @@ on the tile's abstract, and are estimates.
   layer, so the top's global routing types the tile's master CORE while it runs, to
   let the nets to the upper tile row cross the lower tiles on M7. Detailed routing
   reads the tile's abstract as it is. The change removed the router's stop
-  (GRT-0183) on the nets across the lower row, and route_top_4 is the first top
-  routed with it.
+  (GRT-0183) on the nets across the lower row. route_top_4 is the first top
+  globally routed with it, and its detailed routing has not yet been saved.
 - The dispatcher sends a load's three beats without looking at the tile's live
   ready, and the write-back takes an unload's three beats without looking at the
   tile's live valid. Both rest on the tile's handshake rules (a ready that falls
