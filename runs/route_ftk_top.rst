@@ -719,9 +719,14 @@ master typed CORE, then ``pin_access``      signal 11 in
 ``pin_access``, then typed CORE and BLOCK   passes
 ==========================================  ================================
 
-Global routing now computes the access points before it types the master CORE.
-Whether the router's own results change with that, and a detailed route of it, are
-not yet run.
+Computed before the type change, the access points changed global routing itself:
+the first route of route_top_4's tree took 43 rounds against overflow and had not
+cleared it when it was stopped, where with the points made under CORE it took one.
+Global routing therefore keeps its order, and the routing stage clears the tile's
+access points (the master's pin access and each tile pin's preferred points) before
+detailed routing. On route_top_4's global route (the database that crashed the
+router) a ``pin_access`` after that clearing passes (run ap_clear). Detailed routing
+of route_top_4 was started again from the same global route with this stage.
 
 Port skew of route_top_3, traced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,14 +8,6 @@ source $::env(FTK_SCRIPTS)/load.tcl
 # resistance, which took setup before repair from -533.1 to -273.6 ps on that tree.
 source $::env(FASTROUTE_TCL)
 
-estimate_parasitics -placement
-
-# The pins' access points are kept in the database, and detailed routing writes its
-# own over them. Computed with the tile's master typed CORE, they stopped it there
-# twice in route_top_4, after it had converged (signal 11 in
-# dbITerm::setAccessPoint), so they are computed before the type changes.
-pin_access
-
 # The router counts a block's whole area as blocked on every routing layer, though
 # the tile's abstract obstructs only M1 to M6: with only the tile's master typed
 # BLOCK, M7 had no resources over the tiles (3,823,428 of M7's, against 5,247,552
@@ -31,6 +23,8 @@ proc tiles_as {type} {
 }
 tiles_as CORE
 
+estimate_parasitics -placement
+pin_access
 global_route -congestion_iterations 50 -critical_nets_percentage 10 -resistance_aware -verbose \
   -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing

@@ -34,9 +34,9 @@ dispatcher nor the write-back reads a tile's live handshake any longer (the caus
 routing that lets wires cross the tiles on M7. Its tree stage meets setup (+4.4 ps
 at SS), and global routing reads -13.9 ps and TNS -0.22 ns after repair, with no
 overflow. Its detailed routing converged to 0 violations twice and crashed both
-times while writing its results, on pin access points left from global routing. The
-flow of commit da9c087 removes that cause, and route_top_4 has no routed database
-or sign-off run yet (runs/route_ftk_top.rst).
+times while writing its results, on pin access points left from global routing.
+The routing stage now clears them first, and route_top_4 has no routed database or
+sign-off run yet (runs/route_ftk_top.rst).
 
 ## Targets and results
 
