@@ -337,6 +337,17 @@ foreach inst [$block getInsts] {
 # least 40 ps before the target, about a clock gate and its subtree ahead of the
 # registers. On the nearest net alone the band SRAMs landed on a leaf 130 ps late
 # at FF, and repair put 15,073 hold buffers on their write data.
+#
+# The SRAM does not load that net itself: it gets a buffer of its own beside its
+# clock pin, driven from the net in front of the chosen net's buffer, so that it
+# arrives with that net and leaves it as the tree built it. The net is mostly the
+# feed of band clock gates, and in route_top_4 two SRAMs hung on such a leaf took
+# it to 80 fF and 137 ps of slew at SS: the SRAMs came 57 ps after the band
+# registers that write them at FF (52 hold misses on their write data), and the
+# registers behind the four gates came 83 ps after the port registers' mean at SS
+# (port skew). A buffer after the chosen net instead (one stage later) left the
+# SRAMs 0 to 28 ps late (tree_sram).
+set sram_index 0
 foreach iterm $sram_pins {
   lassign [pin_point $iterm] x y
   set best ""
@@ -355,8 +366,17 @@ foreach iterm $sram_pins {
       break
     }
   }
-  $iterm connect [lindex $best 0]
-  puts [format "clock: %s on %s, %.1f um away" [[$iterm getInst] getName] [[lindex $best 0] getName] [lindex $best 1]]
+  set net [lindex $best 0]
+  set driver [[$net getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  # Beside the pin, on the side of the SRAM's edge that it lies on.
+  set sram_box [[$iterm getInst] getBBox]
+  set side [expr {$x - [$sram_box xMin] / double($dbu) < [$sram_box xMax] / double($dbu) - $x ? -2.0 : 2.0}]
+  set sram_net [add_buffer clock_sram_$sram_index $::env(FTK_LEAF_BUFFER) [expr {$x + $side}] $y $parent]
+  $iterm connect $sram_net
+  incr sram_index
+  puts [format "clock: %s behind its own buffer from %s, in front of %s, %.1f um away" \
+    [[$iterm getInst] getName] [$parent getName] [$net getName] [lindex $best 1]]
 }
 
 # New cells take their supplies. The tree's buffers are legalized by the next stage,
