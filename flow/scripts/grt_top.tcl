@@ -37,7 +37,11 @@ report_worst_slack -min -digits 1
 # Setup is repaired after the tree only.
 source $::env(FTK_SCRIPTS)/fence_join.tcl
 set old_insts [[ord::get_db_block] getInsts]
-repair_design -slew_margin 10 -cap_margin 10
+# The routed wires' slew came out up to a quarter over the estimate here: with a
+# margin of 10 %, nets of 120 to 190 um from tile pins and drop buffers to the
+# feeder's and the write-back's registers read 320 to 360 ps at SS against 320
+# after extraction (route_top_4), so the slew margin is 25 %.
+repair_design -slew_margin 25 -cap_margin 10
 
 # Hold into a tile reads up to 18 ps better from the tile's timing view than in the
 # tile's own netlist at SS (route_top_1), since the view's checks take no derate
@@ -56,7 +60,14 @@ tiles_as BLOCK
 # The repaired cells are legalized and every net is routed again. Routed
 # incrementally in route_top_2, setup went from -60.7 to -472.3 ps on long
 # writeback nets; routed afresh it read -62.5 ps.
-detailed_placement
+#
+# With the tile typed CORE, repair may put a buffer over a tile, along a net that
+# crosses it on M7. The legalizer's default window, 27 um round a cell, is less
+# than half a tile, and in route_top_5's first global route it could not place one
+# new buffer (DPL-0036). The window is 120 um, more than half a tile's width; the
+# legalizer takes the nearest free site first, so cells that fit nearby land where
+# they did before.
+detailed_placement -max_displacement {120 120}
 
 tiles_as CORE
 global_route -congestion_iterations 50 -critical_nets_percentage 10 -resistance_aware -verbose
@@ -67,6 +78,29 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 tiles_as BLOCK
+
+# The tile pins' access points that pin_access made above, with the master typed
+# CORE, are cleared: detailed routing crashed twice writing its own over them after
+# it had converged (signal 11 in dbITerm::setAccessPoint, route_top_4), and a
+# second pin_access crashes the same way unless they are cleared (runs ap_bug,
+# ap_clear). Detailed routing makes its own under BLOCK.
+set access_indices 0
+foreach mterm [$tile_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    set access_indices [expr {max($access_indices, [llength [$mpin getPinAccess]])}]
+  }
+}
+for {set index 0} {$index < $access_indices} {incr index} {
+  $tile_master clearPinAccess $index
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $tile_master} {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+}
+puts "grt: tile access points cleared at $access_indices pin access indices"
 
 # New cells take their supplies.
 global_connect
