@@ -33,7 +33,10 @@ route_top_3     ftk_top   sign-off    -124.6     -12.0     -2.8   0         0   
 cts_top_4       ftk_top   clock tree  -27.1      -0.21     +8.1   \-        \-     \-
 grt_base        ftk_top   global rt.  -43.9      -2.50     +7.7   0         \-     \-
 grt_m7          ftk_top   global rt.  -12.3      -0.56     +7.4   0         \-     \-
-route_top_4     ftk_top   global rt.  -13.9      -0.22     +8.6   0         \-     \-
+route_top_4     ftk_top   partial     +3.2       0         -7.5   0         \-     11,019 um2
+top4_partial    ftk_top   partial     +3.2       0         -7.5   0         \-     11,019 um2
+r4_hold         ftk_top   ECO         \-         \-        \-     \-        132    \-
+route_top_5     ftk_top   global rt.  -25.2      -0.30     +8.0   0         \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -162,8 +165,19 @@ route_top_4     ftk_top   global rt.  -13.9      -0.22     +8.6   0         \-  
   router stops there (GRT-0183) on a net that repair had added below the lower row
   (``route_ftk_top.rst``).
 - route_top_4 is the top of RTL dc27c77, whose write-back no longer reads the
-  tiles' live valid, with the flow of f6cbcda, from synthesis. Its tree stage
-  met setup (+4.4 ps, TNS 0). Figures are those after repair at global route.
+  tiles' live valid, with the flow of f6cbcda, from synthesis, routed by the
+  routing stage of f0c5593. Its tree stage met setup (+4.4 ps, TNS 0); global
+  route read -13.9 ps after repair. Its figures are those of top4_partial, a
+  sign-off run of the timing, clock, electrical, power and IR checks only (not a
+  whole run): setup passes after the ECO, and hold at FF (-7.5 ps), port skew
+  (83.4 ps) and slew (360.1 ps on 7 pins) fail, all traced to one overloaded clock
+  leaf and to long single-load wires (``route_ftk_top.rst``).
+- r4_hold is a hold ECO with 85 buffers on route_top_4's routed database, stopped
+  by the router (DRT-1231) in its third whole-die iteration with 132 violations
+  left. It is not in the flow.
+- route_top_5 is route_top_4's placement with each SRAM behind a clock buffer of
+  its own (c049e86) and global routing that repairs slew with a 25 % margin
+  (34ee0f9). Figures are those after repair at global route.
 
 Records
 -------

@@ -753,4 +753,141 @@ route_top_4's placement (tree stage only, tree_sram). It left the SRAMs late: no
 of the twelve landed 40 ps before the target, six lay between 0.2 ps before and
 27.9 ps after it, and the earliest 37.9 ps before it. That would move the misses to
 hold at the SRAMs' inputs. It is not in
-the flow. Whether route_top_4 repeats the miss is for its sign-off run to show.
+the flow.
+
+Detailed route, ECO and partial sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third detailed route, from the same global route with the access points
+cleared (f0c5593), converged to 0 violations in 64 minutes on 12 threads (27.0 GB
+at peak) and wrote its results: 1,185,954 um of wire. The clearing is what let the
+router write them. The threshold-voltage ECO then took setup at SS from -66.1 to
++3.2 ps with 90 swaps; hold stayed at -8.2 ps, on a scan link whose launching flop
+has no slower flavour.
+
+Sign-off ran on route_top_4 with ``--only lock,placement,routing,parasitics,corners,
+slack,clocks,electrical,power,ir,goals`` (run top4_partial). It is not a whole run:
+DRC, LVS, equivalence, the rtl proof, the benches and the levels check were left out.
+
+=================================  ======================================  ========
+check                              figure                                  verdict
+=================================  ======================================  ========
+setup, func, SS                    +3.2 ps                                 pass
+hold, func, FF                     -7.5 ps, 52 of 26,486 endpoints,        fail
+                                   TNS -0.093 ns
+hold, func, SS                     +4.3 ps                                 pass
+port skew, core_clk, SS            83.4 ps, 3 of 345 port registers        fail
+port skew, core_clk, TT / FF       51.2 ps / 40.3 ps                       fail /
+                                                                           pass
+clock slew, TT                     33.3 ps                                 pass
+data slew, SS                      360.1 ps on 7 pins                      fail
+static IR drop                     VDD 1.20 %, VSS 1.52 %                  pass
+power (workload, TT)               216.2 mW                                pass
+routing, placement, parasitics     \-                                      pass
+=================================  ======================================  ========
+
+The project's own checks on the same database, with that run's extraction:
+
+- Flat timing (``make check-flat``): func mode setup -28.9 ps and hold -1.6 ps at SS,
+  hold -7.5 ps at FF (the SRAM write data below); shift mode hold -3.0 ps at SS and
+  +3.3 ps at FF. route_top_3 read -150.4 ps of flat setup.
+- Boundary skew (``make check-clocks-top``): 88.7 ps at SS, the write-back's beat
+  registers 74 to 89 ps after each tile's port registers, and 42.7 ps at FF,
+  ``u_band/rows_done[2]`` early (route_top_3: 119.5 and 43.5 ps).
+
+One leaf behind three classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold and port skew come from one clock net. An OpenSTA session on the final
+database with the flow's extraction reads the worst hold path to the pin as
+sign-off does (-7.48 ps): the band register that writes ``g_band[6]`` is clocked at
+259.6 ps at FF through its gate, and the SRAM at 316.5 ps::
+
+    258.6 ^ delaybuf_21_core_clk/Y (BUFx12f_ASAP7_75t_L)
+    fanout 6, 80.4 fF, slew 68.8 ps:
+    289.7 ^ clkbuf_leaf_4_core_clk/Y (BUFx8_ASAP7_75t_L)
+    316.5 ^ g_band[6].u_sram/u_macro/clk (fakeram_256x128), 26.8 ps of wire
+
+``clkbuf_leaf_4`` drives the clock pins of ``g_band[6]`` and ``g_band[7]`` and of
+four band clock gates. At SS its slew is 136.7 ps, and the gate of
+``g_buffer[1].g_position[6]`` switches 49 ps after it, so the registers behind the
+four gates arrive up to 599.8 ps against the port registers' mean of 516.4 ps: the
+port skew. The tree stage had matched the gates before the SRAMs joined the leaf.
+The same stage hung the four table SRAMs on the nets in front of the
+write-back's three beat gates, two of them with the gate of ``g_beat[2]`` on one
+``BUFx4`` delay buffer (``clock_gate_delay_1``), and ``g_beat[2]``'s registers are
+the latest at the tile boundary.
+50 of the 52 hold misses at FF are ``g_band[6]``'s write data; the other two are
+scan links.
+
+The top has LVT and RVT cells only (the SLVT share is held at 0 %), and the clock
+buffers are LVT already, so no flavour swap can make the leaf faster.
+
+The seven slew misses are long wires from a tile's pin or a drop buffer straight to
+one register or gate: ``win_req_addr[57]`` from tile 7's pin, 37.9 fF, 360.1 ps at
+the feeder's ``request_addr[57]``; ``win_req_addr[7]`` from ``tile_drop_14536279``
+(a ``BUFx12f`` at 69, 159 um) to ``request_addr[7]`` at 260, 145 um, 353.4 ps; and
+five of the tiles' ``trk_out_data`` nets of 28 to 31 fF into the write-back, 321.8 to
+336.7 ps. Global routing's repair had held them under 288 ps, its 10 % slew margin,
+on its own estimate.
+
+Hold buffers on the routed database (not in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage that puts a ``BUFx2`` beside each capturing pin below 1.5 ps of hold at FF
+was tried on route_top_4's ECO database (run r4_hold): 85 endpoints, only the new
+buffers free to move (7.3 um at most), the touched nets' wires destroyed, and an
+incremental global and detailed route on 8 threads. The router's first three
+iterations cover the whole die whatever the change, 20 minutes each here: 145, then
+132 violations (110 of them M2 spacing), and the third stopped with DRT-1231 on the
+scan-enable pins of two band registers beside new buffers (``position_data[56]`` and
+``[76]`` of ``g_buffer[0].g_position[4]``). An earlier try placed each buffer at the
+capturing instance's origin, which for an SRAM is its far corner (114 buffers, 21.4
+um of displacement, 1,072 violations after the first iteration). Such an ECO costs
+about as much as a new detailed route, so the misses were taken to their cause in
+the tree instead (route_top_5).
+
+route_top_5
+-----------
+
+route_top_5 is route_top_4's placement (RTL dc27c77; synthesis and placement
+repeat exactly) with the tree stage of c049e86 and the global routing of 34ee0f9.
+
+Tree
+~~~~
+
+Each SRAM takes the same net as before, now through a buffer of its own beside its
+clock pin, driven from the net in front of that net's buffer, so that the SRAM
+arrives with the net and leaves its load as the tree built it::
+
+    clock: g_table\[1\].u_template/u_macro behind its own buffer from u_writeback/delaynet_6_core_clk, in front of clock_gate_delay_1_out, 45.6 um away
+    clock: g_band\[7\].u_sram/u_macro behind its own buffer from delaynet_21_core_clk, in front of clknet_leaf_4_core_clk, 46.5 um away
+    clock: g_band\[6\].u_sram/u_macro behind its own buffer from delaynet_21_core_clk, in front of clknet_leaf_4_core_clk, 25.2 um away
+
+Repair after the tree put 2,246 hold buffers on 1,119 endpoints, against 4,364 on
+1,659 in route_top_4, and 117 buffers for slew and setup. The tree stage reads
++4.4 ps of setup and +10.0 ps of hold, as route_top_4's did (+4.4 and +9.3 ps).
+The write-back's beat registers come earlier, so paths into them now lead the
+tree stage's list (+13.8 ps, from ``u_writeback/g_slice[3].u_tile/q[0]``), where
+the band SRAMs' read data led it before (+19.6 ps).
+
+Global route
+~~~~~~~~~~~~
+
+Repair at global route now holds slew to a 25 % margin, and legalizes in a 120 um
+window. The first global route of this tree, with the default 27 um window, stopped
+in legalization (DPL-0036) on one buffer that repair had put over a tile; with the
+wider window it moved 27.8 um.
+
+=============================  ==========  ==========  ==========
+point                          setup WNS   setup TNS   hold WNS
+=============================  ==========  ==========  ==========
+after the tree (4_4_cts)       +4.4 ps     0.0 ns      +10.0 ps
+global route, before repair    -25.4 ps    -0.39 ns    -10.1 ps
+global route, after repair     -25.2 ps    -0.30 ns    +8.0 ps
+=============================  ==========  ==========  ==========
+
+Repair added 474 buffers on 261 nets for slew (route_top_4: 99 on 51) and 214 hold
+buffers (65). No overflow (M2 15.9 %, M3 11.1 %, M4 13.8 %, M5 4.9 %, M6 11.1 %,
+M7 5.8 %; 1,304,786 um). The stage clears the tile pins' access points before it
+writes the database, and a ``pin_access`` on that database passes (run apD).
