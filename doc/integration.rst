@@ -14,11 +14,14 @@ These notes give what the SoC team needs beyond that, and name the run behind ea
 figure.
 
 The design is not signed off. The tile is (route_tile_4, SIGNOFF PASS). The top's
-routed database of record, route_top_3, is the first on the frozen outline
-(582.984 x 368.280 um). Its sign-off run leaves setup, hold on one scan link, port
-skew and slew open, as ``signoff/pending`` lists them. The next top, route_top_4
-(RTL dc27c77), has no routed database yet. The hand-off run recorded below was made
-on route_top_1, whose die had drifted from the frozen outline.
+latest routed database, route_top_5 (RTL dc27c77), is on the frozen outline
+(582.984 x 368.280 um). Its whole sign-off run passes DRC, LVS, equivalence, the rtl
+proof, IR and power, and leaves four small misses open, as ``signoff/pending`` lists
+them: setup -6.3 ps at SS on 3 endpoints, hold -1.5 ps at FF on one scan input link,
+port skew 59.2 ps at SS against 50, and slew 331.6 ps against 320 on 3 pins. The
+hand-off run recorded below was made on route_top_1, whose die had drifted from the
+frozen outline, and the tables below that name route_top_1 have not yet been
+measured again on route_top_5.
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
 
@@ -421,7 +424,7 @@ Open items
 - ``ftk_top:slack``, ``ftk_top:clocks`` and ``ftk_top:electrical``: the top's setup,
   hold, port skew and slew misses of the last sign-off run, by class.
 - ``check-clocks-top`` and ``check-flat``: the top-to-tile boundary skew and the
-  flat timing of both levels miss on route_top_3.
+  flat timing of both levels miss on route_top_5.
 - ``bench-time`` and ``reset-x``: the bench's run time under load and a gap in the
   four-state check. Neither changes the views.
 

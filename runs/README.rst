@@ -36,7 +36,7 @@ grt_m7          ftk_top   global rt.  -12.3      -0.56     +7.4   0         \-  
 route_top_4     ftk_top   partial     +3.2       0         -7.5   0         \-     11,019 um2
 top4_partial    ftk_top   partial     +3.2       0         -7.5   0         \-     11,019 um2
 r4_hold         ftk_top   ECO         \-         \-        \-     \-        132    \-
-route_top_5     ftk_top   global rt.  -25.2      -0.30     +8.0   0         \-     \-
+route_top_5     ftk_top   sign-off    -6.3       -0.010    -1.5   0         0      10,924 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -177,7 +177,10 @@ route_top_5     ftk_top   global rt.  -25.2      -0.30     +8.0   0         \-  
   left. It is not in the flow.
 - route_top_5 is route_top_4's placement with each SRAM behind a clock buffer of
   its own (c049e86) and global routing that repairs slew with a 25 % margin
-  (34ee0f9). Figures are those after repair at global route.
+  (34ee0f9), routed and judged by a whole sign-off run (``--record``), which ends
+  in SIGNOFF FAIL with setup (-6.3 ps on 3 endpoints), hold (-1.5 ps on one),
+  port skew (59.2 ps) and slew (331.6 ps on 3 pins) open, and the levels check
+  failed on the tile report's date. Global route read -25.2 ps after repair.
 
 Records
 -------

@@ -8,61 +8,59 @@ the track table and twelve SRAM macros.
 
 ![ftk_top after routing](runs/route_ftk_top.png)
 
-The picture is the routed top on its frozen outline (run route_top_3, 582.984 x
+The picture is the routed top on its frozen outline (run route_top_5, 582.984 x
 368.280 um): the tiles in two rows at the north, the band SRAM pairs at the south-west
-and the track table at the south-east, with the wires on M6 and M7 over the tiles.
+and the track table at the south-east, with the wires on M6 and M7, which cross the
+lower tile row to reach the upper one.
 
 ## Status
 
 The design is not signed off. The tile is: its sign-off run at commit 0e0e2f7 ends in
-SIGNOFF PASS on the routed tile route_tile_4. The top of the frozen outline
-(route_top_3, flow at commit b32da84 with the RTL of commit 56a601b) is routed with
-no violation and has had a whole sign-off run, which ends in SIGNOFF FAIL. Routing,
-DRC, LVS, equivalence, the rtl proof, crossings, the gate-level benches and the die
-area goal pass there. Setup (-124.6 ps), hold (-2.8 ps at FF on one scan link), port
-skew (64.0 ps) and slew on the nets to the upper tile row (493.7 ps) are open, each
-with its figure in `signoff/pending`. The VDD drop at the east table SRAM read
-1.79 % in that run. With the bump grid centred on the core (committed since), the
-static drop reads 1.07 % on VDD and 1.51 % on VSS on the same database (run
-ir_top3, `signoff run --only ir`).
-The run's levels check failed only because the tile's sign-off report was older than
-the top's RTL, and passes since the tile's new run.
+SIGNOFF PASS on the routed tile route_tile_4. The top's latest routed database,
+route_top_5 (RTL dc27c77, flow at commit 34ee0f9), has had a whole sign-off run
+(``make signoff-top``), which ends in SIGNOFF FAIL on four small misses, each with
+its figure and cause in `signoff/pending`:
 
-The next top, route_top_4, carries the RTL of commit dc27c77, in which neither the
-dispatcher nor the write-back reads a tile's live handshake any longer (the cause of
-313 of route_top_3's 314 setup misses and of the next class after them), and global
-routing that lets wires cross the tiles on M7. Its tree stage meets setup (+4.4 ps
-at SS), and global routing reads -13.9 ps and TNS -0.22 ns after repair, with no
-overflow. Its detailed routing converged to 0 violations twice and crashed both
-times while writing its results, on pin access points left from global routing.
-The routing stage now clears them first, and route_top_4 has no routed database or
-sign-off run yet (runs/route_ftk_top.rst).
+- setup -6.3 ps at SS on 3 endpoints, all fed by one read bit of a band SRAM;
+- hold -1.5 ps at FF on one scan input link;
+- port skew 59.2 ps at SS against 50, on 3 of 345 port registers, the band's gated
+  registers behind one clock gate;
+- slew up to 331.6 ps against 320 on 3 pins, tile output pins driving 124 to 150 um
+  of wire without a buffer.
+
+route_top_3, the previous whole run, missed setup by 124.6 ps on 314 endpoints and
+slew by 173.7 ps on 169 pins. The RTL of dc27c77 (the dispatcher and the write-back
+no longer steer their beats by a tile's live handshake), global routing that lets
+wires cross the tiles on M7, and clock buffers of their own for the SRAMs (route_top_5's
+tree: 2,246 hold buffers where route_top_4's took 4,364) brought the top there
+(runs/route_ftk_top.rst).
 
 ## Targets and results
 
 Figures name the run that made them; runs are described in `runs/README.rst`. The
-top's figures are those of route_top_3's sign-off run unless a row says otherwise.
+top's figures are those of route_top_5's whole sign-off run (`make signoff-top`, flow at
+commit 34ee0f9) unless a row says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: -124.6 ps, 314 endpoints, TNS -12.0 ns | route_tile_4, route_top_3 |
-| core_clk hold at FF | no violation | tile: +8.6 ps; top: -2.8 ps on one endpoint, hold at SS passes | route_tile_4, route_top_3 |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: -6.3 ps, 3 endpoints, TNS -0.010 ns | route_tile_4, route_top_5 |
+| core_clk hold at FF | no violation | tile: +8.6 ps; top: -1.5 ps on one endpoint, hold at SS passes (+0.9 ps) | route_tile_4, route_top_5 |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
-| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, route_top_3 |
+| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, route_top_5 |
 | bench runs | all pass, under 40 s together | all pass; 31.6 to 36.9 s in function runs, 43.9 s once under heavy load | fn_final, fn_case6; final_top |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route_top_3 in runs/mutants.rst |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route_top_5; runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
 | coverage | 90% of lines and of branches | 99.50% and 99.00% | fn_ready in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells | route_tile_4 |
-| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,843 synthesized cells | route_top_3 |
-| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.9 um2, the frozen outlines | route_tile_4, route_top_3 |
+| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells | route_top_5 |
+| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.9 um2, the frozen outlines | route_tile_4, route_top_5 |
 | SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_3 (`make check-vt-tile`, `make check-vt-top`) |
-| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.79% at the east table SRAM in the whole run, and VDD 1.07%, VSS 1.51% with the bump grid centred on the core | route_tile_4, route_top_3; ir_top3 (`signoff run --only ir`) |
-| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_3 |
-| clock slew at TT | at most 60 ps | passes at both levels | route_tile_4, route_top_3 |
-| port skew at the top (sign-off) | 50 ps | 64.0 ps at SS, 2 of 345 port registers over | route_top_3 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 119.5 ps from the tile's port registers at SS and 43.5 ps at FF (`make check-clocks-top`) | route_tile_2; route_top_3 |
-| data slew (sign-off) | 320 ps | 493.7 ps on 169 pins at SS | route_top_3 |
+| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | route_tile_4, route_top_5 |
+| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_5 |
+| clock slew at TT | at most 60 ps | passes at both levels (top: 36.2 ps) | route_tile_4, route_top_5 |
+| port skew at the top (sign-off) | 50 ps | 59.2 ps at SS, 3 of 345 port registers over; 47.5 ps at TT and 42.3 ps at FF pass | route_top_5 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 70.0 ps from the tile's port registers at SS and 38.0 ps at FF (`make check-clocks-top`) | route_tile_2; route_top_5 |
+| data slew (sign-off) | 320 ps | 331.6 ps on 3 pins at SS; TT and FF pass | route_top_5 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | `make check-fence` on route_tile_4 |
 | scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains shift | `make check-scan-tile`, `make check-scan-top` on route_tile_4, route_top_3 |
@@ -77,10 +75,17 @@ on the tile's abstract, and are estimates.
   issue or dispatch path can break it. The workload run fails above 32.
 - The bench runs take 30.2 to 31.7 s on a quiet machine and 43.9 s under heavy
   load, against the 40 s budget.
+- Hold-buffer ECOs on the routed top are not in the flow: the router's first three
+  iterations cover the whole die for any change (20 minutes each on 8 threads), and
+  one such ECO stopped on pins beside the new buffers (DRT-1231, run r4_hold). The
+  last hold, setup and slew misses of the top are mended only by swapping threshold
+  flavours, which moves no wire.
 - Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), short of the
-  ECO's 10 ps target. Flat timing across both routed levels (route_top_3) passes hold
-  at every tile pin (+8.7 ps at FF), with 18 ps of extra margin given there at
-  global route.
+  ECO's 10 ps target. Flat timing across both routed levels (route_top_5) passes hold
+  at every tile pin (+53.5 ps at SS, and FF passes), with 18 ps of extra margin
+  given there at global route. Inside the top it reads hold -7.4 ps at SS in func
+  mode and -10.2 ps in shift mode, where sign-off passes SS; the paths are not yet
+  traced.
 - The tile's Liberty views carry no OCV in their setup and hold checks, because
   `write_timing_model` leaves the derates out, and each output has one
   clock-to-output arc, from its longest path inside the tile. Sign-off therefore
@@ -88,28 +93,29 @@ on the tile's abstract, and are estimates.
   and hold out of a tile up to 35 ps better (runs/checks.rst, route_top_1).
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
-- At the top-to-tile boundary of the routed top (route_top_3), the top's registers
-  at the tile pins are up to 119.5 ps from the tiles' port registers at SS, the
-  writeback's beat registers being late, and up to 43.5 ps at FF
-  (`make check-clocks-top`). The top's tree is matched to the tile's insertion from
+- At the top-to-tile boundary of the routed top (route_top_5), the top's registers
+  at the tile pins are up to 70.0 ps from the tiles' port registers at SS, the reset
+  copies below the lower tile row being late, and up to 38.0 ps at FF
+  (`make check-clocks-top`; route_top_3 read 119.5 and 43.5 ps). The top's tree is matched to the tile's insertion from
   the flow's extraction (261.3 ps at SS) rather than sign-off's (280.4 ps).
-- Flat timing reads setup 26 ps worse than sign-off (route_top_3, -150.4 ps), on a
-  path from the top's settings registers into tile 0, which the tile's timing view
-  reads better.
+- Flat timing reads setup 23 ps worse than sign-off (route_top_5, -29.4 ps against
+  -6.3 ps), on a path from the dispatcher into tile 0's load registers, which the
+  tile's timing view reads better.
 - OpenROAD's global router takes a hardened block's whole area as blocked on every
   layer, so the top's global routing types the tile's master CORE while it runs, to
   let the nets to the upper tile row cross the lower tiles on M7. Detailed routing
   reads the tile's abstract as it is. The change removed the router's stop
-  (GRT-0183) on the nets across the lower row. route_top_4 is the first top
-  globally routed with it, and its detailed routing has not yet been saved.
+  (GRT-0183) on the nets across the lower row. Repair may then place a buffer over
+  a tile, which legalization moves into a channel with a 120 um window. route_top_4
+  and route_top_5 are routed this way.
 - The dispatcher sends a load's three beats without looking at the tile's live
   ready, and the write-back takes an unload's three beats without looking at the
   tile's live valid. Both rest on the tile's handshake rules (a ready that falls
   only after a load's last beat, and beats offered in consecutive cycles); three
   RTL assertions check them in simulation, and no formal proof covers them.
 - The top's scan chains are walked again after the tree by clock leaf, latest
-  leaf first. Links between leaves still miss hold where one leaf's spread is wide
-  (one link at -2.8 ps in route_top_3).
+  leaf first. One link, from the scan input port ``scan_in[18]``, misses hold at FF
+  by 1.5 ps in route_top_5, with no slower flavour left on it.
 - Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
   notes, runs/mutants.rst): a lost reset whose stale value is reloaded before any
   read, and a generation field that the top never reads. The ports cannot show
