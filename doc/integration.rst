@@ -85,7 +85,7 @@ How the views are made:
   extracted by ``make handoff`` with the same rules (``flow/scripts/extract.tcl``),
   since the top's flow does not extract.
 - The kit has one set of extraction rules, so the three SPEF files of a level are
-  the same file. We hand off the flow's extraction rather than sign-off's
+  the same file. The hand-off carries the flow's extraction rather than sign-off's
   parasitics because it is written from the database whose netlist is handed off,
   with its net names as they stand there. Sign-off's own export turns escaped
   hierarchy separators in names into plain ones (619 net names in route_tile_4),
@@ -111,7 +111,7 @@ How the views are made:
 Hand-off run of route_tile_4 and route_top_1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``make handoff`` in full at commit 15e288e, with a clean tree, on the tile of
+``make handoff`` ran in full at commit 15e288e, with a clean tree, on the tile of
 route_tile_4 and the top of route_top_1 with their sign-off output, on four
 threads. Both manifests pass, with 16 views for the tile (128 MB) and 15 for the top
 (358 MB, each SPEF counted once). They record sign-off's PASS on the tile's
@@ -134,7 +134,7 @@ manifest      3 s
 total         766 s
 ============  ========  =============================================
 
-Beyond the manifests we checked the following:
+Beyond the manifests, the following was checked:
 
 - The tile's views written by ``abstract.tcl`` as changed for the top equal the
   routed views of route_tile_4 byte for byte.
@@ -147,8 +147,8 @@ Beyond the manifests we checked the following:
   55.0 um south edge and the soft-argmax cells 22.1 um of its 70.2 um east edge,
   and the longest read-port net is ``r2_template[40]`` at 52.6 um routed.
 
-We did not read the top's SDC back, compare the top's timing views with flat
-timing, simulate the handed-off netlists, or read the LEF and GDS with another
+Not done: reading the top's SDC back, comparing the top's timing views with flat
+timing, simulating the handed-off netlists, and reading the LEF and GDS with another
 tool.
 
 Outline and pins
@@ -267,7 +267,7 @@ reset           minimum asserted length                after its release
 ==============  =====================================  ==============================================
 
 The lengths count clock edges, so the clocks must run while a reset is asserted.
-We bring the block up in this order:
+The block comes up in this order:
 
 1. Start ``core_clk`` and ``cfg_clk``, with ``scan_en`` low.
 2. Assert both resets for at least their minimum lengths. They may overlap in any
@@ -439,7 +439,7 @@ Known weaknesses of the hand-off
   of both levels (``make check-flat``) is the check across the boundary.
 - In shift mode the SDC's reference registers differ from sign-off's, since
   sign-off times the clock gates' clock arcs from its own copy of the kit's
-  sequential views. Our sessions read the mean ``core_clk`` arrival at SS in shift
+  sequential views. The flow's sessions read the mean ``core_clk`` arrival at SS in shift
   mode as 522.6 ps at the top and 262.1 ps in the tile, against sign-off's 532.6 and
   261.3 ps, so the top's shift budgets stand 10 ps earlier than sign-off judges
   them. In func mode the reference registers equal sign-off's at every corner.

@@ -7,7 +7,7 @@ searches a 7x7 window of the frame's dense descriptor map around the predicted
 position, refines the match to 1/64 of a position, blends the track's template
 toward what it found and reports the new position and a confidence.
 
-We build it in ASAP7 at 1.0 GHz as eight identical hardened tiles (``ftk_tile``)
+It is built in ASAP7 at 1.0 GHz as eight identical hardened tiles (``ftk_tile``)
 under one top level (``ftk_top``). The top holds all twelve SRAMs, the band buffer,
 the track table, the lists and dispatcher, the feeder crossbar, the result path and
 the register port. Each tile makes the four window passes of up to ``CONTEXTS``
@@ -203,7 +203,7 @@ cycles. The bench measures ``FIGURE cycles_per_track`` on its workload run as th
 cycles from the first accepted ``desc_sof`` to the last FRAME_END word, divided by
 the number of track results.
 
-We budget a frame as follows.
+A frame is budgeted as follows.
 
 ================================================================  ===========
 item                                                              cycles
@@ -578,7 +578,7 @@ M6 over the tiles
 
 The top keeps one M6 track in three over each tile for its buses. M6 is horizontal
 with a 64 nm pitch, so a tile of 81 um has about 1,265 tracks, and the top keeps
-about 420 of them (27 um). We reserve them as three horizontal bands of about 9 um,
+about 420 of them (27 um). They are reserved as three horizontal bands of about 9 um,
 one in each third of the tile height, rather than every third track. Interleaved
 reservation would leave 0.160 um between reserved wires, so the tile's M6 straps
 could be only 0.032 um wide. With bands, the straps between the bands keep their
@@ -601,7 +601,7 @@ table SRAM, and VSS dropped 1.85% there (route_top_1). Straps wider than 1 um ne
 
 Static IR drop must stay within 2.5% of the supply per rail, counting 4 mW per
 ``fakeram_256x128`` and 2.5 mW per ``fakeram_256x64`` (45 mW for the twelve). Tile
-and top drops add, so we share the limit as 0.8% inside a tile and 1.7% at the top.
+and top drops add, so the limit is shared as 0.8% inside a tile and 1.7% at the top.
 Sign-off gives M9 its sheet resistance, so the top keeps the larger share. Logic
 power is taken from the activity of the workload run.
 
@@ -623,8 +623,8 @@ change needs a reason from a report, a review or a failing test, named in its
 commit.
 
 The top's global-route timing at the slow corner then failed on paths from the
-stream ports into deep logic and on two registers that selected wide data, and we
-changed the top's RTL as follows:
+stream ports into deep logic and on two registers that selected wide data, and the
+top's RTL changed as follows:
 
 - The band writer and the seed decoder register each accepted beat in an input
   stage and decode it a cycle later. No input port reaches a clock-gate enable,
@@ -648,7 +648,7 @@ failed setup at the slow corner on 78 endpoints, 77 of them on paths from a tile
 (clock pin at 307 ps and the tile view's 581 ps clock-to-output) and passes 14
 cells into ``trk_in_valid``, the first five of them buffers on the wire down from
 the upper tile row. The walker used the live ready to advance its beat count and
-state and to load the beat data. We changed the dispatcher:
+state and to load the beat data. The dispatcher changed:
 
 - The three beats of a load go out in consecutive cycles, and the walker no longer
   reads the live ``trk_in_ready``. Only the registered copy from which the tile is
@@ -673,7 +673,7 @@ reached 85 registers through up to eight cells.
 The tree stage of that RTL (cts_top_4) failed setup at the slow corner by 27.1 ps,
 nine of its ten worst paths from a tile's ``trk_out_valid`` through the write-back's
 eight-way tile select into its beat count, state, ``trk_out_ready`` registers and
-beat clock-gate enables (17 cells). We changed the write-back in the same way:
+beat clock-gate enables (17 cells). The write-back changed in the same way:
 
 - A tile loads its next beat in the cycle its current one is taken, so under a
   steady ready the three beats of an unload come in consecutive cycles. The

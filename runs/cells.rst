@@ -2,7 +2,7 @@ Cell counts and the number of contexts
 ======================================
 
 The requirements estimate a tile of 28,000 cells and let ``CONTEXTS`` take any value
-from 4 to 8 after trial synthesis. We counted the tile at ``CONTEXTS`` 6, the planned
+from 4 to 8 after trial synthesis. The tile was counted at ``CONTEXTS`` 6, the planned
 value, in its first pass through the flow (``make place-tile``, report
 ``3_5_dpl.rpt`` of run ``place_tile_1`` in the runs table), after scan replacement,
 repair and detailed placement:
@@ -29,7 +29,7 @@ Two contexts fewer would remove about 1,100 flops and their read-port multiplexe
 roughly 3,000 cells, and the tile would still be over 28,000. ``CONTEXTS`` 4 also
 misses the rate in the schedule (32.26 cycles per track against 32; see
 ``schedule.rst``), and the bench's workload run measures 31.96 at ``CONTEXTS`` 6,
-on the limit. We therefore keep ``CONTEXTS`` at 6 and record the tile as over its
+on the limit. ``CONTEXTS`` therefore stays at 6, and the tile is recorded as over its
 estimate. No logic was added or removed to reach a size.
 
 Top

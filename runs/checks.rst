@@ -215,7 +215,7 @@ now reads the flow's own lists, which name the same releases. The
 setup figure at SS is sign-off's own. Its hold figures differ from sign-off's
 (-70.0 ps at SS, -43.8 ps at FF), for the reasons given in the next section.
 
-Once the check read the flow's lists, we ran it again on route_top_1 with the
+Once the check read the flow's lists, it ran again on route_top_1 with the
 routed tile (``final.odb``) and the SPEF of both sign-off runs. All four sessions
 read the figures above to the 0.1 ps, and the func report at SS matches the
 earlier check's line for line. Each session took about five minutes. A first try
@@ -231,7 +231,7 @@ The top's trunk is matched to the tiles' insertion delay, with a skew target of
 30 ps at the boundary registers (specification, section Clocks). A boundary path
 joins a top register and a tile's port register, and the tile's port registers are
 clocked the tile's insertion delay after its clock pin. The check now holds each top
-register at a tile's pins to that arrival. We ran ``make check-clocks-top`` with
+register at a tile's pins to that arrival. ``make check-clocks-top`` ran with
 ``CHECK_TOP_DB`` and ``CHECK_TOP_SPEF_DIR`` on route_top_1's ``final.odb`` and the
 SPEF of its sign-off run, ``CHECK_TILE_DB`` and ``CHECK_TILE_SPEF_DIR`` on
 route_tile_4's, and ``FTK_TILE`` on the tile's views. The tile's mean insertion
@@ -276,7 +276,7 @@ tile  SS, width  SS, top registers  FF, width  FF, top registers
 all   121.3      95.6               90.3       65.2
 ====  =========  =================  =========  =================
 
-Every tile still misses 30 ps at both corners. We have not tried to close it, but the
+Every tile still misses 30 ps at both corners. No attempt to close it was made there, but the
 figures point at three causes:
 
 - Tiles 0 and 1 have their clock pins about 30 ps before the other six at SS
@@ -305,7 +305,7 @@ Flat timing against sign-off, hold (route_top_1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off times the top with each tile as a macro from the tile's Liberty view,
-while the flat check times the tiles' own netlists. We compared the two path by
+while the flat check times the tiles' own netlists. The two were compared path by
 path on route_top_1 (``final.odb``) and the routed tile of route_tile_4, with the
 SPEF of both sign-off runs. Three kinds of OpenSTA session were run, in func mode
 unless stated, from scripts kept outside the repository:
@@ -354,7 +354,7 @@ them: ``scan_in[22]`` into ``u_lists/g_set[2].g_bucket[28].head_reg[6]`` reads
 and ``seed_data[2]`` into ``u_seed/beat2[2]`` reads -18.5 ps flat and -43.2 ps in
 sign-off at FF. Sign-off's worst in shift mode is the ``desc_data`` path above.
 Since flat timing reads these paths better than sign-off, they never fail flat
-where sign-off passes, so we left the check as it is.
+where sign-off passes, so the check was left as it is.
 
 Paths into a tile
 ^^^^^^^^^^^^^^^^^
@@ -430,7 +430,7 @@ The other candidates were checked and ruled out:
 Every tile pin
 ^^^^^^^^^^^^^^
 
-We compared the worst hold at every connected pin of the eight tile copies
+The worst hold at every connected pin of the eight tile copies was compared
 (``scan_en`` and ``core_clk`` aside), taking the view-linked slack at the pin and
 the flat slack at the pin's loads or driver inside the tile. A positive figure
 means that sign-off reads the pin better than flat timing.
@@ -465,12 +465,12 @@ The top's repair times the tiles by their views, as sign-off does. For flat
 timing to meet hold wherever sign-off does, every path into a tile pin must end
 its repair with the gap of the table above in hand, beyond the flow's hold
 margin (``FTK_HOLD_MARGIN``, 10 ps): 10 ps at FF and 18 ps at SS. Repair runs both
-corners with one margin, so we recommend 18 ps more on tile input pins, 28 ps in
+corners with one margin, so the recommendation is 18 ps more on tile input pins, 28 ps in
 all for those checks. The top's own endpoints need no more than they get now.
 
 A hold uncertainty on the tiles' clock pins, set in the repair sessions only,
 does this without adding buffers elsewhere: 26 ps there (8 ps plus 18 ps) in
-place of the clock's 8 ps. We tried the mechanism in the view-linked session at
+place of the clock's 8 ps. The mechanism was tried in the view-linked session at
 FF. With 18 ps on the eight ``core_clk`` pins, ``win_data[39]`` of tile 6 went
 from -16.5 to -26.5 ps and ``trk_out_ready`` from -10.8 to -20.8 ps, while the
 ``desc_data[6]`` endpoint stayed at -43.8 ps. If tile outputs become tight, they
@@ -480,8 +480,8 @@ The view could instead carry the tile's own margins. Its hold and setup checks
 would need the derated figures of the same session, which ``write_timing_model``
 cannot give, and a clock slew at ``core_clk`` near the top's (11 ps at FF, 18 ps
 at SS, set as an input transition so that no driver delay enters the arcs). It
-would also need a shortest-path clock-to-output arc for hold. We changed neither
-the views nor the margins. New views rebuild the top from its scan stage, and a
+would also need a shortest-path clock-to-output arc for hold. The views and the
+margins stayed as they were. New views rebuild the top from its scan stage, and a
 new margin reruns its repair and routing.
 
 Not checked: the setup checks of the views, which lack the same 5% (setup at

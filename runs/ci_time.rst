@@ -19,7 +19,7 @@ Runs
 
 Each CI run is ``bash .ci/run`` in a fresh clone, with an empty home folder and
 only ``PATH``, ``HOME``, ``FLOW_HOME`` and ``PYTHON_EXE`` set, timed by ``time``.
-We ran it twice, once on each side of the change. The two function runs were also
+It ran twice, once on each side of the change. The two function runs were also
 timed alone in a worktree.
 
 ==============  =========  ==========================================================
@@ -84,7 +84,7 @@ of it, and both ran slower side by side than alone, because they shared the core
 Not checked
 -----------
 
-- No run was made on an idle machine. With CI alone on the machine, we expect
+- No run was made on an idle machine. With CI alone on the machine, the expected figure is
   somewhat under the 11.1 minutes of ci_parallel, from the top's 560 s alone at
   ``-j 12`` with about 5 cores of other load.
 - Other shares of the cores (for example 12 and 3) were not run through a whole CI.

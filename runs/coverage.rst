@@ -6,7 +6,7 @@ runs all twelve runs, and counts each module once over all its instances, so the
 eight tiles count as one. The bar is 90% of the RTL's lines and 90% of its branches
 (both arms of every ``if`` and ``?:``, every case item).
 
-We run it with::
+It runs with::
 
     signoff run signoff/ftk_top.toml --only coverage --out build/signoff/coverage_top
 

@@ -5,7 +5,7 @@ signoff's mutant check draws 30 mutants over all modules and 20 more in control
 logic, and counts one as caught when a bench run fails or hangs. The tile is tested
 inside the top's bench. The bars are 26 of 30 and 14 of 20.
 
-We run it with::
+It runs with::
 
     signoff run signoff/ftk_top.toml --only bench,mutants --out build/signoff/mutants_top
     signoff run signoff/ftk_tile.toml --only bench,mutants --out build/signoff/mutants_tile

@@ -157,7 +157,7 @@ Open
 ----
 
 The remaining misses are logic depth after the port budgets, and selects of
-wide fanout. We propose these RTL changes and have made none:
+wide fanout. These RTL changes are proposed, and none is made here:
 
 - ``desc_valid`` and ``desc_sof`` reach the gather buffers' clock gates through
   four or five gates and about 250 ps of wire across the band buffer, after their
@@ -183,7 +183,7 @@ fails on place_top_3 by 0.07 um::
 The core of place_top_3 is 0.5 um lower, so the upper row, snapped down to the
 1.728 um macro grid, sits 1.35 um below the core's north edge, and the lower row
 0.07 um beyond the check's allowance of one micron. The tiles and channels are as
-designed. We have not changed the macro grid or the check.
+designed. The macro grid and the check are unchanged.
 
 Not run or not checked here: clock tree, hold repair, routing, and the placed
 figures against a routed tile. The hold figures are with ideal clocks.

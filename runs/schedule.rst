@@ -1,7 +1,7 @@
 Rate schedule of the workload
 =============================
 
-We ran ``python3 model/ftk_schedule.py``, the cycle-level schedule of the band
+``python3 model/ftk_schedule.py`` ran, the cycle-level schedule of the band
 writer, band slots, feeder grants, dispatcher and tile contexts, on the workload
 case: four frames of 512 tracks, descriptors always valid and results always
 ready. Pass centers come from the reference model, so every track reads the rows
