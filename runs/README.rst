@@ -180,7 +180,8 @@ route_top_5     ftk_top   sign-off    -6.3       -0.010    -1.5   0         0   
   (34ee0f9), routed and judged by a whole sign-off run (``--record``), which ends
   in SIGNOFF FAIL with setup (-6.3 ps on 3 endpoints), hold (-1.5 ps on one),
   port skew (59.2 ps) and slew (331.6 ps on 3 pins) open, and the levels check
-  failed on the tile report's date. Global route read -25.2 ps after repair.
+  failed on the tile report's date; it passes alone after the tile's new sign-off
+  run (top5_levels). Global route read -25.2 ps after repair.
 
 Records
 -------

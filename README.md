@@ -28,6 +28,10 @@ its figure and cause in `signoff/pending`:
 - slew up to 331.6 ps against 320 on 3 pins, tile output pins driving 124 to 150 um
   of wire without a buffer.
 
+The run's levels check failed only because the tile's sign-off report was older than
+the top's RTL; the tile's sign-off ran again (SIGNOFF PASS) and the levels check
+alone then passes (run top5_levels).
+
 route_top_3, the previous whole run, missed setup by 124.6 ps on 314 endpoints and
 slew by 173.7 ps on 169 pins. The RTL of dc27c77 (the dispatcher and the write-back
 no longer steer their beats by a tile's live handshake), global routing that lets
