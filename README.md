@@ -18,7 +18,7 @@ lower tile row to reach the upper one.
 The design is not signed off. The tile is: its sign-off run at commit 0e0e2f7 ends in
 SIGNOFF PASS on the routed tile route_tile_4. The top's latest routed database,
 route_top_5 (RTL dc27c77, flow at commit 34ee0f9), has had a whole sign-off run
-(``make signoff-top``), which ends in SIGNOFF FAIL on four small misses, each with
+(`make signoff-top`), which ends in SIGNOFF FAIL on four small misses, each with
 its figure and cause in `signoff/pending`:
 
 - setup -6.3 ps at SS on 3 endpoints, all fed by one read bit of a band SRAM;
@@ -118,7 +118,7 @@ on the tile's abstract, and are estimates.
   only after a load's last beat, and beats offered in consecutive cycles); three
   RTL assertions check them in simulation, and no formal proof covers them.
 - The top's scan chains are walked again after the tree by clock leaf, latest
-  leaf first. One link, from the scan input port ``scan_in[18]``, misses hold at FF
+  leaf first. One link, from the scan input port `scan_in[18]`, misses hold at FF
   by 1.5 ps in route_top_5, with no slower flavour left on it.
 - Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
   notes, runs/mutants.rst): a lost reset whose stale value is reloaded before any
