@@ -59,3 +59,75 @@ proc remove_unloaded_buffers {nets} {
   }
   return $removed
 }
+
+# PORT REGISTERS
+# Registers that a port reaches, or that reach a port, through logic alone, as a
+# dict keyed by instance. The scan enable and the clocks are left out; macros and
+# tiles end the search. The scan inputs and outputs count: sign-off holds their
+# chains' first and last registers to the port registers' mean too, and in
+# route_top_5 three of them, left out here, were the only ones over its 50 ps.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+proc port_registers {block} {
+  set port_registers [dict create]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {core_clk cfg_clk scan_en} &&
+        [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        dict set port_registers $inst 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+      dict set port_registers $inst 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+  return $port_registers
+}

@@ -1,5 +1,6 @@
 source $::env(FTK_SCRIPTS)/load.tcl
 source $::env(FTK_SCRIPTS)/timing_summary.tcl
+source $::env(FTK_SCRIPTS)/clock_nets.tcl
 
 # THRESHOLD-VOLTAGE ECO ON THE ROUTED DATABASE
 # The last setup and hold misses are mended by swapping cells between threshold
@@ -11,7 +12,8 @@ source $::env(FTK_SCRIPTS)/timing_summary.tcl
 # stage first, one at a time. Hold: cells on a path below the hold target go one
 # step slower (SLVT to LVT, LVT to RVT) where their own setup slack keeps the setup
 # target. Each swap is undone if it leaves the other check worse than its target.
-# Targets in ps (the SDC's unit).
+# Setup misses with no faster cell left then get a later capture clock, by clock
+# buffers going to RVT (useful skew, below). Targets in ps (the SDC's unit).
 set setup_target $::env(FTK_ECO_SETUP_TARGET)
 set hold_target $::env(FTK_ECO_HOLD_TARGET)
 set max_swaps 400
@@ -195,6 +197,108 @@ while {[worst max] < $setup_target && $swaps < $max_swaps} {
   }
   incr swaps
   lappend log [format "setup %-60s %s -> %s" [$best getName] [$old getName] [[$best getMaster] getName]]
+}
+
+# USEFUL SKEW
+# Where a path to a setup miss has no faster flavour left, its capture clock can
+# come later instead: the clock tree's buffers are LVT, so a buffer in front of the
+# capturing register goes to RVT, and no wire moves. In route_top_5 three misses
+# from a band SRAM's read pin into the feeder (-6.3 ps) had no faster cell left;
+# their leaf buffers to RVT took setup to -0.5 ps with hold unchanged (run skew6).
+# Buffers are tried from the register's own leaf towards the root, up to a clock
+# gate or the tile trunk. A buffer that clocks a port register is left alone, since
+# sign-off holds those to the port registers' mean. Each swap stays only if the
+# endpoint's setup improves, the worst setup gets no worse and the worst hold stays
+# at least min(before, target).
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+proc capture_buffers {register} {
+  set buffers {}
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_trunk_* [$inst getName]]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+set port_registers [port_registers $block]
+set skew_tried [dict create]
+set done [dict create]
+while {[worst max] < $setup_target && $swaps < $max_swaps} {
+  set path_end [next_path max $setup_target $done]
+  if {$path_end eq ""} {
+    break
+  }
+  set endpoint_pin [get_property $path_end endpoint]
+  dict set done [get_full_name $endpoint_pin] 1
+  set register [db_instance $endpoint_pin]
+  if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
+    continue
+  }
+  foreach buffer [capture_buffers $register] {
+    if {[dict exists $skew_tried [$buffer getName]]} {
+      continue
+    }
+    dict set skew_tried [$buffer getName] 1
+    set slower [flavour_step [$buffer getMaster] -1]
+    if {$slower eq ""} {
+      continue
+    }
+    set clocks_port 0
+    foreach sink [clock_sinks [[$buffer findITerm Y] getNet]] {
+      if {[dict exists $port_registers $sink]} {
+        set clocks_port 1
+        break
+      }
+    }
+    if {$clocks_port} {
+      break
+    }
+    set old [$buffer getMaster]
+    set setup_before [worst max]
+    set hold_before [worst min]
+    set endpoint_before [get_property $endpoint_pin slack_max]
+    $buffer swapMaster $slower
+    if {[get_property $endpoint_pin slack_max] <= $endpoint_before || [worst max] < $setup_before
+        || [worst min] < min($hold_before, $hold_target)} {
+      puts [format "skew: %s to %s undone (setup %.1f ps, hold %.1f ps)" [$buffer getName] \
+        [$slower getName] [worst max] [worst min]]
+      $buffer swapMaster $old
+      continue
+    }
+    incr swaps
+    lappend log [format "skew  %-60s %s -> %s" [$buffer getName] [$old getName] [$slower getName]]
+    if {[get_property $endpoint_pin slack_max] >= $setup_target} {
+      break
+    }
+  }
 }
 
 # HOLD

@@ -7,70 +7,7 @@ set db [ord::get_db]
 estimate_parasitics -placement
 
 # PORT REGISTERS
-# Registers that a port reaches, or that reach a port, through logic alone. Scan
-# ports and clocks are left out; macros and tiles end the search.
-proc is_register {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-set port_registers [dict create]
-set nets {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && ![string match scan_* [$bterm getName]] &&
-      [$bterm getName] ni {core_clk cfg_clk} && [$bterm getNet] ne "NULL"} {
-    lappend nets [$bterm getNet]
-  }
-}
-set seen [dict create]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  if {[dict exists $seen $net]} {
-    continue
-  }
-  dict set seen $net 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[is_register $inst]} {
-      dict set port_registers $inst 1
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-}
-set nets {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    lappend nets [$bterm getNet]
-  }
-}
-set seen [dict create]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  if {[dict exists $seen $net]} {
-    continue
-  }
-  dict set seen $net 1
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {[is_register $inst]} {
-    dict set port_registers $inst 1
-    continue
-  }
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      lappend nets [$input getNet]
-    }
-  }
-}
+set port_registers [port_registers $block]
 
 # PLACES
 proc location {inst} {
