@@ -19,9 +19,9 @@ latest routed database, route_top_5 (RTL dc27c77), is on the frozen outline
 proof, IR and power, and leaves four small misses open, as ``signoff/pending`` lists
 them: setup -6.3 ps at SS on 3 endpoints, hold -1.5 ps at FF on one scan input link,
 port skew 59.2 ps at SS against 50, and slew 331.6 ps against 320 on 3 pins. The
-hand-off run recorded below was made on route_top_1, whose die had drifted from the
-frozen outline, and the tables below that name route_top_1 have not yet been
-measured again on route_top_5.
+hand-off run, pins, mesh, clock arrivals, scan chains, power and IR drop below are
+those of route_top_5 and its sign-off run, with the tile of route_tile_4. A figure
+that still comes from an earlier run names that run.
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
 
@@ -88,10 +88,11 @@ How the views are made:
   the same file. The hand-off carries the flow's extraction rather than sign-off's
   parasitics because it is written from the database whose netlist is handed off,
   with its net names as they stand there. Sign-off's own export turns escaped
-  hierarchy separators in names into plain ones (619 net names in route_tile_4),
-  so its SPEF would not annotate this netlist. The values agree: every net's total
-  capacitance equals that of sign-off's ``SS.spef``, 39.91 pF over 40,028 nets in
-  route_tile_4 and 217.38 pF over 76,007 nets in route_top_1.
+  hierarchy separators in names into plain ones (619 net names in route_tile_4 and
+  567 in route_top_5), so its SPEF would not annotate this netlist. The values
+  agree: every net's total capacitance equals that of sign-off's ``SS.spef``,
+  39.91 pF over 40,028 nets in route_tile_4 and 203.77 pF over 73,735 nets in
+  route_top_5.
 - Each timing view is written by ``flow/scripts/abstract.tcl`` in a session with
   one corner loaded, from the SDC without port drivers, because
   ``write_timing_model`` adds a driver's delay to every arc and, with several
@@ -108,48 +109,55 @@ How the views are made:
 - The top's abstract is the tool's own. It obstructs M1 to M9 over the core and
   gives VDD and VSS as pins on the M9 straps.
 
-Hand-off run of route_tile_4 and route_top_1
+Hand-off run of route_tile_4 and route_top_5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` ran in full at commit 15e288e, with a clean tree, on the tile of
-route_tile_4 and the top of route_top_1 with their sign-off output, on four
-threads. Both manifests pass, with 16 views for the tile (128 MB) and 15 for the top
-(358 MB, each SPEF counted once). They record sign-off's PASS on the tile's
-database and its FAIL on the top's. The two GDS files are those that sign-off judged
-(same SHA-256), on which DRC and LVS pass at both levels.
+``make handoff HANDOFF_TILE_RUN=route_tile_4 HANDOFF_TOP_RUN=route_top_5
+HANDOFF_THREADS=4`` ran in full at commit 5e62773 on the tile of route_tile_4 and
+the top of route_top_5 with their sign-off output. The tree held uncommitted edits
+to flow scripts and settings of the top's later stages, which no hand-off step
+reads, so both manifests give the commit as modified, not committed. Every view is
+listed with its size and SHA-256, none missing or empty: 16 views for the tile
+(127.8 MiB) and 15 for the top (363.8 MiB), each SPEF counted once. The manifests
+record sign-off's PASS on the tile's database and its FAIL on the top's.
 
 ============  ========  =============================================
 step          time      work
 ============  ========  =============================================
-tile-copy     0 s       GDS, abstract, timing views and SPEF copied
-tile-netlist  7 s
-tile-sdc      168 s     six sessions
+tile-copy     1 s       GDS, abstract, timing views and SPEF copied
+tile-netlist  6 s
+tile-sdc      139 s     six sessions
 tile-fence    2 s       context-file report
 top-copy      1 s       GDS copied
-top-spef      53 s      extraction of the routed top
-top-views     196 s     three sessions, the abstract in the slow one
-top-netlist   10 s
-top-sdc       326 s     six sessions
-manifest      3 s
-total         766 s
+top-spef      49 s      extraction of the routed top
+top-views     147 s     three sessions, the abstract in the slow one
+top-netlist   8 s
+top-sdc       247 s     six sessions
+manifest      2 s
+total         602 s
 ============  ========  =============================================
 
-Beyond the manifests, the following was checked:
+Beyond the manifests, the following was checked on this run:
 
-- The tile's views written by ``abstract.tcl`` as changed for the top equal the
-  routed views of route_tile_4 byte for byte.
-- Every net's capacitance in both SPEF files equals sign-off's (see above).
-- The tile's func SDC at SS, read back into a session with the kit's views alone,
-  gives +21.15 ps of setup and +20.32 ps of hold, sign-off's own figures. In func
-  mode every reference register equals sign-off's at both levels and every corner.
+- Both GDS files have the SHA-256 of the GDS that sign-off read at that level
+  (``75180064`` for the tile, ``1d6ef136`` for the top), so DRC and LVS were judged
+  on exactly these files, and they pass at both levels. The tile's abstract and
+  timing views have the SHA-256 that the top's sign-off read for them.
+- Every net's total capacitance in both SPEF files equals that of sign-off's
+  ``SS.spef``, net by net (figures above).
+- The tile's six SDC files, its timing views, abstract and netlist equal byte for
+  byte those of the hand-off of route_tile_4 at 15e288e. There the func SDC at SS,
+  read back into a session with the kit's views alone, gave +21.15 ps of setup and
+  +20.32 ps of hold, sign-off's own figures.
 - The context-file report of route_tile_4 gives a fence of 38.4% of the core whose
   17,200 members all lie inside it. The correlation cells line 10.6 um of its
   55.0 um south edge and the soft-argmax cells 22.1 um of its 70.2 um east edge,
   and the longest read-port net is ``r2_template[40]`` at 52.6 um routed.
 
-Not done: reading the top's SDC back, comparing the top's timing views with flat
-timing, simulating the handed-off netlists, and reading the LEF and GDS with another
-tool.
+Not done on this run: reading the top's SDC back, comparing each reference register
+with sign-off's (on route_top_1 the func ones were equal at both levels and every
+corner), comparing the top's timing views with flat timing, simulating the
+handed-off netlists, and reading the LEF and GDS with another tool.
 
 Outline and pins
 ----------------
@@ -163,23 +171,24 @@ top    582.984 x 368.280    5.4, 5.4 to 577.584, 362.880           214,701.9
 tile   112.158 x 93.690     1.08, 1.08 to 111.078, 92.610          10,508.1
 =====  ===================  =====================================  ============
 
-The tile of route_tile_4 has exactly this outline. Note that route_top_1 was laid
-out from a derived outline of 584.172 x 369.090 um, which its LEF carries, and
-route_top_2 from one of 584.280 x 369.360 um. Only a top built from the fixed
-outline of the current flow has the frozen die, so the SoC floorplan must take the
-size from the ``SIZE`` line of the LEF it is given.
+The tile of route_tile_4 and the top of route_top_5 have exactly these outlines,
+and their LEF files give them in the ``SIZE`` line. Note that earlier tops were laid
+out from derived outlines (route_top_1 at 584.172 x 369.090 um, route_top_2 at
+584.280 x 369.360 um), so the SoC floorplan must take the size from the ``SIZE``
+line of the LEF it is given.
 
-===============================================  =====  =====  ========================================
-pins                                             edge   layer  place (route_top_1)
-===============================================  =====  =====  ========================================
-``desc_*``                                       west   M4     y 47.6 to 88.7 um
-``seed_*``, ``res_*``                            east   M4     y 43.5 to 72.6 um
-register port                                    south  M5     x 442.4 to 455.9 um, unread ``cfg_wdata``
-                                                               bits elsewhere on the edge
-``core_clk``                                     south  M5     x 292.1 um, the middle of the edge
-``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``       south  M5     x 443.3, 264.2 and 457.3 um
-``scan_en``, ``scan_in``, ``scan_out``           south  M5     x 39.1 to 550.9 um
-===============================================  =====  =====  ========================================
+===============================================  =====  =====  ==========================================
+pins                                             edge   layer  place (route_top_5, pin centres)
+===============================================  =====  =====  ==========================================
+``desc_*``                                       west   M4     y 48.1 to 88.0 um
+``seed_*``, ``res_*``                            east   M4     y 45.9 to 74.0 um
+register port                                    south  M5     x 428.6 to 444.5 um, but the nine unread
+                                                               ``cfg_wdata`` bits (7, 13 to 15, 19 to 23)
+                                                               at x 0.7 to 1.5 um
+``core_clk``                                     south  M5     x 291.5 um, the middle of the edge
+``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``       south  M5     x 425.5, 329.3 and 425.8 um
+``scan_en``, ``scan_in``, ``scan_out``           south  M5     x 28.5 to 550.3 um
+===============================================  =====  =====  ==========================================
 
 The pin placer keeps the east and west pins in the lowest 30% of the edge, beside
 the SRAMs, so the pins of a later run lie on the same edges and layers but not at
@@ -213,8 +222,10 @@ across a 16 um pad. ``make bumps-top`` writes these points from the routed top's
 M9 straps into ``signoff/ftk_top.bumps.toml``, and sign-off's IR drop is fed there. The SoC's
 bump map must match that grid, or the IR figures below do not hold.
 
-route_top_1 still has the earlier mesh, with M8 and M9 straps every 21.6 um. Its LEF
-gives VDD and VSS straps at that pitch.
+route_top_5 has this grid. Its database has 53 M9 straps of each rail, 10.8 um
+apart, and these are the VDD and VSS pins of its LEF. The bump grid of
+``signoff/ftk_top.bumps.toml`` lies on those straps. route_top_1 had the earlier
+mesh, with M8 and M9 straps every 21.6 um.
 
 Clocks
 ------
@@ -236,16 +247,19 @@ from the clock pin. The SoC must therefore clock the registers that face
 ``ftk_top`` about as late as the top's own registers, or budget the difference.
 
 ==================================================  ============  ============  ============
-route_top_1                                         SS            TT            FF
+route_top_5                                         SS            TT            FF
 ==================================================  ============  ============  ============
-``core_clk``, mean at the registers (sign-off)      532.6 ps      402.7 ps      328.9 ps
-``cfg_clk``, mean at the registers (sign-off)       68.3 ps       50.6 ps       41.2 ps
-``core_clk``, first and last register (views)       303, 621 ps   237, 485 ps   199, 406 ps
+``core_clk``, mean at the registers (sign-off)      512.0 ps      382.0 ps      308.5 ps
+``cfg_clk``, mean at the registers (sign-off)       72.0 ps       53.3 ps       43.4 ps
+``core_clk``, first and last register (views)       369, 580 ps   282, 431 ps   232, 352 ps
 ==================================================  ============  ============  ============
 
-A SoC register clocked with no such delay fails hold at the ports.
-``ftk_top_slow.lib`` of route_top_1, for example, asks ``desc_data[127]`` to be held
-503 ps after ``core_clk`` at the pin. The tile's insertion is 261.3 ps at SS and
+The means are sign-off's, over the 345 ``core_clk`` and 59 ``cfg_clk`` registers
+at the ports. The first and last register are the minimum and maximum clock tree
+paths of the ``core_clk`` pin in the timing views. A SoC register clocked with no
+such delay fails hold at the ports. ``ftk_top_slow.lib`` of route_top_5, for
+example, asks ``desc_data[127]`` to be held 303 ps after a rising ``core_clk`` at
+the pin. The tile's insertion is 261.3 ps at SS and
 154.5 ps at FF (route_tile_4), and the top matches its tile trunk to it.
 
 Resets and bring-up
@@ -340,10 +354,9 @@ specification section RTL freeze):
    * - ``core_rst_n``, ``cfg_rst_n``
      - the first stage of a two-flop synchronizer
 
-route_top_1 is the frozen RTL, which has none of the input stages or the result
-output registers. Its ``desc_*``, ``seed_valid`` and ``res_ready`` paths run into
-decode logic and clock-gate enables, and they are among its failing path classes
-(run record Clock tree and routing of ftk_top).
+route_top_5 is built from this RTL (dc27c77), so its views have these boundary
+registers. route_top_1 was the frozen RTL, without the input stages or the result
+output registers.
 
 Scan
 ----
@@ -391,30 +404,36 @@ are estimates.
 ======================================================  ========  =========================
 item                                                    power     run
 ======================================================  ========  =========================
-``ftk_top`` in all                                      217.9 mW  route_top_1, estimate
-the top's own cells                                     39.3 mW   route_top_1
-eight tiles, each with its own run's 11.82 mW           94.5 mW   route_tile_4, estimate
-twelve SRAMs by their views                             39.1 mW   route_top_1, estimate
+``ftk_top`` in all                                      216.2 mW  route_top_5, estimate
+the top's own cells                                     38.1 mW   route_top_5
+eight tiles, each with its own run's 11.77 mW           94.2 mW   route_tile_4, estimate
+twelve SRAMs by their views                             38.9 mW   route_top_5, estimate
 twelve SRAMs by the stated 4.0 and 2.5 mW per macro     45.0 mW   plan figure
 ======================================================  ========  =========================
+
+Sign-off's total is the sum of the four rows below it, so the SRAMs count twice, by
+their views and by the stated power. Taking them by the stated power alone gives
+177.3 mW. The row of the views includes the cells of the SRAM wrappers (0.2 mW).
 
 Static IR drop is shared between the levels, since their drops add: 0.8% inside a
 tile and 1.7% at the top, within the 2.5% of each rail (specification, section
 Power).
 
-====================================================  ==============  ==============
-run                                                   VDD             VSS
-====================================================  ==============  ==============
-route_tile_4, tile                                    0.24%           0.22%
-route_top_1, top, 21.6 um mesh                        1.41%           1.85%, fails
-route_top_1, top, with the 10.8 um mesh               0.98%           1.33%
-route_top_3, frozen outline, grid at the core corner   1.79%, fails    passes
-route_top_3, bump grid centred on the core (ir_top3)  1.07%           1.51%
-====================================================  ==============  ==============
+=================  ==============  ==============
+run                VDD             VSS
+=================  ==============  ==============
+route_tile_4       0.24%           0.22%
+route_top_5        1.05%           1.51%
+=================  ==============  ==============
 
 The top's figures are estimates, since the SRAM power in them is the stated and
-typical-view power. The worst VSS point of route_top_1 is the east table SRAM
-(``g_table[1].u_template``), 22 um east of the last bumped VSS strap.
+typical-view power. The worst points of route_top_5 are the east table SRAMs, VSS
+at ``g_table[1].u_template`` (10.6 mV), 22 um east of the last bumped VSS strap,
+and VDD at ``g_table[1].u_state`` (7.4 mV). Earlier tops show why the mesh and the
+bumps are as described above. route_top_1 with the 21.6 um mesh read 1.41% and
+1.85% (VSS failing), and 0.98% and 1.33% with the 10.8 um mesh. route_top_3 on the
+frozen outline failed VDD at 1.79% with the bump grid at the core corner, and read
+1.07% and 1.51% with it centred on the core (ir_top3).
 
 Open items
 ----------
@@ -431,18 +450,22 @@ Open items
 Known weaknesses of the hand-off
 --------------------------------
 
-- The top's views of route_top_1 carry its derived outline and its 21.6 um mesh,
-  and its timing views carry its failing port paths. They serve floorplanning and
-  a first timing pass of the SoC, not sign-off.
+- The top's views come from route_top_5, whose sign-off leaves the four misses
+  above open, among them the hold miss at ``scan_in[18]`` and the port skew. They
+  serve floorplanning and a first timing pass of the SoC, not sign-off.
 - The top's timing views time the tiles by the tile's views and the SRAMs by their
   typical views, so every arc through a tile or an SRAM is an estimate. Flat timing
   of both levels (``make check-flat``) is the check across the boundary.
-- In shift mode the SDC's reference registers differ from sign-off's, since
-  sign-off times the clock gates' clock arcs from its own copy of the kit's
-  sequential views. The flow's sessions read the mean ``core_clk`` arrival at SS in shift
-  mode as 522.6 ps at the top and 262.1 ps in the tile, against sign-off's 532.6 and
-  261.3 ps, so the top's shift budgets stand 10 ps earlier than sign-off judges
-  them. In func mode the reference registers equal sign-off's at every corner.
+- The SDC's reference registers can differ from sign-off's, since sign-off times
+  the clock gates' clock arcs from its own copy of the kit's sequential views. On
+  route_top_1 the shift mode's differed, with the mean ``core_clk`` arrival at SS
+  read as 522.6 ps at the top and 262.1 ps in the tile against sign-off's 532.6 and
+  261.3 ps, and the func mode's were equal at every corner. On route_top_5 the two
+  modes' SDC at SS take registers 9.3 ps apart, ``u_seed/beat1[45]`` in func mode
+  and ``u_lists/g_set[4].g_bucket[58].head_reg[1]`` in shift mode (522.4 and
+  513.2 ps, latest arrival without derates, on the hand-off SPEF), against
+  sign-off's mean of 512.0 ps in both modes. Which mode's budgets stand off
+  sign-off's, and by how much, has not been checked on route_top_5.
 - The abstract of the top obstructs M9 over the whole block, the supply pins
   included. A router that will not reach a pin under an obstruction needs the M9
   obstruction taken off.
