@@ -370,14 +370,15 @@ is high. The chains are stitched by location within each clock domain
 chains    clock     place                                flops each    inverting
 ========  ========  ===================================  ============  ==============
 0 to 15   core_clk  tile ``i``: chains ``2i``, ``2i+1``  3,041, 3,040  ``2i`` only
-16 to 21  core_clk  top                                  1,589         yes
-22        core_clk  top                                  1,587         yes
+16 to 21  core_clk  top                                  1,626         no
+22        core_clk  top                                  1,620         no
 23        cfg_clk   register file and crossings          133           yes
 ========  ========  ===================================  ============  ==============
 
-The lengths are those of route_tile_4 and route_top_1, 59,902 flops in all. Each
+The lengths are those of route_tile_4 and route_top_5, 60,157 flops in all. Each
 stage gives QN, so a chain with an odd number of flops returns the inverse of what
-was shifted in.
+was shifted in. The top's chains are ordered again by clock leaf after the clock
+tree, with the same lengths (``reports/4_1_scan_order.txt``).
 
 To load the chains:
 
@@ -389,9 +390,11 @@ To load the chains:
 
 ``make check-scan-top`` shifts a random pattern through every chain of the routed
 netlists in simulation (``scripts/scan_shift.sh``) and compares length and polarity
-with the stitch records. It passes on route_top_1 with route_tile_4. Shift mode at
-SS on route_top_1 reads +732.9 ps of setup and the same -70.0 ps of hold as func
-mode. No test patterns are delivered.
+with the stitch records. It passes on route_top_5 with route_tile_4, every chain
+with the length and polarity of the table (41 minutes, 7.3 GB). In route_top_5's
+sign-off run, shift mode reads +713.1 ps of setup at SS, and the same hold as func
+mode at every corner, which is +0.9 ps at SS and -1.5 ps at FF (``scan_in[18]``
+into its chain's first register). No test patterns are delivered.
 
 Power and IR drop
 -----------------
