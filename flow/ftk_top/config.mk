@@ -68,6 +68,10 @@ export FTK_SCAN_NO_TAIL = *first_stage*
 # PLACEMENT
 export FTK_PLACE_DENSITY = 0.60
 export FTK_MAX_FANOUT = 20
+# Lower-row tile outputs whose farthest load lies further than this, in um, get a
+# buffer below the pin: about 28 fF of wire took such a pin to the slew limit at SS.
+export FTK_TILE_OUTPUT_REACH = 80
+export FTK_TILE_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_L
 
 # CLOCK TREE
 # The tree is routed on M4 to M7, so its wires are estimated with M5's resistance

@@ -63,6 +63,54 @@ foreach tile $tiles {
 }
 puts "channel buffers: $count upper-row nets buffered below the lower row"
 
+# LOWER-ROW OUTPUTS
+# A tile's output pin drives its net through the tile's own output stage, and repair
+# did not buffer those nets: in route_top_5 three lower-row outputs drove 124 to
+# 150 um of wire (about 28 fF) straight to the write-back and to an output port's
+# buffer, and read 325 to 332 ps of slew at SS against 320. A lower-row output whose
+# farthest load lies more than FTK_TILE_OUTPUT_REACH um from its pin gets a buffer
+# in the row right below the pin.
+set reach_count 0
+foreach tile $tiles {
+  if {[[$tile getBBox] yMin] >= $lower_top} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set farthest 0.0
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        set other_box [$other getBBox]
+        set distance [expr {(abs(([$other_box xMin] + [$other_box xMax]) / 2.0 - $x)
+          + abs(([$other_box yMin] + [$other_box yMax]) / 2.0 - $y)) / $dbu}]
+        set farthest [expr {max($farthest, $distance)}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set other_box [$bpin getBBox]
+        set distance [expr {(abs(([$other_box xMin] + [$other_box xMax]) / 2.0 - $x)
+          + abs(([$other_box yMin] + [$other_box yMax]) / 2.0 - $y)) / $dbu}]
+        set farthest [expr {max($farthest, $distance)}]
+      }
+    }
+    if {$farthest <= $::env(FTK_TILE_OUTPUT_REACH)} {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(FTK_TILE_OUTPUT_BUFFER) -net [get_nets [$net getName]] \
+      -location [list [expr {$x / $dbu}] [below [[$tile getBBox] yMin]]] \
+      -buffer_name tile_out_$reach_count -net_name tile_out_$reach_count
+    incr reach_count
+  }
+}
+puts "channel buffers: $reach_count lower-row outputs buffered at their pins"
+
 # New cells take their supplies.
 global_connect
 
