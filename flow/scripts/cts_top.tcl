@@ -310,6 +310,83 @@ for {set round 0} {$round < 30} {incr round} {
 }
 puts "clock: $gate_delays delay buffers in front of [llength $gates] clock gates"
 
+# LATE CLOCK GATES
+# The tree builder also leaves gates late: after route_top_5's tree the registers
+# behind seven of the band's sixteen gates were 56 to 65 ps after the target at SS,
+# and routed they stayed 57 to 62 ps late. Two registers behind one of them are port
+# registers, which came 59 ps after the port registers' mean in sign-off (port
+# skew). A gate that clocks a port register and whose registers' mean is more than
+# 13 ps after the target moves to the net in front of its clock net's driver, one
+# tree buffer earlier, where that brings the mean closer to the target. The move is
+# predicted from the arrivals at the driver's input and output. Gates without port
+# registers stay late, which leaves the band SRAMs' write data their hold margin.
+set port_registers [port_registers $block]
+set gate_moves 0
+set gate_old_nets {}
+for {set round 0} {$round < 10} {incr round} {
+  sta::worst_slack_cmd max
+  set moves {}
+  foreach gate $gates {
+    lassign $gate inst registers
+    set has_port 0
+    foreach iterm $registers {
+      if {[dict exists $port_registers [$iterm getInst]]} {
+        set has_port 1
+      }
+    }
+    if {!$has_port} {
+      continue
+    }
+    set times {}
+    foreach iterm $registers {
+      set time [pin_arrival $iterm slow]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    if {$late <= 13.0} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]] || [string match clock_trunk_* [$driver_inst getName]]} {
+      continue
+    }
+    set input [$driver_inst findITerm A]
+    set parent [$input getNet]
+    set gain [expr {[pin_arrival $clock_pin slow] - [pin_arrival $input slow]}]
+    if {$parent eq "NULL" || abs($late - $gain) >= $late} {
+      continue
+    }
+    lappend moves [list $inst $parent $late $gain]
+  }
+  if {![llength $moves]} {
+    break
+  }
+  foreach move $moves {
+    lassign $move inst parent late gain
+    set clock_pin [$inst findITerm CLK]
+    lappend gate_old_nets [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr gate_moves
+    puts [format "clock: %s %.1f ps late, moved to %s (%.1f ps earlier)" [$inst getName] $late [$parent getName] $gain]
+  }
+  estimate_parasitics -placement
+}
+# Buffers that fed only moved gates are removed.
+set removed [remove_unloaded_buffers $gate_old_nets]
+puts "clock: $gate_moves clock gate moves up the tree, $removed tree buffers left without loads removed"
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS
 # Each SRAM joins the register tree on a net that a tree buffer drives and no clock
 # gate precedes, among those that clock registers or clock gates.
