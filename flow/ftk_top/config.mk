@@ -102,6 +102,9 @@ export FTK_HOLD_MARGIN = 10
 # Extra hold margin at the tiles' inputs from global route on, for what the tile's
 # timing view reads better than its netlist.
 export FTK_TILE_HOLD_VIEW_MARGIN = 18
+# Extra hold margin at global route from the scan inputs to their chains' first
+# registers, for the routed wire coming out faster than estimated there.
+export FTK_SCAN_IN_HOLD_MARGIN = 15
 
 # ECO
 # Targets in ps of the threshold-voltage ECO on the routed top. The top has LVT and

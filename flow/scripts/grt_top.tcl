@@ -52,8 +52,43 @@ if {[llength $tile_clocks] != 8} {
   error "grt: [llength $tile_clocks] tile clock pins, not 8"
 }
 set_clock_uncertainty -hold [expr {8 + $::env(FTK_TILE_HOLD_VIEW_MARGIN)}] $tile_clocks
+
+# The scan inputs reach the first register of a chain through their input buffer
+# alone. In route_top_5 the path from scan_in[18] to its chain's first register read
+# +8.0 ps or more after this repair and -1.5 ps at FF in sign-off, since the
+# routed wire between the buffer and the register came out faster than estimated.
+# The chains' first registers get FTK_SCAN_IN_HOLD_MARGIN ps more hold uncertainty
+# while repair runs.
+set scan_heads {}
+set nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend nets [$bterm getNet]
+  }
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_heads [get_pins [$inst getName]/CLK]
+    } elseif {[string match BUF* $master]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {![llength $scan_heads]} {
+  error "grt: no scan chain register behind the scan_in ports"
+}
+puts "grt: [llength $scan_heads] chain heads get $::env(FTK_SCAN_IN_HOLD_MARGIN) ps more hold margin"
+set_clock_uncertainty -hold [expr {8 + $::env(FTK_SCAN_IN_HOLD_MARGIN)}] $scan_heads
 repair_timing -hold -hold_margin $::env(FTK_HOLD_MARGIN) -setup_margin $::env(FTK_SETUP_MARGIN)
 set_clock_uncertainty -hold 8 $tile_clocks
+set_clock_uncertainty -hold 8 $scan_heads
 join_fences $old_insts
 tiles_as BLOCK
 
