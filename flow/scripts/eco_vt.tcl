@@ -12,8 +12,9 @@ source $::env(FTK_SCRIPTS)/clock_nets.tcl
 # stage first, one at a time. Hold: cells on a path below the hold target go one
 # step slower (SLVT to LVT, LVT to RVT) where their own setup slack keeps the setup
 # target. Each swap is undone if it leaves the other check worse than its target.
-# Setup misses with no faster cell left then get a later capture clock, by clock
-# buffers going to RVT (useful skew, below). Targets in ps (the SDC's unit).
+# Setup misses with no faster cell left then get a later capture clock, and hold
+# misses a later launch clock, by clock buffers going to RVT (below). Targets in ps
+# (the SDC's unit).
 set setup_target $::env(FTK_ECO_SETUP_TARGET)
 set hold_target $::env(FTK_ECO_HOLD_TARGET)
 set max_swaps 400
@@ -231,7 +232,7 @@ proc clock_sinks {net} {
   }
   return $sinks
 }
-proc capture_buffers {register} {
+proc clock_buffers {register} {
   set buffers {}
   set net [[$register findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -262,7 +263,7 @@ while {[worst max] < $setup_target && $swaps < $max_swaps} {
   if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
     continue
   }
-  foreach buffer [capture_buffers $register] {
+  foreach buffer [clock_buffers $register] {
     if {[dict exists $skew_tried [$buffer getName]]} {
       continue
     }
@@ -339,6 +340,66 @@ while {[worst min] < $hold_target && $swaps < $max_swaps} {
     incr swaps
     lappend log [format "hold  %-60s %s -> %s" [$inst getName] [$old getName] [[$inst getMaster] getName]]
     break
+  }
+}
+
+# LATE LAUNCH
+# A hold miss whose path has no slower cell left gets a later launch clock, the
+# mirror of the useful skew above: the launching register's clock buffers go to
+# RVT, from its leaf towards the root. In route_top_6 a band register wrote one SRAM
+# bit 1.2 ps short of its hold at FF, every cell between them RVT already, and the
+# register's own swap to RVT made another of its paths worse. Only misses below
+# zero are worked, so a block that ends the loop above with positive hold keeps its
+# result. A swap stays only if the endpoint's hold improves, the worst hold gets no
+# worse and the worst setup stays at least min(before, target).
+set done [dict create]
+while {[worst min] < 0 && $swaps < $max_swaps} {
+  set path_end [next_path min 0 $done]
+  if {$path_end eq ""} {
+    break
+  }
+  set endpoint_pin [get_property $path_end endpoint]
+  dict set done [get_full_name $endpoint_pin] 1
+  set register [db_instance [get_property [lindex [get_property $path_end points] 0] pin]]
+  if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
+    continue
+  }
+  foreach buffer [clock_buffers $register] {
+    if {[dict exists $skew_tried [$buffer getName]]} {
+      continue
+    }
+    dict set skew_tried [$buffer getName] 1
+    set slower [flavour_step [$buffer getMaster] -1]
+    if {$slower eq ""} {
+      continue
+    }
+    set clocks_port 0
+    foreach sink [clock_sinks [[$buffer findITerm Y] getNet]] {
+      if {[dict exists $port_registers $sink]} {
+        set clocks_port 1
+        break
+      }
+    }
+    if {$clocks_port} {
+      break
+    }
+    set old [$buffer getMaster]
+    set setup_before [worst max]
+    set hold_before [worst min]
+    set endpoint_before [get_property $endpoint_pin slack_min]
+    $buffer swapMaster $slower
+    if {[get_property $endpoint_pin slack_min] <= $endpoint_before || [worst min] < $hold_before
+        || [worst max] < min($setup_before, $setup_target)} {
+      puts [format "launch: %s to %s undone (setup %.1f ps, hold %.1f ps)" [$buffer getName] \
+        [$slower getName] [worst max] [worst min]]
+      $buffer swapMaster $old
+      continue
+    }
+    incr swaps
+    lappend log [format "launch %-59s %s -> %s" [$buffer getName] [$old getName] [$slower getName]]
+    if {[get_property $endpoint_pin slack_min] >= 0} {
+      break
+    }
   }
 }
 
