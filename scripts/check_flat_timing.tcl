@@ -109,6 +109,10 @@ report_checks -path_delay max -through $tile_pins -format end -group_path_count 
 report_checks -path_delay min -through $tile_pins -format end -group_path_count 5
 report_checks -path_delay max -through $tile_pins -digits 1
 report_checks -path_delay min -through $tile_pins -digits 1
+puts "\nworst setup and hold paths anywhere"
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
+report_checks -path_delay min -digits 1
 sta::redirect_file_end
 puts [exec head -60 $report]
 
