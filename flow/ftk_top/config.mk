@@ -111,6 +111,11 @@ export FTK_SCAN_IN_HOLD_MARGIN = 15
 # RVT cells only, so setup swaps go from RVT to LVT.
 export FTK_ECO_SETUP_TARGET = 10
 export FTK_ECO_HOLD_TARGET = 10
+# Hold misses below the floor get a slower capturing register and a later launch
+# clock, since sign-off reads a port link up to 6 ps worse than the flow's
+# extraction. Pins over the slew target get a faster driver.
+export FTK_ECO_HOLD_FLOOR = 8
+export FTK_ECO_SLEW_TARGET = 300
 
 # GDS
 # The kit has no layout for the SRAMs. The tile's comes with its views.

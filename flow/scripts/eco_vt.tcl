@@ -18,6 +18,9 @@ source $::env(FTK_SCRIPTS)/clock_nets.tcl
 set setup_target $::env(FTK_ECO_SETUP_TARGET)
 set hold_target $::env(FTK_ECO_HOLD_TARGET)
 set max_swaps 400
+# Below the floor, hold misses get a slower capturing register and a later launch
+# clock (LATE LAUNCH). The tile leaves it at 0.
+set hold_floor [expr {[info exists ::env(FTK_ECO_HOLD_FLOOR)] ? $::env(FTK_ECO_HOLD_FLOOR) : 0}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -344,23 +347,53 @@ while {[worst min] < $hold_target && $swaps < $max_swaps} {
 }
 
 # LATE LAUNCH
-# A hold miss whose path has no slower cell left gets a later launch clock, the
-# mirror of the useful skew above: the launching register's clock buffers go to
-# RVT, from its leaf towards the root. In route_top_6 a band register wrote one SRAM
-# bit 1.2 ps short of its hold at FF, every cell between them RVT already, and the
-# register's own swap to RVT made another of its paths worse. Only misses below
-# zero are worked, so a block that ends the loop above with positive hold keeps its
-# result. A swap stays only if the endpoint's hold improves, the worst hold gets no
-# worse and the worst setup stays at least min(before, target).
+# A hold miss whose path has no slower cell left gets a slower capturing register,
+# then a later launch clock, the mirror of the useful skew above: the launching
+# register's clock buffers go to RVT, from its leaf towards the root. In route_top_6
+# a band register wrote one SRAM bit 1.2 ps short of its hold at FF, every cell
+# between them RVT already, and the register's own swap to RVT made another of its
+# paths worse. Sign-off also read the link from scan_in[18] to its chain's first
+# register 4 to 6 ps worse than this extraction (-2.0 ps at SS against +2.4 ps), as
+# its port budgets count from another register; that register to RVT gave +8.7 ps
+# here. Only misses below the floor (FTK_ECO_HOLD_FLOOR, 0 unless set) are worked,
+# so a block whose loop above ends over the floor keeps its result. A swap stays
+# only if the endpoint's hold improves, the worst hold gets no worse and the worst
+# setup stays at least min(before, target).
 set done [dict create]
-while {[worst min] < 0 && $swaps < $max_swaps} {
-  set path_end [next_path min 0 $done]
+while {$swaps < $max_swaps} {
+  set path_end [next_path min $hold_floor $done]
   if {$path_end eq ""} {
     break
   }
   set endpoint_pin [get_property $path_end endpoint]
   dict set done [get_full_name $endpoint_pin] 1
+  # The path is read before any swap, which invalidates it.
   set register [db_instance [get_property [lindex [get_property $path_end points] 0] pin]]
+  set capture [db_instance $endpoint_pin]
+  if {$capture ne "" && [regexp {^(SDF|DFF)} [[$capture getMaster] getName]]
+      && ![dict exists $tried [$capture getName]]} {
+    dict set tried [$capture getName] 1
+    set slower [flavour_step [$capture getMaster] -1]
+    if {$slower ne ""} {
+      set old [$capture getMaster]
+      set setup_before [worst max]
+      set hold_before [worst min]
+      set endpoint_before [get_property $endpoint_pin slack_min]
+      swap $capture $slower
+      if {[get_property $endpoint_pin slack_min] <= $endpoint_before || [worst min] < $hold_before
+          || [worst max] < min($setup_before, $setup_target)} {
+        puts [format "capture: %s to %s undone (setup %.1f ps, hold %.1f ps)" [$capture getName] \
+          [$slower getName] [worst max] [worst min]]
+        swap $capture $old
+      } else {
+        incr swaps
+        lappend log [format "capture %-58s %s -> %s" [$capture getName] [$old getName] [$slower getName]]
+      }
+    }
+  }
+  if {[get_property $endpoint_pin slack_min] >= $hold_floor} {
+    continue
+  }
   if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
     continue
   }
@@ -397,9 +430,57 @@ while {[worst min] < 0 && $swaps < $max_swaps} {
     }
     incr swaps
     lappend log [format "launch %-59s %s -> %s" [$buffer getName] [$old getName] [$slower getName]]
-    if {[get_property $endpoint_pin slack_min] >= 0} {
+    if {[get_property $endpoint_pin slack_min] >= $hold_floor} {
       break
     }
+  }
+}
+
+# SLEW
+# Pins over FTK_ECO_SLEW_TARGET ps (unset in the tile) get a faster driver: the
+# net's driving cell goes one flavour faster, which drives the same wire harder. In
+# route_top_6 an RVT BUFx2 in the write-back drove 37 fF to 20 loads, four of them
+# 106 um away, at 342.6 ps in sign-off. A swap stays only if the pin's slew falls
+# and the worst hold stays at least min(before, target).
+if {[info exists ::env(FTK_ECO_SLEW_TARGET)]} {
+  set slew_target $::env(FTK_ECO_SLEW_TARGET)
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_target} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [db_instance $driver]
+      if {$inst ne "" && (![dict exists $drivers $inst] || [lindex [dict get $drivers $inst] 1] < $slew)} {
+        dict set drivers $inst [list $pin $slew]
+      }
+    }
+  }
+  dict for {inst worst_pin} $drivers {
+    lassign $worst_pin pin slew
+    set faster [flavour_step [$inst getMaster] 1]
+    if {$faster eq ""} {
+      puts [format "slew: %s %.1f ps at %s, no faster flavour" [$inst getName] $slew [get_full_name $pin]]
+      continue
+    }
+    set old [$inst getMaster]
+    set hold_before [worst min]
+    swap $inst $faster
+    if {[get_property $pin slew_max] >= $slew || [worst min] < min($hold_before, $hold_target)} {
+      puts [format "slew: %s to %s undone (slew %.1f ps, hold %.1f ps)" [$inst getName] [$faster getName] \
+        [get_property $pin slew_max] [worst min]]
+      swap $inst $old
+      continue
+    }
+    incr swaps
+    lappend log [format "slew  %-60s %s -> %s" [$inst getName] [$old getName] [$faster getName]]
+    puts [format "slew: %s to %s, %s %.1f to %.1f ps" [$inst getName] [$faster getName] [get_full_name $pin] \
+      $slew [get_property $pin slew_max]]
   }
 }
 
