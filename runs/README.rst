@@ -37,6 +37,10 @@ route_top_4     ftk_top   partial     +3.2       0         -7.5   0         \-  
 top4_partial    ftk_top   partial     +3.2       0         -7.5   0         \-     11,019 um2
 r4_hold         ftk_top   ECO         \-         \-        \-     \-        132    \-
 route_top_5     ftk_top   sign-off    -6.3       -0.010    -1.5   0         0      10,924 um2, 54%
+eco6            ftk_top   ECO         +10.0      0         +0.4   \-        \-     \-
+grt_top_6       ftk_top   global rt.  -19.6      -0.24     +8.3   0         \-     \-
+top6a           ftk_top   sign-off    +10.3      0         -1.5   0         0      10,942 um2, 54%
+route_top_6     ftk_top   sign-off    +10.5      0         +1.3   0         0      10,943 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -182,6 +186,20 @@ route_top_5     ftk_top   sign-off    -6.3       -0.010    -1.5   0         0   
   port skew (59.2 ps) and slew (331.6 ps on 3 pins) open, and the levels check
   failed on the tile report's date; it passes alone after the tile's new sign-off
   run (top5_levels). Global route read -25.2 ps after repair.
+- eco6 is the ECO stage with its useful-skew step (191bda9) run again on
+  route_top_5's routed database, on the flow's extraction: three leaf buffers of the
+  feeder's capture clocks to RVT took setup from -6.3 to +10.0 ps. It is not a
+  sign-off run.
+- grt_top_6 is route_top_6's global route (below).
+- route_top_6 is route_top_5's global placement with buffers at the lower tile
+  row's far-reaching outputs (b0f660d), port registers that count the scan chains'
+  ends and a late band gate moved up the tree (191bda9, 3beedea), 15 ps more hold
+  margin on the chain heads at global route (e9140b0), and the ECO of 03221b6.
+  top6a is the whole sign-off run after its first ECO (c95a364): setup and port
+  skew passed, and hold (-2.0 ps at SS, -1.5 ps at FF on the ``scan_in[18]`` link)
+  and slew (342.6 ps on four write-back pins) failed. The ECO then gave the chain
+  head a slower flop and the write-back's buffer a faster one, and the whole
+  sign-off run ends in SIGNOFF PASS (``route_ftk_top.rst``).
 
 Records
 -------
