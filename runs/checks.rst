@@ -33,8 +33,38 @@ check-flat         ``check_flat_timing.tcl``       setup and hold of both levels
                                                    and corner
 =================  ==============================  ===============================================
 
-Last run: route_top_3
+Last run: route_top_6
 ---------------------
+
+On route_top_6, the top that signs off, four targets ran, on its database and the
+SPEF of its whole sign-off run, with the tile of route_tile_4:
+``make check-vt-top``, ``make check-scan-top``, ``make check-clocks-top`` and
+``make check-flat``. The tile's own targets were not run again, as the tile has not
+changed since the route_top_3 run below. The RTL simulations (``check-x-reset``,
+``check-fetch``) were not run again either, though the write-back's RTL changed
+after that run (dc27c77).
+
+==================  ======  ===============================================================
+target              result  figure
+==================  ======  ===============================================================
+check-vt-top        pass    SLVT 0.0 % of 72,567 cells (LVT 31.9 %, RVT 68.1 %)
+check-scan-top      pass    24 chains shift, 60,157 flops, on the database of the first
+                            ECO (the second changed threshold flavours only)
+check-clocks-tile   pass    at both corners (run as part of ``check-clocks-top``)
+check-clocks-top    fail    43.6 ps at SS, every tile over (36.4 to 43.6 ps), the feeder's
+                            request and data registers late; 25.6 ps at FF passes
+check-flat          fail    func: setup -28.6 ps at SS (the dispatcher into tile 0's
+                            ``u_trk/load_data[2]``), hold -9.9 ps at SS on the
+                            ``scan_in[18]`` link; shift: hold -11.0 ps at SS on the same
+                            link; both modes pass at FF
+==================  ======  ===============================================================
+
+The flat check now also lists the worst endpoints anywhere, not only through the
+tile pins. On route_top_5 that traced its untraced hold misses inside the top
+(-7.4 ps in func mode at SS) to the same ``scan_in[18]`` link.
+
+Earlier run: route_top_3
+------------------------
 
 The targets of ``make checks`` were run on route_tile_4 and route_top_3, with
 sign-off's SPEF of each level (the tile's from its sign-off run at 0e0e2f7), in
