@@ -8,66 +8,61 @@ the track table and twelve SRAM macros.
 
 ![ftk_top after routing](runs/route_ftk_top.png)
 
-The picture is the routed top on its frozen outline (run route_top_5, 582.984 x
+The picture is the routed top on its frozen outline (run route_top_6, 582.984 x
 368.280 um): the tiles in two rows at the north, the band SRAM pairs at the south-west
 and the track table at the south-east, with the wires on M6 and M7, which cross the
 lower tile row to reach the upper one.
 
 ## Status
 
-The design is not signed off. The tile is: its sign-off run at commit 0e0e2f7 ends in
-SIGNOFF PASS on the routed tile route_tile_4. The top's latest routed database,
-route_top_5 (RTL dc27c77, flow at commit 34ee0f9), has had a whole sign-off run
-(`make signoff-top`), which ends in SIGNOFF FAIL on four small misses, each with
-its figure and cause in `signoff/pending`:
+Both levels pass sign-off. The tile's sign-off run at commit 0e0e2f7 ends in SIGNOFF
+PASS on the routed tile route_tile_4. The top's whole sign-off run on route_top_6
+(RTL dc27c77, flow at commit 03221b6, figures recorded at 7c8a17e) ends in SIGNOFF
+PASS, with no open item: setup +10.5 ps at SS, hold +1.3 ps at FF, port skew 28.9
+ps at SS, data slew 306.8 ps at SS, DRC, LVS, equivalence and the rtl proof clean.
 
-- setup -6.3 ps at SS on 3 endpoints, all fed by one read bit of a band SRAM;
-- hold -1.5 ps at FF on one scan input link;
-- port skew 59.2 ps at SS against 50, on 3 of 345 port registers, the band's gated
-  registers behind one clock gate;
-- slew up to 331.6 ps against 320 on 3 pins, tile output pins driving 124 to 150 um
-  of wire without a buffer.
+Two of the project's own checks still fail on route_top_6, each with its figure and
+cause in `signoff/pending`: the skew between the top's registers and the tiles'
+port registers (43.6 ps at SS against 30; FF passes at 25.6 ps) and flat timing
+across both levels (setup -28.6 ps at SS into tile 0, hold -9.9 ps at SS on one
+scan input link that sign-off passes). Release 1.0, one `make signoff` from a clean
+checkout, has not been made yet.
 
-The run's levels check failed only because the tile's sign-off report was older than
-the top's RTL; the tile's sign-off ran again (SIGNOFF PASS) and the levels check
-alone then passes (run top5_levels).
-
-route_top_3, the previous whole run, missed setup by 124.6 ps on 314 endpoints and
-slew by 173.7 ps on 169 pins. The RTL of dc27c77 (the dispatcher and the write-back
-no longer steer their beats by a tile's live handshake), global routing that lets
-wires cross the tiles on M7, and clock buffers of their own for the SRAMs (route_top_5's
-tree: 2,246 hold buffers where route_top_4's took 4,364) brought the top there
-(runs/route_ftk_top.rst).
+route_top_5, the previous whole run, missed setup by 6.3 ps, hold by 1.5 ps, port
+skew by 9.2 ps and slew by 11.6 ps. route_top_6 buffered the lower tile row's
+far-reaching outputs, counted the scan chains' end registers as port registers as
+sign-off does, and gave the routed ECO steps for misses with no faster or slower
+cell left on the path (runs/route_ftk_top.rst).
 
 ## Targets and results
 
 Figures name the run that made them; runs are described in `runs/README.rst`. The
-top's figures are those of route_top_5's whole sign-off run (`make signoff-top`, flow at
-commit 34ee0f9) unless a row says otherwise.
+top's figures are those of route_top_6's whole sign-off run (the recipe of
+`make signoff-top`, flow at commit 03221b6) unless a row says otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: -6.3 ps, 3 endpoints, TNS -0.010 ns | route_tile_4, route_top_5 |
-| core_clk hold at FF | no violation | tile: +8.6 ps; top: -1.5 ps on one endpoint, hold at SS passes (+0.9 ps) | route_tile_4, route_top_5 |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: +10.5 ps, TNS 0 | route_tile_4, route_top_6 |
+| core_clk hold at FF | no violation | tile: +8.6 ps; top: +1.3 ps (+6.2 ps at SS) | route_tile_4, route_top_6 |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
-| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, route_top_5 |
+| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, route_top_6 |
 | bench runs | all pass, under 40 s together | all pass; 31.6 to 36.9 s in function runs, 43.9 s once under heavy load | fn_final, fn_case6; final_top |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route_top_5; runs/mutants.rst |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route_top_6; runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
 | coverage | 90% of lines and of branches | 99.50% and 99.00% | fn_ready in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells | route_tile_4 |
-| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells | route_top_5 |
-| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.9 um2, the frozen outlines | route_tile_4, route_top_5 |
-| SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_3 (`make check-vt-tile`, `make check-vt-top`) |
-| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | route_tile_4, route_top_5 |
-| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_5 |
-| clock slew at TT | at most 60 ps | passes at both levels (top: 36.2 ps) | route_tile_4, route_top_5 |
-| port skew at the top (sign-off) | 50 ps | 59.2 ps at SS, 3 of 345 port registers over; 47.5 ps at TT and 42.3 ps at FF pass | route_top_5 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 70.0 ps from the tile's port registers at SS and 38.0 ps at FF (`make check-clocks-top`) | route_tile_2; route_top_5 |
-| data slew (sign-off) | 320 ps | 331.6 ps on 3 pins at SS; TT and FF pass | route_top_5 |
+| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells | route_top_6 |
+| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.9 um2, the frozen outlines | route_tile_4, route_top_6 |
+| SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_6 (`make check-vt-tile`, `make check-vt-top`) |
+| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | route_tile_4, route_top_6 |
+| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_6 |
+| clock slew at TT | at most 60 ps | passes at both levels (top: 38.0 ps) | route_tile_4, route_top_6 |
+| port skew at the top (sign-off) | 50 ps | 28.9 ps at SS, 22.1 ps at TT, 18.9 ps at FF | route_top_6 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 43.6 ps after the tile's port registers at SS (fails), 25.6 ps at FF (`make check-clocks-top`) | route_tile_2; route_top_6 |
+| data slew (sign-off) | 320 ps | 306.8 ps at SS, 287.3 ps at TT, 278.6 ps at FF | route_top_6 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | `make check-fence` on route_tile_4 |
-| scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains shift | `make check-scan-tile`, `make check-scan-top` on route_tile_4, route_top_3 |
+| scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains shift | `make check-scan-tile`, `make check-scan-top` on route_tile_4, route_top_6 |
 
 Open items, each with its figure, stand in `signoff/pending`. Figures on paths into
 the SRAMs and across the tile boundary at the top rest on typical-only SRAM views and
@@ -83,13 +78,14 @@ on the tile's abstract, and are estimates.
   iterations cover the whole die for any change (20 minutes each on 8 threads), and
   one such ECO stopped on pins beside the new buffers (DRT-1231, run r4_hold). The
   last hold, setup and slew misses of the top are mended only by swapping threshold
-  flavours, which moves no wire.
+  flavours, of cells and of clock buffers, which moves no wire. The top's hold at
+  FF is +1.3 ps after that ECO (route_top_6).
 - Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), short of the
-  ECO's 10 ps target. Flat timing across both routed levels (route_top_5) passes hold
-  at every tile pin (+53.5 ps at SS, and FF passes), with 18 ps of extra margin
-  given there at global route. Inside the top it reads hold -7.4 ps at SS in func
-  mode and -10.2 ps in shift mode, where sign-off passes SS; the paths are not yet
-  traced.
+  ECO's 10 ps target. Flat timing across both routed levels (route_top_6) passes
+  hold at FF in both modes. At SS it reads hold -9.9 ps in func mode and -11.0 ps in
+  shift mode on the link from `scan_in[18]` to its chain's first register, which
+  sign-off passes at +6.2 ps, since the flat check's port budget counts from another
+  register than sign-off's.
 - The tile's Liberty views carry no OCV in their setup and hold checks, because
   `write_timing_model` leaves the derates out, and each output has one
   clock-to-output arc, from its longest path inside the tile. Sign-off therefore
@@ -97,13 +93,16 @@ on the tile's abstract, and are estimates.
   and hold out of a tile up to 35 ps better (runs/checks.rst, route_top_1).
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
-- At the top-to-tile boundary of the routed top (route_top_5), the top's registers
-  at the tile pins are up to 70.0 ps from the tiles' port registers at SS, the reset
-  copies below the lower tile row being late, and up to 38.0 ps at FF
-  (`make check-clocks-top`; route_top_3 read 119.5 and 43.5 ps). The top's tree is matched to the tile's insertion from
-  the flow's extraction (261.3 ps at SS) rather than sign-off's (280.4 ps).
-- Flat timing reads setup 23 ps worse than sign-off (route_top_5, -29.4 ps against
-  -6.3 ps), on a path from the dispatcher into tile 0's load registers, which the
+- At the top-to-tile boundary of the routed top (route_top_6), the top's registers
+  at the tile pins are up to 43.6 ps after the tiles' port registers at SS, the
+  feeder's request and data registers and the write-back's beat registers being
+  late, and within 25.6 ps at FF (`make check-clocks-top`; route_top_5 read 70.0
+  and 38.0 ps). The top's tree is matched to the tile's insertion from the flow's
+  extraction (261.3 ps at SS) rather than sign-off's (280.4 ps). A later tile trunk
+  alone cannot centre both corners: SS needs it 13.6 to 25.3 ps later and FF at
+  most 4.4 ps later, about 0.6 of the SS figure.
+- Flat timing reads setup 39 ps worse than sign-off (route_top_6, -28.6 ps against
+  +10.5 ps), on a path from the dispatcher into tile 0's load registers, which the
   tile's timing view reads better.
 - OpenROAD's global router takes a hardened block's whole area as blocked on every
   layer, so the top's global routing types the tile's master CORE while it runs, to
@@ -111,15 +110,18 @@ on the tile's abstract, and are estimates.
   reads the tile's abstract as it is. The change removed the router's stop
   (GRT-0183) on the nets across the lower row. Repair may then place a buffer over
   a tile, which legalization moves into a channel with a 120 um window. route_top_4
-  and route_top_5 are routed this way.
+  to route_top_6 are routed this way.
 - The dispatcher sends a load's three beats without looking at the tile's live
   ready, and the write-back takes an unload's three beats without looking at the
   tile's live valid. Both rest on the tile's handshake rules (a ready that falls
   only after a load's last beat, and beats offered in consecutive cycles); three
   RTL assertions check them in simulation, and no formal proof covers them.
 - The top's scan chains are walked again after the tree by clock leaf, latest
-  leaf first. One link, from the scan input port `scan_in[18]`, misses hold at FF
-  by 1.5 ps in route_top_5, with no slower flavour left on it.
+  leaf first. The link from the scan input port `scan_in[18]` to its chain's first
+  register is the top's closest hold in sign-off (+1.3 ps at FF, route_top_6), met
+  by an RVT capturing flop that the ECO chose. The flow's extraction read it 4 to 6
+  ps better than sign-off, so global route's extra margin on the chain heads left
+  it unrepaired.
 - Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
   notes, runs/mutants.rst): a lost reset whose stale value is reloaded before any
   read, and a generation field that the top never reads. The ports cannot show
