@@ -13,15 +13,21 @@ derivations of the sizes, clocks, resets and power grid are in the specification
 These notes give what the SoC team needs beyond that, and name the run behind each
 figure.
 
-The design is not signed off. The tile is (route_tile_4, SIGNOFF PASS). The top's
-latest routed database, route_top_5 (RTL dc27c77), is on the frozen outline
-(582.984 x 368.280 um). Its whole sign-off run passes DRC, LVS, equivalence, the rtl
-proof, IR and power, and leaves four small misses open, as ``signoff/pending`` lists
-them: setup -6.3 ps at SS on 3 endpoints, hold -1.5 ps at FF on one scan input link,
-port skew 59.2 ps at SS against 50, and slew 331.6 ps against 320 on 3 pins. The
-hand-off run, pins, mesh, clock arrivals, scan chains, power and IR drop below are
-those of route_top_5 and its sign-off run, with the tile of route_tile_4. A figure
-that still comes from an earlier run names that run.
+Both levels pass sign-off: the tile on route_tile_4 and the top on route_top_6
+(RTL dc27c77, flow at commit 03221b6), each in a whole run that ends in SIGNOFF
+PASS. The top is on the frozen outline (582.984 x 368.280 um). Two of the
+project's own checks still fail on route_top_6, as ``signoff/pending`` lists them:
+the skew between the top's registers at the tile pins and the tiles' port
+registers (43.6 ps at SS against 30) and flat timing across both levels. Release
+1.0 has not been made. The hand-off run below is of route_top_6. The pins, mesh,
+clock arrivals, scan chains, power and IR drop tables are those of route_top_5 and
+its sign-off run, with the tile of route_tile_4, and name that run.
+route_top_6 is route_top_5's placement with buffers at some tile outputs and a
+rebuilt clock tree, and those tables were not measured on it again. Its sign-off
+gives the same power (216.2 mW) and IR drop (VDD 1.05 %, VSS 1.51 %), and its
+other sign-off figures are in the README. A figure that comes from an earlier run
+names that run.
+
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
 
@@ -391,10 +397,12 @@ To load the chains:
 ``make check-scan-top`` shifts a random pattern through every chain of the routed
 netlists in simulation (``scripts/scan_shift.sh``) and compares length and polarity
 with the stitch records. It passes on route_top_5 with route_tile_4, every chain
-with the length and polarity of the table (41 minutes, 7.3 GB). In route_top_5's
-sign-off run, shift mode reads +713.1 ps of setup at SS, and the same hold as func
-mode at every corner, which is +0.9 ps at SS and -1.5 ps at FF (``scan_in[18]``
-into its chain's first register). No test patterns are delivered.
+with the length and polarity of the table (41 minutes, 7.3 GB), and again on
+route_top_6. In route_top_5's sign-off run, shift mode reads +713.1 ps of setup at
+SS, and the same hold as func mode at every corner, which is +0.9 ps at SS and
+-1.5 ps at FF (``scan_in[18]`` into its chain's first register). route_top_6's
+sign-off run reads that link at +6.2 ps at SS and +1.3 ps at FF in both modes. No
+test patterns are delivered.
 
 Power and IR drop
 -----------------
@@ -443,19 +451,19 @@ Open items
 
 ``signoff/pending`` lists every open item with its current figure. In short:
 
-- ``ftk_top:slack``, ``ftk_top:clocks`` and ``ftk_top:electrical``: the top's setup,
-  hold, port skew and slew misses of the last sign-off run, by class.
 - ``check-clocks-top`` and ``check-flat``: the top-to-tile boundary skew and the
-  flat timing of both levels miss on route_top_5.
+  flat timing of both levels miss on route_top_6. Sign-off itself has no open item
+  at either level.
 - ``bench-time`` and ``reset-x``: the bench's run time under load and a gap in the
   four-state check. Neither changes the views.
 
 Known weaknesses of the hand-off
 --------------------------------
 
-- The top's views come from route_top_5, whose sign-off leaves the four misses
-  above open, among them the hold miss at ``scan_in[18]`` and the port skew. They
-  serve floorplanning and a first timing pass of the SoC, not sign-off.
+- The top's views come from route_top_6, which signs off. Its closest margins are
+  hold at FF (+1.3 ps, the link from ``scan_in[18]`` to its chain's first
+  register) and setup at SS (+10.5 ps). Flat timing of both levels reads that hold
+  link 16 ps worse than sign-off at SS, and setup into tile 0 at -28.6 ps.
 - The top's timing views time the tiles by the tile's views and the SRAMs by their
   typical views, so every arc through a tile or an SRAM is an estimate. Flat timing
   of both levels (``make check-flat``) is the check across the boundary.
