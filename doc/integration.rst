@@ -115,50 +115,51 @@ How the views are made:
 - The top's abstract is the tool's own. It obstructs M1 to M9 over the core and
   gives VDD and VSS as pins on the M9 straps.
 
-Hand-off run of route_tile_4 and route_top_5
+Hand-off run of route_tile_4 and route_top_6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff HANDOFF_TILE_RUN=route_tile_4 HANDOFF_TOP_RUN=route_top_5
-HANDOFF_THREADS=4`` ran in full at commit 5e62773 on the tile of route_tile_4 and
-the top of route_top_5 with their sign-off output. The tree held uncommitted edits
-to flow scripts and settings of the top's later stages, which no hand-off step
-reads, so both manifests give the commit as modified, not committed. Every view is
+``make handoff HANDOFF_TILE_RUN=route_tile_4 HANDOFF_TOP_RUN=route_top_6
+HANDOFF_THREADS=4`` ran in full at commit 4a51427, with a clean tree, on the tile of
+route_tile_4 and the top of route_top_6 with their sign-off output. Every view is
 listed with its size and SHA-256, none missing or empty: 16 views for the tile
 (127.8 MiB) and 15 for the top (363.8 MiB), each SPEF counted once. The manifests
-record sign-off's PASS on the tile's database and its FAIL on the top's.
+record sign-off's PASS on both databases.
 
 ============  ========  =============================================
 step          time      work
 ============  ========  =============================================
-tile-copy     1 s       GDS, abstract, timing views and SPEF copied
+tile-copy     0 s       GDS, abstract, timing views and SPEF copied
 tile-netlist  6 s
-tile-sdc      139 s     six sessions
+tile-sdc      153 s     six sessions
 tile-fence    2 s       context-file report
 top-copy      1 s       GDS copied
-top-spef      49 s      extraction of the routed top
-top-views     147 s     three sessions, the abstract in the slow one
-top-netlist   8 s
-top-sdc       247 s     six sessions
+top-spef      55 s      extraction of the routed top
+top-views     214 s     three sessions, the abstract in the slow one
+top-netlist   15 s
+top-sdc       279 s     six sessions
 manifest      2 s
-total         602 s
+total         727 s
 ============  ========  =============================================
 
 Beyond the manifests, the following was checked on this run:
 
 - Both GDS files have the SHA-256 of the GDS that sign-off read at that level
-  (``75180064`` for the tile, ``1d6ef136`` for the top), so DRC and LVS were judged
-  on exactly these files, and they pass at both levels. The tile's abstract and
-  timing views have the SHA-256 that the top's sign-off read for them.
-- Every net's total capacitance in both SPEF files equals that of sign-off's
-  ``SS.spef``, net by net (figures above).
-- The tile's six SDC files, its timing views, abstract and netlist equal byte for
-  byte those of the hand-off of route_tile_4 at 15e288e. There the func SDC at SS,
-  read back into a session with the kit's views alone, gave +21.15 ps of setup and
-  +20.32 ps of hold, sign-off's own figures.
+  (``75180064`` for the tile, ``437a5b34`` for the top), so DRC and LVS were judged
+  on exactly these files, and they pass at both levels.
+- Every file of the tile's hand-off equals byte for byte that of the earlier
+  hand-off of route_tile_4 with route_top_5 (at 5e62773), and its six SDC files,
+  timing views, abstract and netlist equal those of the hand-off at 15e288e. There
+  the func SDC at SS, read back into a session with the kit's views alone, gave
+  +21.15 ps of setup and +20.32 ps of hold, sign-off's own figures.
+- The net-by-net comparison of the SPEF with sign-off's ``SS.spef`` (figures above)
+  was made on route_top_5's hand-off and not repeated on route_top_6.
 - The context-file report of route_tile_4 gives a fence of 38.4% of the core whose
   17,200 members all lie inside it. The correlation cells line 10.6 um of its
   55.0 um south edge and the soft-argmax cells 22.1 um of its 70.2 um east edge,
   and the longest read-port net is ``r2_template[40]`` at 52.6 um routed.
+
+The earlier hand-off of route_top_5 (at 5e62773, 602 s) gave the same view count,
+with sign-off's FAIL on that top recorded in its manifest.
 
 Not done on this run: reading the top's SDC back, comparing each reference register
 with sign-off's (on route_top_1 the func ones were equal at both levels and every
