@@ -99,7 +99,7 @@ on the tile's abstract, and are estimates.
   late, and within 25.6 ps at FF (`make check-clocks-top`; route_top_5 read 70.0
   and 38.0 ps). The top's tree is matched to the tile's insertion from the flow's
   extraction (261.3 ps at SS) rather than sign-off's (280.4 ps). A later tile trunk
-  alone cannot centre both corners: SS needs it 13.6 to 25.3 ps later and FF at
+  alone cannot centre both corners: SS needs it 13.6 to 19.5 ps later and FF at
   most 4.4 ps later, about 0.6 of the SS figure.
 - Flat timing reads setup 39 ps worse than sign-off (route_top_6, -28.6 ps against
   +10.5 ps), on a path from the dispatcher into tile 0's load registers, which the
