@@ -253,6 +253,15 @@ proc clock_buffers {register} {
   return $buffers
 }
 set port_registers [port_registers $block]
+proc clocks_port_register {buffer} {
+  global port_registers
+  foreach sink [clock_sinks [[$buffer findITerm Y] getNet]] {
+    if {[dict exists $port_registers $sink]} {
+      return 1
+    }
+  }
+  return 0
+}
 set skew_tried [dict create]
 set done [dict create]
 while {[worst max] < $setup_target && $swaps < $max_swaps} {
@@ -275,14 +284,7 @@ while {[worst max] < $setup_target && $swaps < $max_swaps} {
     if {$slower eq ""} {
       continue
     }
-    set clocks_port 0
-    foreach sink [clock_sinks [[$buffer findITerm Y] getNet]] {
-      if {[dict exists $port_registers $sink]} {
-        set clocks_port 1
-        break
-      }
-    }
-    if {$clocks_port} {
+    if {[clocks_port_register $buffer]} {
       break
     }
     set old [$buffer getMaster]
@@ -406,14 +408,7 @@ while {$swaps < $max_swaps} {
     if {$slower eq ""} {
       continue
     }
-    set clocks_port 0
-    foreach sink [clock_sinks [[$buffer findITerm Y] getNet]] {
-      if {[dict exists $port_registers $sink]} {
-        set clocks_port 1
-        break
-      }
-    }
-    if {$clocks_port} {
+    if {[clocks_port_register $buffer]} {
       break
     }
     set old [$buffer getMaster]
