@@ -267,6 +267,21 @@ proc gated_registers {net} {
   return $registers
 }
 
+# Mean slow arrival over the pins that core_clk reaches; "" for none.
+proc mean_arrival {iterms} {
+  set times {}
+  foreach iterm $iterms {
+    set time [pin_arrival $iterm slow]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -282,14 +297,8 @@ for {set round 0} {$round < 30} {incr round} {
   set late {}
   foreach gate $gates {
     lassign $gate inst registers
-    set times {}
-    foreach iterm $registers {
-      set time [pin_arrival $iterm slow]
-      if {$time ne ""} {
-        lappend times $time
-      }
-    }
-    if {[llength $times] && $target - [tcl::mathop::+ {*}$times] / [llength $times] > 13.0} {
+    set mean [mean_arrival $registers]
+    if {$mean ne "" && $target - $mean > 13.0} {
       lappend late $inst
     }
   }
@@ -337,17 +346,11 @@ for {set round 0} {$round < 10} {incr round} {
     if {!$has_port} {
       continue
     }
-    set times {}
-    foreach iterm $registers {
-      set time [pin_arrival $iterm slow]
-      if {$time ne ""} {
-        lappend times $time
-      }
-    }
-    if {![llength $times]} {
+    set mean [mean_arrival $registers]
+    if {$mean eq ""} {
       continue
     }
-    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    set late [expr {$mean - $target}]
     if {$late <= 13.0} {
       continue
     }
