@@ -83,22 +83,22 @@ foreach tile $tiles {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set farthest 0.0
+    set boxes {}
     foreach other [$net getITerms] {
       if {$other ne $iterm} {
-        set other_box [$other getBBox]
-        set distance [expr {(abs(([$other_box xMin] + [$other_box xMax]) / 2.0 - $x)
-          + abs(([$other_box yMin] + [$other_box yMax]) / 2.0 - $y)) / $dbu}]
-        set farthest [expr {max($farthest, $distance)}]
+        lappend boxes [$other getBBox]
       }
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
-        set other_box [$bpin getBBox]
-        set distance [expr {(abs(([$other_box xMin] + [$other_box xMax]) / 2.0 - $x)
-          + abs(([$other_box yMin] + [$other_box yMax]) / 2.0 - $y)) / $dbu}]
-        set farthest [expr {max($farthest, $distance)}]
+        lappend boxes [$bpin getBBox]
       }
+    }
+    set farthest 0.0
+    foreach other_box $boxes {
+      set distance [expr {(abs(([$other_box xMin] + [$other_box xMax]) / 2.0 - $x)
+        + abs(([$other_box yMin] + [$other_box yMax]) / 2.0 - $y)) / $dbu}]
+      set farthest [expr {max($farthest, $distance)}]
     }
     if {$farthest <= $::env(FTK_TILE_OUTPUT_REACH)} {
       continue
