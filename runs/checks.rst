@@ -510,14 +510,62 @@ The view could instead carry the tile's own margins. Its hold and setup checks
 would need the derated figures of the same session, which ``write_timing_model``
 cannot give, and a clock slew at ``core_clk`` near the top's (11 ps at FF, 18 ps
 at SS, set as an input transition so that no driver delay enters the arcs). It
-would also need a shortest-path clock-to-output arc for hold. The views and the
-margins stayed as they were. New views rebuild the top from its scan stage, and a
-new margin reruns its repair and routing.
+would also need a shortest-path clock-to-output arc for hold. On route_top_1 the
+views and the margins stayed as they were; the subsection after next gives the
+views' input checks as tables, and the margin was then removed.
 
 Not checked: the setup checks of the views, which lack the same 5% (setup at
 tile pins was not compared pin by pin), and shift mode pin by pin, because the
 view-linked session picks other reference registers in shift mode than sign-off
 does (-45.7 ps against -36.0 ps on the ``scan_in[22]`` path at SS).
+
+Checks of the timing views as tables (route_tile_4, route_top_6)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Flat timing of route_top_6 reads setup -28.6 ps at SS into tile 0's
+``u_trk/load_data[2]``, where sign-off's view-linked timing reads the same path
++13.7 ps at the pin ``trk_in_data[2]``. The tile alone was timed from that pin, set
+up as ``flow/scripts/abstract.tcl`` sets it up, with an input delay of 0 on every
+data input (scratch session on route_tile_4's ``final.odb`` and ``final.spef``):
+
+===================================================  ==============  =============
+setup slack from ``trk_in_data[2]``, rising, SS        slack (ps)      change (ps)
+===================================================  ==============  =============
+no derates, zero transition (the view's -92.3 ps)      1,062.3         \-
+the SDC's 5% derates, zero transition                  1,044.1         -18.2
+and 40 ps at the pin                                   1,033.0         -11.1
+and 160 ps at the pin                                  1,018.4         -14.6
+===================================================  ==============  =============
+
+The view's number is exactly the first row's (1,000 - 30 - 1,062.3 = -92.3 ps;
+hold likewise, 119.6 ps). ``abstract.tcl`` now writes each setup and hold check of
+an input pin again, as a table over the data pin's transition (5 to 320 ps) and the
+clock pin's (5 to 80 ps). A value is the view's number plus the change in the pin's
+slack from that first row to the SDC's derates at the table's transitions. The
+clock-to-output arcs stay as written, since the top derates them as cell delays; the
+one arc per output, from the longest path, stays a weakness for hold out of a tile.
+
+The new views of route_tile_4 were compared with flat timing on route_top_6, in
+view-linked sessions of func mode with the SPEF of route_top_6's sign-off run
+(scratch sessions, as above):
+
+==================================================  ==========  ==========  =====================
+slack (ps)                                          old views   new views   flat (``check-flat``)
+==================================================  ==========  ==========  =====================
+setup at SS, tile 0 ``trk_in_data[2]``              +13.7       -26.9       -28.6 (``load_data[2]``)
+setup at SS, worst and total (ps)                   +10.5, 0    -26.9,      -28.6, -290.8
+                                                                -250.0
+hold at FF, tile 5 ``core_rst_n``                   +22.8       +13.9       +14.4 (``reset_n``)
+hold at FF, tile 7 ``core_rst_n``                   \-          +25.9       +26.5 (``reset_n``)
+==================================================  ==========  ==========  =====================
+
+With the tables the view reads these pins within 1.7 ps of flat timing. Sign-off
+of the top then sees the setup misses into tile 0 that only flat timing saw, and
+the top's repair sees them too. The hold margin that the top's repair gave the
+tiles' clock pins for the views' optimism (``FTK_TILE_HOLD_VIEW_MARGIN``, 18 ps)
+has no cause left and was removed from route_top_7 on. The clock-to-output arcs
+still come from the longest path inside the tile, so hold out of a tile stays
+optimistic in the views (up to 35 ps at route_top_1, above).
 
 Failures on bad inputs
 ----------------------

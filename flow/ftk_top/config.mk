@@ -99,9 +99,6 @@ export FTK_SCAN_ORDER_STEP = 15
 # extracted wires.
 export FTK_SETUP_MARGIN = 20
 export FTK_HOLD_MARGIN = 10
-# Extra hold margin at the tiles' inputs from global route on, for what the tile's
-# timing view reads better than its netlist.
-export FTK_TILE_HOLD_VIEW_MARGIN = 18
 # Extra hold margin at global route from the scan inputs to their chains' first
 # registers, for the routed wire coming out faster than estimated there.
 export FTK_SCAN_IN_HOLD_MARGIN = 15

@@ -43,16 +43,6 @@ set old_insts [[ord::get_db_block] getInsts]
 # after extraction (route_top_4), so the slew margin is 25 %.
 repair_design -slew_margin 25 -cap_margin 10
 
-# Hold into a tile reads up to 18 ps better from the tile's timing view than in the
-# tile's own netlist at SS (route_top_1), since the view's checks take no derate
-# and its clock pins are characterized at zero slew. Repair gives the tiles' clock
-# pins that much more hold uncertainty than the constraints' 8 ps.
-set tile_clocks [get_pins -quiet g_tile*/core_clk]
-if {[llength $tile_clocks] != 8} {
-  error "grt: [llength $tile_clocks] tile clock pins, not 8"
-}
-set_clock_uncertainty -hold [expr {8 + $::env(FTK_TILE_HOLD_VIEW_MARGIN)}] $tile_clocks
-
 # The scan inputs reach the first register of a chain through their input buffer
 # alone. In route_top_5 the path from scan_in[18] to its chain's first register read
 # +8.0 ps or more after this repair and -1.5 ps at FF in sign-off, since the
@@ -87,7 +77,6 @@ if {![llength $scan_heads]} {
 puts "grt: [llength $scan_heads] chain heads get $::env(FTK_SCAN_IN_HOLD_MARGIN) ps more hold margin"
 set_clock_uncertainty -hold [expr {8 + $::env(FTK_SCAN_IN_HOLD_MARGIN)}] $scan_heads
 repair_timing -hold -hold_margin $::env(FTK_HOLD_MARGIN) -setup_margin $::env(FTK_SETUP_MARGIN)
-set_clock_uncertainty -hold 8 $tile_clocks
 set_clock_uncertainty -hold 8 $scan_heads
 join_fences $old_insts
 tiles_as BLOCK

@@ -86,11 +86,14 @@ on the tile's abstract, and are estimates.
   shift mode on the link from `scan_in[18]` to its chain's first register, which
   sign-off passes at +6.2 ps, since the flat check's port budget counts from another
   register than sign-off's.
-- The tile's Liberty views carry no OCV in their setup and hold checks, because
-  `write_timing_model` leaves the derates out, and each output has one
-  clock-to-output arc, from its longest path inside the tile. Sign-off therefore
-  reads hold into a tile up to 10 ps (FF) and 18 ps (SS) better than flat timing,
-  and hold out of a tile up to 35 ps better (runs/checks.rst, route_top_1).
+- `write_timing_model` writes the tile's input checks without the derates and at
+  zero transition, and gives each output one clock-to-output arc, from its longest
+  path inside the tile. The views of release 1.0 are written so: sign-off reads
+  setup into tile 0 39 ps better than flat timing (route_top_6), hold into a tile
+  up to 10 ps (FF) and 18 ps (SS) better, and hold out of a tile up to 35 ps
+  better (runs/checks.rst). Since then the flow writes each input check again as a
+  table over the data and clock transitions, with the derates, which reads within
+  1.7 ps of flat timing on route_top_6's worst pins; the outputs' single arc stays.
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
 - At the top-to-tile boundary of the routed top (route_top_6), the top's registers
