@@ -41,6 +41,9 @@ eco6            ftk_top   ECO         +10.0      0         +0.4   \-        \-  
 grt_top_6       ftk_top   global rt.  -19.6      -0.24     +8.3   0         \-     \-
 top6a           ftk_top   sign-off    +10.3      0         -1.5   0         0      10,942 um2, 54%
 route_top_6     ftk_top   sign-off    +10.5      0         +1.3   0         0      10,943 um2, 54%
+route_top_7     ftk_top   global rt.  -72.7      -0.77     +7.9   0         \-     \-
+grt_top_7b      ftk_top   global rt.  -28.4      -0.50     +6.9   0         \-     \-
+eco_top_7       ftk_top   ECO         +10.2      \-        +2.9   \-        \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -200,6 +203,11 @@ route_top_6     ftk_top   sign-off    +10.5      0         +1.3   0         0   
   and slew (342.6 ps on four write-back pins) failed. The ECO then gave the chain
   head a slower flop and the write-back's buffer a faster one, and the whole
   sign-off run ends in SIGNOFF PASS (``route_ftk_top.rst``).
+- route_top_7, grt_top_7b and eco_top_7 judge the tile's views with derated,
+  transition-dependent input checks (8a2f03d): the whole top flow from its scan
+  stage (stopped after global route, not routed), route_top_6's placement to global
+  route, and the ECO stage on route_top_6's routed database (flow's extraction, not
+  a sign-off run). Details in ``route_ftk_top.rst``, section route_top_7.
 
 Records
 -------
