@@ -44,6 +44,7 @@ route_top_6     ftk_top   sign-off    +10.5      0         +1.3   0         0   
 route_top_7     ftk_top   global rt.  -72.7      -0.77     +7.9   0         \-     \-
 grt_top_7b      ftk_top   global rt.  -28.4      -0.50     +6.9   0         \-     \-
 eco_top_7       ftk_top   ECO         +10.2      \-        +2.9   \-        \-     \-
+grt_top_7c      ftk_top   global rt.  -73.2      -1.34     +5.7   0         \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -207,7 +208,9 @@ eco_top_7       ftk_top   ECO         +10.2      \-        +2.9   \-        \-  
   transition-dependent input checks (8a2f03d): the whole top flow from its scan
   stage (stopped after global route, not routed), route_top_6's placement to global
   route, and the ECO stage on route_top_6's routed database (flow's extraction, not
-  a sign-off run). Details in ``route_ftk_top.rst``, section route_top_7.
+  a sign-off run). grt_top_7c is route_top_7's placement with a trial branch for
+  late boundary-register leaves, not kept in the flow. Details in
+  ``route_ftk_top.rst``, section route_top_7.
 
 Records
 -------
