@@ -45,6 +45,7 @@ route_top_7     ftk_top   global rt.  -72.7      -0.77     +7.9   0         \-  
 grt_top_7b      ftk_top   global rt.  -28.4      -0.50     +6.9   0         \-     \-
 eco_top_7       ftk_top   ECO         +10.2      \-        +2.9   \-        \-     \-
 grt_top_7c      ftk_top   global rt.  -73.2      -1.34     +5.7   0         \-     \-
+grt_top_7d      ftk_top   global rt.  -20.6      -0.19     +3.5   0         \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -209,7 +210,9 @@ grt_top_7c      ftk_top   global rt.  -73.2      -1.34     +5.7   0         \-  
   stage (stopped after global route, not routed), route_top_6's placement to global
   route, and the ECO stage on route_top_6's routed database (flow's extraction, not
   a sign-off run). grt_top_7c is route_top_7's placement with a trial branch for
-  late boundary-register leaves, not kept in the flow. Details in
+  late boundary-register leaves, not kept in the flow. grt_top_7d is route_top_7's
+  tree through the global-route stage with the setup repair after
+  ``repair_design`` that the stage now has. Details in
   ``route_ftk_top.rst``, section route_top_7.
 
 Records

@@ -34,7 +34,8 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON ROUTED PARASITICS
-# Setup is repaired after the tree only.
+# Setup was repaired after the tree; here only what global routing and
+# repair_design undo.
 source $::env(FTK_SCRIPTS)/fence_join.tcl
 set old_insts [[ord::get_db_block] getInsts]
 # The routed wires' slew came out up to a quarter over the estimate here: with a
@@ -42,6 +43,20 @@ set old_insts [[ord::get_db_block] getInsts]
 # feeder's and the write-back's registers read 320 to 360 ps at SS against 320
 # after extraction (route_top_4), so the slew margin is 25 %.
 repair_design -slew_margin 25 -cap_margin 10
+puts "after repair_design"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# repair_design buffers by slew, capacitance and fanout alone. On route_top_7's
+# global route it took setup from -29.8 to -74.0 ps: on the table's head lookup it
+# put one BUFx2 in front of 20 loads (154 ps of slew, 93 ps of delay). The worst
+# endpoints' setup is therefore repaired once more here, before hold, with a
+# margin of 10 ps and no cloning: on the same route, -4.1 ps after it and -20.6 ps
+# once routed again after hold repair (run grt_top_7d), against -72.7 ps without.
+repair_timing -setup -setup_margin 10 -repair_tns 0 -skip_gate_cloning
+puts "after setup repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
 
 # The scan inputs reach the first register of a chain through their input buffer
 # alone. In route_top_5 the path from scan_in[18] to its chain's first register read
