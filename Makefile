@@ -64,13 +64,14 @@ ci-flow-top: synth-top
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, the
 # project's own checks, then the hand-off views. A failing step does not stop the
-# later ones, and the target fails at the end if any step failed.
+# later ones, nor a failing check the other checks (-k), and the target fails at
+# the end if any step failed.
 signoff:
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) views-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
