@@ -15,18 +15,34 @@ lower tile row to reach the upper one.
 
 ## Status
 
-Both levels pass sign-off. The tile's sign-off run at commit 0e0e2f7 ends in SIGNOFF
-PASS on the routed tile route_tile_4. The top's whole sign-off run on route_top_6
-(RTL dc27c77, flow at commit 03221b6, figures recorded at 7c8a17e) ends in SIGNOFF
-PASS, with no open item: setup +10.5 ps at SS, hold +1.3 ps at FF, port skew 28.9
-ps at SS, data slew 306.8 ps at SS, DRC, LVS, equivalence and the rtl proof clean.
+The tile is signed off, and the top was signed off once. The tile's sign-off run
+at commit 0e0e2f7 ends in SIGNOFF PASS on the routed tile route_tile_4, and the
+release run of 2b18b58 rebuilt it from a clean checkout to the same figures, with
+SIGNOFF PASS under the release bars too. The top's whole sign-off run on
+route_top_6 (RTL dc27c77, flow at commit 03221b6, figures recorded at 7c8a17e)
+ends in SIGNOFF PASS, with no open item: setup +10.5 ps at SS, hold +1.3 ps at FF,
+port skew 28.9 ps at SS, data slew 306.8 ps at SS, DRC, LVS, equivalence and the
+rtl proof clean. route_top_6 was built stage by stage over several commits.
 
-Two of the project's own checks still fail on route_top_6, each with its figure and
+Release 1.0 is not made. Its run, one `make signoff` from a clean checkout of
+2b18b58 (runs/release_1_0.rst), rebuilt the top to another route: the top misses
+the data slew limit on two feeder pins (332.0 ps against 320 at SS) and is not
+signed off, and the make's own sign-off run of the top was killed for lack of
+memory while a second run shared the machine.
+
+Two of the project's own checks fail on route_top_6, each with its figure and
 cause in `signoff/pending`: the skew between the top's registers and the tiles'
-port registers (43.6 ps at SS against 30; FF passes at 25.6 ps) and flat timing
-across both levels (setup -28.6 ps at SS into tile 0, hold -9.9 ps at SS on one
-scan input link that sign-off passes). Release 1.0, one `make signoff` from a clean
-checkout, has not been made yet.
+port registers (43.6 ps at SS against 30; FF passes at 25.6 ps; 57.6 ps in the
+release run) and flat timing across both levels (setup -28.6 ps at SS into tile 0,
+hold -9.9 ps at SS on one scan input link that sign-off passes).
+
+The flow has moved on since route_top_6 and the release run, and the top has not
+been closed with it yet: the tile's timing views now carry derated,
+transition-dependent input checks (8a2f03d), so that sign-off sees the setup into
+tile 0 that only flat timing saw, and global-route repair now repairs setup after
+its slew and fanout buffering (750c739). With both, the top reads -20.6 ps after
+global route (grt_top_7d, runs/route_ftk_top.rst); it has not been routed and
+signed off. A checkout of this commit therefore does not build to route_top_6.
 
 route_top_5, the previous whole run, missed setup by 6.3 ps, hold by 1.5 ps, port
 skew by 9.2 ps and slew by 11.6 ps. route_top_6 buffered the lower tile row's
@@ -58,8 +74,8 @@ top's figures are those of route_top_6's whole sign-off run (the recipe of
 | DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_6 |
 | clock slew at TT | at most 60 ps | passes at both levels (top: 38.0 ps) | route_tile_4, route_top_6 |
 | port skew at the top (sign-off) | 50 ps | 28.9 ps at SS, 22.1 ps at TT, 18.9 ps at FF | route_top_6 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 43.6 ps after the tile's port registers at SS (fails), 25.6 ps at FF (`make check-clocks-top`) | route_tile_2; route_top_6 |
-| data slew (sign-off) | 320 ps | 306.8 ps at SS, 287.3 ps at TT, 278.6 ps at FF | route_top_6 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 43.6 ps after the tile's port registers at SS (fails), 25.6 ps at FF (`make check-clocks-top`); the release run 57.6 ps after at SS and 36.2 ps before at FF (fails) | route_tile_2; route_top_6; release run |
+| data slew (sign-off) | 320 ps | 306.8 ps at SS, 287.3 ps at TT, 278.6 ps at FF; the release run 332.0 ps at SS on two feeder pins (fails) | route_top_6; release run (runs/release_1_0.rst) |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | `make check-fence` on route_tile_4 |
 | scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains shift | `make check-scan-tile`, `make check-scan-top` on route_tile_4, route_top_6 |
