@@ -19,7 +19,12 @@ PASS. The top is on the frozen outline (582.984 x 368.280 um). Two of the
 project's own checks still fail on route_top_6, as ``signoff/pending`` lists them:
 the skew between the top's registers at the tile pins and the tiles' port
 registers (43.6 ps at SS against 30) and flat timing across both levels. Release
-1.0 has not been made. The hand-off run below is of route_top_6. The pins, mesh,
+1.0 has not been made: its run, one ``make signoff`` from a clean checkout of
+2b18b58, rebuilt the top to a route that misses the data slew limit on two feeder
+pins (332.0 ps against 320 at SS), so the views that it handed off are of a top
+that is not signed off (runs/release_1_0.rst). The tile's timing views of later
+commits give the input checks as derated tables over the transitions, and the
+top has not been closed with them yet. The hand-off run below is of route_top_6. The pins, mesh,
 clock arrivals, scan chains, power and IR drop tables are those of route_top_5 and
 its sign-off run, with the tile of route_tile_4, and name that run.
 route_top_6 is route_top_5's placement with buffers at some tile outputs and a
@@ -105,7 +110,13 @@ How the views are made:
   corners loaded, gives every view the slow clock-to-output. The views are written
   in the flow's mode, in which ``scan_en`` is free and bounded by the shift period,
   so they hold the functional arcs at 1.0 GHz and the scan arcs together. Arcs count
-  from the clock pin.
+  from the clock pin. From commit 8a2f03d on, each setup and hold check of an input
+  pin is written again as a table over the data pin's transition (5 to 320 ps) and
+  the clock pin's (5 to 80 ps), with the SDC's 5% derates, since
+  ``write_timing_model`` gives one number at zero transition and without derates;
+  the hand-off run below predates it. Each output keeps one clock-to-output arc,
+  from its longest path inside the block, which reads hold out of the block
+  optimistic.
 - The SDC files are read as sign-off reads them, one session for each mode and
   corner: the mode variables set (``SIGNOFF_MODE``, ``SIGNOFF_CORNER``,
   ``SIGNOFF_ROLE``), the routed SPEF read, clocks propagated. They are written back
