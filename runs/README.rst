@@ -46,6 +46,8 @@ grt_top_7b      ftk_top   global rt.  -28.4      -0.50     +6.9   0         \-  
 eco_top_7       ftk_top   ECO         +10.2      \-        +2.9   \-        \-     \-
 grt_top_7c      ftk_top   global rt.  -73.2      -1.34     +5.7   0         \-     \-
 grt_top_7d      ftk_top   global rt.  -20.6      -0.19     +3.5   0         \-     \-
+release_tile    ftk_tile  sign-off    +21.1      0         +8.6   0         0      5,887 um2, 59%
+release_top     ftk_top   sign-off    +1.9       0         +0.9   0         0      10,942 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -205,6 +207,11 @@ grt_top_7d      ftk_top   global rt.  -20.6      -0.19     +3.5   0         \-  
   and slew (342.6 ps on four write-back pins) failed. The ECO then gave the chain
   head a slower flop and the write-back's buffer a faster one, and the whole
   sign-off run ends in SIGNOFF PASS (``route_ftk_top.rst``).
+- release_tile and release_top are the release run of 2b18b58, one ``make
+  signoff`` from a clean checkout (``release_1_0.rst``). The tile repeats
+  route_tile_4 and passes, also with the release bars. The top fails sign-off on
+  slew (332.0 ps on two feeder pins); its figures are those of its ``--release``
+  run, as the make's own sign-off run was killed for lack of memory.
 - route_top_7, grt_top_7b and eco_top_7 judge the tile's views with derated,
   transition-dependent input checks (8a2f03d): the whole top flow from its scan
   stage (stopped after global route, not routed), route_top_6's placement to global
@@ -237,6 +244,8 @@ Records
   valid, against cts_top_4's tree-stage paths (fn_wb).
 - ``signoff.csv``: the main figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
+- ``release_1_0.rst``: the release run of 2b18b58, with stage times, verdicts,
+  the own checks and the hand-off, against route_top_6.
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record
   (place_top_1 to place_top_3, with the fetch path and the proposed RTL changes).
 - ``route_ftk_top.rst`` and ``route_ftk_top.png``: the top's clock tree, boundary

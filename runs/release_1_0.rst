@@ -1,0 +1,167 @@
+Release 1.0 run
+===============
+
+``make signoff`` was run once from a fresh clone of commit 2b18b58, with ``build/``
+a link to an empty folder, from 04:49 UTC on 26 December 2026. The threads are
+those of ``flow/flow.mk``: the tile's flow and sign-off on 6, the top's flow on 8,
+its global route on 2, its detailed route and sign-off on 12. Experiments of the
+top with the tile's new views (route_top_7 and the runs after it in
+``route_ftk_top.rst``) ran beside it on 2 to 8 threads, from the working checkout
+and their own build folders.
+
+The run is not release 1.0. The tile repeats route_tile_4 and signs off, with the
+release bars too. The top, rebuilt from synthesis, does not repeat route_top_6:
+it misses the data slew limit on two pins, so it is not signed off, and the make's
+own sign-off run of the top was killed by the kernel for lack of memory before its
+verdict (below). Release 1.0 stays to be made.
+
+Stage times
+-----------
+
+Minutes from the start, taken from the times of the stage outputs in the build
+folder.
+
+=====================================================  ========  ===========
+stage                                                  minutes   ends after
+=====================================================  ========  ===========
+tile: synthesis to global route (``5_3_grt``)          14.3      14.3
+tile: detailed route                                   52.8      67.1
+tile: extraction, ECO, final database, GDS             3.6       70.7
+tile: sign-off (``signoff-tile``, 6 threads)           15.7      86.4
+tile: routed views (three corners)                     1.4       87.8
+top: synthesis to placement (``3_5_dpl``)              12.9      100.7
+top: clock tree (``4_4_cts``)                          13.0      113.7
+top: global route and its repair                       26.4      140.1
+top: detailed route (12 threads)                       59.5      199.6
+top: extraction and ECO                                4.6       204.2
+top: final database and GDS                            1.0       205.2
+top: bump file (as committed) and sign-off             about 8   about 213
+(``signoff-top``), killed
+own checks (``make checks``), stopped at the first     58        272
+failing check; the top's scan shift took 52
+hand-off views (``make handoff``)                      13        285
+=====================================================  ========  ===========
+
+Verdicts
+--------
+
+================================================  ==================================================
+run                                               verdict
+================================================  ==================================================
+tile, ``signoff run signoff/ftk_tile.toml``       SIGNOFF PASS, 26 checks passed
+(the make's, ``--record``)
+tile, ``--release`` (own ``--out``, 4 threads)    SIGNOFF PASS, 27 checks passed
+top, ``signoff run signoff/ftk_top.toml``         no verdict: ``electrical`` failed (slew), and the
+(the make's, ``--record``)                        run was killed after 451 s with the rest unrun
+top, ``--release`` (own ``--out``, 6 threads,      SIGNOFF FAIL, 28 checks passed, ``electrical``
+76 minutes)                                       failed
+================================================  ==================================================
+
+The ``lock`` check has nothing to judge in a clone that has no lock beside it,
+and reads N/A in both tile runs.
+
+The tile's figures repeat route_tile_4's exactly: setup +21.1 ps at SS, hold +8.6
+ps at FF, IR drop 0.24 % (VDD) and 0.22 % (VSS), 11.77 mW on the workload, and the
+clone's ``runs/signoff.csv``, which the make's run rewrites, came out unchanged.
+
+The top's sign-off run of the make started at 205 minutes. About a minute later,
+a ``--release`` run of the same database was started beside it, on 6 threads,
+while a global-route experiment ran on 2. The kernel's out-of-memory killer ended
+the make's run (17.3 GB resident) after its ``slack`` check; ``make`` went on to
+the own checks and the hand-off. Before that, 13 of its checks had passed
+(size, structure, design, bench, crossings, placement, equivalence, coverage,
+gate simulation, grid, parasitics, corners and slack) and ``electrical`` had
+failed. The parasitics that it had written are those that the own checks read.
+The ``--release`` run of the same database, which finished, is the top's whole
+sign-off here: the figures below are its own.
+
+The top against route_top_6
+---------------------------
+
+==========================================  =====================  =====================
+figure                                      route_top_6            release run
+==========================================  =====================  =====================
+placed (``3_5_dpl``), setup and TNS         -36.0 ps, -1.66 ns     the same
+tree (``4_4_cts``), setup and hold          +4.4 ps, +9.4 ps       the same; paths in
+                                                                   the report differ by
+                                                                   0.1 ps
+global route before repair                  -24.5 ps, -0.44 ns     -26.3 ps, -0.43 ns
+global route after repair                   -19.6 ps, -0.24 ns,    -19.3 ps, -0.24 ns,
+                                            hold +8.3 ps           hold +8.4 ps
+detailed route                              0 violations,          0 violations,
+                                            1,182,224 um,          1,182,127 um,
+                                            903,203 vias           902,557 vias
+ECO, flow's extraction                      -51.3 to +10.5 ps,     -57.3 to +1.9 ps,
+                                            218 swaps              151 swaps
+setup at SS / TT / FF (sign-off)            +10.5 / +60.3 /        +1.9 / +77.9 /
+                                            +86.0 ps               +101.4 ps
+hold at SS / TT / FF, the ``scan_in[18]``   +6.2 / +3.6 / +1.3 ps  +3.5 / +2.3 / +0.9 ps
+link
+port skew at SS / TT / FF, against 50       28.9 / 22.1 / 18.9 ps  30.2 / 23.2 / 19.9 ps
+clock slew at TT, against 60                38.0 ps                35.4 ps
+data slew at SS, against 320                306.8 ps               332.0 ps (fails)
+static IR drop, VDD and VSS                 1.05 %, 1.51 %         1.06 %, 1.51 %
+power on the workload at TT                 216.2 mW               216.2 mW
+DRC, LVS, equivalence, rtl proof, mutants   pass                   pass
+boundary skew (``check-clocks-top``)        43.6 ps at SS, 25.6    57.6 ps after at SS,
+                                            ps at FF               36.2 ps before at FF
+==========================================  =====================  =====================
+
+route_top_6 was built stage by stage over several commits, from route_top_5's
+global placement; the release run rebuilt every stage from one commit. The two
+agree up to placement and differ from the tree on by tenths of a picosecond,
+which detailed routing turns into another route. Which change since route_top_6's
+tree makes that difference has not been traced.
+
+The two pins over the slew limit are the D pins of the feeder's
+``request_addr[62]`` and ``request_addr[58]`` registers (332.0 and 327.1 ps at
+SS), each driven by one of the buffers that the flow puts below a lower-row tile
+output (``tile_out_*``, BUFx4f LVT). The ECO saw both at the same figures and
+had no faster flavour left for the driver, since it swaps threshold flavours only.
+
+Own checks
+----------
+
+``make checks`` ran on the release run's databases and the SPEF of the two
+sign-off runs (the top's from the killed run, written before it ended). It
+stopped at ``check-clocks-top``, the first that failed, so ``check-fetch`` and
+``check-flat`` were run afterwards by hand in the same clone
+(``make -k check-fetch check-flat``, 4 threads). ``make signoff`` now runs the
+checks with ``-k`` (commit 4d56fe3).
+
+==================  ======  =================================================================
+target              result  figure
+==================  ======  =================================================================
+check-scan-tile     pass    2 chains, 6,081 flops
+check-scan-top      pass    24 chains, 60,157 flops (52 minutes in Icarus)
+check-x-reset       pass
+check-vt-tile       pass    SLVT 13.6 % of 40,347 cells
+check-vt-top        pass    SLVT 0.0 % of 72,563 cells
+check-fence         pass    38.4 % of the core, longest read-port net 52.6 um routed
+check-clocks-tile   pass    both corners
+check-clocks-top    fail    SS: top registers up to 57.6 ps after the tile's port registers
+                            (tile 2, the feeder's data registers), six tiles over 30; FF: up to
+                            36.2 ps before them (``u_band/rows_done[2]``), four tiles over
+check-fetch         pass    5 cycles from request to descriptor in every tile, at most 7
+check-flat          fail    func at SS: setup -44.8 ps (``u_frame/settings_active[4]`` into tile
+                            0's ``hash_floor[6]``), TNS -0.33 ns, all into tile 0; hold
+                            -10.5 ps on the ``scan_in[18]`` link (shift: -8.2 ps), which
+                            sign-off passes at +3.5 ps; both modes pass at FF (func setup
+                            +101.4 ps, hold +2.6 ps)
+==================  ======  =================================================================
+
+The tiles' clock pins spread more in this route than in route_top_6 (241.2 to
+266.5 ps at SS, against 245.7 to 254.3 ps), and the boundary check follows the
+pins: the tiles whose pins are early see the top's registers late at SS, and those
+whose pins are late see them early at FF.
+
+Hand-off views
+--------------
+
+``make handoff`` built every view of both levels (HANDOFF PASS: 16 views of the
+tile, 15 of the top) from the release run's databases at commit 2b18b58, clean.
+The tile's manifest records its sign-off (PASS on this database). The top's
+records no sign-off report, since the make's sign-off run was killed before it
+wrote one; the ``--release`` run of the same database failed on slew. These views
+are therefore those of a top that is not signed off, and nothing of them is
+committed.
