@@ -36,6 +36,10 @@ check-flat         ``check_flat_timing.tcl``       setup and hold of both levels
 Last run: route_top_6
 ---------------------
 
+The release run of 2b18b58 ran every target on its own rebuilt databases; its
+figures are in ``release_1_0.rst`` (boundary skew 57.6 ps at SS and flat setup
+-44.8 ps at SS fail there, the rest pass).
+
 On route_top_6, the top that signs off, four targets ran, on its database and the
 SPEF of its whole sign-off run, with the tile of route_tile_4:
 ``make check-vt-top``, ``make check-scan-top``, ``make check-clocks-top`` and
