@@ -11,8 +11,11 @@ FTK_ROUTE_THREADS_ftk_top ?= 12
 FTK_GRT_THREADS_ftk_top ?= 2
 FTK_SIGNOFF_THREADS_ftk_top ?= 12
 # DFFHQx4 has no scan twin, and the platform sets this list outright, so it goes on
-# the command line.
+# the command line. The top also keeps SLVT cells out of synthesis and repair; only
+# its threshold-voltage ECO takes them (flow/scripts/eco_vt.tcl).
 FTK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FTK_DONT_USE_ftk_tile = $(FTK_DONT_USE)
+FTK_DONT_USE_ftk_top = $(FTK_DONT_USE) *_ASAP7_75t_SL
 
 FTK_BUILD ?= build
 
@@ -21,7 +24,7 @@ ftk_netlist = $(FTK_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
 ftk_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 ftk_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call ftk_build,$(1)) \
-	NUM_CORES=$(FTK_THREADS_$(1)) DONT_USE_CELLS="$(FTK_DONT_USE)"
+	NUM_CORES=$(FTK_THREADS_$(1)) DONT_USE_CELLS="$(FTK_DONT_USE_$(1))"
 
 # One stage: level, script, input, output.
 ftk_stage = $(call ftk_orfs,$(1)) run \

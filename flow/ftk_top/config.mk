@@ -22,8 +22,11 @@ export ADDITIONAL_LIBS = $(foreach sram,$(FTK_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(
 # SYNTHESIS
 # The slow corner maps the logic; the platform would map at the fast one.
 export CORNER = WC
-# SLVT is left out: with it ABC gave the top 36 % SLVT cells, over the 28 % allowed.
-export ASAP7_USE_VT = LVT RVT
+# SLVT is kept out of synthesis and repair (FTK_DONT_USE_ftk_top): with it ABC gave
+# the top 36 % SLVT cells, over the 28 % allowed. Its views are loaded all the same,
+# so that the threshold-voltage ECO on the routed top can take a path's cells from
+# LVT to SLVT, as in the tile; the LVT cells come first, for flops and the tree.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The stock adder map (FAx1, HAxp5) and the synth pass's own ABC run give deep adder chains.
 export ADDER_MAP_FILE =
@@ -72,6 +75,8 @@ export FTK_MAX_FANOUT = 20
 # buffer below the pin: about 28 fF of wire took such a pin to the slew limit at SS.
 export FTK_TILE_OUTPUT_REACH = 80
 export FTK_TILE_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_L
+# Those reaching further than this, in um, get a second buffer halfway to the load.
+export FTK_TILE_OUTPUT_SPLIT = 140
 
 # CLOCK TREE
 # The tree is routed on M4 to M7, so its wires are estimated with M5's resistance
@@ -104,8 +109,8 @@ export FTK_HOLD_MARGIN = 10
 export FTK_SCAN_IN_HOLD_MARGIN = 15
 
 # ECO
-# Targets in ps of the threshold-voltage ECO on the routed top. The top has LVT and
-# RVT cells only, so setup swaps go from RVT to LVT.
+# Targets in ps of the threshold-voltage ECO on the routed top. Setup swaps go from
+# RVT to LVT, and from LVT to SLVT, which only this ECO may use in the top.
 export FTK_ECO_SETUP_TARGET = 10
 export FTK_ECO_HOLD_TARGET = 10
 # Hold misses below the floor get a slower capturing register and a later launch

@@ -8,8 +8,8 @@ source $::env(FTK_SCRIPTS)/clock_nets.tcl
 # geometry (checked below for every swap), so the wires, fill and placement stay as
 # they are and no routing is redone; only the netlist and the GDS change.
 #
-# Setup: cells on the worst path below the setup target go to SLVT, the slowest
-# stage first, one at a time. Hold: cells on a path below the hold target go one
+# Setup: cells on the worst path below the setup target go one flavour faster (RVT
+# to LVT, LVT to SLVT), the slowest stage first, one at a time. Hold: cells on a path below the hold target go one
 # step slower (SLVT to LVT, LVT to RVT) where their own setup slack keeps the setup
 # target. Each swap is undone if it leaves the other check worse than its target.
 # Setup misses with no faster cell left then get a later capture clock, and hold
@@ -83,9 +83,18 @@ proc flavour_step {master step} {
     return ""
   }
   # The flow keeps scan flops from synthesis and repair (DONT_USE_CELLS), so that
-  # they add none; a stitched one may still change flavour.
+  # they add none; a stitched one may still change flavour. The top keeps SLVT cells
+  # out of synthesis and repair too, and this ECO alone takes them: an SLVT cell is
+  # allowed here where its LVT twin is.
   set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
-  if {$lib_cell eq "" || ([get_property $lib_cell dont_use] && ![string match SDF* $name])} {
+  if {$lib_cell eq ""} {
+    return ""
+  }
+  set rule_cell $lib_cell
+  if {[get_property $lib_cell dont_use] && [regsub {_SL$} $name _L twin]} {
+    set rule_cell [lindex [get_lib_cells -quiet */$twin] 0]
+  }
+  if {$rule_cell eq "" || ([get_property $rule_cell dont_use] && ![string match SDF* $name])} {
     return ""
   }
   if {![same_footprint $master $other]} {
@@ -321,10 +330,14 @@ while {[worst min] < $hold_target && $swaps < $max_swaps} {
       lappend candidates $inst
     }
   }
+  # A path with nothing left to slow is passed over, and the next is worked: in
+  # route_top_7d the loop ended on the first such path (u_seed/in_data[10], 0.0 ps)
+  # and left every other hold path where repair had put it.
   if {![llength $candidates]} {
     puts [format "hold: no slower flavour left on the path to %s (%.1f ps)" \
       [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
-    break
+    dict set done [get_full_name [get_property $path_end endpoint]] 1
+    continue
   }
   set endpoint [get_property $path_end endpoint]
   foreach inst $candidates {

@@ -16,7 +16,14 @@ repair_antennas
 check_antennas -report_file $reports/5_2_route_antennas.rpt
 
 # FILL
-filler_placement $::env(FILL_CELLS)
+# The platform lists fill cells of every flavour loaded. The top loads SLVT only for
+# its threshold-voltage ECO (config.mk), so its fill keeps to LVT and RVT cells, the
+# list it had before SLVT was loaded.
+set fill_cells [lsearch -all -inline -not $::env(FILL_CELLS) *_SL]
+if {![llength $fill_cells]} {
+  error "route: no fill cell left in FILL_CELLS"
+}
+filler_placement $fill_cells
 global_connect
 
 write_db $::env(FTK_OUTPUT)

@@ -71,6 +71,7 @@ puts "channel buffers: $count upper-row nets buffered below the lower row"
 # farthest load lies more than FTK_TILE_OUTPUT_REACH um from its pin gets a buffer
 # in the row right below the pin.
 set reach_count 0
+set split_count 0
 foreach tile $tiles {
   if {[[$tile getBBox] yMin] >= $lower_top} {
     continue
@@ -95,21 +96,42 @@ foreach tile $tiles {
       }
     }
     set farthest 0.0
+    set far_x $x
+    set far_y $y
     foreach other_box $boxes {
-      set distance [expr {(abs(([$other_box xMin] + [$other_box xMax]) / 2.0 - $x)
-        + abs(([$other_box yMin] + [$other_box yMax]) / 2.0 - $y)) / $dbu}]
-      set farthest [expr {max($farthest, $distance)}]
+      set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2.0}]
+      set other_y [expr {([$other_box yMin] + [$other_box yMax]) / 2.0}]
+      set distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / $dbu}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set far_x $other_x
+        set far_y $other_y
+      }
     }
     if {$farthest <= $::env(FTK_TILE_OUTPUT_REACH)} {
       continue
     }
-    insert_buffer -buffer_cell $::env(FTK_TILE_OUTPUT_BUFFER) -net [get_nets [$net getName]] \
+    set name [$net getName]
+    insert_buffer -buffer_cell $::env(FTK_TILE_OUTPUT_BUFFER) -net [get_nets $name] \
       -location [list [expr {$x / $dbu}] [below [[$tile getBBox] yMin]]] \
       -buffer_name tile_out_$reach_count -net_name tile_out_$reach_count
+    # One buffer at the pin still drives the whole wire, and over a long one the
+    # wire's own resistance sets the slew: in route_top_7d a BUFx4f at tile 7's
+    # win_req_addr[5] drove 169 um (31 fF) to the feeder, 84 ps of slew at its
+    # output and 321.0 ps at the register in sign-off, against 320; the release run
+    # of 2b18b58 read 332.0 and 327.1 ps on two such nets. An output whose farthest
+    # load lies beyond FTK_TILE_OUTPUT_SPLIT um gets a second buffer of the same kind
+    # halfway between its pin and that load, so that each buffer drives half the wire.
+    if {$farthest > $::env(FTK_TILE_OUTPUT_SPLIT)} {
+      insert_buffer -buffer_cell $::env(FTK_TILE_OUTPUT_BUFFER) -net [get_nets $name] \
+        -location [list [expr {($x + $far_x) / 2.0 / $dbu}] [expr {($y + $far_y) / 2.0 / $dbu}]] \
+        -buffer_name tile_mid_$split_count -net_name tile_mid_$split_count
+      incr split_count
+    }
     incr reach_count
   }
 }
-puts "channel buffers: $reach_count lower-row outputs buffered at their pins"
+puts "channel buffers: $reach_count lower-row outputs buffered at their pins, $split_count of them also halfway"
 
 # New cells take their supplies.
 global_connect
