@@ -89,9 +89,46 @@ if {$unannotated > 0} {
 }
 
 # CONSTRAINTS
+# The SDC's port budgets count from the register nearest the clock's mean arrival
+# (at_mean_arrival, from the helper that the SDC sources), taken over every register
+# of the design as linked. Sign-off reads the top with the tiles and the SRAMs as
+# macros, whose clock pins the helper leaves out, so its mean is the top's own
+# registers'. Linked flat, the tiles' registers would join the mean and move the
+# reference register: on eco_top_7e that read res_data[59] -4.3 ps here against
+# +31.9 ps in sign-off, and on route_top_6 the link from scan_in[18] -9.9 ps against
+# +6.2 ps. While the SDC is read, the register list leaves out the pins inside the
+# tiles and the SRAMs' own pins, so that the budgets count from the register that
+# sign-off takes.
+set ::outside_prefixes {}
+foreach cell [concat $tiles [get_cells -quiet -filter "ref_name =~ fakeram_*"]] {
+  lappend ::outside_prefixes [get_full_name $cell]/
+}
+if {[llength $::outside_prefixes] != 20} {
+  fail "[llength $::outside_prefixes] tiles and SRAMs found, not 8 and 12"
+}
+rename ::sta::all_registers ::sta::all_registers_linked
+proc ::sta::all_registers {args} {
+  set kept {}
+  foreach object [::sta::all_registers_linked {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach prefix $::outside_prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+rename ::sta::all_registers {}
+rename ::sta::all_registers_linked ::sta::all_registers
 set_propagated_clock [all_clocks]
 
 # REPORT
