@@ -13,25 +13,28 @@ derivations of the sizes, clocks, resets and power grid are in the specification
 These notes give what the SoC team needs beyond that, and name the run behind each
 figure.
 
-Both levels pass sign-off: the tile on route_tile_4 and the top on route_top_6
-(RTL dc27c77, flow at commit 03221b6), each in a whole run that ends in SIGNOFF
-PASS. The top is on the frozen outline (582.984 x 368.280 um). Two of the
-project's own checks still fail on route_top_6, as ``signoff/pending`` lists them:
-the skew between the top's registers at the tile pins and the tiles' port
-registers (43.6 ps at SS against 30) and flat timing across both levels. Release
-1.0 has not been made: its run, one ``make signoff`` from a clean checkout of
-2b18b58, rebuilt the top to a route that misses the data slew limit on two feeder
-pins (332.0 ps against 320 at SS), so the views that it handed off are of a top
-that is not signed off (runs/release_1_0.rst). The tile's timing views of later
-commits give the input checks as derated tables over the transitions, and the
-top has not been closed with them yet. The hand-off run below is of route_top_6. The pins, mesh,
+Both levels pass sign-off, each in a whole run that ends in SIGNOFF PASS: the tile
+on route_tile_4, and the top on eco_top_7e (route_top_7d's routed database after
+the ECO of commit 0b9c2f0, signed off at 1b6e784 with route_tile_4's timing views
+that carry derated, transition-dependent input checks). The top is on the frozen
+outline (582.984 x 368.280 um). One of the project's own checks still fails on
+eco_top_7e, as ``signoff/pending`` lists it: the skew between the top's registers
+at the tile pins and the tiles' port registers (76.6 ps at SS against 30). Flat
+timing of both levels passes on it. Release 1.0 has not been made: the run of
+2b18b58, one ``make signoff`` from a clean checkout, rebuilt the top to a route
+that missed the data slew limit on two feeder pins (332.0 ps against 320 at SS),
+so the views that it handed off are of a top that is not signed off
+(runs/release_1_0.rst).
+
+The hand-off run below is of route_tile_4 and route_top_6, the top signed off
+before eco_top_7e; no hand-off has been built from eco_top_7e. The pins, mesh,
 clock arrivals, scan chains, power and IR drop tables are those of route_top_5 and
-its sign-off run, with the tile of route_tile_4, and name that run.
-route_top_6 is route_top_5's placement with buffers at some tile outputs and a
-rebuilt clock tree, and those tables were not measured on it again. Its sign-off
-gives the same power (216.2 mW) and IR drop (VDD 1.05 %, VSS 1.51 %), and its
-other sign-off figures are in the README. A figure that comes from an earlier run
-names that run.
+its sign-off run, with the tile of route_tile_4, and name that run. route_top_6 is
+route_top_5's placement with buffers at some tile outputs and a rebuilt clock tree,
+and route_top_7d is a new placement and tree of the same RTL; those tables were not
+measured on them again. Both give the same power (216.2 and 216.4 mW) and IR drop
+(VDD 1.05 %, VSS 1.51 %), and eco_top_7e's other sign-off figures are in the
+README. A figure that comes from an earlier run names that run.
 
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
@@ -463,9 +466,8 @@ Open items
 
 ``signoff/pending`` lists every open item with its current figure. In short:
 
-- ``check-clocks-top`` and ``check-flat``: the top-to-tile boundary skew and the
-  flat timing of both levels miss on route_top_6. Sign-off itself has no open item
-  at either level.
+- ``check-clocks-top``: the top-to-tile boundary skew misses on eco_top_7e (76.6
+  ps at SS). Sign-off itself has no open item at either level.
 - ``bench-time`` and ``reset-x``: the bench's run time under load and a gap in the
   four-state check. Neither changes the views.
 
@@ -474,8 +476,11 @@ Known weaknesses of the hand-off
 
 - The top's views come from route_top_6, which signs off. Its closest margins are
   hold at FF (+1.3 ps, the link from ``scan_in[18]`` to its chain's first
-  register) and setup at SS (+10.5 ps). Flat timing of both levels reads that hold
-  link 16 ps worse than sign-off at SS, and setup into tile 0 at -28.6 ps.
+  register) and setup at SS (+10.5 ps). Flat timing of both levels read that hold
+  link 16 ps worse than sign-off at SS, since its port budgets then counted from
+  another register, and setup into tile 0 at -28.6 ps, which the tile's views of
+  that time read 39 ps better. eco_top_7e, signed off with the newer views, reads
+  +8.5 ps of hold at FF and +10.2 ps of setup at SS, and flat timing passes on it.
 - The top's timing views time the tiles by the tile's views and the SRAMs by their
   typical views, so every arc through a tile or an SRAM is an estimate. Flat timing
   of both levels (``make check-flat``) is the check across the boundary.

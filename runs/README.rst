@@ -48,6 +48,8 @@ grt_top_7c      ftk_top   global rt.  -73.2      -1.34     +5.7   0         \-  
 grt_top_7d      ftk_top   global rt.  -20.6      -0.19     +3.5   0         \-     \-
 release_tile    ftk_tile  sign-off    +21.1      0         +8.6   0         0      5,887 um2, 59%
 release_top     ftk_top   sign-off    +1.9       0         +0.9   0         0      10,942 um2, 54%
+route_top_7d    ftk_top   sign-off    -6.7       -0.007    +3.0   0         0      10,954 um2, 54%
+eco_top_7e      ftk_top   sign-off    +10.2      0         +8.5   0         0      10,954 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -221,6 +223,14 @@ release_top     ftk_top   sign-off    +1.9       0         +0.9   0         0   
   tree through the global-route stage with the setup repair after
   ``repair_design`` that the stage now has. Details in
   ``route_ftk_top.rst``, section route_top_7.
+- route_top_7d is grt_top_7d routed and signed off with the new views: one setup
+  miss in the table (-6.7 ps, every cell LVT already) and one slew miss on a
+  feeder pin (321.0 ps). eco_top_7e is the ECO of 0b9c2f0, which may take cells to
+  SLVT, on route_top_7d's routed database, then the final stage and a whole
+  sign-off run: every check passes but ``electrical``, which failed only on the
+  stale pending row for the slew miss and passes alone once the row is removed
+  (1b6e784). A second whole sign-off run of eco_top_7e at 1b6e784 ends in SIGNOFF
+  PASS. Both in ``route_ftk_top.rst``, section route_top_7.
 
 Records
 -------

@@ -33,8 +33,48 @@ check-flat         ``check_flat_timing.tcl``       setup and hold of both levels
                                                    and corner
 =================  ==============================  ===============================================
 
-Last run: route_top_6
----------------------
+Last run: eco_top_7e
+--------------------
+
+On eco_top_7e (route_top_7d's routed database after the ECO that may use SLVT,
+``route_ftk_top.rst``), four targets ran on its database and the SPEF of its whole
+sign-off run, with route_tile_4's database, SPEF and new timing views:
+``make check-vt-top``, ``make check-clocks-top`` (with ``check-clocks-tile``) and
+``make check-flat``. The tile's own targets, the top's scan shift and the RTL
+simulations were not run on it.
+
+==================  ======  ===============================================================
+target              result  figure
+==================  ======  ===============================================================
+check-vt-top        pass    SLVT 0.1 % of 72,694 cells (the ECO's swaps)
+check-clocks-tile   pass    at both corners
+check-clocks-top    fail    76.6 ps at SS, every tile over (55.9 to 76.6 ps); 28.6 ps at FF
+                            passes
+check-flat          pass    func: setup +9.7 ps and hold +18.0 ps at SS, setup +76.9 ps and
+                            hold +8.5 ps at FF; shift: hold +24.2 ps at SS, +7.4 ps at FF
+                            (commit 4f934a2)
+==================  ======  ===============================================================
+
+Flat timing first ran at commit 1b6e784 and failed func mode at SS on one output
+port, ``res_data[59]`` at -4.3 ps, which sign-off reads at +31.9 ps; its other
+three runs passed. The SDC's port budgets count from the register nearest the
+clock's mean arrival over every register linked. Sign-off reads the top with the
+tiles and the SRAMs as macros, so its mean is the top's own registers'; linked
+flat, the tiles' registers joined the mean and moved the reference register. The
+same cause gave route_top_6's hold miss on the link from ``scan_in[18]`` (-9.9 ps
+flat against +6.2 ps in sign-off). From 4f934a2 the check leaves the tiles' inner
+pins and the SRAMs' pins out of the register list while the SDC is read; the func
+run at SS then reads sign-off's own SS hold, +18.0 ps, and its worst setup is the
+dispatcher into tile 0's ``load_data[63]`` at +9.7 ps.
+
+In the boundary-skew check the tiles' port registers sit at 526 to 544 ps at SS
+(each tile pin at 243 to 264 ps plus the tile's 280.4 ps of insertion), and the
+top's registers at each tile's pins spread from 4.5 to 76.6 ps after them; the
+top's register tree has a mean of 562 ps. The spread of one tile's boundary
+registers, 64 ps, is wider than the check's window of 30 ps either side.
+
+Run on route_top_6
+------------------
 
 The release run of 2b18b58 ran every target on its own rebuilt databases; its
 figures are in ``release_1_0.rst`` (boundary skew 57.6 ps at SS and flat setup

@@ -8,74 +8,70 @@ the track table and twelve SRAM macros.
 
 ![ftk_top after routing](runs/route_ftk_top.png)
 
-The picture is the routed top on its frozen outline (run route_top_6, 582.984 x
-368.280 um): the tiles in two rows at the north, the band SRAM pairs at the south-west
-and the track table at the south-east, with the wires on M6 and M7, which cross the
-lower tile row to reach the upper one.
+The picture is the routed top that signs off on its frozen outline (eco_top_7e,
+582.984 x 368.280 um): the tiles in two rows at the north, the band SRAM pairs at the
+south-west and the track table at the south-east, with the wires on M6 and M7, which
+cross the lower tile row to reach the upper one.
 
 ## Status
 
-The tile is signed off, and the top was signed off once. The tile's sign-off run
-at commit 0e0e2f7 ends in SIGNOFF PASS on the routed tile route_tile_4, and the
-release run of 2b18b58 rebuilt it from a clean checkout to the same figures, with
-SIGNOFF PASS under the release bars too. The top's whole sign-off run on
-route_top_6 (RTL dc27c77, flow at commit 03221b6, figures recorded at 7c8a17e)
-ends in SIGNOFF PASS, with no open item: setup +10.5 ps at SS, hold +1.3 ps at FF,
-port skew 28.9 ps at SS, data slew 306.8 ps at SS, DRC, LVS, equivalence and the
-rtl proof clean. route_top_6 was built stage by stage over several commits.
+Both levels are signed off, each on a routed database built stage by stage; release
+1.0, which rebuilds both from one clean checkout, is not made yet.
 
-Release 1.0 is not made. Its run, one `make signoff` from a clean checkout of
-2b18b58 (runs/release_1_0.rst), rebuilt the top to another route: the top misses
-the data slew limit on two feeder pins (332.0 ps against 320 at SS) and is not
-signed off, and the make's own sign-off run of the top was killed for lack of
-memory while a second run shared the machine.
+- The tile's sign-off run at commit 0e0e2f7 ends in SIGNOFF PASS on route_tile_4,
+  and the release run of 2b18b58 rebuilt it from a clean checkout to the same
+  figures, with SIGNOFF PASS under the release bars too.
+- The top's whole sign-off run on eco_top_7e at commit 1b6e784 ends in SIGNOFF
+  PASS, 29 checks passed and none open: setup +10.2 ps at SS, hold +8.5 ps at FF,
+  port skew 33.5 ps at SS, data slew 312.9 ps at SS, 216.4 mW, IR drop 1.05 % and
+  1.51 %, DRC, LVS, equivalence, the rtl proof and the mutants clean. eco_top_7e is
+  route_top_7d's routed database (flow at c4d4067, with the tile's timing views that
+  carry derated, transition-dependent input checks) after the ECO of 0b9c2f0, which
+  may take cells from LVT to SLVT (runs/route_ftk_top.rst, section route_top_7).
+  A clean checkout builds the top again with that ECO and, on placement, a halfway
+  buffer on the lower tile row's longest outputs, which eco_top_7e does not have;
+  that build has not been signed off yet.
 
-Two of the project's own checks fail on route_top_6, each with its figure and
-cause in `signoff/pending`: the skew between the top's registers and the tiles'
-port registers (43.6 ps at SS against 30; FF passes at 25.6 ps; 57.6 ps in the
-release run) and flat timing across both levels (setup -28.6 ps at SS into tile 0,
-hold -9.9 ps at SS on one scan input link that sign-off passes).
+The release run of 2b18b58 (runs/release_1_0.rst) rebuilt the top to another route,
+which missed the data slew limit on two feeder pins (332.0 ps against 320 at SS).
+The same class of miss on route_top_7d (321.0 ps) is mended on eco_top_7e by an
+SLVT output buffer, and at its cause, for a new placement, by the halfway buffer of
+0b9c2f0; route_top_7d's setup miss in the table (-6.7 ps, every cell LVT already)
+by the SLVT ECO.
 
-The flow has moved on since route_top_6 and the release run, and the top has not
-been closed with it yet: the tile's timing views now carry derated,
-transition-dependent input checks (8a2f03d), so that sign-off sees the setup into
-tile 0 that only flat timing saw, and global-route repair now repairs setup after
-its slew and fanout buffering (750c739). With both, the top reads -20.6 ps after
-global route (grt_top_7d, runs/route_ftk_top.rst); it has not been routed and
-signed off. A checkout of this commit therefore does not build to route_top_6.
-
-route_top_5, the previous whole run, missed setup by 6.3 ps, hold by 1.5 ps, port
-skew by 9.2 ps and slew by 11.6 ps. route_top_6 buffered the lower tile row's
-far-reaching outputs, counted the scan chains' end registers as port registers as
-sign-off does, and gave the routed ECO steps for misses with no faster or slower
-cell left on the path (runs/route_ftk_top.rst).
+One of the project's own checks fails, with its figure and cause in
+`signoff/pending`: the skew between the top's registers at the tile pins and the
+tiles' port registers, 76.6 ps at SS against 30 on eco_top_7e (FF passes at 28.6
+ps). Flat timing across both levels passes on eco_top_7e in both modes and corners
+since its port budgets count from the register that sign-off takes (4f934a2).
 
 ## Targets and results
 
 Figures name the run that made them; runs are described in `runs/README.rst`. The
-top's figures are those of route_top_6's whole sign-off run (the recipe of
-`make signoff-top`, flow at commit 03221b6) unless a row says otherwise.
+top's figures are those of eco_top_7e's whole sign-off run (commit 1b6e784, with
+route_tile_4's timing views written by the flow of 8a2f03d) unless a row says
+otherwise.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: +10.5 ps, TNS 0 | route_tile_4, route_top_6 |
-| core_clk hold at FF | no violation | tile: +8.6 ps; top: +1.3 ps (+6.2 ps at SS) | route_tile_4, route_top_6 |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: +10.2 ps, TNS 0 | route_tile_4, eco_top_7e |
+| core_clk hold at FF | no violation | tile: +8.6 ps; top: +8.5 ps (+18.0 ps at SS) | route_tile_4, eco_top_7e |
 | cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
-| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, route_top_6 |
+| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, eco_top_7e |
 | bench runs | all pass, under 40 s together | all pass; 31.6 to 36.9 s in function runs, 43.9 s once under heavy load | fn_final, fn_case6; final_top |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | route_top_6; runs/mutants.rst |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | eco_top_7e; runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
 | coverage | 90% of lines and of branches | 99.50% and 99.00% | fn_ready in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells | route_tile_4 |
-| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells | route_top_6 |
-| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.9 um2, the frozen outlines | route_tile_4, route_top_6 |
-| SLVT share, each level | at most 28% | tile 13.6%; top 0% | route_tile_4, route_top_6 (`make check-vt-tile`, `make check-vt-top`) |
-| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | route_tile_4, route_top_6 |
-| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, route_top_6 |
-| clock slew at TT | at most 60 ps | passes at both levels (top: 38.0 ps) | route_tile_4, route_top_6 |
-| port skew at the top (sign-off) | 50 ps | 28.9 ps at SS, 22.1 ps at TT, 18.9 ps at FF | route_top_6 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 43.6 ps after the tile's port registers at SS (fails), 25.6 ps at FF (`make check-clocks-top`); the release run 57.6 ps after at SS and 36.2 ps before at FF (fails) | route_tile_2; route_top_6; release run |
-| data slew (sign-off) | 320 ps | 306.8 ps at SS, 287.3 ps at TT, 278.6 ps at FF; the release run 332.0 ps at SS on two feeder pins (fails) | route_top_6; release run (runs/release_1_0.rst) |
+| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells | eco_top_7e |
+| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.9 um2, the frozen outlines | route_tile_4, eco_top_7e |
+| SLVT share, each level | at most 28% | tile 13.6%; top 0.1% (the ECO's swaps) | route_tile_4, eco_top_7e (`make check-vt-tile`, `make check-vt-top`) |
+| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | route_tile_4, eco_top_7e |
+| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, eco_top_7e |
+| clock slew at TT | at most 60 ps | passes at both levels (top: 37.7 ps) | route_tile_4, eco_top_7e |
+| port skew at the top (sign-off) | 50 ps | 33.5 ps at SS, 25.0 ps at TT, 20.8 ps at FF | eco_top_7e |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 76.6 ps after the tile's port registers at SS (fails), 28.6 ps at FF (`make check-clocks-top`); route_top_6 43.6 ps at SS (fails) | route_tile_2; eco_top_7e; route_top_6 |
+| data slew (sign-off) | 320 ps | 312.9 ps at SS, 299.1 ps at TT, 291.9 ps at FF; the release run of 2b18b58 332.0 ps at SS on two feeder pins (fails) | eco_top_7e; release run (runs/release_1_0.rst) |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | `make check-fence` on route_tile_4 |
 | scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains shift | `make check-scan-tile`, `make check-scan-top` on route_tile_4, route_top_6 |
@@ -95,41 +91,40 @@ on the tile's abstract, and are estimates.
   one such ECO stopped on pins beside the new buffers (DRT-1231, run r4_hold). The
   last hold, setup and slew misses of the top are mended only by swapping threshold
   flavours, of cells and of clock buffers, which moves no wire. The top's hold at
-  FF is +1.3 ps after that ECO (route_top_6).
+  FF is +8.5 ps after that ECO (eco_top_7e). SLVT cells are barred from the top's
+  synthesis and repair, since ABC took 36 % of them there, and only the ECO uses
+  them (0.1 % of the top's cells on eco_top_7e).
 - Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), short of the
-  ECO's 10 ps target. Flat timing across both routed levels (route_top_6) passes
-  hold at FF in both modes. At SS it reads hold -9.9 ps in func mode and -11.0 ps in
-  shift mode on the link from `scan_in[18]` to its chain's first register, which
-  sign-off passes at +6.2 ps, since the flat check's port budget counts from another
-  register than sign-off's.
+  ECO's 10 ps target. Flat timing across both routed levels (eco_top_7e) passes
+  both modes at both corners, with hold +8.5 ps at FF in func mode and +7.4 ps in
+  shift mode.
 - `write_timing_model` writes the tile's input checks without the derates and at
   zero transition, and gives each output one clock-to-output arc, from its longest
-  path inside the tile. The views of release 1.0 are written so: sign-off reads
-  setup into tile 0 39 ps better than flat timing (route_top_6), hold into a tile
+  path inside the tile. The views of route_top_6 and of the release run of
+  2b18b58 were written so: sign-off read setup into tile 0 39 ps better than flat
+  timing (route_top_6), hold into a tile
   up to 10 ps (FF) and 18 ps (SS) better, and hold out of a tile up to 35 ps
-  better (runs/checks.rst). Since then the flow writes each input check again as a
-  table over the data and clock transitions, with the derates, which reads within
-  1.7 ps of flat timing on route_top_6's worst pins; the outputs' single arc stays.
+  better (runs/checks.rst). The flow now writes each input check as a table over
+  the data and clock transitions, with the derates, which reads within 1.7 ps of
+  flat timing on route_top_6's worst pins, and eco_top_7e is signed off with such
+  views; the outputs' single arc stays.
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
-- At the top-to-tile boundary of the routed top (route_top_6), the top's registers
-  at the tile pins are up to 43.6 ps after the tiles' port registers at SS, the
-  feeder's request and data registers and the write-back's beat registers being
-  late, and within 25.6 ps at FF (`make check-clocks-top`; route_top_5 read 70.0
-  and 38.0 ps). The top's tree is matched to the tile's insertion from the flow's
-  extraction (261.3 ps at SS) rather than sign-off's (280.4 ps). A later tile trunk
-  alone cannot centre both corners: SS needs it 13.6 to 19.5 ps later and FF at
-  most 4.4 ps later, about 0.6 of the SS figure.
-- Flat timing reads setup 39 ps worse than sign-off (route_top_6, -28.6 ps against
-  +10.5 ps), on a path from the dispatcher into tile 0's load registers, which the
-  tile's timing view reads better.
+- At the top-to-tile boundary of the routed top (eco_top_7e), the top's registers
+  at the tile pins are 4.5 to 76.6 ps after the tiles' port registers at SS, and
+  within 28.6 ps at FF (`make check-clocks-top`; route_top_6 read 43.6 and 25.6
+  ps). One tile's boundary registers spread over 64 ps at SS, wider than the
+  check's window of 30 ps either side, and a later tile trunk alone cannot centre
+  both corners: on route_top_6 SS needed it 13.6 to 19.5 ps later and FF at most
+  4.4 ps later. The same skew costs setup on the dispatcher's paths into tile 0,
+  which flat timing and sign-off now read alike (+9.7 ps flat on eco_top_7e).
 - OpenROAD's global router takes a hardened block's whole area as blocked on every
   layer, so the top's global routing types the tile's master CORE while it runs, to
   let the nets to the upper tile row cross the lower tiles on M7. Detailed routing
   reads the tile's abstract as it is. The change removed the router's stop
   (GRT-0183) on the nets across the lower row. Repair may then place a buffer over
   a tile, which legalization moves into a channel with a 120 um window. route_top_4
-  to route_top_6 are routed this way.
+  to route_top_7d are routed this way.
 - The dispatcher sends a load's three beats without looking at the tile's live
   ready, and the write-back takes an unload's three beats without looking at the
   tile's live valid. Both rest on the tile's handshake rules (a ready that falls
@@ -137,10 +132,10 @@ on the tile's abstract, and are estimates.
   RTL assertions check them in simulation, and no formal proof covers them.
 - The top's scan chains are walked again after the tree by clock leaf, latest
   leaf first. The link from the scan input port `scan_in[18]` to its chain's first
-  register is the top's closest hold in sign-off (+1.3 ps at FF, route_top_6), met
-  by an RVT capturing flop that the ECO chose. The flow's extraction read it 4 to 6
-  ps better than sign-off, so global route's extra margin on the chain heads left
-  it unrepaired.
+  register was the top's closest hold in sign-off on route_top_6 (+1.3 ps at FF),
+  met by an RVT capturing flop that the ECO chose. The flow's extraction read it 4
+  to 6 ps better than sign-off, so global route's extra margin on the chain heads
+  left it unrepaired.
 - Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
   notes, runs/mutants.rst): a lost reset whose stale value is reloaded before any
   read, and a generation field that the top never reads. The ports cannot show
