@@ -50,6 +50,8 @@ release_tile    ftk_tile  sign-off    +21.1      0         +8.6   0         0   
 release_top     ftk_top   sign-off    +1.9       0         +0.9   0         0      10,942 um2, 54%
 route_top_7d    ftk_top   sign-off    -6.7       -0.007    +3.0   0         0      10,954 um2, 54%
 eco_top_7e      ftk_top   sign-off    +10.2      0         +8.5   0         0      10,954 um2, 54%
+release2_tile   ftk_tile  sign-off    +17.3      0         +8.6   0         0      5,887 um2, 59%
+release2_top    ftk_top   sign-off    +4.9       0         +8.6   0         0      10,959 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -231,6 +233,9 @@ eco_top_7e      ftk_top   sign-off    +10.2      0         +8.5   0         0   
   stale pending row for the slew miss and passes alone once the row is removed
   (1b6e784). A second whole sign-off run of eco_top_7e at 1b6e784 ends in SIGNOFF
   PASS. Both in ``route_ftk_top.rst``, section route_top_7.
+- release2_tile and release2_top are the run of ``make signoff`` from a clean
+  checkout of 1b6e784: both levels end in SIGNOFF PASS in the make's own sign-off
+  runs (``release_1_0.rst``, section Run of 1b6e784).
 
 Records
 -------
@@ -254,8 +259,9 @@ Records
   valid, against cts_top_4's tree-stage paths (fn_wb).
 - ``signoff.csv``: the main figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
-- ``release_1_0.rst``: the release run of 2b18b58, with stage times, verdicts,
-  the own checks and the hand-off, against route_top_6.
+- ``release_1_0.rst``: the runs of ``make signoff`` from a clean checkout: 1b6e784
+  (both levels sign off) and 2b18b58 (with stage times, verdicts, the own checks
+  and the hand-off, against route_top_6).
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record
   (place_top_1 to place_top_3, with the fetch path and the proposed RTL changes).
 - ``route_ftk_top.rst`` and ``route_ftk_top.png``: the top's clock tree, boundary

@@ -1,5 +1,81 @@
-Release 1.0 run
-===============
+Release 1.0 runs
+================
+
+Run of 1b6e784
+--------------
+
+``make signoff`` was run once from a fresh clone of commit 1b6e784, with
+``build/`` a link to an empty folder, from 12:42 UTC on 26 December 2026, on the
+threads of ``flow/flow.mk``. Beside it ran, on up to 8 threads, the whole sign-off
+runs of eco_top_7e and its own checks (``route_ftk_top.rst``, ``checks.rst``) and
+this repository's CI.
+
+Both levels sign off in the make's own runs. The own checks, the hand-off and the
+two ``--release`` runs (started on the same databases once the make's sign-off of
+the top had ended) had not ended when this record was written, and are not
+recorded here; release 1.0 is not named until they are.
+
+=====================================================  ========  ===========
+stage (minutes from the start, from the build folder)  minutes   ends after
+=====================================================  ========  ===========
+tile: synthesis to global route (``5_3_grt``)          17.5      17.5
+tile: detailed route                                   56.9      74.4
+tile: extraction, ECO, final database, GDS             4.0       78.4
+tile: sign-off (``signoff-tile``, 6 threads)           15.6      94.0
+tile: routed views (three corners, one a session)      2.3       96.3
+top: synthesis to placement (``3_5_dpl``)              15.9      112.2
+top: clock tree (``4_4_cts``)                          14.6      126.8
+top: global route and its repair (2 threads)           27.9      154.7
+top: detailed route (12 threads)                       57.4      212.1
+top: extraction and ECO                                4.8       216.9
+top: final database and GDS                            1.2       218.1
+top: sign-off (``signoff-top``, 12 threads)            about 50  about 268
+=====================================================  ========  ===========
+
+================================================  ==================================================
+run                                               verdict
+================================================  ==================================================
+tile, ``signoff run signoff/ftk_tile.toml``       SIGNOFF PASS, 26 checks passed
+(the make's, ``--record``)
+top, ``signoff run signoff/ftk_top.toml``         SIGNOFF PASS, 28 checks passed
+(the make's, ``--record``)
+================================================  ==================================================
+
+``lock`` and ``record`` read N/A: the clone has no lock beside it. The make's runs
+rewrote the clone's ``runs/signoff.csv``, which is copied into this repository.
+
+=============================  ========================  ===========================
+figure                         release run, 1b6e784       eco_top_7e (1b6e784)
+=============================  ========================  ===========================
+top setup SS / TT / FF         +4.9 / +42.8 / +56.4 ps    +10.2 / +56.2 / +76.9 ps
+top hold SS / TT / FF          +25.5 / +13.7 / +8.6 ps    +18.0 / +14.0 / +8.5 ps
+top port skew SS / TT / FF     33.3 / 26.0 / 22.0 ps      33.5 / 25.0 / 20.8 ps
+top data slew SS               318.9 ps                   312.9 ps
+top clock slew TT              39.9 ps                    37.7 ps
+top power (workload, TT)       216.3 mW                   216.4 mW
+top IR drop VDD / VSS          1.05 / 1.51 %              1.05 / 1.51 %
+top cells placed, cell area    72,787, 10,959 um2         72,694, 10,954 um2
+top wire                       1,183,358 um               1,183,700 um
+tile setup SS, hold FF         +17.3 ps, +8.6 ps          route_tile_4: +21.1, +8.6 ps
+tile IR drop VDD / VSS, power  0.24 / 0.22 %, 11.77 mW    route_tile_4: the same
+=============================  ========================  ===========================
+
+The top's worst setup path runs from a band SRAM's read pin (``g_band[1]``,
+``rd_out[12]``) into the feeder's ``tile_data[12]`` of tile 6, with no cell on the
+path that the ECO could speed up; the ECO's later capture clock brought it to
++4.9 ps. The top's global route read -19.9 ps after repair, and the ECO took the
+routed top from -60.3 to +4.9 ps with 210 swaps (flow's extraction, hold -0.1 ps
+there; sign-off reads +8.6 ps at FF). Placement gave 29 of 169 lower-row tile
+outputs a halfway buffer. The worst data slew, 318.9 ps at SS on a feeder cell's
+output, is 1.1 ps under the limit.
+
+The tile no longer repeats route_tile_4: its setup at SS is +17.3 against +21.1
+ps. Since 2b18b58 the ECO's hold loop works past a path that has nothing left to
+slow (0b9c2f0), which changes the tile's swaps too; its hold at FF is +8.6 ps as
+before.
+
+Run of 2b18b58
+--------------
 
 ``make signoff`` was run once from a fresh clone of commit 2b18b58, with ``build/``
 a link to an empty folder, from 04:49 UTC on 26 December 2026. The threads are
@@ -16,7 +92,7 @@ own sign-off run of the top was killed by the kernel for lack of memory before i
 verdict (below). Release 1.0 stays to be made.
 
 Stage times
------------
+~~~~~~~~~~~
 
 Minutes from the start, taken from the times of the stage outputs in the build
 folder.
@@ -43,7 +119,7 @@ hand-off views (``make handoff``)                      13        285
 =====================================================  ========  ===========
 
 Verdicts
---------
+~~~~~~~~
 
 ================================================  ==================================================
 run                                               verdict
@@ -76,7 +152,7 @@ The ``--release`` run of the same database, which finished, is the top's whole
 sign-off here: the figures below are its own.
 
 The top against route_top_6
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==========================================  =====================  =====================
 figure                                      route_top_6            release run
@@ -120,7 +196,7 @@ output (``tile_out_*``, BUFx4f LVT). The ECO saw both at the same figures and
 had no faster flavour left for the driver, since it swaps threshold flavours only.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make checks`` ran on the release run's databases and the SPEF of the two
 sign-off runs (the top's from the killed run, written before it ended). It
@@ -156,7 +232,7 @@ pins: the tiles whose pins are early see the top's registers late at SS, and tho
 whose pins are late see them early at FF.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` built every view of both levels (HANDOFF PASS: 16 views of the
 tile, 15 of the top) from the release run's databases at commit 2b18b58, clean.

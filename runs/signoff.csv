@@ -7,22 +7,22 @@ ftk_tile,excepted_endpoints,0
 ftk_tile,exceptions,2
 ftk_tile,hold_slack_ns,0.008623
 ftk_tile,period_ns,1
-ftk_tile,power_mw,11.7709
-ftk_tile,setup_slack_ns,0.021146
+ftk_tile,power_mw,11.7695
+ftk_tile,setup_slack_ns,0.017325
 ftk_tile,synth_cells,35580
 ftk_tile,timed_endpoints,24564
 ftk_tile,wire_length_um,228927
 ftk_top,bench_cycles_per_track,31.97
-ftk_top,cell_area_um2,10942.7
+ftk_top,cell_area_um2,10959.2
 ftk_top,core_area_um2,204544
 ftk_top,die_area_um2,214701
 ftk_top,excepted_endpoints,288
 ftk_top,exceptions,11
-ftk_top,hold_slack_ns,0.001308
+ftk_top,hold_slack_ns,0.008557
 ftk_top,max_delays_ns,1
 ftk_top,period_ns,1
-ftk_top,power_mw,216.186
-ftk_top,setup_slack_ns,0.010461
+ftk_top,power_mw,216.305
+ftk_top,setup_slack_ns,0.004853
 ftk_top,synth_cells,68882
 ftk_top,timed_endpoints,53234
-ftk_top,wire_length_um,1.18222e+06
+ftk_top,wire_length_um,1.18336e+06

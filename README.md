@@ -15,8 +15,13 @@ cross the lower tile row to reach the upper one.
 
 ## Status
 
-Both levels are signed off, each on a routed database built stage by stage; release
-1.0, which rebuilds both from one clean checkout, is not made yet.
+Both levels are signed off from one clean build: `make signoff` from a fresh clone
+of commit 1b6e784 ends in SIGNOFF PASS for the tile and for the top in its own
+sign-off runs (runs/release_1_0.rst, section Run of 1b6e784): top setup +4.9 ps at
+SS, hold +8.6 ps at FF, port skew 33.3 ps, data slew 318.9 ps; tile setup +17.3 ps,
+hold +8.6 ps. Release 1.0 is not named yet: that run's own checks, hand-off and
+`--release` sign-off runs are not recorded. Each level also signed off in runs of
+its own, whose figures the targets table gives:
 
 - The tile's sign-off run at commit 0e0e2f7 ends in SIGNOFF PASS on route_tile_4,
   and the release run of 2b18b58 rebuilt it from a clean checkout to the same
@@ -30,7 +35,7 @@ Both levels are signed off, each on a routed database built stage by stage; rele
   may take cells from LVT to SLVT (runs/route_ftk_top.rst, section route_top_7).
   A clean checkout builds the top again with that ECO and, on placement, a halfway
   buffer on the lower tile row's longest outputs, which eco_top_7e does not have;
-  that build has not been signed off yet.
+  the run of 1b6e784 above is such a build.
 
 The release run of 2b18b58 (runs/release_1_0.rst) rebuilt the top to another route,
 which missed the data slew limit on two feeder pins (332.0 ps against 320 at SS).
