@@ -188,7 +188,7 @@ The outlines were frozen at RTL freeze (specification, section Floorplan):
 =====  ===================  =====================================  ============
 level  die (um)             core (um)                              die (um2)
 =====  ===================  =====================================  ============
-top    582.984 x 368.280    5.4, 5.4 to 577.584, 362.880           214,701.9
+top    582.984 x 368.280    5.4, 5.4 to 577.584, 362.880           214,701.3
 tile   112.158 x 93.690     1.08, 1.08 to 111.078, 92.610          10,508.1
 =====  ===================  =====================================  ============
 

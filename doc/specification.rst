@@ -559,7 +559,7 @@ the tile, 5.4 um for the top).
 level    cell area   tiles, SRAMs  util  aspect  core (um)            core (um2)  die (um)             die (um2)
 =======  ==========  ============  ====  ======  ===================  ==========  ===================  ==========
 tile     5,234.9                   52%   1.2     109.998 x 91.530     10,068.1    112.158 x 93.690     10,508.1
-top      8,891.0     99,513.9      53%   1.6     572.184 x 357.480    204,544.3   582.984 x 368.280    214,701.9
+top      8,891.0     99,513.9      53%   1.6     572.184 x 357.480    204,544.3   582.984 x 368.280    214,701.3
 =======  ==========  ============  ====  ======  ===================  ==========  ===================  ==========
 
 Cell and macro areas are in um2. The tile's figures are those of the frozen RTL

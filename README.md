@@ -69,7 +69,7 @@ otherwise.
 | coverage | 90% of lines and of branches | 99.50% and 99.00% | fn_ready in runs/coverage.rst |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells | route_tile_4 |
 | top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells | eco_top_7e |
-| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.9 um2, the frozen outlines | route_tile_4, eco_top_7e |
+| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.3 um2, the frozen outlines | route_tile_4, eco_top_7e |
 | SLVT share, each level | at most 28% | tile 13.6%; top 0.1% (the ECO's swaps) | route_tile_4, eco_top_7e (`make check-vt-tile`, `make check-vt-top`) |
 | static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | route_tile_4, eco_top_7e |
 | DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, eco_top_7e |
