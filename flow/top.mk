@@ -1,4 +1,4 @@
-.PHONY: synth-top place-top cts-top route-top bumps-top gds-top signoff-top
+.PHONY: synth-top place-top cts-top route-top bumps-top gds-top signoff-top eco-clock-top
 
 # TOP
 TOP = $(FTK_BUILD)/ftk_top
@@ -106,6 +106,26 @@ $(TOP)/final.odb: $(TOP)/5_3_eco.odb flow/scripts/final_top.tcl
 	$(call top_stage,final_top,$<,$@)
 
 route-top: $(TOP)/final.odb
+
+# BOUNDARY CLOCK ECO
+# A stage on a routed top that sign-off has run on, not yet part of make signoff
+# (flow/scripts/eco_clock_top.tcl). It reads sign-off's SS parasitics of that
+# database and the tile's clock figures at SS (make check-clocks-tile), and swaps
+# clock cells between flavours in the ECO's database in place; make gds-top then
+# writes the final database and GDS again, and sign-off and check-clocks-top judge
+# them. The trunk's row stage goes to RVT with the tiles' own leaf buffers: the stage
+# below it, one for each half row, delayed the tile pins at FF too far on release
+# 1.0's database (runs/route_ftk_top.rst, section clock_eco_1).
+ECO_CLOCK_DB ?= $(TOP)/5_3_eco.odb
+ECO_CLOCK_SPEF ?= $(FTK_BUILD)/signoff/ftk_top/parasitics/SS.spef
+ECO_CLOCK_TILE_FIGURES ?= $(FTK_BUILD)/checks/clocks_ftk_tile_slow.txt
+ECO_CLOCK_MARGIN = 3
+ECO_CLOCK_TRUNK = clock_leaf_* clock_trunk_upper clock_trunk_lower
+
+eco-clock-top:
+	$(call top_stage,eco_clock_top,$(ECO_CLOCK_DB),$(ECO_CLOCK_DB)) FTK_SPEF=$(abspath $(ECO_CLOCK_SPEF)) \
+	  FTK_CHECK_TILE_FIGURES=$(abspath $(ECO_CLOCK_TILE_FIGURES)) FTK_CHECK_SKEW=$(CHECK_SKEW_PS) \
+	  FTK_CLOCK_ECO_MARGIN=$(ECO_CLOCK_MARGIN) FTK_CLOCK_ECO_TRUNK="$(ECO_CLOCK_TRUNK)" RUN_LOG_NAME_STEM=eco_clock_top
 
 # The routed picture shows the tiles and SRAMs with the wires on M6 and M7 over them.
 runs/route_ftk_top.png: $(TOP)/final.odb flow/scripts/image.tcl
