@@ -13,28 +13,22 @@ derivations of the sizes, clocks, resets and power grid are in the specification
 These notes give what the SoC team needs beyond that, and name the run behind each
 figure.
 
-Both levels pass sign-off, each in a whole run that ends in SIGNOFF PASS: the tile
-on route_tile_4, and the top on eco_top_7e (route_top_7d's routed database after
-the ECO of commit 0b9c2f0, signed off at 1b6e784 with route_tile_4's timing views
-that carry derated, transition-dependent input checks). The top is on the frozen
-outline (582.984 x 368.280 um). One of the project's own checks still fails on
-eco_top_7e, as ``signoff/pending`` lists it: the skew between the top's registers
-at the tile pins and the tiles' port registers (76.6 ps at SS against 30). Flat
-timing of both levels passes on it. Release 1.0 has not been made: the run of
-2b18b58, one ``make signoff`` from a clean checkout, rebuilt the top to a route
-that missed the data slew limit on two feeder pins (332.0 ps against 320 at SS),
-so the views that it handed off are of a top that is not signed off
-(runs/release_1_0.rst).
+Release 1.0 is the build of one ``make signoff`` from a clean checkout of commit
+1b6e784. Both levels pass sign-off on it, in the make's own runs and under the
+release bars, and the top is on the frozen outline (582.984 x 368.280 um). One of
+the project's own checks fails on it, as ``signoff/pending`` lists it: the skew
+between the top's registers at the tile pins and the tiles' port registers (76.2
+ps at SS against 30; 28.8 ps at FF passes). Flat timing of both levels passes on
+it. The record of the build, its own checks and its hand-off is in the release
+runs of the repository (runs/release_1_0.rst).
 
-The hand-off run below is of route_tile_4 and route_top_6, the top signed off
-before eco_top_7e; no hand-off has been built from eco_top_7e. The pins, mesh,
-clock arrivals, scan chains, power and IR drop tables are those of route_top_5 and
-its sign-off run, with the tile of route_tile_4, and name that run. route_top_6 is
-route_top_5's placement with buffers at some tile outputs and a rebuilt clock tree,
-and route_top_7d is a new placement and tree of the same RTL; those tables were not
-measured on them again. Both give the same power (216.2 and 216.4 mW) and IR drop
-(VDD 1.05 %, VSS 1.51 %), and eco_top_7e's other sign-off figures are in the
-README. A figure that comes from an earlier run names that run.
+The hand-off below is release 1.0's. The pins, mesh, clock arrivals, scan chains,
+power and IR drop tables further down are those of route_top_5 and its sign-off
+run, with the tile of route_tile_4, and name that run. Release 1.0's top is a later
+placement and tree of the same RTL; those tables were not measured on it again.
+It gives the same power (216.3 mW against 216.2 mW) and IR drop (VDD 1.05 %, VSS
+1.51 %), and its other sign-off figures are in the README. A figure that comes
+from an earlier run names that run.
 
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
@@ -113,11 +107,15 @@ How the views are made:
   corners loaded, gives every view the slow clock-to-output. The views are written
   in the flow's mode, in which ``scan_en`` is free and bounded by the shift period,
   so they hold the functional arcs at 1.0 GHz and the scan arcs together. Arcs count
-  from the clock pin. From commit 8a2f03d on, each setup and hold check of an input
-  pin is written again as a table over the data pin's transition (5 to 320 ps) and
-  the clock pin's (5 to 80 ps), with the SDC's 5% derates, since
-  ``write_timing_model`` gives one number at zero transition and without derates;
-  the hand-off run below predates it. Each output keeps one clock-to-output arc,
+  from the clock pin. From commit 8a2f03d on, each setup and hold check of the
+  tile's input pins is written again as a table over the data pin's transition (5
+  to 320 ps) and the clock pin's (5 to 80 ps), with the SDC's 5% derates, since
+  ``write_timing_model`` gives one number at zero transition and without derates.
+  The top's views keep that one number (20e8e86), since the top's ports carry
+  delays with a reference pin, which the sweep cannot replace, and a second clock;
+  an SoC that times paths into the top from these views reads its input checks
+  without the derates. The run of route_top_6 below predates the tables. Each
+  output keeps one clock-to-output arc,
   from its longest path inside the block, which reads hold out of the block
   optimistic.
 - The SDC files are read as sign-off reads them, one session for each mode and
@@ -128,6 +126,45 @@ How the views are made:
   mean clock arrival. Times are in ps and capacitances in fF.
 - The top's abstract is the tool's own. It obstructs M1 to M9 over the core and
   gives VDD and VSS as pins on the M9 straps.
+
+Hand-off run of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ran on release 1.0's build at commit 20e8e86, with a clean tree,
+and passed: every view listed with its size and SHA-256, none missing or empty, 16
+views for the tile (129 MiB) and 15 for the top (365 MiB), each SPEF counted once,
+in 702 s. The manifests record sign-off's PASS on both databases and name no run
+(``not named``), since ``make signoff`` passes none. Both GDS files have the
+SHA-256 that the top's sign-off run lists among its inputs (``060168e4`` for the
+top, ``7c6fe383`` for the tile). The tile's context-file report gives a fence of
+38.4% of the core with its 17,200 members inside, the correlation cells lining
+10.6 um of its south edge and the soft-argmax cells 22.1 um of its east edge, and
+the longest read-port net ``r2_template[40]`` at 52.6 um routed.
+
+The make's own hand-off at 1b6e784 did not run, and the same target at 89fd057
+failed on the top's timing views: the sweep that writes the input checks as tables
+stopped on the top's reference-pin port delays, so the top's abstract was missing.
+From 20e8e86 the sweep runs on the tile alone, whose views come out unchanged, and
+the top's views keep ``write_timing_model``'s scalar input checks.
+
+============  ========  =============================================
+step          time      work
+============  ========  =============================================
+tile-copy     0 s       GDS, abstract, timing views and SPEF copied
+tile-netlist  7 s
+tile-sdc      157 s     six sessions
+tile-fence    2 s       context-file report
+top-copy      1 s       GDS copied
+top-spef      53 s      extraction of the routed top
+top-views     167 s     three sessions, the abstract in the slow one
+top-netlist   8 s
+top-sdc       305 s     six sessions
+manifest      2 s
+total         702 s
+============  ========  =============================================
+
+Not done on this run: the comparisons listed for the earlier run below, and
+reading the SDC files back.
 
 Hand-off run of route_tile_4 and route_top_6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,21 +503,21 @@ Open items
 
 ``signoff/pending`` lists every open item with its current figure. In short:
 
-- ``check-clocks-top``: the top-to-tile boundary skew misses on eco_top_7e (76.6
-  ps at SS). Sign-off itself has no open item at either level.
+- ``check-clocks-top``: the top-to-tile boundary skew misses on release 1.0 (76.2
+  ps at SS, 28.8 ps at FF). Sign-off itself has no open item at either level.
 - ``bench-time`` and ``reset-x``: the bench's run time under load and a gap in the
   four-state check. Neither changes the views.
 
 Known weaknesses of the hand-off
 --------------------------------
 
-- The top's views come from route_top_6, which signs off. Its closest margins are
-  hold at FF (+1.3 ps, the link from ``scan_in[18]`` to its chain's first
-  register) and setup at SS (+10.5 ps). Flat timing of both levels read that hold
-  link 16 ps worse than sign-off at SS, since its port budgets then counted from
-  another register, and setup into tile 0 at -28.6 ps, which the tile's views of
-  that time read 39 ps better. eco_top_7e, signed off with the newer views, reads
-  +8.5 ps of hold at FF and +10.2 ps of setup at SS, and flat timing passes on it.
+- The top's views come from release 1.0, which signs off. Its closest margins are
+  setup at SS (+4.9 ps, a band SRAM's read pin into the feeder's data registers
+  for tile 6), hold at FF (+8.6 ps) and data slew at SS (318.9 ps against 320, on
+  a feeder cell's output). Flat timing of both levels passes on it, with the same
+  worst setup and hold figures.
+- The top's timing views give each input one setup and one hold number, at zero
+  transition and without the SDC's derates (the tile's views carry tables).
 - The top's timing views time the tiles by the tile's views and the SRAMs by their
   typical views, so every arc through a tile or an SRAM is an estimate. Flat timing
   of both levels (``make check-flat``) is the check across the boundary.

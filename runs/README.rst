@@ -234,8 +234,10 @@ release2_top    ftk_top   sign-off    +4.9       0         +8.6   0         0   
   (1b6e784). A second whole sign-off run of eco_top_7e at 1b6e784 ends in SIGNOFF
   PASS. Both in ``route_ftk_top.rst``, section route_top_7.
 - release2_tile and release2_top are the run of ``make signoff`` from a clean
-  checkout of 1b6e784: both levels end in SIGNOFF PASS in the make's own sign-off
-  runs (``release_1_0.rst``, section Run of 1b6e784).
+  checkout of 1b6e784, release 1.0: both levels end in SIGNOFF PASS in the make's
+  own sign-off runs and under the release bars, the own checks pass but the
+  boundary skew (76.2 ps at SS), and the hand-off views are complete
+  (``release_1_0.rst``, section Run of 1b6e784).
 
 Records
 -------

@@ -33,8 +33,47 @@ check-flat         ``check_flat_timing.tcl``       setup and hold of both levels
                                                    and corner
 =================  ==============================  ===============================================
 
-Last run: eco_top_7e
---------------------
+Last run: release 1.0
+---------------------
+
+``make -k -j 4 checks`` ran on release 1.0's build (the run of ``make signoff``
+from a clean checkout of 1b6e784, ``release_1_0.rst``), from the same clone moved
+to commit 89fd057, with the SPEF of each level's sign-off run in that build. From
+1b6e784 to 89fd057 only records and one check script changed: flat timing's port
+budgets count from the register that sign-off takes (4f934a2). Every target ran;
+the run took 48 minutes, most of it the top's scan shift.
+
+==================  ======  ===============================================================
+target              result  figure
+==================  ======  ===============================================================
+check-scan-tile     pass    2 chains shift
+check-scan-top      pass    24 chains shift, 60,157 flops, up to 3,041 flops a chain
+check-x-reset       pass
+check-vt-tile       pass    SLVT 13.6 % of 40,347 cells
+check-vt-top        pass    SLVT 28 of 72,787 cells (the ECO's swaps)
+check-fence         pass    38.4 % of the core, correlation and soft-argmax abut it,
+                            longest read-port net ``r2_template[40]`` 52.6 um routed
+check-clocks-tile   pass    at both corners; the port registers within 21.8 ps at SS
+                            (263.0 to 284.8 ps) and 18.4 ps at FF
+check-fetch         pass    5 cycles from request to descriptor, at most 7
+check-clocks-top    fail    76.2 ps at SS, every tile over (63.8 to 76.2 ps, the write-back's
+                            beat registers latest); 28.8 ps at FF passes
+check-flat          pass    func: setup +4.9 ps and hold +24.8 ps at SS, setup +56.4 ps and
+                            hold +8.6 ps at FF; shift: setup +711.5 ps and hold +24.9 ps
+                            at SS, hold +8.6 ps at FF
+==================  ======  ===============================================================
+
+At SS the tile pins arrive at 247.8 to 260.2 ps, so the tiles' port registers sit
+at 528.2 to 540.6 ps with the tile's 280.4 ps of insertion, and the top's registers
+at each tile's pins spread from 2.1 ps before to 76.2 ps after them. Within one
+tile's boundary (tile 0) the dispatcher's and the feeder's data registers come
+first (10 to 24 ps after) and the write-back's beat registers last (72 to 76 ps
+after), behind clock gates that have a delay buffer in front. At FF the same registers spread from 20.3 ps
+before to 28.8 ps after: the trunk to the tile pins is mostly wire, whose delay
+changes little between the corners, while the top's leaves are mostly cells.
+
+Run on eco_top_7e
+-----------------
 
 On eco_top_7e (route_top_7d's routed database after the ECO that may use SLVT,
 ``route_ftk_top.rst``), four targets ran on its database and the SPEF of its whole

@@ -1,6 +1,11 @@
 Release 1.0 runs
 ================
 
+Release 1.0 is the build of the run of 1b6e784 below. Both levels sign off on it,
+in the make's own sign-off runs and under the release bars. One own check, the
+boundary skew of ``check-clocks-top``, fails on it and stands in
+``signoff/pending``.
+
 Run of 1b6e784
 --------------
 
@@ -10,10 +15,12 @@ threads of ``flow/flow.mk``. Beside it ran, on up to 8 threads, the whole sign-o
 runs of eco_top_7e and its own checks (``route_ftk_top.rst``, ``checks.rst``) and
 this repository's CI.
 
-Both levels sign off in the make's own runs. The own checks, the hand-off and the
-two ``--release`` runs (started on the same databases once the make's sign-off of
-the top had ended) had not ended when this record was written, and are not
-recorded here; release 1.0 is not named until they are.
+Both levels sign off in the make's own runs. The make's own checks and hand-off,
+which follow the top's sign-off, were ended by a stop of the machine while the
+top's scan shift ran, and the two ``--release`` runs started beside them died when
+the disk filled. All four were run again on the same build folder, from the same
+clone moved to later commits (below); no flow stage that made the databases
+changed in those commits.
 
 =====================================================  ========  ===========
 stage (minutes from the start, from the build folder)  minutes   ends after
@@ -32,6 +39,9 @@ top: final database and GDS                            1.2       218.1
 top: sign-off (``signoff-top``, 12 threads)            about 50  about 268
 =====================================================  ========  ===========
 
+Verdicts
+~~~~~~~~
+
 ================================================  ==================================================
 run                                               verdict
 ================================================  ==================================================
@@ -39,10 +49,44 @@ tile, ``signoff run signoff/ftk_tile.toml``       SIGNOFF PASS, 26 checks passed
 (the make's, ``--record``)
 top, ``signoff run signoff/ftk_top.toml``         SIGNOFF PASS, 28 checks passed
 (the make's, ``--record``)
+tile, ``--release`` (own ``--out``, 4 threads,    SIGNOFF PASS, 27 checks passed
+23 minutes, at 89fd057)
+top, ``--release`` (own ``--out``, 6 threads,     SIGNOFF PASS, 29 checks passed
+73 minutes, at 89fd057)
 ================================================  ==================================================
 
-``lock`` and ``record`` read N/A: the clone has no lock beside it. The make's runs
-rewrote the clone's ``runs/signoff.csv``, which is copied into this repository.
+``lock`` and ``record`` read N/A in the make's runs: the clone has no lock beside
+it. The make's runs rewrote the clone's ``runs/signoff.csv``, which is copied into
+this repository. In the ``--release`` runs ``lock`` reads N/A and ``record`` passes
+(15 items for the tile, 16 for the top), and their figures equal the make's runs'
+but for the bench time (29.7 s against 27.4 s for the tile and 28.5 s for the top).
+The ``--release`` runs were started on 26 December at 17:48 UTC, one after the
+other, beside the own checks.
+
+Own checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j 4 checks`` ran on the build at 89fd057, whose only change to a check
+since 1b6e784 is flat timing's choice of the port budgets' reference register
+(4f934a2). It took 48 minutes. Every target passes but ``check-clocks-top``:
+76.2 ps at SS against 30 (28.8 ps at FF passes). The figures are in
+``checks.rst``, section Last run: release 1.0.
+
+``make handoff`` first ran at 89fd057 and failed: the top's three timing-view
+sessions stopped at the sweep that rewrites the input checks, since the top's SDC
+gives its ports delays with a reference pin, which OpenSTA cannot replace, so the
+top's abstract was not written and the manifest listed it as missing. The tile's
+views were written. From 20e8e86 the sweep runs only on a block clocked by core_clk
+alone, the tile, whose routed views of this build come out byte for byte the same
+from the changed script. ``make handoff`` at 20e8e86 then passed: 16 views of the
+tile (129 MiB) and 15 of the top (365 MiB), none missing or empty, in 702 s. Both
+manifests record sign-off's PASS on their databases, and both GDS files have the
+SHA-256 that the top's sign-off run lists for its inputs (``060168e4`` for the top,
+``7c6fe383`` for the tile). The top's timing views keep ``write_timing_model``'s
+input checks, at zero transition and without the derates.
+
+Figures
+~~~~~~~
 
 =============================  ========================  ===========================
 figure                         release run, 1b6e784       eco_top_7e (1b6e784)
@@ -56,8 +100,11 @@ top power (workload, TT)       216.3 mW                   216.4 mW
 top IR drop VDD / VSS          1.05 / 1.51 %              1.05 / 1.51 %
 top cells placed, cell area    72,787, 10,959 um2         72,694, 10,954 um2
 top wire                       1,183,358 um               1,183,700 um
+top cfg_clk setup SS           +2,322.7 ps                not read
 tile setup SS, hold FF         +17.3 ps, +8.6 ps          route_tile_4: +21.1, +8.6 ps
 tile IR drop VDD / VSS, power  0.24 / 0.22 %, 11.77 mW    route_tile_4: the same
+boundary skew SS / FF          76.2 / 28.8 ps (fails)     76.6 / 28.6 ps (fails)
+flat func SS, setup / hold     +4.9 / +24.8 ps            +9.7 / +18.0 ps
 =============================  ========================  ===========================
 
 The top's worst setup path runs from a band SRAM's read pin (``g_band[1]``,

@@ -8,101 +8,86 @@ the track table and twelve SRAM macros.
 
 ![ftk_top after routing](runs/route_ftk_top.png)
 
-The picture is the routed top that signs off on its frozen outline (eco_top_7e,
-582.984 x 368.280 um): the tiles in two rows at the north, the band SRAM pairs at the
+The picture is the routed top of release 1.0 on its frozen outline (582.984 x
+368.280 um): the tiles in two rows at the north, the band SRAM pairs at the
 south-west and the track table at the south-east, with the wires on M6 and M7, which
 cross the lower tile row to reach the upper one.
 
 ## Status
 
-Both levels are signed off from one clean build: `make signoff` from a fresh clone
-of commit 1b6e784 ends in SIGNOFF PASS for the tile and for the top in its own
-sign-off runs (runs/release_1_0.rst, section Run of 1b6e784): top setup +4.9 ps at
-SS, hold +8.6 ps at FF, port skew 33.3 ps, data slew 318.9 ps; tile setup +17.3 ps,
-hold +8.6 ps. Release 1.0 is not named yet: that run's own checks, hand-off and
-`--release` sign-off runs are not recorded. Each level also signed off in runs of
-its own, whose figures the targets table gives:
+Release 1.0 is the build of `make signoff` from a fresh clone of commit 1b6e784
+(runs/release_1_0.rst, section Run of 1b6e784). Both levels are signed off on it:
 
-- The tile's sign-off run at commit 0e0e2f7 ends in SIGNOFF PASS on route_tile_4,
-  and the release run of 2b18b58 rebuilt it from a clean checkout to the same
-  figures, with SIGNOFF PASS under the release bars too.
-- The top's whole sign-off run on eco_top_7e at commit 1b6e784 ends in SIGNOFF
-  PASS, 29 checks passed and none open: setup +10.2 ps at SS, hold +8.5 ps at FF,
-  port skew 33.5 ps at SS, data slew 312.9 ps at SS, 216.4 mW, IR drop 1.05 % and
-  1.51 %, DRC, LVS, equivalence, the rtl proof and the mutants clean. eco_top_7e is
-  route_top_7d's routed database (flow at c4d4067, with the tile's timing views that
-  carry derated, transition-dependent input checks) after the ECO of 0b9c2f0, which
-  may take cells from LVT to SLVT (runs/route_ftk_top.rst, section route_top_7).
-  A clean checkout builds the top again with that ECO and, on placement, a halfway
-  buffer on the lower tile row's longest outputs, which eco_top_7e does not have;
-  the run of 1b6e784 above is such a build.
+- The make's own sign-off runs end in SIGNOFF PASS for the tile (26 checks) and
+  for the top (28 checks).
+- The runs under the release bars (`signoff run ... --release`) on the same
+  databases end in SIGNOFF PASS for the tile (27 checks) and for the top (29 checks).
+- `make handoff` builds every view of both levels from that build (at commit
+  20e8e86, after a fix that lets the top's timing views be written).
+- The targets table below gives that build's figures. The top draws 216.3 mW on
+  the workload at TT, 177.8 mW of it in the SRAMs; the tile 11.77 mW.
 
-The release run of 2b18b58 (runs/release_1_0.rst) rebuilt the top to another route,
-which missed the data slew limit on two feeder pins (332.0 ps against 320 at SS).
-The same class of miss on route_top_7d (321.0 ps) is mended on eco_top_7e by an
-SLVT output buffer, and at its cause, for a new placement, by the halfway buffer of
-0b9c2f0; route_top_7d's setup miss in the table (-6.7 ps, every cell LVT already)
-by the SLVT ECO.
-
-One of the project's own checks fails, with its figure and cause in
+One of the project's own checks fails on the release and stands open in
 `signoff/pending`: the skew between the top's registers at the tile pins and the
-tiles' port registers, 76.6 ps at SS against 30 on eco_top_7e (FF passes at 28.6
-ps). Flat timing across both levels passes on eco_top_7e in both modes and corners
-since its port budgets count from the register that sign-off takes (4f934a2).
+tiles' port registers (`make check-clocks-top`) is 76.2 ps at SS against 30, and
+28.8 ps at FF. Every other own check passes on the release build, flat timing of
+both levels included. The own checks and the hand-off views were run on that build
+from later commits whose changes to the release's files are a check script and a
+view script (runs/release_1_0.rst); no flow stage that made the databases changed.
+
+Figures on paths into the SRAMs and across the tile boundary at the top rest on
+typical-only SRAM views and on the tile's timing views, and are estimates.
 
 ## Targets and results
 
-Figures name the run that made them; runs are described in `runs/README.rst`. The
-top's figures are those of eco_top_7e's whole sign-off run (commit 1b6e784, with
-route_tile_4's timing views written by the flow of 8a2f03d) unless a row says
-otherwise.
+Figures come from release 1.0's build (commit 1b6e784): the make's sign-off runs
+of each level, and `make checks` on its databases (runs/release_1_0.rst), unless a
+row names another run; runs are described in `runs/README.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +21.1 ps, TNS 0; top: +10.2 ps, TNS 0 | route_tile_4, eco_top_7e |
-| core_clk hold at FF | no violation | tile: +8.6 ps; top: +8.5 ps (+18.0 ps at SS) | route_tile_4, eco_top_7e |
-| cfg_clk | 200 MHz | top placed: +2,356 ps, crossings at least +787 ps | place_top_3 |
-| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, eco_top_7e |
-| bench runs | all pass, under 40 s together | all pass; 31.6 to 36.9 s in function runs, 43.9 s once under heavy load | fn_final, fn_case6; final_top |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | eco_top_7e; runs/mutants.rst |
-| mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | final_tile |
-| coverage | 90% of lines and of branches | 99.50% and 99.00% | fn_ready in runs/coverage.rst |
-| tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells | route_tile_4 |
-| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells | eco_top_7e |
-| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.3 um2, the frozen outlines | route_tile_4, eco_top_7e |
-| SLVT share, each level | at most 28% | tile 13.6%; top 0.1% (the ECO's swaps) | route_tile_4, eco_top_7e (`make check-vt-tile`, `make check-vt-top`) |
-| static IR drop | 0.8% tile, 1.7% top | tile 0.24%; top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | route_tile_4, eco_top_7e |
-| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | route_tile_4, eco_top_7e |
-| clock slew at TT | at most 60 ps | passes at both levels (top: 37.7 ps) | route_tile_4, eco_top_7e |
-| port skew at the top (sign-off) | 50 ps | 33.5 ps at SS, 25.0 ps at TT, 20.8 ps at FF | eco_top_7e |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 19.7 ps; top registers at the tile pins up to 76.6 ps after the tile's port registers at SS (fails), 28.6 ps at FF (`make check-clocks-top`); route_top_6 43.6 ps at SS (fails) | route_tile_2; eco_top_7e; route_top_6 |
-| data slew (sign-off) | 320 ps | 312.9 ps at SS, 299.1 ps at TT, 291.9 ps at FF; the release run of 2b18b58 332.0 ps at SS on two feeder pins (fails) | eco_top_7e; release run (runs/release_1_0.rst) |
-| fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` in runs/checks.rst |
-| context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | `make check-fence` on route_tile_4 |
-| scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains shift | `make check-scan-tile`, `make check-scan-top` on route_tile_4, route_top_6 |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +17.3 ps; top: +4.9 ps (+42.8 at TT, +56.4 at FF); TNS 0 at both | release 1.0 |
+| core_clk hold | no violation | tile: +8.6 ps at FF; top: +8.6 ps at FF, +25.5 ps at SS | release 1.0 |
+| cfg_clk | 200 MHz | top: +2,322.7 ps at SS; the crossings' bounded paths at least +711.5 ps | release 1.0 |
+| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 | bench run test=workload, release 1.0 |
+| bench runs | all pass, under 40 s together | all pass at both levels, 28.5 s (top) and 27.4 s (tile); 43.9 s once under heavy load | release 1.0; final_top |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | release 1.0; runs/mutants.rst |
+| mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | release 1.0 |
+| coverage | 90% of lines and of branches | top 99.50% and 99.00%; tile 100% and 100% | release 1.0 |
+| tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells (33,056 without buffers and ties) | release 1.0 |
+| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells (56,899 without buffers and ties) | release 1.0 |
+| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.3 um2, the frozen outlines | release 1.0 |
+| SLVT share, each level | at most 28% | tile 13.6%; top 28 of 72,787 cells (the ECO's swaps) | release 1.0 (`make check-vt-tile`, `make check-vt-top`) |
+| static IR drop | 0.8% tile, 1.7% top | tile 0.24% (VDD), 0.22% (VSS); top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | release 1.0 |
+| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | release 1.0 |
+| clock slew at TT | at most 60 ps | tile 31.5 ps; top 39.9 ps | release 1.0 |
+| port skew (sign-off) | 50 ps | tile 17.1 ps at SS; top 33.3 ps at SS, 26.0 ps at TT, 22.0 ps at FF | release 1.0 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 21.8 ps at SS and 18.4 ps at FF; top registers at the tile pins up to 76.2 ps after the tile's port registers at SS (fails), 28.8 ps at FF (`make check-clocks-top`) | release 1.0 |
+| data slew (sign-off) | 320 ps | 318.9 ps at SS, 297.9 ps at TT, 296.3 ps at FF | release 1.0 |
+| fetch latency | at most 7 cycles | 5 cycles in every tile | release 1.0 (`make check-fetch`) |
+| context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | release 1.0 (`make check-fence`) |
+| scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains (60,157 flops) shift | release 1.0 (`make check-scan-tile`, `make check-scan-top`) |
+| flat timing of both levels | no violation | func: setup +4.9 ps and hold +24.8 ps at SS, setup +56.4 ps and hold +8.6 ps at FF; shift: hold +24.9 ps at SS, +8.6 ps at FF | release 1.0 (`make check-flat`) |
 
-Open items, each with its figure, stand in `signoff/pending`. Figures on paths into
-the SRAMs and across the tile boundary at the top rest on typical-only SRAM views and
-on the tile's abstract, and are estimates.
+Open items, each with its figure and cause, stand in `signoff/pending`.
 
 ## Known weaknesses
 
 - The rate sits at 31.97 cycles per track against 32, so any added cycle in the
   issue or dispatch path can break it. The workload run fails above 32.
-- The bench runs take 30.2 to 31.7 s on a quiet machine and 43.9 s under heavy
-  load, against the 40 s budget.
+- The bench runs take 27.4 to 31.7 s on a quiet machine (28.5 s at the top in
+  release 1.0's sign-off run) and 43.9 s under heavy load, against the 40 s budget.
 - Hold-buffer ECOs on the routed top are not in the flow: the router's first three
   iterations cover the whole die for any change (20 minutes each on 8 threads), and
   one such ECO stopped on pins beside the new buffers (DRT-1231, run r4_hold). The
   last hold, setup and slew misses of the top are mended only by swapping threshold
   flavours, of cells and of clock buffers, which moves no wire. The top's hold at
-  FF is +8.5 ps after that ECO (eco_top_7e). SLVT cells are barred from the top's
+  FF is +8.6 ps after that ECO (release 1.0). SLVT cells are barred from the top's
   synthesis and repair, since ABC took 36 % of them there, and only the ECO uses
-  them (0.1 % of the top's cells on eco_top_7e).
-- Hold inside the tile has 8.6 ps of margin at FF (route_tile_4), short of the
-  ECO's 10 ps target. Flat timing across both routed levels (eco_top_7e) passes
-  both modes at both corners, with hold +8.5 ps at FF in func mode and +7.4 ps in
-  shift mode.
+  them (28 of the top's 72,787 cells in release 1.0).
+- Hold inside the tile has 8.6 ps of margin at FF (release 1.0), short of the
+  ECO's 10 ps target. Flat timing across both routed levels of release 1.0 passes
+  both modes at both corners, with hold +8.6 ps at FF in both modes.
 - `write_timing_model` writes the tile's input checks without the derates and at
   zero transition, and gives each output one clock-to-output arc, from its longest
   path inside the tile. The views of route_top_6 and of the release run of
@@ -111,18 +96,20 @@ on the tile's abstract, and are estimates.
   up to 10 ps (FF) and 18 ps (SS) better, and hold out of a tile up to 35 ps
   better (runs/checks.rst). The flow now writes each input check as a table over
   the data and clock transitions, with the derates, which reads within 1.7 ps of
-  flat timing on route_top_6's worst pins, and eco_top_7e is signed off with such
-  views; the outputs' single arc stays.
+  flat timing on route_top_6's worst pins, and release 1.0's top is signed off with
+  such views; the outputs' single arc stays. The top's own hand-off views keep the
+  tool's scalar input checks, since the sweep cannot replace its ports'
+  reference-pin delays.
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
-- At the top-to-tile boundary of the routed top (eco_top_7e), the top's registers
-  at the tile pins are 4.5 to 76.6 ps after the tiles' port registers at SS, and
-  within 28.6 ps at FF (`make check-clocks-top`; route_top_6 read 43.6 and 25.6
-  ps). One tile's boundary registers spread over 64 ps at SS, wider than the
-  check's window of 30 ps either side, and a later tile trunk alone cannot centre
-  both corners: on route_top_6 SS needed it 13.6 to 19.5 ps later and FF at most
-  4.4 ps later. The same skew costs setup on the dispatcher's paths into tile 0,
-  which flat timing and sign-off now read alike (+9.7 ps flat on eco_top_7e).
+- At the top-to-tile boundary of release 1.0's top, the top's registers at the
+  tile pins are up to 76.2 ps after the tiles' port registers at SS, and within
+  28.8 ps at FF (`make check-clocks-top`). One tile's boundary registers spread
+  over 66 ps at SS, wider than the check's window of 30 ps either side: the
+  write-back's beat registers, behind clock gates, are the latest. The trunk to
+  the tile pins is mostly wire, whose delay changes little between the corners,
+  while the top's leaves are mostly cells, so a later tile trunk alone cannot
+  centre both corners.
 - OpenROAD's global router takes a hardened block's whole area as blocked on every
   layer, so the top's global routing types the tile's master CORE while it runs, to
   let the nets to the upper tile row cross the lower tiles on M7. Detailed routing
