@@ -121,11 +121,14 @@ ECO_CLOCK_SPEF ?= $(FTK_BUILD)/signoff/ftk_top/parasitics/SS.spef
 ECO_CLOCK_TILE_FIGURES ?= $(FTK_BUILD)/checks/clocks_ftk_tile_slow.txt
 ECO_CLOCK_MARGIN = 3
 ECO_CLOCK_TRUNK = clock_leaf_* clock_trunk_upper clock_trunk_lower
+ECO_CLOCK_SETUP_FLOOR = 2
+ECO_CLOCK_HOLD_FLOOR = 10
 
 eco-clock-top:
 	$(call top_stage,eco_clock_top,$(ECO_CLOCK_DB),$(ECO_CLOCK_DB)) FTK_SPEF=$(abspath $(ECO_CLOCK_SPEF)) \
 	  FTK_CHECK_TILE_FIGURES=$(abspath $(ECO_CLOCK_TILE_FIGURES)) FTK_CHECK_SKEW=$(CHECK_SKEW_PS) \
-	  FTK_CLOCK_ECO_MARGIN=$(ECO_CLOCK_MARGIN) FTK_CLOCK_ECO_TRUNK="$(ECO_CLOCK_TRUNK)" RUN_LOG_NAME_STEM=eco_clock_top
+	  FTK_CLOCK_ECO_MARGIN=$(ECO_CLOCK_MARGIN) FTK_CLOCK_ECO_TRUNK="$(ECO_CLOCK_TRUNK)" \
+	  FTK_CLOCK_ECO_SETUP_FLOOR=$(ECO_CLOCK_SETUP_FLOOR) FTK_CLOCK_ECO_HOLD_FLOOR=$(ECO_CLOCK_HOLD_FLOOR) RUN_LOG_NAME_STEM=eco_clock_top
 
 # The routed picture shows the tiles and SRAMs with the wires on M6 and M7 over them.
 runs/route_ftk_top.png: $(TOP)/final.odb flow/scripts/image.tcl

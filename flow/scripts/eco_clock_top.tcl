@@ -3,6 +3,7 @@
 #   FTK_INPUT=routed.odb FTK_OUTPUT=patched.odb FTK_SPEF=sign-off SS.spef of that database
 #   FTK_CHECK_TILE_FIGURES=the tile's clock figures at slow (make check-clocks-tile)
 #   FTK_CHECK_SKEW=30 FTK_CLOCK_ECO_MARGIN=3 FTK_CLOCK_ECO_TRUNK="clock cells to RVT"
+#   FTK_CLOCK_ECO_SETUP_FLOOR=2 FTK_CLOCK_ECO_HOLD_FLOOR=10 (ps, worst slack at SS)
 #   FTK_REPORTS=folder for eco_clock_top.txt
 #
 # The top's registers at the tile pins must be clocked within 30 ps of the tile's port
@@ -34,7 +35,7 @@ proc fail {text} {
   exit 1
 }
 foreach name {FTK_INPUT FTK_OUTPUT FTK_SPEF FTK_CHECK_TILE_FIGURES FTK_CHECK_SKEW FTK_CLOCK_ECO_MARGIN
-  FTK_CLOCK_ECO_TRUNK FTK_REPORTS SDC_FILE} {
+  FTK_CLOCK_ECO_TRUNK FTK_CLOCK_ECO_SETUP_FLOOR FTK_CLOCK_ECO_HOLD_FLOOR FTK_REPORTS SDC_FILE} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -171,14 +172,22 @@ proc to_flavour {cell flavour reason} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem old]} {
     return 0
   }
-  if {$old eq $flavour} {
+  if {$old eq $flavour || [dict exists $::tried [get_full_name $cell]]} {
     return 0
   }
+  dict set ::tried [get_full_name $cell] 1
   set new [$db findMaster $stem$flavour]
   if {$new eq "NULL" || ![same_footprint [$db findMaster $name] $new]} {
     return 0
   }
   replace_cell $cell $stem$flavour
+  set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  if {$setup < $::setup_floor || $hold < $::hold_floor} {
+    replace_cell $cell $name
+    lappend ::undone [list [get_full_name $cell] $stem$flavour [format "setup %.1f hold %.1f" $setup $hold]]
+    return 0
+  }
   lappend swaps [list [get_full_name $cell] $name $stem$flavour $reason]
   return 1
 }
@@ -205,6 +214,17 @@ proc late_registers {} {
   return $late
 }
 
+# A swap that leaves the worst setup or hold slack at SS under its floor, or under
+# the start's if that is lower, is undone: an earlier clock at a capturing register
+# costs its setup (the feeder's data registers, whose paths from the band SRAMs are
+# the top's closest), and at a launching register its hold.
+set start_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+set start_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+set setup_floor [expr {min($start_setup, $::env(FTK_CLOCK_ECO_SETUP_FLOOR))}]
+set hold_floor [expr {min($start_hold, $::env(FTK_CLOCK_ECO_HOLD_FLOOR))}]
+set undone {}
+set tried [dict create]
+
 set report [open $::env(FTK_REPORTS)/eco_clock_top.txt w]
 proc note {text} {
   global report
@@ -213,6 +233,8 @@ proc note {text} {
 }
 note [format "start: worst boundary offset %.1f ps at SS, limit %.1f ps with the margin, tile insertion %.1f ps" \
   [worst] $limit $insertion]
+note [format "start: setup %.1f ps, hold %.1f ps at SS; floors %.1f and %.1f ps" \
+  $start_setup $start_hold $setup_floor $hold_floor]
 
 # 1. TILE TRUNK
 set trunk 0
@@ -289,7 +311,11 @@ for {set round 1} {$round <= 6} {incr round} {
 foreach swap $swaps {
   puts $report "swap $swap"
 }
-note [format "ECO-CLOCK: %d swaps, worst boundary offset %.1f ps at SS (limit %s)" \
-  [llength $swaps] [worst] $::env(FTK_CHECK_SKEW)]
+foreach swap $undone {
+  puts $report "undone $swap"
+}
+note [format "ECO-CLOCK: %d swaps, %d undone, worst boundary offset %.1f ps at SS (limit %s), setup %.1f ps, hold %.1f ps" \
+  [llength $swaps] [llength $undone] [worst] $::env(FTK_CHECK_SKEW) \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 close $report
 write_db $::env(FTK_OUTPUT)
