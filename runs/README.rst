@@ -52,6 +52,8 @@ route_top_7d    ftk_top   sign-off    -6.7       -0.007    +3.0   0         0   
 eco_top_7e      ftk_top   sign-off    +10.2      0         +8.5   0         0      10,954 um2, 54%
 release2_tile   ftk_tile  sign-off    +17.3      0         +8.6   0         0      5,887 um2, 59%
 release2_top    ftk_top   sign-off    +4.9       0         +8.6   0         0      10,959 um2, 54%
+clock_eco_1     ftk_top   partial     -8.3       -0.029    \-     \-        \-     10,959 um2, 54%
+clock_eco_2     ftk_top   sign-off    +3.2       0         +7.5   0         0      10,959 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -238,6 +240,13 @@ release2_top    ftk_top   sign-off    +4.9       0         +8.6   0         0   
   own sign-off runs and under the release bars, the own checks pass but the
   boundary skew (76.2 ps at SS), and the hand-off views are complete
   (``release_1_0.rst``, section Run of 1b6e784).
+- clock_eco_1 and clock_eco_2 are the boundary clock ECO (``make eco-clock-top``)
+  on release 1.0's top, then the final stage and sign-off. The first version also
+  sped up two of the feeder's data gates and missed setup at SS (-8.3 ps); the run
+  was stopped after its slack check, with hold passing. With floors on setup and
+  hold, clock_eco_2 ends in SIGNOFF PASS, and ``check-clocks-top`` passes on it at
+  both corners (28.7 and 28.2 ps), as does flat timing (``route_ftk_top.rst``,
+  section clock_eco).
 
 Records
 -------

@@ -30,7 +30,12 @@ Release 1.0 is the build of `make signoff` from a fresh clone of commit 1b6e784
 One of the project's own checks fails on the release and stands open in
 `signoff/pending`: the skew between the top's registers at the tile pins and the
 tiles' port registers (`make check-clocks-top`) is 76.2 ps at SS against 30, and
-28.8 ps at FF. Every other own check passes on the release build, flat timing of
+28.8 ps at FF. A boundary clock ECO, a scripted stage that swaps clock cells
+between threshold flavours on the routed top, takes release 1.0's database to 28.7
+ps at SS and 28.2 ps at FF, and that database signs off with flat timing passing
+(clock_eco_2 in runs/route_ftk_top.rst, section clock_eco). `make signoff` now runs
+the stage, but no clean build with it has been made yet, so release 1.0 keeps the
+miss. Every other own check passes on the release build, flat timing of
 both levels included. The own checks and the hand-off views were run on that build
 from later commits whose changes to the release's files are a check script and a
 view script (runs/release_1_0.rst); no flow stage that made the databases changed.
@@ -62,7 +67,7 @@ row names another run; runs are described in `runs/README.rst`.
 | DRC and LVS | clean | 0 judged markers and LVS passes at both levels | release 1.0 |
 | clock slew at TT | at most 60 ps | tile 31.5 ps; top 39.9 ps | release 1.0 |
 | port skew (sign-off) | 50 ps | tile 17.1 ps at SS; top 33.3 ps at SS, 26.0 ps at TT, 22.0 ps at FF | release 1.0 |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 21.8 ps at SS and 18.4 ps at FF; top registers at the tile pins up to 76.2 ps after the tile's port registers at SS (fails), 28.8 ps at FF (`make check-clocks-top`) | release 1.0 |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 21.8 ps at SS and 18.4 ps at FF; top registers at the tile pins up to 76.2 ps after the tile's port registers at SS (fails), 28.8 ps at FF (`make check-clocks-top`); after the boundary clock ECO on the same database 28.7 ps at SS and 28.2 ps at FF | release 1.0; clock_eco_2 |
 | data slew (sign-off) | 320 ps | 318.9 ps at SS, 297.9 ps at TT, 296.3 ps at FF | release 1.0 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | release 1.0 (`make check-fetch`) |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | release 1.0 (`make check-fence`) |
@@ -109,7 +114,9 @@ Open items, each with its figure and cause, stand in `signoff/pending`.
   write-back's beat registers, behind clock gates, are the latest. The trunk to
   the tile pins is mostly wire, whose delay changes little between the corners,
   while the top's leaves are mostly cells, so a later tile trunk alone cannot
-  centre both corners.
+  centre both corners. The boundary clock ECO meets the check on release 1.0's
+  database with 1.3 ps to spare at SS and 1.8 ps at FF (clock_eco_2), at the cost
+  of 1.7 ps of setup at SS (+3.2 ps) and 1.1 ps of hold at FF (+7.5 ps).
 - OpenROAD's global router takes a hardened block's whole area as blocked on every
   layer, so the top's global routing types the tile's master CORE while it runs, to
   let the nets to the upper tile row cross the lower tiles on M7. Detailed routing
@@ -196,7 +203,10 @@ The step times are in the CI time record in `runs/`.
     make signoff
 
 rebuilds every level from a clean checkout to GDS (the tile, its views, then the top),
-runs the sign-off command on each, and then the project's own checks (`make checks`):
+runs the sign-off command on each, runs the top's boundary clock ECO (`make
+eco-clock-top`, which swaps clock cells between threshold flavours on the parasitics
+of the top's first sign-off run) and signs the top off again, and then runs the
+project's own checks (`make checks`):
 the scan shift through every chain, the four-state simulation after reset, the Vt mix,
 utilization, insertion delay and boundary skew, the context-file placement report, the
 fetch latency, and flat timing across both levels. It takes several hours.
