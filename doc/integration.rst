@@ -20,7 +20,10 @@ the project's own checks fails on it, as ``signoff/pending`` lists it: the skew
 between the top's registers at the tile pins and the tiles' port registers (76.2
 ps at SS against 30; 28.8 ps at FF passes). Flat timing of both levels passes on
 it. The record of the build, its own checks and its hand-off is in the release
-runs of the repository (runs/release_1_0.rst).
+runs of the repository (runs/release_1_0.rst). A boundary clock ECO that swaps
+clock cells between threshold flavours takes release 1.0's top to 28.7 ps at SS
+and 28.2 ps at FF and still signs off (clock_eco_2); ``make signoff`` now runs it,
+but the views handed off here are release 1.0's, without it.
 
 The hand-off below is release 1.0's. The pins, mesh, clock arrivals, scan chains,
 power and IR drop tables further down are those of route_top_5 and its sign-off
@@ -504,7 +507,9 @@ Open items
 ``signoff/pending`` lists every open item with its current figure. In short:
 
 - ``check-clocks-top``: the top-to-tile boundary skew misses on release 1.0 (76.2
-  ps at SS, 28.8 ps at FF). Sign-off itself has no open item at either level.
+  ps at SS, 28.8 ps at FF), and passes on the same database after the boundary
+  clock ECO (clock_eco_2), which no clean build has yet included. Sign-off itself
+  has no open item at either level.
 - ``bench-time`` and ``reset-x``: the bench's run time under load and a gap in the
   four-state check. Neither changes the views.
 

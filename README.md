@@ -30,15 +30,16 @@ Release 1.0 is the build of `make signoff` from a fresh clone of commit 1b6e784
 One of the project's own checks fails on the release and stands open in
 `signoff/pending`: the skew between the top's registers at the tile pins and the
 tiles' port registers (`make check-clocks-top`) is 76.2 ps at SS against 30, and
-28.8 ps at FF. A boundary clock ECO, a scripted stage that swaps clock cells
-between threshold flavours on the routed top, takes release 1.0's database to 28.7
-ps at SS and 28.2 ps at FF, and that database signs off with flat timing passing
-(clock_eco_2 in runs/route_ftk_top.rst, section clock_eco). `make signoff` now runs
-the stage, but no clean build with it has been made yet, so release 1.0 keeps the
-miss. Every other own check passes on the release build, flat timing of
+28.8 ps at FF. Every other own check passes on the release build, flat timing of
 both levels included. The own checks and the hand-off views were run on that build
 from later commits whose changes to the release's files are a check script and a
 view script (runs/release_1_0.rst); no flow stage that made the databases changed.
+
+A boundary clock ECO, a scripted stage that swaps clock cells between threshold
+flavours on the routed top, takes release 1.0's database to 28.7 ps at SS and 28.2
+ps at FF, and that database signs off with flat timing passing (clock_eco_2 in
+runs/route_ftk_top.rst, section clock_eco). `make signoff` now runs the stage, but
+no clean build with it has been made yet, so release 1.0 keeps the miss.
 
 Figures on paths into the SRAMs and across the tile boundary at the top rest on
 typical-only SRAM views and on the tile's timing views, and are estimates.
