@@ -97,7 +97,7 @@ $(TILE)/5_4_route.odb: $(TILE)/5_3_grt.odb flow/scripts/route.tcl
 
 # The last misses are mended on the routed database by swapping threshold flavours
 # of the same footprint, so that no wire moves.
-$(TILE)/5_5_eco.odb: $(TILE)/5_4_route.odb flow/scripts/extract.tcl flow/scripts/eco_vt.tcl flow/ftk_tile.sdc
+$(TILE)/5_5_eco.odb: $(TILE)/5_4_route.odb flow/scripts/extract.tcl flow/scripts/eco_vt.tcl flow/scripts/flavours.tcl flow/ftk_tile.sdc
 	$(call tile_stage,extract,$<,$(TILE)/5_4_route.spef)
 	$(call tile_stage,eco_vt,$<,$@) FTK_SPEF=$(CURDIR)/$(TILE)/5_4_route.spef
 

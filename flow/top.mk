@@ -98,7 +98,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/route_top.tcl
 
 # The last misses are mended on the routed database by swapping threshold flavours
 # of the same footprint, as in the tile, so that no wire moves.
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/scripts/extract.tcl flow/scripts/eco_vt.tcl flow/scripts/clock_nets.tcl flow/ftk_top.sdc
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/scripts/extract.tcl flow/scripts/eco_vt.tcl flow/scripts/flavours.tcl flow/scripts/clock_nets.tcl flow/ftk_top.sdc
 	$(call top_stage,extract,$<,$(TOP)/5_2_route.spef)
 	$(call top_stage,eco_vt,$<,$@) FTK_SPEF=$(CURDIR)/$(TOP)/5_2_route.spef
 

@@ -143,35 +143,17 @@ proc worst {} {
 }
 
 # FLAVOURS
-# A swap keeps the cell's footprint: the same width, height and pin shapes.
-proc pin_boxes {mterm} {
-  set boxes {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort $boxes]
-}
-proc same_footprint {a b} {
-  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
-    return 0
-  }
-  foreach mterm [$a getMTerms] {
-    set other [$b findMTerm [$mterm getName]]
-    if {$other eq "NULL" || [pin_boxes $mterm] ne [pin_boxes $other]} {
-      return 0
-    }
-  }
-  return 1
-}
+# A swap keeps the cell's footprint: the same size and pin shapes (flavours.tcl).
+source $::env(FTK_SCRIPTS)/flavours.tcl
 set swaps {}
 proc to_flavour {cell flavour reason} {
   global db swaps
   set name [get_property $cell ref_name]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem old]} {
+  set parts [flavour_of $name]
+  if {$parts eq ""} {
     return 0
   }
+  lassign $parts stem old
   if {$old eq $flavour || [dict exists $::tried [get_full_name $cell]]} {
     return 0
   }

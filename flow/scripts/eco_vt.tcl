@@ -36,34 +36,7 @@ foreach corner {slow fast} {
 # FLAVOURS
 # ASAP7 names a flavour by the suffix: _R (RVT), _L (LVT), _SL (SLVT), fastest last.
 set flavours {R L SL}
-proc flavour_of {name} {
-  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
-    return [list $stem $flavour]
-  }
-  return {}
-}
-# A pin's shapes as a sorted list of layer and box.
-proc pin_boxes {mterm} {
-  set boxes {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort $boxes]
-}
-proc same_footprint {a b} {
-  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
-    return 0
-  }
-  foreach mterm [$a getMTerms] {
-    set other [$b findMTerm [$mterm getName]]
-    if {$other eq "NULL" || $other eq "" || [pin_boxes $mterm] ne [pin_boxes $other]} {
-      return 0
-    }
-  }
-  return [expr {[llength [$a getMTerms]] == [llength [$b getMTerms]]}]
-}
+source $::env(FTK_SCRIPTS)/flavours.tcl
 # The master one flavour step away (step +1 faster, -1 slower), if the library
 # has it, the flow may use it and its footprint matches; otherwise "".
 proc flavour_step {master step} {
