@@ -111,11 +111,12 @@ route-top: $(TOP)/final.odb
 # A stage on a routed top that sign-off has run on, which make signoff runs after
 # the top's first sign-off (flow/scripts/eco_clock_top.tcl). It reads sign-off's SS
 # parasitics of that database and the tile's clock figures at SS (make
-# check-clocks-tile), and swaps clock cells between flavours in the ECO's database in
-# place; make gds-top then writes the final database and GDS again, and sign-off and
-# check-clocks-top judge them. The trunk's row stage goes to RVT with the tiles' own leaf buffers: the stage
-# below it, one for each half row, delayed the tile pins at FF too far on release
-# 1.0's database (runs/route_ftk_top.rst, section clock_eco).
+# check-clocks-tile), and swaps clock cells between flavours in the ECO's database
+# in place; make gds-top then writes the final database and GDS again, and sign-off
+# and check-clocks-top judge them. The trunk's row stage goes to RVT with the tiles'
+# own leaf buffers: the stage below it, one for each half row, delayed the tile pins
+# at FF too far on release 1.0's database (runs/route_ftk_top.rst, section
+# clock_eco).
 ECO_CLOCK_DB ?= $(TOP)/5_3_eco.odb
 ECO_CLOCK_SPEF ?= $(FTK_BUILD)/signoff/ftk_top/parasitics/SS.spef
 ECO_CLOCK_TILE_FIGURES ?= $(FTK_BUILD)/checks/clocks_ftk_tile_slow.txt
