@@ -272,7 +272,7 @@ if {$level eq "ftk_tile"} {
     incr height [$band getDY]
   }
   set share [expr {double($height) / [$die dy]}]
-  if {$share < 0.32} {
+  if {$share < 1.0 / 3} {
     miss [format "M6 bands: %.1f %% of the height, not a third" [expr {100 * $share}]]
   }
   foreach net {VDD VSS} {

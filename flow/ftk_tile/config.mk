@@ -37,8 +37,9 @@ export FTK_CORE_AREA = 1.08 1.08 111.078 92.610
 # Required utilization, which the floorplan check holds the placed tile near.
 export FTK_UTILIZATION = 0.52
 export MAX_ROUTING_LAYER = M6
-# Share of M6 kept free for the top's buses, and the band pitch (the M6 strap pitch).
-export FTK_BAND_SHARE = 0.333
+# Share of M6 kept free for the top's buses (a third, of which pdn_tile.tcl rounds
+# the track count up), and the band pitch (the M6 strap pitch).
+export FTK_BAND_SHARE = 0.3334
 export FTK_BAND_PITCH = 5.4
 # Context file fence: its module, the density of its cells inside, its width as a
 # share of the core's, and the largest share of the core area that it may take.

@@ -29,7 +29,8 @@ pdngen
 # M6 BANDS
 # The top routes its buses over the tile on a third of the M6 tracks. They are kept
 # as contiguous bands midway between the strap pairs, so the straps keep full width,
-# and the tile's router is kept out of them by obstructions.
+# and the tile's router is kept out of them by obstructions. The bands share the
+# third of the die's tracks evenly, rounded up, so their sum never falls below it.
 set m6 [$tech findLayer M6]
 set track [$m6 getPitch]
 set edges {}
@@ -44,23 +45,42 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 set edges [lsort -unique -integer -index 0 $edges]
 set die [$block getDieArea]
-set tracks [expr {int(round($::env(FTK_BAND_SHARE) * $::env(FTK_BAND_PITCH) * $dbu / $track))}]
-set band [expr {$tracks * $track}]
+set gaps {}
 set floor [$die yMin]
-set bands 0
 foreach edge [concat $edges [list [list [$die yMax] [$die yMax]]]] {
-  set gap [expr {[lindex $edge 0] - $floor}]
-  if {$gap >= $band + 2 * $track} {
-    set middle [expr {$floor + $gap / 2}]
-    set y1 [expr {$middle - ($tracks / 2) * $track}]
-    odb::dbObstruction_create $block $m6 [$die xMin] $y1 [$die xMax] [expr {$y1 + $band}]
-    incr bands
-  }
+  lappend gaps [list $floor [lindex $edge 0]]
   set floor [expr {max($floor, [lindex $edge 1])}]
+}
+
+set die_tracks [expr {int(round(double([$die dy]) / $track))}]
+set kept [expr {int(ceil($::env(FTK_BAND_SHARE) * $die_tracks))}]
+set nominal [expr {round($::env(FTK_BAND_SHARE) * $::env(FTK_BAND_PITCH) * $dbu)}]
+set wide {}
+foreach gap $gaps {
+  if {[lindex $gap 1] - [lindex $gap 0] >= $nominal} {
+    lappend wide $gap
+  }
+}
+if {![llength $wide]} {
+  error "M6 bands: no gap between the strap pairs is wide enough"
+}
+set tracks [expr {($kept + [llength $wide] - 1) / [llength $wide]}]
+set band [expr {$tracks * $track}]
+set bands 0
+foreach gap $wide {
+  lassign $gap low high
+  if {$high - $low < $band + 2 * $track} {
+    error [format "M6 bands: the gap at %.3f um is too narrow for %d tracks" [expr {$low / double($dbu)}] $tracks]
+  }
+  set middle [expr {$low + ($high - $low) / 2}]
+  set y1 [expr {$middle - ($tracks / 2) * $track}]
+  odb::dbObstruction_create $block $m6 [$die xMin] $y1 [$die xMax] [expr {$y1 + $band}]
+  incr bands
 }
 
 set report [open $reports/2_5_pdn.txt w]
 puts $report [format "M6 bands         %10d of %d tracks (%.3f um)" $bands $tracks [expr {$band / double($dbu)}]]
+puts $report [format "M6 tracks kept   %10d of %d" [expr {$bands * $tracks}] $die_tracks]
 puts $report [format "M6 kept free     %10.1f %% of the height" \
   [expr {100.0 * $bands * $band / double([$die dy])}]]
 close $report
