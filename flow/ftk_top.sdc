@@ -27,18 +27,16 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # TEST MODE
+# Shift mode leaves scan_en free, so its paths to the scan flops, the clock gates and
+# the tiles are timed on the shift clock with the port's budget.
 if {$mode eq "func"} {
   # Functional mode holds scan_en low: scan flops take D and clock gates follow their enables.
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # Shift mode holds scan_en high: scan flops take SI and every clock gate is open.
-  set_case_analysis 1 [get_ports scan_en]
-} else {
-  # The flow leaves scan_en free, but it changes only between shift and capture on
-  # the 10 ns shift clock. Its setup is bounded to that period for both clocks.
+} elseif {$mode eq "flow" && ![info exists ::env(FTK_VIEW)]} {
+  # The flow runs at the functional periods, but scan_en changes only between shift
+  # and capture on the 10 ns shift clock. Its setup is bounded to that period for
+  # both clocks. Its hold is timed as in shift mode, so that repair covers it.
   set_max_delay 10000 -from [get_ports scan_en]
-  # It is static while either clock runs, so it has no hold relation.
-  set_false_path -hold -from [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS
