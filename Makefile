@@ -65,18 +65,24 @@ ci-flow-top: synth-top
 # Every level from a clean checkout to GDS, the sign-off command on each, the
 # project's own checks, then the hand-off views. A failing step does not stop the
 # later ones, nor a failing check the other checks (-k), and the target fails at
-# the end if any step failed. The top's boundary clock ECO reads the parasitics of
-# the top's first sign-off run and the tile's clock figures, and the top is signed
-# off again on the patched database (flow/top.mk, BOUNDARY CLOCK ECO).
+# the end if any step failed. The top's synthesis runs beside the tile's flow, and
+# the top's flow beside the tile's sign-off run, since neither reads the other's
+# results. The top's boundary clock ECO reads the parasitics of the top's first
+# sign-off run and the tile's clock figures, and the top is signed off again on the
+# patched database (flow/top.mk, BOUNDARY CLOCK ECO).
 signoff:
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) views-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -j 2 gds-tile synth-top || status=1; \
+	$(MAKE) -j 2 signoff-tile signoff-top-first || status=1; \
 	{ $(MAKE) check-clocks-tile && $(MAKE) eco-clock-top && $(MAKE) signoff-top; } || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+.PHONY: signoff-top-first
+signoff-top-first:
+	$(MAKE) views-tile
+	$(MAKE) signoff-top
 
 clean:
 	rm -rf build/*
