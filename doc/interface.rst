@@ -104,7 +104,8 @@ generation of a track only from its STARTED word.
 A DROP whose id is live and whose generation equals the track's generation flags
 the track. Any other DROP is ignored, including a DROP of a free id whatever its
 generation. A flagged track is freed with a DROPPED result at the first of its next
-list walk or its next write-back. Freeing an id (DROPPED or LOST) advances its
+list walk or its next write-back. A flagged track gives DROPPED also when its frame
+ends before it is dispatched. Freeing an id (DROPPED or LOST) advances its
 generation by one, modulo 16, and clears its flag, so a DROP that still names the
 old generation after the id was taken again is ignored.
 
@@ -141,8 +142,9 @@ The stored position, confidence and age are those the track had before the frame
 The words with status 0 to 3 carry the frame in which the track was walked. A frame
 walks every live track of its camera that was started before its ``desc_sof`` (see
 Frame turnover below) or finished an earlier frame without being freed, and each
-such track gives exactly one of these words in that frame. FRAME_END counts these words, follows every one of them,
-and the FRAME_END words of successive frames leave in frame order. STARTED,
+such track gives exactly one of these words in that frame. FRAME_END counts these
+words, follows every one of them, and may leave before the frame's last descriptor
+is accepted. The FRAME_END words of successive frames leave in frame order. STARTED,
 REJECTED and FULL words leave in the order of their commands, but may interleave
 with the words of frames.
 
@@ -161,9 +163,9 @@ Register port
 
 The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable
 and holds them until it samples ``cfg_ack`` high. ``cfg_ack`` is high for exactly one
-cycle per request, no earlier than the cycle after the request is first seen. For a
-read, ``cfg_rdata`` is valid in the ``cfg_ack`` cycle, and it is 0 for a write. The
-host may keep ``cfg_req`` high for a next request with new fields from the cycle after
+cycle per request, in the cycle after the request is first seen. For a read,
+``cfg_rdata`` is valid in the ``cfg_ack`` cycle, and it is 0 for a write. The host
+may keep ``cfg_req`` high for a next request with new fields from the cycle after
 the acknowledge. Writes to read-only or unmapped addresses are ignored, reads of
 unmapped addresses return 0, and both are acknowledged.
 
@@ -174,7 +176,7 @@ addr     name        access  fields                                       reset
 0x01     SETTINGS    RW      [6:0] HASH_T, [12:8] SM, [18:16] BLEND,      ``32'h0803_0610``
                              [31:24] LOSS; other bits read 0
 0x02     STATUS      RO      [15:0] early-frame count (saturating),       0
-                             [21:16] last accepted frame number,
+                             [21:16] number of the last frame started,
                              [31:22] live tracks (ids taken, 0 to 512)
 =======  ==========  ======  ===========================================  ===============
 
@@ -195,6 +197,9 @@ pending when its ``desc_sof`` is accepted, for every one of its tracks, so:
 
 STATUS is a copy of core state that is refreshed continuously. A read returns a
 value that the core held no more than 20 ``cfg_clk`` cycles before the ``cfg_ack``.
+A ``desc_sof`` beat that waits behind an unfinished frame is counted in
+STATUS[21:16] when its frame starts, no later than when ``desc_ready`` rises after
+that beat.
 
 Resets
 ------
@@ -215,12 +220,13 @@ reset               effect at the ports
                     swept (256 cycles), and ``desc_ready`` and ``seed_ready`` rise between
                     260 and 300 ``core_clk`` cycles after ``core_rst_n`` rises. Register
                     accesses complete throughout. STATUS keeps its last value until the core
-                    sends a new one. The core receives the current SETTINGS register value
+                    sends a new one, in which the early-frame count and the frame number
+                    restart at 0. The core receives the current SETTINGS register value
                     again before ``desc_ready`` rises.
 ``cfg_rst_n``       SETTINGS returns to its reset value, which the core receives within the
-                    bound above after the release, and STATUS reads 0 until refreshed.
-                    Tracks and frames go on. A request held through the reset is acknowledged
-                    after it.
+                    bound above after the release. STATUS reads 0 until refreshed, at most
+                    10 ``cfg_clk`` cycles after ``cfg_rst_n`` rises. Tracks and frames go
+                    on. A request held through the reset is acknowledged after it.
 ==================  ===========================================================================
 
 A beat offered in the first cycle after a reset ends waits for its ready and
@@ -249,11 +255,13 @@ DROPPED in the next frame of its camera. When the normal result is LOST the id i
 freed and the late DROP is ignored. Either way the track gives exactly one word per
 frame.
 
-**Frame turnover and STARTs.** From the cycle in which a ``desc_sof`` is accepted
-until the older frame's lists have been walked, ``seed_ready`` is low for the first
-beat of any command, START or DROP, and the beats of a command already begun still
-transfer. A START whose last beat transfers in the same cycle as a ``desc_sof``, or
-later, joins the frame after that one (the next frame of its camera).
+**Frame turnover and STARTs.** A first beat may still transfer in the cycle in which
+a ``desc_sof`` is accepted and in the next. From the second cycle after it until that
+frame's walk has begun, at least two cycles and not before the older frame's lists
+have been walked, ``seed_ready`` is low for the first beat of any command, START or
+DROP, and the beats of a command already begun still transfer. A START whose last
+beat transfers in the same cycle as a ``desc_sof``, or later, joins the frame after
+that one (the next frame of its camera).
 
 **Interleaved results of consecutive frames.** Words of frame F+1 may leave before
 the FRAME_END of frame F. No words of frame F leave after its FRAME_END, and at most
@@ -263,12 +271,13 @@ two frames have words outstanding at once.
 frame whose ``desc_sof`` was already accepted. The frame that first uses it follows
 the three rules of the section Register port.
 
-**Early desc_sof.** A ``desc_sof`` before position 12,287 of the current frame ends
-that frame. The incomplete group of eight positions in progress is dropped, the
-early-frame count in STATUS increases by one, and the ``desc_sof`` beat is position
-0 of the next frame. ``desc_ready`` may be low before or after that beat until every
-dispatched track of the ended frame has finished. Tracks of the ended frame that
-were not yet dispatched give SKIPPED and keep their state.
+**Early desc_sof.** A ``desc_sof`` in place of any of positions 1 to 12,287 of a
+frame ends that frame. The incomplete group of eight positions in progress is
+dropped, the early-frame count in STATUS increases by one, and the ``desc_sof`` beat
+is position 0 of the next frame. ``desc_ready`` may be low before or after that beat
+until every dispatched track of the ended frame has finished. Tracks of the ended
+frame that were not yet dispatched and carry no DROP flag give SKIPPED and keep
+their state.
 
 **Early desc_sof behind an unfinished frame.** When the frame before the ended one
 still has tracks in flight, the ended frame is walked only after that frame's last
