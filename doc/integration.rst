@@ -3,10 +3,10 @@ Jargeau-FTK integration notes
 
 ``ftk_top`` is a hard block for the SoC. It holds eight ``ftk_tile`` instances, the
 twelve SRAM macros of the band buffer and the track table, and the top's own logic
-on ``core_clk`` (1.0 GHz), with a register port on ``cfg_clk`` (200 MHz). Signals
-use M1 to M7, and M8 and M9 carry only the power mesh, which the SoC feeds through
-bumps. The SoC instantiates ``ftk_top`` alone. The tile's views come with it for
-flat timing, for the netlist and for layout checks of the merged GDS.
+on ``core_clk`` (1.0 GHz), with a register port on ``cfg_clk`` (125 to 200 MHz).
+Signals use M1 to M7, and M8 and M9 carry only the power mesh, which the SoC feeds
+through bumps. The SoC instantiates ``ftk_top`` alone. The tile's views come with it
+for flat timing, for the netlist and for layout checks of the merged GDS.
 
 What the block does at its ports is specified in the interface note, and the
 derivations of the sizes, clocks, resets and power grid are in the specification.
@@ -291,12 +291,12 @@ mesh, with M8 and M9 straps every 21.6 um.
 Clocks
 ------
 
-========  =========  =============  ==================================================
-clock     func       shift          note
-========  =========  =============  ==================================================
-core_clk  1.0 GHz    10 ns          everything except the register file
-cfg_clk   200 MHz    10 ns          the register file and the cfg sides of the crossings
-========  =========  =============  ==================================================
+========  ==============  =============  ==================================================
+clock     func            shift          note
+========  ==============  =============  ==================================================
+core_clk  1.0 GHz         10 ns          everything except the register file
+cfg_clk   125 to 200 MHz  10 ns          the register file and the cfg sides of the crossings
+========  ==============  =============  ==================================================
 
 The clocks are asynchronous, and every crossing is a held word behind a four-phase
 handshake with two-flop synchronizers (specification, section Clocks). Sign-off
@@ -337,7 +337,7 @@ reset           minimum asserted length                after its release
 ``core_rst_n``  5 ``core_clk`` cycles (5 ns)           ``desc_ready`` and ``seed_ready`` rise 260 to
                                                        300 ``core_clk`` cycles later, after the track
                                                        table has been swept
-``cfg_rst_n``   4 ``cfg_clk`` cycles (20 ns)           ``cfg_ack`` answers once the synchronized reset
+``cfg_rst_n``   4 ``cfg_clk`` cycles (20 to 32 ns)     ``cfg_ack`` answers once the synchronized reset
                                                        has ended, 3 to 4 ``cfg_clk`` cycles later
 ==============  =====================================  ==============================================
 
@@ -350,7 +350,8 @@ The block comes up in this order:
 3. Release both resets. The cfg side sends the SETTINGS word to the core after
    either release.
 4. Write SETTINGS if the reset value does not serve. A frame whose ``desc_sof`` is
-   accepted more than 66 ns after the write's ``cfg_ack`` uses the new value.
+   accepted more than 10 ``cfg_clk`` plus 16 ``core_clk`` cycles after the write's
+   ``cfg_ack`` (66 ns at 200 MHz) uses the new value.
 5. Wait for ``seed_ready`` and ``desc_ready``, then send the START commands of the
    first tracks.
 6. Send frames. Descriptor beats before the first ``desc_sof`` are accepted and

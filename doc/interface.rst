@@ -16,7 +16,7 @@ Ports
 port               dir    width  clock     use
 =================  =====  =====  ========  ====================================================
 ``core_clk``       in     1                1.0 GHz
-``cfg_clk``        in     1                200 MHz, asynchronous to ``core_clk``
+``cfg_clk``        in     1                125 to 200 MHz, asynchronous to ``core_clk``
 ``core_rst_n``     in     1      async     active low, synchronized inside
 ``cfg_rst_n``      in     1      async     active low, synchronized inside
 ``desc_valid``     in     1      core      descriptor stream
@@ -185,14 +185,15 @@ SETTINGS returns the last value written, which may not yet be in use.
 
 Settings reach the core as a whole word. A written value becomes pending in the
 core no later than 10 ``cfg_clk`` cycles plus 16 ``core_clk`` cycles after the
-write's ``cfg_ack`` (66 ns at the nominal clocks). When several writes fall within
-that time, only the last is certain to arrive. Each frame uses the value that is
-pending when its ``desc_sof`` is accepted, for every one of its tracks, so:
+write's ``cfg_ack`` (66 ns with ``cfg_clk`` at 200 MHz, 96 ns at 125 MHz). When
+several writes fall within that time, only the last is certain to arrive. Each
+frame uses the value that is pending when its ``desc_sof`` is accepted, for every
+one of its tracks, so:
 
 - a frame whose ``desc_sof`` was accepted before the write's request was raised uses
   the old value,
-- a frame whose ``desc_sof`` is accepted more than 66 ns after the ``cfg_ack`` uses
-  the new value,
+- a frame whose ``desc_sof`` is accepted more than that time after the ``cfg_ack``
+  uses the new value,
 - a frame in between uses one of the two, the same for all its tracks.
 
 STATUS is a copy of core state that is refreshed continuously. A read returns a

@@ -306,12 +306,12 @@ paths carry a 10% derate and every figure that rests on them is an estimate.
 Clocks
 ------
 
-==============  =========  ========================================================
-clock           frequency  loads
-==============  =========  ========================================================
-``core_clk``    1.0 GHz    everything except the register file
-``cfg_clk``     200 MHz    the register file and the cfg sides of the crossings
-==============  =========  ========================================================
+==============  ==============  ========================================================
+clock           frequency       loads
+==============  ==============  ========================================================
+``core_clk``    1.0 GHz         everything except the register file
+``cfg_clk``     125 to 200 MHz  the register file and the cfg sides of the crossings
+==============  ==============  ========================================================
 
 The clocks are asynchronous. Scan shift runs both at 10 ns with ``scan_en`` high.
 The top builds a balanced trunk to the eight tile clock pins, matched to the
@@ -340,6 +340,12 @@ A written word reaches the core within 10 ``cfg_clk`` plus 16 ``core_clk`` cycle
 The worst case is a write just after the previous word was taken: the previous
 handshake needs about 7 ``cfg_clk`` and 8 ``core_clk`` cycles to complete, and the
 new word then needs one ``cfg_clk`` and about 5 ``core_clk`` cycles to be pending.
+
+After a core reset the core side of the status crossing loads its first word only 16
+``core_clk`` cycles after the release, because the cfg side may still capture the
+request that the reset cut up to two ``cfg_clk`` cycles after it fell. Two
+``cfg_clk`` periods must stay shorter than the minimum core reset plus the 16-cycle
+status restart (21 ns), which 125 MHz meets with 5 ns to spare.
 
 Resets
 ------
@@ -370,16 +376,17 @@ flop of its domain before the release enters the synchronizer, plus one cycle
 because the asynchronous edge may be missed by the first synchronizer edge.
 
 - ``core_rst_n``: synchronizer 2, top stage 1 and tile stage 1 give 4 edges, plus 1
-  for alignment, so **5 core_clk cycles** (5 ns, one ``cfg_clk`` cycle). The other
-  domain adds nothing: the settings resend is set off by the core-side flag, which
-  stays low until a word arrives, however short the reset was, and a handshake cut
-  by the reset completes with the word held on the cfg side. The table sweep of 256
-  cycles follows the release and is not part of the reset, but it delays the
-  readies, which rise 260 to 300 ``core_clk`` cycles after ``core_rst_n`` rises.
+  for alignment, so **5 core_clk cycles** (5 ns, one ``cfg_clk`` cycle at 200 MHz).
+  The other domain adds nothing: the settings resend is set off by the core-side
+  flag, which stays low until a word arrives, however short the reset was, and a
+  handshake cut by the reset completes with the word held on the cfg side. The table
+  sweep of 256 cycles follows the release and is not part of the reset, but it
+  delays the readies, which rise 260 to 300 ``core_clk`` cycles after ``core_rst_n``
+  rises.
 - ``cfg_rst_n``: synchronizer 2 and the top stage 1 give 3 edges, plus 1, so
-  **4 cfg_clk cycles** (20 ns, 20 ``core_clk`` cycles). The core side adds nothing:
-  it drops its acknowledge when it sees the request fall, and the cfg side sends
-  its next word only after it has seen that.
+  **4 cfg_clk cycles** (20 ns at 200 MHz, 32 ns at 125 MHz). The core side adds
+  nothing: it drops its acknowledge when it sees the request fall, and the cfg side
+  sends its next word only after it has seen that.
 
 Both minimums also hold when the two resets overlap in any order.
 
@@ -423,11 +430,11 @@ run               covers
 ``stalls``        gaps in ``res_ready`` and ``desc_valid``, results model compared
 ================  =================================================================
 
-The register port is specified in cycles of its own clock, so it must also work
-with ``cfg_clk`` below 200 MHz. The end of ``both_resets`` uses 6 ns for two
-reasons. A minimum core reset (5 ns) can then fall between two ``cfg_clk`` edges,
-and the core must still get SETTINGS back. The even ratio also keeps both
-crossings at one phase, where STATUS must still follow the core.
+``cfg_clk`` runs at 125 to 200 MHz, and the register port, which is specified in
+cycles of its own clock, must work across that range. The end of ``both_resets``
+uses 6 ns for two reasons. A minimum core reset (5 ns) can then fall between two
+``cfg_clk`` edges, and the core must still get SETTINGS back. The even ratio also
+keeps both crossings at one phase, where STATUS must still follow the core.
 
 Checks that the ports cannot show (no bank sees two accesses in one SRAM cycle, no
 tile requests without a grant, the fetch latency) are assertions in the RTL that
