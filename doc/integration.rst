@@ -108,8 +108,9 @@ How the views are made:
   one corner loaded, from the SDC without port drivers, because
   ``write_timing_model`` adds a driver's delay to every arc and, with several
   corners loaded, gives every view the slow clock-to-output. The views are written
-  in the flow's mode, in which ``scan_en`` is free and bounded by the shift period,
-  so they hold the functional arcs at 1.0 GHz and the scan arcs together. Arcs count
+  in the flow's mode without its ``scan_en`` exception, so they hold the functional
+  arcs at 1.0 GHz and plain checks of ``scan_en``, which the top times on the shift
+  clock. Arcs count
   from the clock pin. From commit 8a2f03d on, each setup and hold check of the
   tile's input pins is written again as a table over the data pin's transition (5
   to 320 ps) and the clock pin's (5 to 80 ps), with the SDC's 5% derates, since
@@ -256,9 +257,10 @@ the SRAMs, so the pins of a later run lie on the same edges and layers but not a
 the same points. The LEF of the run is the reference.
 
 The tile has every pin on its south edge on M5, with ``core_clk`` in the middle.
-Inside the top, the top keeps one M6 track in three over each tile as three
-horizontal bands for its buses (specification, section M6 over the tiles). That
-concerns only the top's own routing.
+Inside the top, the top keeps one M6 track in three over each tile as 17
+horizontal bands of 29 tracks between the tile's M6 strap pairs, 493 of its 1,464
+tracks, for its buses (specification, section M6 over the tiles). That concerns
+only the top's own routing.
 
 Power grid and bumps
 --------------------
@@ -384,8 +386,9 @@ synchronizer's first stage.
 - Every input but the clocks is driven by ``BUFx4_ASAP7_75t_R``, the clocks by
   ``BUFx8_ASAP7_75t_R``, and every output drives 5 fF. The SDC limits every
   transition in the block to 320 ps.
-- ``scan_en`` is held at 0 in func mode and at 1 in shift mode. Its own paths are
-  timed only in shift mode.
+- ``scan_en`` is held at 0 in func mode. In shift mode it is free, so its paths to
+  the scan flops, the clock gates and the tiles are timed, setup and hold, on the
+  10 ns shift clock with the 3,000 ps budget at both corners.
 
 The boundary registers are those of the current RTL (post-freeze changes,
 specification section RTL freeze):

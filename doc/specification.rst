@@ -584,12 +584,13 @@ M6 over the tiles
 ~~~~~~~~~~~~~~~~~
 
 The top keeps one M6 track in three over each tile for its buses. M6 is horizontal
-with a 64 nm pitch, so a tile of 81 um has about 1,265 tracks, and the top keeps
-about 420 of them (27 um). They are reserved as three horizontal bands of about 9 um,
-one in each third of the tile height, rather than every third track. Interleaved
-reservation would leave 0.160 um between reserved wires, so the tile's M6 straps
-could be only 0.032 um wide. With bands, the straps between the bands keep their
-full 0.288 um width.
+with a 64 nm pitch, so the tile's 93.690 um hold 1,464 tracks, and the top keeps at
+least 488 of them. The tile's M6 straps come in VDD and VSS pairs on a 5.4 um
+pitch, and a band of 29 tracks (1.856 um) is reserved midway in each of the 17 gaps
+between pairs, which gives 493 tracks or 33.7% of the height. The gaps below the
+first pair and above the last are too narrow for a band. Interleaved reservation
+would leave 0.160 um between reserved wires, so the tile's M6 straps could be only
+0.032 um wide. With bands, the straps keep their full 0.288 um width.
 
 Power
 -----
