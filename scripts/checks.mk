@@ -23,6 +23,10 @@ CHECK_FENCE_MAX = 0.5
 CHECK_SKEW_PS = 30
 # Limit from the requirements' fetch latency, request to first descriptor.
 CHECK_FETCH_MAX = 7
+# Rate limit from the specification, section Rate, at the ends of the accepted range
+# of contexts per tile.
+CHECK_RATE_MAX = 32
+CHECK_RATE_CONTEXTS = 4 8
 
 # Outputs of the context file's three read ports: R1 to issue, R2 to correlation and
 # R3 to soft-argmax.
@@ -33,10 +37,10 @@ CHECK_ABUT_UNITS = u_corr u_softargmax
 CHECK_ABUT_BAND = 1.08
 
 .PHONY: checks checks-bad check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
-  check-clocks-tile check-clocks-top check-fetch check-flat
+  check-clocks-tile check-clocks-top check-fetch check-rate check-flat
 
 checks: check-scan-tile check-scan-top check-x-reset check-vt-tile check-vt-top check-fence \
-  check-clocks-tile check-clocks-top check-fetch check-flat
+  check-clocks-tile check-clocks-top check-fetch check-rate check-flat
 
 # SCAN SHIFT
 check-scan-tile:
@@ -61,6 +65,13 @@ check-vt-top:
 # Measured in the bench's workload run on the RTL.
 check-fetch:
 	BUILD_DIR=$(CURDIR)/$(CHECKS)/fetch_latency FETCH_MAX=$(CHECK_FETCH_MAX) scripts/fetch_latency.sh
+
+# RATE AT OTHER CONTEXT COUNTS
+# The bench's workload run on copies of the RTL that differ only in the tile's default
+# CONTEXTS, one build folder a count (rate_contexts_N).
+check-rate:
+	BUILD_DIR=$(CURDIR)/$(CHECKS) RATE_MAX=$(CHECK_RATE_MAX) RATE_CONTEXTS="$(CHECK_RATE_CONTEXTS)" \
+	  scripts/rate_contexts.sh
 
 # CONTEXT-FILE PLACEMENT REPORT
 check_fence = FTK_FENCE_MAX=$(CHECK_FENCE_MAX) FTK_READ_PORTS="$(CHECK_READ_PORTS)" \
