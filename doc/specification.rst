@@ -394,7 +394,7 @@ run               covers
 ================  =================================================================
 ``workload``      full load, 512 tracks, four frames, model compared, prints
                   ``FIGURE cycles_per_track``; repeated on builds with
-                  ``CONTEXTS`` 4 and 8
+                  ``CONTEXTS`` 4 and 8 (``make check-rate``)
 ``edges``         tracks in rows 0 to 5 and 90 to 95 and columns 0 to 5 and 122 to
                   127, centers driven to the window edge, first frame after reset
                   with tracks in the top rows, model compared
@@ -694,7 +694,8 @@ Risks
   0.8%, 6 meets the limit with 0.7% to spare, and 8 sits on it. The schedule's
   tiles use about 4% more of their slots than the tile RTL does in its unit test,
   so the RTL may miss the rate at every ``CONTEXTS`` value. The bench's workload
-  run measures it at ``CONTEXTS`` 4, 6 and 8.
+  run measures it at ``CONTEXTS`` 6, and ``make check-rate`` at 4 and 8, where it
+  misses.
 - **Buses over the context file.** The read muxes and bypass drive the 128-bit
   template into correlation and the state into soft-argmax, with a third of M6
   taken by the top. The fence keeps the file compact, R2 and R3 leave on opposite
