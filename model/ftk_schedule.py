@@ -29,9 +29,10 @@ PASSES = 4
 # RULE SETS
 # rotation_skips_writes: the bank rotation advances only in read cycles.
 # dispatch_rows_ahead: bucket y is dispatched once rows up to y + this value are complete.
-# The two earlier sets are kept as the before figures of the rate record.
+# The earlier sets are kept as the before figures of the rate record.
 RULES = {
-    "current": {"rotation_skips_writes": True, "dispatch_rows_ahead": 0},
+    "current": {"rotation_skips_writes": True, "dispatch_rows_ahead": -1},
+    "row_y": {"rotation_skips_writes": True, "dispatch_rows_ahead": 0},
     "earlier": {"rotation_skips_writes": False, "dispatch_rows_ahead": 3},
     "earlier_rotation_held": {"rotation_skips_writes": True, "dispatch_rows_ahead": 3},
 }

@@ -134,7 +134,9 @@ module ftk_top_dispatch
   logic rows_ready;
   logic bucket_last;
 
-  assign rows_ready = walk_final || walk_rows_done > walk_bucket;
+  // Bucket y goes out once row y - 1 is complete, so its tracks load while row y
+  // arrives. Each tile fetches only rows that are complete (win_rows_done).
+  assign rows_ready = walk_final || walk_rows_done >= walk_bucket;
   assign bucket_last = walk_bucket == ROW_W'(BUCKET_HI);
 
   always_ff @(posedge clk) begin
