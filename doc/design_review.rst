@@ -72,9 +72,9 @@ Runs are those of the testbench (``+test=NAME``).
        no line in the rate budget.
      - serious
      - Dispatch before all 13 rows are resident, with the tile holding fetches of
-       incomplete rows (first once the coarse rows were complete, now once row
-       ``y`` is, see row S-1). Turnover is a line of the budget, and a cycle-level
-       schedule checks the budget before the RTL.
+       incomplete rows (first once the coarse rows were complete, then once row
+       ``y`` was, now once row ``y - 1`` is, see row S-1). Turnover is a line of
+       the budget, and a cycle-level schedule checks the budget before the RTL.
      - ``runs/schedule.txt``; ``workload`` at ``CONTEXTS`` 4, 6 and 8
    * - 6
      - A track at row 2 in the first frame after reset needed rows -4 to 8 and never
@@ -199,7 +199,9 @@ Runs are those of the testbench (``+test=NAME``).
        holds fetches of incomplete rows, and band protection is unchanged. The
        schedule then gives 32.26, 31.79 and 32.00 at ``CONTEXTS`` 4, 6 and 8, so
        ``CONTEXTS`` 4 still misses the rate by 0.8%, 6 meets it with 0.7% to spare
-       and 8 sits on it.
+       and 8 sits on it. The bench later gave 32.44, 31.97 and 32.06
+       (``make check-rate``), and dispatch moved to row ``y - 1``, which gives
+       32.32, 31.87 and 31.94. ``CONTEXTS`` 4 still misses the rate.
      - ``runs/schedule.rst``; ``workload`` (``FIGURE cycles_per_track``)
    * - P-1
      - The list heads were read by a binary bucket index through a mux tree of 29

@@ -34,7 +34,7 @@ rows ``y - 6`` to ``y + 6``, all inside the map.
   next pointers sit in the state SRAM. One list set is being walked and one list
   set per camera collects the tracks for that camera's next frame.
 - The dispatcher walks the arriving frame's buckets in row order. Bucket ``y`` is
-  dispatched once row ``y`` of the frame is complete, and once every track of the
+  dispatched once row ``y - 1`` of the frame is complete, and once every track of the
   older frame that can move into it (bucket ``y + 6`` or above it) has been written
   back. A track is loaded into a free context of a tile in three beats (``trk_in``).
 - In every read cycle the feeder gives each tile one bank, in a rotation that
@@ -226,27 +226,31 @@ the rules of this specification and gives, per tile and steady frame at
 ================================================================  ===========
 item                                                              cycles
 ================================================================  ===========
-fetch slots                                                       12,401.6
+fetch slots                                                       12,392
 band write cycles                                                 1,536
-slots with tracks loaded but no eligible fetch                    1,885.4
-slots with no track loaded                                        442.5
-steady frame                                                      16,265.5
+slots with tracks loaded but no eligible fetch                    1,996
+slots with no track loaded                                        254
+steady frame                                                      16,178
 ================================================================  ===========
 
 Over the whole run, from the first ``desc_sof`` to the last write-back of the
-2,048 track results, the schedule gives:
+2,048 track results, the schedule gives the figures below. The bench's workload
+run on the RTL (``FIGURE cycles_per_track``, at 4 and 8 by ``make check-rate``)
+stands beside them:
 
-========  ===============  ==========================
-CONTEXTS  cycles / track   against 65,536 allowed
-========  ===============  ==========================
-4         32.26            542 over
-6         31.79            427 spare
-8         32.00            6 over (steady frame 31.86)
-========  ===============  ==========================
+========  ===============  =============================  ==============
+CONTEXTS  cycles / track   against 65,536 allowed         bench, RTL
+========  ===============  =============================  ==============
+4         32.09            182 over                       32.32
+6         31.71            604 spare                      31.87
+8         32.14            280 over (steady frame 31.83)  31.94
+========  ===============  =============================  ==============
 
-The rate is therefore met only at the limit (section Risks). The remaining loss is
+The rate is therefore met only at the limit, and missed at ``CONTEXTS`` 4 (section
+Risks). The schedule and the RTL differ by up to 0.23 cycles per track, in both
+directions, so only the bench decides. The remaining loss is
 the band, which lets only a few tracks per tile run at once, and the input still
-stalls about 4,000 cycles a frame.
+stalls about 3,900 cycles a frame.
 
 Fetch pipeline
 --------------
@@ -697,13 +701,12 @@ workload run gives 31.97 cycles per track (fn_wb).
 Risks
 -----
 
-- **Rate.** The schedule gives 32.26, 31.79 and 32.00 cycles per track at
-  ``CONTEXTS`` 4, 6 and 8 against 32 (section Rate). ``CONTEXTS`` 4 misses by
-  0.8%, 6 meets the limit with 0.7% to spare, and 8 sits on it. The schedule's
-  tiles use about 4% more of their slots than the tile RTL does in its unit test,
-  so the RTL may miss the rate at every ``CONTEXTS`` value. The bench's workload
-  run measures it at ``CONTEXTS`` 6, and ``make check-rate`` at 4 and 8, where it
-  misses.
+- **Rate.** The bench's workload run gives 32.32, 31.87 and 31.94 cycles per
+  track at ``CONTEXTS`` 4, 6 and 8 against 32 (section Rate). ``CONTEXTS`` 4
+  misses by 1.0%, and 6 and 8 meet the limit with 0.4% and 0.2% to spare. With 4
+  the contexts limit the rate: the walker waits for a free context most of the
+  time, and the few loaded tracks often have no use for the granted bank. The
+  bench measures the rate at ``CONTEXTS`` 6, and ``make check-rate`` at 4 and 8.
 - **Buses over the context file.** The read muxes and bypass drive the 128-bit
   template into correlation and the state into soft-argmax, with a third of M6
   taken by the top. The fence keeps the file compact, R2 and R3 leave on opposite
@@ -739,5 +742,7 @@ fourth from the cycle-level schedule.
   through write cycles, each tile lost the same bank in every write cycle, and
   dispatching bucket ``y`` only with rows ``y - 3`` to ``y + 3`` complete kept few
   tracks in the tiles. The rotation now advances only in read cycles (section
-  Fetch pipeline) and bucket ``y`` is dispatched once row ``y`` is complete
-  (section Data flow).
+  Fetch pipeline) and bucket ``y`` is dispatched once row ``y - 1`` is complete
+  (section Data flow). The first fix dispatched at row ``y``, which left
+  ``CONTEXTS`` 8 at 32.06 cycles per track in the bench. A row earlier, each track
+  loads while its own row arrives, and 8 gives 31.94.

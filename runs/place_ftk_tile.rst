@@ -119,7 +119,33 @@ Open
 - No clock tree, timing repair, hold repair or routing has run. Hold at FF is
   positive only because clocks are ideal.
 - The M6 bands take 32.5 % of the height, slightly under a third, because the
-  gap above the last strap pair is too narrow for an 18th band.
+  gap above the last strap pair is too narrow for an 18th band. The bands were
+  widened later (section M6 share of a third).
 - The abstract written for the top (``build/ftk_tile/ftk_tile.lef`` and the
   per-corner Liberty) is of this placed, unrouted tile, so top-level figures that
   rest on it are estimates.
+
+M6 share of a third
+-------------------
+
+The requirements keep one M6 track in three over each tile for the top. The tile
+die is 93.690 um tall, 1,464 tracks at the 64 nm pitch, so a third is 488 tracks.
+The 17 bands of 28 tracks above kept 476 (32.5 % of the height), and the floorplan
+check let that pass, since its bar was 0.32.
+
+``flow/scripts/pdn_tile.tcl`` now divides a third of the die's tracks, rounded up,
+among the gaps between the M6 strap pairs that can hold a band, and rounds each
+band up to whole tracks. The bar of ``scripts/check_floorplan.tcl`` is one third of
+the height. Both were run on the tile's global placement (``3_3_gpl.odb``) of the
+commit before the change (969ccff) and of the build of 675ca6a (release 1.1
+candidate)::
+
+    969ccff   MISS M6 bands: 32.5 % of the height, not a third
+              check_floorplan ftk_tile: utilization 50.7 %, 6081 flops on chains, 1 misses
+    675ca6a   M6 bands                 17 of 29 tracks (1.856 um)
+              M6 tracks kept          493 of 1464
+              M6 kept free           33.7 % of the height
+              check_floorplan ftk_tile: utilization 50.7 %, 6081 flops on chains, 0 misses
+
+The first exited with status 1, the second with 0. The 17 extra tracks come out of
+the tile's own M6.

@@ -14,10 +14,12 @@ and Fetch pipeline):
 - The feeder's rotation advances only in read cycles. In read cycle ``r``, counted
   over read cycles only, tile ``i`` owns bank ``(r + i) mod 8``, and a write cycle
   grants no tile.
-- Bucket ``y`` is dispatched once row ``y`` of its frame is complete. The tile's
-  issue stage holds fetches of rows that are not yet complete.
+- Bucket ``y`` is dispatched once row ``y - 1`` of its frame is complete. The
+  tile's issue stage holds fetches of rows that are not yet complete.
 
-Two earlier rule sets are kept in the report as the before figures. ``earlier``
+Three earlier rule sets are kept in the report as the before figures. ``row_y``
+dispatches bucket ``y`` once row ``y`` is complete (section Band-limited
+concurrency), the rule that first met the budget. ``earlier``
 lets the rotation run on through write cycles and dispatches bucket ``y`` once rows
 ``y - 3`` to ``y + 3`` are complete. ``earlier_rotation_held`` changes only the
 rotation.
@@ -57,9 +59,28 @@ upper rows while the lower ones arrive. Dispatch stays in row order and the band
 protection is unchanged, so the argument against deadlock still holds::
 
   rules                  CONTEXTS  run cyc  run /trk   spare    frame frame/trk    fetch    write  idle ctx idle empty in stall
-  current                       4    66078    32.265    -542    16452     32.13    12391     1536      2084        442     4164
-  current                       6    65109    31.792    +427    16266     31.77    12402     1536      1885        442     3978
-  current                       8    65542    32.003      -6    16312     31.86    12368     1536      1961        446     4024
+  row_y                         4    66078    32.265    -542    16452     32.13    12391     1536      2084        442     4164
+  row_y                         6    65109    31.792    +427    16266     31.77    12402     1536      1885        442     3978
+  row_y                         8    65542    32.003      -6    16312     31.86    12368     1536      1961        446     4024
+
+Dispatch a row earlier
+----------------------
+
+On the RTL the bench's workload run gave 32.44, 31.97 and 32.06 cycles per track
+at ``CONTEXTS`` 4, 6 and 8 with the row ``y`` rule (``make check-rate``, own checks
+record, section Rate at 4 and 8 contexts). With 8 contexts only about five were
+loaded, since each track waited for its own row. Dispatching bucket ``y`` once row
+``y - 1`` is complete loads a track while its row arrives. The schedule and the
+bench then give::
+
+  current                       4    65718    32.089    -182    16396     32.02    12415     1536      2168        278     4108
+  current                       6    64932    31.705    +604    16178     31.60    12392     1536      1996        254     3890
+  current                       8    65816    32.137    -280    16298     31.83    12328     1536      2051        383     4010
+
+  bench (RTL, commit d7e3e86)   4: 32.32   6: 31.87   8: 31.94
+
+The schedule reads 8 as worse and the bench as better, so the two differ by up to
+0.23 cycles per track in both directions. Only the bench decides.
 
 Before and after
 ----------------
@@ -73,9 +94,12 @@ earlier (before)           8         43.42              -23,382       22,350
 earlier, rotation held     4         34.21              -4,520        17,640
 earlier, rotation held     6         34.62              -5,359        17,837
 earlier, rotation held     8         34.62              -5,371        17,837
-current (after)            4         32.26              -542          16,452
-current (after)            6         31.79              +427          16,266
-current (after)            8         32.00              -6            16,312
+row y                      4         32.26              -542          16,452
+row y                      6         31.79              +427          16,266
+row y                      8         32.00              -6            16,312
+current (after)            4         32.09              -182          16,396
+current (after)            6         31.71              +604          16,178
+current (after)            8         32.14              -280          16,298
 =========================  ========  =================  ============  ============
 
 Cycles per track run from the first ``desc_sof`` to the last write-back of the
@@ -83,13 +107,16 @@ fourth frame, divided by the 2,048 track results. The spare cycles are the
 65,536 cycles that 32 per track allow, less the run. The steady frame is the input
 start of frame 1 to that of frame 3, divided by two, against 16,384 allowed.
 
-With the current rules the rate is met only at the limit:
+With the row ``y`` rule the schedule met the rate only at the limit:
 
-- ``CONTEXTS`` 4 misses it by a small margin, 32.26 cycles per track (542 cycles
+- ``CONTEXTS`` 4 missed it by a small margin, 32.26 cycles per track (542 cycles
   over, 0.8%).
-- ``CONTEXTS`` 6 meets it with 427 cycles to spare (31.79, 0.7%).
-- ``CONTEXTS`` 8 meets it on the steady frame (31.86) and lands on it over the
+- ``CONTEXTS`` 6 met it with 427 cycles to spare (31.79, 0.7%).
+- ``CONTEXTS`` 8 met it on the steady frame (31.86) and landed on it over the
   whole run (32.003, 6 cycles over).
+
+With the current rule the schedule gives 32.09, 31.71 and 32.14, and the bench
+32.32, 31.87 and 31.94.
 
 The bench's ``FIGURE cycles_per_track`` stops at the last FRAME_END word, a few
 cycles after the last write-back, so it will read slightly higher than these

@@ -35,10 +35,12 @@ both levels included. The own checks and the hand-off views were run on that bui
 from later commits whose changes to the release's files are a check script and a
 view script (runs/release_1_0.rst); no flow stage that made the databases changed.
 
-The rate check added since (`make check-rate`) runs the workload on the release's
-RTL, which has not changed, with 4 and with 8 contexts per tile. It fails at both,
-32.44 and 32.06 cycles per track against 32, and stands open in `signoff/pending`
-(Own checks record, section Rate at 4 and 8 contexts).
+The rate check added since (`make check-rate`) runs the workload with 4 and with 8
+contexts per tile. On the release's RTL it fails at both, 32.44 and 32.06 cycles
+per track against 32. The dispatcher now sends bucket y once row y - 1 is complete
+(commit d7e3e86, not in release 1.0), which gives 32.32, 31.87 and 31.94 at 4, 6
+and 8 contexts. The miss at 4 stands open in `signoff/pending` (Own checks record,
+section Rate at 4 and 8 contexts).
 
 A boundary clock ECO, a scripted stage that swaps clock cells between threshold
 flavours on the routed top, takes release 1.0's database to 28.7 ps at SS and 28.2
@@ -60,7 +62,7 @@ row names another run; runs are described in `runs/README.rst`.
 | core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +17.3 ps; top: +4.9 ps (+42.8 at TT, +56.4 at FF); TNS 0 at both | release 1.0 |
 | core_clk hold | no violation | tile: +8.6 ps at FF; top: +8.6 ps at FF, +25.5 ps at SS | release 1.0 |
 | cfg_clk | 200 MHz | top: +2,322.7 ps at SS; the crossings' bounded paths at least +711.5 ps | release 1.0 |
-| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6; 32.44 at 4 and 32.06 at 8 (fail) | bench run test=workload, release 1.0; `make check-rate` |
+| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 (32.44 at 4 and 32.06 at 8 fail); RTL of d7e3e86: 31.87 at 6, 31.94 at 8, 32.32 at 4 (fails) | bench run test=workload, release 1.0; `make check-rate` at d7e3e86 |
 | bench runs | all pass, under 40 s together | all pass at both levels, 28.5 s (top) and 27.4 s (tile); 43.9 s once under heavy load | release 1.0; final_top |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | release 1.0; runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | release 1.0 |
@@ -84,9 +86,10 @@ Open items, each with its figure and cause, stand in `signoff/pending`.
 
 ## Known weaknesses
 
-- The rate sits at 31.97 cycles per track against 32 with 6 contexts per tile, so
-  any added cycle in the issue or dispatch path can break it. The workload run fails
-  above 32. With 4 or 8 contexts the rate is missed.
+- The rate sits at 31.87 cycles per track against 32 with 6 contexts per tile and
+  31.94 with 8 (RTL of d7e3e86), so any added cycle in the issue or dispatch path
+  can break it. The workload run fails above 32. With 4 contexts the rate is
+  missed (32.32).
 - The bench runs take 27.4 to 31.7 s on a quiet machine (28.5 s at the top in
   release 1.0's sign-off run) and 43.9 s under heavy load, against the 40 s budget.
 - Hold-buffer ECOs on the routed top are not in the flow: the router's first three
