@@ -67,22 +67,19 @@ ci-flow-top: synth-top
 # later ones, nor a failing check the other checks (-k), and the target fails at
 # the end if any step failed. The top's synthesis runs beside the tile's flow, and
 # the top's flow beside the tile's sign-off run, since neither reads the other's
-# results. The top's boundary clock ECO reads the parasitics of the top's first
-# sign-off run and the tile's clock figures, and the top is signed off again on the
-# patched database (flow/top.mk, BOUNDARY CLOCK ECO).
+# results. The top's boundary clock ECO reads sign-off's SS parasitics of the routed
+# top, from a run of the parasitics check alone, and the tile's clock figures
+# (flow/top.mk, BOUNDARY CLOCK ECO). The ECO swaps cells of the same footprint and
+# moves no wire, so the project's checks read those parasitics too and run beside
+# the top's sign-off run on the patched database.
 signoff:
 	status=0; \
 	$(MAKE) -j 2 gds-tile synth-top || status=1; \
-	$(MAKE) -j 2 signoff-tile signoff-top-first || status=1; \
-	{ $(MAKE) check-clocks-tile && $(MAKE) eco-clock-top && $(MAKE) signoff-top; } || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -j 2 signoff-tile parasitics-top || status=1; \
+	{ $(MAKE) check-clocks-tile && $(MAKE) eco-clock-top && $(MAKE) gds-top; } || status=1; \
+	$(MAKE) -k -j 2 signoff-top checks CHECK_TOP_SPEF_DIR=$(TOP_PARASITICS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
-
-.PHONY: signoff-top-first
-signoff-top-first:
-	$(MAKE) views-tile
-	$(MAKE) signoff-top
 
 clean:
 	rm -rf build/*

@@ -1,4 +1,4 @@
-.PHONY: synth-top place-top cts-top route-top bumps-top gds-top signoff-top eco-clock-top
+.PHONY: synth-top place-top cts-top route-top bumps-top gds-top signoff-top eco-clock-top parasitics-top
 
 # TOP
 TOP = $(FTK_BUILD)/ftk_top
@@ -108,9 +108,9 @@ $(TOP)/final.odb: $(TOP)/5_3_eco.odb flow/scripts/final_top.tcl
 route-top: $(TOP)/final.odb
 
 # BOUNDARY CLOCK ECO
-# A stage on a routed top that sign-off has run on, which make signoff runs after
-# the top's first sign-off (flow/scripts/eco_clock_top.tcl). It reads sign-off's SS
-# parasitics of that database and the tile's clock figures at SS (make
+# A stage on the routed top, which make signoff runs after the top's GDS
+# (flow/scripts/eco_clock_top.tcl). It reads sign-off's SS parasitics of that
+# database (make parasitics-top) and the tile's clock figures at SS (make
 # check-clocks-tile), and swaps clock cells between flavours in the ECO's database
 # in place; make gds-top then writes the final database and GDS again, and sign-off
 # and check-clocks-top judge them. The trunk's row stage goes to RVT with the tiles'
@@ -118,7 +118,7 @@ route-top: $(TOP)/final.odb
 # at FF too far on release 1.0's database (runs/route_ftk_top.rst, section
 # clock_eco).
 ECO_CLOCK_DB ?= $(TOP)/5_3_eco.odb
-ECO_CLOCK_SPEF ?= $(FTK_BUILD)/signoff/ftk_top/parasitics/SS.spef
+ECO_CLOCK_SPEF ?= $(TOP_PARASITICS)/SS.spef
 ECO_CLOCK_TILE_FIGURES ?= $(FTK_BUILD)/checks/clocks_ftk_tile_slow.txt
 ECO_CLOCK_MARGIN = 3
 ECO_CLOCK_TRUNK = clock_leaf_* clock_trunk_upper clock_trunk_lower
@@ -152,5 +152,14 @@ $(TOP)/final.gds: $(TOP)/final.odb $(FTK_TILE)/final.gds
 gds-top: $(TOP)/final.gds
 
 # SIGN-OFF
+# Sign-off's extraction of the routed top alone, for the boundary clock ECO and the
+# project's checks.
+TOP_PARASITICS_RUN = $(FTK_BUILD)/signoff/ftk_top_parasitics
+TOP_PARASITICS = $(TOP_PARASITICS_RUN)/parasitics
+
+parasitics-top: views-tile
+	$(MAKE) gds-top bumps-top
+	$(SIGNOFF) run signoff/ftk_top.toml --only parasitics -j $(FTK_SIGNOFF_THREADS_ftk_top) --out $(TOP_PARASITICS_RUN)
+
 signoff-top: $(TOP)/final.gds signoff/ftk_top.bumps.toml
 	$(SIGNOFF) run signoff/ftk_top.toml -j $(FTK_SIGNOFF_THREADS_ftk_top) --out $(FTK_BUILD)/signoff/ftk_top --record

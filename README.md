@@ -213,10 +213,11 @@ The step times are in the CI time record in `runs/`.
     make signoff
 
 rebuilds every level from a clean checkout to GDS (the tile, its views, then the top),
-runs the sign-off command on each, runs the top's boundary clock ECO (`make
-eco-clock-top`, which swaps clock cells between threshold flavours on the parasitics
-of the top's first sign-off run) and signs the top off again, and then runs the
-project's own checks (`make checks`):
+runs the sign-off command on the tile, runs the top's boundary clock ECO (`make
+eco-clock-top`, which swaps clock cells between threshold flavours on sign-off's
+parasitics of the routed top, from `make parasitics-top`), and then runs the sign-off
+command on the top beside the project's own checks (`make checks`), which read the
+same parasitics:
 the scan shift through every chain, the four-state simulation after reset, the Vt mix,
 utilization, insertion delay and boundary skew, the context-file placement report, the
 fetch latency, the workload rate with 4 and with 8 contexts per tile, and flat timing
