@@ -137,7 +137,7 @@ BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
-  check-bad-clocks-top check-bad-fetch check-bad-flat check-bad-floorplan check-bad-early-sof \
+  check-bad-clocks-top check-bad-fetch check-bad-rate check-bad-flat check-bad-floorplan check-bad-early-sof \
   check-bad-handoff check-bad-tile-ready check-bad-dispatch-ready check-bad-writeback-ready
 
 check-bad-scan:
@@ -152,6 +152,15 @@ check-bad-fetch:
 	patch -d $(BAD)/fetch -p1 < tests/cases/checks/fetch_three_repeaters.patch
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/fetch/build FETCH_MAX=$(CHECK_FETCH_MAX) scripts/fetch_latency.sh $(BAD)/fetch,\
 	  $(BAD)/fetch.log,^FETCH-LATENCY FAIL: 8 cycles)
+
+# The workload run at the default count with its figure line renamed, so the script
+# finds no figure.
+check-bad-rate:
+	rm -rf $(BAD)/rate && mkdir -p $(BAD)/rate
+	cp -r rtl designs tb tests $(BAD)/rate/
+	patch -d $(BAD)/rate -p1 < tests/cases/checks/rate_figure_renamed.patch
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/rate/build RATE_MAX=$(CHECK_RATE_MAX) RATE_CONTEXTS=6 scripts/rate_contexts.sh $(BAD)/rate,\
+	  $(BAD)/rate.log,^RATE-CONTEXTS FAIL: no figure in the workload run at CONTEXTS 6)
 
 # The bench's early_sof run with frame 5 held back until frame 4 has closed, so the case
 # no longer has three frames open.

@@ -222,8 +222,8 @@ the scan shift through every chain, the four-state simulation after reset, the V
 utilization, insertion delay and boundary skew, the context-file placement report, the
 fetch latency, the workload rate with 4 and with 8 contexts per tile, and flat timing
 across both levels. It takes several hours.
-`make checks-bad` runs each own check but the rate check once on a faulty input and
-fails unless every such check fails. `runs/checks.rst` records what each check measured.
+`make checks-bad` runs each own check once on a faulty input and fails unless every
+check fails. `runs/checks.rst` records what each check measured.
 
 ## Hand-off views
 
