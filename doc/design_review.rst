@@ -72,9 +72,9 @@ Runs are those of the testbench (``+test=NAME``).
        no line in the rate budget.
      - serious
      - Dispatch before all 13 rows are resident, with the tile holding fetches of
-       incomplete rows (first once the coarse rows were complete, then once row
-       ``y`` was, now once row ``y - 1`` is, see row S-1). Turnover is a line of
-       the budget, and a cycle-level schedule checks the budget before the RTL.
+       incomplete rows (once row ``y - 1`` is complete, see row S-1). Turnover is
+       a line of the budget, and a cycle-level schedule checks the budget before
+       the RTL.
      - ``runs/schedule.txt``; ``workload`` at ``CONTEXTS`` 4, 6 and 8
    * - 6
      - A track at row 2 in the first frame after reset needed rows -4 to 8 and never
@@ -195,13 +195,10 @@ Runs are those of the testbench (``+test=NAME``).
      - serious
      - The rotation counter advances only in read cycles, so in read cycle ``r``
        tile ``i`` owns bank ``(r + i) mod 8`` and a write cycle grants no tile.
-       Bucket ``y`` is dispatched once row ``y`` is complete, the tile's issue stage
-       holds fetches of incomplete rows, and band protection is unchanged. The
-       schedule then gives 32.26, 31.79 and 32.00 at ``CONTEXTS`` 4, 6 and 8, so
-       ``CONTEXTS`` 4 still misses the rate by 0.8%, 6 meets it with 0.7% to spare
-       and 8 sits on it. The bench later gave 32.44, 31.97 and 32.06
-       (``make check-rate``), and dispatch moved to row ``y - 1``, which gives
-       32.32, 31.87 and 31.94. ``CONTEXTS`` 4 still misses the rate.
+       Bucket ``y`` is dispatched once row ``y - 1`` is complete, the tile's issue
+       stage holds fetches of incomplete rows, and band protection is unchanged.
+       The bench gives 32.32, 31.87 and 31.94 cycles per track at ``CONTEXTS`` 4,
+       6 and 8, so ``CONTEXTS`` 4 misses the rate by 1.0% and 6 and 8 meet it.
      - ``runs/schedule.rst``; ``workload`` (``FIGURE cycles_per_track``)
    * - P-1
      - The list heads were read by a binary bucket index through a mux tree of 29

@@ -698,6 +698,12 @@ in every cycle of its ready, and ``make checks-bad`` breaks it once with a tile 
 lowers valid for a cycle after each beat taken. The ports see no change, and the
 workload run gives 31.97 cycles per track (fn_wb).
 
+The workload run with 8 contexts per tile (``make check-rate``) then missed the
+rate, because each track waited in a context for its own row. The dispatcher now
+sends bucket ``y`` once row ``y - 1`` is complete, a change of one comparison. The
+tiles fetch only complete rows, so the results and the ports' rules are unchanged,
+and the rate figures are those of section Rate.
+
 Risks
 -----
 
@@ -743,6 +749,4 @@ fourth from the cycle-level schedule.
   dispatching bucket ``y`` only with rows ``y - 3`` to ``y + 3`` complete kept few
   tracks in the tiles. The rotation now advances only in read cycles (section
   Fetch pipeline) and bucket ``y`` is dispatched once row ``y - 1`` is complete
-  (section Data flow). The first fix dispatched at row ``y``, which left
-  ``CONTEXTS`` 8 at 32.06 cycles per track in the bench. A row earlier, each track
-  loads while its own row arrives, and 8 gives 31.94.
+  (section Data flow), so each track loads while its own row arrives.
