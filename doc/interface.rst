@@ -248,10 +248,11 @@ does it gets the advanced generation. A DROP naming the old generation is ignore
 in both cases.
 
 **DROP against a track in flight.** The DROP flag is held apart from the stored
-state, so a write-back cannot erase it. A DROP accepted while the track is in a
-tile is seen by that track's write-back, which gives DROPPED with the stored state
-in the current frame. A DROP accepted near the write-back may instead be seen at
-the track's next walk, so that the track gives its normal result in this frame and
+state, so a write-back cannot erase it. A DROP whose beat transfers at least 18
+``core_clk`` cycles before the track's result word of a frame is first offered on
+``res_data``, with ``res_ready`` high through those cycles, gives DROPPED with the
+stored state in that frame. A DROP that transfers later may instead be seen at the
+track's next walk, so that the track gives its normal result in this frame and
 DROPPED in the next frame of its camera. When the normal result is LOST the id is
 freed and the late DROP is ignored. Either way the track gives exactly one word per
 frame.
