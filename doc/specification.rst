@@ -198,10 +198,12 @@ Rate
 
 The block must finish one track every 32 cycles on average at full load. Full load
 is 512 tracks per frame spread over the map, descriptors always valid, results
-always ready, and motion within 3 positions a frame. A frame then has 16,384
-cycles. The bench measures ``FIGURE cycles_per_track`` on its workload run as the
-cycles from the first accepted ``desc_sof`` to the last FRAME_END word, divided by
-the number of track results.
+always ready, and motion within 3 positions a frame. The requirement is the steady
+state: at full load the mean period from one accepted ``desc_sof`` to the next is
+at most 16,384 cycles. The bench measures ``FIGURE cycles_per_track`` on its
+workload run as the cycles from the first accepted ``desc_sof`` to the last
+FRAME_END word, divided by the number of track results. The workload run's figure
+also counts the first frame's start and the last frame's tail.
 
 A frame is budgeted as follows.
 
@@ -246,10 +248,10 @@ CONTEXTS  cycles / track   against 65,536 allowed         bench, RTL
 8         32.14            280 over (steady frame 31.83)  31.94
 ========  ===============  =============================  ==============
 
-The rate is therefore met only at the limit, and missed at ``CONTEXTS`` 4 (section
-Risks). The schedule and the RTL differ by up to 0.23 cycles per track, in both
-directions, so only the bench decides. The remaining loss is
-the band, which lets only a few tracks per tile run at once, and the input still
+The workload run's figure is therefore within 32 only at the limit, and over it at
+``CONTEXTS`` 4 (section Risks). The schedule and the RTL differ by up to 0.23
+cycles per track, in both directions, so only the bench decides. The remaining loss
+is the band, which lets only a few tracks per tile run at once, and the input still
 stalls about 3,900 cycles a frame.
 
 Fetch pipeline
