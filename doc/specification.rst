@@ -95,6 +95,91 @@ Read port R1 feeds issue, R2 the correlation operand and R3 the soft-argmax stat
 Write ports W1 to W3 serve issue, accumulation and pass end, and load and unload
 share them.
 
+Tile ports
+~~~~~~~~~~
+
+Every port of the tile is on ``core_clk``. The window fetch has no handshake. The
+tile requests only in a slot it was granted and takes the data at a fixed latency
+(section Fetch pipeline).
+
+==================  ===  =====  ============================================================
+port                dir  width  use
+==================  ===  =====  ============================================================
+``core_clk``        in   1      clock
+``core_rst_n``      in   1      active low from the top's reset fan-out, registered once in
+                                the tile and used as a synchronous reset
+``param_hash_t``    in   7      HASH_T of the active settings
+``param_sm``        in   5      SM of the active settings
+``param_blend``     in   3      BLEND of the active settings
+``param_loss``      in   8      LOSS of the active settings
+``win_slot_valid``  in   1      grant of a read slot, three cycles ahead of its request
+``win_slot_bank``   in   3      bank of the granted slot
+``win_req_valid``   out  1      fetch request, only three cycles after a grant
+``win_req_addr``    out  8      band word in the granted bank, [7:4] row mod 16 and
+                                [3:0] x >> 3
+``win_data_valid``  in   1      high exactly four cycles after ``win_req_valid``
+``win_data``        in   128    descriptor of that request
+``win_rows_frame``  in   6      frame being written to the band buffer
+``win_rows_done``   in   7      rows of that frame that are complete, from row 0
+``win_rows_final``  in   1      that frame has ended early
+``trk_in_valid``    in   1      track load
+``trk_in_ready``    out  1
+``trk_in_data``     in   64
+``trk_in_last``     in   1      high on the third beat
+``trk_out_valid``   out  1      track unload
+``trk_out_ready``   in   1
+``trk_out_data``    out  64
+``trk_out_last``    out  1      high on the third beat
+``scan_en``         in   1      shift enable
+``scan_in``         in   2      chains 2i and 2i+1 of the top in tile i, stitched after
+                                synthesis
+``scan_out``        out  2
+==================  ===  =====  ============================================================
+
+A load and an unload are three beats each. Beat 0 carries the track fields below,
+and beats 1 and 2 carry template lanes 0 to 7 and 8 to 15 (template bits [63:0] and
+[127:64]).
+
+=======  ==============================  ============================================
+bits     load, beat 0                    unload, beat 0
+=======  ==============================  ============================================
+[63:55]  id                              id as loaded
+[54:51]  generation                      generation as loaded
+[50:45]  frame number                    frame number as loaded
+[44:42]  ignored (0 from the top)        status, 0 OK, 1 LOST or 3 SKIPPED
+[41:40]  camera                          camera as loaded
+[39:34]  ignored (0 from the top)        0
+[33:26]  stored confidence               new confidence, or as loaded for SKIPPED
+[25:13]  stored y, Q7.6                  new y, or as loaded for SKIPPED
+[12:0]   stored x, Q7.6                  new x, or as loaded for SKIPPED
+=======  ==============================  ============================================
+
+The tile derives the start center from the loaded position and compares the frame
+number with ``win_rows_frame``. It only returns the other fields. An unload carries
+the blended template for OK and the loaded one for LOST and SKIPPED.
+
+A track reads a window row only once the row is complete. For a track whose frame
+number equals ``win_rows_frame`` these are the map rows below ``win_rows_done``. A
+track of the frame before ``win_rows_frame`` (modulo 64) may read every row, and
+the top never leaves a track of an older frame in a tile. ``win_rows_final`` marks
+the frame ``win_rows_frame`` as ended early, and ``win_rows_done`` then no longer
+changes. A track of that frame whose current window needs a row at or beyond
+``win_rows_done`` is aborted and, once its fetches in flight have returned, is
+unloaded as SKIPPED. The top keeps ``win_rows_frame`` on an ended frame until every
+track of it has been unloaded.
+
+A load takes the lowest free context with its first beat, and that context stops
+being free two cycles later. ``trk_in_ready`` is registered. It stays high from the
+first beat of a load to the last, and otherwise it is high in the cycle after one in
+which a context was free, so it can fall only in the cycle after a last beat.
+
+Finished contexts are unloaded one at a time, the lowest first. The tile holds each
+beat until it is taken and loads the next one in that cycle, so under a steady
+``trk_out_ready`` the beats come in consecutive cycles. A context is freed when its
+third beat is loaded for output, in the cycle in which the second beat transfers.
+It is therefore free from the cycle in which the third beat is first offered, before
+the top has taken that beat, and a low ``trk_in_ready`` rises in the next cycle.
+
 Numbers
 -------
 
