@@ -78,3 +78,6 @@ export FTK_HOLD_MARGIN = 10
 # block alone.
 export FTK_ECO_SETUP_TARGET = 10
 export FTK_ECO_HOLD_TARGET = 10
+# Pins over the slew target get a faster driver, since sign-off reads the same slew
+# as the flow's extraction and holds every pin to 320 ps.
+export FTK_ECO_SLEW_TARGET = 300

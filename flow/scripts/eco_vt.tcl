@@ -418,8 +418,8 @@ while {$swaps < $max_swaps} {
 }
 
 # SLEW
-# Pins over FTK_ECO_SLEW_TARGET ps (unset in the tile) get a faster driver: the
-# net's driving cell goes one flavour faster, which drives the same wire harder. In
+# Pins over FTK_ECO_SLEW_TARGET ps get a faster driver: the net's driving cell goes
+# one flavour faster, which drives the same wire harder. In
 # route_top_6 an RVT BUFx2 in the write-back drove 37 fF to 20 loads, four of them
 # 106 um away, at 342.6 ps in sign-off. A swap stays only if the pin's slew falls
 # and the worst hold stays at least min(before, target).
