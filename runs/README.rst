@@ -54,6 +54,9 @@ release2_tile   ftk_tile  sign-off    +17.3      0         +8.6   0         0   
 release2_top    ftk_top   sign-off    +4.9       0         +8.6   0         0      10,959 um2, 54%
 clock_eco_1     ftk_top   partial     -8.3       -0.029    \-     \-        \-     10,959 um2, 54%
 clock_eco_2     ftk_top   sign-off    +3.2       0         +7.5   0         0      10,959 um2, 54%
+rel11_tile_1    ftk_tile  sign-off    +22.8      0         +10.0  0         0      5,886 um2, 59%
+rel11_tile      ftk_tile  sign-off    +22.8      0         +10.0  0         0      5,886 um2, 59%
+rel11_top       ftk_top   clock tree  -24.3      -0.024    +9.3   \-        \-     110,877 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -247,6 +250,13 @@ clock_eco_2     ftk_top   sign-off    +3.2       0         +7.5   0         0   
   hold, clock_eco_2 ends in SIGNOFF PASS, and ``check-clocks-top`` passes on it at
   both corners (28.7 and 28.2 ps), as does flat timing (``route_ftk_top.rst``,
   section clock_eco).
+- rel11_tile_1, rel11_tile and rel11_top are the release 1.1 build, a ``make
+  signoff`` from a clean checkout with the tile's wider M6 bands, ``scan_en``
+  timed in shift mode and the one-row dispatch lead. The tile's first sign-off run
+  failed ``electrical`` on six pins up to 325.9 ps against 320. The tile's ECO now
+  has a slew target, and rel11_tile, the same routed tile after it, ends in
+  SIGNOFF PASS. rel11_top is that build's top at its clock-tree stage
+  (``release_1_1.rst``).
 
 Records
 -------
@@ -270,6 +280,8 @@ Records
   valid, against cts_top_4's tree-stage paths (fn_wb).
 - ``signoff.csv``: the main figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
+- ``release_1_1.rst``: the release 1.1 build, with the tile signed off and the
+  top's first stages.
 - ``release_1_0.rst``: the runs of ``make signoff`` from a clean checkout: 1b6e784
   (both levels sign off) and 2b18b58 (with stage times, verdicts, the own checks
   and the hand-off, against route_top_6).

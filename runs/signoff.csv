@@ -1,17 +1,17 @@
 name,figure,value
-ftk_tile,bench_cycles_per_track,31.97
-ftk_tile,cell_area_um2,5886.73
+ftk_tile,bench_cycles_per_track,31.87
+ftk_tile,cell_area_um2,5885.65
 ftk_tile,core_area_um2,10068.1
 ftk_tile,die_area_um2,10508.1
 ftk_tile,excepted_endpoints,0
-ftk_tile,exceptions,2
-ftk_tile,hold_slack_ns,0.008623
+ftk_tile,exceptions,1
+ftk_tile,hold_slack_ns,0.010011
 ftk_tile,period_ns,1
-ftk_tile,power_mw,11.7695
-ftk_tile,setup_slack_ns,0.017325
+ftk_tile,power_mw,11.7629
+ftk_tile,setup_slack_ns,0.022778
 ftk_tile,synth_cells,35580
-ftk_tile,timed_endpoints,24564
-ftk_tile,wire_length_um,228927
+ftk_tile,timed_endpoints,30687
+ftk_tile,wire_length_um,228959
 ftk_top,bench_cycles_per_track,31.97
 ftk_top,cell_area_um2,10959.2
 ftk_top,core_area_um2,204544

@@ -35,12 +35,29 @@ both levels included. The own checks and the hand-off views were run on that bui
 from later commits whose changes to the release's files are a check script and a
 view script (runs/release_1_0.rst); no flow stage that made the databases changed.
 
-The rate check added since (`make check-rate`) runs the workload with 4 and with 8
-contexts per tile. On the release's RTL it fails at both, 32.44 and 32.06 cycles
-per track against 32. The dispatcher now sends bucket y once row y - 1 is complete
-(commit d7e3e86, not in release 1.0), which gives 32.32, 31.87 and 31.94 at 4, 6
-and 8 contexts. The miss at 4 stands open in `signoff/pending` (Own checks record,
-section Rate at 4 and 8 contexts).
+Release 1.0 misses three requirements that its sign-off and checks did not show:
+
+- Its tile keeps 476 of its 1,464 M6 tracks for the top (32.5 %), against one in
+  three, and the floorplan check's bar was then 0.32.
+- Sign-off held `scan_en` constant in both modes, so its paths to the scan flops,
+  clock gates and tiles were never timed.
+- The workload rate with 4 and with 8 contexts per tile, which the requirements
+  accept, is 32.44 and 32.06 cycles per track against 32 (`make check-rate`).
+
+The current RTL and flow mend the first two and the rate at 8: the tile keeps 493
+tracks (33.7 %) and the check's bar is one third, shift mode times `scan_en` with
+its port budget at both corners and both levels, and the dispatcher sends bucket y
+once row y - 1 is complete (31.87 and 31.94 cycles per track at 6 and 8). The rate
+at 4 contexts stays missed at 32.32 and stands open in `signoff/pending` (Own checks
+record, section Rate at 4 and 8 contexts).
+
+These changes go through the layout in the release 1.1 build (runs/release_1_1.rst),
+a `make signoff` from a clean checkout. Its tile is routed and signed off: SIGNOFF PASS with 26 checks (setup +22.8 ps at
+SS, hold +10.0 ps at FF), after a slew ECO that the first sign-off run called for,
+and the tile's own checks pass but for the rate at 4 contexts. The top's flow had
+reached global routing when this was written; its sign-off, the checks that read it
+and the hand-off of that build are still to come, so release 1.0 remains the
+signed-off release.
 
 A boundary clock ECO, a scripted stage that swaps clock cells between threshold
 flavours on the routed top, takes release 1.0's database to 28.7 ps at SS and 28.2
@@ -55,12 +72,14 @@ typical-only SRAM views and on the tile's timing views, and are estimates.
 
 Figures come from release 1.0's build (commit 1b6e784): the make's sign-off runs
 of each level, and `make checks` on its databases (runs/release_1_0.rst), unless a
-row names another run; runs are described in `runs/README.rst`.
+row names another run; runs are described in `runs/README.rst`. The release 1.1
+build's figures are of its tile, the only level signed off on it so far
+(runs/release_1_1.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +17.3 ps; top: +4.9 ps (+42.8 at TT, +56.4 at FF); TNS 0 at both | release 1.0 |
-| core_clk hold | no violation | tile: +8.6 ps at FF; top: +8.6 ps at FF, +25.5 ps at SS | release 1.0 |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +17.3 ps; top: +4.9 ps (+42.8 at TT, +56.4 at FF); TNS 0 at both; release 1.1 build, tile: +22.8 ps | release 1.0; release 1.1 build |
+| core_clk hold | no violation | tile: +8.6 ps at FF; top: +8.6 ps at FF, +25.5 ps at SS; release 1.1 build, tile: +10.0 ps at FF | release 1.0; release 1.1 build |
 | cfg_clk | 200 MHz | top: +2,322.7 ps at SS; the crossings' bounded paths at least +711.5 ps | release 1.0 |
 | sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 (32.44 at 4 and 32.06 at 8 fail); RTL of d7e3e86: 31.87 at 6, 31.94 at 8, 32.32 at 4 (fails) | bench run test=workload, release 1.0; `make check-rate` at d7e3e86 |
 | bench runs | all pass, under 40 s together | all pass at both levels, 28.5 s (top) and 27.4 s (tile); 43.9 s once under heavy load | release 1.0; final_top |
@@ -73,11 +92,13 @@ row names another run; runs are described in `runs/README.rst`.
 | SLVT share, each level | at most 28% | tile 13.6%; top 28 of 72,787 cells (the ECO's swaps) | release 1.0 (`make check-vt-tile`, `make check-vt-top`) |
 | static IR drop | 0.8% tile, 1.7% top | tile 0.24% (VDD), 0.22% (VSS); top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | release 1.0 |
 | DRC and LVS | clean | 0 judged markers and LVS passes at both levels | release 1.0 |
-| clock slew at TT | at most 60 ps | tile 31.5 ps; top 39.9 ps | release 1.0 |
-| port skew (sign-off) | 50 ps | tile 17.1 ps at SS; top 33.3 ps at SS, 26.0 ps at TT, 22.0 ps at FF | release 1.0 |
+| clock slew at TT | at most 60 ps | tile 31.5 ps; top 39.9 ps; release 1.1 build, tile: 26.3 ps | release 1.0; release 1.1 build |
+| port skew (sign-off) | 50 ps | tile 17.1 ps at SS; top 33.3 ps at SS, 26.0 ps at TT, 22.0 ps at FF; release 1.1 build, tile: 31.0 ps | release 1.0; release 1.1 build |
 | skew at the top-to-tile boundary | 30 ps | tile port registers within 21.8 ps at SS and 18.4 ps at FF; top registers at the tile pins up to 76.2 ps after the tile's port registers at SS (fails), 28.8 ps at FF (`make check-clocks-top`); after the boundary clock ECO on the same database 28.7 ps at SS and 28.2 ps at FF | release 1.0; clock_eco_2 |
 | data slew (sign-off) | 320 ps | 318.9 ps at SS, 297.9 ps at TT, 296.3 ps at FF | release 1.0 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | release 1.0 (`make check-fetch`) |
+| M6 tracks kept over each tile for the top | one in three (488 of 1,464) | release 1.0: 476 (32.5 %, fails); release 1.1 build: 493 (33.7 %) | release 1.0; release 1.1 build (`make check-floorplan-tile`) |
+| scan_en paths in shift mode | timed, setup and hold, at SS and FF | release 1.0: not timed (held at 1); release 1.1 build, tile: setup +5,736.7 ps at SS against its 3,500 ps budget | release 1.1 build (tile sign-off) |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | release 1.0 (`make check-fence`) |
 | scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains (60,157 flops) shift | release 1.0 (`make check-scan-tile`, `make check-scan-top`) |
 | flat timing of both levels | no violation | func: setup +4.9 ps and hold +24.8 ps at SS, setup +56.4 ps and hold +8.6 ps at FF; shift: hold +24.9 ps at SS, +8.6 ps at FF | release 1.0 (`make check-flat`) |
