@@ -272,8 +272,8 @@ Records
 - ``place_ftk_tile.rst`` and ``place_ftk_tile.png``: the tile's placement record
   (place_tile_4, with stage figures, Vt mix, M6 bands, chains and global route).
 - ``route_ftk_tile.rst`` and ``route_ftk_tile.png``: the tile's clock tree,
-  routing and sign-off (route_tile_1 and route_tile_2; the picture is route_tile_4), with the two tree
-  attempts that failed on the way.
+  routing and sign-off (route_tile_1 and route_tile_2), with the two tree attempts
+  that failed on the way. The picture is rel11_tile.
 - ``dispatch_ready.rst``: the dispatcher's loads sent without the tiles' live ready,
   against route_top_3's tree-stage paths (synth_ready, fn_ready).
 - ``writeback_ready.rst``: the write-back's unloads taken without the tiles' live

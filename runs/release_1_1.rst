@@ -47,6 +47,11 @@ top: clock tree (``4_4_cts``)                             27        15:04
 Tile
 ----
 
+.. figure:: route_ftk_tile.png
+
+   The routed tile of this build (``make runs/route_ftk_tile.png``), with the
+   context file's fence in the middle.
+
 The M6 bands keep 493 of the tile's 1,464 tracks, 17 bands of 29 tracks (33.7 %
 of the height), and the floorplan check passes on the placement
 (``place_ftk_tile.rst``, section M6 share of a third). Global routing has no
