@@ -94,7 +94,7 @@ item                        release 1.1 build               release 1.0
 setup at SS, TT, FF         +22.8, +236.8, +325.0 ps        +17.3 ps at SS
 hold at FF, SS              +10.0, +17.1 ps                 +8.6 ps at FF
 shift mode setup at SS      +5,736.7 ps (``scan_en``)       \-
-port skew                   31.0 ps                         17.1 ps
+port skew, func at SS       15.7 ps                         17.1 ps
 clock slew at TT            26.3 ps                         31.5 ps
 insertion at SS             261.2 ps                        261.3 ps
 power at TT                 11.76 mW                        11.77 mW
@@ -106,7 +106,9 @@ mutants, coverage           96.7 %, 100 % and 100 %         \-
 ==========================  ==============================  ===========================
 
 The timed endpoints grew by the scan flops' and clock gates' enable pins, which
-shift mode now times from ``scan_en``. The run under the release bars
+shift mode now times from ``scan_en``. For the same reason every one of the 6,081
+registers is a port register in shift mode, where they lie within 31.0 ps of the
+mean at SS against the 500 ps that the 10 ns shift period allows. The run under the release bars
 (``--release``) is recorded below.
 
 Shift mode now times ``scan_en``. Its worst setup path at SS runs from the port,

@@ -93,7 +93,7 @@ build's figures are of its tile, the only level signed off on it so far
 | static IR drop | 0.8% tile, 1.7% top | tile 0.24% (VDD), 0.22% (VSS); top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | release 1.0 |
 | DRC and LVS | clean | 0 judged markers and LVS passes at both levels | release 1.0 |
 | clock slew at TT | at most 60 ps | tile 31.5 ps; top 39.9 ps; release 1.1 build, tile: 26.3 ps | release 1.0; release 1.1 build |
-| port skew (sign-off) | 50 ps | tile 17.1 ps at SS; top 33.3 ps at SS, 26.0 ps at TT, 22.0 ps at FF; release 1.1 build, tile: 31.0 ps | release 1.0; release 1.1 build |
+| port skew (sign-off) | 50 ps | tile 17.1 ps at SS; top 33.3 ps at SS, 26.0 ps at TT, 22.0 ps at FF; release 1.1 build, tile: 15.7 ps at SS in func mode, 31.0 ps in shift mode over all 6,081 registers that scan_en reaches (limit 500 ps at the 10 ns shift period) | release 1.0; release 1.1 build |
 | skew at the top-to-tile boundary | 30 ps | tile port registers within 21.8 ps at SS and 18.4 ps at FF; top registers at the tile pins up to 76.2 ps after the tile's port registers at SS (fails), 28.8 ps at FF (`make check-clocks-top`); after the boundary clock ECO on the same database 28.7 ps at SS and 28.2 ps at FF | release 1.0; clock_eco_2 |
 | data slew (sign-off) | 320 ps | 318.9 ps at SS, 297.9 ps at TT, 296.3 ps at FF | release 1.0 |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | release 1.0 (`make check-fetch`) |
