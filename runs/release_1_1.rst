@@ -108,8 +108,9 @@ mutants, coverage           96.7 %, 100 % and 100 %         \-
 The timed endpoints grew by the scan flops' and clock gates' enable pins, which
 shift mode now times from ``scan_en``. For the same reason every one of the 6,081
 registers is a port register in shift mode, where they lie within 31.0 ps of the
-mean at SS against the 500 ps that the 10 ns shift period allows. The run under the release bars
-(``--release``) is recorded below.
+mean at SS against the 500 ps that the 10 ns shift period allows. The run under
+the release bars (``signoff run signoff/ftk_tile.toml --release``, 34 minutes,
+beside the top's flow) ends in SIGNOFF PASS with 27 checks.
 
 Shift mode now times ``scan_en``. Its worst setup path at SS runs from the port,
 with the 3,500 ps input delay, to the clock gate of the correlation's operands,
@@ -158,6 +159,13 @@ beat registers (13 cells). After the tree one path is left, from
 at two of tile 0's input pins (367.1 ps) and on one feeder wire (331.9 ps), which
 the global-route stage repairs next. No cell is SLVT. Release 1.0's top read
 -27.1 ps after its tree on the RTL of that time (cts_top_4 in ``route_ftk_top.rst``).
+
+Global routing on the stage's two threads has no overflow (M2 15.7 %, M3 11.1 %,
+M4 13.7 %, M5 4.9 %, M6 11.4 %, M7 5.7 %; 1,303,991 um over 73,057 nets), and
+reads setup -17.3 ps and hold -13.8 ps before the stage's repair. The repair of
+slew inserted 433 buffers on 226 nets, and the setup repair then left +7.5 ps
+with no TNS. The hold repair of 205 endpoints had started when this record was
+written.
 
 What is open
 ------------
