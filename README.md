@@ -54,10 +54,11 @@ record, section Rate at 4 and 8 contexts).
 These changes go through the layout in the release 1.1 build (runs/release_1_1.rst),
 a `make signoff` from a clean checkout. Its tile is routed and signed off: SIGNOFF
 PASS with 26 checks (setup +22.8 ps at SS, hold +10.0 ps at FF) and with 27 under
-the release bars, after a slew ECO that the first sign-off run called for, and the tile's own checks pass but for the
-rate at 4 contexts. The top's flow had reached global routing when this was
-written, with no overflow and +7.5 ps of setup after the stage's setup repair. Its sign-off, the checks that read it and the hand-off of that build are
-still to come, so release 1.0 remains the signed-off release.
+the release bars, after a slew ECO that the first sign-off run called for, and the
+tile's own checks pass but for the rate at 4 contexts. The top's flow had reached
+global routing when this was written, with no overflow and +7.5 ps of setup after
+the stage's setup repair. Its sign-off, the checks that read it and the hand-off of
+that build are still to come, so release 1.0 remains the signed-off release.
 
 A boundary clock ECO, a scripted stage that swaps clock cells between threshold
 flavours on the routed top, takes release 1.0's database to 28.7 ps at SS and 28.2
