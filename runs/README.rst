@@ -57,7 +57,7 @@ clock_eco_2     ftk_top   sign-off    +3.2       0         +7.5   0         0   
 rel11_tile_1    ftk_tile  sign-off    +22.8      0         +10.0  0         0      5,886 um2, 59%
 rel11_tile      ftk_tile  sign-off    +22.8      0         +10.0  0         0      5,886 um2, 59%
 rel11_top       ftk_top   clock tree  -24.3      -0.024    +9.3   \-        \-     110,877 um2, 54%
-rel11_top_grt   ftk_top   global rt.  +7.5       0         -13.8  0         \-     \-
+rel11_top_grt   ftk_top   global rt.  -24.6      -0.27     +5.0   0         \-     \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -257,8 +257,7 @@ rel11_top_grt   ftk_top   global rt.  +7.5       0         -13.8  0         \-  
   failed ``electrical`` on six pins up to 325.9 ps against 320. The tile's ECO now
   has a slew target, and rel11_tile, the same routed tile after it, ends in
   SIGNOFF PASS. rel11_top is that build's top at its clock-tree stage, and
-  rel11_top_grt at global route after the setup repair, with hold before its
-  repair (``release_1_1.rst``).
+  rel11_top_grt at the end of its global-route stage (``release_1_1.rst``).
 
 Records
 -------

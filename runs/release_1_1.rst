@@ -163,9 +163,11 @@ the global-route stage repairs next. No cell is SLVT. Release 1.0's top read
 Global routing on the stage's two threads has no overflow (M2 15.7 %, M3 11.1 %,
 M4 13.7 %, M5 4.9 %, M6 11.4 %, M7 5.7 %; 1,303,991 um over 73,057 nets), and
 reads setup -17.3 ps and hold -13.8 ps before the stage's repair. The repair of
-slew inserted 433 buffers on 226 nets, and the setup repair then left +7.5 ps
-with no TNS. The hold repair of 205 endpoints had started when this record was
-written.
+slew inserted 433 buffers on 226 nets, the setup repair left +7.5 ps, and the hold
+repair resized 269 cells for 205 endpoints. Routed again after the repairs, the
+stage ends with no overflow at setup -24.6 ps (TNS -0.27 ns) and hold +5.0 ps.
+An earlier top of the same flow read -20.6 ps at this stage (grt_top_7d), and
+release 1.0's top signed off at +4.9 ps after detailed routing and the ECO.
 
 What is open
 ------------

@@ -56,9 +56,10 @@ a `make signoff` from a clean checkout. Its tile is routed and signed off: SIGNO
 PASS with 26 checks (setup +22.8 ps at SS, hold +10.0 ps at FF) and with 27 under
 the release bars, after a slew ECO that the first sign-off run called for, and the
 tile's own checks pass but for the rate at 4 contexts. The top's flow had reached
-global routing when this was written, with no overflow and +7.5 ps of setup after
-the stage's setup repair. Its sign-off, the checks that read it and the hand-off of
-that build are still to come, so release 1.0 remains the signed-off release.
+the end of global routing when this was written, with no overflow, setup -24.6 ps
+and hold +5.0 ps, close to the -20.6 ps that an earlier top of the same flow read
+there (grt_top_7d). Its sign-off, the checks that read it and the hand-off of that
+build are still to come, so release 1.0 remains the signed-off release.
 
 A boundary clock ECO, a scripted stage that swaps clock cells between threshold
 flavours on the routed top, takes release 1.0's database to 28.7 ps at SS and 28.2
