@@ -135,6 +135,9 @@ check-flat:
 # given last.
 BAD = $(CHECKS)/bad
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "passed on a bad input"; exit 1; fi; cat $(2); grep -q '$(3)' $(2)
+# A copy of the sources under $(BAD)/NAME with a case's patch applied: name, patch.
+bad_copy = rm -rf $(BAD)/$(1) && mkdir -p $(BAD)/$(1) && cp -r rtl designs tb tests $(BAD)/$(1)/ && \
+	patch -d $(BAD)/$(1) -p1 < tests/cases/checks/$(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
   check-bad-clocks-top check-bad-fetch check-bad-rate check-bad-flat check-bad-floorplan check-bad-early-sof \
@@ -147,27 +150,21 @@ check-bad-scan:
 	  $(BAD)/scan.log,^SCAN-SHIFT FAIL (1 of 2 chains))
 
 check-bad-fetch:
-	rm -rf $(BAD)/fetch && mkdir -p $(BAD)/fetch
-	cp -r rtl designs tb tests $(BAD)/fetch/
-	patch -d $(BAD)/fetch -p1 < tests/cases/checks/fetch_three_repeaters.patch
+	$(call bad_copy,fetch,fetch_three_repeaters.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/fetch/build FETCH_MAX=$(CHECK_FETCH_MAX) scripts/fetch_latency.sh $(BAD)/fetch,\
 	  $(BAD)/fetch.log,^FETCH-LATENCY FAIL: 8 cycles)
 
 # The workload run at the default count with its figure line renamed, so the script
 # finds no figure.
 check-bad-rate:
-	rm -rf $(BAD)/rate && mkdir -p $(BAD)/rate
-	cp -r rtl designs tb tests $(BAD)/rate/
-	patch -d $(BAD)/rate -p1 < tests/cases/checks/rate_figure_renamed.patch
+	$(call bad_copy,rate,rate_figure_renamed.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/rate/build RATE_MAX=$(CHECK_RATE_MAX) RATE_CONTEXTS=6 scripts/rate_contexts.sh $(BAD)/rate,\
 	  $(BAD)/rate.log,^RATE-CONTEXTS FAIL: no figure in the workload run at CONTEXTS 6)
 
 # The bench's early_sof run with frame 5 held back until frame 4 has closed, so the case
 # no longer has three frames open.
 check-bad-early-sof:
-	rm -rf $(BAD)/early_sof && mkdir -p $(BAD)/early_sof
-	cp -r rtl designs tb tests $(BAD)/early_sof/
-	patch -d $(BAD)/early_sof -p1 < tests/cases/checks/early_sof_late_frame.patch
+	$(call bad_copy,early_sof,early_sof_late_frame.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/early_sof/build tests/unit/top/trace.sh $(BAD)/early_sof,\
 	  $(BAD)/early_sof.log,^ERROR: .*frame 4 had no tracks out when the desc_sof of frame 6 was taken)
 
@@ -175,16 +172,13 @@ check-bad-early-sof:
 # assertions must stop the bench with a tile that lowers ready for a cycle after the
 # first beat (edges run), and with a walker that takes every tile as ready (workload
 # run, which fills the tiles).
-bad_ready = rm -rf $(BAD)/$(1) && mkdir -p $(BAD)/$(1) && cp -r rtl designs tb tests $(BAD)/$(1)/ && \
-	patch -d $(BAD)/$(1) -p1 < tests/cases/checks/$(2)
-
 check-bad-tile-ready:
-	$(call bad_ready,tile_ready,tile_ready_drop.patch)
+	$(call bad_copy,tile_ready,tile_ready_drop.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/tile_ready/build TEST=edges tests/unit/top/trace.sh $(BAD)/tile_ready,\
 	  $(BAD)/tile_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_ready_falls_after_last_beat\[[0-7]\])
 
 check-bad-dispatch-ready:
-	$(call bad_ready,dispatch_ready,dispatch_ready_ignored.patch)
+	$(call bad_copy,dispatch_ready,dispatch_ready_ignored.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/dispatch_ready/build TEST=workload tests/unit/top/trace.sh $(BAD)/dispatch_ready,\
 	  $(BAD)/dispatch_ready.log,%Error: .*ftk_top_dispatch.sv:[0-9]*: Assertion failed in .*u_dispatch\.g_every_beat_taken\[[0-7]\])
 
@@ -192,7 +186,7 @@ check-bad-dispatch-ready:
 # Its assertion must stop the bench with a tile that lowers valid for a cycle after each
 # beat taken (workload run, which unloads every tile).
 check-bad-writeback-ready:
-	$(call bad_ready,writeback_ready,tile_valid_gap.patch)
+	$(call bad_copy,writeback_ready,tile_valid_gap.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/writeback_ready/build TEST=workload tests/unit/top/trace.sh $(BAD)/writeback_ready,\
 	  $(BAD)/writeback_ready.log,%Error: .*ftk_top_writeback.sv:[0-9]*: Assertion failed in .*u_writeback\.g_every_ready_offered\[[0-7]\])
 
