@@ -131,12 +131,16 @@ $(TILE)/routed/ftk_tile_typical.lib: $(TILE)/final.odb $(TILE)/final.spef flow/s
 	$(call tile_stage,abstract,$<,$@) FTK_CORNER=typical \
 	  FTK_OUTPUT_DIR=$(CURDIR)/$(TILE)/routed FTK_SPEF=$(CURDIR)/$(TILE)/final.spef
 
-# The routed views are the ones that the top's own make finds.
+# The routed views are the ones that the top's own make finds. A view is copied
+# only where its content differs, so that views written again with the same content
+# (a tile's ECO that changed no timing) leave the top's stages standing.
+copy_changed = for f in $(1); do cmp -s $$f $(2)/$$(basename $$f) || cp $$f $(2)/; done
+
 $(addprefix $(TILE)/,$(TILE_VIEW_FILES)): $(TILE)/%: $(TILE)/routed/%
-	cp $< $@
+	$(call copy_changed,$<,$(TILE))
 
 views-tile: $(addprefix $(TILE)/routed/,$(TILE_VIEW_FILES))
-	cp $^ $(TILE)/
+	$(call copy_changed,$^,$(TILE))
 	touch $(TILE)/VIEWS_ROUTED
 
 # SIGN-OFF
