@@ -140,8 +140,8 @@ bad_copy = rm -rf $(BAD)/$(1) && mkdir -p $(BAD)/$(1) && cp -r rtl designs tb te
 	patch -d $(BAD)/$(1) -p1 < tests/cases/checks/$(2)
 
 checks-bad: check-bad-scan check-bad-x-reset check-bad-vt check-bad-fence check-bad-clocks \
-  check-bad-clocks-top check-bad-fetch check-bad-rate check-bad-flat check-bad-floorplan check-bad-early-sof \
-  check-bad-handoff check-bad-tile-ready check-bad-dispatch-ready check-bad-writeback-ready
+  check-bad-clocks-top check-bad-fetch check-bad-rate check-bad-rate-period check-bad-flat check-bad-floorplan \
+  check-bad-early-sof check-bad-handoff check-bad-tile-ready check-bad-dispatch-ready check-bad-writeback-ready
 
 check-bad-scan:
 	mkdir -p $(BAD)
@@ -160,6 +160,12 @@ check-bad-rate:
 	$(call bad_copy,rate,rate_figure_renamed.patch)
 	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/rate/build RATE_MAX=$(CHECK_RATE_MAX) RATE_CONTEXTS=6 scripts/rate_contexts.sh $(BAD)/rate,\
 	  $(BAD)/rate.log,^RATE-CONTEXTS FAIL: no figure in the workload run at CONTEXTS 6)
+
+# The same with the steady frame period's line renamed, so the script finds no period.
+check-bad-rate-period:
+	$(call bad_copy,rate_period,rate_period_renamed.patch)
+	$(call expect_fail,BUILD_DIR=$(CURDIR)/$(BAD)/rate_period/build RATE_MAX=$(CHECK_RATE_MAX) RATE_CONTEXTS=6 scripts/rate_contexts.sh $(BAD)/rate_period,\
+	  $(BAD)/rate_period.log,^RATE-CONTEXTS FAIL: no steady frame period in the workload run at CONTEXTS 6)
 
 # The bench's early_sof run with frame 5 held back until frame 4 has closed, so the case
 # no longer has three frames open.

@@ -8,6 +8,8 @@ build=${BUILD_DIR:-$(cd "$script_dir/.." && pwd)/build/checks}
 counts=${RATE_CONTEXTS:?RATE_CONTEXTS is not set}
 limit=${RATE_MAX:?RATE_MAX is not set}
 seconds=${RATE_SECONDS:-600}
+# Full load is 512 tracks a frame.
+frame_limit=$(awk -v limit="$limit" 'BEGIN { printf "%g", 512 * limit }')
 fail() {
   echo "RATE-CONTEXTS FAIL: $*"
   exit 1
@@ -38,6 +40,7 @@ fi
 # The flags and run arguments are those of the sign-off bench, so that the figure at
 # the default count matches the bench's own.
 over=()
+slow=()
 for count in $counts; do
   work="$build/rate_contexts_$count"
   rm -rf "$work"
@@ -73,14 +76,20 @@ for count in $counts; do
     fail "the workload run at CONTEXTS $count passed $seconds s (log: $work/run.log)"
   fi
 
-  # Figure and verdict
-  # A run over the limit ends in BENCH FAIL with the rate as its one error. Any other
-  # error, or a run without a verdict, stops the check.
+  # Figures and verdict
+  # A run over a limit ends in BENCH FAIL with its rate errors alone. Any other error,
+  # or a run without a verdict, stops the check.
   figure=$(sed -n 's/^FIGURE cycles_per_track \([0-9][0-9.]*\)$/\1/p' "$work/run.log")
   [ -n "$figure" ] || fail "no figure in the workload run at CONTEXTS $count (log: $work/run.log)"
+  period=$(sed -n 's/^workload: steady frame period \([0-9][0-9.]*\) cycles, \([0-9][0-9.]*\) cycles per track, .*$/\1 \2/p' \
+    "$work/run.log")
+  [ "$(wc -w <<< "$period")" = 2 ] || fail "no steady frame period in the workload run at CONTEXTS $count (log: $work/run.log)"
+  read -r period period_per_track <<< "$period"
   if ! grep -q '^BENCH PASS$' "$work/run.log"; then
-    others=$(grep '^ERROR: ' "$work/run.log" | grep -vc 'cycles per track at full load' || true)
-    if [ "$others" != 0 ] || ! grep -q '^BENCH FAIL: 1 errors$' "$work/run.log"; then
+    rate_errors='cycles per track at full load\|cycles per frame in the steady state at full load'
+    others=$(grep '^ERROR: ' "$work/run.log" | grep -vc "$rate_errors" || true)
+    misses=$(grep '^ERROR: ' "$work/run.log" | grep -c "$rate_errors" || true)
+    if [ "$others" != 0 ] || ! grep -q "^BENCH FAIL: $misses errors\$" "$work/run.log"; then
       grep '^ERROR: \|^%Error\|^BENCH' "$work/run.log" | head -n 10
       fail "the workload run at CONTEXTS $count failed apart from its rate (log: $work/run.log)"
     fi
@@ -92,10 +101,20 @@ for count in $counts; do
   else
     echo "RATE-CONTEXTS $count: $figure cycles per track, at most $limit ($took s)"
   fi
+  if awk -v period="$period" -v limit="$frame_limit" 'BEGIN { exit !(period > limit) }'; then
+    echo "RATE-CONTEXTS $count: steady frame period $period cycles ($period_per_track per track), over $frame_limit"
+    slow+=("$count")
+  else
+    echo "RATE-CONTEXTS $count: steady frame period $period cycles ($period_per_track per track), at most $frame_limit"
+  fi
 done
 
 # VERDICT
-if [ ${#over[@]} -gt 0 ]; then
+if [ ${#over[@]} -gt 0 ] && [ ${#slow[@]} -gt 0 ]; then
+  fail "more than $limit cycles per track at CONTEXTS ${over[*]}, and a steady frame period over $frame_limit cycles at CONTEXTS ${slow[*]}"
+elif [ ${#over[@]} -gt 0 ]; then
   fail "more than $limit cycles per track at CONTEXTS ${over[*]}"
+elif [ ${#slow[@]} -gt 0 ]; then
+  fail "a steady frame period over $frame_limit cycles at CONTEXTS ${slow[*]}"
 fi
-echo "RATE-CONTEXTS PASS: at most $limit cycles per track at CONTEXTS $(echo $counts)"
+echo "RATE-CONTEXTS PASS: at most $limit cycles per track at CONTEXTS $(echo $counts), steady frame period at most $frame_limit cycles"

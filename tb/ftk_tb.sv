@@ -19,6 +19,7 @@ module ftk_tb;
   localparam int IDLE_LIMIT = 20000;
   localparam int RESULT_WORDS_HELD = 5;      // two output registers and a queue of three
   localparam real CYCLES_PER_TRACK_LIMIT = 32.0;
+  localparam real FRAME_PERIOD_LIMIT = TRACKS * CYCLES_PER_TRACK_LIMIT;   // steady state at full load
   localparam int ACK_LIMIT = 64;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SETTINGS = 8'h01;
@@ -180,6 +181,7 @@ module ftk_tb;
   bit desc_new_sof = 0;
   int desc_gap_percent = 0;
   int first_sof_cycle = -1;
+  int sof_cycles [$];
   int last_frame_end_cycle = -1;
 
   function automatic void drive_descriptors();
@@ -384,6 +386,7 @@ module ftk_tb;
         if (desc_from_stream) begin
           position_accepted(desc_sof, int'(desc_camera), stream_current.slot);
           if (desc_sof && first_sof_cycle < 0) first_sof_cycle = core_cycle;
+          if (desc_sof) sof_cycles.push_back(core_cycle);
           stream_position++;
           if (stream_position >= stream_current.length || stream_cut) begin
             stream_busy = 0;
@@ -880,6 +883,7 @@ module ftk_tb;
   // RUN: workload
   task automatic run_workload();
     real per_track;
+    real frame_period;
     run_case("workload");
     wait_frames_done();
     if (track_results > 0 && last_frame_end_cycle > first_sof_cycle) begin
@@ -892,6 +896,22 @@ module ftk_tb;
                         CYCLES_PER_TRACK_LIMIT));
     end else begin
       error("workload produced no track results");
+    end
+
+    // Steady frame period
+    // The mean starts at frame 1, because frame 0 starts on an empty pipeline.
+    for (int frame = 1; frame < sof_cycles.size(); frame++)
+      $display("workload: desc_sof of frame %0d taken %0d cycles after that of frame %0d", frame,
+               sof_cycles[frame] - sof_cycles[frame - 1], frame - 1);
+    if (sof_cycles.size() >= 3) begin
+      frame_period = real'(sof_cycles[sof_cycles.size() - 1] - sof_cycles[1]) / real'(sof_cycles.size() - 2);
+      $display("workload: steady frame period %0.2f cycles, %0.2f cycles per track, from frame 1 to frame %0d",
+               frame_period, frame_period / real'(TRACKS), sof_cycles.size() - 1);
+      if (frame_period > FRAME_PERIOD_LIMIT)
+        error($sformatf("%0.2f cycles per frame in the steady state at full load, more than the %0.0f the block must sustain",
+                        frame_period, FRAME_PERIOD_LIMIT));
+    end else begin
+      error($sformatf("%0d desc_sof taken in the workload, too few for a steady frame period", sof_cycles.size()));
     end
   endtask
 
