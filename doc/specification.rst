@@ -288,7 +288,10 @@ state: at full load the mean period from one accepted ``desc_sof`` to the next i
 at most 16,384 cycles. The bench measures ``FIGURE cycles_per_track`` on its
 workload run as the cycles from the first accepted ``desc_sof`` to the last
 FRAME_END word, divided by the number of track results. The workload run's figure
-also counts the first frame's start and the last frame's tail.
+also counts the first frame's start and the last frame's tail. The same run
+therefore also prints the steady frame period, the mean period from the accepted
+``desc_sof`` of frame 1 to that of the last frame, and fails when it is over that
+limit. Frame 0 is left out because it starts on an empty pipeline.
 
 A frame is budgeted as follows.
 
@@ -323,21 +326,23 @@ steady frame                                                      16,178
 Over the whole run, from the first ``desc_sof`` to the last write-back of the
 2,048 track results, the schedule gives the figures below. The bench's workload
 run on the RTL (``FIGURE cycles_per_track``, at 4 and 8 by ``make check-rate``)
-stands beside them:
+stands beside them, with the run's steady frame period divided by 512 (``make
+check-rate CHECK_RATE_CONTEXTS="4 6 8"`` at commit 0b4a610):
 
-========  ===============  =============================  ==============
-CONTEXTS  cycles / track   against 65,536 allowed         bench, RTL
-========  ===============  =============================  ==============
-4         32.09            182 over                       32.32
-6         31.71            604 spare                      31.87
-8         32.14            280 over (steady frame 31.83)  31.94
-========  ===============  =============================  ==============
+========  ===============  =============================  ==============  ==============
+CONTEXTS  cycles / track   against 65,536 allowed         bench, RTL      steady, RTL
+========  ===============  =============================  ==============  ==============
+4         32.09            182 over                       32.32           32.25
+6         31.71            604 spare                      31.87           31.86
+8         32.14            280 over (steady frame 31.83)  31.94           31.99
+========  ===============  =============================  ==============  ==============
 
 The workload run's figure is therefore within 32 only at the limit, and over it at
-``CONTEXTS`` 4 (section Risks). The schedule and the RTL differ by up to 0.23
-cycles per track, in both directions, so only the bench decides. The remaining loss
-is the band, which lets only a few tracks per tile run at once, and the input still
-stalls about 3,900 cycles a frame.
+``CONTEXTS`` 4 (section Risks). The steady frame period gives the same verdict, at
+16,513.5 cycles with 4 contexts and 16,381.0 with 8. The schedule and the RTL differ
+by up to 0.23 cycles per track, in both directions, so only the bench decides. The
+remaining loss is the band, which lets only a few tracks per tile run at once, and
+the input still stalls about 3,900 cycles a frame.
 
 Fetch pipeline
 --------------
@@ -491,8 +496,8 @@ only and runs under Verilator. Its twelve runs are selected by ``+test=NAME``.
 run               covers
 ================  =================================================================
 ``workload``      full load, 512 tracks, four frames, model compared, prints
-                  ``FIGURE cycles_per_track``; repeated on builds with
-                  ``CONTEXTS`` 4 and 8 (``make check-rate``)
+                  ``FIGURE cycles_per_track`` and the steady frame period;
+                  repeated on builds with ``CONTEXTS`` 4 and 8 (``make check-rate``)
 ``edges``         tracks in rows 0 to 5 and 90 to 95 and columns 0 to 5 and 122 to
                   127, centers driven to the window edge, first frame after reset
                   with tracks in the top rows, model compared

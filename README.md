@@ -83,7 +83,7 @@ build's figures are of its tile, the only level signed off on it so far
 | core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +17.3 ps; top: +4.9 ps (+42.8 at TT, +56.4 at FF); TNS 0 at both; release 1.1 build, tile: +22.8 ps | release 1.0; release 1.1 build |
 | core_clk hold | no violation | tile: +8.6 ps at FF; top: +8.6 ps at FF, +25.5 ps at SS; release 1.1 build, tile: +10.0 ps at FF | release 1.0; release 1.1 build |
 | cfg_clk | 200 MHz | top: +2,322.7 ps at SS; the crossings' bounded paths at least +711.5 ps | release 1.0 |
-| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 (32.44 at 4 and 32.06 at 8 fail); RTL of d7e3e86: 31.87 at 6, 31.94 at 8, 32.32 at 4 (fails) | bench run test=workload, release 1.0; `make check-rate` at d7e3e86 |
+| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 (32.44 at 4 and 32.06 at 8 fail); RTL of d7e3e86: 31.87 at 6, 31.94 at 8, 32.32 at 4 (fails); steady frame period against 16,384 cycles at 0b4a610: 16,311.5 (31.86 per track) at 6, 16,381.0 (31.99) at 8, 16,513.5 (32.25) at 4 (fails) | bench run test=workload, release 1.0; `make check-rate` at d7e3e86; `make check-rate CHECK_RATE_CONTEXTS="4 6 8"` at 0b4a610 |
 | bench runs | all pass, under 40 s together | all pass at both levels, 28.5 s (top) and 27.4 s (tile); 43.9 s once under heavy load | release 1.0; final_top |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | release 1.0; runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | release 1.0 |
