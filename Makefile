@@ -71,12 +71,14 @@ ci-flow-top: synth-top
 # top, from a run of the parasitics check alone, and the tile's clock figures
 # (flow/top.mk, BOUNDARY CLOCK ECO). The ECO swaps cells of the same footprint and
 # moves no wire, so the project's checks read those parasitics too and run beside
-# the top's sign-off run on the patched database.
+# the top's sign-off run on the patched database. The bump file is written before
+# that step, since make -j starts the checks ahead of a goal whose prerequisite is
+# still being made.
 signoff:
 	status=0; \
 	$(MAKE) -j 2 gds-tile synth-top || status=1; \
 	$(MAKE) -j 2 signoff-tile parasitics-top || status=1; \
-	{ $(MAKE) check-clocks-tile && $(MAKE) eco-clock-top && $(MAKE) gds-top; } || status=1; \
+	{ $(MAKE) check-clocks-tile && $(MAKE) eco-clock-top && $(MAKE) gds-top bumps-top; } || status=1; \
 	$(MAKE) -k -j 2 signoff-top checks CHECK_TOP_SPEF_DIR=$(TOP_PARASITICS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
