@@ -13,25 +13,43 @@ derivations of the sizes, clocks, resets and power grid are in the specification
 These notes give what the SoC team needs beyond that, and name the run behind each
 figure.
 
+Release 1.1 is the build described in the run record Release 1.1 build
+(runs/release_1_1.rst), one ``make signoff`` from a clean checkout. Its tile is
+signed off, with SIGNOFF PASS in the make's own run (26 checks) and under the
+release bars (27 checks). Its top is routed with no detailed-route violation, and
+the threshold-voltage ECO, the boundary clock ECO (``make eco-clock-top``) and the
+GDS have been made on it. The top's sign-off run was still running when these
+notes were written, so release 1.0 stays the signed-off release and its hand-off
+is the one delivered. The top's run under the release bars (``--release``) has
+not been made on the release 1.1 build.
+
+Two of the project's own checks fail on the release 1.1 build, and both stand in
+``signoff/pending``:
+
+- ``check-clocks-top``: after the boundary clock ECO, the top's registers at the
+  tile pins lie up to 33.6 ps from the tiles' port registers at SS, against 30
+  (60.5 ps before the ECO).
+- ``check-rate`` with 4 contexts per tile: 32.32 cycles per track against 32, and
+  a steady frame period of 16,513.5 cycles against 16,384. With 8 contexts it
+  passes (31.94 cycles per track, 16,381.0 cycles).
+
 Release 1.0 is the build of one ``make signoff`` from a clean checkout of commit
-1b6e784. Both levels pass sign-off on it, in the make's own runs and under the
-release bars, and the top is on the frozen outline (582.984 x 368.280 um). One of
-the project's own checks fails on it, as ``signoff/pending`` lists it: the skew
-between the top's registers at the tile pins and the tiles' port registers (76.2
-ps at SS against 30; 28.8 ps at FF passes). Flat timing of both levels passes on
-it. The record of the build, its own checks and its hand-off is in the release
-runs of the repository (runs/release_1_0.rst). A boundary clock ECO that swaps
-clock cells between threshold flavours takes release 1.0's top to 28.7 ps at SS
-and 28.2 ps at FF and still signs off (clock_eco_2); ``make signoff`` now runs it,
-but the views handed off here are release 1.0's, without it.
+1b6e784 (runs/release_1_0.rst). Both levels pass sign-off on it, in the make's own
+runs and under the release bars, and flat timing of both levels passes. Its top
+is on the frozen outline (582.984 x 368.280 um). It predates the boundary clock
+ECO, and the top-to-tile boundary skew fails on it (76.2 ps at SS against 30,
+28.8 ps at FF). Its tile keeps 476 of the 1,464 M6 tracks for the top (32.5 %)
+against one in three, and its sign-off held ``scan_en`` constant, so the paths
+from that port were not timed. The tile of the release 1.1 build keeps 493 tracks
+(33.7 %), and its sign-off times ``scan_en`` in shift mode.
 
 The hand-off below is release 1.0's. The pins, mesh, clock arrivals, scan chains,
 power and IR drop tables further down are those of route_top_5 and its sign-off
-run, with the tile of route_tile_4, and name that run. Release 1.0's top is a later
-placement and tree of the same RTL; those tables were not measured on it again.
-It gives the same power (216.3 mW against 216.2 mW) and IR drop (VDD 1.05 %, VSS
-1.51 %), and its other sign-off figures are in the README. A figure that comes
-from an earlier run names that run.
+run, with the tile of route_tile_4, unless a row names the release 1.1 build. The
+top's tables were not measured again on release 1.0 or on the release 1.1 build.
+Release 1.0's top gives the same power (216.3 mW against 216.2 mW) and IR drop
+(VDD 1.05 %, VSS 1.51 %), and its other sign-off figures are in the README. A
+figure that comes from an earlier run names that run.
 
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
@@ -322,8 +340,9 @@ at the ports. The first and last register are the minimum and maximum clock tree
 paths of the ``core_clk`` pin in the timing views. A SoC register clocked with no
 such delay fails hold at the ports. ``ftk_top_slow.lib`` of route_top_5, for
 example, asks ``desc_data[127]`` to be held 303 ps after a rising ``core_clk`` at
-the pin. The tile's insertion is 261.3 ps at SS and
-154.5 ps at FF (route_tile_4), and the top matches its tile trunk to it.
+the pin. The tile's insertion, sign-off's mean over its port registers, is
+261.2 ps at SS and 154.5 ps at FF (rel11_tile), and the top matches its tile
+trunk to it.
 
 Resets and bring-up
 -------------------
@@ -492,7 +511,7 @@ Power).
 =================  ==============  ==============
 run                VDD             VSS
 =================  ==============  ==============
-route_tile_4       0.24%           0.22%
+rel11_tile         0.23%           0.22%
 route_top_5        1.05%           1.51%
 =================  ==============  ==============
 
@@ -510,12 +529,22 @@ Open items
 
 ``signoff/pending`` lists every open item with its current figure. In short:
 
-- ``check-clocks-top``: the top-to-tile boundary skew misses on release 1.0 (76.2
-  ps at SS, 28.8 ps at FF), and passes on the same database after the boundary
-  clock ECO (clock_eco_2), which no clean build has yet included. Sign-off itself
-  has no open item at either level.
-- ``bench-time`` and ``reset-x``: the bench's run time under load and a gap in the
-  four-state check. Neither changes the views.
+- ``check-clocks-top``: the top-to-tile boundary skew misses. On the release 1.1
+  build the boundary clock ECO leaves the top's registers at the tile pins up to
+  33.6 ps from the tiles' port registers at SS, against 30 (60.5 ps before it).
+  The feeder's data registers for tiles 1, 3 and 6 stay late, because their clock
+  gates cannot move earlier without losing setup on the band SRAM read paths.
+  Release 1.0, which predates the ECO, misses by more (76.2 ps at SS, 28.8 ps at
+  FF).
+- ``rate-contexts``: with 4 contexts per tile the workload run gives 32.32 cycles
+  per track against 32, and a steady frame period of 16,513.5 cycles against
+  16,384, on the RTL of the release 1.1 build. With 6 and 8 contexts both pass.
+- ``bench-time`` and ``reset-x``: the bench's run time under load (43.9 s against
+  40 s) and a gap in the four-state check after reset. Neither changes the views.
+
+Sign-off has no open item on release 1.0 or on the tile of the release 1.1 build.
+The top's sign-off run of the release 1.1 build had not ended when these notes
+were written, and its run under the release bars has not been made.
 
 Known weaknesses of the hand-off
 --------------------------------
@@ -525,6 +554,13 @@ Known weaknesses of the hand-off
   for tile 6), hold at FF (+8.6 ps) and data slew at SS (318.9 ps against 320, on
   a feeder cell's output). Flat timing of both levels passes on it, with the same
   worst setup and hold figures.
+- Release 1.0's views keep its misses: the boundary skew of ``check-clocks-top``
+  (Open items), a tile that leaves 476 M6 tracks to the top, and shift-mode timing
+  with ``scan_en`` held constant. The release 1.1 build's top, which mends the
+  last two, was still in sign-off when these notes were written, and its run under
+  the release bars has not been made.
+- The tiles hold 6 contexts each. The rate is met with 6 and 8 contexts and missed
+  with 4 (Open items), so a variant with fewer contexts does not keep the rate.
 - The top's timing views give each input one setup and one hold number, at zero
   transition and without the SDC's derates (the tile's views carry tables).
 - The top's timing views time the tiles by the tile's views and the SRAMs by their
