@@ -43,13 +43,13 @@ against one in three, and its sign-off held ``scan_en`` constant, so the paths
 from that port were not timed. The tile of the release 1.1 build keeps 493 tracks
 (33.7 %), and its sign-off times ``scan_en`` in shift mode.
 
-The hand-off below is release 1.0's. The pins, mesh, clock arrivals, scan chains,
-power and IR drop tables further down are those of route_top_5 and its sign-off
-run, with the tile of route_tile_4, unless a row names the release 1.1 build. The
-top's tables were not measured again on release 1.0 or on the release 1.1 build.
-Release 1.0's top gives the same power (216.3 mW against 216.2 mW) and IR drop
-(VDD 1.05 %, VSS 1.51 %), and its other sign-off figures are in the README. A
-figure that comes from an earlier run names that run.
+The hand-off below is release 1.0's. The pins, mesh, clock arrivals and scan
+tables further down are those of route_top_5 and its sign-off run, with the tile
+of route_tile_4, unless a row names another run, and were not measured again on
+the later builds. The power and IR drop tables give the release 1.1 build where
+its sign-off output holds the figure. Release 1.0's top gives the same power as
+route_top_5 (216.3 mW against 216.2 mW) and IR drop (VDD 1.05 %, VSS 1.51 %), and
+its other sign-off figures are in the README.
 
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
@@ -490,19 +490,22 @@ keeps the block at full load. Figures resting on the SRAMs' typical-only views, 
 the stated SRAM power or on the tile's own run rather than its copies in the top
 are estimates.
 
-======================================================  ========  =========================
+======================================================  ========  ==========================
 item                                                    power     run
-======================================================  ========  =========================
+======================================================  ========  ==========================
 ``ftk_top`` in all                                      216.2 mW  route_top_5, estimate
-the top's own cells                                     38.1 mW   route_top_5
-eight tiles, each with its own run's 11.77 mW           94.2 mW   route_tile_4, estimate
-twelve SRAMs by their views                             38.9 mW   route_top_5, estimate
+the top's own cells                                     38.1 mW   release 1.1 build
+eight tiles, each with its own run's 11.76 mW           94.1 mW   rel11_tile, estimate
+twelve SRAMs by their views                             39.0 mW   release 1.1 build, estimate
 twelve SRAMs by the stated 4.0 and 2.5 mW per macro     45.0 mW   plan figure
-======================================================  ========  =========================
+======================================================  ========  ==========================
 
 Sign-off's total is the sum of the four rows below it, so the SRAMs count twice, by
 their views and by the stated power. Taking them by the stated power alone gives
-177.3 mW. The row of the views includes the cells of the SRAM wrappers (0.2 mW).
+177.3 mW on route_top_5. The row of the views includes the cells of the SRAM
+wrappers (0.2 mW). The rows of the release 1.1 build are summed from its top's
+sign-off run by instance. Its total was not yet reported when these notes were
+written, so the total of route_top_5 stands.
 
 Static IR drop is shared between the levels, since their drops add: 0.8% inside a
 tile and 1.7% at the top, within the 2.5% of each rail (specification, section
@@ -512,13 +515,15 @@ Power).
 run                VDD             VSS
 =================  ==============  ==============
 rel11_tile         0.23%           0.22%
-route_top_5        1.05%           1.51%
+release 1.1 build  1.10%           1.51%
 =================  ==============  ==============
 
 The top's figures are estimates, since the SRAM power in them is the stated and
-typical-view power. The worst points of route_top_5 are the east table SRAMs, VSS
-at ``g_table[1].u_template`` (10.6 mV), 22 um east of the last bumped VSS strap,
-and VDD at ``g_table[1].u_state`` (7.4 mV). Earlier tops show why the mesh and the
+typical-view power. The worst points of the release 1.1 build lie among the east
+table SRAMs, VSS at ``g_table[1].u_template`` (10.6 mV) and VDD at (505.5, 48.3)
+um, just west of ``g_table[1].u_state`` (7.7 mV). route_top_5 read 1.05% and
+1.51% with its worst points at the same SRAMs, VSS 22 um east of the last bumped
+VSS strap. Earlier tops show why the mesh and the
 bumps are as described above. route_top_1 with the 21.6 um mesh read 1.41% and
 1.85% (VSS failing), and 0.98% and 1.33% with the 10.8 um mesh. route_top_3 on the
 frozen outline failed VDD at 1.79% with the bump grid at the core corner, and read
