@@ -149,6 +149,10 @@ How the views are made:
 - The top's abstract is the tool's own. It obstructs M1 to M9 over the core and
   gives VDD and VSS as pins on the M9 straps.
 
+The hand-off of the release 1.1 build (``make handoff``, which follows its top's
+sign-off run and own checks) had not run when these notes were written, so the
+views delivered are those of release 1.0 below.
+
 Hand-off run of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -459,7 +463,8 @@ chains    clock     place                                flops each    inverting
 23        cfg_clk   register file and crossings          133           yes
 ========  ========  ===================================  ============  ==============
 
-The lengths are those of route_tile_4 and route_top_5, 60,157 flops in all. Each
+The lengths are those of route_tile_4 and route_top_5, and of the release 1.1
+build, 60,157 flops in all. Each
 stage gives QN, so a chain with an odd number of flops returns the inverse of what
 was shifted in. The top's chains are ordered again by clock leaf after the clock
 tree, with the same lengths (``reports/4_1_scan_order.txt``).
@@ -476,7 +481,7 @@ To load the chains:
 netlists in simulation (``scripts/scan_shift.sh``) and compares length and polarity
 with the stitch records. It passes on route_top_5 with route_tile_4, every chain
 with the length and polarity of the table (41 minutes, 7.3 GB), and again on
-route_top_6. In route_top_5's sign-off run, shift mode reads +713.1 ps of setup at
+route_top_6 and on the release 1.1 build. In route_top_5's sign-off run, shift mode reads +713.1 ps of setup at
 SS, and the same hold as func mode at every corner, which is +0.9 ps at SS and
 -1.5 ps at FF (``scan_in[18]`` into its chain's first register). route_top_6's
 sign-off run reads that link at +6.2 ps at SS and +1.3 ps at FF in both modes. No
