@@ -23,12 +23,13 @@ notes were written, so release 1.0 stays the signed-off release and its hand-off
 is the one delivered. The top's run under the release bars (``--release``) has
 not been made on the release 1.1 build.
 
-Two of the project's own checks fail on the release 1.1 build, and both stand in
+Two of the project's own checks miss on the release 1.1 build, and both stand in
 ``signoff/pending``:
 
-- ``check-clocks-top``: after the boundary clock ECO, the top's registers at the
-  tile pins lie up to 33.6 ps from the tiles' port registers at SS, against 30
-  (60.5 ps before the ECO).
+- ``check-clocks-top``: by the boundary clock ECO's own measure, the top's
+  registers at the tile pins lie up to 33.6 ps from the tiles' port registers at
+  SS after the ECO, against 30 (60.5 ps before it). The check itself had not run
+  on the build when these notes were written.
 - ``check-rate`` with 4 contexts per tile: 32.32 cycles per track against 32, and
   a steady frame period of 16,513.5 cycles against 16,384. With 8 contexts it
   passes (31.94 cycles per track, 16,381.0 cycles).
@@ -481,9 +482,9 @@ To load the chains:
 netlists in simulation (``scripts/scan_shift.sh``) and compares length and polarity
 with the stitch records. It passes on route_top_5 with route_tile_4, every chain
 with the length and polarity of the table (41 minutes, 7.3 GB), and again on
-route_top_6 and on the release 1.1 build. In route_top_5's sign-off run, shift mode reads +713.1 ps of setup at
-SS, and the same hold as func mode at every corner, which is +0.9 ps at SS and
--1.5 ps at FF (``scan_in[18]`` into its chain's first register). route_top_6's
+route_top_6 and on the release 1.1 build. In route_top_5's sign-off run, shift
+mode reads +713.1 ps of setup at SS, and the same hold as func mode at every
+corner, which is +0.9 ps at SS and -1.5 ps at FF (``scan_in[18]`` into its chain's first register). route_top_6's
 sign-off run reads that link at +6.2 ps at SS and +1.3 ps at FF in both modes. No
 test patterns are delivered.
 
