@@ -26,10 +26,10 @@ not been made on the release 1.1 build.
 Two of the project's own checks miss on the release 1.1 build, and both stand in
 ``signoff/pending``:
 
-- ``check-clocks-top``: by the boundary clock ECO's own measure, the top's
-  registers at the tile pins lie up to 33.6 ps from the tiles' port registers at
-  SS after the ECO, against 30 (60.5 ps before it). The check itself had not run
-  on the build when these notes were written.
+- ``check-clocks-top``: after the boundary clock ECO, the top's registers at the
+  tile pins of tile 3 lie up to 33.6 ps after the tile's port registers at SS and
+  those of tile 6 up to 31.7 ps before them, and at FF tile 6's up to 33.6 ps
+  before them, against 30 (60.5 ps at SS before the ECO).
 - ``check-rate`` with 4 contexts per tile: 32.32 cycles per track against 32, and
   a steady frame period of 16,513.5 cycles against 16,384. With 8 contexts it
   passes (31.94 cycles per track, 16,381.0 cycles).
@@ -541,10 +541,12 @@ Open items
 ``signoff/pending`` lists every open item with its current figure. In short:
 
 - ``check-clocks-top``: the top-to-tile boundary skew misses. On the release 1.1
-  build the boundary clock ECO leaves the top's registers at the tile pins up to
-  33.6 ps from the tiles' port registers at SS, against 30 (60.5 ps before it).
-  The feeder's data registers for tiles 1, 3 and 6 stay late, because their clock
-  gates cannot move earlier without losing setup on the band SRAM read paths.
+  build, after the boundary clock ECO, tile 3's are up to 33.6 ps late at SS and
+  tile 6's up to 31.7 ps early at SS and 33.6 ps early at FF, against 30 (60.5 ps
+  at SS before the ECO). The feeder's data registers stay late, because their
+  clock gates cannot move earlier without losing setup on the band SRAM read
+  paths, and the ECO's later tile trunk, shared by all tiles, leaves tile 6, whose
+  pin is the latest, early.
   Release 1.0, which predates the ECO, misses by more (76.2 ps at SS, 28.8 ps at
   FF).
 - ``rate-contexts``: with 4 contexts per tile the workload run gives 32.32 cycles

@@ -56,8 +56,9 @@ clock_eco_1     ftk_top   partial     -8.3       -0.029    \-     \-        \-  
 clock_eco_2     ftk_top   sign-off    +3.2       0         +7.5   0         0      10,959 um2, 54%
 rel11_tile_1    ftk_tile  sign-off    +22.8      0         +10.0  0         0      5,886 um2, 59%
 rel11_tile      ftk_tile  sign-off    +22.8      0         +10.0  0         0      5,886 um2, 59%
-rel11_top       ftk_top   clock tree  -24.3      -0.024    +9.3   \-        \-     110,877 um2, 54%
+rel11_top_cts   ftk_top   clock tree  -24.3      -0.024    +9.3   \-        \-     110,877 um2, 54%
 rel11_top_grt   ftk_top   global rt.  -24.6      -0.27     +5.0   0         \-     \-
+rel11_top       ftk_top   sign-off    +5.5       0         +3.7   0         0      \-
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -251,13 +252,16 @@ rel11_top_grt   ftk_top   global rt.  -24.6      -0.27     +5.0   0         \-  
   hold, clock_eco_2 ends in SIGNOFF PASS, and ``check-clocks-top`` passes on it at
   both corners (28.7 and 28.2 ps), as does flat timing (``route_ftk_top.rst``,
   section clock_eco).
-- rel11_tile_1, rel11_tile and rel11_top are the release 1.1 build, a ``make
-  signoff`` from a clean checkout with the tile's wider M6 bands, ``scan_en``
-  timed in shift mode and the one-row dispatch lead. The tile's first sign-off run
-  failed ``electrical`` on six pins up to 325.9 ps against 320. The tile's ECO now
-  has a slew target, and rel11_tile, the same routed tile after it, ends in
-  SIGNOFF PASS. rel11_top is that build's top at its clock-tree stage, and
-  rel11_top_grt at the end of its global-route stage (``release_1_1.rst``).
+- rel11_tile_1, rel11_tile and the rel11_top runs are the release 1.1 build, a
+  ``make signoff`` from a clean checkout with the tile's wider M6 bands,
+  ``scan_en`` timed in shift mode and the one-row dispatch lead. The tile's first
+  sign-off run failed ``electrical`` on six pins up to 325.9 ps against 320. The
+  tile's ECO now has a slew target, and rel11_tile, the same routed tile after it,
+  ends in SIGNOFF PASS. rel11_top_cts is that build's top at its clock-tree stage,
+  rel11_top_grt at the end of its global-route stage, and rel11_top its sign-off
+  run after detailed route, the threshold-voltage ECO and the boundary clock ECO,
+  stopped by the landing with every check passed but ``rtl``, which was still
+  running (``release_1_1.rst``).
 
 Records
 -------

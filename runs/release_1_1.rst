@@ -2,10 +2,10 @@ Release 1.1 build
 =================
 
 This is the clean build that takes the tile's wider M6 bands, the timing of
-``scan_en`` in shift mode and the one-row dispatch lead through the layout. The
-tile is routed and signed off on it. The top's flow, its sign-off, the project's
-checks on the top and the hand-off had not ended when this record was written, so
-release 1.0 stays the signed-off release.
+``scan_en`` in shift mode and the one-row dispatch lead through the layout. Both
+levels are routed on it and the tile is signed off. The top's sign-off run had
+passed every check but ``rtl``, which was still running, when this record was
+written, so it has no verdict, and release 1.0 stays the signed-off release.
 
 Run
 ---
@@ -28,6 +28,26 @@ top's flow, which had started on them, went on. Beside the build ran this
 repository's CI (once), two bench-level runs of the rate check and, later, the
 tile's own checks.
 
+The make was stopped once more during the top's detailed route, and started again
+at 16:54 from commit 1174df1 on the same build folder. Before that start, the
+phony target that copies the tile's routed views had rewritten them with new file
+times and the same content, and the top's scan stage ran again. Its output came
+out byte for byte the same as a second run of the stage, so the file times of
+that output and of the view copies were set back, and from b4dfb38 the views are
+copied only where their content differs. The commits up to 1174df1 add the
+bench's steady frame period and its check (0b4a610) and change no flow input. The
+make then ran the tile's sign-off again (SIGNOFF PASS, 26 checks, the same figures
+as before) and took the top from detailed route to GDS.
+
+The make's fourth step, the top's sign-off run beside the project's checks, was
+started at 20:22. With the top's bump file still to be written, ``make -j 2``
+started the checks one after another and held the sign-off run behind them, so
+after 19 minutes the make was stopped and the step's command (``make -k -j 2
+signoff-top checks CHECK_TOP_SPEF_DIR=build/signoff/ftk_top_parasitics/parasitics``)
+and then ``make handoff`` were run by hand on the same clone at 20:41. From
+77908f5 the make writes the bump file in its third step. The checks that had
+finished by then ran again in that step.
+
 This machine routes more slowly than the one of release 1.0: the tile's detailed
 route took 157 minutes on its 6 threads, against 57.
 
@@ -42,6 +62,15 @@ tile: ECO with the slew target, final database, views     10        14:55
 top: synthesis again, at d7e3e86                          about 8   11:47
 top: scan insertion to placement (``3_5_dpl``)            31        14:37
 top: clock tree (``4_4_cts``)                             27        15:04
+top: global route and its repair (2 threads)              67        16:11
+top: detailed route (12 threads, after the make's         171       19:45
+restart at 16:54)
+top: extraction and threshold-voltage ECO                 13        19:58
+top: final database, GDS, bump file                       3         20:01
+top: parasitics check alone (``make parasitics-top``)     9         20:10
+top: tile clock check, boundary clock ECO, final          7         20:17
+database, GDS
+top: sign-off (12 threads), started by hand at 20:41       \-        not ended
 =======================================================  ========  ==========
 
 Tile
@@ -169,12 +198,171 @@ stage ends with no overflow at setup -24.6 ps (TNS -0.27 ns) and hold +5.0 ps.
 An earlier top of the same flow read -20.6 ps at this stage (grt_top_7d), and
 release 1.0's top signed off at +4.9 ps after detailed routing and the ECO.
 
+Detailed routing of the top (12 threads) took 163 minutes and 32.0 GB at its
+peak, from 36,926 violations after its first pass to 6,237, 4,720, 305, 102, 84,
+34, 34 and 0, with 1,180,259 um of wire and 898,343 vias. The threshold-voltage
+ECO read setup -54.0 ps and hold -12.9 ps on the flow's extraction of the routed
+top, and after 264 swaps setup +10.5 ps and hold +3.7 ps. It stopped short of its
+10 ps hold target on paths with no slower flavour left, a scan link inside the
+band buffer and the write data of the band SRAM ``g_band[7]``::
+
+    before: setup -54.0 ps, hold -12.9 ps
+    hold: no slower flavour left on the path to u_band/g_buffer[1].g_position[5].position_data[5]$_DFF_P_/SI (-4.3 ps)
+    hold: no slower flavour left on the path to g_band[7].u_sram/u_macro/wd_in[74] (0.8 ps)
+    after 264 swaps: setup 10.5 ps, hold 3.7 ps
+
+The global route had read -24.6 ps, and detailed routing lost 29 ps more on the
+flow's extraction.
+
+Boundary clock ECO
+~~~~~~~~~~~~~~~~~~
+
+``make eco-clock-top`` read sign-off's SS parasitics of the routed top (``make
+parasitics-top``) and the tile's clock figures (``make check-clocks-tile``, which
+passes at both corners). It starts with the top's registers at the tile pins up
+to 60.5 ps after the tile's port registers at SS, and ends at 33.6 ps, over the
+30 ps of the check::
+
+    start: worst boundary offset 60.5 ps at SS, limit 27.0 ps with the margin, tile insertion 280.3 ps
+    start: setup 10.5 ps, hold 22.3 ps at SS; floors 2.0 and 10.0 ps
+    tile trunk: 10 cells to RVT, worst 41.0 ps
+    gated branches: 59 cells to SLVT, worst 33.6 ps
+    leaves, round 1: 0 cells to SLVT, worst 33.6 ps
+    undone {u_feeder/g_data[1].u_gate/u_icg} ICGx1_ASAP7_75t_SL {setup -5.1 hold 10.1}
+    undone {u_feeder/g_data[3].u_gate/u_icg} ICGx1_ASAP7_75t_SL {setup -6.3 hold 10.9}
+    ECO-CLOCK: 69 swaps, 5 undone, worst boundary offset 33.6 ps at SS (limit 30), setup 5.5 ps, hold 14.0 ps
+
+The registers left late are the feeder's data registers for tiles 1, 3 and 6.
+Their clock gates would clock them earlier as SLVT, but those registers capture
+the band SRAMs' read data, the top's closest setup paths, and the swap takes
+their setup below zero, so the stage undoes it.
+
+Top sign-off
+~~~~~~~~~~~~
+
+The top's sign-off run (``signoff run signoff/ftk_top.toml -j 12 --out
+build/signoff/ftk_top --record``) started at 20:41. When these records were
+written, 106 minutes later, only its ``rtl`` check was still running, and the run
+does not survive the landing, so it has no verdict. The 25 checks that had ended
+all passed::
+
+    PASS  size         2 of 2 items passed, 89 s
+    PASS  structure    7 of 7 items passed, 155 s
+    PASS  bench        16 of 16 items passed, 156 s
+    PASS  design       14 of 14 items passed, 169 s
+    PASS  placement    4 of 4 items passed, 188 s
+    PASS  crossings    7 of 7 items passed, 246 s
+    PASS  equiv        6 of 6 items passed, 247 s
+    PASS  coverage     3 of 3 items passed, 296 s
+    PASS  grid         7 of 7 items passed, 332 s
+    PASS  gatesim      24 of 24 items passed, 696 s
+    PASS  parasitics   3 of 3 items passed, 889 s
+    PASS  electrical   13 of 13 items passed, 890 s
+    PASS  slack        36 of 36 items passed, 897 s
+    PASS  corners      11 of 11 items passed, 898 s
+    PASS  power        4 of 4 items passed, 1090 s
+    PASS  mutants      2 of 2 items passed, 1389 s
+    PASS  macros       15 of 15 items passed, 1688 s
+    PASS  exceptions   3 of 3 items passed, 2001 s
+    PASS  constrained  19 of 19 items passed, 2002 s
+    PASS  clocks       16 of 16 items passed, 2003 s
+    PASS  sdc          21 of 21 items passed, 2003 s
+    PASS  lvs          7 of 7 items passed, 2096 s
+    PASS  ir           2 of 2 items passed, 2381 s
+    PASS  routing      6 of 6 items passed, 4348 s
+    PASS  drc          3 of 3 items passed, 6170 s
+
+``frozen``, ``lock``, ``rebuilt`` and ``antenna`` read N/A. DRC ran on all 437
+windows of the die in 69 minutes. ``rtl`` had not ended, nor had ``levels``,
+``goals``, ``faults`` and ``record``, which come after it. The worst paths of the slack
+check, read from its reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+==========  ===============  ===============  ===============  ===============
+core_clk    setup, func      hold, func       setup, shift     hold, shift
+==========  ===============  ===============  ===============  ===============
+SS          +5.5 ps          +14.0 ps         +5,616.6 ps      +14.0 ps
+TT          +76.1 ps         +9.2 ps          +6,005.7 ps      +9.2 ps
+FF          +114.4 ps        +3.7 ps          +6,211.9 ps      +3.7 ps
+==========  ===============  ===============  ===============  ===============
+
+The worst setup path in func mode at SS runs from the feeder's data rotation for
+tile 3 into its data register (``u_feeder/g_data[3].u_rotation/q[1]`` to
+``u_feeder/g_data[3].tile_data[46]``). The worst hold at FF is the scan link
+inside the band buffer that the ECO left (``position_data[20]`` of
+``g_buffer[1].g_position[7]`` into ``position_data[5]`` of
+``g_buffer[1].g_position[5]``). In shift mode the worst setup path starts at
+``scan_en``, with its 3,000 ps input delay, and ends in tile 6::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: g_tile[6].u_tile (rising edge-triggered flip-flop clocked by core_clk)
+                                            5.6166   slack (MET)
+
+``cfg_clk`` reads +2,319.2 ps of setup at SS. The IR drop check reads 1.10 % on VDD
+and 1.51 % on VSS, the latter at the east table SRAM ``g_table[1].u_template``,
+against 1.7 %. The bench runs took 49 s in all, over the 40 s budget, on a loaded
+machine.
+
+Own checks
+~~~~~~~~~~
+
+The checks ran on the final databases, on the tile's sign-off parasitics and on
+the top's from the parasitics run (``make -k -j 2 signoff-top checks
+CHECK_TOP_SPEF_DIR=build/signoff/ftk_top_parasitics/parasitics``). The results
+below come from the make's first start of that step (stopped, above) for the
+checks that had ended in it, and from ``make -k -j 2 check-clocks-top check-flat
+CHECKS=build/checks_early`` with the same parasitics for the boundary skew and flat
+timing, run by hand at 21:55 so that their figures were in before the records;
+the step run by hand at 20:41 repeats them all.
+
+==================  ======  =================================================================
+target              result  figure
+==================  ======  =================================================================
+check-scan-tile     pass    2 chains, 6,081 flops
+check-scan-top      pass    24 chains, 60,157 flops, lengths and polarity as stitched (85 minutes
+                            in Icarus)
+check-x-reset       pass
+check-vt-tile       pass    SLVT 13.6 % of 40,338 cells
+check-vt-top        pass    SLVT 0.1 % of 72,417 cells (87, the ECOs' swaps)
+check-fence         pass    38.4 % of the core, longest read-port net 52.7 um routed
+check-clocks-tile   pass    port registers 264.4 to 285.9 ps at SS, 154.4 to 172.5 ps at FF
+check-clocks-top    fail    SS: tile 3 up to 33.6 ps late, tile 6 up to 31.7 ps early; FF:
+                            tile 6 up to 33.6 ps early; the other tiles within 30 ps
+check-fetch         pass    5 cycles in every tile
+check-rate          fail    4 contexts: 32.32 cycles per track, steady frame period 16,513.5
+                            cycles; 8 contexts: 31.94 and 16,381.0
+check-flat          pass    func: setup +5.5 ps, hold +14.0 ps at SS; setup +114.4 ps, hold
+                            +3.7 ps at FF. shift at SS: hold +14.0 ps; shift at FF had not
+                            ended
+==================  ======  =================================================================
+
+The boundary check at SS, by tile (ps, the top's boundary registers against the
+tile's port registers)::
+
+    tile g_tile[0].u_tile pin 266.4 tile registers 546.7 top -10.7 +22.9 registers 429 skew 22.9
+    tile g_tile[3].u_tile pin 265.3 tile registers 545.6 top -9.7 +33.6 registers 429 skew 33.6
+    tile g_tile[6].u_tile pin 287.4 tile registers 567.7 top -31.7 +18.7 registers 429 skew 31.7
+    MISS g_tile[3].u_tile: u_feeder/g_data[3].tile_data[15]$_DFF_P_ is clocked 33.6 ps after the tile's port registers (10 of 429 over 30 ps)
+    MISS g_tile[6].u_tile: u_writeback/g_beat[1].beat_reg[59]$_DFF_P_ is clocked 31.7 ps before the tile's port registers (15 of 429 over 30 ps)
+
+and at FF::
+
+    tile g_tile[6].u_tile pin 192.4 tile registers 357.6 top -33.6 -0.3 registers 429 skew 33.6
+    MISS g_tile[6].u_tile: u_dispatch/trk_in_data[63]$_DFFE_PP_ is clocked 33.6 ps before the tile's port registers (50 of 429 over 30 ps)
+
+Tile 6's pin is the latest of the eight at both corners (287.4 ps at SS against
+265.3 to 283.2 ps), so the trunk that the ECO made later to serve tile 3 leaves
+tile 6's boundary registers early. A common trunk step cannot serve both tiles.
+
 What is open
 ------------
 
-- The top's detailed route, ECOs, sign-off (also under ``--release``), its own
-  checks, flat timing and the hand-off views of this build.
-- The rate with 4 contexts per tile (``make check-rate``, 32.32 cycles per track),
-  which stands in ``signoff/pending``.
-- The make's own result: its first tile sign-off run failed, so the make will end
-  with a failure even where every later step passes.
+- The top's sign-off run: it had passed every check that had ended, and was in
+  DRC, when these records were written. It is to be run again on the same build
+  folder, then the top's run under ``--release`` and the hand-off.
+- ``check-clocks-top`` fails at both corners (33.6 ps against 30), and stands in
+  ``signoff/pending``.
+- The rate with 4 contexts per tile (``make check-rate``, 32.32 cycles per track,
+  steady frame period 16,513.5 cycles), which stands in ``signoff/pending``.
+- The make's own result: its first tile sign-off run failed, and its last two
+  steps were run by hand, so this build has no single exit status of ``make
+  signoff``.

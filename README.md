@@ -8,124 +8,124 @@ the track table and twelve SRAM macros.
 
 ![ftk_top after routing](runs/route_ftk_top.png)
 
-The picture is the routed top of release 1.0 on its frozen outline (582.984 x
+The picture is the routed top of release 1.1 on its frozen outline (582.984 x
 368.280 um): the tiles in two rows at the north, the band SRAM pairs at the
 south-west and the track table at the south-east, with the wires on M6 and M7, which
 cross the lower tile row to reach the upper one.
 
 ## Status
 
-Release 1.0 is the build of `make signoff` from a fresh clone of commit 1b6e784
-(runs/release_1_0.rst, section Run of 1b6e784). Both levels are signed off on it:
+Release 1.1 is the build of `make signoff` from a clean checkout, started at
+commit 675ca6a and taken to 1174df1 on the way (runs/release_1_1.rst, which lists
+what each of those commits changed of the flow's inputs). Its tile keeps a third of
+its M6 tracks for the top, `scan_en` is timed in shift mode at both levels, and the
+dispatcher sends bucket y once row y - 1 is complete.
 
-- The make's own sign-off runs end in SIGNOFF PASS for the tile (26 checks) and
-  for the top (28 checks).
-- The runs under the release bars (`signoff run ... --release`) on the same
-  databases end in SIGNOFF PASS for the tile (27 checks) and for the top (29 checks).
-- `make handoff` builds every view of both levels from that build (at commit
-  20e8e86, after a fix that lets the top's timing views be written).
-- The targets table below gives that build's figures. The top draws 216.3 mW on
-  the workload at TT, 177.8 mW of it in the SRAMs; the tile 11.77 mW.
+- The tile's sign-off run ends in SIGNOFF PASS (26 checks), and so does its run
+  under the release bars (`--release`, 27 checks).
+- The top is routed, with the threshold-voltage ECO and the boundary clock ECO.
+  Its sign-off run has no verdict yet: when these results were recorded only its
+  `rtl` check was still running, and all 25 of its checks that had ended had
+  passed, slack, DRC and LVS included (setup +5.5 ps at SS, hold +3.7 ps at FF).
+  Its run under the release bars has not been made.
+- The hand-off of this build has not been made, so the delivered views are still
+  release 1.0's (Jargeau-FTK integration notes).
+- The targets table below gives this build's figures where they exist, and
+  release 1.0's, named so, for the top's figures that only a finished sign-off
+  run gives.
 
-One of the project's own checks fails on the release and stands open in
-`signoff/pending`: the skew between the top's registers at the tile pins and the
-tiles' port registers (`make check-clocks-top`) is 76.2 ps at SS against 30, and
-28.8 ps at FF. Every other own check passes on the release build, flat timing of
-both levels included. The own checks and the hand-off views were run on that build
-from later commits whose changes to the release's files are a check script and a
-view script (runs/release_1_0.rst); no flow stage that made the databases changed.
+Of the project's own checks on this build (`make checks`, runs/release_1_1.rst,
+section Own checks), two fail and stand open in `signoff/pending`:
 
-Release 1.0 misses three requirements that its sign-off and checks did not show:
+- The top's registers at the tile pins against the tiles' port registers
+  (`make check-clocks-top`), after the boundary clock ECO: tile 3's up to 33.6 ps
+  late and tile 6's up to 31.7 ps early at SS, tile 6's up to 33.6 ps early at FF,
+  against 30.
+- The rate with 4 contexts per tile (below).
 
-- Its tile keeps 476 of its 1,464 M6 tracks for the top (32.5 %), against one in
-  three, and the floorplan check's bar was then 0.32.
-- Sign-off held `scan_en` constant in both modes, so its paths to the scan flops,
-  clock gates and tiles were never timed.
-- The workload rate with 4 and with 8 contexts per tile, which the requirements
-  accept, is 32.44 and 32.06 cycles per track against 32 (`make check-rate`).
+The scan shift through every chain of both levels, the four-state simulation
+after reset, the Vt mix, the context-file fence, the fetch latency and the tile's
+clock figures pass. Flat timing of both routed levels passes in func mode at both
+corners (setup +5.5 ps at SS, hold +3.7 ps at FF, the figures of the top's
+sign-off) and in shift mode at SS. Shift mode at FF had not ended when these
+results were recorded.
 
-The current RTL and flow mend the first two and the rate at 8: the tile keeps 493
-tracks (33.7 %) and the check's bar is one third, shift mode times `scan_en` with
-its port budget at both corners and both levels, and the dispatcher sends bucket y
-once row y - 1 is complete (31.87 and 31.94 cycles per track at 6 and 8). The rate
-at 4 contexts stays missed at 32.32 and stands open in `signoff/pending` (Own checks
-record, section Rate at 4 and 8 contexts).
+The rate with 4 contexts per tile misses: 32.32 cycles per track on the workload
+run and a steady frame period of 16,513.5 cycles against 16,384 (32.25 per track),
+where 6 and 8 contexts pass (`make check-rate`, record of the own checks, section
+Rate at 4 and 8 contexts). It stands open in `signoff/pending`.
 
-These changes go through the layout in the release 1.1 build (runs/release_1_1.rst),
-a `make signoff` from a clean checkout. Its tile is routed and signed off: SIGNOFF
-PASS with 26 checks (setup +22.8 ps at SS, hold +10.0 ps at FF) and with 27 under
-the release bars, after a slew ECO that the first sign-off run called for, and the
-tile's own checks pass but for the rate at 4 contexts. The top's flow had reached
-the end of global routing when this was written, with no overflow, setup -24.6 ps
-and hold +5.0 ps, close to the -20.6 ps that an earlier top of the same flow read
-there (grt_top_7d). Its sign-off, the checks that read it and the hand-off of that
-build are still to come, so release 1.0 remains the signed-off release.
-
-A boundary clock ECO, a scripted stage that swaps clock cells between threshold
-flavours on the routed top, takes release 1.0's database to 28.7 ps at SS and 28.2
-ps at FF, and that database signs off with flat timing passing (clock_eco_2 in
-runs/route_ftk_top.rst, section clock_eco). `make signoff` now runs the stage, but
-no clean build with it has been made yet, so release 1.0 keeps the miss.
+Release 1.0 (commit 1b6e784, runs/release_1_0.rst) stays the signed-off release
+until the top of release 1.1 is signed off. Both its levels end in SIGNOFF PASS,
+also under the release bars, but it misses three requirements that its sign-off
+did not show: its tile keeps 476 of its 1,464 M6 tracks for the top (32.5 %),
+`scan_en` was never timed, and the rate with 4 and 8 contexts per tile is 32.44 and
+32.06 cycles per track. Its top-to-tile boundary skew is 76.2 ps at SS against 30.
 
 Figures on paths into the SRAMs and across the tile boundary at the top rest on
 typical-only SRAM views and on the tile's timing views, and are estimates.
 
 ## Targets and results
 
-Figures come from release 1.0's build (commit 1b6e784): the make's sign-off runs
-of each level, and `make checks` on its databases (runs/release_1_0.rst), unless a
-row names another run; runs are described in `runs/README.rst`. The release 1.1
-build's figures are of its tile, the only level signed off on it so far
-(runs/release_1_1.rst).
+Figures come from the release 1.1 build (runs/release_1_1.rst): the tile's sign-off
+run (rel11_tile), the checks of the top's sign-off run that had ended (rel11_top,
+all but `rtl`), and `make checks` on that build. Rows or parts marked
+release 1.0 come from that build (commit 1b6e784, runs/release_1_0.rst), since
+the figure needs a finished top sign-off. Runs are described in `runs/README.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +17.3 ps; top: +4.9 ps (+42.8 at TT, +56.4 at FF); TNS 0 at both; release 1.1 build, tile: +22.8 ps | release 1.0; release 1.1 build |
-| core_clk hold | no violation | tile: +8.6 ps at FF; top: +8.6 ps at FF, +25.5 ps at SS; release 1.1 build, tile: +10.0 ps at FF | release 1.0; release 1.1 build |
-| cfg_clk | 200 MHz | top: +2,322.7 ps at SS; the crossings' bounded paths at least +711.5 ps | release 1.0 |
-| sustained rate | at most 32 cycles per track | 31.97 at CONTEXTS 6 (32.44 at 4 and 32.06 at 8 fail); RTL of d7e3e86: 31.87 at 6, 31.94 at 8, 32.32 at 4 (fails); steady frame period against 16,384 cycles at 0b4a610: 16,311.5 (31.86 per track) at 6, 16,381.0 (31.99) at 8, 16,513.5 (32.25) at 4 (fails) | bench run test=workload, release 1.0; `make check-rate` at d7e3e86; `make check-rate CHECK_RATE_CONTEXTS="4 6 8"` at 0b4a610 |
-| bench runs | all pass, under 40 s together | all pass at both levels, 28.5 s (top) and 27.4 s (tile); 43.9 s once under heavy load | release 1.0; final_top |
-| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | release 1.0; runs/mutants.rst |
-| mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | release 1.0 |
-| coverage | 90% of lines and of branches | top 99.50% and 99.00%; tile 100% and 100% | release 1.0 |
-| tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells (33,056 without buffers and ties) | release 1.0 |
-| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,882 synthesized cells (56,899 without buffers and ties) | release 1.0 |
-| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.3 um2, the frozen outlines | release 1.0 |
-| SLVT share, each level | at most 28% | tile 13.6%; top 28 of 72,787 cells (the ECO's swaps) | release 1.0 (`make check-vt-tile`, `make check-vt-top`) |
-| static IR drop | 0.8% tile, 1.7% top | tile 0.24% (VDD), 0.22% (VSS); top VDD 1.05%, VSS 1.51%, both at the east table SRAMs | release 1.0 |
-| DRC and LVS | clean | 0 judged markers and LVS passes at both levels | release 1.0 |
-| clock slew at TT | at most 60 ps | tile 31.5 ps; top 39.9 ps; release 1.1 build, tile: 26.3 ps | release 1.0; release 1.1 build |
-| port skew (sign-off) | 50 ps | tile 17.1 ps at SS; top 33.3 ps at SS, 26.0 ps at TT, 22.0 ps at FF; release 1.1 build, tile: 15.7 ps at SS in func mode, 31.0 ps in shift mode over all 6,081 registers that scan_en reaches (limit 500 ps at the 10 ns shift period) | release 1.0; release 1.1 build |
-| skew at the top-to-tile boundary | 30 ps | tile port registers within 21.8 ps at SS and 18.4 ps at FF; top registers at the tile pins up to 76.2 ps after the tile's port registers at SS (fails), 28.8 ps at FF (`make check-clocks-top`); after the boundary clock ECO on the same database 28.7 ps at SS and 28.2 ps at FF | release 1.0; clock_eco_2 |
-| data slew (sign-off) | 320 ps | 318.9 ps at SS, 297.9 ps at TT, 296.3 ps at FF | release 1.0 |
-| fetch latency | at most 7 cycles | 5 cycles in every tile | release 1.0 (`make check-fetch`) |
-| M6 tracks kept over each tile for the top | one in three (488 of 1,464) | release 1.0: 476 (32.5 %, fails); release 1.1 build: 493 (33.7 %) | release 1.0; release 1.1 build (`make check-floorplan-tile`) |
-| scan_en paths in shift mode | timed, setup and hold, at SS and FF | release 1.0: not timed (held at 1); release 1.1 build, tile: setup +5,736.7 ps at SS against its 3,500 ps budget | release 1.1 build (tile sign-off) |
-| context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.6 um routed | release 1.0 (`make check-fence`) |
-| scan chains | every flop on a chain, shift clean | 2 tile chains and 24 top chains (60,157 flops) shift | release 1.0 (`make check-scan-tile`, `make check-scan-top`) |
-| flat timing of both levels | no violation | func: setup +4.9 ps and hold +24.8 ps at SS, setup +56.4 ps and hold +8.6 ps at FF; shift: hold +24.9 ps at SS, +8.6 ps at FF | release 1.0 (`make check-flat`) |
+| core_clk setup at SS (0.63 V, 100 C, 5% OCV, 30 ps uncertainty) | 1.0 GHz | tile: +22.8 ps (+236.8 at TT, +325.0 at FF); top: +5.5 ps (+76.1 at TT, +114.4 at FF) | rel11_tile; rel11_top |
+| core_clk hold | no violation | tile: +10.0 ps at FF, +17.1 ps at SS; top: +3.7 ps at FF, +14.0 ps at SS | rel11_tile; rel11_top |
+| cfg_clk | 200 MHz | top: +2,319.2 ps at SS | rel11_top |
+| sustained rate | at most 32 cycles per track | workload run: 31.87 at CONTEXTS 6, 31.94 at 8, 32.32 at 4 (fails); steady frame period against 16,384 cycles: 16,311.5 at 6, 16,381.0 at 8, 16,513.5 at 4 (fails) | sign-off bench, rel11_top; `make check-rate` on the release 1.1 build and at 0b4a610 |
+| bench runs | all pass, under 40 s together | all pass at both levels; 43 s (tile) and 49 s (top) under load, over the budget (`signoff/pending`) | rel11_tile; rel11_top |
+| mutants, top | 26 of 30, 14 of 20 | passes (2 of 2 items); survivors 11 and 91 | rel11_top; runs/mutants.rst |
+| mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | rel11_tile |
+| coverage | 90% of lines and of branches | top passes (3 of 3 items); tile 100% and 100% | rel11_top; rel11_tile |
+| tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells (33,056 without buffers and ties) | rel11_tile |
+| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | passes (2 of 2 items) | rel11_top |
+| die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.3 um2, the frozen outlines | rel11_tile; rel11_top |
+| SLVT share, each level | at most 28% | tile 13.6% of 40,338 cells; top 0.1% (87 of 72,417 cells, the ECOs' swaps) | `make check-vt-tile`, `make check-vt-top` on release 1.1 |
+| static IR drop | 0.8% tile, 1.7% top | tile 0.23% (VDD), 0.22% (VSS); top VDD 1.10%, VSS 1.51%, VSS worst at the east table SRAM | rel11_tile; rel11_top |
+| DRC and LVS | clean | tile: 0 judged markers, LVS passes; top: DRC passes on all 437 windows, LVS passes | rel11_tile; rel11_top |
+| clock slew at TT | at most 60 ps | tile 26.3 ps; top passes (release 1.0: 39.9 ps) | rel11_tile; rel11_top |
+| port skew (sign-off) | 50 ps | tile 15.7 ps at SS in func mode, 31.0 ps in shift mode over all 6,081 registers that `scan_en` reaches (limit 500 ps at the 10 ns shift period); top passes (release 1.0: 33.3 ps at SS) | rel11_tile; rel11_top |
+| skew at the top-to-tile boundary | 30 ps | tile port registers within 10.8 ps of their mean at SS (264.4 to 285.9 ps) and 10.3 ps at FF; top registers at the tile pins within 30 ps but in tiles 3 and 6: 33.6 ps late (tile 3) and 31.7 ps early (tile 6) at SS, 33.6 ps early (tile 6) at FF, after the boundary clock ECO (fails) | `make check-clocks-tile`, `make check-clocks-top` on release 1.1 |
+| data slew (sign-off) | 320 ps | tile 291.0 ps at SS; top passes | rel11_tile; rel11_top |
+| fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` on release 1.1 |
+| M6 tracks kept over each tile for the top | one in three (488 of 1,464) | 493 (33.7 %), 17 bands of 29 tracks | release 1.1 (`make check-floorplan-tile` on its placement) |
+| scan_en paths in shift mode | timed, setup and hold, at SS and FF | tile: setup +5,736.7 ps at SS against its 3,500 ps budget; top: setup +5,616.6 ps at SS against 3,000 ps, from `scan_en` into tile 6; hold as in func mode at both levels | rel11_tile; rel11_top |
+| context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.7 um routed | `make check-fence` on release 1.1 |
+| scan chains | every flop on a chain, shift clean | 2 tile chains shift; 24 top chains (60,157 flops) shift with the stitched lengths and polarity | `make check-scan-tile`, `make check-scan-top` on release 1.1 |
+| flat timing of both levels | no violation | func: setup +5.5 ps and hold +14.0 ps at SS, setup +114.4 ps and hold +3.7 ps at FF; shift: hold +14.0 ps at SS; shift at FF not ended | `make check-flat` on release 1.1 |
 
 Open items, each with its figure and cause, stand in `signoff/pending`.
 
 ## Known weaknesses
 
 - The rate sits at 31.87 cycles per track against 32 with 6 contexts per tile and
-  31.94 with 8 (RTL of d7e3e86), so any added cycle in the issue or dispatch path
-  can break it. The workload run fails above 32. With 4 contexts the rate is
-  missed (32.32).
+  31.94 with 8, so any added cycle in the issue or dispatch path can break it. The
+  steady frame period is measured on only two periods of the four-frame workload,
+  and the period from frame 2 to frame 3 is over 16,384 cycles at 4, 6 and 8
+  contexts (16,516, 16,395 and 16,477), so a longer workload could read over the
+  limit at 6 and 8 too. With 4 contexts the rate is missed (32.32, steady 32.25).
 - The bench runs take 27.4 to 31.7 s on a quiet machine (28.5 s at the top in
-  release 1.0's sign-off run) and 43.9 s under heavy load, against the 40 s budget.
+  release 1.0's sign-off run) and 43 to 49 s under load (release 1.1), against the
+  40 s budget.
 - Hold-buffer ECOs on the routed top are not in the flow: the router's first three
   iterations cover the whole die for any change (20 minutes each on 8 threads), and
   one such ECO stopped on pins beside the new buffers (DRT-1231, run r4_hold). The
   last hold, setup and slew misses of the top are mended only by swapping threshold
   flavours, of cells and of clock buffers, which moves no wire. The top's hold at
-  FF is +8.6 ps after that ECO (release 1.0). SLVT cells are barred from the top's
-  synthesis and repair, since ABC took 36 % of them there, and only the ECO uses
-  them (28 of the top's 72,787 cells in release 1.0).
-- Hold inside the tile has 8.6 ps of margin at FF (release 1.0), short of the
-  ECO's 10 ps target. Flat timing across both routed levels of release 1.0 passes
-  both modes at both corners, with hold +8.6 ps at FF in both modes.
+  FF is +3.7 ps after those ECOs (rel11_top), on a scan link inside the band
+  buffer (`position_data[20]` of one position register into the scan input of
+  another) for which the ECO had no slower flavour left. SLVT cells are barred from
+  the top's synthesis and repair, since ABC took 36 % of them there, and only the
+  ECOs use them (87 of the top's 72,417 cells in release 1.1).
+- Hold inside the tile has 10.0 ps of margin at FF (rel11_tile).Flat timing across both routed
+  levels of release 1.1 reads the same worst setup and hold as the top's sign-off
+  in func mode at both corners.
 - `write_timing_model` writes the tile's input checks without the derates and at
   zero transition, and gives each output one clock-to-output arc, from its longest
   path inside the tile. The views of route_top_6 and of the release run of
@@ -140,16 +140,18 @@ Open items, each with its figure and cause, stand in `signoff/pending`.
   reference-pin delays.
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
-- At the top-to-tile boundary of release 1.0's top, the top's registers at the
-  tile pins are up to 76.2 ps after the tiles' port registers at SS, and within
-  28.8 ps at FF (`make check-clocks-top`). One tile's boundary registers spread
-  over 66 ps at SS, wider than the check's window of 30 ps either side: the
-  write-back's beat registers, behind clock gates, are the latest. The trunk to
-  the tile pins is mostly wire, whose delay changes little between the corners,
+- At the top-to-tile boundary, the top's registers at the tile pins of release
+  1.1 were up to 60.5 ps after the tiles' port registers at SS before the boundary
+  clock ECO and 33.6 ps after it, by the ECO's own measure, against 30. The trunk
+  to the tile pins is mostly wire, whose delay changes little between the corners,
   while the top's leaves are mostly cells, so a later tile trunk alone cannot
-  centre both corners. The boundary clock ECO meets the check on release 1.0's
-  database with 1.3 ps to spare at SS and 1.8 ps at FF (clock_eco_2), at the cost
-  of 1.7 ps of setup at SS (+3.2 ps) and 1.1 ps of hold at FF (+7.5 ps).
+  centre both corners. The registers left late are the feeder's data registers for
+  tiles 1, 3 and 6. Clocking them earlier costs setup on the band SRAMs' read paths
+  into them, the top's closest, so the ECO undid those swaps.
+  `make check-clocks-top` then reads tile 3's feeder registers 33.6 ps late and
+  tile 6's write-back registers 31.7 ps early at SS, and tile 6's dispatcher
+  registers 33.6 ps early at FF, since the ECO moves the trunk of every tile
+  together. Release 1.0's database passed with the ECO (clock_eco_2, 28.7 ps).
 - OpenROAD's global router takes a hardened block's whole area as blocked on every
   layer, so the top's global routing types the tile's master CORE while it runs, to
   let the nets to the upper tile row cross the lower tiles on M7. Detailed routing
@@ -163,11 +165,11 @@ Open items, each with its figure and cause, stand in `signoff/pending`.
   only after a load's last beat, and beats offered in consecutive cycles); three
   RTL assertions check them in simulation, and no formal proof covers them.
 - The top's scan chains are walked again after the tree by clock leaf, latest
-  leaf first. The link from the scan input port `scan_in[18]` to its chain's first
-  register was the top's closest hold in sign-off on route_top_6 (+1.3 ps at FF),
-  met by an RVT capturing flop that the ECO chose. The flow's extraction read it 4
-  to 6 ps better than sign-off, so global route's extra margin on the chain heads
-  left it unrepaired.
+  leaf first. Their links are the top's closest hold paths: on route_top_6 the link
+  from the scan input port `scan_in[18]` to its chain's first register (+1.3 ps at
+  FF), and on release 1.1 a link inside the band buffer (+3.7 ps at FF). The flow's
+  extraction read the first 4 to 6 ps better than sign-off, so global route's extra
+  margin on the chain heads left it unrepaired.
 - Two mutants of the tile RTL survive at the top (11 and 91 in the mutant check's
   notes, runs/mutants.rst): a lost reset whose stale value is reloaded before any
   read, and a generation field that the top never reads. The ports cannot show
