@@ -18,10 +18,11 @@ Release 1.1 is the build described in the run record Release 1.1 build
 signed off, with SIGNOFF PASS in the make's own run (26 checks) and under the
 release bars (27 checks). Its top is routed with no detailed-route violation, and
 the threshold-voltage ECO, the boundary clock ECO (``make eco-clock-top``) and the
-GDS have been made on it. The top's sign-off run was still running when these
-notes were written, so release 1.0 stays the signed-off release and its hand-off
-is the one delivered. The top's run under the release bars (``--release``) has
-not been made on the release 1.1 build.
+GDS have been made on it, and its sign-off run ends in SIGNOFF PASS (28 checks;
+setup +5.5 ps at SS, hold +3.7 ps at FF, 216.2 mW on the workload at TT). The
+top's run under the release bars (``--release``) and the hand-off of the release
+1.1 build have not been made yet, so the views delivered are still release
+1.0's.
 
 Two of the project's own checks miss on the release 1.1 build, and both stand in
 ``signoff/pending``:
@@ -555,9 +556,8 @@ Open items
 - ``bench-time`` and ``reset-x``: the bench's run time under load (43.9 s against
   40 s) and a gap in the four-state check after reset. Neither changes the views.
 
-Sign-off has no open item on release 1.0 or on the tile of the release 1.1 build.
-The top's sign-off run of the release 1.1 build had not ended when these notes
-were written, and its run under the release bars has not been made.
+Sign-off has no open item on release 1.0 or on either level of the release 1.1
+build. The top's run under the release bars has not been made on release 1.1.
 
 Known weaknesses of the hand-off
 --------------------------------

@@ -24,15 +24,11 @@ dispatcher sends bucket y once row y - 1 is complete.
 - The tile's sign-off run ends in SIGNOFF PASS (26 checks), and so does its run
   under the release bars (`--release`, 27 checks).
 - The top is routed, with the threshold-voltage ECO and the boundary clock ECO.
-  Its sign-off run has no verdict yet: when these results were recorded only its
-  `rtl` check was still running, and all 25 of its checks that had ended had
-  passed, slack, DRC and LVS included (setup +5.5 ps at SS, hold +3.7 ps at FF).
-  Its run under the release bars has not been made.
+  Its sign-off run ends in SIGNOFF PASS (28 checks; setup +5.5 ps at SS, hold
+  +3.7 ps at FF). Its run under the release bars has not been made yet.
 - The hand-off of this build has not been made, so the delivered views are still
   release 1.0's (Jargeau-FTK integration notes).
-- The targets table below gives this build's figures where they exist, and
-  release 1.0's, named so, for the top's figures that only a finished sign-off
-  run gives.
+- The targets table below gives this build's figures.
 
 Of the project's own checks on this build (`make checks`, runs/release_1_1.rst,
 section Own checks), two fail and stand open in `signoff/pending`:
@@ -45,19 +41,18 @@ section Own checks), two fail and stand open in `signoff/pending`:
 
 The scan shift through every chain of both levels, the four-state simulation
 after reset, the Vt mix, the context-file fence, the fetch latency and the tile's
-clock figures pass. Flat timing of both routed levels passes in func mode at both
+clock figures pass. Flat timing of both routed levels passes in both modes at both
 corners (setup +5.5 ps at SS, hold +3.7 ps at FF, the figures of the top's
-sign-off) and in shift mode at SS. Shift mode at FF had not ended when these
-results were recorded.
+sign-off).
 
 The rate with 4 contexts per tile misses: 32.32 cycles per track on the workload
 run and a steady frame period of 16,513.5 cycles against 16,384 (32.25 per track),
 where 6 and 8 contexts pass (`make check-rate`, record of the own checks, section
 Rate at 4 and 8 contexts). It stands open in `signoff/pending`.
 
-Release 1.0 (commit 1b6e784, runs/release_1_0.rst) stays the signed-off release
-until the top of release 1.1 is signed off. Both its levels end in SIGNOFF PASS,
-also under the release bars, but it misses three requirements that its sign-off
+Release 1.0 (commit 1b6e784, runs/release_1_0.rst) is replaced by this build,
+whose hand-off and top run under the release bars are still to come. Both its
+levels end in SIGNOFF PASS, also under the release bars, but it misses three requirements that its sign-off
 did not show: its tile keeps 476 of its 1,464 M6 tracks for the top (32.5 %),
 `scan_en` was never timed, and the rate with 4 and 8 contexts per tile is 32.44 and
 32.06 cycles per track. Its top-to-tile boundary skew is 76.2 ps at SS against 30.
@@ -68,8 +63,7 @@ typical-only SRAM views and on the tile's timing views, and are estimates.
 ## Targets and results
 
 Figures come from the release 1.1 build (runs/release_1_1.rst): the tile's sign-off
-run (rel11_tile), the checks of the top's sign-off run that had ended (rel11_top,
-all but `rtl`), and `make checks` on that build. Rows or parts marked
+run (rel11_tile), the top's sign-off run (rel11_top), and `make checks` on that build. Rows or parts marked
 release 1.0 come from that build (commit 1b6e784, runs/release_1_0.rst), since
 the figure needs a finished top sign-off. Runs are described in `runs/README.rst`.
 
@@ -80,25 +74,26 @@ the figure needs a finished top sign-off. Runs are described in `runs/README.rst
 | cfg_clk | 200 MHz | top: +2,319.2 ps at SS | rel11_top |
 | sustained rate | at most 32 cycles per track | workload run: 31.87 at CONTEXTS 6, 31.94 at 8, 32.32 at 4 (fails); steady frame period against 16,384 cycles: 16,311.5 at 6, 16,381.0 at 8, 16,513.5 at 4 (fails) | sign-off bench, rel11_top; `make check-rate` on the release 1.1 build and at 0b4a610 |
 | bench runs | all pass, under 40 s together | all pass at both levels; 43 s (tile) and 49 s (top) under load, over the budget (`signoff/pending`) | rel11_tile; rel11_top |
-| mutants, top | 26 of 30, 14 of 20 | passes (2 of 2 items); survivors 11 and 91 | rel11_top; runs/mutants.rst |
+| mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | rel11_top; runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | rel11_tile |
-| coverage | 90% of lines and of branches | top passes (3 of 3 items); tile 100% and 100% | rel11_top; rel11_tile |
+| coverage | 90% of lines and of branches | top 99.50% and 98.86%; tile 100% and 100% | rel11_top; rel11_tile |
 | tile size | at most 1.5 x 56,000 synthesized cells | 35,580 synthesized cells (33,056 without buffers and ties) | rel11_tile |
-| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | passes (2 of 2 items) | rel11_top |
+| top size | at most 114,000 synthesized cells (twice the corrected plan of 57,000) | 68,854 synthesized cells (56,877 without buffers and ties) | rel11_top |
 | die area | tile at most 10,508.1 um2, top at most 214,702 um2 | 10,508.1 um2 and 214,701.3 um2, the frozen outlines | rel11_tile; rel11_top |
 | SLVT share, each level | at most 28% | tile 13.6% of 40,338 cells; top 0.1% (87 of 72,417 cells, the ECOs' swaps) | `make check-vt-tile`, `make check-vt-top` on release 1.1 |
+| power on the workload at TT | \- | top 216.2 mW, 177.8 mW of it in the SRAMs (estimate); tile 11.76 mW | rel11_top; rel11_tile |
 | static IR drop | 0.8% tile, 1.7% top | tile 0.23% (VDD), 0.22% (VSS); top VDD 1.10%, VSS 1.51%, VSS worst at the east table SRAM | rel11_tile; rel11_top |
-| DRC and LVS | clean | tile: 0 judged markers, LVS passes; top: DRC passes on all 437 windows, LVS passes | rel11_tile; rel11_top |
-| clock slew at TT | at most 60 ps | tile 26.3 ps; top passes (release 1.0: 39.9 ps) | rel11_tile; rel11_top |
-| port skew (sign-off) | 50 ps | tile 15.7 ps at SS in func mode, 31.0 ps in shift mode over all 6,081 registers that `scan_en` reaches (limit 500 ps at the 10 ns shift period); top passes (release 1.0: 33.3 ps at SS) | rel11_tile; rel11_top |
+| DRC and LVS | clean | 0 judged markers and LVS passes at both levels (the top's DRC on all 437 windows) | rel11_tile; rel11_top |
+| clock slew at TT | at most 60 ps | tile 26.3 ps; top 55.4 ps | rel11_tile; rel11_top |
+| port skew (sign-off) | 50 ps | tile 15.7 ps at SS in func mode, 31.0 ps in shift mode over all 6,081 registers that `scan_en` reaches (limit 500 ps at the 10 ns shift period); top 25.0 ps at SS in func mode, 92.1 ps in shift mode over 11,376 registers (limit 500 ps) | rel11_tile; rel11_top |
 | skew at the top-to-tile boundary | 30 ps | tile port registers within 10.8 ps of their mean at SS (264.4 to 285.9 ps) and 10.3 ps at FF; top registers at the tile pins within 30 ps but in tiles 3 and 6: 33.6 ps late (tile 3) and 31.7 ps early (tile 6) at SS, 33.6 ps early (tile 6) at FF, after the boundary clock ECO (fails) | `make check-clocks-tile`, `make check-clocks-top` on release 1.1 |
-| data slew (sign-off) | 320 ps | tile 291.0 ps at SS; top passes | rel11_tile; rel11_top |
+| data slew (sign-off) | 320 ps | tile 291.0 ps at SS; top 302.8 ps at SS | rel11_tile; rel11_top |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` on release 1.1 |
 | M6 tracks kept over each tile for the top | one in three (488 of 1,464) | 493 (33.7 %), 17 bands of 29 tracks | release 1.1 (`make check-floorplan-tile` on its placement) |
 | scan_en paths in shift mode | timed, setup and hold, at SS and FF | tile: setup +5,736.7 ps at SS against its 3,500 ps budget; top: setup +5,616.6 ps at SS against 3,000 ps, from `scan_en` into tile 6; hold as in func mode at both levels | rel11_tile; rel11_top |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.7 um routed | `make check-fence` on release 1.1 |
 | scan chains | every flop on a chain, shift clean | 2 tile chains shift; 24 top chains (60,157 flops) shift with the stitched lengths and polarity | `make check-scan-tile`, `make check-scan-top` on release 1.1 |
-| flat timing of both levels | no violation | func: setup +5.5 ps and hold +14.0 ps at SS, setup +114.4 ps and hold +3.7 ps at FF; shift: hold +14.0 ps at SS; shift at FF not ended | `make check-flat` on release 1.1 |
+| flat timing of both levels | no violation | func: setup +5.5 ps and hold +14.0 ps at SS, setup +114.4 ps and hold +3.7 ps at FF; shift: hold +14.0 ps at SS and +3.7 ps at FF | `make check-flat` on release 1.1 |
 
 Open items, each with its figure and cause, stand in `signoff/pending`.
 
