@@ -52,8 +52,8 @@ Rate at 4 and 8 contexts). It stands open in `signoff/pending`.
 
 Release 1.0 (commit 1b6e784, runs/release_1_0.rst) is replaced by this build,
 whose hand-off and top run under the release bars are still to come. Both its
-levels end in SIGNOFF PASS, also under the release bars, but it misses three requirements that its sign-off
-did not show: its tile keeps 476 of its 1,464 M6 tracks for the top (32.5 %),
+levels end in SIGNOFF PASS, also under the release bars, but it misses three
+requirements that its sign-off did not show: its tile keeps 476 of its 1,464 M6 tracks for the top (32.5 %),
 `scan_en` was never timed, and the rate with 4 and 8 contexts per tile is 32.44 and
 32.06 cycles per track. Its top-to-tile boundary skew is 76.2 ps at SS against 30.
 
@@ -63,9 +63,8 @@ typical-only SRAM views and on the tile's timing views, and are estimates.
 ## Targets and results
 
 Figures come from the release 1.1 build (runs/release_1_1.rst): the tile's sign-off
-run (rel11_tile), the top's sign-off run (rel11_top), and `make checks` on that build. Rows or parts marked
-release 1.0 come from that build (commit 1b6e784, runs/release_1_0.rst), since
-the figure needs a finished top sign-off. Runs are described in `runs/README.rst`.
+run (rel11_tile), the top's sign-off run (rel11_top), and `make checks` on that
+build. Runs are described in `runs/README.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -118,7 +117,7 @@ Open items, each with its figure and cause, stand in `signoff/pending`.
   another) for which the ECO had no slower flavour left. SLVT cells are barred from
   the top's synthesis and repair, since ABC took 36 % of them there, and only the
   ECOs use them (87 of the top's 72,417 cells in release 1.1).
-- Hold inside the tile has 10.0 ps of margin at FF (rel11_tile).Flat timing across both routed
+- Hold inside the tile has 10.0 ps of margin at FF (rel11_tile). Flat timing across both routed
   levels of release 1.1 reads the same worst setup and hold as the top's sign-off
   in func mode at both corners.
 - `write_timing_model` writes the tile's input checks without the derates and at
