@@ -500,7 +500,7 @@ are estimates.
 ======================================================  ========  ==========================
 item                                                    power     run
 ======================================================  ========  ==========================
-``ftk_top`` in all                                      216.2 mW  route_top_5, estimate
+``ftk_top`` in all                                      216.2 mW  release 1.1 build, estimate
 the top's own cells                                     38.1 mW   release 1.1 build
 eight tiles, each with its own run's 11.76 mW           94.1 mW   rel11_tile, estimate
 twelve SRAMs by their views                             39.0 mW   release 1.1 build, estimate
@@ -570,8 +570,8 @@ Known weaknesses of the hand-off
 - Release 1.0's views keep its misses: the boundary skew of ``check-clocks-top``
   (Open items), a tile that leaves 476 M6 tracks to the top, and shift-mode timing
   with ``scan_en`` held constant. The release 1.1 build's top, which mends the
-  last two, was still in sign-off when these notes were written, and its run under
-  the release bars has not been made.
+  last two, ends in SIGNOFF PASS, and its run under the release bars and its
+  hand-off have not been made.
 - The tiles hold 6 contexts each. The rate is met with 6 and 8 contexts and missed
   with 4 (Open items), so a variant with fewer contexts does not keep the rate.
 - The top's timing views give each input one setup and one hold number, at zero
