@@ -49,10 +49,10 @@ Runs are those of the testbench (``+test=NAME``).
        F+1. A START accepted then joined a list set still being walked for F and ran
        on F's data, and F+1 results could come out before F was closed.
      - serious
-     - ``seed_ready`` is low from a ``desc_sof`` until the older frame's lists are
-       walked. A START joins the next frame of its camera whose ``desc_sof`` is
-       accepted after its last beat. Every word carries its frame number and a
-       FRAME_END closes each frame.
+     - From the second cycle after a ``desc_sof`` until its frame's walk has begun,
+       ``seed_ready`` is low for a first beat. A START joins the next frame of its
+       camera whose ``desc_sof`` is accepted after its last beat. Every word carries
+       its frame number and a FRAME_END closes each frame.
      - ``turnover``
    * - 4
      - Grants reached the tile two cycles before the SRAM cycle, but the tile
@@ -180,8 +180,9 @@ Runs are those of the testbench (``+test=NAME``).
      - None needed. After an early end the held ``desc_sof`` is released only once
        the ended frame's walk is over (``fill_ended``), and that walk starts only
        after F's last write-back and FRAME_END word. F+2 takes a list set at its
-       own walk start, and ``seed_ready`` stays low while any accepted
-       ``desc_sof`` has no walk, so no START can reach F+2 before then.
+       own walk start, and ``seed_ready`` is low for a first beat from the second
+       cycle after each accepted ``desc_sof`` until that frame's walk has begun, so
+       no START can reach F+2 before then.
      - ``early_sof`` (frames 4 to 6): F+2's ``desc_sof`` is taken with 18 of F's
        138 tracks still out, F+1 gives 138 SKIPPED, and no track is lost
    * - S-1
