@@ -16,13 +16,13 @@ figure.
 Release 1.1 is the build described in the run record Release 1.1 build
 (runs/release_1_1.rst), one ``make signoff`` from a clean checkout. Its tile is
 signed off, with SIGNOFF PASS in the make's own run (26 checks) and under the
-release bars (27 checks). Its top is routed with no detailed-route violation, and
-the threshold-voltage ECO, the boundary clock ECO (``make eco-clock-top``) and the
-GDS have been made on it, and its sign-off run ends in SIGNOFF PASS (28 checks;
-setup +5.5 ps at SS, hold +3.7 ps at FF, 216.2 mW on the workload at TT). The
-top's run under the release bars (``--release``) and the hand-off of the release
-1.1 build have not been made yet, so the views delivered are still release
-1.0's.
+release bars (27 checks). Its top is routed with no detailed-route violation, after
+the threshold-voltage ECO and the boundary clock ECO (``make eco-clock-top``), and
+its sign-off run ends in SIGNOFF PASS (28 checks; setup +5.5 ps at SS, hold +3.7 ps
+at FF, 216.2 mW on the workload at TT). The top's run under the release bars
+(``--release``) also ends in SIGNOFF PASS (29 checks). The views delivered are
+release 1.1's, from ``make handoff`` on that build (Hand-off run of release 1.1
+below).
 
 Two of the project's own checks miss on the release 1.1 build, and both stand in
 ``signoff/pending``:
@@ -45,13 +45,9 @@ against one in three, and its sign-off held ``scan_en`` constant, so the paths
 from that port were not timed. The tile of the release 1.1 build keeps 493 tracks
 (33.7 %), and its sign-off times ``scan_en`` in shift mode.
 
-The hand-off below is release 1.0's. The pins, mesh, clock arrivals and scan
-tables further down are those of route_top_5 and its sign-off run, with the tile
-of route_tile_4, unless a row names another run, and were not measured again on
-the later builds. The power and IR drop tables give the release 1.1 build where
-its sign-off output holds the figure. Release 1.0's top gives the same power as
-route_top_5 (216.3 mW against 216.2 mW) and IR drop (VDD 1.05 %, VSS 1.51 %), and
-its other sign-off figures are in the README.
+The pins, mesh, clock arrivals, scan, power and IR drop tables further down are
+those of the release 1.1 build, its sign-off runs and its hand-off, unless a row
+names another run.
 
 The hand-off views are built from whichever routed databases exist, and their
 manifest says which run they come from and what sign-off said of it.
@@ -119,11 +115,10 @@ How the views are made:
   the same file. The hand-off carries the flow's extraction rather than sign-off's
   parasitics because it is written from the database whose netlist is handed off,
   with its net names as they stand there. Sign-off's own export turns escaped
-  hierarchy separators in names into plain ones (619 net names in route_tile_4 and
-  567 in route_top_5), so its SPEF would not annotate this netlist. The values
-  agree: every net's total capacitance equals that of sign-off's ``SS.spef``,
-  39.91 pF over 40,028 nets in route_tile_4 and 203.77 pF over 73,735 nets in
-  route_top_5.
+  hierarchy separators in names into plain ones (619 net names in the tile and 571
+  in the top of release 1.1), so its SPEF would not annotate this netlist. The
+  values agree: every net's total capacitance equals that of sign-off's
+  ``SS.spef`` (Hand-off run of release 1.1).
 - Each timing view is written by ``flow/scripts/abstract.tcl`` in a session with
   one corner loaded, from the SDC without port drivers, because
   ``write_timing_model`` adds a driver's delay to every arc and, with several
@@ -151,9 +146,55 @@ How the views are made:
 - The top's abstract is the tool's own. It obstructs M1 to M9 over the core and
   gives VDD and VSS as pins on the M9 straps.
 
-The hand-off of the release 1.1 build (``make handoff``, which follows its top's
-sign-off run and own checks) had not run when these notes were written, so the
-views delivered are those of release 1.0 below.
+Hand-off run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ran on the release 1.1 build at commit 700ad02, with a clean tree,
+after its top's sign-off run, and passed in 1,411 s: every view listed with its size
+and SHA-256, none missing or empty, 16 views for the tile (128.5 MiB) and 15 for the
+top (362.8 MiB), each SPEF counted once. The manifests record sign-off's PASS on both
+databases and name no run (``not named``), since ``make signoff`` passes none. The
+run shared the machine with the top's sign-off run under the release bars and the
+project's own checks, so its step times are longer than those of the earlier runs
+below.
+
+============  ========  =============================================
+step          time      work
+============  ========  =============================================
+tile-copy     2 s       GDS, abstract, timing views and SPEF copied
+tile-netlist  12 s
+tile-sdc      339 s     six sessions
+tile-fence    6 s       context-file report
+top-copy      1 s       GDS copied
+top-spef      102 s     extraction of the routed top
+top-views     327 s     three sessions, the abstract in the slow one
+top-netlist   17 s
+top-sdc       598 s     six sessions
+manifest      7 s
+total         1,411 s
+============  ========  =============================================
+
+Beyond the manifests, the following was checked on this run:
+
+- Both GDS files have the SHA-256 of the GDS that sign-off read at that level
+  (``71ee4dd9`` for the tile, ``ffad6231`` for the top), so DRC and LVS were judged
+  on exactly these files. The tile's timing views are the files that the top's
+  sign-off run read.
+- Every net's total capacitance in each level's SPEF equals that of sign-off's
+  ``SS.spef`` of the same database, with escaped and plain hierarchy separators
+  taken as one: 39.88 pF over 40,019 nets in the tile and 203.92 pF over 73,762
+  nets in the top.
+- In each of the six SDC files of each level, the ``-reference_pin`` of each
+  clock is the register that sign-off's run of that level, mode and corner names
+  as its reference (in the top at SS ``u_table/drop_flags[130]`` for ``core_clk``
+  and ``u_cfg/u_settings/src_hold[24]`` for ``cfg_clk``).
+- The context-file report gives a fence of 38.4% of the core whose 17,196 members
+  all lie inside it. The correlation cells line 10.6 um of its 55.0 um south edge
+  and the soft-argmax cells 22.1 um of its 70.2 um east edge, and the longest
+  read-port net is ``r2_template[40]`` at 52.7 um routed.
+
+Not done on this run: reading the SDC files back into a timing session,
+simulating the handed-off netlists, and reading the LEF and GDS with another tool.
 
 Hand-off run of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,8 +271,9 @@ Beyond the manifests, the following was checked on this run:
   timing views, abstract and netlist equal those of the hand-off at 15e288e. There
   the func SDC at SS, read back into a session with the kit's views alone, gave
   +21.15 ps of setup and +20.32 ps of hold, sign-off's own figures.
-- The net-by-net comparison of the SPEF with sign-off's ``SS.spef`` (figures above)
-  was made on route_top_5's hand-off and not repeated on route_top_6.
+- The net-by-net comparison of the SPEF with sign-off's ``SS.spef`` was made on
+  route_top_5's hand-off (203.77 pF over 73,735 nets, all equal) and not repeated
+  on route_top_6.
 - The context-file report of route_tile_4 gives a fence of 38.4% of the core whose
   17,200 members all lie inside it. The correlation cells line 10.6 um of its
   55.0 um south edge and the soft-argmax cells 22.1 um of its 70.2 um east edge,
@@ -257,23 +299,23 @@ top    582.984 x 368.280    5.4, 5.4 to 577.584, 362.880           214,701.3
 tile   112.158 x 93.690     1.08, 1.08 to 111.078, 92.610          10,508.1
 =====  ===================  =====================================  ============
 
-The tile of route_tile_4 and the top of route_top_5 have exactly these outlines,
+The tile and the top of the release 1.1 build have exactly these outlines,
 and their LEF files give them in the ``SIZE`` line. Note that earlier tops were laid
 out from derived outlines (route_top_1 at 584.172 x 369.090 um, route_top_2 at
 584.280 x 369.360 um), so the SoC floorplan must take the size from the ``SIZE``
 line of the LEF it is given.
 
 ===============================================  =====  =====  ==========================================
-pins                                             edge   layer  place (route_top_5, pin centres)
+pins                                             edge   layer  place (release 1.1, pin centres)
 ===============================================  =====  =====  ==========================================
-``desc_*``                                       west   M4     y 48.1 to 88.0 um
-``seed_*``, ``res_*``                            east   M4     y 45.9 to 74.0 um
-register port                                    south  M5     x 428.6 to 444.5 um, but the nine unread
+``desc_*``                                       west   M4     y 47.8 to 91.3 um
+``seed_*``, ``res_*``                            east   M4     y 43.9 to 71.5 um
+register port                                    south  M5     x 432.0 to 447.8 um, but the nine unread
                                                                ``cfg_wdata`` bits (7, 13 to 15, 19 to 23)
                                                                at x 0.7 to 1.5 um
 ``core_clk``                                     south  M5     x 291.5 um, the middle of the edge
-``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``       south  M5     x 425.5, 329.3 and 425.8 um
-``scan_en``, ``scan_in``, ``scan_out``           south  M5     x 28.5 to 550.3 um
+``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``       south  M5     x 427.8, 338.4 and 428.1 um
+``scan_en``, ``scan_in``, ``scan_out``           south  M5     x 28.8 to 549.3 um
 ===============================================  =====  =====  ==========================================
 
 The pin placer keeps the east and west pins in the lowest 30% of the edge, beside
@@ -309,8 +351,8 @@ across a 16 um pad. ``make bumps-top`` writes these points from the routed top's
 M9 straps into ``signoff/ftk_top.bumps.toml``, and sign-off's IR drop is fed there. The SoC's
 bump map must match that grid, or the IR figures below do not hold.
 
-route_top_5 has this grid. Its database has 53 M9 straps of each rail, 10.8 um
-apart, and these are the VDD and VSS pins of its LEF. The bump grid of
+The release 1.1 build's top has this grid. Its LEF gives 53 M9 straps of each
+rail, 10.8 um apart, as its VDD and VSS pins. The bump grid of
 ``signoff/ftk_top.bumps.toml`` lies on those straps. route_top_1 had the earlier
 mesh, with M8 and M9 straps every 21.6 um.
 
@@ -334,21 +376,21 @@ from the clock pin. The SoC must therefore clock the registers that face
 ``ftk_top`` about as late as the top's own registers, or budget the difference.
 
 ==================================================  ============  ============  ============
-route_top_5                                         SS            TT            FF
+release 1.1                                         SS            TT            FF
 ==================================================  ============  ============  ============
-``core_clk``, mean at the registers (sign-off)      512.0 ps      382.0 ps      308.5 ps
-``cfg_clk``, mean at the registers (sign-off)       72.0 ps       53.3 ps       43.4 ps
-``core_clk``, first and last register (views)       369, 580 ps   282, 431 ps   232, 352 ps
+``core_clk``, mean at the registers (sign-off)      523.6 ps      390.5 ps      315.6 ps
+``cfg_clk``, mean at the registers (sign-off)       76.2 ps       57.1 ps       47.2 ps
+``core_clk``, first and last register (views)       355, 621 ps   271, 464 ps   223, 376 ps
 ==================================================  ============  ============  ============
 
-The means are sign-off's, over the 345 ``core_clk`` and 59 ``cfg_clk`` registers
-at the ports. The first and last register are the minimum and maximum clock tree
-paths of the ``core_clk`` pin in the timing views. A SoC register clocked with no
-such delay fails hold at the ports. ``ftk_top_slow.lib`` of route_top_5, for
-example, asks ``desc_data[127]`` to be held 303 ps after a rising ``core_clk`` at
-the pin. The tile's insertion, sign-off's mean over its port registers, is
-261.2 ps at SS and 154.5 ps at FF (rel11_tile), and the top matches its tile
-trunk to it.
+The means are the clock arrival figures of the top's sign-off run (rel11_top),
+which are the same in both modes. The first and last register are the minimum and
+maximum clock tree paths of the ``core_clk`` pin (rising) in the hand-off's timing
+views. A SoC register clocked with no such delay fails hold at the ports.
+``ftk_top_slow.lib`` of release 1.1, for example, asks ``desc_data[127]`` to be
+held 313 ps after a rising ``core_clk`` at the pin. The tile's insertion,
+sign-off's mean over its port registers, is 261.2 ps at SS and 154.5 ps at FF
+(rel11_tile), and the top matches its tile trunk to it.
 
 Resets and bring-up
 -------------------
@@ -444,7 +486,7 @@ specification section RTL freeze):
    * - ``core_rst_n``, ``cfg_rst_n``
      - the first stage of a two-flop synchronizer
 
-route_top_5 is built from this RTL (dc27c77), so its views have these boundary
+The release 1.1 build is made from this RTL, so its views have these boundary
 registers. route_top_1 was the frozen RTL, without the input stages or the result
 output registers.
 
@@ -465,8 +507,7 @@ chains    clock     place                                flops each    inverting
 23        cfg_clk   register file and crossings          133           yes
 ========  ========  ===================================  ============  ==============
 
-The lengths are those of route_tile_4 and route_top_5, and of the release 1.1
-build, 60,157 flops in all. Each
+The lengths are those of the release 1.1 build, 60,157 flops in all. Each
 stage gives QN, so a chain with an odd number of flops returns the inverse of what
 was shifted in. The top's chains are ordered again by clock leaf after the clock
 tree, with the same lengths (``reports/4_1_scan_order.txt``).
@@ -481,13 +522,14 @@ To load the chains:
 
 ``make check-scan-top`` shifts a random pattern through every chain of the routed
 netlists in simulation (``scripts/scan_shift.sh``) and compares length and polarity
-with the stitch records. It passes on route_top_5 with route_tile_4, every chain
-with the length and polarity of the table (41 minutes, 7.3 GB), and again on
-route_top_6 and on the release 1.1 build. In route_top_5's sign-off run, shift
-mode reads +713.1 ps of setup at SS, and the same hold as func mode at every
-corner, which is +0.9 ps at SS and -1.5 ps at FF (``scan_in[18]`` into its chain's first register). route_top_6's
-sign-off run reads that link at +6.2 ps at SS and +1.3 ps at FF in both modes. No
-test patterns are delivered.
+with the stitch records. It passes on the release 1.1 build, every chain with the
+length and polarity of the table. In the top's sign-off run of that build
+(rel11_top), shift mode reads +731.0 ps of setup at SS, on a crossing's bounded path,
+and the same hold as func mode at every corner: +14.0 ps at SS and +3.7 ps at FF,
+the latter on a scan link between two registers of a band buffer
+(``u_band/g_buffer[1]``, ``position_data[20]`` of position 7 into the scan input of
+``position_data[5]`` of position 5). The paths from ``scan_en`` have +5,561.0 ps
+of setup at SS against its 3,000 ps budget. No test patterns are delivered.
 
 Power and IR drop
 -----------------
@@ -509,10 +551,9 @@ twelve SRAMs by the stated 4.0 and 2.5 mW per macro     45.0 mW   plan figure
 
 Sign-off's total is the sum of the four rows below it, so the SRAMs count twice, by
 their views and by the stated power. Taking them by the stated power alone gives
-177.3 mW on route_top_5. The row of the views includes the cells of the SRAM
-wrappers (0.2 mW). The rows of the release 1.1 build are summed from its top's
-sign-off run by instance. Its total was not yet reported when these notes were
-written, so the total of route_top_5 stands.
+177.2 mW on the release 1.1 build. The row of the views includes the cells of the
+SRAM wrappers (0.2 mW). The rows of the release 1.1 build are summed from its top's
+sign-off run (rel11_top) by instance.
 
 Static IR drop is shared between the levels, since their drops add: 0.8% inside a
 tile and 1.7% at the top, within the 2.5% of each rail (specification, section
@@ -553,25 +594,27 @@ Open items
 - ``rate-contexts``: with 4 contexts per tile the workload run gives 32.32 cycles
   per track against 32, and a steady frame period of 16,513.5 cycles against
   16,384, on the RTL of the release 1.1 build. With 6 and 8 contexts both pass.
-- ``bench-time`` and ``reset-x``: the bench's run time under load (43.9 s against
-  40 s) and a gap in the four-state check after reset. Neither changes the views.
+- ``bench-time`` and ``reset-x``: the bench's run time under load (up to 51 s in
+  the top's run of release 1.1 under the release bars, against 40 s) and a gap in the four-state
+  check after reset. Neither changes the views.
 
 Sign-off has no open item on release 1.0 or on either level of the release 1.1
-build. The top's run under the release bars has not been made on release 1.1.
+build, and both levels of release 1.1 also end in SIGNOFF PASS under the release
+bars.
 
 Known weaknesses of the hand-off
 --------------------------------
 
-- The top's views come from release 1.0, which signs off. Its closest margins are
-  setup at SS (+4.9 ps, a band SRAM's read pin into the feeder's data registers
-  for tile 6), hold at FF (+8.6 ps) and data slew at SS (318.9 ps against 320, on
-  a feeder cell's output). Flat timing of both levels passes on it, with the same
-  worst setup and hold figures.
-- Release 1.0's views keep its misses: the boundary skew of ``check-clocks-top``
-  (Open items), a tile that leaves 476 M6 tracks to the top, and shift-mode timing
-  with ``scan_en`` held constant. The release 1.1 build's top, which mends the
-  last two, ends in SIGNOFF PASS, and its run under the release bars and its
-  hand-off have not been made.
+- The top's closest margins in release 1.1 are setup at SS (+5.5 ps, the
+  feeder's rotation register into a data register for tile 3,
+  ``u_feeder/g_data[3]``), hold at FF (+3.7 ps, the band buffer's scan link under
+  Scan) and data slew at SS (302.8 ps against 320, at an input of a write-back
+  cell). Flat timing of both levels passes on it, with the same worst setup and
+  hold figures.
+- The views keep the boundary skew miss of ``check-clocks-top`` (Open items): the
+  top's registers at some tile pins are clocked up to 33.6 ps away from the tile's
+  port registers, against 30. Sign-off's timing, which includes those paths,
+  passes.
 - The tiles hold 6 contexts each. The rate is met with 6 and 8 contexts and missed
   with 4 (Open items), so a variant with fewer contexts does not keep the rate.
 - The top's timing views give each input one setup and one hold number, at zero
@@ -579,16 +622,12 @@ Known weaknesses of the hand-off
 - The top's timing views time the tiles by the tile's views and the SRAMs by their
   typical views, so every arc through a tile or an SRAM is an estimate. Flat timing
   of both levels (``make check-flat``) is the check across the boundary.
-- The SDC's reference registers can differ from sign-off's, since sign-off times
-  the clock gates' clock arcs from its own copy of the kit's sequential views. On
-  route_top_1 the shift mode's differed, with the mean ``core_clk`` arrival at SS
-  read as 522.6 ps at the top and 262.1 ps in the tile against sign-off's 532.6 and
-  261.3 ps, and the func mode's were equal at every corner. On route_top_5 the two
-  modes' SDC at SS take registers 9.3 ps apart, ``u_seed/beat1[45]`` in func mode
-  and ``u_lists/g_set[4].g_bucket[58].head_reg[1]`` in shift mode (522.4 and
-  513.2 ps, latest arrival without derates, on the hand-off SPEF), against
-  sign-off's mean of 512.0 ps in both modes. Which mode's budgets stand off
-  sign-off's, and by how much, has not been checked on route_top_5.
+- The SDC's reference registers are chosen in the hand-off's own timing session,
+  while sign-off times the clock gates' clock arcs from its own copy of the kit's
+  sequential views, so the two can pick different registers; on route_top_1 the
+  shift mode's differed by 10 ps at the top. On the release 1.1 build the six SDC
+  files of each level name sign-off's reference register for each clock (Hand-off
+  run of release 1.1).
 - The abstract of the top obstructs M9 over the whole block, the supply pins
   included. A router that will not reach a pin under an obstruction needs the M9
   obstruction taken off.

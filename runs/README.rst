@@ -59,6 +59,7 @@ rel11_tile      ftk_tile  sign-off    +22.8      0         +10.0  0         0   
 rel11_top_cts   ftk_top   clock tree  -24.3      -0.024    +9.3   \-        \-     110,877 um2, 54%
 rel11_top_grt   ftk_top   global rt.  -24.6      -0.27     +5.0   0         \-     \-
 rel11_top       ftk_top   sign-off    +5.5       0         +3.7   0         0      10,925 um2, 54%
+rel11_top_rel   ftk_top   release     +5.5       0         +3.7   0         0      10,925 um2, 54%
 ==============  ========  ==========  =========  ========  =====  ========  =====  ==========================
 
 - place_tile_1 is the tile's first pass through the flow (RTL 607d1ba). Its worst
@@ -260,7 +261,9 @@ rel11_top       ftk_top   sign-off    +5.5       0         +3.7   0         0   
   ends in SIGNOFF PASS. rel11_top_cts is that build's top at its clock-tree stage,
   rel11_top_grt at the end of its global-route stage, and rel11_top its sign-off
   run after detailed route, the threshold-voltage ECO and the boundary clock ECO,
-  which ends in SIGNOFF PASS (``release_1_1.rst``).
+  which ends in SIGNOFF PASS (``release_1_1.rst``). rel11_top_rel is the run of
+  sign-off under the release bars (``--release``) on the same top, which ends in
+  SIGNOFF PASS with 29 checks.
 
 Records
 -------

@@ -3,8 +3,8 @@ Release 1.1 build
 
 This is the clean build that takes the tile's wider M6 bands, the timing of
 ``scan_en`` in shift mode and the one-row dispatch lead through the layout. Both
-levels are routed and signed off on it. The top's run under the release bars and
-the hand-off of this build are still to be made.
+levels are routed and signed off on it, also under the release bars, and its
+hand-off views are made from it.
 
 Run
 ---
@@ -70,7 +70,16 @@ top: parasitics check alone (``make parasitics-top``)     9         20:10
 top: tile clock check, boundary clock ECO, final          7         20:17
 database, GDS
 top: sign-off (12 threads), started by hand at 20:41       112       22:33
+own checks' step, as the make runs it, started at 23:14   67        00:21
+hand-off (``make handoff``), started at 23:14             24        23:38
+top: sign-off under the release bars (12 threads),        96        00:50
+started at 23:14
 =======================================================  ========  ==========
+
+The last three rows ran side by side on the clone at commit 700ad02, whose changes
+after 1174df1 touch only documents, run records, ``runs/signoff.csv`` and the
+make's sequence, and no flow input. The times in the table after 22:33 are of 27
+and 28 December.
 
 Tile
 ----
@@ -307,23 +316,38 @@ and 1.51 % on VSS, the latter at the east table SRAM ``g_table[1].u_template``,
 against 1.7 %. The bench runs took 49 s in all, over the 40 s budget, on a loaded
 machine.
 
+Top under the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ftk_top.toml --release -j 12 --out
+build/signoff/release_ftk_top`` on the same top (run rel11_top_rel) ends in::
+
+    SIGNOFF PASS ftk_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with the figures of rel11_top (setup +5.5 ps at SS, hold +3.7 ps at FF, 216.18 mW,
+64,778 timed endpoints), and its ``record`` check passes on all 16 items against
+``runs/signoff.csv``. DRC ran again on the 437 windows (``drc`` ended at 5,067 s)
+and ``rtl`` ended last at 5,764 s. The bench runs took 51 s in all on the loaded
+machine. ``lock`` reads N/A because the clone of the build has no locked limits
+beside it; the comparison runs in the project's own checkout.
+
 Own checks
 ~~~~~~~~~~
 
 The checks ran on the final databases, on the tile's sign-off parasitics and on
-the top's from the parasitics run (``make -k -j 2 signoff-top checks
-CHECK_TOP_SPEF_DIR=build/signoff/ftk_top_parasitics/parasitics``). The results
-below come from the make's first start of that step (stopped, above) for the
-checks that had ended in it, and from ``make -k -j 2 check-clocks-top check-flat
-CHECKS=build/checks_early`` with the same parasitics for the boundary skew and flat
-timing, run by hand at 21:55 so that their figures were in before the records;
-the step run by hand at 20:41 repeats them all.
+the top's from the parasitics run, as the make's step runs them (``make -k -j 2
+checks CHECK_TOP_SPEF_DIR=build/signoff/ftk_top_parasitics/parasitics``, started
+at 23:14, 67 minutes, beside the top's run under the release bars and the
+hand-off). The step ends with exit status 2, from ``check-rate`` and
+``check-clocks-top``, and every other check passes. Its figures equal those of the
+make's first start of the step (stopped, above) and of the hand run of
+``check-clocks-top`` and ``check-flat`` at 21:55 on the same parasitics.
 
 ==================  ======  =================================================================
 target              result  figure
 ==================  ======  =================================================================
 check-scan-tile     pass    2 chains, 6,081 flops
-check-scan-top      pass    24 chains, 60,157 flops, lengths and polarity as stitched (85 minutes
+check-scan-top      pass    24 chains, 60,157 flops, lengths and polarity as stitched (67 minutes
                             in Icarus)
 check-x-reset       pass
 check-vt-tile       pass    SLVT 13.6 % of 40,338 cells
@@ -336,7 +360,8 @@ check-fetch         pass    5 cycles in every tile
 check-rate          fail    4 contexts: 32.32 cycles per track, steady frame period 16,513.5
                             cycles; 8 contexts: 31.94 and 16,381.0
 check-flat          pass    func: setup +5.5 ps, hold +14.0 ps at SS; setup +114.4 ps, hold
-                            +3.7 ps at FF. shift: hold +14.0 ps at SS, +3.7 ps at FF
+                            +3.7 ps at FF. shift: setup +731.0 ps, hold +14.0 ps at SS; setup
+                            +867.8 ps, hold +3.7 ps at FF
 ==================  ======  =================================================================
 
 The boundary check at SS, by tile (ps, the top's boundary registers against the
@@ -357,16 +382,29 @@ Tile 6's pin is the latest of the eight at both corners (287.4 ps at SS against
 265.3 to 283.2 ps), so the trunk that the ECO made later to serve tile 3 leaves
 tile 6's boundary registers early. A common trunk step cannot serve both tiles.
 
+Hand-off
+~~~~~~~~
+
+``make handoff`` on the clone at commit 700ad02 (clean tree) passes in 1,411 s:
+16 views of the tile (128.5 MiB) and 15 of the top (362.8 MiB), each SPEF counted
+once, none missing or empty, and the manifests record sign-off's PASS on both
+final databases. Both GDS files have the SHA-256 that the level's sign-off run
+lists among its inputs (``71ee4dd9`` for the tile, ``ffad6231`` for the top). Every
+net's total capacitance in the hand-off SPEF of each level equals that of
+sign-off's ``SS.spef`` (39.88 pF over 40,019 nets in the tile, 203.92 pF over
+73,762 nets in the top), and the ``-reference_pin`` of each clock in the six SDC
+files of each level is the register that sign-off names as that level's, mode's
+and corner's reference. The integration notes (section Hand-off run of release 1.1) give the
+step times and the figures taken from these views.
+
 What is open
 ------------
 
-- The top's run under ``--release``, the hand-off of this build, and the own
-  checks' step as the make runs it (the figures above come from its first start
-  and from the hand run of the boundary and flat checks).
 - ``check-clocks-top`` fails at both corners (33.6 ps against 30), and stands in
   ``signoff/pending``.
 - The rate with 4 contexts per tile (``make check-rate``, 32.32 cycles per track,
   steady frame period 16,513.5 cycles), which stands in ``signoff/pending``.
 - The make's own result: its first tile sign-off run failed, and its last two
   steps were run by hand, so this build has no single exit status of ``make
-  signoff``.
+  signoff``. Each step has been run to its end on this build, and each ends as
+  given above.

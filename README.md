@@ -25,9 +25,10 @@ dispatcher sends bucket y once row y - 1 is complete.
   under the release bars (`--release`, 27 checks).
 - The top is routed, with the threshold-voltage ECO and the boundary clock ECO.
   Its sign-off run ends in SIGNOFF PASS (28 checks; setup +5.5 ps at SS, hold
-  +3.7 ps at FF). Its run under the release bars has not been made yet.
-- The hand-off of this build has not been made, so the delivered views are still
-  release 1.0's (Jargeau-FTK integration notes).
+  +3.7 ps at FF), and so does its run under the release bars (29 checks).
+- `make handoff` on this build passes, at commit 700ad02 with a clean tree: 16
+  views of the tile and 15 of the top, whose GDS files are those that sign-off
+  read (Jargeau-FTK integration notes, section Hand-off run of release 1.1).
 - The targets table below gives this build's figures.
 
 Of the project's own checks on this build (`make checks`, runs/release_1_1.rst,
@@ -50,12 +51,12 @@ run and a steady frame period of 16,513.5 cycles against 16,384 (32.25 per track
 where 6 and 8 contexts pass (`make check-rate`, record of the own checks, section
 Rate at 4 and 8 contexts). It stands open in `signoff/pending`.
 
-Release 1.0 (commit 1b6e784, runs/release_1_0.rst) is replaced by this build,
-whose hand-off and top run under the release bars are still to come. Both its
-levels end in SIGNOFF PASS, also under the release bars, but it misses three
-requirements that its sign-off did not show: its tile keeps 476 of its 1,464 M6 tracks for the top (32.5 %),
-`scan_en` was never timed, and the rate with 4 and 8 contexts per tile is 32.44 and
-32.06 cycles per track. Its top-to-tile boundary skew is 76.2 ps at SS against 30.
+Release 1.0 (commit 1b6e784, runs/release_1_0.rst) is replaced by this build.
+Both its levels end in SIGNOFF PASS, also under the release bars, but it misses
+three requirements that its sign-off did not show: its tile keeps 476 of its 1,464
+M6 tracks for the top (32.5 %), `scan_en` was never timed, and the rate with 4 and
+8 contexts per tile is 32.44 and 32.06 cycles per track. Its top-to-tile boundary
+skew is 76.2 ps at SS against 30.
 
 Figures on paths into the SRAMs and across the tile boundary at the top rest on
 typical-only SRAM views and on the tile's timing views, and are estimates.
@@ -72,7 +73,7 @@ build. Runs are described in `runs/README.rst`.
 | core_clk hold | no violation | tile: +10.0 ps at FF, +17.1 ps at SS; top: +3.7 ps at FF, +14.0 ps at SS | rel11_tile; rel11_top |
 | cfg_clk | 200 MHz | top: +2,319.2 ps at SS | rel11_top |
 | sustained rate | at most 32 cycles per track | workload run: 31.87 at CONTEXTS 6, 31.94 at 8, 32.32 at 4 (fails); steady frame period against 16,384 cycles: 16,311.5 at 6, 16,381.0 at 8, 16,513.5 at 4 (fails) | sign-off bench, rel11_top; `make check-rate` on the release 1.1 build and at 0b4a610 |
-| bench runs | all pass, under 40 s together | all pass at both levels; 43 s (tile) and 49 s (top) under load, over the budget (`signoff/pending`) | rel11_tile; rel11_top |
+| bench runs | all pass, under 40 s together | all pass at both levels; 43 s (tile), 49 s (top) and 51 s (top, under the release bars) under load, over the budget (`signoff/pending`) | rel11_tile; rel11_top; rel11_top_rel |
 | mutants, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | rel11_top; runs/mutants.rst |
 | mutants, tile | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | rel11_tile |
 | coverage | 90% of lines and of branches | top 99.50% and 98.86%; tile 100% and 100% | rel11_top; rel11_tile |
@@ -89,7 +90,7 @@ build. Runs are described in `runs/README.rst`.
 | data slew (sign-off) | 320 ps | tile 291.0 ps at SS; top 302.8 ps at SS | rel11_tile; rel11_top |
 | fetch latency | at most 7 cycles | 5 cycles in every tile | `make check-fetch` on release 1.1 |
 | M6 tracks kept over each tile for the top | one in three (488 of 1,464) | 493 (33.7 %), 17 bands of 29 tracks | release 1.1 (`make check-floorplan-tile` on its placement) |
-| scan_en paths in shift mode | timed, setup and hold, at SS and FF | tile: setup +5,736.7 ps at SS against its 3,500 ps budget; top: setup +5,616.6 ps at SS against 3,000 ps, from `scan_en` into tile 6; hold as in func mode at both levels | rel11_tile; rel11_top |
+| scan_en paths in shift mode | timed, setup and hold, at SS and FF | tile: setup +5,736.7 ps at SS against its 3,500 ps budget; top: setup +5,561.0 ps at SS against 3,000 ps, from `scan_en` into the register file on cfg_clk, and +5,616.6 ps into tile 6 on core_clk; hold as in func mode at both levels | rel11_tile; rel11_top |
 | context-file fence | at most half the tile | 38.4% of the core, longest read-port net 52.7 um routed | `make check-fence` on release 1.1 |
 | scan chains | every flop on a chain, shift clean | 2 tile chains shift; 24 top chains (60,157 flops) shift with the stitched lengths and polarity | `make check-scan-tile`, `make check-scan-top` on release 1.1 |
 | flat timing of both levels | no violation | func: setup +5.5 ps and hold +14.0 ps at SS, setup +114.4 ps and hold +3.7 ps at FF; shift: hold +14.0 ps at SS and +3.7 ps at FF | `make check-flat` on release 1.1 |
@@ -105,7 +106,7 @@ Open items, each with its figure and cause, stand in `signoff/pending`.
   contexts (16,516, 16,395 and 16,477), so a longer workload could read over the
   limit at 6 and 8 too. With 4 contexts the rate is missed (32.32, steady 32.25).
 - The bench runs take 27.4 to 31.7 s on a quiet machine (28.5 s at the top in
-  release 1.0's sign-off run) and 43 to 49 s under load (release 1.1), against the
+  release 1.0's sign-off run) and 43 to 51 s under load (release 1.1), against the
   40 s budget.
 - Hold-buffer ECOs on the routed top are not in the flow: the router's first three
   iterations cover the whole die for any change (20 minutes each on 8 threads), and
