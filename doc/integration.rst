@@ -507,9 +507,9 @@ chains    clock     place                                flops each    inverting
 23        cfg_clk   register file and crossings          133           yes
 ========  ========  ===================================  ============  ==============
 
-The lengths are those of the release 1.1 build, 60,157 flops in all. Each
-stage gives QN, so a chain with an odd number of flops returns the inverse of what
-was shifted in. The top's chains are ordered again by clock leaf after the clock
+The lengths are those of the release 1.1 build, 60,157 flops in all. Each stage
+gives QN, so a chain with an odd number of flops returns the inverse of what was
+shifted in. The top's chains are ordered again by clock leaf after the clock
 tree, with the same lengths (``reports/4_1_scan_order.txt``).
 
 To load the chains:
@@ -595,8 +595,8 @@ Open items
   per track against 32, and a steady frame period of 16,513.5 cycles against
   16,384, on the RTL of the release 1.1 build. With 6 and 8 contexts both pass.
 - ``bench-time`` and ``reset-x``: the bench's run time under load (up to 51 s in
-  the top's run of release 1.1 under the release bars, against 40 s) and a gap in the four-state
-  check after reset. Neither changes the views.
+  the top's run of release 1.1 under the release bars, against 40 s) and a gap in
+  the four-state check after reset. Neither changes the views.
 
 Sign-off has no open item on release 1.0 or on either level of the release 1.1
 build, and both levels of release 1.1 also end in SIGNOFF PASS under the release

@@ -304,17 +304,19 @@ tile 3 into its data register (``u_feeder/g_data[3].u_rotation/q[1]`` to
 ``u_feeder/g_data[3].tile_data[46]``). The worst hold at FF is the scan link
 inside the band buffer that the ECO left (``position_data[20]`` of
 ``g_buffer[1].g_position[7]`` into ``position_data[5]`` of
-``g_buffer[1].g_position[5]``). In shift mode the worst setup path starts at
-``scan_en``, with its 3,000 ps input delay, and ends in tile 6::
+``g_buffer[1].g_position[5]``). In shift mode the worst ``core_clk`` setup path
+starts at ``scan_en``, with its 3,000 ps input delay, and ends in tile 6::
 
     Startpoint: scan_en (input port clocked by core_clk)
     Endpoint: g_tile[6].u_tile (rising edge-triggered flip-flop clocked by core_clk)
                                             5.6166   slack (MET)
 
-``cfg_clk`` reads +2,319.2 ps of setup at SS. The IR drop check reads 1.10 % on VDD
-and 1.51 % on VSS, the latter at the east table SRAM ``g_table[1].u_template``,
-against 1.7 %. The bench runs took 49 s in all, over the 40 s budget, on a loaded
-machine.
+From ``scan_en`` into the register file on ``cfg_clk`` the worst reads
++5,561.0 ps, and the crossings' bounded paths read +731.0 ps, the worst of shift
+mode at SS. ``cfg_clk`` reads +2,319.2 ps of setup at SS in func mode. The IR drop
+check reads 1.10 % on VDD and 1.51 % on VSS, the latter at the east table SRAM
+``g_table[1].u_template``, against 1.7 %. The bench runs took 49 s in all, over
+the 40 s budget, on a loaded machine.
 
 Top under the release bars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,14 +390,9 @@ Hand-off
 ``make handoff`` on the clone at commit 700ad02 (clean tree) passes in 1,411 s:
 16 views of the tile (128.5 MiB) and 15 of the top (362.8 MiB), each SPEF counted
 once, none missing or empty, and the manifests record sign-off's PASS on both
-final databases. Both GDS files have the SHA-256 that the level's sign-off run
-lists among its inputs (``71ee4dd9`` for the tile, ``ffad6231`` for the top). Every
-net's total capacitance in the hand-off SPEF of each level equals that of
-sign-off's ``SS.spef`` (39.88 pF over 40,019 nets in the tile, 203.92 pF over
-73,762 nets in the top), and the ``-reference_pin`` of each clock in the six SDC
-files of each level is the register that sign-off names as that level's, mode's
-and corner's reference. The integration notes (section Hand-off run of release 1.1) give the
-step times and the figures taken from these views.
+final databases. The step times and what was checked on the views beyond the
+manifests (GDS hashes, SPEF capacitance, the SDC files' reference registers) are
+in the integration notes, section Hand-off run of release 1.1.
 
 What is open
 ------------
