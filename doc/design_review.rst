@@ -220,7 +220,7 @@ Runs are those of the testbench (``+test=NAME``).
        generation from its own table. The 2-bit camera per context is the same
        case. That is 24 and 12 flops per tile (288 in the eight tiles).
      - minor
-     - None at this freeze, since the tile is hardened and signed off
+     - None at this freeze, since the tile is hardened and passes sign-off
        (route_tile_4). Both fields can go at the tile's next rebuild.
      - mutant 91 at the top and the camera mutant of the tile's own draw
        survive (``runs/mutants.rst``)

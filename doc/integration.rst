@@ -14,8 +14,8 @@ These notes give what the SoC team needs beyond that, and name the run behind ea
 figure.
 
 Release 1.1 is the build described in the run record Release 1.1 build
-(runs/release_1_1.rst), one ``make signoff`` from a clean checkout. Its tile is
-signed off, with SIGNOFF PASS in the make's own run (26 checks) and under the
+(runs/release_1_1.rst), one ``make signoff`` from a clean checkout. Its tile
+passes sign-off, with SIGNOFF PASS in the make's own run (26 checks) and under the
 release bars (27 checks). Its top is routed with no detailed-route violation, after
 the threshold-voltage ECO and the boundary clock ECO (``make eco-clock-top``), and
 its sign-off run ends in SIGNOFF PASS (28 checks; setup +5.5 ps at SS, hold +3.7 ps
@@ -24,8 +24,8 @@ at FF, 216.2 mW on the workload at TT). The top's run under the release bars
 release 1.1's, from ``make handoff`` on that build (Hand-off run of release 1.1
 below).
 
-Two of the project's own checks miss on the release 1.1 build, and both stand in
-``signoff/pending``:
+Two of the project's own checks miss on the release 1.1 build, so release 1.1 is
+not signed off; both stand in ``signoff/pending``:
 
 - ``check-clocks-top``: after the boundary clock ECO, the top's registers at the
   tile pins of tile 3 lie up to 33.6 ps after the tile's port registers at SS and

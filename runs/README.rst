@@ -96,16 +96,16 @@ rel11_top_rel   ftk_top   release     +5.5       0         +3.7   0         0   
   comparable with place_tile_5's func-mode figures. The worst paths run from
   the ``trk_out_ready`` port through 12 levels to ``u_trk/trk_out_data``.
 - route_tile_1 took place_tile_6 through the clock tree, routing and fill
-  (commit 370f418) and was signed off in full: SIGNOFF FAIL on clocks (one
-  register's clock slew, 63.5 ps at TT against 60) and rtl (registers of
+  (commit 370f418) and was run through sign-off in full: SIGNOFF FAIL on clocks
+  (one register's clock slew, 63.5 ps at TT against 60) and rtl (registers of
   ``u_corr`` and ``u_softargmax`` whose names synthesis changed), with every
   other check passed. Static IR drop 0.27 %, SLVT 12.5 %, insertion 265 ps at
   SS. Its slack figures are sign-off's (func mode, SS and FF).
 - route_tile_2 is route_tile_1 with registers moved off the tree's branch
-  nets (commit 612c564), signed off in full: SIGNOFF FAIL on rtl alone, with
-  clocks now passing (clock slew at most 36 ps at TT). Its slack figures are
-  sign-off's. Insertion 268 ps at SS and 159 ps at FF, spread 59 and 35 ps,
-  static IR drop 0.27 %, SLVT 12.5 %.
+  nets (commit 612c564), run through sign-off in full: SIGNOFF FAIL on rtl
+  alone, with clocks now passing (clock slew at most 36 ps at TT). Its slack
+  figures are sign-off's. Insertion 268 ps at SS and 159 ps at FF, spread 59 and
+  35 ps, static IR drop 0.27 %, SLVT 12.5 %.
 - rtl_tile_3 is the tile of RTL 60538d7, whose product and quad registers are
   packed and whose exponent table is a module of its own, synthesized and
   scan-swapped (``2_1_scan.odb``) in a build folder of its own. ``signoff run
@@ -233,14 +233,14 @@ rel11_top_rel   ftk_top   release     +5.5       0         +3.7   0         0   
   tree through the global-route stage with the setup repair after
   ``repair_design`` that the stage now has. Details in
   ``route_ftk_top.rst``, section route_top_7.
-- route_top_7d is grt_top_7d routed and signed off with the new views: one setup
-  miss in the table (-6.7 ps, every cell LVT already) and one slew miss on a
-  feeder pin (321.0 ps). eco_top_7e is the ECO of 0b9c2f0, which may take cells to
-  SLVT, on route_top_7d's routed database, then the final stage and a whole
-  sign-off run: every check passes but ``electrical``, which failed only on the
-  stale pending row for the slew miss and passes alone once the row is removed
-  (1b6e784). A second whole sign-off run of eco_top_7e at 1b6e784 ends in SIGNOFF
-  PASS. Both in ``route_ftk_top.rst``, section route_top_7.
+- route_top_7d is grt_top_7d routed and run through sign-off with the new views:
+  one setup miss in the table (-6.7 ps, every cell LVT already) and one slew
+  miss on a feeder pin (321.0 ps). eco_top_7e is the ECO of 0b9c2f0, which may
+  take cells to SLVT, on route_top_7d's routed database, then the final stage
+  and a whole sign-off run: every check passes but ``electrical``, which failed
+  only on the stale pending row for the slew miss and passes alone once the row
+  is removed (1b6e784). A second whole sign-off run of eco_top_7e at 1b6e784
+  ends in SIGNOFF PASS. Both in ``route_ftk_top.rst``, section route_top_7.
 - release2_tile and release2_top are the run of ``make signoff`` from a clean
   checkout of 1b6e784, release 1.0: both levels end in SIGNOFF PASS in the make's
   own sign-off runs and under the release bars, the own checks pass but the
@@ -287,15 +287,17 @@ Records
   valid, against cts_top_4's tree-stage paths (fn_wb).
 - ``signoff.csv``: the main figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
-- ``release_1_1.rst``: the release 1.1 build, with the tile signed off and the
-  top's first stages.
+- ``release_1_1.rst``: the release 1.1 build: both levels' flows and sign-off
+  runs (SIGNOFF PASS, also under the release bars), the make's own checks, of
+  which two fail so that the release is not signed off, and the hand-off.
 - ``release_1_0.rst``: the runs of ``make signoff`` from a clean checkout: 1b6e784
-  (both levels sign off) and 2b18b58 (with stage times, verdicts, the own checks
+  (both levels pass sign-off) and 2b18b58 (with stage times, verdicts, the own checks
   and the hand-off, against route_top_6).
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record
   (place_top_1 to place_top_3, with the fetch path and the proposed RTL changes).
 - ``route_ftk_top.rst`` and ``route_ftk_top.png``: the top's clock tree, boundary
   skew and global route (cts_top_1, grt_top_1), the routed probe of the RTL before
-  the freeze (probe_top_1), and the routed and signed-off run of the frozen RTL
-  (route_top_1), with its failing path classes, and the second pass (route_top_2).
-  The picture is route_top_1 with the wires on M6 and M7.
+  the freeze (probe_top_1), and the routed run of the frozen RTL taken through
+  sign-off (route_top_1), with its failing path classes, and the second pass
+  (route_top_2). The picture is release 1.1's routed top (rel11_top), with the
+  wires on M6 and M7.

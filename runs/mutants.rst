@@ -236,4 +236,4 @@ draw, is the same case.
 The synthesized tile of route_tile_4 holds 24 generation flops and 12 camera flops
 (``g_entry[*].gen`` and ``g_entry[*].camera``), plus their share of the unload read
 mux. Both fields are listed as row M-1 of the design review. The tile is hardened
-and signed off, so its RTL stays as it is and the two survivors stay listed.
+and passes sign-off, so its RTL stays as it is and the two survivors stay listed.

@@ -1,10 +1,10 @@
 Release 1.0 runs
 ================
 
-Release 1.0 is the build of the run of 1b6e784 below. Both levels sign off on it,
-in the make's own sign-off runs and under the release bars. One own check, the
-boundary skew of ``check-clocks-top``, fails on it and stands in
-``signoff/pending``.
+Release 1.0 is the build of the run of 1b6e784 below. Both levels pass sign-off
+on it (SIGNOFF PASS), in the make's own sign-off runs and under the release bars.
+One own check, the boundary skew of ``check-clocks-top``, fails on it, so it is
+not signed off.
 
 Run of 1b6e784
 --------------
@@ -15,7 +15,7 @@ threads of ``flow/flow.mk``. Beside it ran, on up to 8 threads, the whole sign-o
 runs of eco_top_7e and its own checks (``route_ftk_top.rst``, ``checks.rst``) and
 this repository's CI.
 
-Both levels sign off in the make's own runs. The make's own checks and hand-off,
+Both levels pass sign-off in the make's own runs. The make's own checks and hand-off,
 which follow the top's sign-off, were ended by a stop of the machine while the
 top's scan shift ran, and the two ``--release`` runs started beside them died when
 the disk filled. All four were run again on the same build folder, from the same
@@ -132,11 +132,11 @@ top with the tile's new views (route_top_7 and the runs after it in
 ``route_ftk_top.rst``) ran beside it on 2 to 8 threads, from the working checkout
 and their own build folders.
 
-The run is not release 1.0. The tile repeats route_tile_4 and signs off, with the
-release bars too. The top, rebuilt from synthesis, does not repeat route_top_6:
-it misses the data slew limit on two pins, so it is not signed off, and the make's
-own sign-off run of the top was killed by the kernel for lack of memory before its
-verdict (below). Release 1.0 stays to be made.
+The run is not release 1.0. The tile repeats route_tile_4 and passes sign-off,
+with the release bars too. The top, rebuilt from synthesis, does not repeat
+route_top_6: it misses the data slew limit on two pins, so it is not signed off,
+and the make's own sign-off run of the top was killed by the kernel for lack of
+memory before its verdict (below). Release 1.0 stays to be made.
 
 Stage times
 ~~~~~~~~~~~

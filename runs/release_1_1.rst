@@ -3,8 +3,9 @@ Release 1.1 build
 
 This is the clean build that takes the tile's wider M6 bands, the timing of
 ``scan_en`` in shift mode and the one-row dispatch lead through the layout. Both
-levels are routed and signed off on it, also under the release bars, and its
-hand-off views are made from it.
+levels are routed and pass sign-off on it (SIGNOFF PASS), also under the release
+bars, and its hand-off views are made from it. It is not signed off, since
+``check-clocks-top`` and ``check-rate`` with 4 contexts fail.
 
 Run
 ---
@@ -204,7 +205,7 @@ slew inserted 433 buffers on 226 nets, the setup repair left +7.5 ps, and the ho
 repair resized 269 cells for 205 endpoints. Routed again after the repairs, the
 stage ends with no overflow at setup -24.6 ps (TNS -0.27 ns) and hold +5.0 ps.
 An earlier top of the same flow read -20.6 ps at this stage (grt_top_7d), and
-release 1.0's top signed off at +4.9 ps after detailed routing and the ECO.
+release 1.0's top passed sign-off at +4.9 ps after detailed routing and the ECO.
 
 Detailed routing of the top (12 threads) took 163 minutes and 32.0 GB at its
 peak, from 36,926 violations after its first pass to 6,237, 4,720, 305, 102, 84,

@@ -4,7 +4,7 @@ Clock tree and routing of ftk_tile
 The tile was taken from its legalized placement (run place_tile_6, ``make
 place-tile`` of main at a3b4d54) through the clock tree, global and detailed
 routing and fill to a final database and GDS with ``make cts-tile route-tile
-gds-tile``, on 8 threads, and signed off with ``signoff run
+gds-tile``, on 8 threads, and run through sign-off with ``signoff run
 signoff/ftk_tile.toml`` (every check, both modes, SS, TT and FF). Timing in the flow is read with the flow's own constraint mode
 (``scan_en`` free, so shift and capture paths are both repaired), setup at SS
 with 5 % derates and 30 ps of uncertainty, hold at FF with 8 ps.
@@ -64,7 +64,7 @@ checks pass. The verdict is SIGNOFF FAIL on rtl alone, as in route_tile_1
 40,077 placed cells, 218,227 um of wire and 429,990 vias.
 
 The run before it, route_tile_1 (commit 370f418, the same stages without the
-move of registers to leaf buffers), was signed off in full:
+move of registers to leaf buffers), was run through sign-off in full:
 
 =============================  ==========================================
 item                           route_tile_1

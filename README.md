@@ -19,7 +19,8 @@ Release 1.1 is the build of `make signoff` from a clean checkout, started at
 commit 675ca6a and taken to 1174df1 on the way (runs/release_1_1.rst, which lists
 what each of those commits changed of the flow's inputs). Its tile keeps a third of
 its M6 tracks for the top, `scan_en` is timed in shift mode at both levels, and the
-dispatcher sends bucket y once row y - 1 is complete.
+dispatcher sends bucket y once row y - 1 is complete. Release 1.1 is not signed
+off, because two of the project's own checks fail on it (below).
 
 - The tile's sign-off run ends in SIGNOFF PASS (26 checks), and so does its run
   under the release bars (`--release`, 27 checks).
@@ -129,8 +130,8 @@ Open items, each with its figure and cause, stand in `signoff/pending`.
   up to 10 ps (FF) and 18 ps (SS) better, and hold out of a tile up to 35 ps
   better (runs/checks.rst). The flow now writes each input check as a table over
   the data and clock transitions, with the derates, which reads within 1.7 ps of
-  flat timing on route_top_6's worst pins, and release 1.0's top is signed off with
-  such views; the outputs' single arc stays. The top's own hand-off views keep the
+  flat timing on route_top_6's worst pins, and release 1.0's top passes sign-off
+  with such views; the outputs' single arc stays. The top's own hand-off views keep the
   tool's scalar input checks, since the sweep cannot replace its ports'
   reference-pin delays.
 - The four-state simulation after reset misses some lost resets: a state register
@@ -202,7 +203,8 @@ specification, section Floorplan.
 The project needs the machine's EDA tools: Verilator, Icarus Verilog, Yosys, OpenROAD,
 OpenSTA, KLayout, OpenROAD-flow-scripts (in `$FLOW_HOME`) with the ASAP7 platform, and the
 `signoff` command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts
-as signed off.
+as passing sign-off, and the design is signed off only when that verdict holds at every
+level and the project's own checks (`make checks`) pass.
 
 ## Test
 
