@@ -524,11 +524,11 @@ To load the chains:
 netlists in simulation (``scripts/scan_shift.sh``) and compares length and polarity
 with the stitch records. It passes on the release 1.1 build, every chain with the
 length and polarity of the table. In the top's sign-off run of that build
-(rel11_top), shift mode reads +731.0 ps of setup at SS, on a crossing's bounded path,
-and the same hold as func mode at every corner: +14.0 ps at SS and +3.7 ps at FF,
-the latter on a scan link between two registers of a band buffer
-(``u_band/g_buffer[1]``, ``position_data[20]`` of position 7 into the scan input of
-``position_data[5]`` of position 5). The paths from ``scan_en`` have +5,561.0 ps
+(rel11_top), shift mode reads +731.0 ps of setup at SS, on a crossing's bounded
+path, and the same hold as func mode at every corner: +14.0 ps at SS and +3.7 ps
+at FF, the latter on a scan link between two registers of a band buffer
+(``u_band/g_buffer[1]``, ``position_data[20]`` of position 7 into the scan input
+of ``position_data[5]`` of position 5). The paths from ``scan_en`` have +5,561.0 ps
 of setup at SS against its 3,000 ps budget. No test patterns are delivered.
 
 Power and IR drop

@@ -291,8 +291,8 @@ Records
   runs (SIGNOFF PASS, also under the release bars), the make's own checks, of
   which two fail so that the release is not signed off, and the hand-off.
 - ``release_1_0.rst``: the runs of ``make signoff`` from a clean checkout: 1b6e784
-  (both levels pass sign-off) and 2b18b58 (with stage times, verdicts, the own checks
-  and the hand-off, against route_top_6).
+  (both levels pass sign-off) and 2b18b58 (with stage times, verdicts, the own
+  checks and the hand-off, against route_top_6).
 - ``place_ftk_top.rst`` and ``place_ftk_top.png``: the top's placement record
   (place_top_1 to place_top_3, with the fetch path and the proposed RTL changes).
 - ``route_ftk_top.rst`` and ``route_ftk_top.png``: the top's clock tree, boundary

@@ -15,12 +15,12 @@ threads of ``flow/flow.mk``. Beside it ran, on up to 8 threads, the whole sign-o
 runs of eco_top_7e and its own checks (``route_ftk_top.rst``, ``checks.rst``) and
 this repository's CI.
 
-Both levels pass sign-off in the make's own runs. The make's own checks and hand-off,
-which follow the top's sign-off, were ended by a stop of the machine while the
-top's scan shift ran, and the two ``--release`` runs started beside them died when
-the disk filled. All four were run again on the same build folder, from the same
-clone moved to later commits (below); no flow stage that made the databases
-changed in those commits.
+Both levels pass sign-off in the make's own runs. The make's own checks and
+hand-off, which follow the top's sign-off, were ended by a stop of the machine
+while the top's scan shift ran, and the two ``--release`` runs started beside them
+died when the disk filled. All four were run again on the same build folder, from
+the same clone moved to later commits (below); no flow stage that made the
+databases changed in those commits.
 
 =====================================================  ========  ===========
 stage (minutes from the start, from the build folder)  minutes   ends after

@@ -283,14 +283,14 @@ build/signoff/ftk_top --record``) started at 20:41 and ends in SIGNOFF PASS with
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
 
-``frozen``, ``lock``, ``rebuilt`` and ``antenna`` read N/A. DRC ran on all 437
-windows of the die in 69 minutes, and ``rtl`` ended last. The run records its
-figures in ``runs/signoff.csv``: power 216.2 mW at TT on the workload (177.8 mW
-in the SRAMs, an estimate), clock slew 55.4 ps at TT, port skew 25.0 ps at SS in
-func mode, data slew 302.8 ps at SS, 68,854 synthesized cells, 10,924.6 um2 of
-cells (54.2 %), 64,778 timed endpoints, coverage 99.50 % of lines and 98.86 % of
-branches, mutants 29 of 30 and 19 of 20. The worst paths of the slack
-check, read from its reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+DRC ran on all 437 windows of the die in 69 minutes, and ``rtl`` ended last. The
+run records its figures in ``runs/signoff.csv``: power 216.2 mW at TT on the
+workload (177.8 mW in the SRAMs, an estimate), clock slew 55.4 ps at TT, port skew
+25.0 ps at SS in func mode, data slew 302.8 ps at SS, 68,854 synthesized cells,
+10,924.6 um2 of cells (54.2 %), 64,778 timed endpoints, coverage 99.50 % of lines
+and 98.86 % of branches, mutants 29 of 30 and 19 of 20. The worst paths of the
+slack check, read from its reports (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``):
 
 ==========  ===============  ===============  ===============  ===============
 core_clk    setup, func      hold, func       setup, shift     hold, shift

@@ -131,8 +131,8 @@ Open items, each with its figure and cause, stand in `signoff/pending`.
   better (runs/checks.rst). The flow now writes each input check as a table over
   the data and clock transitions, with the derates, which reads within 1.7 ps of
   flat timing on route_top_6's worst pins, and release 1.0's top passes sign-off
-  with such views; the outputs' single arc stays. The top's own hand-off views keep the
-  tool's scalar input checks, since the sweep cannot replace its ports'
+  with such views; the outputs' single arc stays. The top's own hand-off views
+  keep the tool's scalar input checks, since the sweep cannot replace its ports'
   reference-pin delays.
 - The four-state simulation after reset misses some lost resets: a state register
   whose case default gives a known next state passes without its reset.
